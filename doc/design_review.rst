@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5. Every
+case below held against the plan as it stood and led to a change. The last column names the testbench run
+(``+test=NAME``), model or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A refused vote of crossing N waits in one lane while other lanes place N + 1 votes in the same bank. The
+       queue holds N, N + 1, N, and the late N vote reads the N + 1 word as empty and overwrites it.
+     - high
+     - Two queues per bank by crossing parity, last-item flags, marker N once all lanes have passed N, no lane
+       starts N + 2 before that.
+     - crossing-order Murphi model; ``drift`` run
+   * - R2
+     - The bank memories hold random words at power-up and old words after a core reset, so stale masks fire
+       false stubs or hide real ones.
+     - high
+     - Every bank writes all 256 words empty after ``rst_core_n`` is released, with the hit ports not ready.
+     - ``reset_core`` run (a track into a bin used before the reset); gate simulation from random starts
+   * - R3
+     - A scrub slot forced once in nine cycles takes 658 crossings per sweep, over the 448 allowed, so a word
+       tagged T reads as current at T + 512.
+     - high
+     - The scrubber takes every marker slot and every idle cycle; a sweep ends within 256 crossings.
+     - ``scrub`` run with the sweep assertion in the bank and a stale-word case; bank-pipeline Murphi model
+   * - R4
+     - Seven lanes need 3.46 cycles per crossing before any conflict, and lanes that hold only one refused vote
+       need 4.5.
+     - high
+     - Eight lanes at least, each with a FIFO.
+     - ``workload`` run, FIGURE vote_rate of at least 6
+   * - R5
+     - With two staging slots the crossing after next finds both busy, its clusters are read back, and the loader
+       falls to 4.35 cycles per crossing.
+     - high
+     - Three staging slots per plane.
+     - ``workload`` run, with the snooped and read cluster counts
+   * - R6
+     - One reset alone leaves the request and acknowledge toggles unequal, so the core replays a write or the
+       slave invents one.
+     - high
+     - The handshake flops of both sides are cleared by either reset; a pending access ends with ERROR.
+     - ``reset_bus`` and ``reset_core`` runs, then a read of every register
+   * - R7
+     - With ``stub_ready`` low and one free stub FIFO entry, two fires a cycle apart both see room and the second
+       stub is lost; a lost marker stops the collector.
+     - medium
+     - A bank issues only while free entries exceed the items in its pipeline.
+     - ``stall`` run; crossing-order Murphi model
+   * - R8
+     - A fire rule of exactly three planes never fires a track whose first votes are the disjoint pairs 0011 and
+       1100.
+     - medium
+     - Base rule: three or more planes after the vote and fewer before.
+     - ``directed`` run
+   * - R9
+     - The list read reaches 5.44 ns (5.71 derated), the SRAM input hold is about 1.0 ns at a realistic clock
+       slew, and the fast SRAM view is at -55 C.
+     - low
+     - Figures corrected in the plan.
+     - placed and routed timing at both corners
+   * - S1
+     - A core reset in mid-traffic with the planes at different crossings leaves them misaligned for good, since
+       hit words carry no crossing number.
+     - high
+     - The receiver is reset with the block and restarts all four planes at the first word of the same crossing.
+     - ``reset_core`` run with the planes stopped at different crossings
+   * - S2
+     - ``hresetn`` falling just before a ``clk_core`` edge clears the core-side request inside the register
+       file's setup window, so a constant is written in part.
+     - high
+     - The other domain's reset is synchronized on assertion too and acts as a synchronous clear that arrives
+       before the cleared toggle; held address and data are not reset.
+     - ``reset_bus`` run, sweeping the assertion over a write; the zero-delay run shows only the handshake order
+   * - S3
+     - A write in the first cycle after ``hresetn`` is released completes its address phase while our
+       synchronizer still holds the slave in reset, and is answered OKAY but lost.
+     - high
+     - Address phases are captured by flops that the internal reset does not clear, and ``hreadyout`` stays low
+       until the slave can serve them.
+     - ``reset_bus`` run, accesses at the first and second edge after release
+   * - S4
+     - A stub's mask and count depend on the order of its votes, which depends on lane stalls.
+     - medium
+     - The specification gives mask and count after the firing vote and leaves the order free; the reference
+       model accepts every value that some order gives.
+     - every run's scoreboard
+   * - S5
+     - A column can open far more groups than the builder holds, and noise below the threshold could push out a
+       good cluster.
+     - medium
+     - Ten open groups with an exact join and drop rule, and the threshold applied before the eight-cluster
+       limit, the same in the reference model.
+     - ``directed`` run (the nine-groups column, a ninth cluster, a full table)
+
+Checked and found sound: macro area and core size, the bank stack height and channel tracks, pins on one long
+edge on Metal2 with Metal5 crossing the macros, two-deep forwarding, the 21-cycle latency, the insertion
+estimate of 2.2 to 2.6 ns, IR drop on the planned grid, and the size of the later rule change.

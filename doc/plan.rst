@@ -1,0 +1,186 @@
+Oviedo-TSB plan
+===============
+
+Oviedo-TSB builds track stubs for one spectrometer arm of a Roman-pot pixel trigger chip. Four pixel planes,
+two stations of two planes, send their hits. We cluster the hits of each plane, pair the clusters across every
+pair of planes into doublets, and let each doublet vote for a (slope, intercept) bin. A bin that collects votes
+from three planes fires a stub, and stubs leave in crossing order. The block is closed flat in IHP SG13G2 as one
+level, ``oviedo_tsb``, with 16 SRAM macros. What the block does at its ports and registers is in the interface
+document. This document says how it is built and why it is sized the way it is.
+
+Clocks, resets and modes
+------------------------
+
+============ ============== ========================= ===============================================
+Clock        Port           Frequency                 Notes
+============ ============== ========================= ===============================================
+``clk_core`` ``clk_core``   140.28 MHz (7.13 ns)      7/2 of the bunch-crossing clock, so a crossing
+                                                      lasts 3.5 cycles
+``hclk``     ``hclk``       40 MHz (25 ns)            AHB-Lite fabric, asynchronous to ``clk_core``
+============ ============== ========================= ===============================================
+
+``rst_core_n`` and ``hresetn`` are asserted asynchronously and released through a two-stage synchronizer in
+their own domain. The modes are ``func`` and ``shift``. In ``shift`` both clock pins run at 20 MHz (50 ns),
+``scan_en`` and ``test_mode`` are 1, the clock gates are forced open and ``test_mode`` bypasses the reset
+synchronizers. Timing is signed off at ``slow_1p08V_125C`` (setup and hold) and ``fast_1p32V_m40C`` (hold),
+with ``typ_1p20V_25C`` for power and clock slew, all with 5% OCV.
+
+The register file lives in ``clk_core``. Each AHB access becomes a request toggle into ``clk_core`` and an
+acknowledge toggle back, with ``hreadyout`` low in between. The address and write data are held in the
+``hclk`` domain while the request is open, so the core samples them only after the toggle has passed its
+synchronizer. The read data is held in the core domain in the same way.
+
+A reset of one domain alone must not leave the two toggles unequal, because the other side would replay or
+invent an access. So the handshake flops of both sides are cleared by either reset. The other domain's reset
+reaches each side through a synchronizer of its own, on assertion as well as release, and acts as a
+synchronous clear. The clear reaches the core side well before a toggle cleared in ``hclk`` can, so a core
+write in progress at an ``hresetn`` assertion either completes in that edge or never starts. An access
+pending at a core reset ends with ERROR.
+
+A master that drives a transfer in the first cycle after ``hresetn`` is released would otherwise be lost while
+our synchronizer still holds the slave in reset. The slave therefore captures every address phase in flops
+that the internal reset does not clear, and holds ``hreadyout`` low in the data phase until it is out of
+reset. Each reset must be held for 16 ``hclk`` cycles (400 ns, 56 ``clk_core`` cycles), which covers both
+synchronizers of both domains and one full handshake.
+
+Pipeline
+--------
+
+=================== ====== =============================================================================
+Unit                Copies Job
+=================== ====== =============================================================================
+cluster builder     4      takes one plane's hits, groups touching pixels in ten open groups, writes
+                           each kept cluster to its list
+cluster list        4      single-port 256x32 SRAM, 32 crossing slots of eight clusters
+crossing loader     1      per plane three staging slots of eight clusters; snoops the list write bus,
+                           reads back only what it missed
+pair scheduler      1      once a crossing is loaded on all planes, enumerates the cluster pairs of the six
+                           plane pairs, eight per cycle
+doublet lane        8      y window, two 11x12 multiplications, offsets, bin, bank and address
+vote crossbar       1      eight lane FIFOs to twelve banks, round-robin per bank, registered credits,
+                           end-of-crossing markers
+vote queue          24     one queue for even and one for odd crossings beside each bank
+vote bank           12     read, update and write back one bin per cycle, scrubber, fire decision, stub FIFO
+bank memory         12     two-port 256x16 SRAM, port A reads, port B writes
+stub collector      1      drains the bank stub FIFOs crossing by crossing onto the stub port
+AHB slave           1      ``hclk`` domain, one handshake per access
+register file       1      ``clk_core`` domain, constants, thresholds, counters
+=================== ====== =============================================================================
+
+The lane count sets the size and the throughput. Eight lanes are built. Seven would need 3.46 cycles per
+crossing before any bank conflict, against the 3.5 available, so eight is the floor.
+
+Lanes run out of step, because a vote that a busy bank refuses waits in its lane FIFO while the other lanes go
+on. A bank queue could then hold votes of crossings N and N + 1 interleaved, and a late vote of N would
+overwrite the N + 1 word of its bin. So each bank has one queue for even and one for odd crossings. A lane
+flags its last item of each crossing (an item without a vote where it has none). Once all eight lanes have
+passed crossing N, the crossbar writes marker N into the twelve queues of N's parity, and no lane may pass an
+item of crossing N + 2 before then. A bank drains the queue of crossing N up to its marker, passes the marker
+into its stub FIFO, and only then turns to the other queue. The collector moves to crossing N + 1 once all
+twelve banks have passed marker N.
+
+Bank pipeline
+-------------
+
+Port A reads the bin at the queue head in cycle 1. The read data is registered beside the macro in cycle 2.
+In cycle 3 the forwarding compare, the update and the fire decision run between that register and port B,
+which writes the new word at the end of the cycle. The macro has no collision logic, and a read and a write
+of one address at the same edge return undefined data. So a vote forwards from the two writes before it, and
+the scrubber's reads take the same path.
+
+A bank word holds a 9-bit crossing tag, the plane mask and a saturating count. A word whose tag is not the
+vote's crossing reads as empty, so no bin needs clearing between crossings. The scrubber walks the 256
+addresses and writes an empty word where the tag is 64 or more crossings old. A tag would match again after
+512 crossings, so a sweep must end within 448. The scrubber takes every marker's slot (a marker needs no read)
+and every idle cycle, so a sweep ends within 256 crossings at any load.
+
+A bank issues a read or passes a marker only while the free entries of its stub FIFO exceed the items already
+in its pipeline. Without the pipeline term two fires a cycle apart could both see the last free entry.
+
+The bank memories hold random words at power-up and after scan, and old words after a core reset. After
+``rst_core_n`` is released every bank writes an empty word to all 256 addresses through port B, and the hit
+ports stay not ready until that is done (256 cycles).
+
+Budgets
+-------
+
+Throughput. Six votes per cycle are needed: about 21 doublets per crossing at 3.5 cycles per crossing. With
+Poisson cluster counts of mean 1.87 per plane, each of the six plane pairs gives 1.87 x 1.87 = 3.5 doublets on
+average. Eight lanes issue eight doublets per cycle in whole beats, so a crossing of 21 doublets takes three
+beats, and the lanes carry 0.75 of a vote each per cycle on average. A bank carries half a vote and about 0.3
+markers per cycle. The lane FIFOs give the lanes room to run ahead of a busy bank. The workload run of the
+testbench measures the real figure.
+
+List ports. Each list has one port and 3.5 accesses per crossing. A crossing needs 1.87 cluster writes and
+1.87 reads per plane, 3.74 in all, which does not fit. The loader therefore takes clusters off the write bus
+whenever a staging slot is loading the crossing being written, and reads back only what it missed. A slot is
+held from its first capture to the last beat of its crossing, about eleven cycles, so with two slots the
+crossing after next would find both busy. Three slots keep up. The loader's reads win the port, so a plane
+that runs ahead after an overload is held back by its ready until the loader catches up.
+
+Latency from a crossing's last hit to its last stub, with no contention and 21 doublets:
+
+========================================================= =======
+Stage                                                     Cycles
+========================================================= =======
+input register, clustering, list write and capture        4
+scheduler and three beats of eight doublets               4
+lane (fetch, difference, two multiply stages, bin)        5
+lane FIFO, crossbar arbitration, outbound register        3
+queue, read, read register, update                        3
+collector and output register                             2
+total (limit 24)                                          21
+========================================================= =======
+
+SRAM timing. At the slow corner a read takes 5.07 to 5.44 ns from clock to data, up to 5.71 ns with the 5%
+derate. With 0.21 ns of uncertainty and about 0.1 ns of flop setup, that leaves about 1.1 ns in the 7.13 ns
+period for wire and clock skew, so every read port is captured by a register within about 50 um of its pins,
+with no logic in between. The SRAM inputs need 0.85 ns (banks) to 0.91 ns (lists) of hold at the slow corner at
+the fastest slews, about 1.0 ns at a 0.19 ns clock slew, and 0.34 ns at the fast corner, on about 600 pins. The
+hold repair meets that with delay cells, since those input paths have over 4 ns of setup slack. The SRAMs' fast
+Liberty is characterized at -55 C and the cells' at -40 C, so fast-corner SRAM figures are estimates.
+
+Clock. The tree has at most 3.0 ns of insertion and 0.6 ns of skew at every corner, counted over every
+register and SRAM clock pin. ``clk_core`` enters at the middle of the south edge, and a trunk takes it to the
+die centre before the tree fans out. The SRAM clock pins may arrive up to 0.3 ns before the registers, inside
+the skew limit.
+
+Floorplan
+---------
+
+The macros take 888,190 um2: twelve bank memories of 419.95 x 136.97 um and four lists of 416.64 x 118.78 um.
+The first estimate of the logic, 32,000 cells with scan flops, was about 670,000 um2, the third staging slot
+adds about 68,000, and tree, repair and hold cells add about 15%. At 52% utilization (cells and macros over
+the core) the core is then about 3.34 mm2, 2,240 x 1,490 um at 3:2. The outline is fixed at RTL freeze from
+the first full pass.
+
+Data flows from west to east. The four lists stand at the west edge in two pairs, pin edge facing pin edge
+across a channel that holds the two builders and the read registers. The hit pins of each plane sit at the
+mouth of its channel. The former (loader, scheduler and lanes) fills the middle, with the crossbar's outbound
+registers on its east side. The twelve banks stand in two columns of six in the east, rows paired pin edge to
+pin edge across three horizontal channels, and each channel holds the queues and bank logic of its four banks.
+The collector is a strip at the east edge fed by the channels' east ends, with the stub pins beside it. The
+AHB slave and the register file sit at the south edge below the former, with the bus, clock and scan pins.
+
+The SRAM pins are all on one long edge on Metal2, and Metal1 to Metal4 are blocked over the macros, so a
+channel carries pin escape as well as logic. Signals use Metal1 to Metal5. The supply grid is Metal1 rails,
+Metal5 horizontal straps and TopMetal1 vertical straps, and the TopMetal1 straps are the block's supply pins.
+The Metal5 straps cross each SRAM's Metal4 supply pins. There is no TopMetal2 in the block. The static drop
+is at most 2% on each rail.
+
+Scan and clock gating
+---------------------
+
+Scan uses muxed scan flops (``sg13g2_sdfrbp_1``) in eight chains. No chain mixes clocks, and none ends on a
+synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
+``scan_en`` or ``test_mode``. Synchronizers, clock gates and SRAMs are each behind a wrapper. Leaving test mode
+takes a reset of both domains, because scan leaves every register and memory in an unknown state.
+
+The later rule option
+---------------------
+
+Physics coordination is expected to approve a stricter stub rule after netlist freeze: a bank then fires only
+when the mask first holds all four planes. The control register keeps bit 0 free for it, the fire decision of
+each bank is one small piece of logic in its channel, and the floorplan leaves room beside the register file
+and in the bank channels for the change, which touches one flop, the register decode and read mux, and twelve
+fire decisions.
