@@ -1,0 +1,25 @@
+# Oviedo-TSB build: make help lists the targets
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG := signoff/oviedo_tsb.toml
+
+-include mk/sim.mk
+-include mk/model.mk
+-include mk/flow.mk
+
+.PHONY: help ci early signoff signoff-quick
+
+help:
+	@echo "make sim        testbench runs on the RTL (Verilator)"
+	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make synth      synthesis with scan flops"
+	@echo "make place      floorplan, power grid and placement"
+	@echo "make ci         what CI runs"
+	@echo "make signoff    every stage to GDS and the whole sign-off"
+
+# sign-off groups that need only the sources
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
+
+ci: signoff-quick place early check-floorplan
