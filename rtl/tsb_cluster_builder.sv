@@ -1,0 +1,378 @@
+// Cluster builder of one plane
+//
+// Hit words pass an input register (with a skid register behind the port, so that hit_ready comes from
+// flops) and then meet a table of ten open groups. Each cycle the table closes the lowest group that the
+// head pixel has left behind and, when at most one group had to close, takes the pixel in the same cycle
+// (join the lowest adjacent group, else open the lowest free entry, else drop it). A closed group goes
+// through a close register and a keep stage (charge threshold, then the eight-cluster limit) into a write
+// register that stores it in the plane's list once the loader leaves the port free.
+module tsb_cluster_builder
+  import tsb_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic            hit_valid,
+  input  hit_word_t       hit_data,
+  output logic            hit_ready,
+  input  logic            hold_hits,
+  input  logic [7:0]      threshold,
+
+  input  logic [5:0]      oldest_crossing,
+  input  logic            port_busy,
+
+  output logic            write_valid,
+  output logic            write_store,
+  output logic            write_end,
+  output logic [5:0]      write_crossing,
+  output logic [2:0]      write_index,
+  output cluster_t        write_cluster,
+
+  output logic            cluster_drop,
+  output logic            hit_drop
+);
+
+  typedef struct packed {
+    logic       last;
+    logic       empty;
+    logic [3:0] charge;
+    logic [8:0] column;
+    logic [7:0] row;
+  } pixel_t;
+
+  typedef struct packed {
+    logic [8:0] first_column;
+    logic [8:0] last_column;
+    logic [7:0] row_min;
+    logic [7:0] row_max;
+    logic [3:0] size;
+    logic [7:0] charge;
+  } group_summary_t;
+
+  // input register and skid register
+  pixel_t      head;
+  logic        head_valid;
+  pixel_t      skid;
+  logic        skid_valid;
+  logic        head_consume;
+  logic [5:0]  input_crossing;
+  logic [5:0]  lists_in_use;
+  logic        list_full;
+  logic        hit_accept;
+  pixel_t      hit_pixel;
+  logic        unused_spare;
+
+  assign hit_pixel.last = hit_data.last;
+  assign hit_pixel.empty = hit_data.empty;
+  assign hit_pixel.charge = hit_data.charge;
+  assign hit_pixel.column = hit_data.column;
+  assign hit_pixel.row = hit_data.row;
+  assign unused_spare = hit_data.spare;
+
+  assign lists_in_use = input_crossing - oldest_crossing;
+  assign list_full = lists_in_use >= 6'(LIST_SLOTS);
+  assign hit_ready = !skid_valid && !hold_hits && !list_full;
+  assign hit_accept = hit_valid && hit_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      input_crossing <= '0;
+    end else begin
+      if (hit_accept && hit_data.last) begin
+        input_crossing <= input_crossing + 6'd1;
+      end
+      if (!head_valid || head_consume) begin
+        head_valid <= skid_valid || hit_accept;
+        skid_valid <= 1'b0;
+      end else if (hit_accept) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_valid || head_consume) begin
+      if (skid_valid) begin
+        head <= skid;
+      end else begin
+        head <= hit_pixel;
+      end
+    end else if (hit_accept) begin
+      skid <= hit_pixel;
+    end
+  end
+
+  // group table
+  logic [OPEN_GROUPS-1:0]       group_open;
+  logic [OPEN_GROUPS-1:0][8:0]  group_first_column;
+  logic [OPEN_GROUPS-1:0][8:0]  group_last_column;
+  logic [OPEN_GROUPS-1:0][7:0]  group_span_low;
+  logic [OPEN_GROUPS-1:0][7:0]  group_span_high;
+  logic [OPEN_GROUPS-1:0]       group_has_previous;
+  logic [OPEN_GROUPS-1:0][7:0]  group_previous_low;
+  logic [OPEN_GROUPS-1:0][7:0]  group_previous_high;
+  logic [OPEN_GROUPS-1:0][7:0]  group_row_min;
+  logic [OPEN_GROUPS-1:0][7:0]  group_row_max;
+  logic [OPEN_GROUPS-1:0][3:0]  group_size;
+  logic [OPEN_GROUPS-1:0][7:0]  group_charge;
+  logic                         flush_pending;
+
+  // head word classes
+  logic head_pixel;
+  logic head_trailer;
+  logic head_filler;
+
+  assign head_pixel = head_valid && !head.empty;
+  assign head_trailer = head_valid && head.empty && head.last;
+  assign head_filler = head_valid && head.empty && !head.last;
+
+  // neighbourhood of the head pixel
+  logic [OPEN_GROUPS-1:0] same_column;
+  logic [OPEN_GROUPS-1:0] previous_column;
+  logic [OPEN_GROUPS-1:0] left_behind;
+  logic [OPEN_GROUPS-1:0] adjacent;
+  logic [OPEN_GROUPS-1:0] row_below_min;
+  logic [OPEN_GROUPS-1:0] row_above_max;
+  logic [9:0]             head_column;
+  logic [8:0]             head_row;
+
+  assign head_column = {1'b0, head.column};
+  assign head_row = {1'b0, head.row};
+
+  always_comb begin
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      logic [9:0] next_column;
+      logic [8:0] span_low;
+      logic [8:0] span_high;
+      logic [8:0] previous_low;
+      logic [8:0] previous_high;
+      logic       touch_same;
+      logic       touch_previous_span;
+      logic       touch_last_span;
+      next_column = {1'b0, group_last_column[i]} + 10'd1;
+      span_low = {1'b0, group_span_low[i]};
+      span_high = {1'b0, group_span_high[i]};
+      previous_low = {1'b0, group_previous_low[i]};
+      previous_high = {1'b0, group_previous_high[i]};
+      same_column[i] = group_last_column[i] == head.column;
+      previous_column[i] = next_column == head_column;
+      left_behind[i] = next_column < head_column;
+      touch_same = head_row <= span_high + 9'd1;
+      touch_previous_span = group_has_previous[i] && head_row + 9'd1 >= previous_low && head_row <= previous_high + 9'd1;
+      touch_last_span = head_row + 9'd1 >= span_low && head_row <= span_high + 9'd1;
+      adjacent[i] = group_open[i] && !flush_pending && ((same_column[i] && (touch_same || touch_previous_span)) || (previous_column[i] && touch_last_span));
+      row_below_min[i] = head.row < group_row_min[i];
+      row_above_max[i] = head.row > group_row_max[i];
+    end
+  end
+
+  // closing choice
+  logic                         close_all;
+  logic [OPEN_GROUPS-1:0]       closing;
+  logic [OPEN_GROUPS-1:0]       close_select;
+  logic                         close_any;
+  logic                         close_single;
+  logic                         close_ready;
+  logic                         step_done;
+  logic                         close_fire;
+  logic                         end_fire;
+
+  assign close_all = flush_pending || head_trailer;
+  assign closing = group_open & (close_all ? {OPEN_GROUPS{1'b1}} : (head_pixel ? left_behind : '0));
+  assign close_select = closing & (~closing + 1'b1);
+  assign close_any = |closing;
+  assign close_single = (closing & (closing - 1'b1)) == '0;
+  assign step_done = close_single && (!(close_any || close_all) || close_ready);
+  assign close_fire = close_any && close_ready;
+  assign end_fire = close_all && step_done;
+
+  // pixel placement
+  logic                         pixel_take;
+  logic [OPEN_GROUPS-1:0]       free_entry;
+  logic [OPEN_GROUPS-1:0]       join_select;
+  logic [OPEN_GROUPS-1:0]       open_select;
+  logic                         pixel_joins;
+  logic                         pixel_opens;
+
+  assign pixel_take = head_pixel && step_done;
+  assign free_entry = ~group_open | (close_fire ? close_select : '0);
+  assign join_select = adjacent & (~adjacent + 1'b1);
+  assign open_select = free_entry & (~free_entry + 1'b1);
+  assign pixel_joins = pixel_take && (|adjacent);
+  assign pixel_opens = pixel_take && !(|adjacent) && (|free_entry);
+  assign hit_drop = pixel_take && !(|adjacent) && !(|free_entry);
+
+  // a trailer is taken once its own crossing is flushed; a filler word carries nothing
+  assign head_consume = pixel_take || head_filler || (head_trailer && !flush_pending && step_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_open <= '0;
+      flush_pending <= 1'b0;
+    end else begin
+      if (close_fire) begin
+        group_open <= group_open & ~close_select;
+      end
+      if (pixel_opens) begin
+        group_open <= (group_open & ~(close_fire ? close_select : '0)) | open_select;
+      end
+      if (end_fire) begin
+        flush_pending <= 1'b0;
+      end
+      if (pixel_take && head.last) begin
+        flush_pending <= 1'b1;
+      end
+    end
+  end
+
+  // table entries
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      if (pixel_opens && open_select[i]) begin
+        group_first_column[i] <= head.column;
+        group_last_column[i] <= head.column;
+        group_span_low[i] <= head.row;
+        group_span_high[i] <= head.row;
+        group_has_previous[i] <= 1'b0;
+        group_row_min[i] <= head.row;
+        group_row_max[i] <= head.row;
+        group_size[i] <= 4'd1;
+        group_charge[i] <= {4'd0, head.charge};
+      end else if (pixel_joins && join_select[i]) begin
+        if (!same_column[i]) begin
+          group_last_column[i] <= head.column;
+          group_previous_low[i] <= group_span_low[i];
+          group_previous_high[i] <= group_span_high[i];
+          group_has_previous[i] <= 1'b1;
+          group_span_low[i] <= head.row;
+        end
+        group_span_high[i] <= head.row;
+        if (row_below_min[i]) begin
+          group_row_min[i] <= head.row;
+        end
+        if (row_above_max[i]) begin
+          group_row_max[i] <= head.row;
+        end
+        if (group_size[i] != 4'd15) begin
+          group_size[i] <= group_size[i] + 4'd1;
+        end
+        group_charge[i] <= saturate_charge(group_charge[i], head.charge);
+      end
+    end
+  end
+
+  function automatic logic [7:0] saturate_charge(logic [7:0] sum, logic [3:0] charge);
+    logic [8:0] wide;
+    wide = {1'b0, sum} + {5'd0, charge};
+    return wide[8] ? 8'hFF : wide[7:0];
+  endfunction
+
+  // close register
+  group_summary_t close_group;
+  logic           close_valid;
+  logic           close_has_group;
+  logic           close_end;
+  group_summary_t selected_group;
+  logic           keep_ready;
+
+  always_comb begin
+    selected_group = '0;
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      if (close_select[i]) begin
+        selected_group.first_column = group_first_column[i];
+        selected_group.last_column = group_last_column[i];
+        selected_group.row_min = group_row_min[i];
+        selected_group.row_max = group_row_max[i];
+        selected_group.size = group_size[i];
+        selected_group.charge = group_charge[i];
+      end
+    end
+  end
+
+  assign close_ready = !close_valid || keep_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+      close_has_group <= 1'b0;
+      close_end <= 1'b0;
+    end else if (close_ready) begin
+      close_valid <= close_fire || end_fire;
+      close_has_group <= close_fire;
+      close_end <= end_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_ready && close_fire) begin
+      close_group <= selected_group;
+    end
+  end
+
+  // keep decision and write register
+  logic        store_valid;
+  logic        store_cluster;
+  logic        store_end;
+  logic [5:0]  store_crossing;
+  logic [2:0]  store_index;
+  cluster_t    store_data;
+  logic [3:0]  kept_count;
+  logic [5:0]  build_crossing;
+  logic        store_ready;
+  logic        keep_move;
+  logic        above_threshold;
+  logic        keep_cluster;
+
+  assign store_ready = !store_valid || !port_busy;
+  assign keep_ready = store_ready;
+  assign keep_move = close_valid && keep_ready;
+  assign above_threshold = close_has_group && close_group.charge >= threshold;
+  assign keep_cluster = above_threshold && !kept_count[3];
+  assign cluster_drop = keep_move && above_threshold && kept_count[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+      store_cluster <= 1'b0;
+      store_end <= 1'b0;
+      kept_count <= '0;
+      build_crossing <= '0;
+    end else begin
+      if (store_ready) begin
+        store_valid <= keep_move && (keep_cluster || close_end);
+        store_cluster <= keep_move && keep_cluster;
+        store_end <= keep_move && close_end;
+      end
+      if (keep_move) begin
+        if (close_end) begin
+          kept_count <= '0;
+          build_crossing <= build_crossing + 6'd1;
+        end else if (keep_cluster) begin
+          kept_count <= kept_count + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_move) begin
+      store_crossing <= build_crossing;
+      store_index <= kept_count[2:0];
+      store_data.x <= {1'b0, close_group.first_column} + {1'b0, close_group.last_column};
+      store_data.y <= {1'b0, close_group.row_min} + {1'b0, close_group.row_max};
+      store_data.size <= close_group.size;
+      store_data.charge <= close_group.charge;
+    end
+  end
+
+  // list write bus
+  assign write_valid = store_valid && !port_busy;
+  assign write_store = store_cluster;
+  assign write_end = store_end;
+  assign write_crossing = store_crossing;
+  assign write_index = store_index;
+  assign write_cluster = store_data;
+
+endmodule

@@ -1,0 +1,232 @@
+// Doublet lane
+//
+// Five stages turn a (pair, a, b) command into a lane item: fetch of both cluster positions, differences,
+// y-window cut and the two products split into 6-bit halves of each constant, slope and intercept sums,
+// and the bin with its bank and address. A doublet that casts no vote leaves the lane only when it carries
+// the crossing's last flag; otherwise its credit goes straight back to the scheduler.
+module tsb_doublet_lane
+  import tsb_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  input  logic                             command_valid,
+  input  logic                             command_vote,
+  input  logic                             command_last,
+  input  logic [2:0]                       command_pair,
+  input  logic [2:0]                       command_lower,
+  input  logic [2:0]                       command_upper,
+  input  logic [NUM_PLANES-1:0][7:0][18:0] fetch_position,
+  input  pair_config_t [NUM_PAIRS-1:0]     pair_config,
+  input  logic [TAG_BITS-1:0]              item_tag,
+
+  output logic                             item_valid,
+  output lane_item_t                       item,
+  output logic                             credit_return
+);
+
+  // fetch
+  logic        fetch_valid;
+  logic        fetch_vote;
+  logic        fetch_last;
+  logic [2:0]  fetch_pair;
+  logic [9:0]  fetch_lower_x;
+  logic [8:0]  fetch_lower_y;
+  logic [9:0]  fetch_upper_x;
+  logic [8:0]  fetch_upper_y;
+  logic [18:0] lower_position;
+  logic [18:0] upper_position;
+
+  always_comb begin
+    case (command_pair)
+      3'd0, 3'd1, 3'd2: lower_position = fetch_position[0][command_lower];
+      3'd3, 3'd4: lower_position = fetch_position[1][command_lower];
+      default: lower_position = fetch_position[2][command_lower];
+    endcase
+    case (command_pair)
+      3'd0: upper_position = fetch_position[1][command_upper];
+      3'd1, 3'd3: upper_position = fetch_position[2][command_upper];
+      default: upper_position = fetch_position[3][command_upper];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= command_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_vote <= command_vote;
+    fetch_last <= command_last;
+    fetch_pair <= command_pair;
+    fetch_lower_x <= lower_position[18:9];
+    fetch_lower_y <= lower_position[8:0];
+    fetch_upper_x <= upper_position[18:9];
+    fetch_upper_y <= upper_position[8:0];
+  end
+
+  // differences
+  logic        difference_valid;
+  logic        difference_vote;
+  logic        difference_last;
+  logic [2:0]  difference_pair;
+  logic [10:0] dx;
+  logic [9:0]  dy;
+  logic [9:0]  difference_x;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_valid <= 1'b0;
+    end else begin
+      difference_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    difference_vote <= fetch_vote;
+    difference_last <= fetch_last;
+    difference_pair <= fetch_pair;
+    dx <= {1'b0, fetch_upper_x} - {1'b0, fetch_lower_x};
+    dy <= {1'b0, fetch_upper_y} - {1'b0, fetch_lower_y};
+    difference_x <= fetch_lower_x;
+  end
+
+  // window cut and partial products
+  logic [11:0]  slope_k;
+  logic [11:0]  intercept_k;
+  logic [9:0]   window_low;
+  logic [9:0]   window_high;
+  logic         in_window;
+  logic         product_valid;
+  logic         product_vote;
+  logic         product_last;
+  logic [2:0]   product_pair;
+  logic [9:0]   product_x;
+  logic signed [16:0] slope_low;
+  logic signed [16:0] slope_high;
+  logic signed [16:0] intercept_low;
+  logic signed [16:0] intercept_high;
+
+  assign slope_k = pair_config[difference_pair].slope_k;
+  assign intercept_k = pair_config[difference_pair].icpt_k;
+  assign window_low = pair_config[difference_pair].ywin_lo;
+  assign window_high = pair_config[difference_pair].ywin_hi;
+  assign in_window = $signed(dy) >= $signed(window_low) && $signed(dy) <= $signed(window_high);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= difference_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_vote <= difference_vote && in_window;
+    product_last <= difference_last;
+    product_pair <= difference_pair;
+    product_x <= difference_x;
+    slope_low <= 17'($signed(dx) * $signed({1'b0, slope_k[5:0]}));
+    slope_high <= 17'($signed(dx) * $signed(slope_k[11:6]));
+    intercept_low <= 17'($signed(dx) * $signed({1'b0, intercept_k[5:0]}));
+    intercept_high <= 17'($signed(dx) * $signed(intercept_k[11:6]));
+  end
+
+  // slope and intercept
+  logic [23:0]  slope_offset;
+  logic [23:0]  intercept_offset;
+  logic         sum_valid;
+  logic         sum_vote;
+  logic         sum_last;
+  logic [2:0]   sum_pair;
+  logic signed [24:0] slope;
+  logic signed [24:0] intercept;
+  logic [14:0]  slope_bin;
+  logic [11:0]  intercept_bin;
+
+  assign slope_offset = pair_config[product_pair].slope_offset;
+  assign intercept_offset = pair_config[product_pair].icpt_offset;
+  assign slope = 25'(slope_high <<< 6) + 25'(slope_low) + 25'($signed(slope_offset));
+  assign intercept = 25'(intercept_high <<< 6) + 25'(intercept_low) + {5'd0, product_x, 10'd0} + 25'($signed(intercept_offset));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_vote <= product_vote;
+    sum_last <= product_last;
+    sum_pair <= product_pair;
+    slope_bin <= 15'(slope >>> 10);
+    intercept_bin <= 12'(intercept >>> 13);
+  end
+
+  // bin, bank and address; bin div 12 is 5 * sbin + (sbin + ibin[5:2]) div 3
+  logic       bin_ok;
+  logic       vote;
+  logic [5:0] column_sum;
+  logic [4:0] column_third;
+  logic [1:0] column_rest;
+  logic [7:0] address;
+  logic [3:0] bank;
+  logic [3:0] mask;
+
+  assign bin_ok = slope_bin[14:6] == 9'd0 && slope_bin[5:0] <= 6'd47 && intercept_bin[11:6] == 6'd0;
+  assign vote = sum_vote && bin_ok;
+  assign column_sum = slope_bin[5:0] + {2'd0, intercept_bin[5:2]};
+  assign column_third = 5'(column_sum / 6'd3);
+  assign column_rest = 2'(column_sum % 6'd3);
+  assign address = {slope_bin[5:0], 2'd0} + {2'd0, slope_bin[5:0]} + {3'd0, column_third};
+  assign bank = {column_rest, intercept_bin[1:0]};
+
+  always_comb begin
+    case (sum_pair)
+      3'd0: mask = 4'b0011;
+      3'd1: mask = 4'b0101;
+      3'd2: mask = 4'b1001;
+      3'd3: mask = 4'b0110;
+      3'd4: mask = 4'b1010;
+      default: mask = 4'b1100;
+    endcase
+  end
+
+  // item register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      item_valid <= sum_valid && (vote || sum_last);
+      credit_return <= sum_valid && !vote && !sum_last;
+    end
+  end
+
+  logic       item_last;
+  logic       item_vote;
+  logic [3:0] item_bank;
+  logic [7:0] item_address;
+  logic [3:0] item_mask;
+
+  always_ff @(posedge clk) begin
+    item_last <= sum_last;
+    item_vote <= vote;
+    item_bank <= bank;
+    item_address <= address;
+    item_mask <= mask;
+  end
+
+  assign item.last = item_last;
+  assign item.vote = item_vote;
+  assign item.bank = item_bank;
+  assign item.addr = item_address;
+  assign item.mask = item_mask;
+  assign item.tag = item_tag;
+
+endmodule

@@ -1,0 +1,285 @@
+// Pair scheduler
+//
+// Once a crossing is complete on all four planes, a size stage registers the doublet count of each plane
+// pair, and the issue stage turns them into start indices. The doublets of the six pairs form one sequence
+// in pair order, and beat m gives doublet 8m + l to lane l, so every lane keeps its own (a, b) position and
+// only steps it by eight or, on entering a pair, splits its small offset into (a, b). The final beat carries
+// the last flag on every lane and releases the crossing, and a beat goes out only when every lane that gets
+// an item holds a credit.
+module tsb_pair_scheduler
+  import tsb_pkg::*;
+#(
+  parameter int LANE_STAGES = 5
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  input  logic [2:0]                       crossing_complete,
+  input  logic [NUM_PLANES-1:0][2:0][3:0]  slot_count,
+  output logic [5:0]                       oldest_crossing,
+  output logic [1:0]                       head_slot,
+  output logic                             release_head,
+
+  input  logic [NUM_LANES-1:0]             lane_credit,
+  input  logic [NUM_LANES-1:0]             credit_return,
+
+  output logic [NUM_LANES-1:0]             command_valid,
+  output logic [NUM_LANES-1:0]             command_vote,
+  output logic                             command_last,
+  output logic [NUM_LANES-1:0][2:0]        command_pair,
+  output logic [NUM_LANES-1:0][2:0]        command_lower,
+  output logic [NUM_LANES-1:0][2:0]        command_upper,
+  output logic [1:0]                       fetch_slot,
+  output logic [TAG_BITS-1:0]              item_tag
+);
+
+  function automatic logic [1:0] ring_slot(logic [1:0] head, logic [1:0] offset);
+    logic [2:0] sum;
+    sum = {1'b0, head} + {1'b0, offset};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  // lower and upper plane of each pair
+  function automatic logic [1:0] lower_plane(int pair);
+    return (pair < 3) ? 2'd0 : ((pair < 5) ? 2'd1 : 2'd2);
+  endfunction
+
+  function automatic logic [1:0] upper_plane(int pair);
+    return (pair == 0) ? 2'd1 : (((pair == 1) || (pair == 3)) ? 2'd2 : 2'd3);
+  endfunction
+
+  // offset below eight split into (a, b) for a row length of radix
+  function automatic logic [5:0] split_offset(logic [2:0] offset, logic [3:0] radix);
+    if (radix == 4'd0) begin
+      return 6'd0;
+    end
+    return {3'({1'b0, offset} / radix), 3'({1'b0, offset} % radix)};
+  endfunction
+
+  // (a, b) moved on by eight doublets
+  function automatic logic [5:0] step_position(logic [2:0] row, logic [2:0] column, logic [3:0] radix);
+    logic [3:0] moved;
+    if (radix == 4'd0) begin
+      return 6'd0;
+    end
+    moved = {1'b0, column} + 4'd8;
+    return {3'(row + 3'(moved / radix)), 3'(moved % radix)};
+  endfunction
+
+  // crossing ring
+  logic [TAG_BITS-1:0] crossing;
+  logic [1:0]          head;
+  logic                beat_fire;
+  logic                beat_final;
+
+  assign release_head = beat_fire && beat_final;
+  assign oldest_crossing = crossing[5:0];
+  assign head_slot = head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing <= '0;
+      head <= '0;
+    end else if (release_head) begin
+      crossing <= crossing + 1'b1;
+      head <= ring_slot(head, 2'd1);
+    end
+  end
+
+  // size stage
+  logic                 sized_valid;
+  logic [1:0]           sized_slot;
+  logic [5:0][6:0]      sized_size;
+  logic [3:1][3:0]      sized_count;
+  logic                 issue_valid;
+  logic                 issue_load;
+  logic [1:0]           candidate_offset;
+  logic [1:0]           candidate_slot;
+  logic                 candidate_ready;
+  logic                 sized_load;
+
+  assign candidate_offset = {1'b0, issue_valid} + {1'b0, sized_valid};
+  assign candidate_slot = ring_slot(head, candidate_offset);
+  assign candidate_ready = crossing_complete[candidate_slot];
+  assign issue_load = sized_valid && (!issue_valid || release_head);
+  assign sized_load = candidate_ready && (!sized_valid || issue_load);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sized_valid <= 1'b0;
+    end else if (sized_load) begin
+      sized_valid <= 1'b1;
+    end else if (issue_load) begin
+      sized_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sized_load) begin
+      sized_slot <= candidate_slot;
+      for (int k = 0; k < NUM_PAIRS; k++) begin
+        sized_size[k] <= 7'(slot_count[lower_plane(k)][candidate_slot] * slot_count[upper_plane(k)][candidate_slot]);
+      end
+      for (int p = 1; p < NUM_PLANES; p++) begin
+        sized_count[p] <= slot_count[p][candidate_slot];
+      end
+    end
+  end
+
+  // issue stage
+  logic [6:1][8:0]  pair_end;
+  logic [8:0]       load_end_two;
+  logic [8:0]       load_end_four;
+  logic [1:0]       issue_slot;
+  logic [3:1][3:0]  issue_count;
+  logic [5:0]       beat;
+  logic [5:0]       final_beat;
+  logic [8:0]       load_total;
+
+  assign load_end_two = 9'(sized_size[0]) + 9'(sized_size[1]);
+  assign load_end_four = load_end_two + 9'(sized_size[2]) + 9'(sized_size[3]);
+  assign load_total = load_end_four + 9'(sized_size[4]) + 9'(sized_size[5]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      beat <= '0;
+    end else begin
+      if (issue_load) begin
+        issue_valid <= 1'b1;
+        beat <= '0;
+      end else if (release_head) begin
+        issue_valid <= 1'b0;
+      end else if (beat_fire) begin
+        beat <= beat + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      issue_slot <= sized_slot;
+      issue_count <= sized_count;
+      pair_end[1] <= 9'(sized_size[0]);
+      pair_end[2] <= load_end_two;
+      pair_end[3] <= load_end_two + 9'(sized_size[2]);
+      pair_end[4] <= load_end_four;
+      pair_end[5] <= load_end_four + 9'(sized_size[4]);
+      pair_end[6] <= load_total;
+      final_beat <= (load_total == 9'd0) ? 6'd0 : 6'((load_total - 9'd1) >> 3);
+    end
+  end
+
+  assign beat_final = beat == final_beat;
+
+  // lane assignment of the beat
+  logic [NUM_LANES-1:0][6:1] passed;
+  logic [NUM_LANES-1:0]      in_range;
+  logic [NUM_LANES-1:0][2:0] lane_pair;
+  logic [NUM_LANES-1:0][2:0] next_lower;
+  logic [NUM_LANES-1:0][2:0] next_upper;
+  logic [NUM_LANES-1:0][2:0] held_pair;
+  logic [NUM_LANES-1:0][2:0] held_lower;
+  logic [NUM_LANES-1:0][2:0] held_upper;
+  logic [NUM_LANES-1:0]      needs_item;
+  logic [NUM_LANES-1:0][3:0] credit;
+  logic [NUM_LANES-1:0]      credit_ok;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      logic [2:0] pair_count;
+      logic [2:0] start_low;
+      logic [3:0] radix;
+      logic [5:0] split;
+      logic [5:0] stepped;
+      for (int j = 1; j <= NUM_PAIRS; j++) begin
+        passed[l][j] = (pair_end[j][8:3] < beat) || (pair_end[j][8:3] == beat && pair_end[j][2:0] <= 3'(l));
+      end
+      in_range[l] = !passed[l][6];
+      pair_count = 3'd0;
+      for (int j = 1; j < NUM_PAIRS; j++) begin
+        pair_count = pair_count + {2'd0, passed[l][j]};
+      end
+      lane_pair[l] = pair_count;
+      start_low = 3'd0;
+      radix = 4'd0;
+      for (int k = 0; k < NUM_PAIRS; k++) begin
+        if (pair_count == 3'(k)) begin
+          start_low = (k == 0) ? 3'd0 : pair_end[k][2:0];
+          radix = issue_count[upper_plane(k)];
+        end
+      end
+      split = split_offset(3'(l) - start_low, radix);
+      stepped = step_position(held_lower[l], held_upper[l], radix);
+      if (beat == 6'd0 || pair_count != held_pair[l]) begin
+        next_lower[l] = split[5:3];
+        next_upper[l] = split[2:0];
+      end else begin
+        next_lower[l] = stepped[5:3];
+        next_upper[l] = stepped[2:0];
+      end
+      needs_item[l] = in_range[l] || beat_final;
+      credit_ok[l] = !needs_item[l] || credit[l] != 4'd0;
+    end
+  end
+
+  assign beat_fire = issue_valid && (&credit_ok);
+
+  always_ff @(posedge clk) begin
+    if (beat_fire) begin
+      held_pair <= lane_pair;
+      held_lower <= next_lower;
+      held_upper <= next_upper;
+    end
+  end
+
+  // credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        credit[l] <= 4'(LANE_CREDITS);
+      end
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        credit[l] <= credit[l] - {3'd0, beat_fire && needs_item[l]} + {3'd0, lane_credit[l]} + {3'd0, credit_return[l]};
+      end
+    end
+  end
+
+  // command registers
+  logic [TAG_BITS-1:0]                  command_tag;
+  logic [LANE_STAGES-1:0][TAG_BITS-1:0] tag_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_valid <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        command_valid[l] <= beat_fire && needs_item[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_fire) begin
+      command_vote <= in_range;
+      command_last <= beat_final;
+      command_pair <= lane_pair;
+      command_lower <= next_lower;
+      command_upper <= next_upper;
+      fetch_slot <= issue_slot;
+      command_tag <= crossing;
+    end
+  end
+
+  // tag beside the lanes, which all run in step
+  always_ff @(posedge clk) begin
+    tag_delay[0] <= command_tag;
+    for (int s = 1; s < LANE_STAGES; s++) begin
+      tag_delay[s] <= tag_delay[s - 1];
+    end
+  end
+
+  assign item_tag = tag_delay[LANE_STAGES-1];
+
+endmodule
