@@ -1,0 +1,334 @@
+// Vote bank: one 256-word memory slice of the bins, its two parity queues and its stub FIFO.
+// A vote reads its bin on port A, the data is registered beside the macro, and in the third cycle the
+// word is forwarded from the two writes before, updated, checked by the fire rule and written on port B.
+// The scrubber reads one address in every cycle without a vote (markers included) and empties words 64 or
+// more crossings old. After reset every word is written empty once before the first vote is taken.
+module tsb_vote_bank #(
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 clock_gate_test,
+  // votes and markers from the crossbar
+  input  tsb_pkg::vote_t [tsb_pkg::NUM_LANES-1:0] lane_vote,
+  input  logic [1:0]           slot_valid,
+  input  logic [1:0][2:0]      slot_lane,
+  input  logic                 marker_valid,
+  input  tsb_pkg::vote_t       marker_vote,
+  output logic [1:0]           queue_credit,
+  // stub FIFO head to the collector
+  output logic                 stub_valid,
+  output logic                 stub_marker,
+  output logic [7:0]           stub_addr,
+  output logic [3:0]           stub_mask,
+  output logic [2:0]           stub_count,
+  input  logic                 stub_pop,
+  output logic                 clear_done
+);
+
+  import tsb_pkg::*;
+
+  localparam int STUB_DEPTH = 4;
+  localparam int LAST_ADDR = BANK_WORDS - 1;
+  localparam logic [TAG_BITS-1:0] SCRUB_AGE = TAG_BITS'(64);
+
+  // votes of our two crossbar slots
+  vote_t [1:0] slot_vote;
+
+  assign slot_vote[0] = lane_vote[slot_lane[0]];
+  assign slot_vote[1] = lane_vote[slot_lane[1]];
+
+  // parity queues
+  logic [1:0]  queue_valid;
+  vote_t [1:0] queue_head;
+  logic [1:0]  queue_pop;
+
+  tsb_vote_queue #(
+    .DEPTH (QUEUE_DEPTH),
+    .PARITY(1'b0)
+  ) u_even_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clock_gate_test(clock_gate_test),
+    .slot_valid     (slot_valid),
+    .slot_vote      (slot_vote),
+    .marker_valid   (marker_valid),
+    .marker_vote    (marker_vote),
+    .pop            (queue_pop[0]),
+    .head_valid     (queue_valid[0]),
+    .head           (queue_head[0]),
+    .credit         (queue_credit[0])
+  );
+
+  tsb_vote_queue #(
+    .DEPTH (QUEUE_DEPTH),
+    .PARITY(1'b1)
+  ) u_odd_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clock_gate_test(clock_gate_test),
+    .slot_valid     (slot_valid),
+    .slot_vote      (slot_vote),
+    .marker_valid   (marker_valid),
+    .marker_vote    (marker_vote),
+    .pop            (queue_pop[1]),
+    .head_valid     (queue_valid[1]),
+    .head           (queue_head[1]),
+    .credit         (queue_credit[1])
+  );
+
+  // state
+  logic                clearing;
+  logic [7:0]          scrub_addr;
+  logic [TAG_BITS-1:0] crossing;
+  logic [2:0]          stub_fill;
+
+  logic       read_vote;
+  logic       read_scrub;
+  logic       read_marker;
+  logic [7:0] read_addr;
+  logic [3:0] read_mask;
+  logic [TAG_BITS-1:0] read_tag;
+
+  logic       update_vote;
+  logic       update_scrub;
+  logic       update_marker;
+  logic [7:0] update_addr;
+  logic [3:0] update_mask;
+  logic [TAG_BITS-1:0] update_tag;
+
+  // issue (cycle 1)
+  vote_t      head;
+  logic       head_valid;
+  logic [1:0] pipeline_items;
+  logic       stub_room;
+  logic       issue_vote;
+  logic       issue_marker;
+  logic       issue_scrub;
+  logic       memory_read;
+  logic [7:0] memory_read_addr;
+
+  // Words are tagged with our own crossing count, which equals the tag of every vote we take (checked
+  // below), so the queues' tag bits above the parity serve only that check.
+  assign head = queue_head[crossing[0]];
+  assign head_valid = queue_valid[crossing[0]];
+
+  // R7: count every vote and marker still in flight, since each may push one entry
+  assign pipeline_items = {1'b0, read_vote || read_marker} + {1'b0, update_vote || update_marker};
+  assign stub_room = (3'(STUB_DEPTH) - stub_fill) > {1'b0, pipeline_items};
+
+  assign issue_vote = !clearing && head_valid && !head.marker && stub_room;
+  assign issue_marker = !clearing && head_valid && head.marker && stub_room;
+  assign issue_scrub = !clearing && !issue_vote;
+
+  assign queue_pop[0] = (issue_vote || issue_marker) && !crossing[0];
+  assign queue_pop[1] = (issue_vote || issue_marker) && crossing[0];
+
+  assign memory_read = issue_vote || issue_scrub;
+  assign memory_read_addr = issue_vote ? head.addr : scrub_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      scrub_addr <= 8'd0;
+      crossing <= '0;
+    end else begin
+      if (clearing && (scrub_addr == 8'(LAST_ADDR))) begin
+        clearing <= 1'b0;
+      end
+      if (clearing || issue_scrub) begin
+        scrub_addr <= scrub_addr + 8'd1;
+      end
+      if (issue_marker) begin
+        crossing <= crossing + 1'b1;
+      end
+    end
+  end
+
+  assign clear_done = !clearing;
+
+  // read stage (cycle 2)
+  logic [15:0] memory_read_data;
+  bank_word_t  read_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_vote <= 1'b0;
+      read_scrub <= 1'b0;
+      read_marker <= 1'b0;
+    end else begin
+      read_vote <= issue_vote;
+      read_scrub <= issue_scrub;
+      read_marker <= issue_marker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= memory_read_addr;
+    read_mask <= head.mask;
+    read_tag <= crossing;
+  end
+
+  // read register beside the macro, nothing in front of it
+  always_ff @(posedge clk) begin
+    read_word <= memory_read_data;
+  end
+
+  // update stage (cycle 3)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_vote <= 1'b0;
+      update_scrub <= 1'b0;
+      update_marker <= 1'b0;
+    end else begin
+      update_vote <= read_vote;
+      update_scrub <= read_scrub;
+      update_marker <= read_marker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_addr <= read_addr;
+    update_mask <= read_mask;
+    update_tag <= read_tag;
+  end
+
+  // forwarding from the last two writes
+  logic       last_write_valid;
+  logic [7:0] last_write_addr;
+  bank_word_t last_write_word;
+  logic       prior_write_valid;
+  logic [7:0] prior_write_addr;
+  bank_word_t prior_write_word;
+  bank_word_t stored_word;
+
+  always_comb begin
+    if (last_write_valid && (last_write_addr == update_addr)) begin
+      stored_word = last_write_word;
+    end else if (prior_write_valid && (prior_write_addr == update_addr)) begin
+      stored_word = prior_write_word;
+    end else begin
+      stored_word = read_word;
+    end
+  end
+
+  // vote update
+  logic [3:0] old_mask;
+  logic [2:0] old_count;
+  bank_word_t new_word;
+  logic       fire;
+
+  always_comb begin
+    if (stored_word.tag == update_tag) begin
+      old_mask = stored_word.mask;
+      old_count = stored_word.count;
+    end else begin
+      old_mask = 4'd0;
+      old_count = 3'd0;
+    end
+    new_word.tag = update_tag;
+    new_word.mask = old_mask | update_mask;
+    if (old_count == 3'd7) begin
+      new_word.count = 3'd7;
+    end else begin
+      new_word.count = old_count + 3'd1;
+    end
+  end
+
+  tsb_fire_rule u_fire_rule (
+    .old_mask(old_mask),
+    .new_mask(new_word.mask),
+    .fire    (fire)
+  );
+
+  // scrub check
+  logic [TAG_BITS-1:0] word_age;
+  logic                stale;
+
+  assign word_age = update_tag - stored_word.tag;
+  assign stale = (word_age >= SCRUB_AGE) && (stored_word.mask != 4'd0);
+
+  // write port
+  logic        memory_write;
+  logic [7:0]  memory_write_addr;
+  bank_word_t  memory_write_word;
+
+  assign memory_write = clearing || update_vote || (update_scrub && stale);
+  assign memory_write_addr = clearing ? scrub_addr : update_addr;
+  assign memory_write_word = update_vote ? new_word : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_write_valid <= 1'b0;
+      prior_write_valid <= 1'b0;
+    end else begin
+      last_write_valid <= memory_write;
+      prior_write_valid <= last_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_write_addr <= memory_write_addr;
+    last_write_word <= memory_write_word;
+    prior_write_addr <= last_write_addr;
+    prior_write_word <= last_write_word;
+  end
+
+  tsb_bank_memory u_memory (
+    .clk         (clk),
+    .read_enable (memory_read),
+    .read_addr   (memory_read_addr),
+    .read_data   (memory_read_data),
+    .write_enable(memory_write),
+    .write_addr  (memory_write_addr),
+    .write_data  (memory_write_word)
+  );
+
+  // stub FIFO, stubs and markers in crossing order
+  logic [15:0] stub_push_data;
+  logic [15:0] stub_head_data;
+
+  assign stub_push_data = {update_marker, update_addr, new_word.mask, new_word.count};
+
+  tsb_fifo #(
+    .WIDTH(16),
+    .DEPTH(STUB_DEPTH)
+  ) u_stub_fifo (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clock_gate_test(clock_gate_test),
+    .push           ((update_vote && fire) || update_marker),
+    .push_data      (stub_push_data),
+    .pop            (stub_pop),
+    .head_valid     (stub_valid),
+    .head_data      (stub_head_data),
+    .count          (stub_fill)
+  );
+
+  assign {stub_marker, stub_addr, stub_mask, stub_count} = stub_head_data;
+
+  // checks
+  logic [8:0] sweep_markers;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_markers <= 9'd0;
+    end else if (issue_scrub && (scrub_addr == 8'(LAST_ADDR))) begin
+      sweep_markers <= 9'd0;
+    end else if (issue_marker) begin
+      sweep_markers <= sweep_markers + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      // a scrub sweep spans at most 256 crossings at any load
+      assert (sweep_markers < 9'd256);
+
+      // every vote and marker carries the tag of the crossing we work on
+      assert (!((issue_vote || issue_marker) && (head.tag != crossing)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,274 @@
+// Vote crossbar from the eight lane FIFOs to the two parity queues of each of the twelve banks.
+// Every bank grants up to two lane heads per cycle: the first by round robin upwards from its pointer and
+// the second downwards from below it, so the two picks need no chain. Queue room is counted here from
+// registered credits. Marker N goes to all queues of its parity once every lane has passed the last item
+// of crossing N, and lanes that have already passed N+1 wait until then.
+module tsb_vote_crossbar #(
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+  input  logic                                          clock_gate_test,
+  // lanes
+  input  logic [tsb_pkg::NUM_LANES-1:0]                 lane_valid,
+  input  tsb_pkg::lane_item_t [tsb_pkg::NUM_LANES-1:0]  lane_item,
+  output logic [tsb_pkg::NUM_LANES-1:0]                 lane_credit,
+  // outbound registers to the bank queues
+  output tsb_pkg::vote_t [tsb_pkg::NUM_LANES-1:0]      lane_vote,
+  output logic [tsb_pkg::NUM_BANKS-1:0][1:0]            slot_valid,
+  output logic [tsb_pkg::NUM_BANKS-1:0][1:0][2:0]       slot_lane,
+  output logic                                          marker_valid,
+  output tsb_pkg::vote_t                                marker_vote,
+  input  logic [tsb_pkg::NUM_BANKS-1:0][1:0]            queue_credit
+);
+
+  import tsb_pkg::*;
+
+  localparam int LANES = NUM_LANES;
+  localparam int BANKS = NUM_BANKS;
+
+  // lane FIFOs
+  logic [LANES-1:0]            head_valid;
+  lane_item_t [LANES-1:0]      head;
+  logic [LANES-1:0][BANKS-1:0] head_banks;
+  logic [LANES-1:0]            lane_pop;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    tsb_lane_fifo u_lane_fifo (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .clock_gate_test(clock_gate_test),
+      .push           (lane_valid[lane]),
+      .push_item      (lane_item[lane]),
+      .pop            (lane_pop[lane]),
+      .head_valid     (head_valid[lane]),
+      .head           (head[lane]),
+      .head_banks     (head_banks[lane])
+    );
+  end
+
+  // crossing state of the lanes
+  logic [LANES-1:0][1:0] lanes_ahead;
+  logic [TAG_BITS-1:0]   marker_crossing;
+  logic [LANES-1:0]      lane_blocked;
+  logic [LANES-1:0]      lane_skip;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_state
+    // two crossings past the pending marker
+    assign lane_blocked[lane] = lanes_ahead[lane][1];
+    assign lane_skip[lane] = head_valid[lane] && head[lane].last && !head[lane].vote && !lane_blocked[lane];
+  end
+
+  // queue room
+  logic [BANKS-1:0][1:0][2:0] queue_free;
+  logic [BANKS-1:0][1:0]      room_one;
+  logic [BANKS-1:0][1:0]      room_two;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_room
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      assign room_one[bank][parity] = (queue_free[bank][parity] != 3'd0);
+      assign room_two[bank][parity] = (queue_free[bank][parity] >= 3'd2);
+    end
+  end
+
+  // marker placement
+  logic marker_ready;
+  logic marker_room;
+  logic place_marker;
+
+  always_comb begin
+    marker_ready = 1'b1;
+    marker_room = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      marker_ready = marker_ready && (lanes_ahead[lane] != 2'd0);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      marker_room = marker_room && room_one[bank][marker_crossing[0]];
+    end
+  end
+
+  assign place_marker = marker_ready && marker_room;
+
+  // bank arbiters
+  logic [BANKS-1:0][LANES-1:0] first_grant;
+  logic [BANKS-1:0][LANES-1:0] second_grant;
+  logic [BANKS-1:0][LANES-1:0] priority_mask;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_arbiter
+    logic [LANES-1:0] eligible_first;
+    logic [LANES-1:0] eligible_second;
+    logic [LANES-1:0] upper_first;
+    logic [LANES-1:0] lower_second;
+    logic [LANES-1:0] second_pick;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic requested;
+        logic parity;
+        requested = head_valid[lane] && head_banks[lane][bank] && !lane_blocked[lane];
+        parity = head[lane].tag[0];
+        eligible_first[lane] = requested && room_one[bank][parity];
+        eligible_second[lane] = requested && room_two[bank][parity];
+      end
+    end
+
+    // first pick upwards from the pointer, second pick downwards from just below it
+    assign upper_first = eligible_first & priority_mask[bank];
+    assign lower_second = eligible_second & ~priority_mask[bank];
+
+    always_comb begin
+      if (upper_first != '0) begin
+        first_grant[bank] = lowest_one(upper_first);
+      end else begin
+        first_grant[bank] = lowest_one(eligible_first);
+      end
+      if (lower_second != '0) begin
+        second_pick = highest_one(lower_second);
+      end else begin
+        second_pick = highest_one(eligible_second);
+      end
+    end
+
+    // one request seen by both picks is granted once
+    assign second_grant[bank] = (second_pick == first_grant[bank]) ? '0 : second_pick;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        priority_mask[bank] <= '1;
+      end else if (first_grant[bank] != '0) begin
+        priority_mask[bank] <= ~(first_grant[bank] | (first_grant[bank] - 1'b1));
+      end
+    end
+  end
+
+  // lane pops and credits
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pop[lane] = lane_skip[lane];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_pop[lane] = lane_pop[lane] || first_grant[bank][lane] || second_grant[bank][lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_credit <= '0;
+      marker_crossing <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lanes_ahead[lane] <= 2'd0;
+      end
+    end else begin
+      lane_credit <= lane_pop;
+      marker_crossing <= marker_crossing + TAG_BITS'(place_marker);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lanes_ahead[lane] <= lanes_ahead[lane] + {1'b0, lane_pop[lane] && head[lane].last} - {1'b0, place_marker};
+      end
+    end
+  end
+
+  // Outbound registers: every lane head is registered each cycle and each bank slot registers the
+  // index of its lane, so the lane data crosses to the banks once and the banks select from it.
+  logic [BANKS-1:0][1:0]      next_slot_valid;
+  logic [BANKS-1:0][1:0][2:0] next_slot_lane;
+  logic [BANKS-1:0][1:0]      next_slot_parity;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      next_slot_valid[bank][0] = (first_grant[bank] != '0);
+      next_slot_valid[bank][1] = (second_grant[bank] != '0);
+      next_slot_lane[bank][0] = 3'd0;
+      next_slot_lane[bank][1] = 3'd0;
+      next_slot_parity[bank][0] = 1'b0;
+      next_slot_parity[bank][1] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first_grant[bank][lane]) begin
+          next_slot_lane[bank][0] |= 3'(lane);
+          next_slot_parity[bank][0] |= head[lane].tag[0];
+        end
+        if (second_grant[bank][lane]) begin
+          next_slot_lane[bank][1] |= 3'(lane);
+          next_slot_parity[bank][1] |= head[lane].tag[0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      marker_valid <= 1'b0;
+    end else begin
+      slot_valid <= next_slot_valid;
+      marker_valid <= place_marker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_lane <= next_slot_lane;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_vote[lane] <= '{marker: 1'b0, addr: head[lane].addr, mask: head[lane].mask, tag: head[lane].tag};
+    end
+    marker_vote <= '{marker: 1'b1, addr: 8'd0, mask: 4'd0, tag: marker_crossing};
+  end
+
+  // queue credit counters
+  logic [BANKS-1:0][1:0][2:0] queue_sent;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        queue_sent[bank][parity] = {2'd0, next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0])}
+                                 + {2'd0, next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0])}
+                                 + {2'd0, place_marker && (marker_crossing[0] == parity[0])};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_free <= {(2 * BANKS){3'(QUEUE_DEPTH)}};
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          queue_free[bank][parity] <= queue_free[bank][parity] + {2'd0, queue_credit[bank][parity]} - queue_sent[bank][parity];
+        end
+      end
+    end
+  end
+
+  // helpers
+  function automatic logic [LANES-1:0] lowest_one(input logic [LANES-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [LANES-1:0] highest_one(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] result;
+    logic             found;
+    result = '0;
+    found = 1'b0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      result[lane] = bits[lane] && !found;
+      found = found || bits[lane];
+    end
+    return result;
+  endfunction
+
+  // checks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        // items arrive in crossing order, at most one crossing past the pending marker
+        assert (!(head_valid[lane] && !lane_blocked[lane]
+                  && (head[lane].tag != marker_crossing + TAG_BITS'(lanes_ahead[lane]))));
+        assert (lanes_ahead[lane] != 2'd3);
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (queue_free[bank][0] <= 3'(QUEUE_DEPTH));
+        assert (queue_free[bank][1] <= 3'(QUEUE_DEPTH));
+      end
+    end
+  end
+
+endmodule
