@@ -1,5 +1,6 @@
-// Two-stage synchronizer for single-bit level signals
+// Synchronizer for single-bit level signals, two stages unless a longer chain is asked for
 module tsb_sync #(
+  parameter int   STAGES = 2,
   parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic clk,
@@ -8,19 +9,16 @@ module tsb_sync #(
   output logic q
 );
 
-  logic stage1;
-  logic stage2;
+  logic [STAGES-1:0] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
+      stage <= {STAGES{RESET_VALUE}};
     end else begin
-      stage1 <= d;
-      stage2 <= stage1;
+      stage <= {stage[STAGES-2:0], d};
     end
   end
 
-  assign q = stage2;
+  assign q = stage[STAGES-1];
 
 endmodule
