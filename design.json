@@ -1,0 +1,72 @@
+{
+  "top": "oviedo_tsb",
+  "files": [
+    "rtl/tsb_pkg.sv",
+    "rtl/tsb_sync.sv",
+    "rtl/tsb_reset_sync.sv",
+    "rtl/tsb_clock_gate.sv",
+    "rtl/tsb_fifo.sv",
+    "rtl/tsb_lane_fifo.sv",
+    "rtl/tsb_staging_buffer.sv",
+    "rtl/tsb_cluster_builder.sv",
+    "rtl/tsb_cluster_list.sv",
+    "rtl/tsb_crossing_loader.sv",
+    "rtl/tsb_pair_scheduler.sv",
+    "rtl/tsb_doublet_lane.sv",
+    "rtl/tsb_front.sv",
+    "rtl/tsb_vote_crossbar.sv",
+    "rtl/tsb_vote_queue.sv",
+    "rtl/tsb_fire_rule.sv",
+    "rtl/tsb_bank_memory.sv",
+    "rtl/tsb_vote_bank.sv",
+    "rtl/tsb_stub_collector.sv",
+    "rtl/tsb_voter.sv",
+    "rtl/tsb_ahb_slave.sv",
+    "rtl/tsb_register_file.sv",
+    "rtl/oviedo_tsb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.13,
+      "target_ns": 7.13
+    },
+    {
+      "port": "hclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/oviedo_tsb.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
