@@ -179,7 +179,7 @@ module tb_voter;
     end
     while (next_check_crossing < crossing) begin
       if (stubs_expected.exists(next_check_crossing) && stubs_expected[next_check_crossing].num() != 0) begin
-        $display("ERROR: crossing %0d left %0d stubs missing prefix_mask crossing %0d", next_check_crossing,
+        $display("ERROR: crossing %0d left %0d stubs missing before crossing %0d", next_check_crossing,
                  stubs_expected[next_check_crossing].num(), crossing);
         errors++;
       end
@@ -231,7 +231,7 @@ module tb_voter;
       if (cycles > 300) break;
     end
     if (expect_clear && (cycles < 256 || cycles > 260)) begin
-      $display("ERROR: clear_done fired_mask %0d cycles", cycles);
+      $display("ERROR: clear_done after %0d cycles", cycles);
       errors++;
     end
   endtask
@@ -247,7 +247,7 @@ module tb_voter;
     end
     repeat (20) @(posedge clk);
     if (crossings_done != crossings_sent) begin
-      $display("ERROR: %0d of %0d crossings done fired_mask %0d cycles", crossings_done, crossings_sent, cycles);
+      $display("ERROR: %0d of %0d crossings done after %0d cycles", crossings_done, crossings_sent, cycles);
       errors++;
     end
     foreach (stubs_expected[crossing]) begin
@@ -287,6 +287,68 @@ module tb_voter;
       votes.shuffle();
       add_crossing(votes);
     end
+  endtask
+
+  // coverage of the bank hazards, read from inside the design
+  int cover_forward_last = 0;
+  int cover_forward_prior = 0;
+  int cover_scrub_forward = 0;
+  int cover_scrub_clear = 0;
+  int cover_collision = 0;
+  int cover_stub_full = 0;
+  int cover_sweep_max = 0;
+  int cover_two_votes = 0;
+  int cover_lane_blocked = 0;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_cover
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (u_voter.g_bank[bank].u_vote_bank.update_vote
+            && u_voter.g_bank[bank].u_vote_bank.last_write_valid
+            && u_voter.g_bank[bank].u_vote_bank.last_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr)
+          cover_forward_last++;
+        else if (u_voter.g_bank[bank].u_vote_bank.update_vote
+            && u_voter.g_bank[bank].u_vote_bank.prior_write_valid
+            && u_voter.g_bank[bank].u_vote_bank.prior_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr)
+          cover_forward_prior++;
+        if (u_voter.g_bank[bank].u_vote_bank.update_scrub
+            && ((u_voter.g_bank[bank].u_vote_bank.last_write_valid
+                 && u_voter.g_bank[bank].u_vote_bank.last_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr)
+             || (u_voter.g_bank[bank].u_vote_bank.prior_write_valid
+                 && u_voter.g_bank[bank].u_vote_bank.prior_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr))
+            && u_voter.g_bank[bank].u_vote_bank.read_word.mask != 4'd0)
+          cover_scrub_forward++;
+        if (u_voter.g_bank[bank].u_vote_bank.update_scrub && u_voter.g_bank[bank].u_vote_bank.memory_write)
+          cover_scrub_clear++;
+        if (u_voter.g_bank[bank].u_vote_bank.head_valid && !u_voter.g_bank[bank].u_vote_bank.stub_room
+            && !u_voter.g_bank[bank].u_vote_bank.clearing)
+          cover_stub_full++;
+        if (int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers) > cover_sweep_max)
+          cover_sweep_max = int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers);
+        if (u_voter.u_crossbar.slot_valid[bank] == 2'b11) cover_two_votes++;
+      end
+    end
+  end
+
+  int cover_bank0_busy = 0;
+  int cover_bank0_idle = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_voter.g_bank[0].u_vote_bank.issue_vote) cover_bank0_busy++;
+    if (rst_n && u_voter.g_bank[0].u_vote_bank.issue_scrub && !u_voter.g_bank[0].u_vote_bank.issue_marker
+        && crossings_done < crossings_sent) cover_bank0_idle++;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) cover_lane_blocked += $countones(u_voter.u_crossbar.lane_blocked & u_voter.u_crossbar.head_valid);
+  end
+
+  task automatic report_cover(string test);
+    $display("cover %s: forward last %0d, forward prior %0d, scrub forward %0d, scrub clear %0d, stub full %0d,",
+             test, cover_forward_last, cover_forward_prior, cover_scrub_forward, cover_scrub_clear, cover_stub_full);
+    $display("cover %s: longest sweep %0d markers, two votes to a bank %0d, blocked lane cycles %0d", test,
+             cover_sweep_max, cover_two_votes, cover_lane_blocked);
+    $display("cover %s: bank 0 votes %0d, idle scrubs %0d", test, cover_bank0_busy, cover_bank0_idle);
   endtask
 
   // tests
@@ -394,6 +456,7 @@ module tb_voter;
     if (test == "stall" || test == "all") test_stall();
     if (test == "saturate" || test == "all") test_saturate();
     if (test == "reset" || test == "all") test_reset();
+    report_cover(test);
     if (errors == 0) $display("PASS %s: %0d stubs checked", test, stubs_received);
     else $display("FAIL %s: %0d errors", test, errors);
     $finish;
