@@ -19,6 +19,7 @@ module tsb_cluster_builder
   input  logic [7:0]      threshold,
 
   input  logic [5:0]      oldest_crossing,
+  input  logic            scheduler_busy,
   input  logic            port_busy,
 
   output logic            write_valid,
@@ -58,6 +59,7 @@ module tsb_cluster_builder
   logic [5:0]  input_crossing;
   logic [5:0]  lists_in_use;
   logic        list_full;
+  logic        beyond_window;
   logic        hit_accept;
   pixel_t      hit_pixel;
   logic        unused_spare;
@@ -321,11 +323,16 @@ module tsb_cluster_builder
   logic [3:0]  kept_count;
   logic [5:0]  build_crossing;
   logic        store_ready;
+  logic        store_go;
+  logic [5:0]  store_crossing_offset;
   logic        keep_move;
   logic        above_threshold;
   logic        keep_cluster;
 
-  assign store_ready = !store_valid || !port_busy;
+  assign store_crossing_offset = store_crossing - oldest_crossing;
+  assign beyond_window = store_crossing_offset >= 6'd3 && scheduler_busy;
+  assign store_go = !port_busy && !beyond_window;
+  assign store_ready = !store_valid || store_go;
   assign keep_ready = store_ready;
   assign keep_move = close_valid && keep_ready;
   assign above_threshold = close_has_group && close_group.charge >= threshold;
@@ -368,7 +375,7 @@ module tsb_cluster_builder
   end
 
   // list write bus
-  assign write_valid = store_valid && !port_busy;
+  assign write_valid = store_valid && store_go;
   assign write_store = store_cluster;
   assign write_end = store_end;
   assign write_crossing = store_crossing;

@@ -26,6 +26,7 @@ module tsb_front
   logic [5:0] oldest_crossing;
   logic [1:0] head_slot;
   logic       release_head;
+  logic       scheduler_busy;
 
   // list write bus and read port of each plane
   logic [NUM_PLANES-1:0]      write_valid;
@@ -50,6 +51,7 @@ module tsb_front
       .hold_hits      (hold_hits),
       .threshold      (threshold[p]),
       .oldest_crossing(oldest_crossing),
+      .scheduler_busy (scheduler_busy),
       .port_busy      (port_busy[p]),
       .write_valid    (write_valid[p]),
       .write_store    (write_store[p]),
@@ -122,6 +124,7 @@ module tsb_front
     .oldest_crossing  (oldest_crossing),
     .head_slot        (head_slot),
     .release_head     (release_head),
+    .scheduler_busy   (scheduler_busy),
     .lane_credit      (lane_credit),
     .credit_return    (credit_return),
     .command_valid    (command_valid),

@@ -19,6 +19,7 @@ module tsb_pair_scheduler
   output logic [5:0]                       oldest_crossing,
   output logic [1:0]                       head_slot,
   output logic                             release_head,
+  output logic                             scheduler_busy,
 
   input  logic [NUM_LANES-1:0]             lane_credit,
   input  logic [NUM_LANES-1:0]             credit_return,
@@ -101,6 +102,7 @@ module tsb_pair_scheduler
   assign candidate_offset = {1'b0, issue_valid} + {1'b0, sized_valid};
   assign candidate_slot = ring_slot(head, candidate_offset);
   assign candidate_ready = crossing_complete[candidate_slot];
+  assign scheduler_busy = issue_valid || sized_valid;
   assign issue_load = sized_valid && (!issue_valid || release_head);
   assign sized_load = candidate_ready && (!sized_valid || issue_load);
 

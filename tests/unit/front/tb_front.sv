@@ -1,0 +1,372 @@
+// Front end from hit words to lane items, against the specification's clustering and doublet rules
+module tb_front;
+  import tsb_pkg::*;
+
+  `include "front_model.svh"
+
+  logic clk = 0;
+  logic rst_n = 0;
+  always #5 clk = !clk;
+
+  logic                     clock_gate_test = 0;
+  logic [3:0]               hit_valid;
+  logic [3:0][23:0]         hit_data;
+  logic [3:0]               hit_ready;
+  logic                     hold_hits;
+  logic [3:0][7:0]          threshold;
+  pair_config_t [5:0]       pair_config;
+  logic [3:0]               cluster_drop;
+  logic [3:0]               hit_drop;
+  logic [7:0]               lane_valid;
+  lane_item_t [7:0]         lane_item;
+  logic [7:0]               lane_credit;
+
+  tsb_front dut (.*);
+
+  // stimulus and expected votes per crossing
+  hit_word_t      words[4][$];
+  int             word_crossing[4][$];
+  int             expected[$][int];
+  int             expected_votes = 0;
+  int             crossings = 0;
+  cluster_model   model = new();
+  int             errors = 0;
+  int             cycle = 0;
+
+  function automatic hit_word_t pixel_word(int column, int row, bit last);
+    hit_word_t word;
+    word.last = last;
+    word.empty = 0;
+    word.charge = 4'($urandom_range(1, 15));
+    word.column = 9'(column);
+    word.row = 8'(row);
+    word.spare = 0;
+    return word;
+  endfunction
+
+  function automatic int poisson(real mean);
+    real limit;
+    real product;
+    int count;
+    limit = $exp(-mean);
+    product = 1.0;
+    count = -1;
+    do begin
+      count++;
+      product = product * ($urandom_range(0, 1000000) / 1000000.0);
+    end while (product > limit);
+    return count;
+  endfunction
+
+  // one crossing: single-pixel clusters at separate columns, or small blobs
+  task automatic add_crossing(real mean, bit blobs);
+    model_cluster_t clusters[4][$];
+    int key;
+    for (int p = 0; p < 4; p++) begin
+      model_pixel_t pixels[$];
+      int count;
+      int column;
+      count = poisson(mean);
+      if ($urandom_range(0, 49) == 0) count = $urandom_range(8, 10);
+      column = $urandom_range(0, 20);
+      for (int n = 0; n < count && column <= 316; n++) begin
+        model_pixel_t pixel;
+        pixel.column = column;
+        pixel.row = $urandom_range(0, 191);
+        pixel.charge = 0;
+        pixel.last = 0;
+        pixels.push_back(pixel);
+        if (blobs && pixel.row < 191) begin
+          pixel.row = pixel.row + 1;
+          pixels.push_back(pixel);
+          pixel.column = column + 1;
+          pixels.push_back(pixel);
+        end
+        column = column + $urandom_range(3, 40);
+      end
+      pixels.sort() with (item.column * 256 + item.row);
+      foreach (pixels[n]) begin
+        words[p].push_back(pixel_word(pixels[n].column, pixels[n].row, n == pixels.size() - 1));
+        word_crossing[p].push_back(crossings);
+      end
+      if (pixels.size() == 0) begin
+        hit_word_t trailer;
+        trailer = '0;
+        trailer.last = 1;
+        trailer.empty = 1;
+        words[p].push_back(trailer);
+        word_crossing[p].push_back(crossings);
+      end
+      model.run(pixels, 0);
+      clusters[p] = model.kept;
+    end
+    expected.push_back('{default: 0});
+    expected[crossings].delete();
+    for (int k = 0; k < 6; k++) begin
+      foreach (clusters[model_lower(k)][a]) begin
+        foreach (clusters[model_upper(k)][b]) begin
+          int bin;
+          bin = model_doublet(clusters[model_lower(k)][a].x, clusters[model_lower(k)][a].y,
+                              clusters[model_upper(k)][b].x, clusters[model_upper(k)][b].y, pair_config[k]);
+          if (bin >= 0) begin
+            key = bin * 16 + int'(model_mask(k));
+            if (expected[crossings].exists(key)) expected[crossings][key]++;
+            else expected[crossings][key] = 1;
+            expected_votes++;
+          end
+        end
+      end
+    end
+    crossings++;
+  endtask
+
+  // hit drivers; a plane may be stopped to let another run ahead
+  bit plane_enable[4] = '{1, 1, 1, 1};
+  int gap_percent = 0;
+  int sent_crossings[4] = '{0, 0, 0, 0};
+  for (genvar p = 0; p < 4; p++) begin : g_driver
+    initial begin
+      hit_valid[p] = 0;
+      hit_data[p] = '0;
+      wait (rst_n);
+      forever begin
+        @(negedge clk);
+        if (hit_valid[p] && hit_ready[p]) begin
+        end
+        if (!hit_valid[p] && words[p].size() > 0 && plane_enable[p] && $urandom_range(0, 99) >= gap_percent &&
+            (pace_start < 0 || 2 * (cycle - pace_start) >= 7 * (word_crossing[p][0] - pace_base))) begin
+          hit_valid[p] = 1;
+          hit_data[p] = words[p][0];
+        end
+      end
+    end
+
+    always @(posedge clk) begin
+      if (hit_valid[p] && hit_ready[p]) begin
+        void'(words[p].pop_front());
+        void'(word_crossing[p].pop_front());
+        if (hit_data[p][23]) sent_crossings[p]++;
+        #1;
+        hit_valid[p] = 0;
+      end
+    end
+  end
+
+  // voter side: each lane's FIFO drains at random and returns a credit per freed entry
+  int drain_percent = 100;
+  int pace_start = -1;
+  int pace_base = 0;
+  int queued[8];
+  int outstanding[8];
+  int lane_crossing[8];
+  int received_votes = 0;
+  int last_item_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    for (int l = 0; l < 8; l++) begin
+      if (lane_credit[l]) outstanding[l]--;
+      if (lane_valid[l]) begin
+        lane_item_t item;
+        item = lane_item[l];
+        outstanding[l]++;
+        queued[l]++;
+        last_item_cycle = cycle;
+        if (outstanding[l] > LANE_CREDITS) begin
+          $display("ERROR lane %0d has %0d items outstanding", l, outstanding[l]);
+          errors++;
+        end
+        if (lane_crossing[l] >= crossings) begin
+          $display("ERROR lane %0d sent an item beyond the last crossing", l);
+          errors++;
+        end else begin
+          if (item.tag != 9'(lane_crossing[l])) begin
+            $display("ERROR lane %0d tag %0d, expected %0d", l, item.tag, lane_crossing[l] % 512);
+            errors++;
+          end
+          if (item.vote) begin
+            int key;
+            key = (int'(item.addr) * 12 + int'(item.bank)) * 16 + int'(item.mask);
+            if (item.bank > 11 || !expected[lane_crossing[l]].exists(key)) begin
+              $display("ERROR crossing %0d lane %0d: unexpected vote bank %0d addr %0d mask %b", lane_crossing[l], l, item.bank, item.addr, item.mask);
+              errors++;
+            end else begin
+              expected[lane_crossing[l]][key]--;
+              if (expected[lane_crossing[l]][key] == 0) expected[lane_crossing[l]].delete(key);
+            end
+            received_votes++;
+          end
+          if (item.last) lane_crossing[l]++;
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      lane_credit[l] = 0;
+      if (queued[l] > 0 && $urandom_range(0, 99) < drain_percent) begin
+        queued[l]--;
+        lane_credit[l] = 1;
+      end
+    end
+  end
+
+  // a crossing is checked once every lane has passed it
+  int checked = 0;
+  always @(posedge clk) begin
+    int slowest;
+    slowest = lane_crossing[0];
+    for (int l = 1; l < 8; l++) if (lane_crossing[l] < slowest) slowest = lane_crossing[l];
+    while (checked < slowest) begin
+      if (expected[checked].num() != 0) begin
+        $display("ERROR crossing %0d: %0d expected votes never came", checked, expected[checked].num());
+        errors++;
+      end
+      checked++;
+    end
+  end
+
+  task automatic wait_all(int limit);
+    int waited;
+    waited = 0;
+    while (checked < crossings && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (checked < crossings) begin
+      $display("ERROR time-out: %0d of %0d crossings done", checked, crossings);
+      errors++;
+    end
+  endtask
+
+  task automatic random_config();
+    for (int k = 0; k < 6; k++) begin
+      pair_config[k].slope_k = 12'($urandom_range(0, 200) - 100);
+      pair_config[k].slope_offset = 24'(24 * 1024 + $urandom_range(0, 4000) - 2000);
+      pair_config[k].icpt_k = 12'($urandom_range(0, 400) - 200);
+      pair_config[k].icpt_offset = 24'($urandom_range(0, 100000) - 50000);
+      pair_config[k].ywin_lo = 10'(-300);
+      pair_config[k].ywin_hi = 10'd300;
+    end
+  endtask
+
+  int start_cycle;
+  int ahead_accepted;
+  int fire_cycles = 0;
+  int stall_cycles = 0;
+  int starve_cycles = 0;
+  int not_ready_cycles = 0;
+  int read_count = 0;
+  int starve_sized = 0;
+  int starve_window = 0;
+  int starve_store = 0;
+  int starve_close = 0;
+  int starve_table = 0;
+  int starve_input = 0;
+  int full_cycles = 0;
+  int skid_cycles = 0;
+  int blocked_cycles = 0;
+  always @(posedge clk) begin
+    if (dut.u_scheduler.beat_fire) fire_cycles++;
+    else if (dut.u_scheduler.issue_valid) stall_cycles++;
+    else begin
+      starve_cycles++;
+      if (dut.u_scheduler.sized_valid) starve_sized++;
+      else if (dut.g_plane[0].u_builder.store_valid && dut.g_plane[0].u_builder.beyond_window) starve_window++;
+      else if (dut.g_plane[0].u_builder.store_valid) starve_store++;
+      else if (dut.g_plane[0].u_builder.close_valid) starve_close++;
+      else if (dut.g_plane[0].u_builder.head_valid) starve_table++;
+      else starve_input++;
+    end
+    if (hit_valid[0] && !hit_ready[0]) not_ready_cycles++;
+    if (dut.read_enable[0]) read_count++;
+    if (dut.g_plane[0].u_builder.list_full) full_cycles++;
+    if (dut.g_plane[0].u_builder.skid_valid) skid_cycles++;
+    if (dut.g_plane[0].u_builder.store_valid && dut.port_busy[0]) blocked_cycles++;
+  end
+  initial begin
+    hold_hits = 0;
+    threshold = '0;
+    lane_credit = '0;
+    foreach (queued[l]) begin
+      queued[l] = 0;
+      outstanding[l] = 0;
+      lane_crossing[l] = 0;
+    end
+    random_config();
+    repeat (3) @(posedge clk);
+    rst_n = 1;
+
+    // random traffic with gaps and slow credits, tags past 512
+    gap_percent = 30;
+    drain_percent = 40;
+    for (int n = 0; n < 700; n++) add_crossing((n % 7 == 0) ? 0.0 : 1.87, n % 5 == 0);
+    wait_all(200000);
+    $display("random: %0d crossings, %0d votes of %0d expected", checked, received_votes, expected_votes);
+
+    // one plane runs ahead until its list is full
+    foreach (plane_enable[p]) plane_enable[p] = (p == 0);
+    gap_percent = 0;
+    drain_percent = 100;
+    begin
+      int base;
+      base = crossings;
+      for (int n = 0; n < 40; n++) add_crossing(1.87, 0);
+      repeat (2000) @(posedge clk);
+      ahead_accepted = sent_crossings[0] - base;
+      if (ahead_accepted != 32 || hit_ready[0]) begin
+        $display("ERROR plane 0 took %0d crossings ahead (ready %0d), expected 32 and ready low", ahead_accepted, hit_ready[0]);
+        errors++;
+      end
+      foreach (plane_enable[p]) plane_enable[p] = 1;
+      wait_all(20000);
+      $display("run ahead: plane 0 stopped %0d crossings ahead", ahead_accepted);
+    end
+
+    // sustained rate with open credits
+    start_cycle = cycle;
+    fire_cycles = 0;
+    stall_cycles = 0;
+    starve_cycles = 0;
+    not_ready_cycles = 0;
+    read_count = 0;
+    full_cycles = 0;
+    skid_cycles = 0;
+    blocked_cycles = 0;
+    begin
+      int base;
+      int votes_before;
+      base = crossings;
+      votes_before = received_votes;
+      pace_base = base;
+      pace_start = cycle;
+      for (int n = 0; n < 1000; n++) add_crossing(1.87, 0);
+      wait_all(100000);
+      pace_start = -1;
+      $display("plane 0: reads %0d, list full %0d, skid full %0d, store blocked %0d", read_count, full_cycles, skid_cycles, blocked_cycles);
+      $display("starved: sized %0d window %0d store %0d close %0d table %0d input %0d", starve_sized, starve_window, starve_store, starve_close, starve_table, starve_input);
+      $display("beats %0d, credit stalls %0d, starved %0d, plane 0 not ready %0d", fire_cycles, stall_cycles, starve_cycles, not_ready_cycles);
+      $display("sustained: %0d crossings in %0d cycles, %.2f cycles per crossing, %.2f votes per cycle", crossings - base,
+               last_item_cycle - start_cycle, real'(last_item_cycle - start_cycle) / (crossings - base),
+               real'(received_votes - votes_before) / (last_item_cycle - start_cycle));
+    end
+
+    repeat (20) @(posedge clk);
+    if (received_votes != expected_votes) begin
+      $display("ERROR %0d votes received, %0d expected", received_votes, expected_votes);
+      errors++;
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (lane_crossing[l] != crossings) begin
+        $display("ERROR lane %0d passed %0d crossings of %0d", l, lane_crossing[l], crossings);
+        errors++;
+      end
+    end
+    $display("front: %0d crossings, %0d votes, %0d errors", crossings, received_votes, errors);
+    if (errors != 0) $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
