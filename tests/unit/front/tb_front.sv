@@ -253,38 +253,116 @@ module tb_front;
 
   int start_cycle;
   int ahead_accepted;
-  int fire_cycles = 0;
-  int stall_cycles = 0;
-  int starve_cycles = 0;
-  int not_ready_cycles = 0;
-  int read_count = 0;
-  int starve_sized = 0;
-  int starve_window = 0;
-  int starve_store = 0;
-  int starve_close = 0;
-  int starve_table = 0;
-  int starve_input = 0;
-  int full_cycles = 0;
-  int skid_cycles = 0;
-  int blocked_cycles = 0;
+
+  // where the cycles go in the sustained run
+  bit measure = 0;
+  int beat_cycles;
+  int stall_cycles;
+  int bubble_cycles;
+  int held_cycles;
+  int reading_cycles;
+  int chain_cycles;
+  int reads;
+  int snoops;
+  int not_ready_cycles;
+  int released;
+  int crossing_first_write[int];
+  int crossing_end_write[int];
+  int crossing_first_beat[int];
+  longint sum_first_to_end;
+  longint sum_end_to_beat;
+  longint sum_beat_to_release;
+  longint sum_hold;
+  int max_hold;
+  int timed;
+
   always @(posedge clk) begin
-    if (dut.u_scheduler.beat_fire) fire_cycles++;
-    else if (dut.u_scheduler.issue_valid) stall_cycles++;
-    else begin
-      starve_cycles++;
-      if (dut.u_scheduler.sized_valid) starve_sized++;
-      else if (dut.g_plane[0].u_builder.store_valid && dut.g_plane[0].u_builder.beyond_window) starve_window++;
-      else if (dut.g_plane[0].u_builder.store_valid) starve_store++;
-      else if (dut.g_plane[0].u_builder.close_valid) starve_close++;
-      else if (dut.g_plane[0].u_builder.head_valid) starve_table++;
-      else starve_input++;
+    if (measure) begin
+      if (dut.u_scheduler.beat_fire) beat_cycles++;
+      else if (dut.u_scheduler.issue_valid) stall_cycles++;
+      else if (dut.u_scheduler.sized_valid) bubble_cycles++;
+      else if (|dut.read_enable) reading_cycles++;
+      else chain_cycles++;
+      if (dut.g_plane[0].u_builder.beyond_window && dut.g_plane[0].u_builder.store_valid ||
+          dut.g_plane[1].u_builder.beyond_window && dut.g_plane[1].u_builder.store_valid ||
+          dut.g_plane[2].u_builder.beyond_window && dut.g_plane[2].u_builder.store_valid ||
+          dut.g_plane[3].u_builder.beyond_window && dut.g_plane[3].u_builder.store_valid) held_cycles++;
+      reads += $countones(dut.read_enable);
+      snoops += $countones(snooped);
+      for (int p = 0; p < 4; p++) begin
+        if (hit_valid[p] && !hit_ready[p]) not_ready_cycles++;
+      end
     end
-    if (hit_valid[0] && !hit_ready[0]) not_ready_cycles++;
-    if (dut.read_enable[0]) read_count++;
-    if (dut.g_plane[0].u_builder.list_full) full_cycles++;
-    if (dut.g_plane[0].u_builder.skid_valid) skid_cycles++;
-    if (dut.g_plane[0].u_builder.store_valid && dut.port_busy[0]) blocked_cycles++;
   end
+
+  logic [3:0] snooped;
+  for (genvar p = 0; p < 4; p++) begin : g_snooped
+    assign snooped[p] = dut.write_valid[p] && dut.write_store[p] && dut.u_loader.g_plane[p].u_staging.write_in_window;
+  end
+
+  // per crossing: first list write, last end write, first beat and release
+  int write_count[4] = '{0, 0, 0, 0};
+  int write_started[4] = '{0, 0, 0, 0};
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (dut.write_valid[p]) begin
+        int n;
+        n = write_count[p];
+        if (!write_started[p] && (!crossing_first_write.exists(n) || crossing_first_write[n] > cycle)) crossing_first_write[n] = cycle;
+        write_started[p] = 1;
+        if (dut.write_end[p]) begin
+          if (!crossing_end_write.exists(n) || crossing_end_write[n] < cycle) crossing_end_write[n] = cycle;
+          write_count[p]++;
+          write_started[p] = 0;
+        end
+      end
+    end
+    if (dut.u_scheduler.beat_fire && !crossing_first_beat.exists(released)) crossing_first_beat[released] = cycle;
+    if (dut.u_scheduler.release_head) begin
+      if (measure) begin
+        int hold;
+        hold = cycle - crossing_first_write[released];
+        sum_first_to_end += crossing_end_write[released] - crossing_first_write[released];
+        sum_end_to_beat += crossing_first_beat[released] - crossing_end_write[released];
+        sum_beat_to_release += cycle - crossing_first_beat[released];
+        sum_hold += hold;
+        if (hold > max_hold) max_hold = hold;
+        timed++;
+      end
+      released++;
+    end
+  end
+
+  task automatic clear_measure();
+    beat_cycles = 0;
+    stall_cycles = 0;
+    bubble_cycles = 0;
+    held_cycles = 0;
+    reading_cycles = 0;
+    chain_cycles = 0;
+    reads = 0;
+    snoops = 0;
+    not_ready_cycles = 0;
+    sum_first_to_end = 0;
+    sum_end_to_beat = 0;
+    sum_beat_to_release = 0;
+    sum_hold = 0;
+    max_hold = 0;
+    timed = 0;
+  endtask
+
+  task automatic report_measure(int count, int cycles, int votes);
+    $display("scheduler: beats %0d, credit stalls %0d, idle %0d (size bubble %0d, read-back %0d, crossing not complete %0d)",
+             beat_cycles, stall_cycles, bubble_cycles + reading_cycles + chain_cycles, bubble_cycles, reading_cycles, chain_cycles);
+    $display("builders: a list write held for a staging slot in %0d cycles", held_cycles);
+    $display("loader: %0d clusters snooped, %0d read back; hit ready low %0d plane cycles", snoops, reads, not_ready_cycles);
+    $display("crossing: first write to end %.2f, end to first beat %.2f, first to last beat %.2f, slot hold %.2f (max %0d) cycles",
+             real'(sum_first_to_end) / timed, real'(sum_end_to_beat) / timed, real'(sum_beat_to_release) / timed,
+             real'(sum_hold) / timed, max_hold);
+    $display("sustained: %0d crossings in %0d cycles, %.2f cycles per crossing, %.2f votes per cycle", count, cycles,
+             real'(cycles) / count, real'(votes) / cycles);
+  endtask
+
   initial begin
     hold_hits = 0;
     threshold = '0;
@@ -324,19 +402,13 @@ module tb_front;
       $display("run ahead: plane 0 stopped %0d crossings ahead", ahead_accepted);
     end
 
-    // sustained rate with open credits
-    start_cycle = cycle;
-    fire_cycles = 0;
-    stall_cycles = 0;
-    starve_cycles = 0;
-    not_ready_cycles = 0;
-    read_count = 0;
-    full_cycles = 0;
-    skid_cycles = 0;
-    blocked_cycles = 0;
+    // sustained rate with open credits, input paced at one crossing every 3.5 cycles
     begin
       int base;
       int votes_before;
+      clear_measure();
+      measure = 1;
+      start_cycle = cycle;
       base = crossings;
       votes_before = received_votes;
       pace_base = base;
@@ -344,12 +416,8 @@ module tb_front;
       for (int n = 0; n < 1000; n++) add_crossing(1.87, 0);
       wait_all(100000);
       pace_start = -1;
-      $display("plane 0: reads %0d, list full %0d, skid full %0d, store blocked %0d", read_count, full_cycles, skid_cycles, blocked_cycles);
-      $display("starved: sized %0d window %0d store %0d close %0d table %0d input %0d", starve_sized, starve_window, starve_store, starve_close, starve_table, starve_input);
-      $display("beats %0d, credit stalls %0d, starved %0d, plane 0 not ready %0d", fire_cycles, stall_cycles, starve_cycles, not_ready_cycles);
-      $display("sustained: %0d crossings in %0d cycles, %.2f cycles per crossing, %.2f votes per cycle", crossings - base,
-               last_item_cycle - start_cycle, real'(last_item_cycle - start_cycle) / (crossings - base),
-               real'(received_votes - votes_before) / (last_item_cycle - start_cycle));
+      measure = 0;
+      report_measure(crossings - base, last_item_cycle - start_cycle, received_votes - votes_before);
     end
 
     repeat (20) @(posedge clk);
