@@ -199,15 +199,8 @@ module tsb_register_file (
     end
   end
 
-  always_comb begin
-    for (int pair = 0; pair < 6; pair++) begin
-      pair_config[pair].slope_k = slope_k[pair];
-      pair_config[pair].slope_offset = slope_offset[pair];
-      pair_config[pair].icpt_k = icpt_k[pair];
-      pair_config[pair].icpt_offset = icpt_offset[pair];
-      pair_config[pair].ywin_lo = ywin_lo[pair];
-      pair_config[pair].ywin_hi = ywin_hi[pair];
-    end
+  for (genvar pair = 0; pair < 6; pair++) begin : pair_fields
+    assign pair_config[pair] = {slope_k[pair], slope_offset[pair], icpt_k[pair], icpt_offset[pair], ywin_lo[pair], ywin_hi[pair]};
   end
 
   // read mux
