@@ -3,9 +3,9 @@
 // Hit words pass an input register (with a skid register behind the port, so that hit_ready comes from
 // flops) and then meet a table of ten open groups. Each cycle the table closes the lowest group that the
 // head pixel has left behind and, when at most one group had to close, takes the pixel in the same cycle
-// (join the lowest adjacent group, else open the lowest free entry, else drop it). A closed group goes
-// through a close register and a keep stage (charge threshold, then the eight-cluster limit) into a write
-// register that stores it in the plane's list once the loader leaves the port free.
+// (join the lowest adjacent group, else open the lowest free entry, else drop it). A closed group waits in
+// the close register, where the keep decision (charge threshold, then the eight-cluster limit) is taken and
+// a kept cluster is written to the plane's list once the loader leaves the port free.
 module tsb_cluster_builder
   import tsb_pkg::*;
 (
@@ -293,7 +293,7 @@ module tsb_cluster_builder
     end
   end
 
-  assign close_ready = !close_valid || keep_ready;
+  assign close_ready = keep_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,73 +313,53 @@ module tsb_cluster_builder
     end
   end
 
-  // keep decision and write register
-  logic        store_valid;
-  logic        store_cluster;
-  logic        store_end;
-  logic [5:0]  store_crossing;
-  logic [2:0]  store_index;
-  cluster_t    store_data;
+  // keep decision on the close register, which drives the list write bus
   logic [3:0]  kept_count;
   logic [5:0]  build_crossing;
-  logic        store_ready;
-  logic        store_go;
-  logic [5:0]  store_crossing_offset;
-  logic        keep_move;
+  logic [5:0]  build_offset;
   logic        above_threshold;
   logic        keep_cluster;
+  logic        store_request;
+  logic        store_pending;
+  logic        store_go;
+  logic        keep_move;
 
-  assign store_crossing_offset = store_crossing - oldest_crossing;
-  assign beyond_window = store_crossing_offset >= 6'd3 && scheduler_busy;
+  // A write for a crossing past the staging window waits while the scheduler is busy, because the slot it
+  // needs frees soon and a snooped cluster costs no read-back. An idle scheduler lets it through.
+  assign build_offset = build_crossing - oldest_crossing;
+  assign beyond_window = build_offset >= 6'd3 && scheduler_busy;
   assign store_go = !port_busy && !beyond_window;
-  assign store_ready = !store_valid || store_go;
-  assign keep_ready = store_ready;
-  assign keep_move = close_valid && keep_ready;
   assign above_threshold = close_has_group && close_group.charge >= threshold;
   assign keep_cluster = above_threshold && !kept_count[3];
+  assign store_request = keep_cluster || close_end;
+  assign store_pending = close_valid && store_request;
+  assign keep_move = close_valid && (!store_request || store_go);
+  assign keep_ready = !close_valid || keep_move;
   assign cluster_drop = keep_move && above_threshold && kept_count[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_valid <= 1'b0;
-      store_cluster <= 1'b0;
-      store_end <= 1'b0;
       kept_count <= '0;
       build_crossing <= '0;
-    end else begin
-      if (store_ready) begin
-        store_valid <= keep_move && (keep_cluster || close_end);
-        store_cluster <= keep_move && keep_cluster;
-        store_end <= keep_move && close_end;
+    end else if (keep_move) begin
+      if (close_end) begin
+        kept_count <= '0;
+        build_crossing <= build_crossing + 6'd1;
+      end else if (keep_cluster) begin
+        kept_count <= kept_count + 4'd1;
       end
-      if (keep_move) begin
-        if (close_end) begin
-          kept_count <= '0;
-          build_crossing <= build_crossing + 6'd1;
-        end else if (keep_cluster) begin
-          kept_count <= kept_count + 4'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (keep_move) begin
-      store_crossing <= build_crossing;
-      store_index <= kept_count[2:0];
-      store_data.x <= {1'b0, close_group.first_column} + {1'b0, close_group.last_column};
-      store_data.y <= {1'b0, close_group.row_min} + {1'b0, close_group.row_max};
-      store_data.size <= close_group.size;
-      store_data.charge <= close_group.charge;
     end
   end
 
   // list write bus
-  assign write_valid = store_valid && store_go;
-  assign write_store = store_cluster;
-  assign write_end = store_end;
-  assign write_crossing = store_crossing;
-  assign write_index = store_index;
-  assign write_cluster = store_data;
+  assign write_valid = store_pending && store_go;
+  assign write_store = keep_cluster;
+  assign write_end = close_end;
+  assign write_crossing = build_crossing;
+  assign write_index = kept_count[2:0];
+  assign write_cluster.x = {1'b0, close_group.first_column} + {1'b0, close_group.last_column};
+  assign write_cluster.y = {1'b0, close_group.row_min} + {1'b0, close_group.row_max};
+  assign write_cluster.size = close_group.size;
+  assign write_cluster.charge = close_group.charge;
 
 endmodule

@@ -58,7 +58,9 @@ module tb_front;
     return count;
   endfunction
 
-  // one crossing: single-pixel clusters at separate columns, or small blobs
+  // one crossing: single-pixel clusters at separate columns, or small blobs; a few planes get eight to ten
+  int heavy_percent = 2;
+
   task automatic add_crossing(real mean, bit blobs);
     model_cluster_t clusters[4][$];
     int key;
@@ -67,7 +69,7 @@ module tb_front;
       int count;
       int column;
       count = poisson(mean);
-      if ($urandom_range(0, 49) == 0) count = $urandom_range(8, 10);
+      if ($urandom_range(0, 99) < heavy_percent) count = $urandom_range(8, 10);
       column = $urandom_range(0, 20);
       for (int n = 0; n < count && column <= 316; n++) begin
         model_pixel_t pixel;
@@ -283,10 +285,10 @@ module tb_front;
       else if (dut.u_scheduler.sized_valid) bubble_cycles++;
       else if (|dut.read_enable) reading_cycles++;
       else chain_cycles++;
-      if (dut.g_plane[0].u_builder.beyond_window && dut.g_plane[0].u_builder.store_valid ||
-          dut.g_plane[1].u_builder.beyond_window && dut.g_plane[1].u_builder.store_valid ||
-          dut.g_plane[2].u_builder.beyond_window && dut.g_plane[2].u_builder.store_valid ||
-          dut.g_plane[3].u_builder.beyond_window && dut.g_plane[3].u_builder.store_valid) held_cycles++;
+      if (dut.g_plane[0].u_builder.beyond_window && dut.g_plane[0].u_builder.store_pending ||
+          dut.g_plane[1].u_builder.beyond_window && dut.g_plane[1].u_builder.store_pending ||
+          dut.g_plane[2].u_builder.beyond_window && dut.g_plane[2].u_builder.store_pending ||
+          dut.g_plane[3].u_builder.beyond_window && dut.g_plane[3].u_builder.store_pending) held_cycles++;
       reads += $countones(dut.read_enable);
       snoops += $countones(snooped);
       for (int p = 0; p < 4; p++) begin
@@ -351,15 +353,34 @@ module tb_front;
     timed = 0;
   endtask
 
+  task automatic sustained_run(string name, int heavy);
+    int base;
+    int votes_before;
+    clear_measure();
+    heavy_percent = heavy;
+    measure = 1;
+    start_cycle = cycle;
+    base = crossings;
+    votes_before = received_votes;
+    pace_base = base;
+    pace_start = cycle;
+    for (int n = 0; n < 1000; n++) add_crossing(1.87, 0);
+    wait_all(100000);
+    pace_start = -1;
+    measure = 0;
+    $display("sustained run, %s:", name);
+    report_measure(crossings - base, last_item_cycle - start_cycle, received_votes - votes_before);
+  endtask
+
   task automatic report_measure(int count, int cycles, int votes);
-    $display("scheduler: beats %0d, credit stalls %0d, idle %0d (size bubble %0d, read-back %0d, crossing not complete %0d)",
+    $display("  scheduler: beats %0d, credit stalls %0d, idle %0d (size bubble %0d, read-back %0d, crossing not complete %0d)",
              beat_cycles, stall_cycles, bubble_cycles + reading_cycles + chain_cycles, bubble_cycles, reading_cycles, chain_cycles);
-    $display("builders: a list write held for a staging slot in %0d cycles", held_cycles);
-    $display("loader: %0d clusters snooped, %0d read back; hit ready low %0d plane cycles", snoops, reads, not_ready_cycles);
-    $display("crossing: first write to end %.2f, end to first beat %.2f, first to last beat %.2f, slot hold %.2f (max %0d) cycles",
+    $display("  builders: a list write held for a staging slot in %0d cycles", held_cycles);
+    $display("  loader: %0d clusters snooped, %0d read back; hit ready low %0d plane cycles", snoops, reads, not_ready_cycles);
+    $display("  crossing: first write to end %.2f, end to first beat %.2f, first to last beat %.2f, slot hold %.2f (max %0d) cycles",
              real'(sum_first_to_end) / timed, real'(sum_end_to_beat) / timed, real'(sum_beat_to_release) / timed,
              real'(sum_hold) / timed, max_hold);
-    $display("sustained: %0d crossings in %0d cycles, %.2f cycles per crossing, %.2f votes per cycle", count, cycles,
+    $display("  %0d crossings in %0d cycles, %.2f cycles per crossing, %.2f votes per cycle", count, cycles,
              real'(cycles) / count, real'(votes) / cycles);
   endtask
 
@@ -403,22 +424,8 @@ module tb_front;
     end
 
     // sustained rate with open credits, input paced at one crossing every 3.5 cycles
-    begin
-      int base;
-      int votes_before;
-      clear_measure();
-      measure = 1;
-      start_cycle = cycle;
-      base = crossings;
-      votes_before = received_votes;
-      pace_base = base;
-      pace_start = cycle;
-      for (int n = 0; n < 1000; n++) add_crossing(1.87, 0);
-      wait_all(100000);
-      pace_start = -1;
-      measure = 0;
-      report_measure(crossings - base, last_item_cycle - start_cycle, received_votes - votes_before);
-    end
+    sustained_run("reference workload", 0);
+    sustained_run("with 2% of planes at 8 to 10 clusters", 2);
 
     repeat (20) @(posedge clk);
     if (received_votes != expected_votes) begin
