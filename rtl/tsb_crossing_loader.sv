@@ -1,4 +1,9 @@
-// Crossing loader: one staging buffer per plane and the view of the crossing that the lanes fetch from
+// Crossing loader
+//
+// Each plane has a staging buffer of three crossing slots. When the scheduler issues the first beat of a
+// crossing, the head slot of every plane is copied into the issue copy that the lanes fetch from, and the
+// slot goes back to the staging ring at once. The copy is written at the edge that launches the first
+// beat, so the previous crossing's final beat is fetched before it changes.
 module tsb_crossing_loader
   import tsb_pkg::*;
 (
@@ -24,7 +29,6 @@ module tsb_crossing_loader
   output logic [2:0]                       crossing_complete,
   output logic [NUM_PLANES-1:0][2:0][3:0]  slot_count,
 
-  input  logic [1:0]                       fetch_slot,
   output logic [NUM_PLANES-1:0][7:0][18:0] fetch_position
 );
 
@@ -54,7 +58,22 @@ module tsb_crossing_loader
       .slot_position  (plane_position[p])
     );
 
-    assign fetch_position[p] = plane_position[p][fetch_slot];
+    // issue copy
+    logic             copy_clock;
+    logic [7:0][18:0] copy_position;
+
+    tsb_clock_gate u_copy_gate (
+      .clk        (clk),
+      .enable     (release_head),
+      .test_enable(clock_gate_test),
+      .gated_clk  (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock) begin
+      copy_position <= plane_position[p][head_slot];
+    end
+
+    assign fetch_position[p] = copy_position;
   end
 
   for (genvar j = 0; j < 3; j++) begin : g_complete

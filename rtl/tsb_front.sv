@@ -80,7 +80,6 @@ module tsb_front
   // loader
   logic [2:0]                       crossing_complete;
   logic [NUM_PLANES-1:0][2:0][3:0]  slot_count;
-  logic [1:0]                       fetch_slot;
   logic [NUM_PLANES-1:0][7:0][18:0] fetch_position;
 
   tsb_crossing_loader u_loader (
@@ -102,7 +101,6 @@ module tsb_front
     .release_head     (release_head),
     .crossing_complete(crossing_complete),
     .slot_count       (slot_count),
-    .fetch_slot       (fetch_slot),
     .fetch_position   (fetch_position)
   );
 
@@ -133,7 +131,6 @@ module tsb_front
     .command_pair     (command_pair),
     .command_lower    (command_lower),
     .command_upper    (command_upper),
-    .fetch_slot       (fetch_slot),
     .item_tag         (item_tag)
   );
 

@@ -3,9 +3,9 @@
 // Once a crossing is complete on all four planes, a size stage registers the doublet count of each plane
 // pair, and the issue stage turns them into start indices. The doublets of the six pairs form one sequence
 // in pair order, and beat m gives doublet 8m + l to lane l, so every lane keeps its own (a, b) position and
-// only steps it by eight or, on entering a pair, splits its small offset into (a, b). The final beat carries
-// the last flag on every lane and releases the crossing, and a beat goes out only when every lane that gets
-// an item holds a credit.
+// only steps it by eight or, on entering a pair, splits its small offset into (a, b). The first beat copies
+// the crossing into the loader's issue copy and releases its staging slot, the final beat carries the last
+// flag on every lane, and a beat goes out only when every lane that gets an item holds a credit.
 module tsb_pair_scheduler
   import tsb_pkg::*;
 #(
@@ -30,7 +30,6 @@ module tsb_pair_scheduler
   output logic [NUM_LANES-1:0][2:0]        command_pair,
   output logic [NUM_LANES-1:0][2:0]        command_lower,
   output logic [NUM_LANES-1:0][2:0]        command_upper,
-  output logic [1:0]                       fetch_slot,
   output logic [TAG_BITS-1:0]              item_tag
 );
 
@@ -67,29 +66,38 @@ module tsb_pair_scheduler
     return {3'(row + 3'(moved / radix)), 3'(moved % radix)};
   endfunction
 
-  // crossing ring
+  // staging ring, which moves on at the first beat, and the tag of the issued crossing
   logic [TAG_BITS-1:0] crossing;
+  logic [5:0]          oldest;
   logic [1:0]          head;
   logic                beat_fire;
+  logic                beat_first;
   logic                beat_final;
+  logic                issue_done;
 
-  assign release_head = beat_fire && beat_final;
-  assign oldest_crossing = crossing[5:0];
+  assign release_head = beat_fire && beat_first;
+  assign issue_done = beat_fire && beat_final;
+  assign oldest_crossing = oldest;
   assign head_slot = head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crossing <= '0;
+      oldest <= '0;
       head <= '0;
-    end else if (release_head) begin
-      crossing <= crossing + 1'b1;
-      head <= ring_slot(head, 2'd1);
+    end else begin
+      if (issue_done) begin
+        crossing <= crossing + 1'b1;
+      end
+      if (release_head) begin
+        oldest <= oldest + 6'd1;
+        head <= ring_slot(head, 2'd1);
+      end
     end
   end
 
   // size stage
   logic                 sized_valid;
-  logic [1:0]           sized_slot;
   logic [5:0][6:0]      sized_size;
   logic [3:1][3:0]      sized_count;
   logic                 issue_valid;
@@ -99,11 +107,11 @@ module tsb_pair_scheduler
   logic                 candidate_ready;
   logic                 sized_load;
 
-  assign candidate_offset = {1'b0, issue_valid} + {1'b0, sized_valid};
+  assign candidate_offset = {1'b0, issue_valid && beat_first} + {1'b0, sized_valid};
   assign candidate_slot = ring_slot(head, candidate_offset);
   assign candidate_ready = crossing_complete[candidate_slot];
   assign scheduler_busy = issue_valid || sized_valid;
-  assign issue_load = sized_valid && (!issue_valid || release_head);
+  assign issue_load = sized_valid && (!issue_valid || issue_done);
   assign sized_load = candidate_ready && (!sized_valid || issue_load);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,7 +126,6 @@ module tsb_pair_scheduler
 
   always_ff @(posedge clk) begin
     if (sized_load) begin
-      sized_slot <= candidate_slot;
       for (int k = 0; k < NUM_PAIRS; k++) begin
         sized_size[k] <= 7'(slot_count[lower_plane(k)][candidate_slot] * slot_count[upper_plane(k)][candidate_slot]);
       end
@@ -132,7 +139,6 @@ module tsb_pair_scheduler
   logic [6:1][8:0]  pair_end;
   logic [8:0]       load_end_two;
   logic [8:0]       load_end_four;
-  logic [1:0]       issue_slot;
   logic [3:1][3:0]  issue_count;
   logic [5:0]       beat;
   logic [5:0]       final_beat;
@@ -150,7 +156,7 @@ module tsb_pair_scheduler
       if (issue_load) begin
         issue_valid <= 1'b1;
         beat <= '0;
-      end else if (release_head) begin
+      end else if (issue_done) begin
         issue_valid <= 1'b0;
       end else if (beat_fire) begin
         beat <= beat + 6'd1;
@@ -160,7 +166,6 @@ module tsb_pair_scheduler
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      issue_slot <= sized_slot;
       issue_count <= sized_count;
       pair_end[1] <= 9'(sized_size[0]);
       pair_end[2] <= load_end_two;
@@ -172,6 +177,7 @@ module tsb_pair_scheduler
     end
   end
 
+  assign beat_first = beat == 6'd0;
   assign beat_final = beat == final_beat;
 
   // lane assignment of the beat
@@ -269,7 +275,6 @@ module tsb_pair_scheduler
       command_pair <= lane_pair;
       command_lower <= next_lower;
       command_upper <= next_upper;
-      fetch_slot <= issue_slot;
       command_tag <= crossing;
     end
   end

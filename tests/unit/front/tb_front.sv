@@ -268,6 +268,8 @@ module tb_front;
   int snoops;
   int not_ready_cycles;
   int released;
+  int issued;
+  int finished;
   int crossing_first_write[int];
   int crossing_end_write[int];
   int crossing_first_beat[int];
@@ -319,19 +321,25 @@ module tb_front;
         end
       end
     end
-    if (dut.u_scheduler.beat_fire && !crossing_first_beat.exists(released)) crossing_first_beat[released] = cycle;
+    if (dut.u_scheduler.beat_fire && dut.u_scheduler.beat == 0) begin
+      crossing_first_beat[issued] = cycle;
+      issued++;
+    end
     if (dut.u_scheduler.release_head) begin
       if (measure) begin
-        int hold;
-        hold = cycle - crossing_first_write[released];
-        sum_first_to_end += crossing_end_write[released] - crossing_first_write[released];
-        sum_end_to_beat += crossing_first_beat[released] - crossing_end_write[released];
-        sum_beat_to_release += cycle - crossing_first_beat[released];
-        sum_hold += hold;
-        if (hold > max_hold) max_hold = hold;
-        timed++;
+        sum_hold += cycle - crossing_first_write[released];
+        if (cycle - crossing_first_write[released] > max_hold) max_hold = cycle - crossing_first_write[released];
       end
       released++;
+    end
+    if (dut.u_scheduler.beat_fire && dut.u_scheduler.beat_final) begin
+      if (measure) begin
+        sum_first_to_end += crossing_end_write[finished] - crossing_first_write[finished];
+        sum_end_to_beat += crossing_first_beat[finished] - crossing_end_write[finished];
+        sum_beat_to_release += cycle - crossing_first_beat[finished];
+        timed++;
+      end
+      finished++;
     end
   end
 
@@ -353,7 +361,7 @@ module tb_front;
     timed = 0;
   endtask
 
-  task automatic sustained_run(string name, int heavy);
+  task automatic sustained_run(string name, int heavy, bit paced);
     int base;
     int votes_before;
     clear_measure();
@@ -363,7 +371,7 @@ module tb_front;
     base = crossings;
     votes_before = received_votes;
     pace_base = base;
-    pace_start = cycle;
+    pace_start = paced ? cycle : -1;
     for (int n = 0; n < 1000; n++) add_crossing(1.87, 0);
     wait_all(100000);
     pace_start = -1;
@@ -377,7 +385,7 @@ module tb_front;
              beat_cycles, stall_cycles, bubble_cycles + reading_cycles + chain_cycles, bubble_cycles, reading_cycles, chain_cycles);
     $display("  builders: a list write held for a staging slot in %0d cycles", held_cycles);
     $display("  loader: %0d clusters snooped, %0d read back; hit ready low %0d plane cycles", snoops, reads, not_ready_cycles);
-    $display("  crossing: first write to end %.2f, end to first beat %.2f, first to last beat %.2f, slot hold %.2f (max %0d) cycles",
+    $display("  crossing: first write to end %.2f, end to first beat %.2f, first to final beat %.2f; staging slot held %.2f (max %0d) cycles",
              real'(sum_first_to_end) / timed, real'(sum_end_to_beat) / timed, real'(sum_beat_to_release) / timed,
              real'(sum_hold) / timed, max_hold);
     $display("  %0d crossings in %0d cycles, %.2f cycles per crossing, %.2f votes per cycle", count, cycles,
@@ -423,9 +431,10 @@ module tb_front;
       $display("run ahead: plane 0 stopped %0d crossings ahead", ahead_accepted);
     end
 
-    // sustained rate with open credits, input paced at one crossing every 3.5 cycles
-    sustained_run("reference workload", 0);
-    sustained_run("with 2% of planes at 8 to 10 clusters", 2);
+    // sustained rate with open credits, input paced at one crossing every 3.5 cycles, then as fast as it goes
+    sustained_run("reference workload", 0, 1);
+    sustained_run("with 2% of planes at 8 to 10 clusters", 2, 1);
+    sustained_run("reference workload, input not paced", 0, 0);
 
     repeat (20) @(posedge clk);
     if (received_votes != expected_votes) begin
