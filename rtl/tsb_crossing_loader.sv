@@ -22,6 +22,8 @@ module tsb_crossing_loader
   output logic [NUM_PLANES-1:0][7:0]       read_address,
   input  logic [NUM_PLANES-1:0][18:0]      read_position,
   output logic [NUM_PLANES-1:0]            port_busy,
+  output logic [NUM_PLANES-1:0]            loader_snoop,
+  output logic [NUM_PLANES-1:0]            loader_read,
 
   input  logic [5:0]                       oldest_crossing,
   input  logic [1:0]                       head_slot,
@@ -50,6 +52,8 @@ module tsb_crossing_loader
       .read_address   (read_address[p]),
       .read_position  (read_position[p]),
       .port_busy      (port_busy[p]),
+      .snoop_pulse    (loader_snoop[p]),
+      .read_pulse     (loader_read[p]),
       .oldest_crossing(oldest_crossing),
       .head_slot      (head_slot),
       .release_head   (release_head),

@@ -16,6 +16,8 @@ module tsb_front
 
   output logic [3:0]                   cluster_drop,
   output logic [3:0]                   hit_drop,
+  output logic [3:0]                   loader_snoop,
+  output logic [3:0]                   loader_read,
 
   output logic [7:0]                   lane_valid,
   output lane_item_t [7:0]             lane_item,
@@ -96,6 +98,8 @@ module tsb_front
     .read_address     (read_address),
     .read_position    (read_position),
     .port_busy        (port_busy),
+    .loader_snoop     (loader_snoop),
+    .loader_read      (loader_read),
     .oldest_crossing  (oldest_crossing),
     .head_slot        (head_slot),
     .release_head     (release_head),

@@ -23,6 +23,8 @@ module tsb_staging_buffer
   output logic [7:0]            read_address,
   input  logic [18:0]           read_position,
   output logic                  port_busy,
+  output logic                  snoop_pulse,
+  output logic                  read_pulse,
 
   input  logic [5:0]            oldest_crossing,
   input  logic [1:0]            head_slot,
@@ -170,6 +172,17 @@ module tsb_staging_buffer
   assign stage_slot = return_valid ? return_slot : write_slot;
   assign stage_index = return_valid ? return_index : write_index;
   assign stage_position = return_valid ? read_position : write_position;
+
+  // counter pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_pulse <= 1'b0;
+      read_pulse <= 1'b0;
+    end else begin
+      snoop_pulse <= snoop_store;
+      read_pulse <= read_enable;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

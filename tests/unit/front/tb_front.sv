@@ -17,6 +17,8 @@ module tb_front;
   pair_config_t [5:0]       pair_config;
   logic [3:0]               cluster_drop;
   logic [3:0]               hit_drop;
+  logic [3:0]               loader_snoop;
+  logic [3:0]               loader_read;
   logic [7:0]               lane_valid;
   lane_item_t [7:0]         lane_item;
   logic [7:0]               lane_credit;
@@ -31,6 +33,7 @@ module tb_front;
   int             crossings = 0;
   cluster_model   model = new();
   int             errors = 0;
+  int             kept_clusters[4] = '{0, 0, 0, 0};
   int             cycle = 0;
 
   function automatic hit_word_t pixel_word(int column, int row, bit last);
@@ -101,6 +104,7 @@ module tb_front;
       end
       model.run(pixels, 0);
       clusters[p] = model.kept;
+      kept_clusters[p] += model.kept.size();
     end
     expected.push_back('{default: 0});
     expected[crossings].delete();
@@ -214,6 +218,16 @@ module tb_front;
     end
   end
 
+  // loader counter pulses over the whole test
+  int counted_snoops[4] = '{0, 0, 0, 0};
+  int counted_reads[4] = '{0, 0, 0, 0};
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      counted_snoops[p] += int'(loader_snoop[p]);
+      counted_reads[p] += int'(loader_read[p]);
+    end
+  end
+
   // a crossing is checked once every lane has passed it
   int checked = 0;
   always @(posedge clk) begin
@@ -291,17 +305,12 @@ module tb_front;
           dut.g_plane[1].u_builder.beyond_window && dut.g_plane[1].u_builder.store_pending ||
           dut.g_plane[2].u_builder.beyond_window && dut.g_plane[2].u_builder.store_pending ||
           dut.g_plane[3].u_builder.beyond_window && dut.g_plane[3].u_builder.store_pending) held_cycles++;
-      reads += $countones(dut.read_enable);
-      snoops += $countones(snooped);
+      reads += $countones(loader_read);
+      snoops += $countones(loader_snoop);
       for (int p = 0; p < 4; p++) begin
         if (hit_valid[p] && !hit_ready[p]) not_ready_cycles++;
       end
     end
-  end
-
-  logic [3:0] snooped;
-  for (genvar p = 0; p < 4; p++) begin : g_snooped
-    assign snooped[p] = dut.write_valid[p] && dut.write_store[p] && dut.u_loader.g_plane[p].u_staging.write_in_window;
   end
 
   // per crossing: first list write, last end write, first beat and release
@@ -441,6 +450,13 @@ module tb_front;
       $display("ERROR %0d votes received, %0d expected", received_votes, expected_votes);
       errors++;
     end
+    for (int p = 0; p < 4; p++) begin
+      if (counted_snoops[p] + counted_reads[p] != kept_clusters[p]) begin
+        $display("ERROR plane %0d: %0d snooped and %0d read back, %0d clusters kept", p, counted_snoops[p], counted_reads[p], kept_clusters[p]);
+        errors++;
+      end
+    end
+    $display("loader counters: %0d snooped, %0d read back, %0d kept", counted_snoops.sum(), counted_reads.sum(), kept_clusters.sum());
     for (int l = 0; l < 8; l++) begin
       if (lane_crossing[l] != crossings) begin
         $display("ERROR lane %0d passed %0d crossings of %0d", l, lane_crossing[l], crossings);
