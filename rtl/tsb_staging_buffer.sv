@@ -1,7 +1,7 @@
 // Staging buffer of one plane: three crossing slots of eight cluster positions
 //
-// The slots hold the oldest three crossings that the scheduler has not finished, in a ring whose head is
-// the scheduler's crossing. A cluster written to the list of a crossing that already has a slot is taken
+// The slots hold the oldest three crossings whose first beat the scheduler has not issued, in a ring whose
+// head is the next crossing to issue. A cluster written to the list of a crossing that already has a slot is taken
 // off the write bus; clusters written before their crossing got a slot are read back from the list, and
 // these reads win the port. A slot is complete once its crossing has ended on the bus and every cluster
 // of it has arrived.
