@@ -63,6 +63,8 @@ module oviedo_tsb (
   logic             control_hold_hits;
   logic [3:0]       cluster_drop;
   logic [3:0]       hit_drop;
+  logic [3:0]       loader_snoop;
+  logic [3:0]       loader_read;
   logic             clear_done;
   logic             crossing_done;
 
@@ -124,7 +126,9 @@ module oviedo_tsb (
     .hit_drop       (hit_drop),
     .lane_valid     (lane_valid),
     .lane_item      (lane_item),
-    .lane_credit    (lane_credit)
+    .lane_credit    (lane_credit),
+    .loader_snoop   (loader_snoop),
+    .loader_read    (loader_read)
   );
 
   tsb_voter u_voter (
@@ -176,8 +180,8 @@ module oviedo_tsb (
     .read_data         (read_data),
     .cluster_drop      (cluster_drop),
     .hit_drop          (hit_drop),
-    .cluster_snooped   (4'd0),
-    .cluster_read      (4'd0),
+    .cluster_snooped   (loader_snoop),
+    .cluster_read      (loader_read),
     .stub_sent         (stub_valid && stub_ready),
     .crossing_done     (crossing_done),
     .clear_done        (clear_done),
