@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
-and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5. Every
+and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5, and measurement of the built
+front end added A1. Every
 case below held against the plan as it stood and led to a change. The last column names the testbench run
 (``+test=NAME``), model or flow run that covers it.
 
@@ -104,6 +105,16 @@ case below held against the plan as it stood and led to a change. The last colum
      - Ten open groups with an exact join and drop rule, and the threshold applied before the eight-cluster
        limit, the same in the reference model.
      - ``directed`` run (the nine-groups column, a ninth cluster, a full table)
+   * - A1
+     - Built to the plan, a staging slot is held from first capture to the final beat for 10.3 cycles on
+       average (up to 31) against 10.5 available. On the front-end unit bench (Poisson cluster counts of mean
+       1.87, one crossing every 3.5 cycles, ideal voter) the builders waited for a slot in 63% of cycles and the
+       front end managed 3.60 cycles per crossing paced, 3.77 unpaced.
+     - high
+     - The first beat of a crossing copies every plane's slot into an issue copy that the lanes fetch from
+       (608 flops), and the slot is released at that beat: 3.53 cycles per crossing paced (the pacing bound is
+       3.51) and 3.50 unpaced. A fourth slot gave 3.52 but needs a 4:1 mux on 608 bits.
+     - front-end unit bench sustained runs; ``workload`` run
 
 Checked and found sound: macro area and core size, the bank stack height and channel tracks, pins on one long
 edge on Metal2 with Metal5 crossing the macros, two-deep forwarding, the 21-cycle latency, the insertion
