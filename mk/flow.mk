@@ -1,0 +1,61 @@
+# Flow stages through OpenROAD-flow-scripts. Each stage reruns when the content of its inputs
+# changes, and starts from the database that the stage before it saved under build/flow.
+
+FLOW_THREADS ?= 8
+FLOW_VARIANT ?= base
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/oviedo_tsb/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/oviedo_tsb/$(FLOW_VARIANT)
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(shell command -v openroad) \
+  OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
+
+FLOW_SDC ?= constraints/oviedo_tsb.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# $(call content_key,STAGE,FILES) names a file that is rewritten only when the files' content changes.
+content_key = $(shell mkdir -p $(FLOW_STAMPS) && \
+  key=$$(cat $(2) 2>&1 | sha256sum) && \
+  { [ "$$(cat $(FLOW_STAMPS)/$(1).key 2>/dev/null)" = "$$key" ] || echo "$$key" > $(FLOW_STAMPS)/$(1).key; } && \
+  echo $(FLOW_STAMPS)/$(1).key)
+
+SYNTH_KEY := $(call content_key,synth,design.json $(RTL_FILES) flow/config.mk flow/synth.mk)
+FLOORPLAN_KEY := $(call content_key,floorplan,flow/config.mk flow/floorplan.mk constraints/*.sdc \
+  flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl \
+  flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/check_constraints.tcl)
+PLACE_KEY := $(call content_key,place,flow/config.mk flow/place.mk flow/check_constraints.tcl \
+  flow/report_place.tcl)
+
+.PHONY: synth floorplan place check-floorplan early
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+
+$(FLOW_STAMPS)/synth.done: $(SYNTH_KEY)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# The SDC is read first when the netlist becomes a database: a name in it that matches nothing
+# only gives a warning there, so the log is searched for one.
+$(FLOW_STAMPS)/floorplan.done: $(FLOORPLAN_KEY) $(FLOW_STAMPS)/synth.done
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	@status=0; grep -E 'STA-[0-9]+\].* not found' $(FLOW_LOGS)/1_synth.log || status=$$?; \
+	  test $$status -eq 1 || { echo "The SDC names an object that does not exist"; exit 1; }
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(PLACE_KEY) $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early: place
+	signoff run signoff/oviedo_tsb.toml --early $(FLOW_RESULTS)/3_place.odb
