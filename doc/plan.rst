@@ -79,6 +79,20 @@ item of crossing N + 2 before then. A bank drains the queue of crossing N up to 
 into its stub FIFO, and only then turns to the other queue. The collector moves to crossing N + 1 once all
 twelve banks have passed marker N.
 
+Two protocol models in Murphi check this order and the bank pipeline below at the smallest size where requests
+collide (*Protocol models*, in the model notes). They settled these rules, which the RTL follows:
+
+- The last flag rides on a lane's last vote of a crossing. An item without a vote carries it only when the lane
+  has no vote left for that crossing.
+- The hold on crossing N + 2 applies to every lane item, empty ones too, so the crossings in flight stay
+  bounded. That bound is what the 9-bit tag and the 13-bit stub crossing field rely on.
+- A marker counts as a pipeline item and takes a stub FIFO entry in the room rule.
+- The collector takes nothing more from a bank that has passed the current marker until every bank has.
+
+Each counterexample that the models found on a broken variant (one queue per bank, no hold on N + 2, the room
+rule without its pipeline term, one forwarding stage, no scrub in marker slots) has a directed case in the
+testbench or in the back end's unit bench.
+
 Bank pipeline
 -------------
 
@@ -86,7 +100,9 @@ Port A reads the bin at the queue head in cycle 1. The read data is registered b
 In cycle 3 the forwarding compare, the update and the fire decision run between that register and port B,
 which writes the new word at the end of the cycle. The macro has no collision logic, and a read and a write
 of one address at the same edge return undefined data. So a vote forwards from the two writes before it, and
-the scrubber's reads take the same path.
+the scrubber's reads take the same path. We take it that such a collision corrupts only the read data
+and that the write completes. The kit's documentation does not say so, and the forwarding never uses the
+corrupted data either way.
 
 A bank word holds a 9-bit crossing tag, the plane mask and a saturating count. A word whose tag is not the
 vote's crossing reads as empty, so no bin needs clearing between crossings. The scrubber walks the 256
