@@ -50,9 +50,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "oviedo_tsb_tb",
+    "files": [
+      "model/tsb_model_pkg.sv",
+      "tb/tsb_traffic_pkg.sv",
+      "tb/oviedo_tsb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=drift +seed=3",
+      "+test=stall +seed=4",
+      "+test=scrub +seed=5",
+      "+test=directed +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_bus +seed=8",
+      "+test=reset_both +seed=9 +verilator+rand+reset+2",
+      "+test=ahb +seed=10"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/tsb_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -260,222 +260,227 @@ package tsb_model_pkg;
     endfunction
   endclass
 
-  // Streaming cluster rule of one plane and one crossing
-  function automatic void build_clusters(ref logic [23:0] words[$], input int threshold,
-                                         ref cluster_t kept[$], ref int hit_drops, ref int cluster_drops);
-    bit open[GROUPS];
-    int column_lo[GROUPS];
-    int column_hi[GROUPS];
-    int row_lo[GROUPS];
-    int row_hi[GROUPS];
-    int size[GROUPS];
-    int charge[GROUPS];
-    int last_lo[GROUPS];
-    int last_hi[GROUPS];
-    bit before_valid[GROUPS];
-    int before_lo[GROUPS];
-    int before_hi[GROUPS];
-    hit_word_t word;
-    int column;
-    int row;
-    int joined;
-    int free_entry;
-    bit adjacent;
+  // The model proper, as class methods so that a simulator compiles each once
+  class tsb_reference;
 
-    for (int entry = 0; entry < GROUPS; entry++) open[entry] = 0;
+    // Streaming cluster rule of one plane and one crossing
+    static function automatic void build_clusters(ref logic [23:0] words[$], input int threshold,
+                                           ref cluster_t kept[$], ref int hit_drops, ref int cluster_drops);
+        bit open[GROUPS];
+      int column_lo[GROUPS];
+      int column_hi[GROUPS];
+      int row_lo[GROUPS];
+      int row_hi[GROUPS];
+      int size[GROUPS];
+      int charge[GROUPS];
+      int last_lo[GROUPS];
+      int last_hi[GROUPS];
+      bit before_valid[GROUPS];
+      int before_lo[GROUPS];
+      int before_hi[GROUPS];
+      hit_word_t word;
+      int column;
+      int row;
+      int joined;
+      int free_entry;
+      bit adjacent;
 
-    foreach (words[index]) begin
-      word = words[index];
+      for (int entry = 0; entry < GROUPS; entry++) open[entry] = 0;
 
-      if (!word.empty) begin
-        column = int'(word.column);
-        row = int'(word.row);
+      foreach (words[index]) begin
+        word = words[index];
 
-        // close groups left behind
-        for (int entry = 0; entry < GROUPS; entry++) begin
-          if (open[entry] && column_hi[entry] < column - 1) begin
-            close_group(column_lo[entry] + column_hi[entry], row_lo[entry] + row_hi[entry], size[entry],
-                        charge[entry], threshold, kept, cluster_drops);
-            open[entry] = 0;
+        if (!word.empty) begin
+          column = int'(word.column);
+          row = int'(word.row);
+
+          // close groups left behind
+          for (int entry = 0; entry < GROUPS; entry++) begin
+            if (open[entry] && column_hi[entry] < column - 1) begin
+              close_group(column_lo[entry] + column_hi[entry], row_lo[entry] + row_hi[entry], size[entry],
+                          charge[entry], threshold, kept, cluster_drops);
+              open[entry] = 0;
+            end
           end
-        end
 
-        // lowest adjacent entry
-        joined = -1;
-        for (int entry = 0; entry < GROUPS; entry++) begin
-          if (open[entry] && joined < 0) begin
-            adjacent = 0;
-            if (column_hi[entry] == column && row <= last_hi[entry] + 1) adjacent = 1;
-            if (column_hi[entry] == column - 1 && row >= last_lo[entry] - 1 && row <= last_hi[entry] + 1) adjacent = 1;
-            if (column_hi[entry] == column && before_valid[entry] && row >= before_lo[entry] - 1 &&
-                row <= before_hi[entry] + 1) adjacent = 1;
-            if (adjacent) joined = entry;
+          // lowest adjacent entry
+          joined = -1;
+          for (int entry = 0; entry < GROUPS; entry++) begin
+            if (open[entry] && joined < 0) begin
+              adjacent = 0;
+              if (column_hi[entry] == column && row <= last_hi[entry] + 1) adjacent = 1;
+              if (column_hi[entry] == column - 1 && row >= last_lo[entry] - 1 && row <= last_hi[entry] + 1) adjacent = 1;
+              if (column_hi[entry] == column && before_valid[entry] && row >= before_lo[entry] - 1 &&
+                  row <= before_hi[entry] + 1) adjacent = 1;
+              if (adjacent) joined = entry;
+            end
           end
-        end
 
-        if (joined >= 0) begin
-          if (column_hi[joined] == column) begin
-            if (row < last_lo[joined]) last_lo[joined] = row;
-            if (row > last_hi[joined]) last_hi[joined] = row;
+          if (joined >= 0) begin
+            if (column_hi[joined] == column) begin
+              if (row < last_lo[joined]) last_lo[joined] = row;
+              if (row > last_hi[joined]) last_hi[joined] = row;
+            end else begin
+              before_valid[joined] = 1;
+              before_lo[joined] = last_lo[joined];
+              before_hi[joined] = last_hi[joined];
+              last_lo[joined] = row;
+              last_hi[joined] = row;
+              column_hi[joined] = column;
+            end
+            if (row < row_lo[joined]) row_lo[joined] = row;
+            if (row > row_hi[joined]) row_hi[joined] = row;
+            if (size[joined] < 15) size[joined]++;
+            charge[joined] += int'(word.charge);
+            if (charge[joined] > 255) charge[joined] = 255;
           end else begin
-            before_valid[joined] = 1;
-            before_lo[joined] = last_lo[joined];
-            before_hi[joined] = last_hi[joined];
-            last_lo[joined] = row;
-            last_hi[joined] = row;
-            column_hi[joined] = column;
+            free_entry = -1;
+            for (int entry = GROUPS - 1; entry >= 0; entry--) begin
+              if (!open[entry]) free_entry = entry;
+            end
+            if (free_entry < 0) begin
+              hit_drops++;
+            end else begin
+              open[free_entry] = 1;
+              column_lo[free_entry] = column;
+              column_hi[free_entry] = column;
+              row_lo[free_entry] = row;
+              row_hi[free_entry] = row;
+              last_lo[free_entry] = row;
+              last_hi[free_entry] = row;
+              before_valid[free_entry] = 0;
+              size[free_entry] = 1;
+              charge[free_entry] = int'(word.charge);
+            end
           end
-          if (row < row_lo[joined]) row_lo[joined] = row;
-          if (row > row_hi[joined]) row_hi[joined] = row;
-          if (size[joined] < 15) size[joined]++;
-          charge[joined] += int'(word.charge);
-          if (charge[joined] > 255) charge[joined] = 255;
-        end else begin
-          free_entry = -1;
-          for (int entry = GROUPS - 1; entry >= 0; entry--) begin
-            if (!open[entry]) free_entry = entry;
-          end
-          if (free_entry < 0) begin
-            hit_drops++;
-          end else begin
-            open[free_entry] = 1;
-            column_lo[free_entry] = column;
-            column_hi[free_entry] = column;
-            row_lo[free_entry] = row;
-            row_hi[free_entry] = row;
-            last_lo[free_entry] = row;
-            last_hi[free_entry] = row;
-            before_valid[free_entry] = 0;
-            size[free_entry] = 1;
-            charge[free_entry] = int'(word.charge);
+        end
+
+        // end of crossing
+        if (word.last) begin
+          for (int entry = 0; entry < GROUPS; entry++) begin
+            if (open[entry]) begin
+              close_group(column_lo[entry] + column_hi[entry], row_lo[entry] + row_hi[entry], size[entry],
+                          charge[entry], threshold, kept, cluster_drops);
+              open[entry] = 0;
+            end
           end
         end
       end
+    endfunction
 
-      // end of crossing
-      if (word.last) begin
-        for (int entry = 0; entry < GROUPS; entry++) begin
-          if (open[entry]) begin
-            close_group(column_lo[entry] + column_hi[entry], row_lo[entry] + row_hi[entry], size[entry],
-                        charge[entry], threshold, kept, cluster_drops);
-            open[entry] = 0;
+    static function automatic void close_group(int x, int y, int size, int charge, int threshold,
+                                        ref cluster_t kept[$], ref int cluster_drops);
+      cluster_t cluster;
+      if (charge < threshold) return;
+      if (kept.size() >= CLUSTER_LIMIT) begin
+        cluster_drops++;
+        return;
+      end
+      cluster.x = 10'(x);
+      cluster.y = 9'(y);
+      cluster.size = 4'(size);
+      cluster.charge = 8'(charge);
+      kept.push_back(cluster);
+    endfunction
+
+    // Doublet arithmetic: returns the bin, or -1 when the doublet casts no vote
+    static function automatic int doublet_bin(tsb_config settings, int pair, cluster_t lower, cluster_t upper);
+        int dx;
+      int dy;
+      int slope;
+      int intercept;
+      int sbin;
+      int ibin;
+      dx = int'(upper.x) - int'(lower.x);
+      dy = int'(upper.y) - int'(lower.y);
+      slope = dx * settings.slope_k(pair) + settings.slope_offset(pair);
+      intercept = int'(lower.x) * 1024 + dx * settings.icpt_k(pair) + settings.icpt_offset(pair);
+      sbin = slope >>> 10;
+      ibin = intercept >>> 13;
+      if (dy < settings.ywin_lo(pair) || dy > settings.ywin_hi(pair)) return -1;
+      if (sbin < 0 || sbin > 47 || ibin < 0 || ibin > 63) return -1;
+      return sbin * 64 + ibin;
+    endfunction
+
+    // (mask, count) values that some vote order gives on the firing vote, from the votes per pair.
+    // Before the firing vote the mask holds at most two planes, so the votes before it all come
+    // from one pair, and the firing vote comes from any other pair.
+    static function automatic bit [127:0] allowed_outcomes(int votes_per_pair[PAIRS]);
+        bit [127:0] outcomes;
+      logic [3:0] mask;
+      int count;
+      outcomes = '0;
+      for (int first = 0; first < PAIRS; first++) begin
+        for (int second = 0; second < PAIRS; second++) begin
+          if (first != second && votes_per_pair[first] > 0 && votes_per_pair[second] > 0) begin
+            mask = pair_mask(first) | pair_mask(second);
+            for (int prior = 1; prior <= votes_per_pair[first]; prior++) begin
+              count = prior + 1 > 7 ? 7 : prior + 1;
+              outcomes[int'(mask) * 8 + count] = 1'b1;
+            end
           end
         end
       end
-    end
-  endfunction
+      return outcomes;
+    endfunction
 
-  function automatic void close_group(int x, int y, int size, int charge, int threshold,
-                                      ref cluster_t kept[$], ref int cluster_drops);
-    cluster_t cluster;
-    if (charge < threshold) return;
-    if (kept.size() >= CLUSTER_LIMIT) begin
-      cluster_drops++;
-      return;
-    end
-    cluster.x = 10'(x);
-    cluster.y = 9'(y);
-    cluster.size = 4'(size);
-    cluster.charge = 8'(charge);
-    kept.push_back(cluster);
-  endfunction
+    static function automatic string outcomes_text(bit [127:0] outcomes);
 
-  // Doublet arithmetic: returns the bin, or -1 when the doublet casts no vote
-  function automatic int doublet_bin(tsb_config settings, int pair, cluster_t lower, cluster_t upper);
-    int dx;
-    int dy;
-    int slope;
-    int intercept;
-    int sbin;
-    int ibin;
-    dx = int'(upper.x) - int'(lower.x);
-    dy = int'(upper.y) - int'(lower.y);
-    slope = dx * settings.slope_k(pair) + settings.slope_offset(pair);
-    intercept = int'(lower.x) * 1024 + dx * settings.icpt_k(pair) + settings.icpt_offset(pair);
-    sbin = slope >>> 10;
-    ibin = intercept >>> 13;
-    if (dy < settings.ywin_lo(pair) || dy > settings.ywin_hi(pair)) return -1;
-    if (sbin < 0 || sbin > 47 || ibin < 0 || ibin > 63) return -1;
-    return sbin * 64 + ibin;
-  endfunction
-
-  // (mask, count) values that some vote order gives on the firing vote, from the votes per pair.
-  // Before the firing vote the mask holds at most two planes, so the votes before it all come
-  // from one pair, and the firing vote comes from any other pair.
-  function automatic bit [127:0] allowed_outcomes(int votes_per_pair[PAIRS]);
-    bit [127:0] outcomes;
-    logic [3:0] mask;
-    int count;
-    outcomes = '0;
-    for (int first = 0; first < PAIRS; first++) begin
-      for (int second = 0; second < PAIRS; second++) begin
-        if (first != second && votes_per_pair[first] > 0 && votes_per_pair[second] > 0) begin
-          mask = pair_mask(first) | pair_mask(second);
-          for (int prior = 1; prior <= votes_per_pair[first]; prior++) begin
-            count = prior + 1 > 7 ? 7 : prior + 1;
-            outcomes[int'(mask) * 8 + count] = 1'b1;
-          end
-        end
+        string text;
+      text = "";
+      for (int index = 0; index < 128; index++) begin
+        if (outcomes[index]) text = {text, $sformatf(" %b/%0d", 4'(index / 8), index % 8)};
       end
-    end
-    return outcomes;
-  endfunction
+      return text;
+    endfunction
 
-  function automatic string outcomes_text(bit [127:0] outcomes);
-    string text;
-    text = "";
-    for (int index = 0; index < 128; index++) begin
-      if (outcomes[index]) text = {text, $sformatf(" %b/%0d", 4'(index / 8), index % 8)};
-    end
-    return text;
-  endfunction
+    // Whole crossing: clusters of every plane, doublets, votes and fired bins
+    static function automatic crossing_result evaluate_crossing(tsb_config settings, int crossing_number,
+                                                         input logic [23:0] words0[$], input logic [23:0] words1[$],
+                                                         input logic [23:0] words2[$], input logic [23:0] words3[$]);
+        crossing_result result;
+      int votes_per_pair[PAIRS];
+      int bin;
+      int lower;
+      int upper;
+      logic [3:0] union_mask;
 
-  // Whole crossing: clusters of every plane, doublets, votes and fired bins
-  function automatic crossing_result evaluate_crossing(tsb_config settings, int number,
-                                                       ref logic [23:0] words0[$], ref logic [23:0] words1[$],
-                                                       ref logic [23:0] words2[$], ref logic [23:0] words3[$]);
-    crossing_result result;
-    int votes_per_pair[PAIRS];
-    int bin;
-    int lower;
-    int upper;
-    logic [3:0] union_mask;
+      result = new();
+      result.number = crossing_number;
+      build_clusters(words0, settings.threshold(0), result.kept[0], result.hit_drops[0], result.cluster_drops[0]);
+      build_clusters(words1, settings.threshold(1), result.kept[1], result.hit_drops[1], result.cluster_drops[1]);
+      build_clusters(words2, settings.threshold(2), result.kept[2], result.hit_drops[2], result.cluster_drops[2]);
+      build_clusters(words3, settings.threshold(3), result.kept[3], result.hit_drops[3], result.cluster_drops[3]);
 
-    result = new();
-    result.number = number;
-    build_clusters(words0, settings.threshold(0), result.kept[0], result.hit_drops[0], result.cluster_drops[0]);
-    build_clusters(words1, settings.threshold(1), result.kept[1], result.hit_drops[1], result.cluster_drops[1]);
-    build_clusters(words2, settings.threshold(2), result.kept[2], result.hit_drops[2], result.cluster_drops[2]);
-    build_clusters(words3, settings.threshold(3), result.kept[3], result.hit_drops[3], result.cluster_drops[3]);
-
-    // votes
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      lower = pair_lower(pair);
-      upper = pair_upper(pair);
-      foreach (result.kept[lower][a]) begin
-        foreach (result.kept[upper][b]) begin
-          result.doublets++;
-          bin = doublet_bin(settings, pair, result.kept[lower][a], result.kept[upper][b]);
-          if (bin >= 0) begin
-            result.votes++;
-            if (result.bin_votes.exists(bin * 8 + pair)) result.bin_votes[bin * 8 + pair]++;
-            else result.bin_votes[bin * 8 + pair] = 1;
-          end
-        end
-      end
-    end
-
-    // fired bins
-    for (int candidate = 0; candidate < BINS; candidate++) begin
-      union_mask = 0;
+      // votes
       for (int pair = 0; pair < PAIRS; pair++) begin
-        votes_per_pair[pair] = result.bin_votes.exists(candidate * 8 + pair) ? result.bin_votes[candidate * 8 + pair] : 0;
-        if (votes_per_pair[pair] > 0) union_mask |= pair_mask(pair);
+        lower = pair_lower(pair);
+        upper = pair_upper(pair);
+        foreach (result.kept[lower][a]) begin
+          foreach (result.kept[upper][b]) begin
+            result.doublets++;
+            bin = doublet_bin(settings, pair, result.kept[lower][a], result.kept[upper][b]);
+            if (bin >= 0) begin
+              result.votes++;
+              if (result.bin_votes.exists(bin * 8 + pair)) result.bin_votes[bin * 8 + pair]++;
+              else result.bin_votes[bin * 8 + pair] = 1;
+            end
+          end
+        end
       end
-      if (popcount4(union_mask) >= 3) result.allowed[candidate] = allowed_outcomes(votes_per_pair);
-    end
-    return result;
-  endfunction
+
+      // fired bins
+      for (int candidate = 0; candidate < BINS; candidate++) begin
+        union_mask = 0;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          votes_per_pair[pair] = result.bin_votes.exists(candidate * 8 + pair) ? result.bin_votes[candidate * 8 + pair] : 0;
+          if (votes_per_pair[pair] > 0) union_mask |= pair_mask(pair);
+        end
+        if (popcount4(union_mask) >= 3) result.allowed[candidate] = allowed_outcomes(votes_per_pair);
+      end
+      return result;
+    endfunction
+  endclass
 
   // Checks stubs against the expected crossings, in order
   class stub_scoreboard;
@@ -588,7 +593,7 @@ package tsb_model_pkg;
       if (!expected[current].allowed[bin][int'(mask) * 8 + count]) begin
         errors++;
         return $sformatf("crossing %0d: bin %0d carries mask %b count %0d, expected one of%s", current, bin, mask, count,
-                         outcomes_text(expected[current].allowed[bin]));
+                         tsb_reference::outcomes_text(expected[current].allowed[bin]));
       end
       return "";
     endfunction

@@ -102,7 +102,7 @@ module tsb_model_selftest;
     finish_crossing(words);
     hit_drops = 0;
     cluster_drops = 0;
-    build_clusters(words, 0, kept, hit_drops, cluster_drops);
+    tsb_reference::build_clusters(words, 0, kept, hit_drops, cluster_drops);
     expect_equal("nine groups: kept", kept.size(), 8);
     expect_equal("nine groups: cluster drops", cluster_drops, 1);
     expect_equal("nine groups: hit drops", hit_drops, 0);
@@ -116,12 +116,12 @@ module tsb_model_selftest;
     // the ninth group is the one below the limit when a threshold removes another
     kept.delete();
     cluster_drops = 0;
-    build_clusters(words, 11, kept, hit_drops, cluster_drops);
+    tsb_reference::build_clusters(words, 11, kept, hit_drops, cluster_drops);
     expect_equal("nine groups, threshold 11: kept", kept.size(), 0);
     kept.delete();
     words[0][21:18] = 4'd0;
     words[9][21:18] = 4'd0;
-    build_clusters(words, 5, kept, hit_drops, cluster_drops);
+    tsb_reference::build_clusters(words, 5, kept, hit_drops, cluster_drops);
     expect_equal("nine groups, one below threshold: kept", kept.size(), 8);
     expect_equal("nine groups, one below threshold: last y", kept[7].y, 32);
     expect_equal("nine groups, one below threshold: drops", cluster_drops, 0);
@@ -139,7 +139,7 @@ module tsb_model_selftest;
     add_pixel(words, 22, 8, 3);
     add_pixel(words, 22, 9, 3);
     finish_crossing(words);
-    build_clusters(words, 0, kept, hit_drops, cluster_drops);
+    tsb_reference::build_clusters(words, 0, kept, hit_drops, cluster_drops);
     expect_equal("U shape: clusters", kept.size(), 2);
     expect_equal("U shape: first arm size", kept[0].size, 7);
     expect_equal("U shape: second arm size", kept[1].size, 2);
@@ -153,7 +153,7 @@ module tsb_model_selftest;
     add_pixel(words, 11, 1, 4);
     add_pixel(words, 11, 2, 8);
     finish_crossing(words);
-    build_clusters(words, 0, kept, hit_drops, cluster_drops);
+    tsb_reference::build_clusters(words, 0, kept, hit_drops, cluster_drops);
     expect_equal("two groups: clusters", kept.size(), 2);
     expect_equal("two groups: entry 0 charge", kept[0].charge, 13);
     expect_equal("two groups: entry 0 x", kept[0].x, 21);
@@ -171,7 +171,7 @@ module tsb_model_selftest;
       for (int row = 100; row < 102; row++) add_pixel(words, column, row, 15);
     end
     finish_crossing(words);
-    build_clusters(words, 0, kept, hit_drops, cluster_drops);
+    tsb_reference::build_clusters(words, 0, kept, hit_drops, cluster_drops);
     expect_equal("table full: hit drops", hit_drops, 1);
     expect_equal("table full: cluster drops", cluster_drops, 3);
     expect_equal("table full: kept", kept.size(), 8);
@@ -181,7 +181,7 @@ module tsb_model_selftest;
     kept.delete();
     for (int column = 40; column < 60; column++) add_pixel(words, column, 7, 15);
     finish_crossing(words);
-    build_clusters(words, 0, kept, hit_drops, cluster_drops);
+    tsb_reference::build_clusters(words, 0, kept, hit_drops, cluster_drops);
     expect_equal("long cluster: size saturates", kept[0].size, 15);
     expect_equal("long cluster: charge saturates", kept[0].charge, 255);
     expect_equal("long cluster: x", kept[0].x, 99);
@@ -192,7 +192,7 @@ module tsb_model_selftest;
     words.push_back(24'h40_0000);
     add_pixel(words, 3, 3, 3);
     words.push_back(trailer_word());
-    build_clusters(words, 0, kept, hit_drops, cluster_drops);
+    tsb_reference::build_clusters(words, 0, kept, hit_drops, cluster_drops);
     expect_equal("empty words: clusters", kept.size(), 1);
 
     // doublet arithmetic rounds towards minus infinity
@@ -202,26 +202,26 @@ module tsb_model_selftest;
     upper.x = 90;
     upper.y = 54;
     // slope = 30 -> sbin 0; intercept = 102400 - 16379 = 86021 -> ibin 10
-    expect_equal("doublet: bin", doublet_bin(settings, 0, lower, upper), 10);
+    expect_equal("doublet: bin", tsb_reference::doublet_bin(settings, 0, lower, upper), 10);
     upper.y = 55;
-    expect_equal("doublet: outside y window", doublet_bin(settings, 0, lower, upper), -1);
+    expect_equal("doublet: outside y window", tsb_reference::doublet_bin(settings, 0, lower, upper), -1);
     upper.y = 46;
-    expect_equal("doublet: y window low edge", doublet_bin(settings, 0, lower, upper), 10);
+    expect_equal("doublet: y window low edge", tsb_reference::doublet_bin(settings, 0, lower, upper), 10);
     settings.set_pair(0, 1024, -11 * 1024, 0, 0, -512, 511);
     upper.x = 101;
-    expect_equal("doublet: negative slope bin", doublet_bin(settings, 0, lower, upper), -1);
+    expect_equal("doublet: negative slope bin", tsb_reference::doublet_bin(settings, 0, lower, upper), -1);
     settings.set_pair(0, 1024, -1 * 1024, 0, 0, -512, 511);
-    expect_equal("doublet: slope bin 0", doublet_bin(settings, 0, lower, upper), 12);
+    expect_equal("doublet: slope bin 0", tsb_reference::doublet_bin(settings, 0, lower, upper), 12);
     settings.set_pair(0, 1024, 46 * 1024, 0, 0, -512, 511);
-    expect_equal("doublet: slope bin 47", doublet_bin(settings, 0, lower, upper), 47 * 64 + 12);
+    expect_equal("doublet: slope bin 47", tsb_reference::doublet_bin(settings, 0, lower, upper), 47 * 64 + 12);
     settings.set_pair(0, 1024, 47 * 1024, 0, 0, -512, 511);
-    expect_equal("doublet: slope bin 48", doublet_bin(settings, 0, lower, upper), -1);
+    expect_equal("doublet: slope bin 48", tsb_reference::doublet_bin(settings, 0, lower, upper), -1);
     settings.set_pair(0, 0, 0, 0, -102400 - 1, -512, 511);
-    expect_equal("doublet: intercept -1", doublet_bin(settings, 0, lower, upper), -1);
+    expect_equal("doublet: intercept -1", tsb_reference::doublet_bin(settings, 0, lower, upper), -1);
     settings.set_pair(0, 0, 0, 0, 64 * 8192 - 102400 - 1, -512, 511);
-    expect_equal("doublet: intercept bin 63", doublet_bin(settings, 0, lower, upper), 63);
+    expect_equal("doublet: intercept bin 63", tsb_reference::doublet_bin(settings, 0, lower, upper), 63);
     settings.set_pair(0, 0, 0, 0, 64 * 8192 - 102400, -512, 511);
-    expect_equal("doublet: intercept bin 64", doublet_bin(settings, 0, lower, upper), -1);
+    expect_equal("doublet: intercept bin 64", tsb_reference::doublet_bin(settings, 0, lower, upper), -1);
     settings.reset();
     expect_equal("reset window low", settings.ywin_lo(3), -512);
     expect_equal("reset window high", settings.ywin_hi(3), 511);
@@ -240,7 +240,7 @@ module tsb_model_selftest;
         total += votes_per_pair[pair];
         if (votes_per_pair[pair] > 0) union_mask |= pair_mask(pair);
       end
-      model_outcomes = allowed_outcomes(votes_per_pair);
+      model_outcomes = tsb_reference::allowed_outcomes(votes_per_pair);
       search_outcomes = brute_force(votes_per_pair, fires_always, fires_never);
       if (popcount4(union_mask) >= 3) begin
         if (!fires_always) begin
@@ -249,7 +249,7 @@ module tsb_model_selftest;
         end
         if (model_outcomes != search_outcomes) begin
           failures++;
-          $display("MODEL FAIL outcomes%s, search gives%s", outcomes_text(model_outcomes), outcomes_text(search_outcomes));
+          $display("MODEL FAIL outcomes%s, search gives%s", tsb_reference::outcomes_text(model_outcomes), tsb_reference::outcomes_text(search_outcomes));
         end
       end else if (!fires_never) begin
         failures++;
@@ -259,7 +259,7 @@ module tsb_model_selftest;
 
     // disjoint pairs jump from two planes to four
     votes_per_pair = '{1, 0, 0, 0, 0, 1};
-    expect_equal("disjoint pairs", allowed_outcomes(votes_per_pair), 128'd1 << (15 * 8 + 2));
+    expect_equal("disjoint pairs", tsb_reference::allowed_outcomes(votes_per_pair), 128'd1 << (15 * 8 + 2));
 
     // register map
     expect_equal("listed ID", tsb_config::is_listed(12'h000), 1);
@@ -291,7 +291,7 @@ module tsb_model_selftest;
       words1 = words;
       words2 = words;
       words3.push_back(trailer_word());
-      result = evaluate_crossing(settings, 0, words, words1, words2, words3);
+      result = tsb_reference::evaluate_crossing(settings, 0, words, words1, words2, words3);
     end
     expect_equal("scoreboard crossing: votes", result.votes, 3);
     expect_equal("scoreboard crossing: fired", result.fired(), 1);
@@ -299,7 +299,7 @@ module tsb_model_selftest;
     board = new();
     board.add(result);
     empty_words.push_back(trailer_word());
-    board.add(evaluate_crossing(settings, 1, empty_words, empty_words, empty_words, empty_words));
+    board.add(tsb_reference::evaluate_crossing(settings, 1, empty_words, empty_words, empty_words, empty_words));
     board.add(result);
     expect_equal("scoreboard: incomplete", board.complete(), 0);
     message = board.check({13'd0, 12'(10 * 64 + 5), 4'b0111, 3'd3}, 1);
