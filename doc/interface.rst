@@ -256,7 +256,10 @@ Event                      What the block does
                            ``stub_valid`` go low at once. Crossing numbers restart at 0. The
                            slave answers every access with ERROR from the assertion until the
                            core is out of reset, and an access waiting for the core at the
-                           assertion ends with ERROR. After the release every bank memory is
+                           assertion ends with ERROR. An access that the core had already served
+                           before the assertion may still end with OKAY up to three ``hclk``
+                           cycles later; a write is then cleared by the reset like every other
+                           register. After the release every bank memory is
                            cleared (256 cycles), and ``hitN_ready`` stays low until that is done.
 ``hresetn`` alone          Clears the slave and the handshake flops of both domains. The register
                            file and all core traffic go on. A register write that the core is
