@@ -168,14 +168,14 @@ The stub carries the bin's mask and count right after the firing vote. Because t
 a track's stub can carry three or four planes and a count of two or more, depending on which votes came
 first. Any (mask, count) that some order of that crossing's votes for the bin produces is correct.
 
-==== ======= ====== ================================================
-Bit  Field   Width  Meaning
-==== ======= ====== ================================================
-31:19 crossing 13   crossing number modulo 8,192
-18:7 bin     12     bin, 0 to 3,071
-6:3  mask    4      plane mask after the firing vote (bit N is plane N)
-2:0  count   3      votes after the firing vote, saturating at 7
-==== ======= ====== ================================================
+===== ======== ====== ================================================
+Bits  Field    Width  Meaning
+===== ======== ====== ================================================
+31:19 crossing 13     crossing number modulo 8,192
+18:7  bin      12     bin, 0 to 3,071
+6:3   mask     4      plane mask after the firing vote (bit N is plane N)
+2:0   count    3      votes after the firing vote, saturating at 7
+===== ======== ====== ================================================
 
 Stubs leave in crossing order: every stub of crossing N leaves before any stub of crossing N + 1. Within a
 crossing the order is free. A crossing with no fired bin sends nothing.
@@ -214,8 +214,8 @@ Address  Name                 Type  Reset        Fields
 0x108    ICPT_K0              RW    0x0000_0000  [11:0] intercept constant of pair 0
 0x10C    ICPT_OFFSET0         RW    0x0000_0000  [23:0] intercept offset of pair 0
 0x110    YWINDOW0             RW    0x01FF_0200  [9:0] ``YWIN_LO``, [25:16] ``YWIN_HI`` of pair 0
-0x120    pair 1               RW               the five registers above, pair k at 0x100 + 0x20 * k
-...      ...                                   up to pair 5 at 0x1A0 to 0x1B0
+0x120    pairs 1 to 5         RW    as pair 0    the five registers above for pair k at 0x100 + 0x20 * k,
+                                                 up to pair 5 at 0x1A0 to 0x1B0
 ======== ==================== ===== ============ ==============================================
 
 RC registers count up and are cleared by a write of any value. ``SNOOP_COUNT`` and ``READ_COUNT`` add up the kept
