@@ -24,7 +24,7 @@ SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
 
 sim-build:
 	@mkdir -p $(SIM_DIR)
-	verilator $(SIM_FLAGS) --top-module $(SIM_TOP) --Mdir $(SIM_DIR)/obj -o bench $(SIM_INC) -Itb \
+	verilator $(SIM_FLAGS) --top-module $(SIM_TOP) --Mdir $(SIM_DIR)/obj -o bench $(SIM_INC) \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
 
 # every run, its verdict and CPU time; fails when any run does not end with BENCH PASS

@@ -16,6 +16,8 @@ longint arrival_cycle [int];
 longint core_release_cycle;
 bit hold_expected;
 bit ahead_check;
+longint hit_words_moved [4];
+longint hit_words_refused [4];
 int most_ahead;
 
 function automatic void initialise_hits();
@@ -27,6 +29,10 @@ function automatic void initialise_hits();
   ahead_check = 0;
   most_ahead = 0;
   core_release_cycle = 0;
+  for (int plane = 0; plane < 4; plane++) begin
+    hit_words_moved[plane] = 0;
+    hit_words_refused[plane] = 0;
+  end
   receiver_flush();
 endfunction
 
@@ -71,6 +77,8 @@ function automatic void drive_hits();
 
   for (int plane = 0; plane < 4; plane++) begin
     moved = hit_valid[plane] && hit_ready[plane] && rst_core_n;
+    if (moved) hit_words_moved[plane]++;
+    if (hit_valid[plane] && !hit_ready[plane] && rst_core_n) hit_words_refused[plane]++;
     if (moved && hit_data[plane][23]) crossings_done[plane]++;
     if (!rst_core_n) begin
       hit_valid[plane] <= 1'b0;

@@ -64,6 +64,7 @@ task automatic run_latency();
     end
     if (result.fired() > 0 && board.last_stub_cycle.exists(crossing) && arrival_cycle.exists(crossing)) begin
       latency = board.last_stub_cycle[crossing] - arrival_cycle[crossing];
+      $display("crossing %0d: %0d votes, %0d stubs, %0d cycles", crossing, result.votes, result.fired(), latency);
       if (latency > worst) worst = latency;
     end
     wait_core_cycles(40);
@@ -394,7 +395,7 @@ task automatic run_reset_core();
   if (status != AHB_ERROR) fail($sformatf("read during the core reset answered %s", status_text(status)));
   wait_last_hclk_edge_before(release_ns);
   ahb_write(ADDR_THRESHOLD, 32'h21, status);
-  $display("write at the first hclk edge after the core reset answered %s", status_text(status));
+  $display("write at the first hclk edge after the core reset: hresp %0d", status == AHB_ERROR);
   if (status == AHB_ABORTED) fail("write after the core reset did not finish");
   if (status == AHB_OKAY) apply_write(ADDR_THRESHOLD, 32'h21);
   ahb_read(ADDR_STATUS, value, status);

@@ -276,6 +276,9 @@ endtask
 function automatic void print_totals();
   $display("%0d crossings sent, %0d doublets, %0d votes, %0d fired bins, %0d stubs checked", crossings_sent,
            doublets_sent, votes_sent, fired_sent, stubs_total);
+  $display("hit words moved %0d %0d %0d %0d, cycles with a word refused %0d %0d %0d %0d", hit_words_moved[0],
+           hit_words_moved[1], hit_words_moved[2], hit_words_moved[3], hit_words_refused[0], hit_words_refused[1],
+           hit_words_refused[2], hit_words_refused[3]);
   if (okay_transfers > 0)
     $display("AHB: %0d OKAY transfers with %0d to %0d wait states", okay_transfers, wait_states_min, wait_states_max);
 endfunction
