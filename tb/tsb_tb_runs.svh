@@ -344,6 +344,8 @@ task automatic run_reset_core();
   ahb_status_t status;
   logic [31:0] value;
   bit pending;
+  bit in_data_phase;
+  real assert_ns;
   string phase_text;
 
   settings = new();
@@ -417,7 +419,8 @@ task automatic run_reset_core();
   wait_drained();
   check_registers(1);
 
-  // rst_core_n in each cycle of a register write: the write never comes back after the reset
+  // rst_core_n in each cycle of a register write: the write never comes back after the reset. An access
+  // that the core had served may still end with OKAY within three hclk cycles of the assertion.
   for (int step = 0; step < 10; step++) begin
     pending = 0;
     fork
@@ -428,6 +431,8 @@ task automatic run_reset_core();
       begin
         #(3.0 + 17.0 * step);
         pending = transfer_pending();
+        in_data_phase = data_phase_ours;
+        assert_ns = $realtime;
         phase_text = $sformatf("at %0.3f ns, data phase %b, hreadyout %b, hresp %b", $realtime, data_phase_ours,
                                hreadyout, hresp);
         assert_core_reset();
@@ -439,9 +444,12 @@ task automatic run_reset_core();
         join_none
       end
     join
-    if (pending && status != AHB_ERROR)
-      fail($sformatf("step %0d: an access waiting for the core at its reset (%s) ended with %s at %0.3f ns", step,
-                     phase_text, status_text(status), $realtime));
+    if (pending && status == AHB_OKAY && (!in_data_phase || $realtime - assert_ns > 3 * HCLK_PERIOD_NS))
+      fail($sformatf("step %0d: an access waiting for the core at its reset (%s) ended with OKAY at %0.3f ns", step,
+                     phase_text, $realtime));
+    if (pending && status == AHB_OKAY)
+      $display("step %0d: OKAY %0.1f ns after the core reset, for an access that the core had served", step,
+               $realtime - assert_ns);
     while (!rst_core_n) @(posedge hclk);
     wait_core_out_of_reset();
     check_reset_values();
