@@ -1,23 +1,32 @@
-// Stub fire decision of one bank
+// Stub fire decision of one bank for one vote or a pair of votes to one bin
 module tsb_fire_rule (
   input  logic [3:0] old_mask,
-  input  logic [3:0] new_mask,
-  output logic       fire
+  input  logic [3:0] first_mask,
+  input  logic [3:0] final_mask,
+  output logic       fire,
+  output logic       first_fires
 );
 
-  logic [2:0] old_planes;
-  logic [2:0] new_planes;
+  logic old_full;
+  logic first_full;
+  logic final_full;
 
-  always_comb begin
-    old_planes = 3'd0;
-    new_planes = 3'd0;
-    for (int plane = 0; plane < 4; plane++) begin
-      old_planes = old_planes + {2'd0, old_mask[plane]};
-      new_planes = new_planes + {2'd0, new_mask[plane]};
-    end
-  end
+  assign old_full = enough_planes(old_mask);
+  assign first_full = enough_planes(first_mask);
+  assign final_full = enough_planes(final_mask);
+
+  // The mask only grows, so a pair fires exactly when one of its two votes does.
+  assign fire = final_full && !old_full;
+  assign first_fires = first_full && !old_full;
 
   // base rule, a jump from two planes to four fires too
-  assign fire = (new_planes >= 3'd3) && (old_planes < 3'd3);
+  function automatic logic enough_planes(input logic [3:0] mask);
+    logic [2:0] planes;
+    planes = 3'd0;
+    for (int plane = 0; plane < 4; plane++) begin
+      planes = planes + {2'd0, mask[plane]};
+    end
+    return planes >= 3'd3;
+  endfunction
 
 endmodule

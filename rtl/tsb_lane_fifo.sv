@@ -1,6 +1,6 @@
-// Lane FIFO of the vote crossbar: a head register with the bank decoded, behind it clock-gated entries.
-// An item goes straight to the head when the head is free and nothing waits before it, so the head and
-// the entries together hold LANE_CREDITS items, one for every credit of the lane.
+// Lane FIFO of the vote crossbar: a head register with its queue request decoded, behind it clock-gated
+// entries. An item goes straight to the head when the head is free and nothing waits before it, so the
+// head and the entries together hold LANE_CREDITS items, one for every credit of the lane.
 module tsb_lane_fifo (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -10,7 +10,7 @@ module tsb_lane_fifo (
   input  logic                                 pop,
   output logic                                 head_valid,
   output tsb_pkg::lane_item_t                  head,
-  output logic [tsb_pkg::NUM_BANKS-1:0]        head_banks
+  output logic [tsb_pkg::NUM_BANKS-1:0][1:0]   head_request
 );
 
   import tsb_pkg::*;
@@ -72,23 +72,28 @@ module tsb_lane_fifo (
 
   // head register
   lane_item_t next_head;
+  logic       next_valid;
 
   assign next_head = from_storage ? storage[read_ptr] : push_item;
+  assign next_valid = from_storage || from_input;
 
+  // The request names the bank and the parity queue, so the arbiters need no decode of the head.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      head_request <= '0;
     end else if (head_free) begin
-      head_valid <= from_storage || from_input;
+      head_valid <= next_valid;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        head_request[bank][0] <= next_valid && next_head.vote && (next_head.bank == 4'(bank)) && !next_head.tag[0];
+        head_request[bank][1] <= next_valid && next_head.vote && (next_head.bank == 4'(bank)) && next_head.tag[0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_free) begin
       head <= next_head;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        head_banks[bank] <= next_head.vote && (next_head.bank == 4'(bank));
-      end
     end
   end
 

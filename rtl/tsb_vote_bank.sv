@@ -1,10 +1,12 @@
 // Vote bank: one 256-word memory slice of the bins, its two parity queues and its stub FIFO.
 // A vote reads its bin on port A, the data is registered beside the macro, and in the third cycle the
 // word is forwarded from the two writes before, updated, checked by the fire rule and written on port B.
+// A pair of votes for one bin from one queue entry goes through on one read, applied one after the other.
 // The scrubber reads one address in every cycle without a vote (markers included) and empties words 64 or
 // more crossings old. After reset every word is written empty once before the first vote is taken.
 module tsb_vote_bank #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 4,
+  parameter int BANK = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -15,11 +17,11 @@ module tsb_vote_bank #(
   input  logic [1:0][2:0]      slot_lane,
   input  logic                 marker_valid,
   input  tsb_pkg::vote_t       marker_vote,
-  output logic [1:0]           queue_credit,
+  output logic [1:0][1:0]      queue_credit,
   // stub FIFO head to the collector
   output logic                 stub_valid,
   output logic                 stub_marker,
-  output logic [7:0]           stub_addr,
+  output logic [11:0]          stub_bin,
   output logic [3:0]           stub_mask,
   output logic [2:0]           stub_count,
   input  logic                 stub_pop,
@@ -38,10 +40,17 @@ module tsb_vote_bank #(
   assign slot_vote[0] = lane_vote[slot_lane[0]];
   assign slot_vote[1] = lane_vote[slot_lane[1]];
 
+  // both slots for one bin, shared by the two queues
+  logic slot_same_bin;
+
+  assign slot_same_bin = (slot_vote[0].addr == slot_vote[1].addr);
+
   // parity queues
   logic [1:0]  queue_valid;
   vote_t [1:0] queue_head;
   logic [1:0]  queue_pop;
+  logic [1:0]       queue_pair;
+  logic [1:0][3:0]  queue_second_mask;
 
   tsb_vote_queue #(
     .DEPTH (QUEUE_DEPTH),
@@ -52,11 +61,14 @@ module tsb_vote_bank #(
     .clock_gate_test(clock_gate_test),
     .slot_valid     (slot_valid),
     .slot_vote      (slot_vote),
+    .slot_same_bin  (slot_same_bin),
     .marker_valid   (marker_valid),
     .marker_vote    (marker_vote),
     .pop            (queue_pop[0]),
     .head_valid     (queue_valid[0]),
     .head           (queue_head[0]),
+    .head_pair      (queue_pair[0]),
+    .head_second_mask(queue_second_mask[0]),
     .credit         (queue_credit[0])
   );
 
@@ -69,11 +81,14 @@ module tsb_vote_bank #(
     .clock_gate_test(clock_gate_test),
     .slot_valid     (slot_valid),
     .slot_vote      (slot_vote),
+    .slot_same_bin  (slot_same_bin),
     .marker_valid   (marker_valid),
     .marker_vote    (marker_vote),
     .pop            (queue_pop[1]),
     .head_valid     (queue_valid[1]),
     .head           (queue_head[1]),
+    .head_pair      (queue_pair[1]),
+    .head_second_mask(queue_second_mask[1]),
     .credit         (queue_credit[1])
   );
 
@@ -84,25 +99,32 @@ module tsb_vote_bank #(
   logic [2:0]          stub_fill;
 
   logic       read_vote;
+  logic       read_pair;
   logic       read_scrub;
   logic       read_marker;
   logic [7:0] read_addr;
   logic [3:0] read_mask;
+  logic [3:0] read_second_mask;
   logic [TAG_BITS-1:0] read_tag;
 
   logic       update_vote;
+  logic       update_pair;
   logic       update_scrub;
   logic       update_marker;
   logic [7:0] update_addr;
   logic [3:0] update_mask;
+  logic [3:0] update_second_mask;
   logic [TAG_BITS-1:0] update_tag;
 
   // issue (cycle 1)
   vote_t      head;
   logic       head_valid;
+  logic       head_pair;
+  logic [3:0] head_second_mask;
   logic [1:0] pipeline_items;
   logic       stub_room;
   logic       issue_vote;
+  logic       issue_pair;
   logic       issue_marker;
   logic       issue_scrub;
   logic       memory_read;
@@ -112,12 +134,15 @@ module tsb_vote_bank #(
   // below), so the queues' tag bits above the parity serve only that check.
   assign head = queue_head[crossing[0]];
   assign head_valid = queue_valid[crossing[0]];
+  assign head_pair = queue_pair[crossing[0]];
+  assign head_second_mask = queue_second_mask[crossing[0]];
 
   // R7: count every vote and marker still in flight, since each may push one entry
   assign pipeline_items = {1'b0, read_vote || read_marker} + {1'b0, update_vote || update_marker};
   assign stub_room = (3'(STUB_DEPTH) - stub_fill) > {1'b0, pipeline_items};
 
   assign issue_vote = !clearing && head_valid && !head.marker && stub_room;
+  assign issue_pair = issue_vote && head_pair;
   assign issue_marker = !clearing && head_valid && head.marker && stub_room;
   assign issue_scrub = !clearing && !issue_vote;
 
@@ -154,10 +179,12 @@ module tsb_vote_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_vote <= 1'b0;
+      read_pair <= 1'b0;
       read_scrub <= 1'b0;
       read_marker <= 1'b0;
     end else begin
       read_vote <= issue_vote;
+      read_pair <= issue_pair;
       read_scrub <= issue_scrub;
       read_marker <= issue_marker;
     end
@@ -166,6 +193,7 @@ module tsb_vote_bank #(
   always_ff @(posedge clk) begin
     read_addr <= memory_read_addr;
     read_mask <= head.mask;
+    read_second_mask <= head_second_mask;
     read_tag <= crossing;
   end
 
@@ -178,10 +206,12 @@ module tsb_vote_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_vote <= 1'b0;
+      update_pair <= 1'b0;
       update_scrub <= 1'b0;
       update_marker <= 1'b0;
     end else begin
       update_vote <= read_vote;
+      update_pair <= read_pair;
       update_scrub <= read_scrub;
       update_marker <= read_marker;
     end
@@ -190,6 +220,7 @@ module tsb_vote_bank #(
   always_ff @(posedge clk) begin
     update_addr <= read_addr;
     update_mask <= read_mask;
+    update_second_mask <= read_second_mask;
     update_tag <= read_tag;
   end
 
@@ -212,11 +243,14 @@ module tsb_vote_bank #(
     end
   end
 
-  // vote update
+  // vote update, the second vote of a pair after the first
   logic [3:0] old_mask;
   logic [2:0] old_count;
+  logic [3:0] first_mask;
+  logic [2:0] first_count;
   bank_word_t new_word;
   logic       fire;
+  logic       first_fires;
 
   always_comb begin
     if (stored_word.tag == update_tag) begin
@@ -226,19 +260,24 @@ module tsb_vote_bank #(
       old_mask = 4'd0;
       old_count = 3'd0;
     end
+    first_mask = old_mask | update_mask;
+    first_count = add_vote(old_count);
     new_word.tag = update_tag;
-    new_word.mask = old_mask | update_mask;
-    if (old_count == 3'd7) begin
-      new_word.count = 3'd7;
+    if (update_pair) begin
+      new_word.mask = first_mask | update_second_mask;
+      new_word.count = add_vote(first_count);
     end else begin
-      new_word.count = old_count + 3'd1;
+      new_word.mask = first_mask;
+      new_word.count = first_count;
     end
   end
 
   tsb_fire_rule u_fire_rule (
-    .old_mask(old_mask),
-    .new_mask(new_word.mask),
-    .fire    (fire)
+    .old_mask   (old_mask),
+    .first_mask (first_mask),
+    .final_mask (new_word.mask),
+    .fire       (fire),
+    .first_fires(first_fires)
   );
 
   // scrub check
@@ -285,13 +324,22 @@ module tsb_vote_bank #(
   );
 
   // stub FIFO, stubs and markers in crossing order
-  logic [15:0] stub_push_data;
-  logic [15:0] stub_head_data;
+  logic [11:0] update_bin;
+  logic [19:0] stub_push_data;
+  logic [19:0] stub_head_data;
 
-  assign stub_push_data = {update_marker, update_addr, new_word.mask, new_word.count};
+  assign update_bin = 12'(update_addr) * 12'd12 + 12'(BANK);
+
+  always_comb begin
+    if (first_fires) begin
+      stub_push_data = {update_marker, update_bin, first_mask, first_count};
+    end else begin
+      stub_push_data = {update_marker, update_bin, new_word.mask, new_word.count};
+    end
+  end
 
   tsb_fifo #(
-    .WIDTH(16),
+    .WIDTH(20),
     .DEPTH(STUB_DEPTH)
   ) u_stub_fifo (
     .clk            (clk),
@@ -305,7 +353,11 @@ module tsb_vote_bank #(
     .count          (stub_fill)
   );
 
-  assign {stub_marker, stub_addr, stub_mask, stub_count} = stub_head_data;
+  assign {stub_marker, stub_bin, stub_mask, stub_count} = stub_head_data;
+
+  function automatic logic [2:0] add_vote(input logic [2:0] count);
+    return (count == 3'd7) ? 3'd7 : count + 3'd1;
+  endfunction
 
   // checks
   logic [8:0] sweep_markers;

@@ -19,18 +19,19 @@ module tsb_vote_crossbar #(
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0][2:0]       slot_lane,
   output logic                                          marker_valid,
   output tsb_pkg::vote_t                                marker_vote,
-  input  logic [tsb_pkg::NUM_BANKS-1:0][1:0]            queue_credit
+  input  logic [tsb_pkg::NUM_BANKS-1:0][1:0][1:0]       queue_credit
 );
 
   import tsb_pkg::*;
 
   localparam int LANES = NUM_LANES;
   localparam int BANKS = NUM_BANKS;
+  localparam int FREE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // lane FIFOs
   logic [LANES-1:0]            head_valid;
   lane_item_t [LANES-1:0]      head;
-  logic [LANES-1:0][BANKS-1:0] head_banks;
+  logic [LANES-1:0][BANKS-1:0][1:0] head_request;
   logic [LANES-1:0]            lane_pop;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -43,7 +44,7 @@ module tsb_vote_crossbar #(
       .pop            (lane_pop[lane]),
       .head_valid     (head_valid[lane]),
       .head           (head[lane]),
-      .head_banks     (head_banks[lane])
+      .head_request   (head_request[lane])
     );
   end
 
@@ -60,14 +61,14 @@ module tsb_vote_crossbar #(
   end
 
   // queue room
-  logic [BANKS-1:0][1:0][2:0] queue_free;
+  logic [BANKS-1:0][1:0][FREE_BITS-1:0] queue_free;
   logic [BANKS-1:0][1:0]      room_one;
   logic [BANKS-1:0][1:0]      room_two;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_room
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      assign room_one[bank][parity] = (queue_free[bank][parity] != 3'd0);
-      assign room_two[bank][parity] = (queue_free[bank][parity] >= 3'd2);
+      assign room_one[bank][parity] = (queue_free[bank][parity] != '0);
+      assign room_two[bank][parity] = (queue_free[bank][parity] >= FREE_BITS'(2));
     end
   end
 
@@ -103,12 +104,8 @@ module tsb_vote_crossbar #(
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        logic requested;
-        logic parity;
-        requested = head_valid[lane] && head_banks[lane][bank] && !lane_blocked[lane];
-        parity = head[lane].tag[0];
-        eligible_first[lane] = requested && room_one[bank][parity];
-        eligible_second[lane] = requested && room_two[bank][parity];
+        eligible_first[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_one[bank]);
+        eligible_second[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_two[bank]);
       end
     end
 
@@ -213,25 +210,25 @@ module tsb_vote_crossbar #(
   end
 
   // queue credit counters
-  logic [BANKS-1:0][1:0][2:0] queue_sent;
+  logic [BANKS-1:0][1:0][FREE_BITS-1:0] queue_sent;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int parity = 0; parity < 2; parity++) begin
-        queue_sent[bank][parity] = {2'd0, next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0])}
-                                 + {2'd0, next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0])}
-                                 + {2'd0, place_marker && (marker_crossing[0] == parity[0])};
+        queue_sent[bank][parity] = FREE_BITS'(next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0]))
+                                 + FREE_BITS'(next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0]))
+                                 + FREE_BITS'(place_marker && (marker_crossing[0] == parity[0]));
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_free <= {(2 * BANKS){3'(QUEUE_DEPTH)}};
+      queue_free <= {(2 * BANKS){FREE_BITS'(QUEUE_DEPTH)}};
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int parity = 0; parity < 2; parity++) begin
-          queue_free[bank][parity] <= queue_free[bank][parity] + {2'd0, queue_credit[bank][parity]} - queue_sent[bank][parity];
+          queue_free[bank][parity] <= queue_free[bank][parity] + FREE_BITS'(queue_credit[bank][parity]) - queue_sent[bank][parity];
         end
       end
     end
@@ -265,8 +262,8 @@ module tsb_vote_crossbar #(
         assert (lanes_ahead[lane] != 2'd3);
       end
       for (int bank = 0; bank < BANKS; bank++) begin
-        assert (queue_free[bank][0] <= 3'(QUEUE_DEPTH));
-        assert (queue_free[bank][1] <= 3'(QUEUE_DEPTH));
+        assert (queue_free[bank][0] <= FREE_BITS'(QUEUE_DEPTH));
+        assert (queue_free[bank][1] <= FREE_BITS'(QUEUE_DEPTH));
       end
     end
   end

@@ -1,7 +1,9 @@
 // Vote queue of one bank for the crossings of one parity.
 // It takes the crossbar's two outbound votes of its bank and the broadcast marker when their crossing
-// parity matches, writing up to two entries per cycle. The crossbar counts our free entries, so a write
-// never finds the queue full, and every pop returns one credit through a register.
+// parity matches, writing up to two entries per cycle. Two votes of one cycle for the same bin share one
+// entry as a pair, which the bank applies on one read. The crossbar counts our free entries, so a write
+// never finds the queue full, and every popped entry and every entry saved by a pair goes back as a
+// registered credit.
 module tsb_vote_queue #(
   parameter int DEPTH = 4,
   parameter bit PARITY = 1'b0
@@ -11,12 +13,15 @@ module tsb_vote_queue #(
   input  logic                      clock_gate_test,
   input  logic [1:0]                slot_valid,
   input  tsb_pkg::vote_t [1:0]      slot_vote,
+  input  logic                      slot_same_bin,
   input  logic                      marker_valid,
   input  tsb_pkg::vote_t            marker_vote,
   input  logic                      pop,
   output logic                      head_valid,
   output tsb_pkg::vote_t            head,
-  output logic                      credit
+  output logic                      head_pair,
+  output logic [3:0]                head_second_mask,
+  output logic [1:0]                credit
 );
 
   import tsb_pkg::*;
@@ -28,6 +33,8 @@ module tsb_vote_queue #(
   logic [PTR_BITS-1:0]   read_ptr;
   logic [COUNT_BITS-1:0] count;
   vote_t                 storage [DEPTH];
+  logic [DEPTH-1:0]      storage_pair;
+  logic [3:0]            storage_second_mask [DEPTH];
   logic [DEPTH-1:0]      entry_clk;
 
   // parity filter
@@ -36,6 +43,7 @@ module tsb_vote_queue #(
   logic  take_marker;
   logic  write_first;
   logic  write_second;
+  logic  write_pair;
   vote_t first_vote;
   vote_t second_vote;
 
@@ -43,8 +51,9 @@ module tsb_vote_queue #(
   assign take_second = slot_valid[1] && (slot_vote[1].tag[0] == PARITY);
   assign take_marker = marker_valid && (marker_vote.tag[0] == PARITY);
 
+  assign write_pair = take_first && take_second && slot_same_bin;
   assign write_first = take_first || take_second || take_marker;
-  assign write_second = take_first && take_second;
+  assign write_second = take_first && take_second && !slot_same_bin;
 
   always_comb begin
     if (take_first) begin
@@ -59,23 +68,29 @@ module tsb_vote_queue #(
   assign second_vote = slot_vote[1];
 
   // pointers and fill level
-  logic [1:0] write_count;
+  logic [1:0]          write_count;
+  logic [PTR_BITS-1:0] write_next;
 
   assign write_count = {write_second, write_first && !write_second};
+  assign write_next = step(write_ptr);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
-      credit <= 1'b0;
+      credit <= 2'd0;
     end else begin
-      write_ptr <= write_ptr + PTR_BITS'(write_count);
+      if (write_second) begin
+        write_ptr <= step(write_next);
+      end else if (write_first) begin
+        write_ptr <= write_next;
+      end
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= step(read_ptr);
       end
       count <= count + COUNT_BITS'(write_count) - COUNT_BITS'(pop);
-      credit <= pop;
+      credit <= {pop && write_pair, pop != write_pair};
     end
   end
 
@@ -85,7 +100,7 @@ module tsb_vote_queue #(
     logic entry_second;
 
     assign entry_first = write_first && (write_ptr == PTR_BITS'(entry));
-    assign entry_second = write_second && (write_ptr + 1'b1 == PTR_BITS'(entry));
+    assign entry_second = write_second && (write_next == PTR_BITS'(entry));
 
     tsb_clock_gate u_clock_gate (
       .clk        (clk),
@@ -94,7 +109,9 @@ module tsb_vote_queue #(
       .gated_clk  (entry_clk[entry])
     );
 
-    vote_t entry_vote;
+    vote_t      entry_vote;
+    logic       entry_pair;
+    logic [3:0] entry_second_mask;
 
     always_ff @(posedge entry_clk[entry]) begin
       if (entry_first) begin
@@ -102,13 +119,24 @@ module tsb_vote_queue #(
       end else begin
         entry_vote <= second_vote;
       end
+      entry_pair <= entry_first && write_pair;
+      entry_second_mask <= second_vote.mask;
     end
 
     assign storage[entry] = entry_vote;
+    assign storage_pair[entry] = entry_pair;
+    assign storage_second_mask[entry] = entry_second_mask;
   end
 
   assign head_valid = (count != '0);
   assign head = storage[read_ptr];
+  assign head_pair = storage_pair[read_ptr];
+  assign head_second_mask = storage_second_mask[read_ptr];
+
+  // pointer step with wrap, so the depth need not be a power of two
+  function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] pointer);
+    return (pointer == PTR_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   // usage checks
   always_ff @(posedge clk or negedge rst_n) begin

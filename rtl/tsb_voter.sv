@@ -24,7 +24,7 @@ module tsb_voter (
   logic [BANKS-1:0][1:0][2:0] slot_lane;
   logic                   marker_valid;
   vote_t                  marker_vote;
-  logic [BANKS-1:0][1:0]  queue_credit;
+  logic [BANKS-1:0][1:0][1:0] queue_credit;
 
   tsb_vote_crossbar #(
     .QUEUE_DEPTH(QUEUE_DEPTH)
@@ -46,7 +46,7 @@ module tsb_voter (
   // banks
   logic [BANKS-1:0]      bank_stub_valid;
   logic [BANKS-1:0]      bank_stub_marker;
-  logic [BANKS-1:0][7:0] bank_stub_addr;
+  logic [BANKS-1:0][11:0] bank_stub_bin;
   logic [BANKS-1:0][3:0] bank_stub_mask;
   logic [BANKS-1:0][2:0] bank_stub_count;
   logic [BANKS-1:0]      bank_stub_pop;
@@ -54,7 +54,8 @@ module tsb_voter (
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     tsb_vote_bank #(
-      .QUEUE_DEPTH(QUEUE_DEPTH)
+      .QUEUE_DEPTH(QUEUE_DEPTH),
+      .BANK       (bank)
     ) u_vote_bank (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -67,7 +68,7 @@ module tsb_voter (
       .queue_credit   (queue_credit[bank]),
       .stub_valid     (bank_stub_valid[bank]),
       .stub_marker    (bank_stub_marker[bank]),
-      .stub_addr      (bank_stub_addr[bank]),
+      .stub_bin       (bank_stub_bin[bank]),
       .stub_mask      (bank_stub_mask[bank]),
       .stub_count     (bank_stub_count[bank]),
       .stub_pop       (bank_stub_pop[bank]),
@@ -91,7 +92,7 @@ module tsb_voter (
     .rst_n        (rst_n),
     .bank_valid   (bank_stub_valid),
     .bank_marker  (bank_stub_marker),
-    .bank_addr    (bank_stub_addr),
+    .bank_bin     (bank_stub_bin),
     .bank_mask    (bank_stub_mask),
     .bank_count   (bank_stub_count),
     .bank_pop     (bank_stub_pop),

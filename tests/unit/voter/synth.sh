@@ -2,7 +2,7 @@
 # Quick synthesis of tsb_voter: generic cells, then kit cells for a realistic count; SRAM and clock gate as blackboxes
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/voter
+OUT=${OUT:-$ROOT/build/voter}
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$OUT"
 cat > "$OUT/blackbox.v" <<'EOV'
@@ -26,6 +26,6 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
   input GATE, CLK, SCE;
 endmodule
 EOV
-FILES=$(sed "s|^|$ROOT/|" "$ROOT/tests/unit/voter/files.f" | tr '\n' ' ')
+FILES=$(sed "s|^|$ROOT/|" "${LIST:-$ROOT/tests/unit/voter/files.f}" | tr '\n' ' ')
 yosys -l "$OUT/synth.log" -p "read_verilog $OUT/blackbox.v; read_slang --ignore-assertions $FILES; synth -top tsb_voter -flatten; stat; dfflibmap -liberty $LIB; abc -D 7130 -liberty $LIB; opt_clean -purge; stat -liberty $LIB; write_verilog -noattr $OUT/tsb_voter_mapped.v" > /dev/null
 grep -E "^ +[0-9]+ +cells$|^ +[0-9]+ .* cells$|sg13g2_dfrbpq_1|sg13g2_slgcp_1|RM_IHPSG13|Chip area" "$OUT/synth.log" | tail -12

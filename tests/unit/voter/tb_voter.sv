@@ -84,14 +84,14 @@ module tb_voter;
     logic [3:0] mask;
   } vote_spec_t;
 
-  task automatic add_crossing(vote_spec_t votes [$]);
+  task automatic add_crossing(vote_spec_t votes [$], bit late_last = 1'b0);
     int crossing = crossings_sent;
     int last_vote [LANES];
     for (int lane = 0; lane < LANES; lane++) last_vote[lane] = -1;
     foreach (votes[i]) last_vote[votes[i].lane] = i;
     foreach (votes[i]) begin
       lane_item_t item;
-      item.last = (last_vote[votes[i].lane] == i) && ($urandom_range(1) == 1);
+      item.last = (last_vote[votes[i].lane] == i) && !late_last && ($urandom_range(1) == 1);
       item.vote = 1'b1;
       item.bank = 4'(votes[i].bin % 12);
       item.addr = 8'(votes[i].bin / 12);
@@ -298,6 +298,10 @@ module tb_voter;
   int cover_stub_full = 0;
   int cover_sweep_max = 0;
   int cover_two_votes = 0;
+  int cover_pair = 0;
+  int cover_pair_first_fires = 0;
+  int cover_pair_second_fires = 0;
+  int cover_pair_forward = 0;
   int cover_lane_blocked = 0;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_cover
@@ -326,6 +330,18 @@ module tb_voter;
         if (int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers) > cover_sweep_max)
           cover_sweep_max = int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers);
         if (u_voter.u_crossbar.slot_valid[bank] == 2'b11) cover_two_votes++;
+        if (u_voter.g_bank[bank].u_vote_bank.update_vote && u_voter.g_bank[bank].u_vote_bank.update_pair) begin
+          cover_pair++;
+          if (u_voter.g_bank[bank].u_vote_bank.fire && u_voter.g_bank[bank].u_vote_bank.first_fires)
+            cover_pair_first_fires++;
+          if (u_voter.g_bank[bank].u_vote_bank.fire && !u_voter.g_bank[bank].u_vote_bank.first_fires)
+            cover_pair_second_fires++;
+          if ((u_voter.g_bank[bank].u_vote_bank.last_write_valid
+               && u_voter.g_bank[bank].u_vote_bank.last_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr)
+           || (u_voter.g_bank[bank].u_vote_bank.prior_write_valid
+               && u_voter.g_bank[bank].u_vote_bank.prior_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr))
+            cover_pair_forward++;
+        end
       end
     end
   end
@@ -349,6 +365,8 @@ module tb_voter;
     $display("cover %s: longest sweep %0d markers, two votes to a bank %0d, blocked lane cycles %0d", test,
              cover_sweep_max, cover_two_votes, cover_lane_blocked);
     $display("cover %s: bank 0 votes %0d, idle scrubs %0d", test, cover_bank0_busy, cover_bank0_idle);
+    $display("cover %s: vote pairs %0d, first fires %0d, second fires %0d, forwarded %0d", test, cover_pair,
+             cover_pair_first_fires, cover_pair_second_fires, cover_pair_forward);
   endtask
 
   // tests
@@ -382,6 +400,23 @@ module tb_voter;
     votes.delete();
     repeat (5) add_crossing(votes);
     drain();
+    start();
+    // A lone vote, then two votes for its bin that reach the queue together and go through as a pair.
+    // The votes to bins 1001 and 1201 hold each pair back by a cycle. In bin 1000 the second vote of the
+    // pair fires, in bin 1200 the first one does. Either order of each pair gives the same stub.
+    votes = '{vote(0, 1000, 4'b0001), vote(1, 1001, 4'b0011), vote(2, 1001, 4'b0011),
+              vote(1, 1000, 4'b0010), vote(2, 1000, 4'b0100),
+              vote(3, 1200, 4'b0011), vote(4, 1201, 4'b0011), vote(5, 1201, 4'b0011),
+              vote(4, 1200, 4'b0100), vote(5, 1200, 4'b0110)};
+    exact_stub[0 * 4096 + 1000] = {4'b0111, 3'd3};
+    exact_stub[0 * 4096 + 1200] = {4'b0111, 3'd2};
+    add_crossing(votes, 1'b1);
+    drain();
+    if (cover_pair_first_fires == 0 || cover_pair_second_fires == 0) begin
+      $display("ERROR: no vote pair where the first fires (%0d) or where the second fires (%0d)",
+               cover_pair_first_fires, cover_pair_second_fires);
+      errors++;
+    end
   endtask
 
   task automatic test_random();
