@@ -1,9 +1,9 @@
 // Doublet lane
 //
-// Five stages turn a (pair, a, b) command into a lane item: fetch of both cluster positions, differences,
-// y-window cut and the two products split into 6-bit halves of each constant, slope and intercept sums,
-// and the bin with its bank and address. A doublet that casts no vote leaves the lane only when it carries
-// the crossing's last flag; otherwise its credit goes straight back to the scheduler.
+// Four stages turn a (pair, a, b) command into a lane item: fetch of both cluster positions with their
+// differences, y-window cut and the two products split into 6-bit halves of each constant, slope and
+// intercept sums, and the bin with its bank and address. A doublet that casts no vote leaves the lane only
+// when it carries the crossing's last flag; otherwise its credit goes straight back to the scheduler.
 module tsb_doublet_lane
   import tsb_pkg::*;
 (
@@ -25,15 +25,14 @@ module tsb_doublet_lane
   output logic                             credit_return
 );
 
-  // fetch
-  logic        fetch_valid;
-  logic        fetch_vote;
-  logic        fetch_last;
-  logic [2:0]  fetch_pair;
-  logic [9:0]  fetch_lower_x;
-  logic [8:0]  fetch_lower_y;
-  logic [9:0]  fetch_upper_x;
-  logic [8:0]  fetch_upper_y;
+  // fetch and differences
+  logic        difference_valid;
+  logic        difference_vote;
+  logic        difference_last;
+  logic [2:0]  difference_pair;
+  logic [10:0] dx;
+  logic [9:0]  dy;
+  logic [9:0]  difference_x;
   logic [18:0] lower_position;
   logic [18:0] upper_position;
 
@@ -52,46 +51,19 @@ module tsb_doublet_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_valid <= 1'b0;
-    end else begin
-      fetch_valid <= command_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fetch_vote <= command_vote;
-    fetch_last <= command_last;
-    fetch_pair <= command_pair;
-    fetch_lower_x <= lower_position[18:9];
-    fetch_lower_y <= lower_position[8:0];
-    fetch_upper_x <= upper_position[18:9];
-    fetch_upper_y <= upper_position[8:0];
-  end
-
-  // differences
-  logic        difference_valid;
-  logic        difference_vote;
-  logic        difference_last;
-  logic [2:0]  difference_pair;
-  logic [10:0] dx;
-  logic [9:0]  dy;
-  logic [9:0]  difference_x;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       difference_valid <= 1'b0;
     end else begin
-      difference_valid <= fetch_valid;
+      difference_valid <= command_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    difference_vote <= fetch_vote;
-    difference_last <= fetch_last;
-    difference_pair <= fetch_pair;
-    dx <= {1'b0, fetch_upper_x} - {1'b0, fetch_lower_x};
-    dy <= {1'b0, fetch_upper_y} - {1'b0, fetch_lower_y};
-    difference_x <= fetch_lower_x;
+    difference_vote <= command_vote;
+    difference_last <= command_last;
+    difference_pair <= command_pair;
+    dx <= {1'b0, upper_position[18:9]} - {1'b0, lower_position[18:9]};
+    dy <= {1'b0, upper_position[8:0]} - {1'b0, lower_position[8:0]};
+    difference_x <= lower_position[18:9];
   end
 
   // window cut and partial products

@@ -1,15 +1,16 @@
 // Pair scheduler
 //
-// Once a crossing is complete on all four planes, a size stage registers the doublet count of each plane
-// pair, and the issue stage turns them into start indices. The doublets of the six pairs form one sequence
-// in pair order, and beat m gives doublet 8m + l to lane l, so every lane keeps its own (a, b) position and
-// only steps it by eight or, on entering a pair, splits its small offset into (a, b). The first beat copies
-// the crossing into the loader's issue copy and releases its staging slot, the final beat carries the last
-// flag on every lane, and a beat goes out only when every lane that gets an item holds a credit.
+// Once a crossing is complete on all four planes, the issue stage loads the running doublet count at the
+// end of each plane pair, at once when idle or at the final beat of the crossing before. The doublets of
+// the six pairs form one sequence in pair order, and beat m gives doublet 8m + l to lane l, so every lane
+// keeps its own (a, b) position and only steps it by eight or, on entering a pair, splits its small offset
+// into (a, b). The first beat copies the crossing into the loader's issue copy and releases its staging
+// slot, the final beat carries the last flag on every lane, and a beat goes out only when every lane that
+// gets an item holds a credit.
 module tsb_pair_scheduler
   import tsb_pkg::*;
 #(
-  parameter int LANE_STAGES = 5
+  parameter int LANE_STAGES = 4
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -96,57 +97,36 @@ module tsb_pair_scheduler
     end
   end
 
-  // size stage
-  logic                 sized_valid;
-  logic [5:0][6:0]      sized_size;
-  logic [3:1][3:0]      sized_count;
+  // next crossing to issue and its doublet count per pair
   logic                 issue_valid;
   logic                 issue_load;
-  logic [1:0]           candidate_offset;
   logic [1:0]           candidate_slot;
   logic                 candidate_ready;
-  logic                 sized_load;
+  logic [5:0][6:0]      candidate_size;
+  logic [8:0]           load_end_two;
+  logic [8:0]           load_end_four;
+  logic [8:0]           load_total;
 
-  assign candidate_offset = {1'b0, issue_valid && beat_first} + {1'b0, sized_valid};
-  assign candidate_slot = ring_slot(head, candidate_offset);
+  assign candidate_slot = ring_slot(head, {1'b0, issue_valid && beat_first});
   assign candidate_ready = crossing_complete[candidate_slot];
-  assign scheduler_busy = issue_valid || sized_valid;
-  assign issue_load = sized_valid && (!issue_valid || issue_done);
-  assign sized_load = candidate_ready && (!sized_valid || issue_load);
+  assign scheduler_busy = issue_valid;
+  assign issue_load = candidate_ready && (!issue_valid || issue_done);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sized_valid <= 1'b0;
-    end else if (sized_load) begin
-      sized_valid <= 1'b1;
-    end else if (issue_load) begin
-      sized_valid <= 1'b0;
+  always_comb begin
+    for (int k = 0; k < NUM_PAIRS; k++) begin
+      candidate_size[k] = 7'(slot_count[lower_plane(k)][candidate_slot] * slot_count[upper_plane(k)][candidate_slot]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sized_load) begin
-      for (int k = 0; k < NUM_PAIRS; k++) begin
-        sized_size[k] <= 7'(slot_count[lower_plane(k)][candidate_slot] * slot_count[upper_plane(k)][candidate_slot]);
-      end
-      for (int p = 1; p < NUM_PLANES; p++) begin
-        sized_count[p] <= slot_count[p][candidate_slot];
-      end
-    end
-  end
+  assign load_end_two = 9'(candidate_size[0]) + 9'(candidate_size[1]);
+  assign load_end_four = load_end_two + 9'(candidate_size[2]) + 9'(candidate_size[3]);
+  assign load_total = load_end_four + 9'(candidate_size[4]) + 9'(candidate_size[5]);
 
   // issue stage
   logic [6:1][8:0]  pair_end;
-  logic [8:0]       load_end_two;
-  logic [8:0]       load_end_four;
   logic [3:1][3:0]  issue_count;
   logic [5:0]       beat;
   logic [5:0]       final_beat;
-  logic [8:0]       load_total;
-
-  assign load_end_two = 9'(sized_size[0]) + 9'(sized_size[1]);
-  assign load_end_four = load_end_two + 9'(sized_size[2]) + 9'(sized_size[3]);
-  assign load_total = load_end_four + 9'(sized_size[4]) + 9'(sized_size[5]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,12 +146,14 @@ module tsb_pair_scheduler
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      issue_count <= sized_count;
-      pair_end[1] <= 9'(sized_size[0]);
+      for (int p = 1; p < NUM_PLANES; p++) begin
+        issue_count[p] <= slot_count[p][candidate_slot];
+      end
+      pair_end[1] <= 9'(candidate_size[0]);
       pair_end[2] <= load_end_two;
-      pair_end[3] <= load_end_two + 9'(sized_size[2]);
+      pair_end[3] <= load_end_two + 9'(candidate_size[2]);
       pair_end[4] <= load_end_four;
-      pair_end[5] <= load_end_four + 9'(sized_size[4]);
+      pair_end[5] <= load_end_four + 9'(candidate_size[4]);
       pair_end[6] <= load_total;
       final_beat <= (load_total == 9'd0) ? 6'd0 : 6'((load_total - 9'd1) >> 3);
     end

@@ -2,7 +2,7 @@
 # Lint, unit tests and a quick synthesis of the front end; output under build/front
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/front
+out=${FRONT_OUT:-build/front}
 mkdir -p $out
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl="rtl/tsb_cluster_builder.sv rtl/tsb_cluster_list.sv rtl/tsb_staging_buffer.sv rtl/tsb_crossing_loader.sv rtl/tsb_pair_scheduler.sv rtl/tsb_doublet_lane.sv rtl/tsb_front.sv"

@@ -36,11 +36,11 @@ module tb_doublet_lane;
   int cuts = 0;
   int checked = 0;
 
-  // output check, five stages after the command register
+  // output check, four stages after the command register
   expect_t pipe[6];
   always @(posedge clk) begin
     expect_t now;
-    now = pipe[4];
+    now = pipe[3];
     if (rst_n && now.valid) begin
       bit vote;
       vote = now.bin >= 0;

@@ -65,31 +65,77 @@ module tb_front;
   int heavy_percent = 2;
 
   task automatic add_crossing(real mean, bit blobs);
-    model_cluster_t clusters[4][$];
-    int key;
+    model_pixel_t pixels[4][$];
     for (int p = 0; p < 4; p++) begin
-      model_pixel_t pixels[$];
       int count;
       int column;
       count = poisson(mean);
       if ($urandom_range(0, 99) < heavy_percent) count = $urandom_range(8, 10);
       column = $urandom_range(0, 20);
       for (int n = 0; n < count && column <= 316; n++) begin
-        model_pixel_t pixel;
-        pixel.column = column;
-        pixel.row = $urandom_range(0, 191);
-        pixel.charge = 0;
-        pixel.last = 0;
-        pixels.push_back(pixel);
-        if (blobs && pixel.row < 191) begin
-          pixel.row = pixel.row + 1;
-          pixels.push_back(pixel);
-          pixel.column = column + 1;
-          pixels.push_back(pixel);
+        add_pixel(pixels[p], column, $urandom_range(0, 191));
+        if (blobs && pixels[p][$].row < 191) begin
+          add_pixel(pixels[p], column, pixels[p][$].row + 1);
+          add_pixel(pixels[p], column + 1, pixels[p][$].row);
         end
         column = column + $urandom_range(3, 40);
       end
-      pixels.sort() with (item.column * 256 + item.row);
+    end
+    push_crossing(pixels);
+  endtask
+
+  // the top-level reference workload: Poisson tracks (0.35) in a band of 128 columns, Poisson noise (1.52)
+  // of one to four pixels, so about 2.8 hit words and 1.9 clusters per plane
+  task automatic add_band_crossing();
+    model_pixel_t pixels[4][$];
+    repeat (poisson(0.35)) begin
+      int step;
+      int column;
+      int row;
+      int row_step;
+      step = 4 * ($urandom_range(0, 6) - 3);
+      column = $urandom_range(96 + (step < 0 ? -3 * step : 0), 223 - (step > 0 ? 3 * step : 0));
+      row_step = $urandom_range(0, 2) - 1;
+      row = $urandom_range(3, 188);
+      for (int p = 0; p < 4; p++) add_pixel(pixels[p], column + p * step, row + p * row_step);
+    end
+    for (int p = 0; p < 4; p++) begin
+      repeat (poisson(1.52)) begin
+        int column;
+        int row;
+        int shape;
+        column = $urandom_range(96, 223);
+        row = $urandom_range(0, 191);
+        shape = $urandom_range(0, 19);
+        add_pixel(pixels[p], column, row);
+        if (shape >= 14) add_pixel(pixels[p], column, row + 1);
+        if (shape >= 17) add_pixel(pixels[p], column + 1, row);
+        if (shape >= 19) add_pixel(pixels[p], column + 1, row + 1);
+      end
+    end
+    push_crossing(pixels);
+  endtask
+
+  function automatic void add_pixel(ref model_pixel_t pixels[$], input int column, input int row);
+    model_pixel_t pixel;
+    if (row > 191) return;
+    pixel.column = column;
+    pixel.row = row;
+    pixel.charge = 0;
+    pixel.last = 0;
+    pixels.push_back(pixel);
+  endfunction
+
+  // sort, drop repeated pixels, queue the words and the expected votes
+  task automatic push_crossing(model_pixel_t raw[4][$]);
+    model_cluster_t clusters[4][$];
+    int key;
+    for (int p = 0; p < 4; p++) begin
+      model_pixel_t pixels[$];
+      raw[p].sort() with (item.column * 256 + item.row);
+      foreach (raw[p][n]) begin
+        if (n == 0 || raw[p][n].column != raw[p][n - 1].column || raw[p][n].row != raw[p][n - 1].row) pixels.push_back(raw[p][n]);
+      end
       foreach (pixels[n]) begin
         words[p].push_back(pixel_word(pixels[n].column, pixels[n].row, n == pixels.size() - 1));
         word_crossing[p].push_back(crossings);
@@ -274,7 +320,6 @@ module tb_front;
   bit measure = 0;
   int beat_cycles;
   int stall_cycles;
-  int bubble_cycles;
   int held_cycles;
   int reading_cycles;
   int chain_cycles;
@@ -298,7 +343,6 @@ module tb_front;
     if (measure) begin
       if (dut.u_scheduler.beat_fire) beat_cycles++;
       else if (dut.u_scheduler.issue_valid) stall_cycles++;
-      else if (dut.u_scheduler.sized_valid) bubble_cycles++;
       else if (|dut.read_enable) reading_cycles++;
       else chain_cycles++;
       if (dut.g_plane[0].u_builder.beyond_window && dut.g_plane[0].u_builder.store_pending ||
@@ -309,6 +353,26 @@ module tb_front;
       snoops += $countones(loader_snoop);
       for (int p = 0; p < 4; p++) begin
         if (hit_valid[p] && !hit_ready[p]) not_ready_cycles++;
+      end
+    end
+  end
+
+  // builder cycles by cause, per plane
+  int builder_take[4];
+  int builder_held[4];
+  int builder_port[4];
+  int builder_flush[4];
+  int builder_close[4];
+  int builder_starved[4];
+  for (genvar p = 0; p < 4; p++) begin : g_builder_measure
+    always @(posedge clk) begin
+      if (measure) begin
+        if (!dut.g_plane[p].u_builder.head_valid) builder_starved[p]++;
+        else if (dut.g_plane[p].u_builder.head_consume) builder_take[p]++;
+        else if (!dut.g_plane[p].u_builder.close_ready && dut.g_plane[p].u_builder.beyond_window) builder_held[p]++;
+        else if (!dut.g_plane[p].u_builder.close_ready && dut.g_plane[p].u_builder.port_busy) builder_port[p]++;
+        else if (dut.g_plane[p].u_builder.flush_pending || dut.g_plane[p].u_builder.head_trailer) builder_flush[p]++;
+        else builder_close[p]++;
       end
     end
   end
@@ -355,7 +419,6 @@ module tb_front;
   task automatic clear_measure();
     beat_cycles = 0;
     stall_cycles = 0;
-    bubble_cycles = 0;
     held_cycles = 0;
     reading_cycles = 0;
     chain_cycles = 0;
@@ -368,9 +431,15 @@ module tb_front;
     sum_hold = 0;
     max_hold = 0;
     timed = 0;
+    builder_take = '{0, 0, 0, 0};
+    builder_held = '{0, 0, 0, 0};
+    builder_port = '{0, 0, 0, 0};
+    builder_flush = '{0, 0, 0, 0};
+    builder_close = '{0, 0, 0, 0};
+    builder_starved = '{0, 0, 0, 0};
   endtask
 
-  task automatic sustained_run(string name, int heavy, bit paced);
+  task automatic sustained_run(string name, int heavy, bit paced, bit band = 0);
     int base;
     int votes_before;
     clear_measure();
@@ -381,7 +450,10 @@ module tb_front;
     votes_before = received_votes;
     pace_base = base;
     pace_start = paced ? cycle : -1;
-    for (int n = 0; n < 1000; n++) add_crossing(1.87, 0);
+    for (int n = 0; n < 1000; n++) begin
+      if (band) add_band_crossing();
+      else add_crossing(1.87, 0);
+    end
     wait_all(100000);
     pace_start = -1;
     measure = 0;
@@ -390,9 +462,13 @@ module tb_front;
   endtask
 
   task automatic report_measure(int count, int cycles, int votes);
-    $display("  scheduler: beats %0d, credit stalls %0d, idle %0d (size bubble %0d, read-back %0d, crossing not complete %0d)",
-             beat_cycles, stall_cycles, bubble_cycles + reading_cycles + chain_cycles, bubble_cycles, reading_cycles, chain_cycles);
+    $display("  scheduler: beats %0d, credit stalls %0d, idle %0d (read-back %0d, crossing not complete %0d)",
+             beat_cycles, stall_cycles, reading_cycles + chain_cycles, reading_cycles, chain_cycles);
     $display("  builders: a list write held for a staging slot in %0d cycles", held_cycles);
+    for (int p = 0; p < 4; p++) begin
+      $display("  builder %0d: word taken %0d, held for a slot %0d, port busy %0d, crossing end %0d, several closes %0d, no word %0d",
+               p, builder_take[p], builder_held[p], builder_port[p], builder_flush[p], builder_close[p], builder_starved[p]);
+    end
     $display("  loader: %0d clusters snooped, %0d read back; hit ready low %0d plane cycles", snoops, reads, not_ready_cycles);
     $display("  crossing: first write to end %.2f, end to first beat %.2f, first to final beat %.2f; staging slot held %.2f (max %0d) cycles",
              real'(sum_first_to_end) / timed, real'(sum_end_to_beat) / timed, real'(sum_beat_to_release) / timed,
@@ -444,6 +520,7 @@ module tb_front;
     sustained_run("reference workload", 0, 1);
     sustained_run("with 2% of planes at 8 to 10 clusters", 2, 1);
     sustained_run("reference workload, input not paced", 0, 0);
+    sustained_run("top-level workload, input not paced", 0, 0, 1);
 
     repeat (20) @(posedge clk);
     if (received_votes != expected_votes) begin
