@@ -3,9 +3,9 @@
 // Hit words pass an input register (with a skid register behind the port, so that hit_ready comes from
 // flops) and then meet a table of ten open groups. Each cycle the table closes the lowest group that the
 // head pixel has left behind and, when at most one group had to close, takes the pixel in the same cycle
-// (join the lowest adjacent group, else open the lowest free entry, else drop it). A closed group waits in
-// the close register, where the keep decision (charge threshold, then the eight-cluster limit) is taken and
-// a kept cluster is written to the plane's list once the loader leaves the port free.
+// (join the lowest adjacent group, else open the lowest free entry, else drop it). A closed group joins a
+// short close queue, whose head takes the keep decision (charge threshold, then the eight-cluster limit)
+// and writes a kept cluster to the plane's list once the loader leaves the port free.
 module tsb_cluster_builder
   import tsb_pkg::*;
 (
@@ -271,13 +271,26 @@ module tsb_cluster_builder
     return wide[8] ? 8'hFF : wide[7:0];
   endfunction
 
-  // close register
-  group_summary_t close_group;
-  logic           close_valid;
-  logic           close_has_group;
-  logic           close_end;
-  group_summary_t selected_group;
-  logic           keep_ready;
+  // close queue
+  // Four entries let the table go on taking pixels while the head waits for a staging slot, which
+  // keeps the builders about one crossing further ahead of the scheduler.
+  localparam int CLOSE_DEPTH = 4;
+
+  cluster_t                            close_group;
+  cluster_t                            selected_cluster;
+  logic                                close_valid;
+  logic                                close_has_group;
+  logic                                close_end;
+  group_summary_t                      selected_group;
+  logic                                keep_ready;
+  logic                                keep_move;
+  logic [CLOSE_DEPTH-1:0]              queue_valid;
+  logic [CLOSE_DEPTH-1:0]              queue_has_group;
+  logic [CLOSE_DEPTH-1:0]              queue_end;
+  cluster_t [CLOSE_DEPTH-1:0]          queue_group;
+  logic                                queue_push;
+  logic [CLOSE_DEPTH-1:0]              queue_shifted;
+  logic [CLOSE_DEPTH-1:0]              queue_target;
 
   always_comb begin
     selected_group = '0;
@@ -293,27 +306,45 @@ module tsb_cluster_builder
     end
   end
 
+  assign selected_cluster.x = {1'b0, selected_group.first_column} + {1'b0, selected_group.last_column};
+  assign selected_cluster.y = {1'b0, selected_group.row_min} + {1'b0, selected_group.row_max};
+  assign selected_cluster.size = selected_group.size;
+  assign selected_cluster.charge = selected_group.charge;
+
   assign close_ready = keep_ready;
+  assign keep_ready = !queue_valid[CLOSE_DEPTH-1] || keep_move;
+  assign queue_push = close_ready && (close_fire || end_fire);
+  assign queue_shifted = keep_move ? (queue_valid >> 1) : queue_valid;
+  assign queue_target = queue_push ? (queue_shifted ^ {queue_shifted[CLOSE_DEPTH-2:0], 1'b1}) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_valid <= 1'b0;
-      close_has_group <= 1'b0;
-      close_end <= 1'b0;
-    end else if (close_ready) begin
-      close_valid <= close_fire || end_fire;
-      close_has_group <= close_fire;
-      close_end <= end_fire;
+      queue_valid <= '0;
+    end else begin
+      queue_valid <= queue_shifted | queue_target;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (close_ready && close_fire) begin
-      close_group <= selected_group;
+    for (int e = 0; e < CLOSE_DEPTH; e++) begin
+      if (queue_target[e]) begin
+        queue_group[e] <= selected_cluster;
+        queue_has_group[e] <= close_fire;
+        queue_end[e] <= end_fire;
+      end else if (keep_move && e < CLOSE_DEPTH - 1) begin
+        queue_group[e] <= queue_group[(e + 1) % CLOSE_DEPTH];
+        queue_has_group[e] <= queue_has_group[(e + 1) % CLOSE_DEPTH];
+        queue_end[e] <= queue_end[(e + 1) % CLOSE_DEPTH];
+      end
     end
   end
 
-  // keep decision on the close register, which drives the list write bus
+  assign close_valid = queue_valid[0];
+  assign close_group = queue_group[0];
+  assign close_has_group = queue_has_group[0];
+  assign close_end = queue_end[0];
+
+  // keep decision on the queue head, which drives the list write bus
   logic [3:0]  kept_count;
   logic [5:0]  build_crossing;
   logic [5:0]  build_offset;
@@ -322,7 +353,6 @@ module tsb_cluster_builder
   logic        store_request;
   logic        store_pending;
   logic        store_go;
-  logic        keep_move;
 
   // A write for a crossing past the staging window waits while the scheduler is busy, because the slot it
   // needs frees soon and a snooped cluster costs no read-back. An idle scheduler lets it through.
@@ -334,7 +364,6 @@ module tsb_cluster_builder
   assign store_request = keep_cluster || close_end;
   assign store_pending = close_valid && store_request;
   assign keep_move = close_valid && (!store_request || store_go);
-  assign keep_ready = !close_valid || keep_move;
   assign cluster_drop = keep_move && above_threshold && kept_count[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -357,9 +386,6 @@ module tsb_cluster_builder
   assign write_end = close_end;
   assign write_crossing = build_crossing;
   assign write_index = kept_count[2:0];
-  assign write_cluster.x = {1'b0, close_group.first_column} + {1'b0, close_group.last_column};
-  assign write_cluster.y = {1'b0, close_group.row_min} + {1'b0, close_group.row_max};
-  assign write_cluster.size = close_group.size;
-  assign write_cluster.charge = close_group.charge;
+  assign write_cluster = close_group;
 
 endmodule
