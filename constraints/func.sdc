@@ -4,4 +4,4 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-source constraints/oviedo_tsb.sdc
+source constraints/functional.sdc

@@ -24,6 +24,9 @@ export LIB_FILES = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_12
 # no pad ring in this block
 export LOAD_ADDITIONAL_FILES = 0
 
+# the stock metric reports take minutes a stage at this size
+export SKIP_REPORT_METRICS = 1
+
 include $(PROJECT_DIR)/flow/synth.mk
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk

@@ -1,10 +1,9 @@
 # Floorplan, macro, pin and power grid settings
 
-# core 2970.24 x 1980.72 um (6188 sites by 524 rows), 3:2, 52% utilization with the first
-# synthesis' 1.886 mm2 of logic (scan registers counted), 15% for the tree and repair, and
-# 0.888 mm2 of SRAM
-export DIE_AREA = 0 0 2990.40 2003.40
-export CORE_AREA = 10.08 11.34 2980.32 1992.06
+# Core 3098.40 x 2063.88 um (6455 sites by 546 rows), 3:2. At the first placement the cells took
+# 2.262 mm2 beside 0.888 mm2 of SRAM; with 8% more for the tree and hold repair that is 52% of the core.
+export DIE_AREA = 0 0 3118.56 2086.56
+export CORE_AREA = 10.08 11.34 3108.48 2075.22
 
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl

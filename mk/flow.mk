@@ -25,11 +25,11 @@ content_key = $(shell mkdir -p $(FLOW_STAMPS) && \
 SYNTH_KEY := $(call content_key,synth,design.json $(RTL_FILES) flow/config.mk flow/synth.mk)
 FLOORPLAN_KEY := $(call content_key,floorplan,flow/config.mk flow/floorplan.mk constraints/*.sdc \
   flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl \
-  flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/check_constraints.tcl)
-PLACE_KEY := $(call content_key,place,flow/config.mk flow/place.mk flow/check_constraints.tcl \
-  flow/report_place.tcl)
+  flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl)
+PLACE_KEY := $(call content_key,place,flow/config.mk flow/place.mk flow/scan_stitch.tcl \
+  flow/check_constraints.tcl flow/report_place.tcl)
 
-.PHONY: synth floorplan place check-floorplan early
+.PHONY: synth floorplan place check-floorplan early place-image
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -57,5 +57,12 @@ $(FLOW_STAMPS)/place.done: $(PLACE_KEY) $(FLOW_STAMPS)/floorplan.done
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+place-image: $(FLOW_RESULTS)/3_place.png
+
 early: place
 	signoff run signoff/oviedo_tsb.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# picture of the placed design, for the run records
+$(FLOW_RESULTS)/3_place.png: $(FLOW_STAMPS)/place.done scripts/layout_image.py
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/3_place.def' | openroad -no_init -exit -no_splash
+	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_RESULTS)/3_place.def -rd png=$@

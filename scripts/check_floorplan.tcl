@@ -219,6 +219,100 @@ if {!$scan_registers} {
 }
 puts "$scan_registers scan registers"
 
+# Scan chains: eight, each from scan_in[k] through registers of one clock to scan_out[k]. Buffers
+# and delay cells may sit between the registers.
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The port that a net reaches, directly or through buffers.
+proc port_behind {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set port [port_behind [[$inst findITerm X] getNet]]
+      if {$port ne ""} {
+        return $port
+      }
+    }
+  }
+  return ""
+}
+
+# The next register on a chain, or the gate that drives a scan output, seen from a net.
+proc next_in_chain {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      return [list register $inst]
+    }
+    if {[string match sg13g2_and2_* $master] && [string match scan_out* [port_behind [[$inst findITerm X] getNet]]]} {
+      set found [list gate $inst]
+    }
+  }
+  if {[llength $found]} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set found [next_in_chain [[$inst findITerm X] getNet]]
+      if {[llength $found]} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+set chained 0
+for {set index 0} {$index < 8} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set clocks {}
+  set length 0
+  set end ""
+  while {$net ne "NULL" && $length <= $scan_registers} {
+    lassign [next_in_chain $net] kind inst
+    if {$kind ne "register"} {
+      set end $kind
+      break
+    }
+    dict set clocks [clock_port_of $inst] 1
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$end ne "gate" || [port_behind [[$inst findITerm X] getNet]] ne "scan_out\[$index\]"} {
+    fail "scan chain $index does not end in the scan_en gate of scan_out\[$index\]"
+  }
+  if {[dict size $clocks] != 1} {
+    fail "scan chain $index runs on [dict size $clocks] clocks: [dict keys $clocks]"
+  }
+  puts "scan chain $index: $length registers on [dict keys $clocks]"
+  incr chained $length
+}
+if {$chained != $scan_registers} {
+  fail "the scan chains hold $chained of $scan_registers scan registers"
+}
+
 # Layers: signals on Metal2 to Metal5, the grid below TopMetal2, supply pins on TopMetal1.
 if {$::env(MIN_ROUTING_LAYER) ne "Metal2" || $::env(MAX_ROUTING_LAYER) ne "Metal5"} {
   fail "the flow routes on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), planned Metal2 to Metal5"

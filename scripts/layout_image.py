@@ -8,15 +8,48 @@ sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sr
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
 config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
                     os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
                    [os.path.join(sram, name) for name in sorted(os.listdir(sram)) if name.endswith(".lef")]
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
+
+layout = pya.Layout()
+layout.read(globals()["def"], options)
+top = layout.top_cell()
+
+# Each instance as a plain box in a flat picture: cells grey, SRAMs dark blue, pin keep-outs orange.
+picture = pya.Layout()
+picture.dbu = layout.dbu
+canvas = picture.create_cell("placed")
+cells = picture.layer(1, 0)
+macros = picture.layer(2, 0)
+keepouts = picture.layer(3, 0)
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name.startswith("RM_IHPSG13"):
+        canvas.shapes(macros).insert(inst.bbox())
+    elif name.startswith("sg13g2_"):
+        canvas.shapes(cells).insert(inst.bbox())
+blockages = layout.find_layer(pya.LayerInfo("PLACEMENT_BLK"))
+if blockages is not None:
+    canvas.shapes(keepouts).insert(top.shapes(blockages))
+outline = picture.layer(4, 0)
+canvas.shapes(outline).insert(top.bbox())
 
 view = pya.LayoutView()
-view.load_layout(def_path := globals()["def"], options, True)
-view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
+view.set_config("background-color", "#ffffff")
+view.show_layout(picture, False)
+view.clear_layers()
+for layer, color, pattern in ((2, 0x203a70, 0), (3, 0xf0a040, 0), (1, 0x9aa4b0, 0), (4, 0x404040, 1)):
+    node = pya.LayerPropertiesNode()
+    node.source = f"{layer}/0@1"
+    node.fill_color = color
+    node.frame_color = color
+    node.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), node)
+
 view.max_hier()
 view.zoom_fit()
 view.save_image(png, 1600, 1100)
