@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5, and measurement of the built
-front end added A1. Every
-case below held against the plan as it stood and led to a change. The last column names the testbench run
+block added A1 and A2. Every
+case below held against the plan as it stood. All but A2 led to a change. The last column names the testbench run
 (``+test=NAME``), model or flow run that covers it.
 
 .. list-table::
@@ -115,6 +115,16 @@ case below held against the plan as it stood and led to a change. The last colum
        (608 flops), and the slot is released at that beat: 3.53 cycles per crossing paced (the pacing bound is
        3.51) and 3.50 unpaced. A fourth slot gave 3.52 but needs a 4:1 mux on 608 bits.
      - front-end unit bench sustained runs; ``workload`` run
+   * - A2
+     - The workload run sustains 3.47 votes per cycle against 6. A track puts its six votes into one bank, the
+       parity queue of four entries fills and refills only after a four-cycle credit loop, the lanes stuck
+       behind it run out of their eight credits and stall whole beats. Banks are idle in 55% of their cycles.
+       Deeper queues gave 4.37 (eight entries) and 4.49 (sixteen), where the three-slot front end and the
+       lane credits limit instead.
+     - high
+     - None yet. Two votes for one bin now share a read (3.34 to 3.47). One shared queue of eight entries
+       per bank and more lane credits are the next steps; the miss stands as an open item.
+     - ``workload`` run, FIGURE vote_rate
 
 Checked and found sound: macro area and core size, the bank stack height and channel tracks, pins on one long
 edge on Metal2 with Metal5 crossing the macros, two-deep forwarding, the 21-cycle latency, the insertion

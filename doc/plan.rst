@@ -53,7 +53,7 @@ cluster builder     4      takes one plane's hits, groups touching pixels in ten
                            each kept cluster to its list
 cluster list        4      single-port 256x32 SRAM, 32 crossing slots of eight clusters
 crossing loader     1      per plane three staging slots of eight clusters; snoops the list write bus,
-                           reads back only what it missed
+                           reads back only what it missed; one issue copy of the crossing in work
 pair scheduler      1      once a crossing is loaded on all planes, enumerates the cluster pairs of the six
                            plane pairs, eight per cycle
 doublet lane        8      y window, two 11x12 multiplications, offsets, bin, bank and address
@@ -134,19 +134,27 @@ held from its first capture to the last beat of its crossing, about eleven cycle
 crossing after next would find both busy. Three slots keep up. The loader's reads win the port, so a plane
 that runs ahead after an overload is held back by its ready until the loader catches up.
 
-Latency from a crossing's last hit to its last stub, with no contention and 21 doublets:
+Latency from a crossing's last hit to its last stub, with no contention and 21 doublets, as planned:
 
 ========================================================= =======
 Stage                                                     Cycles
 ========================================================= =======
 input register, clustering, list write and capture        4
 scheduler and three beats of eight doublets               4
-lane (fetch, difference, two multiply stages, bin)        5
+lane (fetch and difference, two multiply stages, bin)     4
 lane FIFO, crossbar arbitration, outbound register        3
 queue, read, read register, update                        3
 collector and output register                             2
-total (limit 24)                                          21
+total (limit 24)                                          20
 ========================================================= =======
+
+The built pipeline is longer in the builder (a close queue in front of the list write bus) and shorter in
+the lane and the collector. The testbench's latency run measures it: 21 to 24 cycles over its crossings.
+
+The issue copy. The first beat of a crossing copies the slots of all four planes into one issue copy that
+the lanes fetch from, and the staging slots are released at that beat rather than at the last one. Without
+it a slot was held 10.3 cycles on average against the 10.5 that three slots allow at 3.5 cycles per
+crossing, and the front end fell to 3.60 cycles per crossing.
 
 SRAM timing. At the slow corner a read takes 5.07 to 5.44 ns from clock to data, up to 5.71 ns with the 5%
 derate. With 0.21 ns of uncertainty and about 0.1 ns of flop setup, that leaves about 1.1 ns in the 7.13 ns
