@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
-and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5, and measurement of the built
-block added A1 and A2. Every
-case below held against the plan as it stood. All but A2 led to a change. The last column names the testbench run
-(``+test=NAME``), model or flow run that covers it.
+and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5, and
+measurement of the built block added A1 and A2. Every case below held against the plan as it stood, and all
+but A2 led to a change. The last column names the testbench run (``+test=NAME``), model or flow run that
+covers it.
 
 .. list-table::
    :header-rows: 1
