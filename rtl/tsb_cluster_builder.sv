@@ -51,7 +51,8 @@ module tsb_cluster_builder
   } group_summary_t;
 
   // input register and skid register
-  pixel_t      head;
+  logic        head_last;
+  logic        head_empty;
   logic        head_valid;
   pixel_t      skid;
   logic        skid_valid;
@@ -97,12 +98,40 @@ module tsb_cluster_builder
   always_ff @(posedge clk) begin
     if (!head_valid || head_consume) begin
       if (skid_valid) begin
-        head <= skid;
+        head_last <= skid.last;
+        head_empty <= skid.empty;
       end else begin
-        head <= hit_pixel;
+        head_last <= hit_pixel.last;
+        head_empty <= hit_pixel.empty;
       end
     end else if (hit_accept) begin
       skid <= hit_pixel;
+    end
+  end
+
+  // head copies per pair of groups
+  // Every pair of table entries compares with and loads from its own copy of the head pixel, so the head
+  // fanout stays local. The keep attribute stops synthesis from merging the copies back into one register.
+  localparam int COPIES = (OPEN_GROUPS + 1) / 2;
+
+  logic [COPIES-1:0][8:0] copy_column;
+  logic [COPIES-1:0][7:0] copy_row;
+  logic [COPIES-1:0][3:0] copy_charge;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!head_valid || head_consume) begin
+        if (skid_valid) begin
+          copy_column[c] <= skid.column;
+          copy_row[c] <= skid.row;
+          copy_charge[c] <= skid.charge;
+        end else begin
+          copy_column[c] <= hit_pixel.column;
+          copy_row[c] <= hit_pixel.row;
+          copy_charge[c] <= hit_pixel.charge;
+        end
+      end
     end
   end
 
@@ -126,9 +155,9 @@ module tsb_cluster_builder
   logic head_trailer;
   logic head_filler;
 
-  assign head_pixel = head_valid && !head.empty;
-  assign head_trailer = head_valid && head.empty && head.last;
-  assign head_filler = head_valid && head.empty && !head.last;
+  assign head_pixel = head_valid && !head_empty;
+  assign head_trailer = head_valid && head_empty && head_last;
+  assign head_filler = head_valid && head_empty && !head_last;
 
   // neighbourhood of the head pixel
   logic [OPEN_GROUPS-1:0] same_column;
@@ -137,14 +166,11 @@ module tsb_cluster_builder
   logic [OPEN_GROUPS-1:0] adjacent;
   logic [OPEN_GROUPS-1:0] row_below_min;
   logic [OPEN_GROUPS-1:0] row_above_max;
-  logic [9:0]             head_column;
-  logic [8:0]             head_row;
-
-  assign head_column = {1'b0, head.column};
-  assign head_row = {1'b0, head.row};
 
   always_comb begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
+      logic [9:0] head_column;
+      logic [8:0] head_row;
       logic [9:0] next_column;
       logic [8:0] span_low;
       logic [8:0] span_high;
@@ -153,26 +179,29 @@ module tsb_cluster_builder
       logic       touch_same;
       logic       touch_previous_span;
       logic       touch_last_span;
+      head_column = {1'b0, copy_column[i / 2]};
+      head_row = {1'b0, copy_row[i / 2]};
       next_column = {1'b0, group_last_column[i]} + 10'd1;
       span_low = {1'b0, group_span_low[i]};
       span_high = {1'b0, group_span_high[i]};
       previous_low = {1'b0, group_previous_low[i]};
       previous_high = {1'b0, group_previous_high[i]};
-      same_column[i] = group_last_column[i] == head.column;
+      same_column[i] = group_last_column[i] == copy_column[i / 2];
       previous_column[i] = next_column == head_column;
       left_behind[i] = next_column < head_column;
       touch_same = head_row <= span_high + 9'd1;
       touch_previous_span = group_has_previous[i] && head_row + 9'd1 >= previous_low && head_row <= previous_high + 9'd1;
       touch_last_span = head_row + 9'd1 >= span_low && head_row <= span_high + 9'd1;
       adjacent[i] = group_open[i] && !flush_pending && ((same_column[i] && (touch_same || touch_previous_span)) || (previous_column[i] && touch_last_span));
-      row_below_min[i] = head.row < group_row_min[i];
-      row_above_max[i] = head.row > group_row_max[i];
+      row_below_min[i] = copy_row[i / 2] < group_row_min[i];
+      row_above_max[i] = copy_row[i / 2] > group_row_max[i];
     end
   end
 
   // closing choice
   logic                         close_all;
   logic [OPEN_GROUPS-1:0]       closing;
+  logic [OPEN_GROUPS-1:0]       close_lower;
   logic [OPEN_GROUPS-1:0]       close_select;
   logic                         close_any;
   logic                         close_single;
@@ -183,28 +212,38 @@ module tsb_cluster_builder
 
   assign close_all = flush_pending || head_trailer;
   assign closing = group_open & (close_all ? {OPEN_GROUPS{1'b1}} : (head_pixel ? left_behind : '0));
-  assign close_select = closing & (~closing + 1'b1);
+  assign close_lower = any_lower(closing);
+  assign close_select = closing & ~close_lower;
   assign close_any = |closing;
-  assign close_single = (closing & (closing - 1'b1)) == '0;
+  assign close_single = !(|(closing & close_lower));
   assign step_done = close_single && (!(close_any || close_all) || close_ready);
   assign close_fire = close_any && close_ready;
   assign end_fire = close_all && step_done;
 
   // pixel placement
   logic                         pixel_take;
-  logic [OPEN_GROUPS-1:0]       free_entry;
+  logic [OPEN_GROUPS-1:0]       free_lower;
+  logic [OPEN_GROUPS-1:0]       free_select;
+  logic                         reuse_closed;
+  logic                         entry_free;
   logic [OPEN_GROUPS-1:0]       join_select;
   logic [OPEN_GROUPS-1:0]       open_select;
   logic                         pixel_joins;
   logic                         pixel_opens;
+  logic                         pixel_lost;
 
+  // The lowest free entry comes from the table flops alone. A group closing in this cycle takes its place
+  // only when no free entry lies below it, which keeps the late close choice out of the priority.
   assign pixel_take = head_pixel && step_done;
-  assign free_entry = ~group_open | (close_fire ? close_select : '0);
-  assign join_select = adjacent & (~adjacent + 1'b1);
-  assign open_select = free_entry & (~free_entry + 1'b1);
+  assign free_lower = any_lower(~group_open);
+  assign free_select = ~group_open & ~free_lower;
+  assign reuse_closed = close_fire && |(close_select & ~free_lower);
+  assign entry_free = close_fire || !(&group_open);
+  assign join_select = adjacent & ~any_lower(adjacent);
+  assign open_select = reuse_closed ? close_select : free_select;
   assign pixel_joins = pixel_take && (|adjacent);
-  assign pixel_opens = pixel_take && !(|adjacent) && (|free_entry);
-  assign hit_drop = pixel_take && !(|adjacent) && !(|free_entry);
+  assign pixel_opens = pixel_take && !(|adjacent) && entry_free;
+  assign pixel_lost = pixel_take && !(|adjacent) && !entry_free;
 
   // a trailer is taken once its own crossing is flushed; a filler word carries nothing
   assign head_consume = pixel_take || head_filler || (head_trailer && !flush_pending && step_done);
@@ -223,7 +262,7 @@ module tsb_cluster_builder
       if (end_fire) begin
         flush_pending <= 1'b0;
       end
-      if (pixel_take && head.last) begin
+      if (pixel_take && head_last) begin
         flush_pending <= 1'b1;
       end
     end
@@ -233,37 +272,47 @@ module tsb_cluster_builder
   always_ff @(posedge clk) begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
       if (pixel_opens && open_select[i]) begin
-        group_first_column[i] <= head.column;
-        group_last_column[i] <= head.column;
-        group_span_low[i] <= head.row;
-        group_span_high[i] <= head.row;
+        group_first_column[i] <= copy_column[i / 2];
+        group_last_column[i] <= copy_column[i / 2];
+        group_span_low[i] <= copy_row[i / 2];
+        group_span_high[i] <= copy_row[i / 2];
         group_has_previous[i] <= 1'b0;
-        group_row_min[i] <= head.row;
-        group_row_max[i] <= head.row;
+        group_row_min[i] <= copy_row[i / 2];
+        group_row_max[i] <= copy_row[i / 2];
         group_size[i] <= 4'd1;
-        group_charge[i] <= {4'd0, head.charge};
+        group_charge[i] <= {4'd0, copy_charge[i / 2]};
       end else if (pixel_joins && join_select[i]) begin
         if (!same_column[i]) begin
-          group_last_column[i] <= head.column;
+          group_last_column[i] <= copy_column[i / 2];
           group_previous_low[i] <= group_span_low[i];
           group_previous_high[i] <= group_span_high[i];
           group_has_previous[i] <= 1'b1;
-          group_span_low[i] <= head.row;
+          group_span_low[i] <= copy_row[i / 2];
         end
-        group_span_high[i] <= head.row;
+        group_span_high[i] <= copy_row[i / 2];
         if (row_below_min[i]) begin
-          group_row_min[i] <= head.row;
+          group_row_min[i] <= copy_row[i / 2];
         end
         if (row_above_max[i]) begin
-          group_row_max[i] <= head.row;
+          group_row_max[i] <= copy_row[i / 2];
         end
         if (group_size[i] != 4'd15) begin
           group_size[i] <= group_size[i] + 4'd1;
         end
-        group_charge[i] <= saturate_charge(group_charge[i], head.charge);
+        group_charge[i] <= saturate_charge(group_charge[i], copy_charge[i / 2]);
       end
     end
   end
+
+  // bit i tells whether any bit below i is set; each bit is its own OR tree, so the lowest-entry choice
+  // stays a few levels deep
+  function automatic logic [OPEN_GROUPS-1:0] any_lower(logic [OPEN_GROUPS-1:0] vector);
+    logic [OPEN_GROUPS-1:0] below;
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      below[i] = |(vector & ((OPEN_GROUPS'(1) << i) - OPEN_GROUPS'(1)));
+    end
+    return below;
+  endfunction
 
   function automatic logic [7:0] saturate_charge(logic [7:0] sum, logic [3:0] charge);
     logic [8:0] wide;
@@ -353,6 +402,7 @@ module tsb_cluster_builder
   logic        store_request;
   logic        store_pending;
   logic        store_go;
+  logic        cluster_lost;
 
   // A write for a crossing past the staging window waits while the scheduler is busy, because the slot it
   // needs frees soon and a snooped cluster costs no read-back. An idle scheduler lets it through.
@@ -364,7 +414,7 @@ module tsb_cluster_builder
   assign store_request = keep_cluster || close_end;
   assign store_pending = close_valid && store_request;
   assign keep_move = close_valid && (!store_request || store_go);
-  assign cluster_drop = keep_move && above_threshold && kept_count[3];
+  assign cluster_lost = keep_move && above_threshold && kept_count[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -377,6 +427,17 @@ module tsb_cluster_builder
       end else if (keep_cluster) begin
         kept_count <= kept_count + 4'd1;
       end
+    end
+  end
+
+  // drop pulses, registered here because the register file lies across the die
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_drop <= 1'b0;
+      cluster_drop <= 1'b0;
+    end else begin
+      hit_drop <= pixel_lost;
+      cluster_drop <= cluster_lost;
     end
   end
 
