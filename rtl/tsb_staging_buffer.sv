@@ -114,7 +114,7 @@ module tsb_staging_buffer
   end
 
   // read of clusters missed on the bus, oldest crossing first
-  logic [SLOTS-1:0] read_pending;
+  logic [SLOTS-2:0] read_pending;
   logic [1:0]       read_offset;
   logic [1:0]       read_slot;
   logic [4:0]       read_crossing;
@@ -126,7 +126,7 @@ module tsb_staging_buffer
   logic [2:0]       return_index;
 
   always_comb begin
-    for (int r = 0; r < SLOTS; r++) begin
+    for (int r = 0; r < SLOTS - 1; r++) begin
       logic [1:0] slot;
       slot = ring_slot(head_slot, 2'(r));
       read_pending[r] = slot_read_next[slot] != slot_read_end[slot];
@@ -137,7 +137,16 @@ module tsb_staging_buffer
     end
   end
 
-  assign read_enable = |read_pending;
+  // Any slot with clusters left to read will do, so the port request skips the ring order of head_slot.
+  always_comb begin
+    read_enable = 1'b0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (slot_read_next[j] != slot_read_end[j]) begin
+        read_enable = 1'b1;
+      end
+    end
+  end
+
   assign read_slot = ring_slot(head_slot, read_offset);
   assign read_crossing = oldest_crossing[4:0] + {3'd0, read_offset};
   assign read_address = {read_crossing, slot_read_next[read_slot][2:0]};
