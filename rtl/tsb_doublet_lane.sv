@@ -1,7 +1,7 @@
 // Doublet lane
 //
 // Four stages turn a (pair, a, b) command into a lane item: fetch of both cluster positions with their
-// differences, y-window cut and the two products split into 6-bit halves of each constant, slope and
+// differences and the pair's multipliers, y-window cut and the two products split into 6-bit halves of each constant, slope and
 // intercept sums, and the bin with its bank and address. A doublet that casts no vote leaves the lane only
 // when it carries the crossing's last flag; otherwise its credit goes straight back to the scheduler.
 module tsb_doublet_lane
@@ -26,6 +26,7 @@ module tsb_doublet_lane
 );
 
   // fetch and differences
+  // The pair's multipliers are selected here, beside the fetch, so that the product stage starts from flops.
   logic        difference_valid;
   logic        difference_vote;
   logic        difference_last;
@@ -33,6 +34,8 @@ module tsb_doublet_lane
   logic [10:0] dx;
   logic [9:0]  dy;
   logic [9:0]  difference_x;
+  logic [11:0] difference_slope_k;
+  logic [11:0] difference_intercept_k;
   logic [18:0] lower_position;
   logic [18:0] upper_position;
 
@@ -64,11 +67,11 @@ module tsb_doublet_lane
     dx <= {1'b0, upper_position[18:9]} - {1'b0, lower_position[18:9]};
     dy <= {1'b0, upper_position[8:0]} - {1'b0, lower_position[8:0]};
     difference_x <= lower_position[18:9];
+    difference_slope_k <= pair_config[command_pair].slope_k;
+    difference_intercept_k <= pair_config[command_pair].icpt_k;
   end
 
   // window cut and partial products
-  logic [11:0]  slope_k;
-  logic [11:0]  intercept_k;
   logic [9:0]   window_low;
   logic [9:0]   window_high;
   logic         in_window;
@@ -82,8 +85,6 @@ module tsb_doublet_lane
   logic signed [16:0] intercept_low;
   logic signed [16:0] intercept_high;
 
-  assign slope_k = pair_config[difference_pair].slope_k;
-  assign intercept_k = pair_config[difference_pair].icpt_k;
   assign window_low = pair_config[difference_pair].ywin_lo;
   assign window_high = pair_config[difference_pair].ywin_hi;
   assign in_window = $signed(dy) >= $signed(window_low) && $signed(dy) <= $signed(window_high);
@@ -101,10 +102,10 @@ module tsb_doublet_lane
     product_last <= difference_last;
     product_pair <= difference_pair;
     product_x <= difference_x;
-    slope_low <= 17'($signed(dx) * $signed({1'b0, slope_k[5:0]}));
-    slope_high <= 17'($signed(dx) * $signed(slope_k[11:6]));
-    intercept_low <= 17'($signed(dx) * $signed({1'b0, intercept_k[5:0]}));
-    intercept_high <= 17'($signed(dx) * $signed(intercept_k[11:6]));
+    slope_low <= 17'($signed(dx) * $signed({1'b0, difference_slope_k[5:0]}));
+    slope_high <= 17'($signed(dx) * $signed(difference_slope_k[11:6]));
+    intercept_low <= 17'($signed(dx) * $signed({1'b0, difference_intercept_k[5:0]}));
+    intercept_high <= 17'($signed(dx) * $signed(difference_intercept_k[11:6]));
   end
 
   // slope and intercept
