@@ -20,6 +20,6 @@ help:
 
 # sign-off groups that need only the sources
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick
 
 ci: signoff-quick place early check-floorplan
