@@ -3,15 +3,16 @@ Runs
 
 One row for each run that reached a stage, newest last. Slack is at the slow corner (setup) and the fast
 corner (hold) for ``clk_core`` with ideal clocks before the clock tree, so hold figures are indications
-only. Area is the standard-cell area without fill. Overflow and DRC figures need global and detailed
+only. Area is the standard-cell area without fill. The last column names the run record by its title
+(Second placement stands for *Placement after the throughput and timing changes*). Overflow and DRC figures need global and detailed
 routing, which no run has reached yet.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
-s1     synthesis               --           --         --           --         --         1,638,000    synth_first.rst
-p1     detailed placement      -2.223       -3,483     -0.433       not run    not run    2,261,693    place_first.rst
-p2     detailed placement      -2.171       -3,755     -0.301       not run    not run    2,267,272    place_first.rst
-p3     detailed placement      -2.716       -7,195     -0.426       not run    not run    not recorded place_second.rst
-p4     detailed placement      -2.631       -2,373     -0.447       not run    not run    2,171,000    place_second.rst
+s1     synthesis               --           --         --           --         --         1,638,000    First synthesis
+p1     detailed placement      -2.223       -3,483     -0.433       not run    not run    2,261,693    First placement
+p2     detailed placement      -2.171       -3,755     -0.301       not run    not run    2,267,272    First placement
+p3     detailed placement      -2.716       -7,195     -0.426       not run    not run    not recorded Second placement
+p4     detailed placement      -2.631       -2,373     -0.447       not run    not run    2,171,000    Second placement
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -38,7 +38,7 @@ The cells of run 2 are 93,785 logic cells (834,000 um2), 15,656 scan flops (1,07
 hold the reset pin of every register that has no reset, one tie each.
 
 Run 1 stopped the floorplan check at 53.5% utilization, so the core was sized again from its cell
-area (``synth_first.rst``). Its early sign-off run found two exceptions of the functional mode that
+area (run record *First synthesis of the full RTL*). Its early sign-off run found two exceptions of the functional mode that
 matched no path::
 
    fail paths: 2 of 12 exceptions match no path in any mode: set_max_delay at
@@ -65,16 +65,16 @@ Worst paths
 
 Every failing path starts in the front end. Grouped by start and end (run 2, slow corner):
 
-===================================================== ========= ==========
-start and end                                         endpoints worst (ns)
-===================================================== ========= ==========
-cluster builder to the same builder's group registers 1,911     -2.171
-cluster builder to registers without a name (``_443107_``)  15  -2.110
-cluster builder to ``u_register_file.hits_dropped``   35        -1.964
-scheduler ``head_slot`` to the builders               37        -1.462
-doublet lane, ``difference_pair`` to ``intercept_low`` 2        -1.033
-``scan_en`` to scan enables (17.13 ns bound)          45        -0.092
-===================================================== ========= ==========
+=========================================================== ========= ==========
+start and end                                               endpoints worst (ns)
+=========================================================== ========= ==========
+cluster builder to the same builder's group registers       1,911     -2.171
+cluster builder to registers without a name (``_443107_``)  15        -2.110
+cluster builder to ``u_register_file.hits_dropped``         35        -1.964
+scheduler ``head_slot`` to the builders                     37        -1.462
+doublet lane, ``difference_pair`` to ``intercept_low``      2         -1.033
+``scan_en`` to scan enables (17.13 ns bound)                45        -0.092
+=========================================================== ========= ==========
 
 The worst path runs from ``u_front.g_plane[3].u_builder.head[0]`` to ``group_span_low[33]`` of
 the same builder and arrives at 8.73 ns against 6.55 ns. The register of the incoming pixel fans out

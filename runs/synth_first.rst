@@ -47,7 +47,7 @@ repair::
 
    (1.886 x 1.15 + 0.888) mm2 / 0.52 = 5.88 mm2, 2,970 x 1,981 um
 
-The first placement on that core (``place_first.rst``) had 2.262 mm2 of cells before the clock
+The first placement on that core (run record *First placement of the full RTL*) had 2.262 mm2 of cells before the clock
 tree, 20% above the synthesized logic, because of 15,530 tie cells (one for each register without a
 reset) and 27,600 placement buffers. We therefore derive the core from the placed cell area and
 allow 8% for the clock tree and hold repair::

@@ -1,0 +1,84 @@
+# Oviedo-TSB
+
+Oviedo-TSB is the track stub builder of a Roman-pot 3D-pixel trigger chip. It takes the hits of four pixel
+planes (two stations of two planes), groups them into clusters, pairs clusters across every pair of planes,
+and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin that collects votes from
+three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
+140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
+
+![Placed layout of run p4: lists at the west edge, banks in two columns in the east](runs/place_r4.png)
+
+## Targets and results
+
+Figures come from the run records in `runs/` (named in the last column) and from the commit that adds them.
+Nothing here is signed off yet: the block has been taken through placement only.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | worst slack -2.63 ns at placement (ideal clocks, before timing repair) | p4, commit 6f85f01 |
+| hold at the fast corner | slack at least 0 | -0.45 ns with ideal clocks, before hold repair | p4 |
+| throughput | at least 6 votes per cycle | 3.47 votes per cycle (5.85 cycles per crossing) | bench `workload`, seed 1 |
+| latency, last hit to last stub | at most 24 cycles | 24 cycles | bench `latency`, seed 2 |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | in the SDC; early sign-off passes sdc, constrained and exceptions in both modes | p4 |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | no clock tree yet | -- |
+| outline and utilization | 3:2, 52% | core 3,098.40 x 2,063.88 um; 47.8% at placement, before the tree and repair | p4 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | set in the flow; our floorplan check is clean | p4 |
+| static IR drop | at most 2% per rail | not run | -- |
+| size | about 32,000 cells planned, 64,000 ceiling | 115,398 logic cells in synthesis (buffers and ties left out) | p4 |
+| RTL coverage | 90% of lines and branches | 99.9% of lines, 99.0% of branches | sign-off coverage check |
+| mutants | 26 of 30, 14 of 20 in control logic | MUTANT_RESULT | sign-off mutants check |
+
+## Status
+
+The block is not signed off. The whole RTL is written at full size (eight doublet lanes, the floor of the
+plan) and passes every run of the self-checking testbench. The flow reaches detailed placement on a
+floorplan drawn from the data flow, with scan flops swapped in and eight chains stitched by location.
+Clock tree, routing, GDS and the layout checks have not run, and RTL freeze has not been declared.
+
+What is open, with the figures above:
+
+- Throughput is 3.47 votes per cycle against 6. A track puts its six votes into one bank, the bank's
+  parity queue fills and the lanes run out of credits. The run record *Throughput and latency of the first full RTL*
+  has the measurements and the options tried; the design review lists it as case A2.
+- Placed setup slack is -2.6 ns. The cluster builders' group table and the pair scheduler's issue stage
+  need one more register stage each (run record *Placement after the throughput and timing changes*).
+- The design is 3.6 times the planned cell count and over the 64,000-cell ceiling, so the core is 6.40 mm2
+  against the plan's 3.34 mm2.
+- Every sign-off check that needs the routed layout stands in `signoff/pending` with its reason.
+- The block has one level, so flat timing across a hierarchy does not apply.
+
+CI runs `bash .ci/run`, which takes about an hour on this machine, most of it in global placement and the
+mutant runs, against an aim of 20 minutes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `design.json` lists it in compile order |
+| `tb/`, `model/` | the self-checking testbench and the reference model it checks against |
+| `model/murphi/` | protocol models of the crossing order and the bank pipeline |
+| `constraints/` | SDC by clock and interface, one file per mode for sign-off |
+| `flow/`, `mk/` | synthesis, scan, floorplan, power grid and placement on OpenROAD-flow-scripts |
+| `scripts/` | checks of our own (floorplan and scan targets, layout picture) |
+| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `doc/` | the plan, the interface specification and the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/` | unit benches of the RTL groups, and inputs for our own checks |
+
+## Tools
+
+The build needs the tools of the machine it was made on, used where they are installed: Verilator, Yosys
+(with its slang front end), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, rumur (Debian
+package, for `make model` only), and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. The sign-off is the
+machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: what CI runs (sign-off groups lock, design, bench and mutants; the flow through placement; the early constraint check on the placed database; the floorplan and scan check) |
+| `make sim` | every testbench run on the RTL |
+| `make model` | the Murphi protocol models (outside CI, about four minutes) |
+| `make synth`, `make floorplan`, `make place` | the flow stages; each reruns when the content of its inputs changes |
+
+Build results go to `build/`, which can be a link to a cache folder.
