@@ -102,16 +102,14 @@ Flow checks seen to fail
 The flow stops on four faults. Each was planted once on a port-and-macro stub of the block with a
 bad input kept in ``tests/cases``:
 
-=============================== =================================================== =====================
-bad input                       what the flow printed                               stopped in
-=============================== =================================================== =====================
-``unmatched_port.sdc``          ``[WARNING STA-0366] port 'hit4_valid' not found.``  floorplan (SDC read)
-``unconstrained_stub.sdc``      ``Warning: There are 33 unconstrained endpoints.``   global placement
-``overlapping_banks.tcl``       ``Illegal macro placement: u_bank_0... and            tap cells
-                                u_bank_1... overlap or stand closer than two halos``
-``no_sram_grid.tcl``            ``Unconnected instance u_list_0.u_mem.u_sram/VDD!``   power grid
-                                ``[ERROR PSM-0069] Check connectivity failed on VDD``
-=============================== =================================================== =====================
+- ``unmatched_port.sdc`` stopped the floorplan stage when the SDC was read:
+  ``[WARNING STA-0366] port 'hit4_valid' not found.``
+- ``unconstrained_stub.sdc`` stopped global placement:
+  ``Warning: There are 33 unconstrained endpoints.``
+- ``overlapping_banks.tcl`` stopped the tap cell step:
+  ``Illegal macro placement: u_bank_0... and u_bank_1... overlap or stand closer than two halos``
+- ``no_sram_grid.tcl`` stopped the power grid step:
+  ``Unconnected instance u_list_0.u_mem.u_sram/VDD!`` and ``[ERROR PSM-0069] Check connectivity failed on VDD``
 
 They ran as, for example,
 ``make -f mk/flow.mk floorplan FLOW_VARIANT=bad FLOW_SDC=tests/cases/unmatched_port.sdc`` and
