@@ -71,7 +71,9 @@
       "+test=reset_core +seed=7",
       "+test=reset_bus +seed=8",
       "+test=reset_both +seed=9 +verilator+rand+reset+2",
-      "+test=ahb +seed=10"
+      "+test=ahb +seed=10",
+      "+test=groups +seed=11",
+      "+test=edges +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -161,6 +161,8 @@ module oviedo_tsb_tb;
       "reset_bus": run_reset_bus();
       "reset_both": run_reset_both();
       "ahb": run_ahb();
+      "groups": run_groups();
+      "edges": run_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -735,3 +735,80 @@ task automatic run_ahb();
   check_reset_values();
   print_totals();
 endtask
+
+// Eight to ten open groups per plane in dense columns, with thresholds that drop some clusters
+task automatic run_groups();
+  tsb_config settings;
+
+  settings = new();
+  tsb_traffic::workload_constants(settings, 400, 0);
+  power_on_reset();
+  bring_up(settings);
+  clear_cluster_counters();
+
+  for (int phase = 0; phase < 6; phase++) begin
+    // narrow y windows in odd phases, so that a stub depends on the exact cluster centroids
+    tsb_traffic::workload_constants(settings, phase % 2 == 1 ? 3 : 400, 0);
+    for (int plane = 0; plane < 4; plane++) settings.threshold_register[plane] = phase < 2 ? 0 : 32'(random.range(0, 24));
+    program_registers(settings);
+    for (int crossing = 0; crossing < 30; crossing++)
+      void'(send_crossing(tsb_traffic::group_crossing(random, 0.2 + 0.05 * (crossing % 4))));
+    wait_drained(60000);
+    check_counters();
+  end
+  check_registers(1);
+  print_totals();
+endtask
+
+// Bin edges in every lane, and each plane in turn held 32 crossings ahead at many crossing counter phases
+task automatic run_edges();
+  tsb_config settings;
+  int start;
+  longint waited;
+
+  settings = new();
+  tsb_traffic::workload_constants(settings, 2, 0);
+  power_on_reset();
+  bring_up(settings);
+  clear_cluster_counters();
+
+  // Single-pixel clusters give even x, so with the workload constants the intercept sits on a multiple of
+  // 512; an offset just below zero puts many votes within 128 of an intercept bin edge, likewise for slope.
+  for (int round = 0; round < 12; round++) begin
+    tsb_traffic::workload_constants(settings, 2, 0);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (round % 3 != 1)
+        settings.icpt_offset_register[pair] = 32'(-64 * 1024 - random.range(1, round % 3 == 0 ? 128 : 600)) & 32'hFF_FFFF;
+      if (round % 3 != 0)
+        settings.slope_offset_register[pair] = 32'(24 * 1024 + 512 - random.range(1, round % 3 == 1 ? 128 : 600)) & 32'hFF_FFFF;
+    end
+    program_registers(settings);
+    for (int crossing = 0; crossing < 30; crossing++) void'(send_crossing(tsb_traffic::edge_crossing(random, 4)));
+    wait_drained(60000);
+  end
+  check_counters();
+
+  // the crossing counters wrap several times with one plane ahead
+  ahead_check = 1;
+  for (int round = 0; round < 12; round++) begin
+    start = crossings_sent;
+    for (int plane = 0; plane < 4; plane++) if (plane != round % 4) plane_crossing_limit[plane] = start;
+    most_ahead = 0;
+    for (int crossing = 0; crossing < 36 + round % 5; crossing++) void'(send_crossing(tsb_traffic::edge_crossing(random, 1)));
+    waited = 0;
+    while (crossings_done[round % 4] - start < AHEAD_LIMIT && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_core_cycles(200);
+    if (crossings_done[round % 4] - start != AHEAD_LIMIT)
+      fail($sformatf("plane %0d stopped %0d crossings ahead of the others at crossing %0d, the specification lets it run %0d ahead",
+                     round % 4, crossings_done[round % 4] - start, start, AHEAD_LIMIT));
+    for (int plane = 0; plane < 4; plane++) plane_crossing_limit[plane] = 32'h7FFF_FFFF;
+    if (round % 3 == 2) wait_drained();
+  end
+  wait_drained();
+  ahead_check = 0;
+  check_registers(1);
+  print_totals();
+endtask

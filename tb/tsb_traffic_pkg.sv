@@ -289,6 +289,59 @@ package tsb_traffic_pkg;
         end
       end
     endfunction
+
+    // Dense pixels in two to four neighbouring columns of each plane, so that eight to ten groups stay open
+    // and later pixels test same-column against previous-column adjacency for every entry
+    static function automatic crossing_stimulus group_crossing(random_source random, real density);
+      crossing_stimulus stimulus;
+      int column0;
+      int row0;
+      int rows;
+      int columns;
+      bit aligned;
+      stimulus = new();
+      aligned = random.chance(0.5);
+      for (int plane = 0; plane < PLANES; plane++) begin
+        // aligned planes share the patch, so that many doublets meet in a few bins and fire
+        if (plane == 0 || !aligned) begin
+          columns = random.range(2, 4);
+          rows = random.range(20, 44);
+          column0 = random.range(BAND_LO, BAND_HI - columns);
+          row0 = random.range(0, ROWS - rows);
+        end
+        for (int column = column0; column < column0 + columns; column++) begin
+          for (int row = row0; row < row0 + rows; row++) begin
+            if (random.chance(density)) stimulus.add_pixel(plane, column, row, random.range(1, 15));
+          end
+        end
+      end
+      stimulus.finish();
+      return stimulus;
+    endfunction
+
+    // Tracks on three or four planes with any column step and a one-column jitter, rows far apart, so that
+    // the doublets of a track spread over neighbouring bins and a fire often needs one exact vote
+    static function automatic crossing_stimulus edge_crossing(random_source random, int tracks);
+      crossing_stimulus stimulus;
+      int column_step;
+      int column0;
+      int skipped;
+      int column;
+      stimulus = new();
+      for (int track = 0; track < tracks; track++) begin
+        column_step = random.range(-10, 10);
+        column0 = random.range(BAND_LO + 40, BAND_HI - 40);
+        skipped = random.range(0, 5);
+        for (int plane = 0; plane < PLANES; plane++) begin
+          if (plane == skipped) continue;
+          column = column0 + plane * column_step;
+          if (random.chance(0.3)) column += random.chance(0.5) ? 1 : -1;
+          stimulus.add_pixel(plane, column, 6 + track * (ROWS - 12) / tracks, random.range(4, 15));
+        end
+      end
+      stimulus.finish();
+      return stimulus;
+    endfunction
   endclass
 
 endpackage
