@@ -326,7 +326,7 @@ module tsb_cluster_builder
   localparam int CLOSE_DEPTH = 4;
 
   cluster_t                            close_group;
-  cluster_t                            selected_cluster;
+  group_summary_t                      close_summary;
   logic                                close_valid;
   logic                                close_has_group;
   logic                                close_end;
@@ -336,7 +336,7 @@ module tsb_cluster_builder
   logic [CLOSE_DEPTH-1:0]              queue_valid;
   logic [CLOSE_DEPTH-1:0]              queue_has_group;
   logic [CLOSE_DEPTH-1:0]              queue_end;
-  cluster_t [CLOSE_DEPTH-1:0]          queue_group;
+  group_summary_t [CLOSE_DEPTH-1:0]    queue_group;
   logic                                queue_push;
   logic [CLOSE_DEPTH-1:0]              queue_shifted;
   logic [CLOSE_DEPTH-1:0]              queue_target;
@@ -355,11 +355,6 @@ module tsb_cluster_builder
     end
   end
 
-  assign selected_cluster.x = {1'b0, selected_group.first_column} + {1'b0, selected_group.last_column};
-  assign selected_cluster.y = {1'b0, selected_group.row_min} + {1'b0, selected_group.row_max};
-  assign selected_cluster.size = selected_group.size;
-  assign selected_cluster.charge = selected_group.charge;
-
   assign close_ready = keep_ready;
   assign keep_ready = !queue_valid[CLOSE_DEPTH-1] || keep_move;
   assign queue_push = close_ready && (close_fire || end_fire);
@@ -377,7 +372,7 @@ module tsb_cluster_builder
   always_ff @(posedge clk) begin
     for (int e = 0; e < CLOSE_DEPTH; e++) begin
       if (queue_target[e]) begin
-        queue_group[e] <= selected_cluster;
+        queue_group[e] <= selected_group;
         queue_has_group[e] <= close_fire;
         queue_end[e] <= end_fire;
       end else if (keep_move && e < CLOSE_DEPTH - 1) begin
@@ -388,8 +383,14 @@ module tsb_cluster_builder
     end
   end
 
+  // The queue keeps the raw column and row bounds and the head forms the centre sums, which keeps the
+  // adders out of the closing path.
   assign close_valid = queue_valid[0];
-  assign close_group = queue_group[0];
+  assign close_summary = queue_group[0];
+  assign close_group.x = {1'b0, close_summary.first_column} + {1'b0, close_summary.last_column};
+  assign close_group.y = {1'b0, close_summary.row_min} + {1'b0, close_summary.row_max};
+  assign close_group.size = close_summary.size;
+  assign close_group.charge = close_summary.charge;
   assign close_has_group = queue_has_group[0];
   assign close_end = queue_end[0];
 

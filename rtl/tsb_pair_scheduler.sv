@@ -102,25 +102,42 @@ module tsb_pair_scheduler
   logic                 issue_load;
   logic [1:0]           candidate_slot;
   logic                 candidate_ready;
-  logic [5:0][6:0]      candidate_size;
-  logic [8:0]           load_end_two;
-  logic [8:0]           load_end_four;
-  logic [8:0]           load_total;
+  logic [2:0][6:1][8:0] slot_end;
+  logic [2:0][5:0]      slot_final_beat;
 
   assign candidate_slot = ring_slot(head, {1'b0, issue_valid && beat_first});
   assign candidate_ready = crossing_complete[candidate_slot];
   assign scheduler_busy = issue_valid;
   assign issue_load = candidate_ready && (!issue_valid || issue_done);
 
+  // Pair ends and the final beat are formed for every slot from its counts alone, so the choice of the
+  // candidate slot (which depends on the beat counter) only selects among finished values.
   always_comb begin
-    for (int k = 0; k < NUM_PAIRS; k++) begin
-      candidate_size[k] = 7'(slot_count[lower_plane(k)][candidate_slot] * slot_count[upper_plane(k)][candidate_slot]);
+    for (int j = 0; j < 3; j++) begin
+      logic [5:0][8:0] size;
+      logic [8:0]      end_two;
+      logic [8:0]      end_four;
+      logic [8:0]      last_index;
+      logic [2:0]      unused_low;
+      logic            empty;
+      empty = 1'b1;
+      for (int k = 0; k < NUM_PAIRS; k++) begin
+        size[k] = 9'(slot_count[lower_plane(k)][j] * slot_count[upper_plane(k)][j]);
+        empty &= slot_count[lower_plane(k)][j] == 4'd0 || slot_count[upper_plane(k)][j] == 4'd0;
+      end
+      end_two = size[0] + size[1];
+      end_four = end_two + (size[2] + size[3]);
+      slot_end[j][1] = size[0];
+      slot_end[j][2] = end_two;
+      slot_end[j][3] = end_two + size[2];
+      slot_end[j][4] = end_four;
+      slot_end[j][5] = end_four + size[4];
+      slot_end[j][6] = end_four + (size[4] + size[5]);
+      // the decrement sits beside the first sums instead of after the total
+      last_index = end_four + (size[4] + size[5] - 9'd1);
+      {slot_final_beat[j], unused_low} = empty ? 9'd0 : last_index;
     end
   end
-
-  assign load_end_two = 9'(candidate_size[0]) + 9'(candidate_size[1]);
-  assign load_end_four = load_end_two + 9'(candidate_size[2]) + 9'(candidate_size[3]);
-  assign load_total = load_end_four + 9'(candidate_size[4]) + 9'(candidate_size[5]);
 
   // issue stage
   logic [6:1][8:0]  pair_end;
@@ -144,18 +161,31 @@ module tsb_pair_scheduler
     end
   end
 
+  // beat copy per lane
+  // Each lane compares its own copy of the beat counter with the six pair ends, so the counter does not
+  // drive some fifty comparators through a buffer tree. The keep attribute holds the copies apart.
+  logic [NUM_LANES-1:0][5:0] lane_beat;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_beat
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_beat[l] <= '0;
+      end else if (issue_load) begin
+        lane_beat[l] <= '0;
+      end else if (beat_fire && !issue_done) begin
+        lane_beat[l] <= lane_beat[l] + 6'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (issue_load) begin
       for (int p = 1; p < NUM_PLANES; p++) begin
         issue_count[p] <= slot_count[p][candidate_slot];
       end
-      pair_end[1] <= 9'(candidate_size[0]);
-      pair_end[2] <= load_end_two;
-      pair_end[3] <= load_end_two + 9'(candidate_size[2]);
-      pair_end[4] <= load_end_four;
-      pair_end[5] <= load_end_four + 9'(candidate_size[4]);
-      pair_end[6] <= load_total;
-      final_beat <= (load_total == 9'd0) ? 6'd0 : 6'((load_total - 9'd1) >> 3);
+      pair_end <= slot_end[candidate_slot];
+      final_beat <= slot_final_beat[candidate_slot];
     end
   end
 
@@ -183,7 +213,7 @@ module tsb_pair_scheduler
       logic [5:0] split;
       logic [5:0] stepped;
       for (int j = 1; j <= NUM_PAIRS; j++) begin
-        passed[l][j] = (pair_end[j][8:3] < beat) || (pair_end[j][8:3] == beat && pair_end[j][2:0] <= 3'(l));
+        passed[l][j] = (pair_end[j][8:3] < lane_beat[l]) || (pair_end[j][8:3] == lane_beat[l] && pair_end[j][2:0] <= 3'(l));
       end
       in_range[l] = !passed[l][6];
       pair_count = 3'd0;
@@ -201,7 +231,7 @@ module tsb_pair_scheduler
       end
       split = split_offset(3'(l) - start_low, radix);
       stepped = step_position(held_lower[l], held_upper[l], radix);
-      if (beat == 6'd0 || pair_count != held_pair[l]) begin
+      if (lane_beat[l] == 6'd0 || pair_count != held_pair[l]) begin
         next_lower[l] = split[5:3];
         next_upper[l] = split[2:0];
       end else begin
