@@ -26,7 +26,7 @@ Nothing here is signed off yet: the block has been taken through placement only.
 | static IR drop | at most 2% per rail | not run | -- |
 | size | about 32,000 cells planned, 64,000 ceiling | 115,398 logic cells in synthesis (buffers and ties left out) | p4 |
 | RTL coverage | 90% of lines and branches | 99.9% of lines, 99.0% of branches | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control logic | MUTANT_RESULT | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 16 of 20 caught | sign-off mutants check |
 
 ## Status
 
@@ -45,6 +45,10 @@ What is open, with the figures above:
 - The design is 3.6 times the planned cell count and over the 64,000-cell ceiling, so the core is 6.40 mm2
   against the plan's 3.34 mm2.
 - Every sign-off check that needs the routed layout stands in `signoff/pending` with its reason.
+- Six mutants survive and still need better tests: a clock gate's test enable stuck at 0, a round-robin
+  priority bit in the crossbar (fairness only), the scrubber issuing during the clear after reset, an
+  update of a non-joining group's previous span, a stuck close flag in the builder's store request, and the
+  scheduler's lane beat copies without reset.
 - The block has one level, so flat timing across a hierarchy does not apply.
 
 CI runs `bash .ci/run`, which takes about an hour on this machine, most of it in global placement and the
