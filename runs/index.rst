@@ -4,7 +4,9 @@ Runs
 One row for each run that reached a stage, newest last. Slack is at the slow corner (setup) and the fast
 corner (hold) for ``clk_core`` with ideal clocks before the clock tree, so hold figures are indications
 only. Area is the standard-cell area without fill. The last column names the run record by its title
-(Second placement stands for *Placement after the throughput and timing changes*). Overflow and DRC figures need global and detailed
+(Second placement stands for *Placement after the throughput and timing changes*, Third placement for
+*Placement of the session's final RTL*). The WNS column is over all path groups; in p5 the worst
+``clk_core`` path is -1.467 ns and the worst path a scan output. Overflow and DRC figures need global and detailed
 routing, which no run has reached yet.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
@@ -15,4 +17,5 @@ p1     detailed placement      -2.223       -3,483     -0.433       not run    n
 p2     detailed placement      -2.171       -3,755     -0.301       not run    not run    2,267,272    First placement
 p3     detailed placement      -2.716       -7,195     -0.426       not run    not run    not recorded Second placement
 p4     detailed placement      -2.631       -2,373     -0.447       not run    not run    2,171,000    Second placement
+p5     detailed placement      -2.366       -3,583     -0.406       not run    not run    2,227,000    Third placement
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
