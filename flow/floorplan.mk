@@ -1,9 +1,9 @@
 # Floorplan, macro, pin and power grid settings
 
-# Core 3098.40 x 2063.88 um (6455 sites by 546 rows), 3:2. At the first placement the cells took
-# 2.262 mm2 beside 0.888 mm2 of SRAM; with 8% more for the tree and hold repair that is 52% of the core.
-export DIE_AREA = 0 0 3118.56 2086.56
-export CORE_AREA = 10.08 11.34 3108.48 2075.22
+# Core 3196.32 x 2131.92 um (6659 sites by 564 rows), 3:2. At placement p5 the cells took 2.449 mm2
+# beside 0.888 mm2 of SRAM; with 8% more for the tree and hold repair that is 52% of the core.
+export DIE_AREA = 0 0 3216.48 2154.60
+export CORE_AREA = 10.08 11.34 3206.40 2143.26
 
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
