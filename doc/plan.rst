@@ -177,13 +177,13 @@ The first estimate of the logic, 32,000 cells with scan flops, was about 670,000
 adds about 68,000, and tree, repair and hold cells add about 15%. At 52% utilization (cells and macros over
 the core) the core is then about 3.34 mm2, 2,240 x 1,490 um at 3:2.
 
-The first synthesis of the full RTL gave far more: about 110,000 logic cells and 1.89 mm2 with scan flops,
-and the placed design held 2.26 mm2 of cells once the placement buffers and one tie cell for each register
-without a reset were in. With 8% more for the clock tree and hold repair the core becomes
+The first synthesis of the full RTL gave far more: about 110,000 logic cells and 1.89 mm2 with scan flops.
+The placed design of run p5 held 2.449 mm2 of cells, with the placement buffers and one tie cell for each
+register without a reset. With 8% more for the clock tree and hold repair the core becomes
 
 .. code-block:: text
 
-   (2.262 x 1.08 + 0.888) mm2 / 0.52 = 6.40 mm2, 3,098.40 x 2,063.88 um at 3:2
+   (2.449 x 1.08 + 0.888) mm2 / 0.52 = 6.79 mm2, 3,196.32 x 2,131.92 um at 3:2
 
 which the floorplan uses now. The outline is fixed at RTL freeze from the first full pass.
 

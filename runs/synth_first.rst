@@ -54,5 +54,5 @@ allow 8% for the clock tree and hold repair::
 
    (2.262 x 1.08 + 0.888) mm2 / 0.52 = 6.40 mm2, 3,098.40 x 2,063.88 um (6,455 sites, 546 rows)
 
-These numbers stand in ``flow/floorplan.mk``. They follow the RTL as it is today, and the outline is
-fixed only at RTL freeze.
+These numbers stood in ``flow/floorplan.mk`` until run p5, whose placed cells needed a larger core
+(run record *Placement of the session's final RTL*). The outline is fixed only at RTL freeze.

@@ -43,7 +43,7 @@ What is open, with the figures above:
 - Placed setup slack is -1.47 ns on `clk_core` and -2.37 ns on the scan outputs. The cluster builders'
   closing and adjacency decision is the last single-cycle path to break (run record *Placement of the
   session's final RTL*).
-- The design is 3.6 times the planned cell count and over the 64,000-cell ceiling, so the core is 6.40 mm2
+- The design is 3.7 times the planned cell count and over the 64,000-cell ceiling, so the core is 6.81 mm2
   against the plan's 3.34 mm2.
 - Every sign-off check that needs the routed layout stands in `signoff/pending` with its reason.
 - Six mutants survive and still need better tests: a clock gate's test enable stuck at 0, a round-robin
