@@ -18,4 +18,5 @@ p2     detailed placement      -2.171       -3,755     -0.301       not run    n
 p3     detailed placement      -2.716       -7,195     -0.426       not run    not run    not recorded Second placement
 p4     detailed placement      -2.631       -2,373     -0.447       not run    not run    2,171,000    Second placement
 p5     detailed placement      -2.366       -3,583     -0.406       not run    not run    2,227,000    Third placement
+p6     detailed placement      -1.288       -3,172     -0.222       not run    not run    2,230,000    Third placement
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -52,3 +52,28 @@ group-table endpoints miss by less than that, which is why the total negative sl
 change is to take the left-behind and same-column compares one cycle early, when the pixel enters its
 skid register. The ``scan_out`` misses come from the stitched chains' last flops driving the
 ``scan_en`` gates and the ports across the die, which the repair after the clock tree buffers.
+
+Run p6: the core sized again
+----------------------------
+
+.. image:: place_p6.png
+
+Our floorplan check failed on p5::
+
+   core 3098.40 x 2063.88 um, 161560 cells of 2448653 um2, 16 macros of 888201 um2, utilization 52.2%
+   FAIL utilization 52.2% over the planned 52%
+
+The core was sized again from p5's placed cell area, (2.449 x 1.08 + 0.888) mm2 / 0.52 = 6.79 mm2, to
+3,196.32 x 2,131.92 um (6,659 sites by 564 rows), and p6 placed the same netlist on it with 10 threads.
+The macro and pin scripts found their places from the new core without change. From the check and the
+timing report of p6::
+
+   core 3196.32 x 2131.92 um, 161765 cells of 2451748 um2, 16 macros of 888201 um2, utilization 49.0%
+   check_floorplan: clean
+   clk_core setup:   4997 endpoints fail, TNS -3172.023 ns
+   hclk     setup:      1 endpoints fail, TNS -0.041 ns
+   wns max -1.288
+
+The worst path is still the builders' closing decision, now into the close queue's summary registers
+(-1.288 ns). The scan output paths went from -2.37 to -0.04 ns, because the chain ends now sit nearer
+their ports. Worst hold with ideal clocks is -0.222 ns. Global placement took 842 s.

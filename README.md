@@ -6,7 +6,7 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Placed layout of run p5: lists at the west edge, banks in two columns in the east](runs/place_p5.png)
+![Placed layout of run p6: lists at the west edge, banks in two columns in the east](runs/place_p6.png)
 
 ## Targets and results
 
@@ -15,13 +15,13 @@ Nothing here is signed off yet: the block has been taken through placement only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | worst slack -1.47 ns at placement (ideal clocks, before timing repair); scan outputs -2.37 ns | p5, commit 1ce82c5 |
-| hold at the fast corner | slack at least 0 | -0.41 ns with ideal clocks, before hold repair | p5 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | worst slack -1.29 ns at placement (ideal clocks, before timing repair) | p6, RTL of commit 1ce82c5 |
+| hold at the fast corner | slack at least 0 | -0.22 ns with ideal clocks, before hold repair | p6 |
 | throughput | at least 6 votes per cycle | 3.47 votes per cycle (5.85 cycles per crossing) | bench `workload`, seed 1 |
 | latency, last hit to last stub | at most 24 cycles | 24 cycles | bench `latency`, seed 2 |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | in the SDC; early sign-off passes sdc, constrained and exceptions in both modes | p4 |
 | clock insertion and skew | at most 3.0 ns and 0.6 ns | no clock tree yet | -- |
-| outline and utilization | 3:2, 52% | core 3,098.40 x 2,063.88 um; 48.7% at placement, before the tree and repair | p5 |
+| outline and utilization | 3:2, 52% | core 3,196.32 x 2,131.92 um; 49.0% at placement, before the tree and repair | p6 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | set in the flow; our floorplan check is clean | p4 |
 | static IR drop | at most 2% per rail | not run | -- |
 | size | about 32,000 cells planned, 64,000 ceiling | 119,820 logic cells in synthesis (buffers and ties left out) | p5 |
@@ -40,8 +40,7 @@ What is open, with the figures above:
 - Throughput is 3.47 votes per cycle against 6. A track puts its six votes into one bank, the bank's
   parity queue fills and the lanes run out of credits. The run record *Throughput and latency of the first full RTL*
   has the measurements and the options tried; the design review lists it as case A2.
-- Placed setup slack is -1.47 ns on `clk_core` and -2.37 ns on the scan outputs. The cluster builders'
-  closing and adjacency decision is the last single-cycle path to break (run record *Placement of the
+- Placed setup slack is -1.29 ns on `clk_core`. The cluster builders' closing and adjacency decision is the last single-cycle path to break (run record *Placement of the
   session's final RTL*).
 - The design is 3.7 times the planned cell count and over the 64,000-cell ceiling, so the core is 6.81 mm2
   against the plan's 3.34 mm2.
