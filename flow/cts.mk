@@ -1,0 +1,1 @@
+# Clock tree settings

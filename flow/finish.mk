@@ -1,0 +1,1 @@
+# Fill, final report and GDS settings
