@@ -28,12 +28,19 @@ FLOORPLAN_KEY := $(call content_key,floorplan,flow/config.mk flow/floorplan.mk c
   flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl)
 PLACE_KEY := $(call content_key,place,flow/config.mk flow/place.mk flow/scan_stitch.tcl \
   flow/check_constraints.tcl flow/report_place.tcl)
+CTS_KEY := $(call content_key,cts,flow/config.mk flow/cts.mk $(wildcard flow/cts_*.tcl))
+ROUTE_KEY := $(call content_key,route,flow/config.mk flow/route.mk flow/finish.mk $(wildcard flow/route_*.tcl))
+FINISH_KEY := $(call content_key,finish,flow/config.mk flow/finish.mk $(wildcard flow/finish_*.tcl))
 
-.PHONY: synth floorplan place check-floorplan early place-image
+.PHONY: synth floorplan place cts global-route route finish check-floorplan early place-image
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+global-route: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+finish: $(FLOW_STAMPS)/finish.done
 
 $(FLOW_STAMPS)/synth.done: $(SYNTH_KEY)
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
@@ -52,6 +59,24 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOORPLAN_KEY) $(FLOW_STAMPS)/synth.done
 
 $(FLOW_STAMPS)/place.done: $(PLACE_KEY) $(FLOW_STAMPS)/floorplan.done
 	$(ORFS) do-place
+	touch $@
+
+$(FLOW_STAMPS)/cts.done: $(CTS_KEY) $(FLOW_STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+# Global routing alone is a stamp of its own, so that a run can be judged before detailed routing.
+$(FLOW_STAMPS)/grt.done: $(ROUTE_KEY) $(FLOW_STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/finish.done: $(FINISH_KEY) $(FLOW_STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 check-floorplan: place

@@ -1,0 +1,34 @@
+# Timing repair after the clock tree
+
+# The port delays count from the mean arrival at the registers, which exists only once the tree
+# is built. Reading the SDC again creates the clocks again, and as ideal ones.
+set ::clock_tree_built 1
+source $::env(TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# tree and slack
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+report_tns -digits 3
+foreach corner {slow fast} {
+  puts "Worst slack by group at the $corner corner"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3
+report_design_area
