@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/oviedo_tsb.toml
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/signoff.mk
 
 .PHONY: help ci early signoff signoff-quick
 
