@@ -1,0 +1,123 @@
+# Sign-off: the flow to GDS, the signoff command and our own checks of the targets it does not measure
+
+SIGNOFF_CONFIG ?= signoff/oviedo_tsb.toml
+CHECKS_DIR := build/checks
+CHECKS_THREADS ?= 3
+
+# the results that signoff/oviedo_tsb.toml names
+SIGNOFF_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/base
+SIGNOFF_REPORTS := build/flow/reports/ihp-sg13g2/oviedo_tsb/base
+FINAL_ODB := $(SIGNOFF_RESULTS)/6_final.odb
+FINAL_GDS := $(SIGNOFF_RESULTS)/6_final.gds
+FINAL_NETLIST := $(SIGNOFF_RESULTS)/6_final.v
+SCAN_REPORT := $(SIGNOFF_REPORTS)/scan_chains.txt
+
+# Icarus cannot parse the RTL yet, so the four-state run uses the synthesized netlist.
+FOURSTATE_NETLIST ?= $(SIGNOFF_RESULTS)/1_2_yosys.v
+
+UTILIZATION_LIMIT := $(shell sed -n 's/^export UTILIZATION_LIMIT *= *//p' flow/floorplan.mk)
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+OPENROAD_BATCH := openroad -no_init -exit -no_splash
+CLOCK_CORNERS := slow typ fast
+
+OWN_CHECKS := check-utilization check-clock-tree check-topmetal2 check-scan-shift check-fourstate
+
+.PHONY: signoff own-checks own-checks-test $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
+
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff: finish
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+check-utilization: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; CHECK_ODB=$< UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	  $(OPENROAD_BATCH) scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
+
+# One session a corner, on our own extraction with the platform's rules. The shift mode only adds a
+# session where an SDC limits the slew of clock paths, since fanout and insertion do not change with it.
+$(CHECKS_DIR)/clock_tree/6_final.spef: $(FINAL_ODB)
+	@mkdir -p $(@D)
+	echo 'read_db $<; define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(RCX_RULES); write_spef $@' \
+	  | $(OPENROAD_BATCH) > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; rm -f $@; exit 1; }
+
+check-clock-tree: $(CHECKS_DIR)/clock_tree/6_final.spef
+	@modes=func; grep -q -- '-clock_path' constraints/*.sdc && modes="func shift"; \
+	pids=""; \
+	for mode in $$modes; do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    CHECK_ODB=$(FINAL_ODB) CLOCK_SPEF=$< CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	      $(OPENROAD_BATCH) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree/$$mode.$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $$modes; do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    grep -E '^(FAIL|FIGURE|check_clock_tree|[a-z]+ (clk_core|hclk):|worst tree)' $(CHECKS_DIR)/clock_tree/$$mode.$$corner.log \
+	      || { echo "no result in $(CHECKS_DIR)/clock_tree/$$mode.$$corner.log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+check-topmetal2: $(FINAL_GDS)
+	klayout -b -r scripts/check_topmetal2.py -rd gds=$< -rd layers=$(KIT_LAYERS)
+
+check-scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
+	CHECK_THREADS=$(CHECKS_THREADS) bash scripts/check_scan_shift.sh $^ $(CHECKS_DIR)/scan_shift
+
+check-fourstate: $(FOURSTATE_NETLIST)
+	bash scripts/check_fourstate.sh $< $(CHECKS_DIR)/fourstate
+
+# Each check on its bad input from tests/cases: the target passes only when the check fails there,
+# with the expected message.
+CHECKS_TESTS := $(CHECKS_DIR)/tests
+expect_failure = { $(3); } > $(CHECKS_TESTS)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q -- '$(2)' $(CHECKS_TESTS)/$(1).log; then \
+    echo "$(1): fails as it should: $$(grep -m1 -- '$(2)' $(CHECKS_TESTS)/$(1).log)"; \
+  else \
+    echo "$(1): the bad input passed or failed for another reason (exit $$status, see $(CHECKS_TESTS)/$(1).log)"; exit 1; \
+  fi
+def_to_odb = printf 'read_lef %s\nread_lef %s\nread_def %s\nwrite_db %s\n' \
+  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(1) $(2) \
+  | $(OPENROAD_BATCH) > $(2:.odb=.log) 2>&1
+
+own-checks-test: $(addsuffix -test,$(OWN_CHECKS))
+
+check-utilization-test:
+	@mkdir -p $(CHECKS_TESTS)
+	@$(call def_to_odb,tests/cases/utilization/crowded.def,$(CHECKS_TESTS)/crowded.odb)
+	@$(call expect_failure,utilization,FAIL utilization,CHECK_ODB=$(CHECKS_TESTS)/crowded.odb \
+	  UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) $(OPENROAD_BATCH) scripts/check_utilization.tcl)
+
+check-clock-tree-test:
+	@mkdir -p $(CHECKS_TESTS)
+	@$(call def_to_odb,tests/cases/clock_tree/slow_tree.def,$(CHECKS_TESTS)/slow_tree.odb)
+	@$(call expect_failure,clock_tree,drives 10 loads,CHECK_ODB=$(CHECKS_TESTS)/slow_tree.odb CLOCK_CORNER=slow \
+	  CLOCK_MODE=func CLOCK_SDC=tests/cases/clock_tree/slow_tree.sdc CLOCK_PARASITICS=placement \
+	  $(OPENROAD_BATCH) scripts/check_clock_tree.tcl)
+	@for item in 'clk_core insertion' 'clk_core skew' 'over the clock-path limit'; do \
+	  grep -m1 -- "FAIL .*$$item" $(CHECKS_TESTS)/clock_tree.log || { echo "clock_tree: no '$$item' failure"; exit 1; }; \
+	done
+
+check-topmetal2-test:
+	@mkdir -p $(CHECKS_TESTS)
+	@$(call expect_failure,topmetal2,FAIL TopMetal2 shape,klayout -b -r scripts/check_topmetal2.py \
+	  -rd gds=tests/cases/topmetal2/strap.txt -rd layers=$(KIT_LAYERS))
+
+check-scan-shift-test:
+	@mkdir -p $(CHECKS_TESTS)
+	@$(call expect_failure,scan_shift,SCAN FAIL chain 5,bash scripts/check_scan_shift.sh \
+	  tests/cases/scan_shift/broken_chain.v tests/cases/scan_shift/chains.txt $(CHECKS_TESTS)/scan_shift)
+
+check-fourstate-test:
+	@mkdir -p $(CHECKS_TESTS)
+	@$(call expect_failure,fourstate,FOURSTATE FAIL at,bash scripts/check_fourstate.sh \
+	  tests/cases/fourstate/unreset_ready.v $(CHECKS_TESTS)/fourstate)
