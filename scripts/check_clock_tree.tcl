@@ -72,6 +72,10 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   stop "neither CLOCK_SPEF nor CLOCK_PARASITICS=placement is given"
 }
 
+# Arrivals are asked pin by pin below, which needs the timing graph built and timed first.
+report_worst_slack -max
+report_worst_slack -min
+
 # Walk each tree from its port through buffers, inverters and clock gates down to the clock pins
 # of registers and SRAMs. Every net on the way is a tree net.
 proc is_clock_gate {master} {
