@@ -9,6 +9,7 @@ module oviedo_tsb_tb;
   localparam real RESET_NS = 400.0;
   localparam int CLEAR_CYCLES = 256;
   localparam int AHEAD_LIMIT = 32;
+  localparam int LATENCY_LIMIT = 24;
 
   // run settings
   string test_name;

@@ -10,6 +10,7 @@ int crossings_done [4];
 int plane_crossing_limit [4];
 int plane_word_budget [4];
 int hit_gap_percent;
+bit hit_idle_noise;
 random_source gap_random;
 int crossings_arrived;
 longint arrival_cycle [int];
@@ -24,6 +25,7 @@ function automatic void initialise_hits();
   hit_valid = 0;
   for (int plane = 0; plane < 4; plane++) hit_data[plane] = 0;
   hit_gap_percent = 0;
+  hit_idle_noise = 0;
   gap_random = new(12345);
   hold_expected = 0;
   ahead_check = 0;
@@ -82,6 +84,7 @@ function automatic void drive_hits();
     if (moved && hit_data[plane][23]) crossings_done[plane]++;
     if (!rst_core_n) begin
       hit_valid[plane] <= 1'b0;
+      if (hit_idle_noise) hit_data[plane] <= 24'(gap_random.next());
     end else if (moved || !hit_valid[plane]) begin
       offer = hit_queue[plane].size() > 0 && plane_word_budget[plane] != 0;
       if (offer) offer = hit_queue[plane][0].crossing < plane_crossing_limit[plane];
@@ -93,6 +96,7 @@ function automatic void drive_hits();
         if (plane_word_budget[plane] > 0) plane_word_budget[plane]--;
       end else begin
         hit_valid[plane] <= 1'b0;
+        if (hit_idle_noise) hit_data[plane] <= 24'(gap_random.next());
       end
     end
   end

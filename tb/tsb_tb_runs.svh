@@ -65,6 +65,9 @@ task automatic run_latency();
     if (result.fired() > 0 && board.last_stub_cycle.exists(crossing) && arrival_cycle.exists(crossing)) begin
       latency = board.last_stub_cycle[crossing] - arrival_cycle[crossing];
       $display("crossing %0d: %0d votes, %0d stubs, %0d cycles", crossing, result.votes, result.fired(), latency);
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("crossing %0d alone took %0d cycles from its last hit word to its last stub, over the %0d allowed",
+                       crossing, latency, LATENCY_LIMIT));
       if (latency > worst) worst = latency;
     end
     wait_core_cycles(40);
@@ -746,8 +749,12 @@ task automatic run_groups();
   bring_up(settings);
   clear_cluster_counters();
 
+  // Idle planes show random words. In odd phases the words also come with gaps, so the head register
+  // empties between pixels of one column while a group is open there.
+  hit_idle_noise = 1;
   for (int phase = 0; phase < 6; phase++) begin
     // narrow y windows in odd phases, so that a stub depends on the exact cluster centroids
+    hit_gap_percent = phase % 2 == 1 ? 25 : 0;
     tsb_traffic::workload_constants(settings, phase % 2 == 1 ? 3 : 400, 0);
     for (int plane = 0; plane < 4; plane++) settings.threshold_register[plane] = phase < 2 ? 0 : 32'(random.range(0, 24));
     program_registers(settings);
@@ -756,6 +763,7 @@ task automatic run_groups();
     wait_drained(60000);
     check_counters();
   end
+  hit_gap_percent = 0;
   check_registers(1);
   print_totals();
 endtask
