@@ -57,7 +57,7 @@ if {![file readable $sdc]} {
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics: a SPEF of this corner, or the placement estimate while the design is not routed.
+# Parasitics from a SPEF, or the placement estimate while the design is not routed
 if {[info exists ::env(CLOCK_SPEF)]} {
   if {![file readable $::env(CLOCK_SPEF)]} {
     stop "no SPEF $::env(CLOCK_SPEF)"
