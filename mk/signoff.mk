@@ -45,7 +45,8 @@ check-utilization: $(FINAL_ODB)
 $(CHECKS_DIR)/clock_tree/6_final.spef: $(FINAL_ODB)
 	@mkdir -p $(@D)
 	echo 'read_db $<; define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(RCX_RULES); write_spef $@' \
-	  | $(OPENROAD_BATCH) > $(@D)/extract.log 2>&1 || { tail $(@D)/extract.log; rm -f $@; exit 1; }
+	  | $(OPENROAD_BATCH) > $(@D)/extract.log 2>&1 && test -s $@ \
+	  || { tail -3 $(@D)/extract.log; echo "no parasitics from $<"; rm -f $@; exit 1; }
 
 check-clock-tree: $(CHECKS_DIR)/clock_tree/6_final.spef
 	@modes=func; grep -q -- '-clock_path' constraints/*.sdc && modes="func shift"; \
