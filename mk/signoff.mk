@@ -36,6 +36,7 @@ signoff: finish
 own-checks: $(OWN_CHECKS)
 
 check-utilization: $(FINAL_ODB)
+	@test -n "$(UTILIZATION_LIMIT)" || { echo "no UTILIZATION_LIMIT in flow/floorplan.mk"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; CHECK_ODB=$< UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
 	  $(OPENROAD_BATCH) scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
