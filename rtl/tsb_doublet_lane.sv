@@ -3,7 +3,8 @@
 // Four stages turn a (pair, a, b) command into a lane item: fetch of both cluster positions with their
 // differences and the pair's multipliers, y-window cut and the two products split into 6-bit halves of each constant, slope and
 // intercept sums, and the bin with its bank and address. A doublet that casts no vote leaves the lane only
-// when it carries the crossing's last flag; otherwise its credit goes straight back to the scheduler.
+// when it carries the crossing's last flag; otherwise its credit goes straight back to the scheduler. The lane
+// counts the last flags it sends, which gives the crossing tag of its items.
 module tsb_doublet_lane
   import tsb_pkg::*;
 (
@@ -18,7 +19,6 @@ module tsb_doublet_lane
   input  logic [2:0]                       command_upper,
   input  logic [NUM_PLANES-1:0][7:0][18:0] fetch_position,
   input  pair_config_t [NUM_PAIRS-1:0]     pair_config,
-  input  logic [TAG_BITS-1:0]              item_tag,
 
   output logic                             item_valid,
   output lane_item_t                       item,
@@ -186,6 +186,16 @@ module tsb_doublet_lane
   logic [3:0] item_bank;
   logic [7:0] item_address;
   logic [3:0] item_mask;
+  logic [TAG_BITS-1:0] item_tag;
+
+  // crossing tag, one up after every last item
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_tag <= '0;
+    end else if (item_valid && item_last) begin
+      item_tag <= item_tag + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     item_last <= sum_last;

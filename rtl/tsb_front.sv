@@ -26,7 +26,7 @@ module tsb_front
 
   // window of staged crossings
   logic [5:0] oldest_crossing;
-  logic [1:0] head_slot;
+  logic [2:0] head_slot;
   logic       release_head;
   logic       scheduler_busy;
 
@@ -42,6 +42,7 @@ module tsb_front
   logic [NUM_PLANES-1:0][18:0] read_position;
   logic [NUM_PLANES-1:0][18:0] write_position;
   logic [NUM_PLANES-1:0]      port_busy;
+  logic [NUM_PLANES-1:0]      window_full;
 
   for (genvar p = 0; p < NUM_PLANES; p++) begin : g_plane
     tsb_cluster_builder u_builder (
@@ -53,7 +54,7 @@ module tsb_front
       .hold_hits      (hold_hits),
       .threshold      (threshold[p]),
       .oldest_crossing(oldest_crossing),
-      .scheduler_busy (scheduler_busy),
+      .scheduler_busy (scheduler_busy && window_full[p]),
       .port_busy      (port_busy[p]),
       .write_valid    (write_valid[p]),
       .write_store    (write_store[p]),
@@ -80,9 +81,10 @@ module tsb_front
   end
 
   // loader
-  logic [2:0]                       crossing_complete;
-  logic [NUM_PLANES-1:0][2:0][3:0]  slot_count;
-  logic [NUM_PLANES-1:0][7:0][18:0] fetch_position;
+  logic [1:0]                       crossing_complete;
+  logic [NUM_PLANES-1:0][1:0][3:0]  candidate_count;
+  logic [1:0][NUM_PLANES-1:0][7:0][18:0] fetch_position;
+  logic                             straddle_start;
 
   tsb_crossing_loader u_loader (
     .clk              (clk),
@@ -100,11 +102,13 @@ module tsb_front
     .port_busy        (port_busy),
     .loader_snoop     (loader_snoop),
     .loader_read      (loader_read),
+    .window_full      (window_full),
     .oldest_crossing  (oldest_crossing),
     .head_slot        (head_slot),
     .release_head     (release_head),
+    .straddle_start   (straddle_start),
     .crossing_complete(crossing_complete),
-    .slot_count       (slot_count),
+    .candidate_count  (candidate_count),
     .fetch_position   (fetch_position)
   );
 
@@ -112,20 +116,20 @@ module tsb_front
   logic [NUM_LANES-1:0]      credit_return;
   logic [NUM_LANES-1:0]      command_valid;
   logic [NUM_LANES-1:0]      command_vote;
-  logic                      command_last;
+  logic [NUM_LANES-1:0]      command_last;
   logic [NUM_LANES-1:0][2:0] command_pair;
   logic [NUM_LANES-1:0][2:0] command_lower;
   logic [NUM_LANES-1:0][2:0] command_upper;
-  logic [TAG_BITS-1:0]       item_tag;
 
   tsb_pair_scheduler u_scheduler (
     .clk              (clk),
     .rst_n            (rst_n),
     .crossing_complete(crossing_complete),
-    .slot_count       (slot_count),
+    .candidate_count  (candidate_count),
     .oldest_crossing  (oldest_crossing),
     .head_slot        (head_slot),
     .release_head     (release_head),
+    .straddle_start   (straddle_start),
     .scheduler_busy   (scheduler_busy),
     .lane_credit      (lane_credit),
     .credit_return    (credit_return),
@@ -134,8 +138,7 @@ module tsb_front
     .command_last     (command_last),
     .command_pair     (command_pair),
     .command_lower    (command_lower),
-    .command_upper    (command_upper),
-    .item_tag         (item_tag)
+    .command_upper    (command_upper)
   );
 
   // lanes
@@ -145,13 +148,12 @@ module tsb_front
       .rst_n         (rst_n),
       .command_valid (command_valid[l]),
       .command_vote  (command_vote[l]),
-      .command_last  (command_last),
+      .command_last  (command_last[l]),
       .command_pair  (command_pair[l]),
       .command_lower (command_lower[l]),
       .command_upper (command_upper[l]),
-      .fetch_position(fetch_position),
+      .fetch_position(fetch_position[l / 4]),
       .pair_config   (pair_config),
-      .item_tag      (item_tag),
       .item_valid    (lane_valid[l]),
       .item          (lane_item[l]),
       .credit_return (credit_return[l])

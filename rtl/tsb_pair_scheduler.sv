@@ -1,25 +1,23 @@
 // Pair scheduler
 //
-// Once a crossing is complete on all four planes, the issue stage loads the running doublet count at the
-// end of each plane pair, at once when idle or at the final beat of the crossing before. The doublets of
-// the six pairs form one sequence in pair order, and beat m gives doublet 8m + l to lane l, so every lane
-// keeps its own (a, b) position and only steps it by eight or, on entering a pair, splits its small offset
-// into (a, b). The first beat copies the crossing into the loader's issue copy and releases its staging
-// slot, the final beat carries the last flag on every lane, and a beat goes out only when every lane that
-// gets an item holds a credit.
+// Once a crossing is complete on all four planes, the issue stage loads the running doublet count at the end of
+// each plane pair. The doublets of the six pairs form one sequence in pair order, and position 8m + l of beat m
+// goes to lane l, so every lane keeps its own (a, b) and only steps it by eight or, on entering a pair, splits its
+// small offset into (a, b). A crossing takes at least eight positions, one item per lane, and its last item on a
+// lane carries the last flag. A crossing starts on lane 0 or, when the one before ends within lanes 0 to 3, on
+// lane 4 of that crossing's final beat, so the two halves of the lanes fetch from separate issue copies.
 module tsb_pair_scheduler
   import tsb_pkg::*;
-#(
-  parameter int LANE_STAGES = 4
-) (
+(
   input  logic                             clk,
   input  logic                             rst_n,
 
-  input  logic [2:0]                       crossing_complete,
-  input  logic [NUM_PLANES-1:0][2:0][3:0]  slot_count,
+  input  logic [1:0]                       crossing_complete,
+  input  logic [NUM_PLANES-1:0][1:0][3:0]  candidate_count,
   output logic [5:0]                       oldest_crossing,
-  output logic [1:0]                       head_slot,
+  output logic [2:0]                       head_slot,
   output logic                             release_head,
+  output logic                             straddle_start,
   output logic                             scheduler_busy,
 
   input  logic [NUM_LANES-1:0]             lane_credit,
@@ -27,18 +25,11 @@ module tsb_pair_scheduler
 
   output logic [NUM_LANES-1:0]             command_valid,
   output logic [NUM_LANES-1:0]             command_vote,
-  output logic                             command_last,
+  output logic [NUM_LANES-1:0]             command_last,
   output logic [NUM_LANES-1:0][2:0]        command_pair,
   output logic [NUM_LANES-1:0][2:0]        command_lower,
-  output logic [NUM_LANES-1:0][2:0]        command_upper,
-  output logic [TAG_BITS-1:0]              item_tag
+  output logic [NUM_LANES-1:0][2:0]        command_upper
 );
-
-  function automatic logic [1:0] ring_slot(logic [1:0] head, logic [1:0] offset);
-    logic [2:0] sum;
-    sum = {1'b0, head} + {1'b0, offset};
-    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-  endfunction
 
   // lower and upper plane of each pair
   function automatic logic [1:0] lower_plane(int pair);
@@ -47,6 +38,20 @@ module tsb_pair_scheduler
 
   function automatic logic [1:0] upper_plane(int pair);
     return (pair == 0) ? 2'd1 : (((pair == 1) || (pair == 3)) ? 2'd2 : 2'd3);
+  endfunction
+
+  // position 8 * beat + lane at or past a position
+  function automatic logic reached(logic [8:0] position, logic [5:0] beat, logic [2:0] lane);
+    return (position[8:3] < beat) || (position[8:3] == beat && position[2:0] <= lane);
+  endfunction
+
+  // a length that ends within lanes 0 to 3 of a beat, from lane 0 or from lane 4
+  function automatic logic ends_low(logic [2:0] length);
+    return length[2:0] != 3'd0 && !(length[2] && length[1:0] != 2'd0);
+  endfunction
+
+  function automatic logic ends_high(logic [2:0] length);
+    return length[2:0] == 3'd0 || (length[2] && length[1:0] != 2'd0);
   endfunction
 
   // offset below eight split into (a, b) for a row length of radix
@@ -67,63 +72,52 @@ module tsb_pair_scheduler
     return {3'(row + 3'(moved / radix)), 3'(moved % radix)};
   endfunction
 
-  // staging ring, which moves on at the first beat, and the tag of the issued crossing
-  logic [TAG_BITS-1:0] crossing;
-  logic [5:0]          oldest;
-  logic [1:0]          head;
-  logic                beat_fire;
-  logic                beat_first;
-  logic                beat_final;
-  logic                issue_done;
+  // staging ring, which moves on at the first beat of a crossing
+  logic [5:0] oldest;
+  logic [2:0] head;
+  logic       beat_fire;
+  logic       beat_first;
+  logic       beat_final;
+  logic       issue_done;
+  logic       straddle;
 
-  assign release_head = beat_fire && beat_first;
+  assign release_head = beat_fire && (beat_first || straddle);
+  assign straddle_start = beat_fire && straddle;
   assign issue_done = beat_fire && beat_final;
   assign oldest_crossing = oldest;
   assign head_slot = head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crossing <= '0;
       oldest <= '0;
       head <= '0;
-    end else begin
-      if (issue_done) begin
-        crossing <= crossing + 1'b1;
-      end
-      if (release_head) begin
-        oldest <= oldest + 6'd1;
-        head <= ring_slot(head, 2'd1);
-      end
+    end else if (release_head) begin
+      oldest <= oldest + 6'd1;
+      head <= head + 3'd1;
     end
   end
 
   // next crossing to issue and its doublet count per pair
   logic                 issue_valid;
-  logic                 issue_load;
-  logic [1:0]           candidate_slot;
+  logic                 candidate_slot;
   logic                 candidate_ready;
-  logic [2:0][6:1][8:0] slot_end;
-  logic [2:0][5:0]      slot_final_beat;
+  logic [1:0][6:1][8:0] slot_end;
+  logic [1:0][8:0]      slot_length;
 
-  assign candidate_slot = ring_slot(head, {1'b0, issue_valid && beat_first});
+  // the head, or the crossing behind it once the head's first beat goes out
+  assign candidate_slot = issue_valid && beat_first;
   assign candidate_ready = crossing_complete[candidate_slot];
   assign scheduler_busy = issue_valid;
-  assign issue_load = candidate_ready && (!issue_valid || issue_done);
 
-  // Pair ends and the final beat are formed for every slot from its counts alone, so the choice of the
-  // candidate slot (which depends on the beat counter) only selects among finished values.
+  // Pair ends are formed for both candidates from their counts alone, so the choice (which depends on the
+  // beat counter) only selects among finished values.
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
+    for (int j = 0; j < 2; j++) begin
       logic [5:0][8:0] size;
       logic [8:0]      end_two;
       logic [8:0]      end_four;
-      logic [8:0]      last_index;
-      logic [2:0]      unused_low;
-      logic            empty;
-      empty = 1'b1;
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        size[k] = 9'(slot_count[lower_plane(k)][j] * slot_count[upper_plane(k)][j]);
-        empty &= slot_count[lower_plane(k)][j] == 4'd0 || slot_count[upper_plane(k)][j] == 4'd0;
+        size[k] = 9'(candidate_count[lower_plane(k)][j] * candidate_count[upper_plane(k)][j]);
       end
       end_two = size[0] + size[1];
       end_four = end_two + (size[2] + size[3]);
@@ -133,26 +127,67 @@ module tsb_pair_scheduler
       slot_end[j][4] = end_four;
       slot_end[j][5] = end_four + size[4];
       slot_end[j][6] = end_four + (size[4] + size[5]);
-      // the decrement sits beside the first sums instead of after the total
-      last_index = end_four + (size[4] + size[5] - 9'd1);
-      {slot_final_beat[j], unused_low} = empty ? 9'd0 : last_index;
+      slot_length[j] = slot_end[j][6][8:3] == 6'd0 ? 9'd8 : slot_end[j][6];
+    end
+  end
+
+  // following crossing, held ready so that it can start within the final beat of the current one
+  logic                 next_valid;
+  logic [6:1][8:0]      next_end;
+  logic [8:0]           next_length;
+  logic [3:1][3:0]      next_count;
+  logic                 next_load;
+
+  assign next_load = issue_valid && !next_valid && !issue_done && candidate_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (next_load) begin
+      next_valid <= 1'b1;
+    end else if (issue_done) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      next_end <= slot_end[candidate_slot];
+      next_length <= slot_length[candidate_slot];
+      for (int p = 1; p < NUM_PLANES; p++) begin
+        next_count[p] <= candidate_count[p][candidate_slot];
+      end
     end
   end
 
   // issue stage
+  // A crossing occupies positions start to finish - 1 of its beats; finish is its length plus start.
   logic [6:1][8:0]  pair_end;
   logic [3:1][3:0]  issue_count;
-  logic [5:0]       beat;
+  logic             start_high;
+  logic [8:0]       finish;
+  logic [8:0]       last_round;
   logic [5:0]       final_beat;
+  logic             straddle_ok;
+  logic [5:0]       beat;
+  logic             load_next;
+  logic             load_direct;
+  logic             load_any;
+  logic [5:0]       load_beat;
+
+  assign load_next = issue_done && next_valid;
+  assign load_direct = candidate_ready && (!issue_valid || (issue_done && !next_valid));
+  assign load_any = load_next || load_direct;
+  assign load_beat = straddle ? 6'd1 : 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       beat <= '0;
     end else begin
-      if (issue_load) begin
+      if (load_any) begin
         issue_valid <= 1'b1;
-        beat <= '0;
+        beat <= load_beat;
       end else if (issue_done) begin
         issue_valid <= 1'b0;
       end else if (beat_fire) begin
@@ -162,7 +197,7 @@ module tsb_pair_scheduler
   end
 
   // beat copy per lane
-  // Each lane compares its own copy of the beat counter with the six pair ends, so the counter does not
+  // Each lane compares its own copy of the beat counter with the pair ends, so the counter does not
   // drive some fifty comparators through a buffer tree. The keep attribute holds the copies apart.
   logic [NUM_LANES-1:0][5:0] lane_beat;
 
@@ -171,37 +206,60 @@ module tsb_pair_scheduler
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_beat[l] <= '0;
-      end else if (issue_load) begin
-        lane_beat[l] <= '0;
+      end else if (load_any) begin
+        lane_beat[l] <= load_beat;
       end else if (beat_fire && !issue_done) begin
         lane_beat[l] <= lane_beat[l] + 6'd1;
       end
     end
   end
 
+  // A crossing that starts on lane 4 has every position moved on by four.
   always_ff @(posedge clk) begin
-    if (issue_load) begin
-      for (int p = 1; p < NUM_PLANES; p++) begin
-        issue_count[p] <= slot_count[p][candidate_slot];
+    if (load_next) begin
+      for (int j = 1; j <= NUM_PAIRS; j++) begin
+        pair_end[j] <= next_end[j] + (straddle ? 9'd4 : 9'd0);
       end
+      finish <= next_length + (straddle ? 9'd4 : 9'd0);
+      last_round <= next_length - (straddle ? 9'd4 : 9'd8);
+      final_beat <= 6'((straddle ? next_length + 9'd3 : next_length - 9'd1) >> 3);
+      straddle_ok <= straddle ? ends_high(next_length[2:0]) : ends_low(next_length[2:0]);
+      start_high <= straddle;
+      issue_count <= next_count;
+    end else if (load_direct) begin
       pair_end <= slot_end[candidate_slot];
-      final_beat <= slot_final_beat[candidate_slot];
+      finish <= slot_length[candidate_slot];
+      last_round <= slot_length[candidate_slot] - 9'd8;
+      final_beat <= 6'((slot_length[candidate_slot] - 9'd1) >> 3);
+      straddle_ok <= ends_low(slot_length[candidate_slot][2:0]);
+      start_high <= 1'b0;
+      for (int p = 1; p < NUM_PLANES; p++) begin
+        issue_count[p] <= candidate_count[p][candidate_slot];
+      end
     end
   end
 
   assign beat_first = beat == 6'd0;
   assign beat_final = beat == final_beat;
+  assign straddle = beat_final && straddle_ok && next_valid;
 
   // lane assignment of the beat
   logic [NUM_LANES-1:0][6:1] passed;
   logic [NUM_LANES-1:0]      in_range;
+  logic [NUM_LANES-1:0]      lane_needs;
+  logic [NUM_LANES-1:0]      lane_last;
   logic [NUM_LANES-1:0][2:0] lane_pair;
+  logic [NUM_LANES-1:0][2:0] lane_lower;
+  logic [NUM_LANES-1:0][2:0] lane_upper;
   logic [NUM_LANES-1:0][2:0] next_lower;
   logic [NUM_LANES-1:0][2:0] next_upper;
   logic [NUM_LANES-1:0][2:0] held_pair;
   logic [NUM_LANES-1:0][2:0] held_lower;
   logic [NUM_LANES-1:0][2:0] held_upper;
   logic [NUM_LANES-1:0]      needs_item;
+  logic [NUM_LANES-1:0]      item_vote;
+  logic [NUM_LANES-1:0]      item_last;
+  logic [NUM_LANES-1:0][2:0] item_pair;
   logic [NUM_LANES-1:0][3:0] credit;
   logic [NUM_LANES-1:0]      credit_ok;
 
@@ -212,33 +270,95 @@ module tsb_pair_scheduler
       logic [3:0] radix;
       logic [5:0] split;
       logic [5:0] stepped;
+      logic       fresh;
       for (int j = 1; j <= NUM_PAIRS; j++) begin
-        passed[l][j] = (pair_end[j][8:3] < lane_beat[l]) || (pair_end[j][8:3] == lane_beat[l] && pair_end[j][2:0] <= 3'(l));
+        passed[l][j] = reached(pair_end[j], lane_beat[l], 3'(l));
       end
       in_range[l] = !passed[l][6];
+      lane_needs[l] = !reached(finish, lane_beat[l], 3'(l));
+      lane_last[l] = lane_needs[l] && reached(last_round, lane_beat[l], 3'(l));
       pair_count = 3'd0;
       for (int j = 1; j < NUM_PAIRS; j++) begin
         pair_count = pair_count + {2'd0, passed[l][j]};
       end
       lane_pair[l] = pair_count;
-      start_low = 3'd0;
+      start_low = start_high ? 3'd4 : 3'd0;
       radix = 4'd0;
       for (int k = 0; k < NUM_PAIRS; k++) begin
         if (pair_count == 3'(k)) begin
-          start_low = (k == 0) ? 3'd0 : pair_end[k][2:0];
+          if (k != 0) begin
+            start_low = pair_end[k][2:0];
+          end
           radix = issue_count[upper_plane(k)];
         end
       end
+      fresh = lane_beat[l] == 6'd0 || (start_high && l < 4 && lane_beat[l] == 6'd1) || pair_count != held_pair[l];
       split = split_offset(3'(l) - start_low, radix);
       stepped = step_position(held_lower[l], held_upper[l], radix);
-      if (lane_beat[l] == 6'd0 || pair_count != held_pair[l]) begin
-        next_lower[l] = split[5:3];
-        next_upper[l] = split[2:0];
+      if (fresh) begin
+        lane_lower[l] = split[5:3];
+        lane_upper[l] = split[2:0];
       end else begin
-        next_lower[l] = stepped[5:3];
-        next_upper[l] = stepped[2:0];
+        lane_lower[l] = stepped[5:3];
+        lane_upper[l] = stepped[2:0];
       end
-      needs_item[l] = in_range[l] || beat_final;
+    end
+  end
+
+  // lanes 4 to 7 in the beat where the following crossing starts on lane 4
+  logic [NUM_LANES-1:4]      early_vote;
+  logic [NUM_LANES-1:4]      early_last;
+  logic [NUM_LANES-1:4][2:0] early_pair;
+  logic [NUM_LANES-1:4][2:0] early_lower;
+  logic [NUM_LANES-1:4][2:0] early_upper;
+
+  always_comb begin
+    for (int l = 4; l < NUM_LANES; l++) begin
+      logic [1:0] offset;
+      logic [2:0] pair_count;
+      logic [1:0] start_low;
+      logic [3:0] radix;
+      logic [5:0] split;
+      offset = 2'(l - 4);
+      pair_count = 3'd0;
+      for (int j = 1; j < NUM_PAIRS; j++) begin
+        pair_count = pair_count + {2'd0, next_end[j][8:2] == 7'd0 && next_end[j][1:0] <= offset};
+      end
+      start_low = 2'd0;
+      radix = 4'd0;
+      for (int k = 0; k < NUM_PAIRS; k++) begin
+        if (pair_count == 3'(k)) begin
+          if (k != 0) begin
+            start_low = next_end[k][1:0];
+          end
+          radix = next_count[upper_plane(k)];
+        end
+      end
+      split = split_offset({1'b0, offset - start_low}, radix);
+      early_vote[l] = !(next_end[6][8:2] == 7'd0 && next_end[6][1:0] <= offset);
+      early_last[l] = next_length[8:2] == 7'd2 && next_length[1:0] <= offset;
+      early_pair[l] = pair_count;
+      early_lower[l] = split[5:3];
+      early_upper[l] = split[2:0];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      needs_item[l] = lane_needs[l];
+      item_vote[l] = in_range[l];
+      item_last[l] = lane_last[l];
+      item_pair[l] = lane_pair[l];
+      next_lower[l] = lane_lower[l];
+      next_upper[l] = lane_upper[l];
+      if (l >= 4 && straddle) begin
+        needs_item[l] = 1'b1;
+        item_vote[l] = early_vote[l];
+        item_last[l] = early_last[l];
+        item_pair[l] = early_pair[l];
+        next_lower[l] = early_lower[l];
+        next_upper[l] = early_upper[l];
+      end
       credit_ok[l] = !needs_item[l] || credit[l] != 4'd0;
     end
   end
@@ -247,7 +367,7 @@ module tsb_pair_scheduler
 
   always_ff @(posedge clk) begin
     if (beat_fire) begin
-      held_pair <= lane_pair;
+      held_pair <= item_pair;
       held_lower <= next_lower;
       held_upper <= next_upper;
     end
@@ -267,9 +387,6 @@ module tsb_pair_scheduler
   end
 
   // command registers
-  logic [TAG_BITS-1:0]                  command_tag;
-  logic [LANE_STAGES-1:0][TAG_BITS-1:0] tag_delay;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= '0;
@@ -282,23 +399,12 @@ module tsb_pair_scheduler
 
   always_ff @(posedge clk) begin
     if (beat_fire) begin
-      command_vote <= in_range;
-      command_last <= beat_final;
-      command_pair <= lane_pair;
+      command_vote <= item_vote;
+      command_last <= item_last;
+      command_pair <= item_pair;
       command_lower <= next_lower;
       command_upper <= next_upper;
-      command_tag <= crossing;
     end
   end
-
-  // tag beside the lanes, which all run in step
-  always_ff @(posedge clk) begin
-    tag_delay[0] <= command_tag;
-    for (int s = 1; s < LANE_STAGES; s++) begin
-      tag_delay[s] <= tag_delay[s - 1];
-    end
-  end
-
-  assign item_tag = tag_delay[LANE_STAGES-1];
 
 endmodule

@@ -1,10 +1,10 @@
-// Staging buffer of one plane: three crossing slots of eight cluster positions
+// Staging buffer of one plane: eight crossing slots of four cluster positions and two overflow rows
 //
-// The slots hold the oldest three crossings whose first beat the scheduler has not issued, in a ring whose
-// head is the next crossing to issue. A cluster written to the list of a crossing that already has a slot is taken
-// off the write bus; clusters written before their crossing got a slot are read back from the list, and
-// these reads win the port. A slot is complete once its crossing has ended on the bus and every cluster
-// of it has arrived.
+// The slots hold the oldest eight crossings whose first beat the scheduler has not issued, in a ring whose head
+// is the next crossing to issue. A slot keeps clusters 0 to 3 of its crossing. Clusters 4 to 7 are rare, so
+// only the head and the crossing behind it have room for them, in the overflow row of their crossing parity.
+// A cluster written to the list while its crossing has room here is taken off the write bus; every other
+// cluster is read back from the list, and these reads win the port.
 module tsb_staging_buffer
   import tsb_pkg::*;
 (
@@ -25,23 +25,19 @@ module tsb_staging_buffer
   output logic                  port_busy,
   output logic                  snoop_pulse,
   output logic                  read_pulse,
+  output logic                  window_full,
 
   input  logic [5:0]            oldest_crossing,
-  input  logic [1:0]            head_slot,
+  input  logic [2:0]            head_slot,
   input  logic                  release_head,
 
-  output logic [2:0]            slot_complete,
-  output logic [2:0][3:0]       slot_count,
-  output logic [2:0][7:0][18:0] slot_position
+  output logic [1:0]            candidate_complete,
+  output logic [1:0][3:0]       candidate_count,
+  output logic [7:0][18:0]      head_position
 );
 
-  localparam int SLOTS = 3;
-
-  function automatic logic [1:0] ring_slot(logic [1:0] head, logic [1:0] offset);
-    logic [2:0] sum;
-    sum = {1'b0, head} + {1'b0, offset};
-    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-  endfunction
+  localparam int SLOTS = 8;
+  localparam int ROW = 4;
 
   // progress of the write bus
   logic [5:0]  bus_crossing;
@@ -49,11 +45,13 @@ module tsb_staging_buffer
   logic [3:0]  bus_final_count;
   logic [5:0]  bus_crossing_next;
   logic [3:0]  bus_count_next;
+  logic        bus_end;
   logic [LIST_SLOTS-1:0][3:0] list_count;
 
+  assign bus_end = write_valid && write_end;
   assign bus_final_count = bus_count + {3'd0, write_store};
-  assign bus_crossing_next = bus_crossing + {5'd0, write_valid && write_end};
-  assign bus_count_next = (write_valid && write_end) ? 4'd0 : bus_count + {3'd0, write_valid && write_store};
+  assign bus_crossing_next = bus_crossing + {5'd0, bus_end};
+  assign bus_count_next = bus_end ? 4'd0 : bus_count + {3'd0, write_valid && write_store};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,43 +65,68 @@ module tsb_staging_buffer
 
   // cluster count of every list slot, kept in flops
   always_ff @(posedge clk) begin
-    if (write_valid && write_end) begin
+    if (bus_end) begin
       list_count[write_crossing[4:0]] <= bus_final_count;
+    end
+  end
+
+  // the builder holds a write past the window while the scheduler is busy; registered so that the
+  // builder's store decision starts from a flop
+  logic [5:0] oldest_next;
+
+  assign oldest_next = oldest_crossing + {5'd0, release_head};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_full <= 1'b0;
+    end else begin
+      window_full <= 6'(bus_crossing_next - oldest_next) >= 6'(SLOTS);
     end
   end
 
   // slot state
   logic [SLOTS-1:0]      slot_ended;
-  logic [SLOTS-1:0][3:0] slot_filled;
+  logic [SLOTS-1:0][2:0] slot_filled;
   logic [SLOTS-1:0][3:0] slot_final;
-  logic [SLOTS-1:0][3:0] slot_read_next;
-  logic [SLOTS-1:0][3:0] slot_read_end;
+  logic [SLOTS-1:0][2:0] slot_read_next;
+  logic [SLOTS-1:0][2:0] slot_read_end;
+  logic [SLOTS-1:0]      slot_done;
+
+  // overflow rows, one per crossing parity, for the head and the crossing behind it
+  logic [1:0][2:0] overflow_filled;
+  logic [1:0][3:0] overflow_read_next;
+  logic [1:0][3:0] overflow_read_end;
+  logic            head_row;
+
+  assign head_row = oldest_crossing[0];
 
   // snoop of the write bus
   logic [5:0] write_offset;
   logic       write_in_window;
-  logic [1:0] write_slot;
+  logic [2:0] write_slot;
+  logic       write_high;
 
   assign write_offset = write_crossing - oldest_crossing;
-  assign write_in_window = write_offset < 6'd3;
-  assign write_slot = ring_slot(head_slot, write_offset[1:0]);
+  assign write_in_window = write_offset < 6'(SLOTS);
+  assign write_slot = head_slot + write_offset[2:0];
+  assign write_high = write_index[2];
 
-  // entry of the crossing three ahead of the head, taken when the head is released
+  // entry of the crossing eight ahead of the head, taken when the head is released
   logic [5:0] entry_crossing;
   logic [5:0] entry_progress;
   logic       entry_finished;
   logic       entry_running;
   logic [3:0] entry_count;
 
-  assign entry_crossing = oldest_crossing + 6'd3;
+  assign entry_crossing = oldest_crossing + 6'(SLOTS);
   assign entry_progress = bus_crossing_next - oldest_crossing;
-  assign entry_finished = entry_progress > 6'd3;
-  assign entry_running = entry_progress == 6'd3;
+  assign entry_finished = entry_progress > 6'(SLOTS);
+  assign entry_running = entry_progress == 6'(SLOTS);
 
   always_comb begin
     entry_count = '0;
     if (entry_finished) begin
-      if (write_valid && write_end && write_crossing == entry_crossing) begin
+      if (bus_end && write_crossing == entry_crossing) begin
         entry_count = bus_final_count;
       end else begin
         entry_count = list_count[entry_crossing[4:0]];
@@ -113,43 +136,73 @@ module tsb_staging_buffer
     end
   end
 
-  // read of clusters missed on the bus, oldest crossing first
-  logic [SLOTS-2:0] read_pending;
-  logic [1:0]       read_offset;
-  logic [1:0]       read_slot;
-  logic [4:0]       read_crossing;
-  logic             read_tag_valid;
-  logic [1:0]       read_tag_slot;
-  logic [2:0]       read_tag_index;
-  logic             return_valid;
-  logic [1:0]       return_slot;
-  logic [2:0]       return_index;
+  // clusters already on the list of the crossing two behind the head, which takes the head's row
+  // when the head is released
+  logic [2:0] next_slot;
+  logic [2:0] after_slot;
+  logic [3:0] after_written;
+
+  assign next_slot = head_slot + 3'd1;
+  assign after_slot = head_slot + 3'd2;
 
   always_comb begin
-    for (int r = 0; r < SLOTS - 1; r++) begin
-      logic [1:0] slot;
-      slot = ring_slot(head_slot, 2'(r));
-      read_pending[r] = slot_read_next[slot] != slot_read_end[slot];
-    end
-    read_offset = 2'd0;
-    if (!read_pending[0]) begin
-      read_offset = read_pending[1] ? 2'd1 : 2'd2;
+    after_written = '0;
+    if (bus_end && write_crossing == oldest_crossing + 6'd2) begin
+      after_written = bus_final_count;
+    end else if (slot_ended[after_slot]) begin
+      after_written = slot_final[after_slot];
+    end else if (bus_crossing == oldest_crossing + 6'd2) begin
+      after_written = bus_count_next;
     end
   end
 
-  // Any slot with clusters left to read will do, so the port request skips the ring order of head_slot.
+  // read of clusters missed on the bus: the head's row, the next row, then the slots from the head on
+  logic [1:0]       row_pending;
+  logic             overflow_pending;
+  logic             read_row;
+  logic [SLOTS-1:0] slot_pending;
+  logic [SLOTS-1:0] ring_pending;
+  logic [2:0]       read_offset;
+  logic [2:0]       read_slot;
+  logic [2:0]       read_index;
+  logic [4:0]       read_crossing;
+  logic             read_tag_valid;
+  logic             read_tag_overflow;
+  logic             read_tag_row;
+  logic [2:0]       read_tag_slot;
+  logic [1:0]       read_tag_index;
+  logic             return_valid;
+  logic             return_overflow;
+  logic             return_row;
+  logic [2:0]       return_slot;
+  logic [1:0]       return_index;
+
+  assign row_pending[0] = overflow_read_next[0] != overflow_read_end[0];
+  assign row_pending[1] = overflow_read_next[1] != overflow_read_end[1];
+  assign overflow_pending = |row_pending;
+  assign read_row = row_pending[head_row] ? head_row : !head_row;
+
   always_comb begin
-    read_enable = 1'b0;
     for (int j = 0; j < SLOTS; j++) begin
-      if (slot_read_next[j] != slot_read_end[j]) begin
-        read_enable = 1'b1;
+      slot_pending[j] = slot_read_next[j] != slot_read_end[j];
+    end
+    for (int r = 0; r < SLOTS; r++) begin
+      ring_pending[r] = slot_pending[3'(head_slot + 3'(r))];
+    end
+    read_offset = 3'(SLOTS - 1);
+    for (int r = SLOTS - 2; r >= 0; r--) begin
+      if (ring_pending[r]) begin
+        read_offset = 3'(r);
       end
     end
   end
 
-  assign read_slot = ring_slot(head_slot, read_offset);
-  assign read_crossing = oldest_crossing[4:0] + {3'd0, read_offset};
-  assign read_address = {read_crossing, slot_read_next[read_slot][2:0]};
+  // The port request ORs flops only, so it stays out of the ring order and the builder's store decision.
+  assign read_enable = overflow_pending || (|slot_pending);
+  assign read_slot = head_slot + read_offset;
+  assign read_index = overflow_pending ? overflow_read_next[read_row][2:0] : slot_read_next[read_slot];
+  assign read_crossing = oldest_crossing[4:0] + (overflow_pending ? {4'd0, read_row != head_row} : {2'd0, read_offset});
+  assign read_address = {read_crossing, read_index};
   assign port_busy = read_enable || return_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,23 +216,35 @@ module tsb_staging_buffer
   end
 
   always_ff @(posedge clk) begin
+    read_tag_overflow <= overflow_pending;
+    read_tag_row <= read_row;
     read_tag_slot <= read_slot;
-    read_tag_index <= slot_read_next[read_slot][2:0];
+    read_tag_index <= read_index[1:0];
+    return_overflow <= read_tag_overflow;
+    return_row <= read_tag_row;
     return_slot <= read_tag_slot;
     return_index <= read_tag_index;
   end
 
   // staging write port
-  logic        stage_write;
-  logic [1:0]  stage_slot;
-  logic [2:0]  stage_index;
-  logic [18:0] stage_position;
   logic        snoop_store;
+  logic        snoop_slot;
+  logic        snoop_overflow;
+  logic        stage_write;
+  logic        stage_overflow;
+  logic        stage_row;
+  logic [2:0]  stage_slot;
+  logic [1:0]  stage_index;
+  logic [18:0] stage_position;
 
   assign snoop_store = write_valid && write_store && write_in_window;
-  assign stage_write = snoop_store || return_valid;
+  assign snoop_slot = snoop_store && !write_high;
+  assign snoop_overflow = snoop_store && write_high && write_offset[2:1] == 2'd0;
+  assign stage_write = snoop_slot || snoop_overflow || return_valid;
+  assign stage_overflow = return_valid ? return_overflow : snoop_overflow;
+  assign stage_row = return_valid ? return_row : write_crossing[0];
   assign stage_slot = return_valid ? return_slot : write_slot;
-  assign stage_index = return_valid ? return_index : write_index;
+  assign stage_index = return_valid ? return_index : write_index[1:0];
   assign stage_position = return_valid ? read_position : write_position;
 
   // counter pulses
@@ -188,7 +253,7 @@ module tsb_staging_buffer
       snoop_pulse <= 1'b0;
       read_pulse <= 1'b0;
     end else begin
-      snoop_pulse <= snoop_store;
+      snoop_pulse <= snoop_slot || snoop_overflow;
       read_pulse <= read_enable;
     end
   end
@@ -200,14 +265,21 @@ module tsb_staging_buffer
       slot_final <= '0;
       slot_read_next <= '0;
       slot_read_end <= '0;
+      overflow_filled <= '0;
+      overflow_read_next <= {2{4'(ROW)}};
+      overflow_read_end <= {2{4'(ROW)}};
     end else begin
-      if (read_enable) begin
-        slot_read_next[read_slot] <= slot_read_next[read_slot] + 4'd1;
+      if (overflow_pending) begin
+        overflow_read_next[read_row] <= overflow_read_next[read_row] + 4'd1;
+      end else if (read_enable) begin
+        slot_read_next[read_slot] <= slot_read_next[read_slot] + 3'd1;
       end
-      if (stage_write) begin
-        slot_filled[stage_slot] <= slot_filled[stage_slot] + 4'd1;
+      if (stage_write && stage_overflow) begin
+        overflow_filled[stage_row] <= overflow_filled[stage_row] + 3'd1;
+      end else if (stage_write) begin
+        slot_filled[stage_slot] <= slot_filled[stage_slot] + 3'd1;
       end
-      if (write_valid && write_end && write_in_window) begin
+      if (bus_end && write_in_window) begin
         slot_ended[write_slot] <= 1'b1;
         slot_final[write_slot] <= bus_final_count;
       end
@@ -216,18 +288,25 @@ module tsb_staging_buffer
         slot_filled[head_slot] <= '0;
         slot_final[head_slot] <= entry_count;
         slot_read_next[head_slot] <= '0;
-        slot_read_end[head_slot] <= entry_count;
+        slot_read_end[head_slot] <= entry_count[3:2] != 2'd0 ? 3'(ROW) : entry_count[2:0];
+        overflow_filled[head_row] <= '0;
+        overflow_read_next[head_row] <= 4'(ROW);
+        overflow_read_end[head_row] <= after_written > 4'(ROW) ? after_written : 4'(ROW);
       end
     end
   end
 
   // cluster positions, one clock gate per entry
-  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
-    for (genvar i = 0; i < CLUSTERS_PER_CROSSING; i++) begin : g_entry
-      logic entry_write;
-      logic entry_clock;
+  logic [SLOTS-1:0][ROW-1:0][18:0] slot_position;
+  logic [1:0][ROW-1:0][18:0]       overflow_position;
 
-      assign entry_write = stage_write && stage_slot == 2'(j) && stage_index == 3'(i);
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    for (genvar i = 0; i < ROW; i++) begin : g_entry
+      logic        entry_write;
+      logic        entry_clock;
+      logic [18:0] position;
+
+      assign entry_write = stage_write && !stage_overflow && stage_slot == 3'(j) && stage_index == 2'(i);
 
       tsb_clock_gate u_entry_gate (
         .clk        (clk),
@@ -235,8 +314,6 @@ module tsb_staging_buffer
         .test_enable(clock_gate_test),
         .gated_clk  (entry_clock)
       );
-
-      logic [18:0] position;
 
       always_ff @(posedge entry_clock) begin
         position <= stage_position;
@@ -246,10 +323,50 @@ module tsb_staging_buffer
     end
   end
 
-  // status to the scheduler
+  for (genvar k = 0; k < 2; k++) begin : g_row
+    for (genvar i = 0; i < ROW; i++) begin : g_entry
+      logic        entry_write;
+      logic        entry_clock;
+      logic [18:0] position;
+
+      assign entry_write = stage_write && stage_overflow && stage_row == 1'(k) && stage_index == 2'(i);
+
+      tsb_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (entry_write),
+        .test_enable(clock_gate_test),
+        .gated_clk  (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        position <= stage_position;
+      end
+
+      assign overflow_position[k][i] = position;
+    end
+  end
+
+  assign head_position = {overflow_position[head_row], slot_position[head_slot]};
+
+  // status of the head and the slot behind it
+  logic [1:0][2:0] candidate_slot;
+  logic [1:0]      candidate_row;
+
   for (genvar j = 0; j < SLOTS; j++) begin : g_status
-    assign slot_complete[j] = slot_ended[j] && slot_filled[j] == slot_final[j];
-    assign slot_count[j] = slot_final[j];
+    assign slot_done[j] = slot_ended[j] && slot_filled[j] == (slot_final[j][3:2] != 2'd0 ? 3'(ROW) : slot_final[j][2:0]);
+  end
+
+  assign candidate_slot = {next_slot, head_slot};
+  assign candidate_row = {!head_row, head_row};
+
+  for (genvar c = 0; c < 2; c++) begin : g_candidate
+    logic [3:0] final_count;
+    logic [3:0] overflow_needed;
+
+    assign final_count = slot_final[candidate_slot[c]];
+    assign overflow_needed = final_count > 4'(ROW) ? final_count - 4'(ROW) : 4'd0;
+    assign candidate_complete[c] = slot_done[candidate_slot[c]] && {1'b0, overflow_filled[candidate_row[c]]} == overflow_needed;
+    assign candidate_count[c] = final_count;
   end
 
 endmodule
