@@ -1,11 +1,12 @@
 // Cluster builder of one plane
 //
-// Hit words pass an input register (with a skid register behind the port, so that hit_ready comes from
-// flops) and then meet a table of ten open groups. Each cycle the table closes the lowest group that the
-// head pixel has left behind and, when at most one group had to close, takes the pixel in the same cycle
-// (join the lowest adjacent group, else open the lowest free entry, else drop it). A closed group joins a
-// short close queue, whose head takes the keep decision (charge threshold, then the eight-cluster limit)
-// and writes a kept cluster to the plane's list once the loader leaves the port free.
+// Hit words pass an input register, with a skid register behind the port so that hit_ready comes from flops,
+// and meet a table of ten open groups. Each cycle the table closes the lowest group that the head pixel has left
+// behind and, when at most one had to close, places the pixel in the same cycle (join the lowest adjacent group,
+// else open the lowest free entry, else drop it). That decision reads only registered bits per group (open, in
+// the current column or the one before, and the row touches of the head, found as the head was loaded), and the
+// wide fields of the chosen entry are written a cycle later. Closed groups wait in a short queue whose head
+// applies the charge threshold and the eight-cluster limit and writes kept clusters to the plane's list.
 module tsb_cluster_builder
   import tsb_pkg::*;
 (
@@ -51,12 +52,13 @@ module tsb_cluster_builder
   } group_summary_t;
 
   // input register and skid register
-  logic        head_last;
-  logic        head_empty;
+  pixel_t      head;
   logic        head_valid;
   pixel_t      skid;
   logic        skid_valid;
+  logic        head_load;
   logic        head_consume;
+  pixel_t      next_head;
   logic [5:0]  input_crossing;
   logic [5:0]  lists_in_use;
   logic        list_full;
@@ -76,6 +78,8 @@ module tsb_cluster_builder
   assign list_full = lists_in_use >= 6'(LIST_SLOTS);
   assign hit_ready = !skid_valid && !hold_hits && !list_full;
   assign hit_accept = hit_valid && hit_ready;
+  assign head_load = !head_valid || head_consume;
+  assign next_head = skid_valid ? skid : hit_pixel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +90,7 @@ module tsb_cluster_builder
       if (hit_accept && hit_data.last) begin
         input_crossing <= input_crossing + 6'd1;
       end
-      if (!head_valid || head_consume) begin
+      if (head_load) begin
         head_valid <= skid_valid || hit_accept;
         skid_valid <= 1'b0;
       end else if (hit_accept) begin
@@ -96,40 +100,41 @@ module tsb_cluster_builder
   end
 
   always_ff @(posedge clk) begin
-    if (!head_valid || head_consume) begin
-      if (skid_valid) begin
-        head_last <= skid.last;
-        head_empty <= skid.empty;
-      end else begin
-        head_last <= hit_pixel.last;
-        head_empty <= hit_pixel.empty;
-      end
+    if (head_load) begin
+      head <= next_head;
     end else if (hit_accept) begin
       skid <= hit_pixel;
     end
   end
 
-  // head copies per pair of groups
-  // Every pair of table entries compares with and loads from its own copy of the head pixel, so the head
-  // fanout stays local. The keep attribute stops synthesis from merging the copies back into one register.
-  localparam int COPIES = (OPEN_GROUPS + 1) / 2;
+  // column step of the head
+  // An open group lies in the current column (that of the last pixel taken) or in the one before, so the head
+  // only needs its step from the current column. The step is found as the head is loaded, against both columns
+  // that can be current after this edge, and the late pixel decision picks one.
+  logic [8:0] current_column;
+  logic [8:0] current_column_before;
+  logic       head_same;
+  logic       head_next;
+  logic       pixel_take;
 
-  logic [COPIES-1:0][8:0] copy_column;
-  logic [COPIES-1:0][7:0] copy_row;
-  logic [COPIES-1:0][3:0] copy_charge;
-
-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!head_valid || head_consume) begin
-        if (skid_valid) begin
-          copy_column[c] <= skid.column;
-          copy_row[c] <= skid.row;
-          copy_charge[c] <= skid.charge;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_column <= '0;
+      current_column_before <= '0;
+      head_same <= 1'b0;
+      head_next <= 1'b0;
+    end else begin
+      if (pixel_take) begin
+        current_column <= head.column;
+        current_column_before <= head.column - 9'd1;
+      end
+      if (head_load) begin
+        if (pixel_take) begin
+          head_same <= next_head.column == head.column;
+          head_next <= next_head.column == head.column + 9'd1;
         end else begin
-          copy_column[c] <= hit_pixel.column;
-          copy_row[c] <= hit_pixel.row;
-          copy_charge[c] <= hit_pixel.charge;
+          head_same <= next_head.column == current_column;
+          head_next <= next_head.column == current_column + 9'd1;
         end
       end
     end
@@ -137,13 +142,13 @@ module tsb_cluster_builder
 
   // group table
   logic [OPEN_GROUPS-1:0]       group_open;
+  logic [OPEN_GROUPS-1:0]       group_current;
   logic [OPEN_GROUPS-1:0][8:0]  group_first_column;
-  logic [OPEN_GROUPS-1:0][8:0]  group_last_column;
-  logic [OPEN_GROUPS-1:0][7:0]  group_span_low;
-  logic [OPEN_GROUPS-1:0][7:0]  group_span_high;
+  logic [OPEN_GROUPS-1:0][7:0]  group_reach_low;
+  logic [OPEN_GROUPS-1:0][7:0]  group_reach_high;
   logic [OPEN_GROUPS-1:0]       group_has_previous;
-  logic [OPEN_GROUPS-1:0][7:0]  group_previous_low;
-  logic [OPEN_GROUPS-1:0][7:0]  group_previous_high;
+  logic [OPEN_GROUPS-1:0][7:0]  group_previous_reach_low;
+  logic [OPEN_GROUPS-1:0][7:0]  group_previous_reach_high;
   logic [OPEN_GROUPS-1:0][7:0]  group_row_min;
   logic [OPEN_GROUPS-1:0][7:0]  group_row_max;
   logic [OPEN_GROUPS-1:0][3:0]  group_size;
@@ -154,47 +159,30 @@ module tsb_cluster_builder
   logic head_pixel;
   logic head_trailer;
   logic head_filler;
+  logic head_far;
 
-  assign head_pixel = head_valid && !head_empty;
-  assign head_trailer = head_valid && head_empty && head_last;
-  assign head_filler = head_valid && head_empty && !head_last;
+  assign head_pixel = head_valid && !head.empty;
+  assign head_trailer = head_valid && head.empty && head.last;
+  assign head_filler = head_valid && head.empty && !head.last;
+  assign head_far = !head_same && !head_next;
 
   // neighbourhood of the head pixel
   logic [OPEN_GROUPS-1:0] same_column;
   logic [OPEN_GROUPS-1:0] previous_column;
   logic [OPEN_GROUPS-1:0] left_behind;
   logic [OPEN_GROUPS-1:0] adjacent;
-  logic [OPEN_GROUPS-1:0] row_below_min;
-  logic [OPEN_GROUPS-1:0] row_above_max;
+  logic [OPEN_GROUPS-1:0] touch_high;
+  logic [OPEN_GROUPS-1:0] touch_low;
+  logic [OPEN_GROUPS-1:0] touch_previous;
 
   always_comb begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
-      logic [9:0] head_column;
-      logic [8:0] head_row;
-      logic [9:0] next_column;
-      logic [8:0] span_low;
-      logic [8:0] span_high;
-      logic [8:0] previous_low;
-      logic [8:0] previous_high;
-      logic       touch_same;
-      logic       touch_previous_span;
-      logic       touch_last_span;
-      head_column = {1'b0, copy_column[i / 2]};
-      head_row = {1'b0, copy_row[i / 2]};
-      next_column = {1'b0, group_last_column[i]} + 10'd1;
-      span_low = {1'b0, group_span_low[i]};
-      span_high = {1'b0, group_span_high[i]};
-      previous_low = {1'b0, group_previous_low[i]};
-      previous_high = {1'b0, group_previous_high[i]};
-      same_column[i] = group_last_column[i] == copy_column[i / 2];
-      previous_column[i] = next_column == head_column;
-      left_behind[i] = next_column < head_column;
-      touch_same = head_row <= span_high + 9'd1;
-      touch_previous_span = group_has_previous[i] && head_row + 9'd1 >= previous_low && head_row <= previous_high + 9'd1;
-      touch_last_span = head_row + 9'd1 >= span_low && head_row <= span_high + 9'd1;
-      adjacent[i] = group_open[i] && !flush_pending && ((same_column[i] && (touch_same || touch_previous_span)) || (previous_column[i] && touch_last_span));
-      row_below_min[i] = copy_row[i / 2] < group_row_min[i];
-      row_above_max[i] = copy_row[i / 2] > group_row_max[i];
+      same_column[i] = head_same && group_current[i];
+      previous_column[i] = head_same ? !group_current[i] : head_next && group_current[i];
+      left_behind[i] = head_far || (head_next && !group_current[i]);
+      adjacent[i] = group_open[i] && !flush_pending &&
+                    ((same_column[i] && (touch_high[i] || touch_previous[i])) ||
+                     (previous_column[i] && touch_low[i] && touch_high[i]));
     end
   end
 
@@ -221,7 +209,6 @@ module tsb_cluster_builder
   assign end_fire = close_all && step_done;
 
   // pixel placement
-  logic                         pixel_take;
   logic [OPEN_GROUPS-1:0]       free_lower;
   logic [OPEN_GROUPS-1:0]       free_select;
   logic                         reuse_closed;
@@ -251,6 +238,7 @@ module tsb_cluster_builder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_open <= '0;
+      group_current <= '0;
       flush_pending <= 1'b0;
     end else begin
       if (close_fire) begin
@@ -259,47 +247,182 @@ module tsb_cluster_builder
       if (pixel_opens) begin
         group_open <= (group_open & ~(close_fire ? close_select : '0)) | open_select;
       end
+      if (pixel_take && !head_same) begin
+        group_current <= '0;
+      end
+      if (pixel_opens) begin
+        group_current <= (head_same ? group_current : '0) | open_select;
+      end
+      if (pixel_joins) begin
+        group_current <= (head_same ? group_current : '0) | join_select;
+      end
       if (end_fire) begin
         flush_pending <= 1'b0;
       end
-      if (pixel_take && head_last) begin
+      if (pixel_take && head.last) begin
         flush_pending <= 1'b1;
       end
+    end
+  end
+
+  // pending field update
+  logic [OPEN_GROUPS-1:0] update_entry;
+  logic                   update_open;
+  logic                   update_advance;
+  logic [8:0]             update_column;
+  logic [7:0]             update_row;
+  logic [7:0]             update_reach_low;
+  logic [7:0]             update_reach_high;
+  logic [3:0]             update_charge;
+  logic                   pixel_advances;
+  logic [7:0]             head_reach_low;
+  logic [7:0]             head_reach_high;
+
+  // A span is kept as the rows it reaches, one below its lowest and one above its highest row, held inside
+  // 0 to 255, so that a touch is a plain compare with the new row.
+  assign head_reach_low = (head.row == 8'd0) ? 8'd0 : head.row - 8'd1;
+  assign head_reach_high = (head.row == 8'hFF) ? 8'hFF : head.row + 8'd1;
+  assign pixel_advances = pixel_joins && !(|(join_select & same_column));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_entry <= '0;
+    end else begin
+      update_entry <= pixel_opens ? open_select : (pixel_joins ? join_select : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_open <= pixel_opens;
+    update_advance <= pixel_advances;
+    update_column <= head.column;
+    update_row <= head.row;
+    update_reach_low <= head_reach_low;
+    update_reach_high <= head_reach_high;
+    update_charge <= head.charge;
+  end
+
+  // new fields of the pending entry
+  logic [7:0] entry_row_min;
+  logic [7:0] entry_row_max;
+  logic [3:0] entry_size;
+  logic [7:0] entry_charge;
+  logic [7:0] new_row_min;
+  logic [7:0] new_row_max;
+  logic [3:0] new_size;
+  logic [7:0] new_charge;
+
+  always_comb begin
+    entry_row_min = '0;
+    entry_row_max = '0;
+    entry_size = '0;
+    entry_charge = '0;
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      if (update_entry[i]) begin
+        entry_row_min = group_row_min[i];
+        entry_row_max = group_row_max[i];
+        entry_size = group_size[i];
+        entry_charge = group_charge[i];
+      end
+    end
+    if (update_open) begin
+      new_row_min = update_row;
+      new_row_max = update_row;
+      new_size = 4'd1;
+      new_charge = {4'd0, update_charge};
+    end else begin
+      new_row_min = (update_row < entry_row_min) ? update_row : entry_row_min;
+      new_row_max = (update_row > entry_row_max) ? update_row : entry_row_max;
+      new_size = (entry_size == 4'd15) ? entry_size : entry_size + 4'd1;
+      new_charge = saturate_charge(entry_charge, update_charge);
     end
   end
 
   // table entries
   always_ff @(posedge clk) begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
-      if (pixel_opens && open_select[i]) begin
-        group_first_column[i] <= copy_column[i / 2];
-        group_last_column[i] <= copy_column[i / 2];
-        group_span_low[i] <= copy_row[i / 2];
-        group_span_high[i] <= copy_row[i / 2];
-        group_has_previous[i] <= 1'b0;
-        group_row_min[i] <= copy_row[i / 2];
-        group_row_max[i] <= copy_row[i / 2];
-        group_size[i] <= 4'd1;
-        group_charge[i] <= {4'd0, copy_charge[i / 2]};
-      end else if (pixel_joins && join_select[i]) begin
-        if (!same_column[i]) begin
-          group_last_column[i] <= copy_column[i / 2];
-          group_previous_low[i] <= group_span_low[i];
-          group_previous_high[i] <= group_span_high[i];
+      if (update_entry[i]) begin
+        if (update_open) begin
+          group_first_column[i] <= update_column;
+          group_has_previous[i] <= 1'b0;
+        end
+        if (update_advance) begin
+          group_previous_reach_low[i] <= group_reach_low[i];
+          group_previous_reach_high[i] <= group_reach_high[i];
           group_has_previous[i] <= 1'b1;
-          group_span_low[i] <= copy_row[i / 2];
         end
-        group_span_high[i] <= copy_row[i / 2];
-        if (row_below_min[i]) begin
-          group_row_min[i] <= copy_row[i / 2];
+        if (update_open || update_advance) begin
+          group_reach_low[i] <= update_reach_low;
         end
-        if (row_above_max[i]) begin
-          group_row_max[i] <= copy_row[i / 2];
+        group_reach_high[i] <= update_reach_high;
+        group_row_min[i] <= new_row_min;
+        group_row_max[i] <= new_row_max;
+        group_size[i] <= new_size;
+        group_charge[i] <= new_charge;
+      end
+    end
+  end
+
+  // row touches of the next head
+  // The next head's row is compared as it is loaded, against each group's spans as they will stand after this
+  // edge. The pending update and the pixel placed now give the spans of their own entries.
+  logic [7:0]             next_row;
+  logic                   taken_high;
+  logic                   taken_low;
+  logic                   update_high;
+  logic                   update_low;
+  logic [OPEN_GROUPS-1:0] field_high;
+  logic [OPEN_GROUPS-1:0] field_low;
+  logic [OPEN_GROUPS-1:0] field_previous;
+  logic [OPEN_GROUPS-1:0] stay_high;
+  logic [OPEN_GROUPS-1:0] stay_low;
+  logic [OPEN_GROUPS-1:0] stay_previous;
+
+  assign next_row = next_head.row;
+  assign taken_high = next_row <= head_reach_high;
+  assign taken_low = head_reach_low <= next_row;
+  assign update_high = next_row <= update_reach_high;
+  assign update_low = update_reach_low <= next_row;
+
+  always_comb begin
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      field_high[i] = next_row <= group_reach_high[i];
+      field_low[i] = group_reach_low[i] <= next_row;
+      field_previous[i] = group_has_previous[i] && group_previous_reach_low[i] <= next_row &&
+                          next_row <= group_previous_reach_high[i];
+      if (update_entry[i]) begin
+        stay_high[i] = update_high;
+        stay_low[i] = (update_open || update_advance) ? update_low : field_low[i];
+        stay_previous[i] = update_open ? 1'b0 : (update_advance ? field_low[i] && field_high[i] : field_previous[i]);
+      end else begin
+        stay_high[i] = field_high[i];
+        stay_low[i] = field_low[i];
+        stay_previous[i] = field_previous[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      if (head_load) begin
+        if (pixel_opens && open_select[i]) begin
+          touch_high[i] <= taken_high;
+          touch_low[i] <= taken_low;
+          touch_previous[i] <= 1'b0;
+        end else if (pixel_joins && join_select[i]) begin
+          touch_high[i] <= taken_high;
+          if (same_column[i]) begin
+            touch_low[i] <= stay_low[i];
+            touch_previous[i] <= stay_previous[i];
+          end else begin
+            touch_low[i] <= taken_low;
+            touch_previous[i] <= stay_low[i] && stay_high[i];
+          end
+        end else begin
+          touch_high[i] <= stay_high[i];
+          touch_low[i] <= stay_low[i];
+          touch_previous[i] <= stay_previous[i];
         end
-        if (group_size[i] != 4'd15) begin
-          group_size[i] <= group_size[i] + 4'd1;
-        end
-        group_charge[i] <= saturate_charge(group_charge[i], copy_charge[i / 2]);
       end
     end
   end
@@ -321,9 +444,10 @@ module tsb_cluster_builder
   endfunction
 
   // close queue
-  // Four entries let the table go on taking pixels while the head waits for a staging slot, which
-  // keeps the builders about one crossing further ahead of the scheduler.
+  // The table closes into the queue only while an entry is free, which keeps the head's write decision out
+  // of the table's step.
   localparam int CLOSE_DEPTH = 4;
+  localparam int POINTER_BITS = (CLOSE_DEPTH > 1) ? $clog2(CLOSE_DEPTH) : 1;
 
   cluster_t                            close_group;
   group_summary_t                      close_summary;
@@ -331,68 +455,87 @@ module tsb_cluster_builder
   logic                                close_has_group;
   logic                                close_end;
   group_summary_t                      selected_group;
-  logic                                keep_ready;
+  logic                                selected_current;
   logic                                keep_move;
+  logic                                queue_push;
   logic [CLOSE_DEPTH-1:0]              queue_valid;
   logic [CLOSE_DEPTH-1:0]              queue_has_group;
   logic [CLOSE_DEPTH-1:0]              queue_end;
   group_summary_t [CLOSE_DEPTH-1:0]    queue_group;
-  logic                                queue_push;
-  logic [CLOSE_DEPTH-1:0]              queue_shifted;
-  logic [CLOSE_DEPTH-1:0]              queue_target;
+  logic [POINTER_BITS-1:0]             queue_write;
+  logic [POINTER_BITS-1:0]             queue_read;
 
+  // a group updated in this cycle is read with its pending values
   always_comb begin
+    logic [8:0] first_column;
+    first_column = '0;
     selected_group = '0;
+    selected_current = 1'b0;
     for (int i = 0; i < OPEN_GROUPS; i++) begin
       if (close_select[i]) begin
-        selected_group.first_column = group_first_column[i];
-        selected_group.last_column = group_last_column[i];
+        first_column = group_first_column[i];
         selected_group.row_min = group_row_min[i];
         selected_group.row_max = group_row_max[i];
         selected_group.size = group_size[i];
         selected_group.charge = group_charge[i];
+        selected_current = group_current[i];
       end
     end
+    selected_group.first_column = first_column;
+    if (|(close_select & update_entry)) begin
+      selected_group.first_column = update_open ? update_column : first_column;
+      selected_group.row_min = new_row_min;
+      selected_group.row_max = new_row_max;
+      selected_group.size = new_size;
+      selected_group.charge = new_charge;
+    end
+    selected_group.last_column = selected_current ? current_column : current_column_before;
   end
 
-  assign close_ready = keep_ready;
-  assign keep_ready = !queue_valid[CLOSE_DEPTH-1] || keep_move;
-  assign queue_push = close_ready && (close_fire || end_fire);
-  assign queue_shifted = keep_move ? (queue_valid >> 1) : queue_valid;
-  assign queue_target = queue_push ? (queue_shifted ^ {queue_shifted[CLOSE_DEPTH-2:0], 1'b1}) : '0;
+  assign close_ready = !(&queue_valid);
+  assign queue_push = close_fire || end_fire;
+
+  function automatic logic [POINTER_BITS-1:0] pointer_step(logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(CLOSE_DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
     end else begin
-      queue_valid <= queue_shifted | queue_target;
+      if (queue_push) begin
+        queue_valid[queue_write] <= 1'b1;
+        queue_write <= pointer_step(queue_write);
+      end
+      if (keep_move) begin
+        queue_valid[queue_read] <= 1'b0;
+        queue_read <= pointer_step(queue_read);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < CLOSE_DEPTH; e++) begin
-      if (queue_target[e]) begin
+      if (queue_push && queue_write == POINTER_BITS'(e)) begin
         queue_group[e] <= selected_group;
         queue_has_group[e] <= close_fire;
         queue_end[e] <= end_fire;
-      end else if (keep_move && e < CLOSE_DEPTH - 1) begin
-        queue_group[e] <= queue_group[(e + 1) % CLOSE_DEPTH];
-        queue_has_group[e] <= queue_has_group[(e + 1) % CLOSE_DEPTH];
-        queue_end[e] <= queue_end[(e + 1) % CLOSE_DEPTH];
       end
     end
   end
 
   // The queue keeps the raw column and row bounds and the head forms the centre sums, which keeps the
   // adders out of the closing path.
-  assign close_valid = queue_valid[0];
-  assign close_summary = queue_group[0];
+  assign close_valid = queue_valid[queue_read];
+  assign close_summary = queue_group[queue_read];
   assign close_group.x = {1'b0, close_summary.first_column} + {1'b0, close_summary.last_column};
   assign close_group.y = {1'b0, close_summary.row_min} + {1'b0, close_summary.row_max};
   assign close_group.size = close_summary.size;
   assign close_group.charge = close_summary.charge;
-  assign close_has_group = queue_has_group[0];
-  assign close_end = queue_end[0];
+  assign close_has_group = queue_has_group[queue_read];
+  assign close_end = queue_end[queue_read];
 
   // keep decision on the queue head, which drives the list write bus
   logic [3:0]  kept_count;
