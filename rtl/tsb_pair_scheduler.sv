@@ -253,9 +253,14 @@ module tsb_pair_scheduler
   logic [NUM_LANES-1:0][2:0] lane_upper;
   logic [NUM_LANES-1:0][2:0] next_lower;
   logic [NUM_LANES-1:0][2:0] next_upper;
-  logic [NUM_LANES-1:0][2:0] held_pair;
+  logic [NUM_LANES-1:0][5:0] lane_in_pair;
+  logic [NUM_LANES-1:0][3:0] lane_radix;
+  logic [NUM_LANES-1:0][5:0] held_in_pair;
+  logic [NUM_LANES-1:0][3:0] held_radix;
   logic [NUM_LANES-1:0][2:0] held_lower;
   logic [NUM_LANES-1:0][2:0] held_upper;
+  logic [NUM_LANES-1:0][5:0] item_in_pair;
+  logic [NUM_LANES-1:0][3:0] item_radix;
   logic [NUM_LANES-1:0]      needs_item;
   logic [NUM_LANES-1:0]      item_vote;
   logic [NUM_LANES-1:0]      item_last;
@@ -282,19 +287,20 @@ module tsb_pair_scheduler
         pair_count = pair_count + {2'd0, passed[l][j]};
       end
       lane_pair[l] = pair_count;
-      start_low = start_high ? 3'd4 : 3'd0;
-      radix = 4'd0;
+      // The pair ends are in order, so the passed flags form a thermometer and each pair is one AND.
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        if (pair_count == 3'(k)) begin
-          if (k != 0) begin
-            start_low = pair_end[k][2:0];
-          end
-          radix = issue_count[upper_plane(k)];
-        end
+        lane_in_pair[l][k] = (k == 0 || passed[l][k]) && (k == NUM_PAIRS - 1 || !passed[l][k + 1]);
       end
-      fresh = lane_beat[l] == 6'd0 || (start_high && l < 4 && lane_beat[l] == 6'd1) || pair_count != held_pair[l];
+      start_low = '0;
+      radix = '0;
+      for (int k = 0; k < NUM_PAIRS; k++) begin
+        start_low |= {3{lane_in_pair[l][k]}} & ((k == 0) ? {start_high, 2'd0} : pair_end[k][2:0]);
+        radix |= {4{lane_in_pair[l][k]}} & issue_count[upper_plane(k)];
+      end
+      lane_radix[l] = radix;
+      fresh = lane_beat[l] == 6'd0 || (start_high && l < 4 && lane_beat[l] == 6'd1) || !(|(lane_in_pair[l] & held_in_pair[l]));
       split = split_offset(3'(l) - start_low, radix);
-      stepped = step_position(held_lower[l], held_upper[l], radix);
+      stepped = step_position(held_lower[l], held_upper[l], held_radix[l]);
       if (fresh) begin
         lane_lower[l] = split[5:3];
         lane_upper[l] = split[2:0];
@@ -309,6 +315,8 @@ module tsb_pair_scheduler
   logic [NUM_LANES-1:4]      early_vote;
   logic [NUM_LANES-1:4]      early_last;
   logic [NUM_LANES-1:4][2:0] early_pair;
+  logic [NUM_LANES-1:4][5:0] early_in_pair;
+  logic [NUM_LANES-1:4][3:0] early_radix;
   logic [NUM_LANES-1:4][2:0] early_lower;
   logic [NUM_LANES-1:4][2:0] early_upper;
 
@@ -338,6 +346,8 @@ module tsb_pair_scheduler
       early_vote[l] = !(next_end[6][8:2] == 7'd0 && next_end[6][1:0] <= offset);
       early_last[l] = next_length[8:2] == 7'd2 && next_length[1:0] <= offset;
       early_pair[l] = pair_count;
+      early_in_pair[l] = 6'b1 << pair_count;
+      early_radix[l] = radix;
       early_lower[l] = split[5:3];
       early_upper[l] = split[2:0];
     end
@@ -349,6 +359,8 @@ module tsb_pair_scheduler
       item_vote[l] = in_range[l];
       item_last[l] = lane_last[l];
       item_pair[l] = lane_pair[l];
+      item_in_pair[l] = lane_in_pair[l];
+      item_radix[l] = lane_radix[l];
       next_lower[l] = lane_lower[l];
       next_upper[l] = lane_upper[l];
       if (l >= 4 && straddle) begin
@@ -356,6 +368,8 @@ module tsb_pair_scheduler
         item_vote[l] = early_vote[l];
         item_last[l] = early_last[l];
         item_pair[l] = early_pair[l];
+        item_in_pair[l] = early_in_pair[l];
+        item_radix[l] = early_radix[l];
         next_lower[l] = early_lower[l];
         next_upper[l] = early_upper[l];
       end
@@ -367,7 +381,8 @@ module tsb_pair_scheduler
 
   always_ff @(posedge clk) begin
     if (beat_fire) begin
-      held_pair <= item_pair;
+      held_in_pair <= item_in_pair;
+      held_radix <= item_radix;
       held_lower <= next_lower;
       held_upper <= next_upper;
     end
