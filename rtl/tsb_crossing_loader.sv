@@ -34,6 +34,7 @@ module tsb_crossing_loader
   input  logic                             straddle_start,
   output logic [1:0]                       crossing_complete,
   output logic [NUM_PLANES-1:0][1:0][3:0]  candidate_count,
+  output logic [NUM_PLANES-1:0][2:0][3:0]  ahead_count,
 
   output logic [1:0][NUM_PLANES-1:0][7:0][18:0] fetch_position
 );
@@ -75,6 +76,7 @@ module tsb_crossing_loader
       .release_head       (release_head),
       .candidate_complete (plane_complete[p]),
       .candidate_count    (candidate_count[p]),
+      .ahead_count        (ahead_count[p]),
       .head_position      (head_position[p])
     );
 

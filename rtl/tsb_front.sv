@@ -83,6 +83,7 @@ module tsb_front
   // loader
   logic [1:0]                       crossing_complete;
   logic [NUM_PLANES-1:0][1:0][3:0]  candidate_count;
+  logic [NUM_PLANES-1:0][2:0][3:0]  ahead_count;
   logic [1:0][NUM_PLANES-1:0][7:0][18:0] fetch_position;
   logic                             straddle_start;
 
@@ -109,6 +110,7 @@ module tsb_front
     .straddle_start   (straddle_start),
     .crossing_complete(crossing_complete),
     .candidate_count  (candidate_count),
+    .ahead_count      (ahead_count),
     .fetch_position   (fetch_position)
   );
 
@@ -126,6 +128,7 @@ module tsb_front
     .rst_n            (rst_n),
     .crossing_complete(crossing_complete),
     .candidate_count  (candidate_count),
+    .ahead_count      (ahead_count),
     .oldest_crossing  (oldest_crossing),
     .head_slot        (head_slot),
     .release_head     (release_head),

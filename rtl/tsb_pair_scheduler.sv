@@ -14,6 +14,7 @@ module tsb_pair_scheduler
 
   input  logic [1:0]                       crossing_complete,
   input  logic [NUM_PLANES-1:0][1:0][3:0]  candidate_count,
+  input  logic [NUM_PLANES-1:0][2:0][3:0]  ahead_count,
   output logic [5:0]                       oldest_crossing,
   output logic [2:0]                       head_slot,
   output logic                             release_head,
@@ -103,21 +104,50 @@ module tsb_pair_scheduler
   logic                 candidate_ready;
   logic [1:0][6:1][8:0] slot_end;
   logic [1:0][8:0]      slot_length;
+  logic [1:0][8:0]      slot_last_round;
+  logic [1:0][5:0]      slot_final_beat;
+  logic [1:0]           slot_ends_low;
 
   // the head, or the crossing behind it once the head's first beat goes out
   assign candidate_slot = issue_valid && beat_first;
   assign candidate_ready = crossing_complete[candidate_slot];
   assign scheduler_busy = issue_valid;
 
-  // Pair ends are formed for both candidates from their counts alone, so the choice (which depends on the
-  // beat counter) only selects among finished values.
+  // pair sizes of both candidates, registered from the counts' next state
+  logic [2:0][5:0][6:0] ahead_size;
+  logic [1:0][5:0][6:0] candidate_size;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < NUM_PAIRS; k++) begin
+        ahead_size[r][k] = 7'(ahead_count[lower_plane(k)][r] * ahead_count[upper_plane(k)][r]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_head) begin
+      candidate_size <= ahead_size[2:1];
+    end else begin
+      candidate_size <= ahead_size[1:0];
+    end
+  end
+
+  // Pair ends are formed for both candidates, so the choice (which depends on the beat counter) only selects
+  // among finished values. A crossing takes at least eight positions; the decrements sit beside the first
+  // sums instead of after the total.
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       logic [5:0][8:0] size;
       logic [8:0]      end_two;
       logic [8:0]      end_four;
+      logic [8:0]      last_index;
+      logic [8:0]      beyond_eight;
+      logic [5:0]      last_beat;
+      logic [2:0]      unused_low;
+      logic            short;
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        size[k] = 9'(candidate_count[lower_plane(k)][j] * candidate_count[upper_plane(k)][j]);
+        size[k] = {2'd0, candidate_size[j][k]};
       end
       end_two = size[0] + size[1];
       end_four = end_two + (size[2] + size[3]);
@@ -127,7 +157,14 @@ module tsb_pair_scheduler
       slot_end[j][4] = end_four;
       slot_end[j][5] = end_four + size[4];
       slot_end[j][6] = end_four + (size[4] + size[5]);
-      slot_length[j] = slot_end[j][6][8:3] == 6'd0 ? 9'd8 : slot_end[j][6];
+      last_index = end_four + (size[4] + size[5] - 9'd1);
+      beyond_eight = end_four + (size[4] + size[5] - 9'd8);
+      short = slot_end[j][6][8:4] == 5'd0 && (!slot_end[j][6][3] || slot_end[j][6][2:0] == 3'd0);
+      slot_length[j] = short ? 9'd8 : slot_end[j][6];
+      slot_last_round[j] = short ? 9'd0 : beyond_eight;
+      {last_beat, unused_low} = last_index;
+      slot_final_beat[j] = short ? 6'd0 : last_beat;
+      slot_ends_low[j] = !short && ends_low(slot_end[j][6][2:0]);
     end
   end
 
@@ -229,9 +266,9 @@ module tsb_pair_scheduler
     end else if (load_direct) begin
       pair_end <= slot_end[candidate_slot];
       finish <= slot_length[candidate_slot];
-      last_round <= slot_length[candidate_slot] - 9'd8;
-      final_beat <= 6'((slot_length[candidate_slot] - 9'd1) >> 3);
-      straddle_ok <= ends_low(slot_length[candidate_slot][2:0]);
+      last_round <= slot_last_round[candidate_slot];
+      final_beat <= slot_final_beat[candidate_slot];
+      straddle_ok <= slot_ends_low[candidate_slot];
       start_high <= 1'b0;
       for (int p = 1; p < NUM_PLANES; p++) begin
         issue_count[p] <= candidate_count[p][candidate_slot];

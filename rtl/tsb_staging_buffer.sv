@@ -33,6 +33,7 @@ module tsb_staging_buffer
 
   output logic [1:0]            candidate_complete,
   output logic [1:0][3:0]       candidate_count,
+  output logic [2:0][3:0]       ahead_count,
   output logic [7:0][18:0]      head_position
 );
 
@@ -360,13 +361,34 @@ module tsb_staging_buffer
   assign candidate_row = {!head_row, head_row};
 
   for (genvar c = 0; c < 2; c++) begin : g_candidate
-    logic [3:0] final_count;
     logic [3:0] overflow_needed;
 
-    assign final_count = slot_final[candidate_slot[c]];
-    assign overflow_needed = final_count > 4'(ROW) ? final_count - 4'(ROW) : 4'd0;
+    assign overflow_needed = candidate_count[c] > 4'(ROW) ? candidate_count[c] - 4'(ROW) : 4'd0;
     assign candidate_complete[c] = slot_done[candidate_slot[c]] && {1'b0, overflow_filled[candidate_row[c]]} == overflow_needed;
-    assign candidate_count[c] = final_count;
+  end
+
+  // The candidates' counts are kept in flops, loaded from the next state of the three slots from the head on,
+  // so that the scheduler's doublet arithmetic starts from a register rather than from the head slot select.
+  // The release only picks between finished values; the slot it empties is never a candidate.
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      logic [2:0] slot;
+      slot = head_slot + 3'(r);
+      ahead_count[r] = slot_final[slot];
+      if (bus_end && write_in_window && write_slot == slot) begin
+        ahead_count[r] = bus_final_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_count <= '0;
+    end else if (release_head) begin
+      candidate_count <= ahead_count[2:1];
+    end else begin
+      candidate_count <= ahead_count[1:0];
+    end
   end
 
 endmodule
