@@ -52,10 +52,10 @@ Unit                Copies Job
 cluster builder     4      takes one plane's hits, groups touching pixels in ten open groups, writes
                            each kept cluster to its list
 cluster list        4      single-port 256x32 SRAM, 32 crossing slots of eight clusters
-crossing loader     1      per plane three staging slots of eight clusters; snoops the list write bus,
-                           reads back only what it missed; one issue copy of the crossing in work
+crossing loader     1      per plane eight staging slots of four clusters and two overflow rows; snoops the
+                           list write bus, reads back only what it missed; one issue copy per half of the lanes
 pair scheduler      1      once a crossing is loaded on all planes, enumerates the cluster pairs of the six
-                           plane pairs, eight per cycle
+                           plane pairs, eight per cycle, and may start the next crossing on lane 4
 doublet lane        8      y window, two 11x12 multiplications, offsets, bin, bank and address
 vote crossbar       1      eight lane FIFOs to twelve banks, round-robin per bank, registered credits,
                            end-of-crossing markers
@@ -122,17 +122,33 @@ Budgets
 
 Throughput. Six votes per cycle are needed: about 21 doublets per crossing at 3.5 cycles per crossing. With
 Poisson cluster counts of mean 1.87 per plane, each of the six plane pairs gives 1.87 x 1.87 = 3.5 doublets on
-average. Eight lanes issue eight doublets per cycle in whole beats, so a crossing of 21 doublets takes three
-beats, and the lanes carry 0.75 of a vote each per cycle on average. A bank carries half a vote and about 0.3
-markers per cycle. The lane FIFOs give the lanes room to run ahead of a busy bank. The workload run of the
+average. Eight lanes take eight doublets per cycle, and the lanes carry 0.75 of a vote each per cycle on
+average. Every lane carries at least one item of each crossing, because its last item of the crossing holds
+the last flag, so a crossing takes at least eight lane positions. A crossing starts on lane 0 or, when the
+crossing before it ends within lanes 0 to 3 of its final beat, on lane 4 of that beat. For example, a crossing
+of 19 doublets that starts on lane 0 fills beats 0 and 1 and lanes 0 to 2 of beat 2, and the next crossing
+starts on lane 4 of beat 2. The rounding to whole beats then costs at most half a beat per crossing. On the
+workload the lanes need 3.12 beats per crossing, against 3.24 in whole beats. A bank carries half a vote and
+about 0.3 markers per cycle. The lane FIFOs give the lanes room to run ahead of a busy bank. The workload run of the
 testbench measures the real figure.
 
 List ports. Each list has one port and 3.5 accesses per crossing. A crossing needs 1.87 cluster writes and
 1.87 reads per plane, 3.74 in all, which does not fit. The loader therefore takes clusters off the write bus
-whenever a staging slot is loading the crossing being written, and reads back only what it missed. A slot is
-held from its first capture to the last beat of its crossing, about eleven cycles, so with two slots the
-crossing after next would find both busy. Three slots keep up. The loader's reads win the port, so a plane
-that runs ahead after an overload is held back by its ready until the loader catches up.
+whenever a staging slot is loading the crossing being written, and reads back only what it missed. The
+loader's reads win the port, so a plane that runs ahead after an overload is held back by its ready until the
+loader catches up.
+
+Staging window. A slot is held from its first capture to the first beat of its crossing. The builders take
+about 2.9 cycles per crossing on the workload and the scheduler about 3.1, and a crossing can start only once
+its slowest plane is done, so the window of staged crossings decides how well the bursts of the two sides
+even out. With three slots a builder was held for a slot in a fifth of its cycles, and the front end alone
+managed 3.70 cycles per crossing. Eight slots keep the builders going, but eight slots of eight clusters
+would double the staging flops. A plane has five or more clusters in about 4% of crossings (Poisson, mean
+1.87), so a slot keeps clusters 0 to 3 only. Clusters 4 to 7 have room in one overflow row per crossing
+parity, which serves the head crossing and the one behind it. A cluster 4 to 7 written earlier is read back
+from the list when its crossing reaches the second place, which leaves a crossing's time for the reads. A
+builder holds a write for a crossing eight or more places past the head while the scheduler is busy, so
+almost every other cluster is snooped.
 
 Latency from a crossing's last hit to its last stub, with no contention and 21 doublets, as planned:
 
@@ -151,10 +167,26 @@ total (limit 24)                                          20
 The built pipeline is longer in the builder (a close queue in front of the list write bus) and shorter in
 the lane and the collector. The testbench's latency run measures it: 21 to 24 cycles over its crossings.
 
-The issue copy. The first beat of a crossing copies the slots of all four planes into one issue copy that
-the lanes fetch from, and the staging slots are released at that beat rather than at the last one. Without
-it a slot was held 10.3 cycles on average against the 10.5 that three slots allow at 3.5 cycles per
-crossing, and the front end fell to 3.60 cycles per crossing.
+The issue copies. The lanes fetch positions from two issue copies, lanes 0 to 3 from the low copy and lanes 4
+to 7 from the high copy. The first beat of a crossing copies the head slot and its overflow row of all four
+planes into both copies, and the staging slot is released at that beat. When the crossing starts on lane 4,
+only the high copy is written at that beat, since lanes 0 to 3 still fetch the end of the crossing before
+it. The low copy takes the crossing from the high copy one edge later, because by then the head may have
+moved on. Every lane counts the last flags that it sends, which gives the crossing tag of its items.
+
+Measured on the workload with nothing voting (every doublet outside the y window), cycles per crossing of the
+front end alone:
+
+================================================================= =======
+Front end                                                         Cycles
+================================================================= =======
+three slots of eight clusters, whole beats                        3.70
+four slots of eight clusters, whole beats                         3.59
+eight slots of eight clusters, whole beats                        3.37
+eight slots of four clusters and two overflow rows, whole beats   3.46
+four slots of four clusters, start on lane 4                      3.58
+eight slots of four clusters, start on lane 4 (built)             3.35
+================================================================= =======
 
 SRAM timing. At the slow corner a read takes 5.07 to 5.44 ns from clock to data, up to 5.71 ns with the 5%
 derate. With 0.21 ns of uncertainty and about 0.1 ns of flop setup, that leaves about 1.1 ns in the 7.13 ns
