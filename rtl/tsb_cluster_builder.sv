@@ -107,6 +107,15 @@ module tsb_cluster_builder
     end
   end
 
+  // head word classes
+  logic head_pixel;
+  logic head_trailer;
+  logic head_filler;
+
+  assign head_pixel = head_valid && !head.empty;
+  assign head_trailer = head_valid && head.empty && head.last;
+  assign head_filler = head_valid && head.empty && !head.last;
+
   // column step of the head
   // An open group lies in the current column (that of the last pixel taken) or in the one before, so the head
   // only needs its step from the current column. The step is found as the head is loaded, against both columns
@@ -116,6 +125,9 @@ module tsb_cluster_builder
   logic       head_same;
   logic       head_next;
   logic       pixel_take;
+  logic       head_far;
+
+  assign head_far = !head_same && !head_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,7 +141,7 @@ module tsb_cluster_builder
         current_column_before <= head.column - 9'd1;
       end
       if (head_load) begin
-        if (pixel_take) begin
+        if (head_pixel) begin
           head_same <= next_head.column == head.column;
           head_next <= next_head.column == head.column + 9'd1;
         end else begin
@@ -155,21 +167,9 @@ module tsb_cluster_builder
   logic [OPEN_GROUPS-1:0][7:0]  group_charge;
   logic                         flush_pending;
 
-  // head word classes
-  logic head_pixel;
-  logic head_trailer;
-  logic head_filler;
-  logic head_far;
-
-  assign head_pixel = head_valid && !head.empty;
-  assign head_trailer = head_valid && head.empty && head.last;
-  assign head_filler = head_valid && head.empty && !head.last;
-  assign head_far = !head_same && !head_next;
-
   // neighbourhood of the head pixel
   logic [OPEN_GROUPS-1:0] same_column;
   logic [OPEN_GROUPS-1:0] previous_column;
-  logic [OPEN_GROUPS-1:0] left_behind;
   logic [OPEN_GROUPS-1:0] adjacent;
   logic [OPEN_GROUPS-1:0] touch_high;
   logic [OPEN_GROUPS-1:0] touch_low;
@@ -179,7 +179,6 @@ module tsb_cluster_builder
     for (int i = 0; i < OPEN_GROUPS; i++) begin
       same_column[i] = head_same && group_current[i];
       previous_column[i] = head_same ? !group_current[i] : head_next && group_current[i];
-      left_behind[i] = head_far || (head_next && !group_current[i]);
       adjacent[i] = group_open[i] && !flush_pending &&
                     ((same_column[i] && (touch_high[i] || touch_previous[i])) ||
                      (previous_column[i] && touch_low[i] && touch_high[i]));
@@ -187,9 +186,17 @@ module tsb_cluster_builder
   end
 
   // closing choice
+  // The groups left behind are either every open group (a far step, a trailer or a flush) or the open groups
+  // of the column before (a step to the next column). The lowest entry and the single-close test are formed
+  // for both sets straight from the flops, and the head word only picks one of them.
   logic                         close_all;
-  logic [OPEN_GROUPS-1:0]       closing;
-  logic [OPEN_GROUPS-1:0]       close_lower;
+  logic                         close_every;
+  logic                         close_before;
+  logic [OPEN_GROUPS-1:0]       open_before;
+  logic [OPEN_GROUPS-1:0]       lowest_open;
+  logic [OPEN_GROUPS-1:0]       lowest_before;
+  logic                         single_open;
+  logic                         single_before;
   logic [OPEN_GROUPS-1:0]       close_select;
   logic                         close_any;
   logic                         close_single;
@@ -199,11 +206,16 @@ module tsb_cluster_builder
   logic                         end_fire;
 
   assign close_all = flush_pending || head_trailer;
-  assign closing = group_open & (close_all ? {OPEN_GROUPS{1'b1}} : (head_pixel ? left_behind : '0));
-  assign close_lower = any_lower(closing);
-  assign close_select = closing & ~close_lower;
-  assign close_any = |closing;
-  assign close_single = !(|(closing & close_lower));
+  assign close_every = close_all || (head_pixel && head_far);
+  assign close_before = !close_all && head_pixel && head_next;
+  assign open_before = group_open & ~group_current;
+  assign lowest_open = group_open & ~any_lower(group_open);
+  assign lowest_before = open_before & ~any_lower(open_before);
+  assign single_open = !(|(group_open & any_lower(group_open)));
+  assign single_before = !(|(open_before & any_lower(open_before)));
+  assign close_select = close_every ? lowest_open : (close_before ? lowest_before : '0);
+  assign close_any = close_every ? (|group_open) : (close_before && (|open_before));
+  assign close_single = close_every ? single_open : (!close_before || single_before);
   assign step_done = close_single && (!(close_any || close_all) || close_ready);
   assign close_fire = close_any && close_ready;
   assign end_fire = close_all && step_done;
@@ -516,9 +528,11 @@ module tsb_cluster_builder
     end
   end
 
+  // The free entry at the write pointer takes the selected group in every cycle, and only its valid bit waits
+  // for the push, which keeps the late close decision off the queue's data registers.
   always_ff @(posedge clk) begin
     for (int e = 0; e < CLOSE_DEPTH; e++) begin
-      if (queue_push && queue_write == POINTER_BITS'(e)) begin
+      if (close_ready && queue_write == POINTER_BITS'(e)) begin
         queue_group[e] <= selected_group;
         queue_has_group[e] <= close_fire;
         queue_end[e] <= end_fire;
