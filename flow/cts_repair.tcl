@@ -13,6 +13,32 @@ report_tns -digits 3
 
 repair_timing_helper
 
+# Setup repair strings dozens of rebuffer cells in series on some paths and then fails on them.
+# One such chain of 33 cells cost about 4.2 ns, so every rebuffer cell between two others is removed,
+# and slew, fanout and hold are repaired once more.
+set chained {}
+foreach cell [get_cells -quiet rebuffer*] {
+  set name [get_full_name $cell]
+  set driven 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] {
+    if {[string match rebuffer* [get_full_name [get_cells -of_objects $pin]]]} { set driven 1 }
+  }
+  set driving 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] {
+    if {[string match rebuffer* [get_full_name [get_cells -of_objects $pin]]]} { set driving 1 }
+  }
+  if {$driven && $driving} {
+    lappend chained $name
+  }
+}
+puts "Removing [llength $chained] chained rebuffer cells"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -hold
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
