@@ -1,4 +1,4 @@
-// Stub fire decision of one bank for one vote or a pair of votes to one bin
+// Stub fire decision of one bank for a group of votes to one bin
 module tsb_fire_rule (
   input  logic [3:0] old_mask,
   input  logic [3:0] first_mask,
@@ -15,7 +15,7 @@ module tsb_fire_rule (
   assign first_full = enough_planes(first_mask);
   assign final_full = enough_planes(final_mask);
 
-  // The mask only grows, so a pair fires exactly when one of its two votes does.
+  // The mask only grows, so a group fires exactly when one of its votes does.
   assign fire = final_full && !old_full;
   assign first_fires = first_full && !old_full;
 

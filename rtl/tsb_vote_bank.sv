@@ -1,7 +1,7 @@
 // Vote bank: one 256-word memory slice of the bins, its two parity queues and its stub FIFO.
-// A vote reads its bin on port A, the data is registered beside the macro, and in the third cycle the
+// A queue entry reads its bin on port A, the data is registered beside the macro, and in the third cycle the
 // word is forwarded from the two writes before, updated, checked by the fire rule and written on port B.
-// A pair of votes for one bin from one queue entry goes through on one read, applied one after the other.
+// An entry holds a group of votes for one bin, applied as its first mask (repeated), then its second mask.
 // The scrubber reads one address in every cycle without a vote (markers included) and empties words 64 or
 // more crossings old. After reset every word is written empty once before the first vote is taken.
 module tsb_vote_bank #(
@@ -40,57 +40,39 @@ module tsb_vote_bank #(
   assign slot_vote[0] = lane_vote[slot_lane[0]];
   assign slot_vote[1] = lane_vote[slot_lane[1]];
 
-  // both slots for one bin, shared by the two queues
-  logic slot_same_bin;
-
-  assign slot_same_bin = (slot_vote[0].addr == slot_vote[1].addr);
-
   // parity queues
-  logic [1:0]  queue_valid;
-  vote_t [1:0] queue_head;
-  logic [1:0]  queue_pop;
-  logic [1:0]       queue_pair;
-  logic [1:0][3:0]  queue_second_mask;
+  logic [1:0]      queue_valid;
+  logic [1:0]      queue_marker;
+  logic [1:0][7:0] queue_addr;
+  logic [1:0]      queue_later;
+  logic [1:0][3:0] queue_first_mask;
+  logic [1:0][3:0] queue_second_mask;
+  logic [1:0][2:0] queue_count;
+  logic [1:0]      queue_pop;
 
-  tsb_vote_queue #(
-    .DEPTH (QUEUE_DEPTH),
-    .PARITY(1'b0)
-  ) u_even_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clock_gate_test(clock_gate_test),
-    .slot_valid     (slot_valid),
-    .slot_vote      (slot_vote),
-    .slot_same_bin  (slot_same_bin),
-    .marker_valid   (marker_valid),
-    .marker_vote    (marker_vote),
-    .pop            (queue_pop[0]),
-    .head_valid     (queue_valid[0]),
-    .head           (queue_head[0]),
-    .head_pair      (queue_pair[0]),
-    .head_second_mask(queue_second_mask[0]),
-    .credit         (queue_credit[0])
-  );
-
-  tsb_vote_queue #(
-    .DEPTH (QUEUE_DEPTH),
-    .PARITY(1'b1)
-  ) u_odd_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clock_gate_test(clock_gate_test),
-    .slot_valid     (slot_valid),
-    .slot_vote      (slot_vote),
-    .slot_same_bin  (slot_same_bin),
-    .marker_valid   (marker_valid),
-    .marker_vote    (marker_vote),
-    .pop            (queue_pop[1]),
-    .head_valid     (queue_valid[1]),
-    .head           (queue_head[1]),
-    .head_pair      (queue_pair[1]),
-    .head_second_mask(queue_second_mask[1]),
-    .credit         (queue_credit[1])
-  );
+  for (genvar parity = 0; parity < 2; parity++) begin : g_queue
+    tsb_vote_queue #(
+      .DEPTH (QUEUE_DEPTH),
+      .PARITY(parity[0])
+    ) u_queue (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .clock_gate_test (clock_gate_test),
+      .slot_valid      (slot_valid),
+      .slot_vote       (slot_vote),
+      .marker_valid    (marker_valid),
+      .marker_vote     (marker_vote),
+      .pop             (queue_pop[parity]),
+      .head_valid      (queue_valid[parity]),
+      .head_marker     (queue_marker[parity]),
+      .head_addr       (queue_addr[parity]),
+      .head_later      (queue_later[parity]),
+      .head_first_mask (queue_first_mask[parity]),
+      .head_second_mask(queue_second_mask[parity]),
+      .head_count      (queue_count[parity]),
+      .credit          (queue_credit[parity])
+    );
+  end
 
   // state
   logic                clearing;
@@ -99,58 +81,56 @@ module tsb_vote_bank #(
   logic [2:0]          stub_fill;
 
   logic       read_vote;
-  logic       read_pair;
   logic       read_scrub;
   logic       read_marker;
   logic [7:0] read_addr;
-  logic [3:0] read_mask;
+  logic [3:0] read_first_mask;
   logic [3:0] read_second_mask;
+  logic [2:0] read_count;
   logic [TAG_BITS-1:0] read_tag;
 
   logic       update_vote;
-  logic       update_pair;
   logic       update_scrub;
   logic       update_marker;
   logic [7:0] update_addr;
-  logic [3:0] update_mask;
+  logic [3:0] update_first_mask;
   logic [3:0] update_second_mask;
+  logic [2:0] update_count;
   logic [TAG_BITS-1:0] update_tag;
 
   // issue (cycle 1)
-  vote_t      head;
   logic       head_valid;
-  logic       head_pair;
-  logic [3:0] head_second_mask;
+  logic       head_marker;
+  logic [7:0] head_addr;
+  logic       head_later;
   logic [1:0] pipeline_items;
   logic       stub_room;
   logic       issue_vote;
-  logic       issue_pair;
   logic       issue_marker;
   logic       issue_scrub;
   logic       memory_read;
   logic [7:0] memory_read_addr;
 
-  // Words are tagged with our own crossing count, which equals the tag of every vote we take (checked
-  // below), so the queues' tag bits above the parity serve only that check.
-  assign head = queue_head[crossing[0]];
+  // Words are tagged with our own crossing count, which equals the tag of every vote we take, so the
+  // queues keep only the tag bit that tells crossing N from N + 2.
   assign head_valid = queue_valid[crossing[0]];
-  assign head_pair = queue_pair[crossing[0]];
-  assign head_second_mask = queue_second_mask[crossing[0]];
+  assign head_marker = queue_marker[crossing[0]];
+  assign head_addr = queue_addr[crossing[0]];
+  assign head_later = queue_later[crossing[0]];
 
   // R7: count every vote and marker still in flight, since each may push one entry
   assign pipeline_items = {1'b0, read_vote || read_marker} + {1'b0, update_vote || update_marker};
   assign stub_room = (3'(STUB_DEPTH) - stub_fill) > {1'b0, pipeline_items};
 
-  assign issue_vote = !clearing && head_valid && !head.marker && stub_room;
-  assign issue_pair = issue_vote && head_pair;
-  assign issue_marker = !clearing && head_valid && head.marker && stub_room;
+  assign issue_vote = !clearing && head_valid && !head_marker && stub_room;
+  assign issue_marker = !clearing && head_valid && head_marker && stub_room;
   assign issue_scrub = !clearing && !issue_vote;
 
   assign queue_pop[0] = (issue_vote || issue_marker) && !crossing[0];
   assign queue_pop[1] = (issue_vote || issue_marker) && crossing[0];
 
   assign memory_read = issue_vote || issue_scrub;
-  assign memory_read_addr = issue_vote ? head.addr : scrub_addr;
+  assign memory_read_addr = issue_vote ? head_addr : scrub_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,12 +159,10 @@ module tsb_vote_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_vote <= 1'b0;
-      read_pair <= 1'b0;
       read_scrub <= 1'b0;
       read_marker <= 1'b0;
     end else begin
       read_vote <= issue_vote;
-      read_pair <= issue_pair;
       read_scrub <= issue_scrub;
       read_marker <= issue_marker;
     end
@@ -192,8 +170,9 @@ module tsb_vote_bank #(
 
   always_ff @(posedge clk) begin
     read_addr <= memory_read_addr;
-    read_mask <= head.mask;
-    read_second_mask <= head_second_mask;
+    read_first_mask <= queue_first_mask[crossing[0]];
+    read_second_mask <= queue_second_mask[crossing[0]];
+    read_count <= queue_count[crossing[0]];
     read_tag <= crossing;
   end
 
@@ -206,12 +185,10 @@ module tsb_vote_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_vote <= 1'b0;
-      update_pair <= 1'b0;
       update_scrub <= 1'b0;
       update_marker <= 1'b0;
     end else begin
       update_vote <= read_vote;
-      update_pair <= read_pair;
       update_scrub <= read_scrub;
       update_marker <= read_marker;
     end
@@ -219,8 +196,9 @@ module tsb_vote_bank #(
 
   always_ff @(posedge clk) begin
     update_addr <= read_addr;
-    update_mask <= read_mask;
+    update_first_mask <= read_first_mask;
     update_second_mask <= read_second_mask;
+    update_count <= read_count;
     update_tag <= read_tag;
   end
 
@@ -243,11 +221,12 @@ module tsb_vote_bank #(
     end
   end
 
-  // vote update, the second vote of a pair after the first
+  // group update, the first mask before the second
   logic [3:0] old_mask;
   logic [2:0] old_count;
   logic [3:0] first_mask;
   logic [2:0] first_count;
+  logic [3:0] group_count;
   bank_word_t new_word;
   logic       fire;
   logic       first_fires;
@@ -260,16 +239,12 @@ module tsb_vote_bank #(
       old_mask = 4'd0;
       old_count = 3'd0;
     end
-    first_mask = old_mask | update_mask;
-    first_count = add_vote(old_count);
+    first_mask = old_mask | update_first_mask;
+    first_count = (old_count == 3'd7) ? 3'd7 : old_count + 3'd1;
+    group_count = {1'b0, old_count} + {1'b0, update_count};
     new_word.tag = update_tag;
-    if (update_pair) begin
-      new_word.mask = first_mask | update_second_mask;
-      new_word.count = add_vote(first_count);
-    end else begin
-      new_word.mask = first_mask;
-      new_word.count = first_count;
-    end
+    new_word.mask = first_mask | update_second_mask;
+    new_word.count = group_count[3] ? 3'd7 : group_count[2:0];
   end
 
   tsb_fire_rule u_fire_rule (
@@ -355,10 +330,6 @@ module tsb_vote_bank #(
 
   assign {stub_marker, stub_bin, stub_mask, stub_count} = stub_head_data;
 
-  function automatic logic [2:0] add_vote(input logic [2:0] count);
-    return (count == 3'd7) ? 3'd7 : count + 3'd1;
-  endfunction
-
   // checks
   logic [8:0] sweep_markers;
 
@@ -378,8 +349,8 @@ module tsb_vote_bank #(
       // a scrub sweep spans at most 256 crossings at any load
       assert (sweep_markers < 9'd256);
 
-      // every vote and marker carries the tag of the crossing we work on
-      assert (!((issue_vote || issue_marker) && (head.tag != crossing)));
+      // every vote and marker belongs to the crossing we work on
+      assert (!((issue_vote || issue_marker) && (head_later != crossing[1])));
     end
   end
 

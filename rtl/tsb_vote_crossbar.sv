@@ -204,9 +204,15 @@ module tsb_vote_crossbar #(
   always_ff @(posedge clk) begin
     slot_lane <= next_slot_lane;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_vote[lane] <= '{marker: 1'b0, addr: head[lane].addr, mask: head[lane].mask, tag: head[lane].tag};
+      lane_vote[lane].marker <= 1'b0;
+      lane_vote[lane].addr <= head[lane].addr;
+      lane_vote[lane].mask <= head[lane].mask;
+      lane_vote[lane].tag <= head[lane].tag;
     end
-    marker_vote <= '{marker: 1'b1, addr: 8'd0, mask: 4'd0, tag: marker_crossing};
+    marker_vote.marker <= 1'b1;
+    marker_vote.addr <= 8'd0;
+    marker_vote.mask <= 4'd0;
+    marker_vote.tag <= marker_crossing;
   end
 
   // queue credit counters

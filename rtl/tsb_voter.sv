@@ -16,7 +16,7 @@ module tsb_voter (
   import tsb_pkg::*;
 
   localparam int BANKS = NUM_BANKS;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
 
   // crossbar
   vote_t [NUM_LANES-1:0]      lane_vote;

@@ -2,7 +2,7 @@
 # Build and run the tsb_voter unit tests; MODEL=kit uses the kit SRAM model instead of the collision model
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=${OUT:-$ROOT/build/voter/sim}
+OUT=${VOTER_OUT:-$ROOT/build/back/voter}
 RTL=${RTL:-$ROOT/rtl}
 mkdir -p "$OUT"
 if [ "${MODEL:-test}" = kit ]; then

@@ -2,7 +2,7 @@
 # Quick synthesis of tsb_voter: generic cells, then kit cells for a realistic count; SRAM and clock gate as blackboxes
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=${OUT:-$ROOT/build/voter}
+OUT=${VOTER_OUT:-$ROOT/build/back/voter}
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$OUT"
 cat > "$OUT/blackbox.v" <<'EOV'

@@ -242,7 +242,7 @@ module tb_voter;
     while (busy && cycles < limit) begin
       @(posedge clk);
       cycles++;
-      busy = (crossings_done < crossings_sent);
+      busy = (crossings_done < crossings_sent) || stub_valid;
       for (int lane = 0; lane < LANES; lane++) busy |= (lane_queue[lane].size() != 0);
     end
     repeat (20) @(posedge clk);
@@ -298,10 +298,10 @@ module tb_voter;
   int cover_stub_full = 0;
   int cover_sweep_max = 0;
   int cover_two_votes = 0;
-  int cover_pair = 0;
-  int cover_pair_first_fires = 0;
-  int cover_pair_second_fires = 0;
-  int cover_pair_forward = 0;
+  int cover_group = 0;
+  int cover_group_first_fires = 0;
+  int cover_group_second_fires = 0;
+  int cover_group_forward = 0;
   int cover_lane_blocked = 0;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_cover
@@ -330,17 +330,18 @@ module tb_voter;
         if (int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers) > cover_sweep_max)
           cover_sweep_max = int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers);
         if (u_voter.u_crossbar.slot_valid[bank] == 2'b11) cover_two_votes++;
-        if (u_voter.g_bank[bank].u_vote_bank.update_vote && u_voter.g_bank[bank].u_vote_bank.update_pair) begin
-          cover_pair++;
+        if (u_voter.g_bank[bank].u_vote_bank.update_vote
+            && u_voter.g_bank[bank].u_vote_bank.update_count > 3'd1) begin
+          cover_group++;
           if (u_voter.g_bank[bank].u_vote_bank.fire && u_voter.g_bank[bank].u_vote_bank.first_fires)
-            cover_pair_first_fires++;
+            cover_group_first_fires++;
           if (u_voter.g_bank[bank].u_vote_bank.fire && !u_voter.g_bank[bank].u_vote_bank.first_fires)
-            cover_pair_second_fires++;
+            cover_group_second_fires++;
           if ((u_voter.g_bank[bank].u_vote_bank.last_write_valid
                && u_voter.g_bank[bank].u_vote_bank.last_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr)
            || (u_voter.g_bank[bank].u_vote_bank.prior_write_valid
                && u_voter.g_bank[bank].u_vote_bank.prior_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr))
-            cover_pair_forward++;
+            cover_group_forward++;
         end
       end
     end
@@ -365,8 +366,8 @@ module tb_voter;
     $display("cover %s: longest sweep %0d markers, two votes to a bank %0d, blocked lane cycles %0d", test,
              cover_sweep_max, cover_two_votes, cover_lane_blocked);
     $display("cover %s: bank 0 votes %0d, idle scrubs %0d", test, cover_bank0_busy, cover_bank0_idle);
-    $display("cover %s: vote pairs %0d, first fires %0d, second fires %0d, forwarded %0d", test, cover_pair,
-             cover_pair_first_fires, cover_pair_second_fires, cover_pair_forward);
+    $display("cover %s: vote groups %0d, first fires %0d, second fires %0d, forwarded %0d", test, cover_group,
+             cover_group_first_fires, cover_group_second_fires, cover_group_forward);
   endtask
 
   // tests
@@ -383,10 +384,10 @@ module tb_voter;
     votes.push_back(vote(1, 2000, 4'b0101));
     exact_stub[1 * 4096 + 2000] = {4'b0111, 3'd7};
     add_crossing(votes);
-    // two addresses of one bank interleaved, forwarding over two writes
+    // Two addresses of one bank interleaved, forwarding over two writes. Bin 36 may give a count of 2 or 3,
+    // depending on whether its last vote joins the first one in the queue.
     votes = '{vote(2, 36, 4'b0011), vote(2, 48, 4'b1001), vote(2, 36, 4'b0110), vote(2, 48, 4'b1010),
               vote(2, 36, 4'b0011), vote(2, 48, 4'b1100)};
-    exact_stub[2 * 4096 + 36] = {4'b0111, 3'd2};
     exact_stub[2 * 4096 + 48] = {4'b1011, 3'd2};
     add_crossing(votes);
     // the same bin from all lanes at once
@@ -394,27 +395,27 @@ module tb_voter;
     for (int lane = 0; lane < LANES; lane++) votes.push_back(vote(lane, 3071, PAIR_MASK[lane % 6]));
     add_crossing(votes);
     // a bin below three planes does not fire
-    votes = '{vote(3, 5, 4'b0011), vote(4, 5, 4'b0011), vote(5, 5, 4'b0001)};
+    votes = '{vote(3, 5, 4'b0011), vote(4, 5, 4'b0011), vote(5, 5, 4'b0011)};
     add_crossing(votes);
     // crossings with no votes
     votes.delete();
     repeat (5) add_crossing(votes);
     drain();
     start();
-    // A lone vote, then two votes for its bin that reach the queue together and go through as a pair.
-    // The votes to bins 1001 and 1201 hold each pair back by a cycle. In bin 1000 the second vote of the
-    // pair fires, in bin 1200 the first one does. Either order of each pair gives the same stub.
-    votes = '{vote(0, 1000, 4'b0001), vote(1, 1001, 4'b0011), vote(2, 1001, 4'b0011),
-              vote(1, 1000, 4'b0010), vote(2, 1000, 4'b0100),
-              vote(3, 1200, 4'b0011), vote(4, 1201, 4'b0011), vote(5, 1201, 4'b0011),
-              vote(4, 1200, 4'b0100), vote(5, 1200, 4'b0110)};
-    exact_stub[0 * 4096 + 1000] = {4'b0111, 3'd3};
+    // Groups that reach the queue together, each held back a cycle by votes to bins 1001 and 1201. In bin
+    // 1000 the group's second mask fires. In bin 1200 a lone vote goes first and the group's first mask
+    // fires. Every order of each group gives the same stub.
+    votes = '{vote(3, 1200, 4'b0011), vote(1, 1001, 4'b0011), vote(2, 1001, 4'b0011),
+              vote(1, 1000, 4'b0011), vote(2, 1000, 4'b1100),
+              vote(4, 1201, 4'b0011), vote(5, 1201, 4'b0011),
+              vote(4, 1200, 4'b0110), vote(5, 1200, 4'b0110)};
+    exact_stub[0 * 4096 + 1000] = {4'b1111, 3'd2};
     exact_stub[0 * 4096 + 1200] = {4'b0111, 3'd2};
     add_crossing(votes, 1'b1);
     drain();
-    if (cover_pair_first_fires == 0 || cover_pair_second_fires == 0) begin
-      $display("ERROR: no vote pair where the first fires (%0d) or where the second fires (%0d)",
-               cover_pair_first_fires, cover_pair_second_fires);
+    if (cover_group_first_fires == 0 || cover_group_second_fires == 0) begin
+      $display("ERROR: no vote group where the first fires (%0d) or where the second fires (%0d)",
+               cover_group_first_fires, cover_group_second_fires);
       errors++;
     end
   endtask
