@@ -46,6 +46,13 @@ module tsb_pair_scheduler
     return (position[8:3] < beat) || (position[8:3] == beat && position[2:0] <= lane);
   endfunction
 
+  // product of two counts of at most eight; a count of eight is a shift, the rest a 3 x 3 product
+  function automatic logic [6:0] pair_size(logic [3:0] lower, logic [3:0] upper);
+    logic [6:0] low_product;
+    low_product = 7'(lower[2:0] * upper[2:0]);
+    return low_product | (lower[3] ? {upper[3:0], 3'd0} : 7'd0) | (upper[3] ? {lower[3:0], 3'd0} : 7'd0);
+  endfunction
+
   // a length that ends within lanes 0 to 3 of a beat, from lane 0 or from lane 4
   function automatic logic ends_low(logic [2:0] length);
     return length[2:0] != 3'd0 && !(length[2] && length[1:0] != 2'd0);
@@ -120,7 +127,7 @@ module tsb_pair_scheduler
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        ahead_size[r][k] = 7'(ahead_count[lower_plane(k)][r] * ahead_count[upper_plane(k)][r]);
+        ahead_size[r][k] = pair_size(ahead_count[lower_plane(k)][r], ahead_count[upper_plane(k)][r]);
       end
     end
   end

@@ -370,13 +370,16 @@ module tsb_staging_buffer
   // The candidates' counts are kept in flops, loaded from the next state of the three slots from the head on,
   // so that the scheduler's doublet arithmetic starts from a register rather than from the head slot select.
   // The release only picks between finished values; the slot it empties is never a candidate.
+  // The write bus arrives late, so it only steers the last two selects.
+  logic [3:0] bus_count_up;
+
+  assign bus_count_up = bus_count + 4'd1;
+
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      logic [2:0] slot;
-      slot = head_slot + 3'(r);
-      ahead_count[r] = slot_final[slot];
-      if (bus_end && write_in_window && write_slot == slot) begin
-        ahead_count[r] = bus_final_count;
+      ahead_count[r] = slot_final[3'(head_slot + 3'(r))];
+      if (write_offset == 6'(r) && bus_end) begin
+        ahead_count[r] = write_store ? bus_count_up : bus_count;
       end
     end
   end
