@@ -1,11 +1,10 @@
 // Crossing loader
 //
-// Each plane has a staging buffer of eight crossing slots. When the scheduler issues the first beat of a
-// crossing, the head slot and overflow row of every plane are copied into the issue copies that the lanes fetch
-// from, and the slot goes back to the staging ring at once. Lanes 0 to 3 fetch from the low copy and lanes 4 to
-// 7 from the high copy. A copy is written at the edge that launches its lanes' first item of the crossing, so the
-// previous crossing's last items are fetched before it changes. A crossing that starts on lane 4 reaches the low
-// copy one edge later, from the high copy, since the head may have moved on by then.
+// Each plane has a staging buffer of eight crossing slots. Lanes 0 to 3 fetch from the low issue copy and lanes
+// 4 to 7 from the high one, and each copy takes the head slot and overflow row of every plane at the edge that
+// launches its lanes' first item of a crossing, so the previous crossing's last items are fetched before it
+// changes. A crossing that starts on lane 4 reaches the low copy one edge later, from the high copy, since the
+// head may have moved on by then.
 module tsb_crossing_loader
   import tsb_pkg::*;
 (

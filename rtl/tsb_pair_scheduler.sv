@@ -1,11 +1,10 @@
 // Pair scheduler
 //
 // Once a crossing is complete on all four planes, the issue stage loads the running doublet count at the end of
-// each plane pair. The doublets of the six pairs form one sequence in pair order, and position 8m + l of beat m
-// goes to lane l, so every lane keeps its own (a, b) and only steps it by eight or, on entering a pair, splits its
-// small offset into (a, b). A crossing takes at least eight positions, one item per lane, and its last item on a
-// lane carries the last flag. A crossing starts on lane 0 or, when the one before ends within lanes 0 to 3, on
-// lane 4 of that crossing's final beat, so the two halves of the lanes fetch from separate issue copies.
+// each plane pair, and position 8m + l of beat m goes to lane l. Every lane keeps its own (a, b) and only steps it
+// by eight or, on entering a pair, splits its small offset into (a, b). A crossing takes at least one item on
+// every lane, and its last item on a lane carries the last flag. The following crossing starts on lane 0 of the
+// next beat or, when the current one ends within lanes 0 to 3, on lane 4 of its final beat.
 module tsb_pair_scheduler
   import tsb_pkg::*;
 (
@@ -46,7 +45,7 @@ module tsb_pair_scheduler
     return (position[8:3] < beat) || (position[8:3] == beat && position[2:0] <= lane);
   endfunction
 
-  // product of two counts of at most eight; a count of eight is a shift, the rest a 3 x 3 product
+  // product of two counts of at most eight, with a count of eight as a shift
   function automatic logic [6:0] pair_size(logic [3:0] lower, logic [3:0] upper);
     logic [6:0] low_product;
     low_product = 7'(lower[2:0] * upper[2:0]);
@@ -141,7 +140,7 @@ module tsb_pair_scheduler
   end
 
   // Pair ends are formed for both candidates, so the choice (which depends on the beat counter) only selects
-  // among finished values. A crossing takes at least eight positions; the decrements sit beside the first
+  // among finished values. A crossing takes at least eight positions, and the decrements sit beside the first
   // sums instead of after the total.
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -205,7 +204,7 @@ module tsb_pair_scheduler
   end
 
   // issue stage
-  // A crossing occupies positions start to finish - 1 of its beats; finish is its length plus start.
+  // A crossing occupies positions from its start (0 or 4) up to its finish, which is its length plus the start.
   logic [6:1][8:0]  pair_end;
   logic [3:1][3:0]  issue_count;
   logic             start_high;

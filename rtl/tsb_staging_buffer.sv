@@ -1,10 +1,10 @@
 // Staging buffer of one plane: eight crossing slots of four cluster positions and two overflow rows
 //
 // The slots hold the oldest eight crossings whose first beat the scheduler has not issued, in a ring whose head
-// is the next crossing to issue. A slot keeps clusters 0 to 3 of its crossing. Clusters 4 to 7 are rare, so
-// only the head and the crossing behind it have room for them, in the overflow row of their crossing parity.
-// A cluster written to the list while its crossing has room here is taken off the write bus; every other
-// cluster is read back from the list, and these reads win the port.
+// is the next crossing to issue. A slot keeps clusters 0 to 3 of its crossing, and clusters 4 to 7 of the head
+// and the crossing behind it go to the overflow row of their crossing parity. A cluster that has room here when
+// it is written to the list is taken off the write bus, and every other cluster is read back from the list with
+// reads that win the port.
 module tsb_staging_buffer
   import tsb_pkg::*;
 (
@@ -71,8 +71,7 @@ module tsb_staging_buffer
     end
   end
 
-  // the builder holds a write past the window while the scheduler is busy; registered so that the
-  // builder's store decision starts from a flop
+  // Window full is registered, so the builder's store decision starts from a flop.
   logic [5:0] oldest_next;
 
   assign oldest_next = oldest_crossing + {5'd0, release_head};
@@ -369,7 +368,7 @@ module tsb_staging_buffer
 
   // The candidates' counts are kept in flops, loaded from the next state of the three slots from the head on,
   // so that the scheduler's doublet arithmetic starts from a register rather than from the head slot select.
-  // The release only picks between finished values; the slot it empties is never a candidate.
+  // The release only picks between finished values, since the slot it empties is never a candidate.
   // The write bus arrives late, so it only steers the last two selects.
   logic [3:0] bus_count_up;
 
