@@ -78,16 +78,20 @@ module tsb_lane_fifo (
   assign next_valid = from_storage || from_input;
 
   // The request names the bank and the parity queue, so the arbiters need no decode of the head.
+  logic [NUM_BANKS-1:0][1:0] next_request;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_request
+    assign next_request[bank][0] = next_valid && next_head.vote && (next_head.bank == 4'(bank)) && !next_head.tag[0];
+    assign next_request[bank][1] = next_valid && next_head.vote && (next_head.bank == 4'(bank)) && next_head.tag[0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_request <= '0;
     end else if (head_free) begin
       head_valid <= next_valid;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        head_request[bank][0] <= next_valid && next_head.vote && (next_head.bank == 4'(bank)) && !next_head.tag[0];
-        head_request[bank][1] <= next_valid && next_head.vote && (next_head.bank == 4'(bank)) && next_head.tag[0];
-      end
+      head_request <= next_request;
     end
   end
 

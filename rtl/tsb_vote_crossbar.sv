@@ -77,17 +77,19 @@ module tsb_vote_crossbar #(
   logic marker_room;
   logic place_marker;
 
-  always_comb begin
-    marker_ready = 1'b1;
-    marker_room = 1'b1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      marker_ready = marker_ready && (lanes_ahead[lane] != 2'd0);
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      marker_room = marker_room && room_one[bank][marker_crossing[0]];
-    end
+  logic [LANES-1:0] lane_passed;
+  logic [BANKS-1:0] marker_fits;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_passed
+    assign lane_passed[lane] = (lanes_ahead[lane] != 2'd0);
   end
 
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_fits
+    assign marker_fits[bank] = room_one[bank][marker_crossing[0]];
+  end
+
+  assign marker_ready = &lane_passed;
+  assign marker_room = &marker_fits;
   assign place_marker = marker_ready && marker_room;
 
   // bank arbiters
@@ -102,11 +104,9 @@ module tsb_vote_crossbar #(
     logic [LANES-1:0] lower_second;
     logic [LANES-1:0] second_pick;
 
-    always_comb begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        eligible_first[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_one[bank]);
-        eligible_second[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_two[bank]);
-      end
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_eligible
+      assign eligible_first[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_one[bank]);
+      assign eligible_second[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_two[bank]);
     end
 
     // first pick upwards from the pointer, second pick downwards from just below it
@@ -126,8 +126,9 @@ module tsb_vote_crossbar #(
       end
     end
 
-    // one request seen by both picks is granted once
-    assign second_grant[bank] = (second_pick == first_grant[bank]) ? '0 : second_pick;
+    // One request seen by both picks is granted once. Both picks are one-hot, and a second pick exists
+    // only where a first one does, so a mask does the job of a compare.
+    assign second_grant[bank] = second_pick & ~first_grant[bank];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -139,26 +140,30 @@ module tsb_vote_crossbar #(
   end
 
   // lane pops and credits
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_pop[lane] = lane_skip[lane];
-      for (int bank = 0; bank < BANKS; bank++) begin
-        lane_pop[lane] = lane_pop[lane] || first_grant[bank][lane] || second_grant[bank][lane];
-      end
+  logic [LANES-1:0][BANKS-1:0] lane_granted;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign lane_granted[lane][bank] = first_grant[bank][lane] || second_grant[bank][lane];
     end
+    assign lane_pop[lane] = lane_skip[lane] || (lane_granted[lane] != '0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_credit <= '0;
       marker_crossing <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lanes_ahead[lane] <= 2'd0;
-      end
     end else begin
       lane_credit <= lane_pop;
       marker_crossing <= marker_crossing + TAG_BITS'(place_marker);
-      for (int lane = 0; lane < LANES; lane++) begin
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ahead
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lanes_ahead[lane] <= 2'd0;
+      end else begin
         lanes_ahead[lane] <= lanes_ahead[lane] + {1'b0, lane_pop[lane] && head[lane].last} - {1'b0, place_marker};
       end
     end
@@ -170,25 +175,19 @@ module tsb_vote_crossbar #(
   logic [BANKS-1:0][1:0][2:0] next_slot_lane;
   logic [BANKS-1:0][1:0]      next_slot_parity;
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      next_slot_valid[bank][0] = (first_grant[bank] != '0);
-      next_slot_valid[bank][1] = (second_grant[bank] != '0);
-      next_slot_lane[bank][0] = 3'd0;
-      next_slot_lane[bank][1] = 3'd0;
-      next_slot_parity[bank][0] = 1'b0;
-      next_slot_parity[bank][1] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (first_grant[bank][lane]) begin
-          next_slot_lane[bank][0] |= 3'(lane);
-          next_slot_parity[bank][0] |= head[lane].tag[0];
-        end
-        if (second_grant[bank][lane]) begin
-          next_slot_lane[bank][1] |= 3'(lane);
-          next_slot_parity[bank][1] |= head[lane].tag[0];
-        end
-      end
-    end
+  logic [LANES-1:0] head_parity;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_parity
+    assign head_parity[lane] = head[lane].tag[0];
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_slot
+    assign next_slot_valid[bank][0] = (first_grant[bank] != '0);
+    assign next_slot_valid[bank][1] = (second_grant[bank] != '0);
+    assign next_slot_lane[bank][0] = lane_index(first_grant[bank]);
+    assign next_slot_lane[bank][1] = lane_index(second_grant[bank]);
+    assign next_slot_parity[bank][0] = |(first_grant[bank] & head_parity);
+    assign next_slot_parity[bank][1] = |(second_grant[bank] & head_parity);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,10 +203,7 @@ module tsb_vote_crossbar #(
   always_ff @(posedge clk) begin
     slot_lane <= next_slot_lane;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_vote[lane].marker <= 1'b0;
-      lane_vote[lane].addr <= head[lane].addr;
-      lane_vote[lane].mask <= head[lane].mask;
-      lane_vote[lane].tag <= head[lane].tag;
+      lane_vote[lane] <= {1'b0, head[lane].addr, head[lane].mask, head[lane].tag};
     end
     marker_vote.marker <= 1'b1;
     marker_vote.addr <= 8'd0;
@@ -218,23 +214,19 @@ module tsb_vote_crossbar #(
   // queue credit counters
   logic [BANKS-1:0][1:0][FREE_BITS-1:0] queue_sent;
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int parity = 0; parity < 2; parity++) begin
-        queue_sent[bank][parity] = FREE_BITS'(next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0]))
-                                 + FREE_BITS'(next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0]))
-                                 + FREE_BITS'(place_marker && (marker_crossing[0] == parity[0]));
-      end
-    end
-  end
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_free
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      assign queue_sent[bank][parity] = FREE_BITS'(next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0]))
+                                      + FREE_BITS'(next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0]))
+                                      + FREE_BITS'(place_marker && (marker_crossing[0] == parity[0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_free <= {(2 * BANKS){FREE_BITS'(QUEUE_DEPTH)}};
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        for (int parity = 0; parity < 2; parity++) begin
-          queue_free[bank][parity] <= queue_free[bank][parity] + FREE_BITS'(queue_credit[bank][parity]) - queue_sent[bank][parity];
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          queue_free[bank][parity] <= FREE_BITS'(QUEUE_DEPTH);
+        end else begin
+          queue_free[bank][parity] <= queue_free[bank][parity] + FREE_BITS'(queue_credit[bank][parity])
+                                    - queue_sent[bank][parity];
+          assert (queue_free[bank][parity] <= FREE_BITS'(QUEUE_DEPTH));
         end
       end
     end
@@ -243,6 +235,17 @@ module tsb_vote_crossbar #(
   // helpers
   function automatic logic [LANES-1:0] lowest_one(input logic [LANES-1:0] bits);
     return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [2:0] lane_index(input logic [LANES-1:0] onehot);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (onehot[lane]) begin
+        index = index | 3'(lane);
+      end
+    end
+    return index;
   endfunction
 
   function automatic logic [LANES-1:0] highest_one(input logic [LANES-1:0] bits);
@@ -266,10 +269,6 @@ module tsb_vote_crossbar #(
         assert (!(head_valid[lane] && !lane_blocked[lane]
                   && (head[lane].tag != marker_crossing + TAG_BITS'(lanes_ahead[lane]))));
         assert (lanes_ahead[lane] != 2'd3);
-      end
-      for (int bank = 0; bank < BANKS; bank++) begin
-        assert (queue_free[bank][0] <= FREE_BITS'(QUEUE_DEPTH));
-        assert (queue_free[bank][1] <= FREE_BITS'(QUEUE_DEPTH));
       end
     end
   end

@@ -303,6 +303,7 @@ module tb_voter;
   int cover_group_second_fires = 0;
   int cover_group_forward = 0;
   int cover_lane_blocked = 0;
+  int cover_joins = 0;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_cover
     always @(posedge clk) begin
@@ -330,6 +331,11 @@ module tb_voter;
         if (int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers) > cover_sweep_max)
           cover_sweep_max = int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers);
         if (u_voter.u_crossbar.slot_valid[bank] == 2'b11) cover_two_votes++;
+        if (u_voter.g_bank[bank].u_vote_bank.g_queue[0].u_queue.first_joins
+            || u_voter.g_bank[bank].u_vote_bank.g_queue[0].u_queue.second_joins
+            || u_voter.g_bank[bank].u_vote_bank.g_queue[1].u_queue.first_joins
+            || u_voter.g_bank[bank].u_vote_bank.g_queue[1].u_queue.second_joins)
+          cover_joins++;
         if (u_voter.g_bank[bank].u_vote_bank.update_vote
             && u_voter.g_bank[bank].u_vote_bank.update_count > 3'd1) begin
           cover_group++;
@@ -366,8 +372,8 @@ module tb_voter;
     $display("cover %s: longest sweep %0d markers, two votes to a bank %0d, blocked lane cycles %0d", test,
              cover_sweep_max, cover_two_votes, cover_lane_blocked);
     $display("cover %s: bank 0 votes %0d, idle scrubs %0d", test, cover_bank0_busy, cover_bank0_idle);
-    $display("cover %s: vote groups %0d, first fires %0d, second fires %0d, forwarded %0d", test, cover_group,
-             cover_group_first_fires, cover_group_second_fires, cover_group_forward);
+    $display("cover %s: vote groups %0d, first fires %0d, second fires %0d, forwarded %0d, joins %0d", test,
+             cover_group, cover_group_first_fires, cover_group_second_fires, cover_group_forward, cover_joins);
   endtask
 
   // tests
@@ -413,6 +419,27 @@ module tb_voter;
     exact_stub[0 * 4096 + 1200] = {4'b0111, 3'd2};
     add_crossing(votes, 1'b1);
     drain();
+    start();
+    // Bank 0 fires ten bins while stub_ready is low, so it stops taking entries. Lane 7 then sends
+    // 0011, 0101, 0011 to bin 600 behind 30 votes to bank 1, and all three join one entry. The group gives
+    // the order 0011, 0011, 0101 and a count of 3, where the order of arrival gives 2.
+    ready_low_cycles = 120;
+    votes.delete();
+    for (int bin = 0; bin < 120; bin += 12) begin
+      votes.push_back(vote(0, bin, 4'b0011));
+      votes.push_back(vote(0, bin, 4'b0101));
+    end
+    for (int filler = 0; filler < 30; filler++) votes.push_back(vote(7, 1 + 12 * filler, 4'b0011));
+    votes.push_back(vote(7, 600, 4'b0011));
+    votes.push_back(vote(7, 600, 4'b0101));
+    votes.push_back(vote(7, 600, 4'b0011));
+    exact_stub[0 * 4096 + 600] = {4'b0111, 3'd3};
+    add_crossing(votes, 1'b1);
+    drain();
+    if (cover_joins == 0) begin
+      $display("ERROR: no vote joined a waiting entry");
+      errors++;
+    end
     if (cover_group_first_fires == 0 || cover_group_second_fires == 0) begin
       $display("ERROR: no vote group where the first fires (%0d) or where the second fires (%0d)",
                cover_group_first_fires, cover_group_second_fires);
