@@ -59,7 +59,8 @@ pair scheduler      1      once a crossing is loaded on all planes, enumerates t
 doublet lane        8      y window, two 11x12 multiplications, offsets, bin, bank and address
 vote crossbar       1      eight lane FIFOs to twelve banks, round-robin per bank, registered credits,
                            end-of-crossing markers
-vote queue          24     one queue for even and one for odd crossings beside each bank
+vote queue          24     one queue of eight entries for even and one for odd crossings beside each bank;
+                           a vote for the bin of the newest entry joins it
 vote bank           12     read, update and write back one bin per cycle, scrubber, fire decision, stub FIFO
 bank memory         12     two-port 256x16 SRAM, port A reads, port B writes
 stub collector      1      drains the bank stub FIFOs crossing by crossing onto the stub port
@@ -104,6 +105,23 @@ the scrubber's reads take the same path. We take it that such a collision corrup
 and that the write completes. The kit's documentation does not say so, and the forwarding never uses the
 corrupted data either way.
 
+A queue entry holds a group of votes for one bin of one crossing, which the bank applies on one read. A
+vote joins the newest entry of its queue when that entry is for the same bin and crossing and the bank is
+not taking it in the same cycle, and two votes that reach the queue together for one bin share a new
+entry. The entry keeps its first mask, the first mask that differs from it, and the number of votes up to
+and including that second mask. The bank applies the group in that order, every repeat of the first mask
+before the second mask and the rest after it. The vote order within a crossing is free, so this is one of
+the allowed orders. Before a fire the mask holds one pair, and every pair differs from every other pair
+in at least one plane, so the group fires on its first mask or on its second one. The votes after the
+second mask change neither the fire nor the stub, and the count of a word that has fired never shows
+again, so the entry does not keep them. For example, 0011, 0101 and 0011 for one bin join one entry
+(first mask 0011, second mask 0101, count 3). On an empty bin the group fires on 0101 with mask 0111 and
+count 3, which the order 0011, 0011, 0101 gives. On a bin that already holds 0110 it fires on the first
+0011 with mask 0111 and the old count plus one. A joined vote returns its queue credit at once, so a track
+takes one or two entries instead of six. The protocol models take each entry as one vote. The group's
+fire decision is checked by the back end's unit bench and by the testbench's scoreboard, which accepts
+exactly the stubs of some vote order.
+
 A bank word holds a 9-bit crossing tag, the plane mask and a saturating count. A word whose tag is not the
 vote's crossing reads as empty, so no bin needs clearing between crossings. The scrubber walks the 256
 addresses and writes an empty word where the tag is 64 or more crossings old. A tag would match again after
@@ -131,6 +149,27 @@ starts on lane 4 of beat 2. The rounding to whole beats then costs at most half 
 workload the lanes need 3.12 beats per crossing, against 3.24 in whole beats. A bank carries half a vote and
 about 0.3 markers per cycle. The lane FIFOs give the lanes room to run ahead of a busy bank. The workload run of the
 testbench measures the real figure.
+
+Bank queues. The banks are idle most of the time, so the queues are sized by the credit loop and by the
+bursts, not by the mean load. An entry that the bank frees reaches the crossbar's room count four cycles after
+the grant that filled it (outbound register, queue write, pop, credit register), so a queue that drains an
+entry every cycle needs four entries for the loop alone. A bank also keeps the next crossing's votes in its
+other queue until its marker passes, and a track puts six votes into one bin of one bank. A full queue holds
+its lane's head, the lane runs out of its eight credits, and the whole beat stalls. Groups cut a track to one
+or two entries. On the workload run, with the front end as built, the queue depth gives:
+
+=================================== ============ ==============================
+Queues                              vote_rate    back-end cells (unit synthesis)
+=================================== ============ ==============================
+four entries, no groups             3.47         23,400
+four entries, groups                3.88         30,000
+six entries, groups                 5.02         37,500
+eight entries, groups (built)       5.35         42,500
+=================================== ============ ==============================
+
+With a back end that took every lane head at once the same front end reaches 6.03. What remains is lanes held
+at the crossbar, where a bank takes two heads per cycle and no lane may pass an item of crossing N + 2 before
+marker N. The cell counts come from a quick synthesis of the back end alone with the slow library.
 
 List ports. Each list has one port and 3.5 accesses per crossing. A crossing needs 1.87 cluster writes and
 1.87 reads per plane, 3.74 in all, which does not fit. The loader therefore takes clusters off the write bus
@@ -165,7 +204,7 @@ total (limit 24)                                          20
 ========================================================= =======
 
 The built pipeline is longer in the builder (a close queue in front of the list write bus) and shorter in
-the lane and the collector. The testbench's latency run measures it: 21 to 24 cycles over its crossings.
+the lane and the collector. The testbench's latency run measures it: 17 to 22 cycles over its crossings.
 
 The issue copies. The lanes fetch positions from two issue copies, lanes 0 to 3 from the low copy and lanes 4
 to 7 from the high copy. The first beat of a crossing copies the head slot and its overflow row of all four
