@@ -59,20 +59,17 @@ module tsb_vote_queue #(
   assign second_mask = slot_vote[1].mask;
 
   // The newest entry takes votes for its bin while it waits. The tag's second bit keeps crossing N + 2
-  // apart from N, and a newest entry that the bank takes in this cycle is closed.
+  // apart from N, and a newest entry that the bank takes in this cycle is closed. A copy of the newest
+  // entry stands beside the storage, so the join needs no second read port.
   logic       newest_open;
+  logic       newest_marker;
   logic [7:0] newest_addr;
   logic       newest_later;
   logic [3:0] newest_first_mask;
   logic [3:0] newest_second_mask;
   logic [2:0] newest_count;
 
-  assign newest_addr = entry_addr[newest_ptr];
-  assign newest_later = entry_later[newest_ptr];
-  assign newest_first_mask = entry_first_mask[newest_ptr];
-  assign newest_second_mask = entry_second_mask[newest_ptr];
-  assign newest_count = entry_count[newest_ptr];
-  assign newest_open = (count != '0) && !entry_marker[newest_ptr] && !(pop && (count == COUNT_BITS'(1)));
+  assign newest_open = (count != '0) && !newest_marker && !(pop && (count == COUNT_BITS'(1)));
 
   logic first_joins;
   logic second_joins;
@@ -173,6 +170,28 @@ module tsb_vote_queue #(
     end
   end
 
+  // copy of the newest entry
+  always_ff @(posedge clk) begin
+    if (write_second) begin
+      newest_marker <= 1'b0;
+      newest_addr <= slot_vote[1].addr;
+      newest_later <= slot_vote[1].tag[1];
+      newest_first_mask <= second_mask;
+      newest_second_mask <= 4'd0;
+      newest_count <= 3'd1;
+    end else if (write_first) begin
+      newest_marker <= first_entry_marker;
+      newest_addr <= first_entry_addr;
+      newest_later <= first_entry_later;
+      newest_first_mask <= first_entry_mask;
+      newest_second_mask <= first_entry_second_mask;
+      newest_count <= first_entry_count;
+    end else if (first_joins || second_joins) begin
+      newest_second_mask <= grown_second_mask;
+      newest_count <= grown_count;
+    end
+  end
+
   // storage
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_first;
@@ -192,17 +211,24 @@ module tsb_vote_queue #(
       .gated_clk  (bin_clk)
     );
 
+    logic       bin_marker;
+    logic [7:0] bin_addr;
+    logic       bin_later;
+    logic [3:0] group_first_mask;
+    logic [3:0] group_second_mask;
+    logic [2:0] group_count;
+
     always_ff @(posedge bin_clk) begin
       if (entry_first) begin
-        entry_marker[entry] <= first_entry_marker;
-        entry_addr[entry] <= first_entry_addr;
-        entry_later[entry] <= first_entry_later;
-        entry_first_mask[entry] <= first_entry_mask;
+        bin_marker <= first_entry_marker;
+        bin_addr <= first_entry_addr;
+        bin_later <= first_entry_later;
+        group_first_mask <= first_entry_mask;
       end else begin
-        entry_marker[entry] <= 1'b0;
-        entry_addr[entry] <= slot_vote[1].addr;
-        entry_later[entry] <= slot_vote[1].tag[1];
-        entry_first_mask[entry] <= second_mask;
+        bin_marker <= 1'b0;
+        bin_addr <= slot_vote[1].addr;
+        bin_later <= slot_vote[1].tag[1];
+        group_first_mask <= second_mask;
       end
     end
 
@@ -215,16 +241,23 @@ module tsb_vote_queue #(
 
     always_ff @(posedge group_clk) begin
       if (entry_first) begin
-        entry_second_mask[entry] <= first_entry_second_mask;
-        entry_count[entry] <= first_entry_count;
+        group_second_mask <= first_entry_second_mask;
+        group_count <= first_entry_count;
       end else if (entry_second) begin
-        entry_second_mask[entry] <= 4'd0;
-        entry_count[entry] <= 3'd1;
+        group_second_mask <= 4'd0;
+        group_count <= 3'd1;
       end else begin
-        entry_second_mask[entry] <= grown_second_mask;
-        entry_count[entry] <= grown_count;
+        group_second_mask <= grown_second_mask;
+        group_count <= grown_count;
       end
     end
+
+    assign entry_marker[entry] = bin_marker;
+    assign entry_addr[entry] = bin_addr;
+    assign entry_later[entry] = bin_later;
+    assign entry_first_mask[entry] = group_first_mask;
+    assign entry_second_mask[entry] = group_second_mask;
+    assign entry_count[entry] = group_count;
   end
 
   // head
