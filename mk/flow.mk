@@ -22,6 +22,10 @@ content_key = $(shell mkdir -p $(FLOW_STAMPS) && \
   { [ "$$(cat $(FLOW_STAMPS)/$(1).key 2>/dev/null)" = "$$key" ] || echo "$$key" > $(FLOW_STAMPS)/$(1).key; } && \
   echo $(FLOW_STAMPS)/$(1).key)
 
+# Every make in the checkout reads this file, and the keys are written as it is read. They are only
+# formed for the flow's own goals, so that a run of the bench or of the model leaves the stamps alone.
+FLOW_GOALS := synth floorplan place cts global-route route finish check-floorplan early place-image ci signoff
+ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
 SYNTH_KEY := $(call content_key,synth,design.json $(RTL_FILES) flow/config.mk flow/synth.mk)
 FLOORPLAN_KEY := $(call content_key,floorplan,flow/config.mk flow/floorplan.mk constraints/*.sdc \
   flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl \
@@ -31,6 +35,7 @@ PLACE_KEY := $(call content_key,place,flow/config.mk flow/place.mk flow/scan_sti
 CTS_KEY := $(call content_key,cts,flow/config.mk flow/cts.mk $(wildcard flow/cts_*.tcl))
 ROUTE_KEY := $(call content_key,route,flow/config.mk flow/route.mk flow/finish.mk $(wildcard flow/route_*.tcl))
 FINISH_KEY := $(call content_key,finish,flow/config.mk flow/finish.mk $(wildcard flow/finish_*.tcl))
+endif
 
 .PHONY: synth floorplan place cts global-route route finish check-floorplan early place-image
 
