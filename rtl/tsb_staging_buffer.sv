@@ -71,16 +71,18 @@ module tsb_staging_buffer
     end
   end
 
+  // crossings from the head to the one on the write bus
+  logic [5:0] entry_progress;
+
+  assign entry_progress = bus_crossing - oldest_crossing;
+
   // Window full is registered, so the builder's store decision starts from a flop.
-  logic [5:0] oldest_next;
-
-  assign oldest_next = oldest_crossing + {5'd0, release_head};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_full <= 1'b0;
     end else begin
-      window_full <= 6'(bus_crossing_next - oldest_next) >= 6'(SLOTS);
+      window_full <= (bus_end && !release_head) ? entry_progress >= 6'(SLOTS - 1) :
+                     (release_head && !bus_end) ? entry_progress > 6'(SLOTS) : entry_progress >= 6'(SLOTS);
     end
   end
 
@@ -113,15 +115,21 @@ module tsb_staging_buffer
 
   // entry of the crossing eight ahead of the head, taken when the head is released
   logic [5:0] entry_crossing;
-  logic [5:0] entry_progress;
+  logic       progress_over;
+  logic       progress_at;
+  logic       progress_below;
   logic       entry_finished;
   logic       entry_running;
   logic [3:0] entry_count;
 
   assign entry_crossing = oldest_crossing + 6'(SLOTS);
-  assign entry_progress = bus_crossing_next - oldest_crossing;
-  assign entry_finished = entry_progress > 6'(SLOTS);
-  assign entry_running = entry_progress == 6'(SLOTS);
+
+  // The progress is compared before the late bus end picks the result.
+  assign progress_over = entry_progress > 6'(SLOTS);
+  assign progress_at = entry_progress == 6'(SLOTS);
+  assign progress_below = entry_progress == 6'(SLOTS - 1);
+  assign entry_finished = progress_over || (bus_end && progress_at);
+  assign entry_running = bus_end ? progress_below : progress_at;
 
   always_comb begin
     entry_count = '0;
@@ -369,15 +377,18 @@ module tsb_staging_buffer
   // The candidates' counts are kept in flops, loaded from the next state of the three slots from the head on,
   // so that the scheduler's doublet arithmetic starts from a register rather than from the head slot select.
   // The release only picks between finished values, since the slot it empties is never a candidate.
-  // The write bus arrives late, so it only steers the last two selects.
+  // The write bus valid and store arrive late, so they only steer the last two selects, apart from the
+  // wide fanout of the bus end.
   logic [3:0] bus_count_up;
+  logic [2:0] end_at;
 
   assign bus_count_up = bus_count + 4'd1;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
+      end_at[r] = write_end && write_offset == 6'(r);
       ahead_count[r] = slot_final[3'(head_slot + 3'(r))];
-      if (write_offset == 6'(r) && bus_end) begin
+      if (write_valid && end_at[r]) begin
         ahead_count[r] = write_store ? bus_count_up : bus_count;
       end
     end
