@@ -1,6 +1,8 @@
 // Lane FIFO of the vote crossbar: a head register with its queue request decoded, behind it clock-gated
-// entries. An item goes straight to the head when the head is free and nothing waits before it, so the
-// head and the entries together hold LANE_CREDITS items, one for every credit of the lane.
+// entries. An item goes straight to the head when the head is free and nothing waits before it. The FIFO
+// holds SPARE items more than the lane's credits, and it returns a credit as soon as an item arrives while
+// fewer than SPARE of the items it holds have been credited that way. The lane's credit loop then has
+// SPARE cycles of slack when the crossbar holds its head, and a credited item still has its entry.
 module tsb_lane_fifo (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -10,17 +12,23 @@ module tsb_lane_fifo (
   input  logic                                 pop,
   output logic                                 head_valid,
   output tsb_pkg::lane_item_t                  head,
-  output logic [tsb_pkg::NUM_BANKS-1:0][1:0]   head_request
+  output logic [tsb_pkg::NUM_BANKS-1:0][1:0]   head_request,
+  output logic                                 credit
 );
 
   import tsb_pkg::*;
 
-  localparam int ENTRIES = LANE_CREDITS - 1;
+  localparam int SPARE = 1;
+  localparam int ENTRIES = LANE_CREDITS - 1 + SPARE;
   localparam int LAST_ENTRY = ENTRIES - 1;
+  localparam int PTR_BITS = $clog2(ENTRIES);
+  localparam int FILL_BITS = $clog2(ENTRIES + 1);
+  localparam int HELD_BITS = $clog2(ENTRIES + 2);
+  localparam int EARLY_BITS = $clog2(SPARE + 1);
 
-  logic [2:0] write_ptr;
-  logic [2:0] read_ptr;
-  logic [2:0] stored;
+  logic [PTR_BITS-1:0]  write_ptr;
+  logic [PTR_BITS-1:0]  read_ptr;
+  logic [FILL_BITS-1:0] stored;
   lane_item_t storage [ENTRIES];
   logic [ENTRIES-1:0] entry_clk;
 
@@ -31,24 +39,46 @@ module tsb_lane_fifo (
   logic to_storage;
 
   assign head_free = !head_valid || pop;
-  assign from_storage = head_free && (stored != 3'd0);
-  assign from_input = head_free && (stored == 3'd0) && push;
+  assign from_storage = head_free && (stored != '0);
+  assign from_input = head_free && (stored == '0) && push;
   assign to_storage = push && !from_input;
 
   // pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
-      stored <= 3'd0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      stored <= '0;
     end else begin
       if (to_storage) begin
-        write_ptr <= (write_ptr == 3'(LAST_ENTRY)) ? 3'd0 : write_ptr + 3'd1;
+        write_ptr <= (write_ptr == PTR_BITS'(LAST_ENTRY)) ? '0 : write_ptr + 1'b1;
       end
       if (from_storage) begin
-        read_ptr <= (read_ptr == 3'(LAST_ENTRY)) ? 3'd0 : read_ptr + 3'd1;
+        read_ptr <= (read_ptr == PTR_BITS'(LAST_ENTRY)) ? '0 : read_ptr + 1'b1;
       end
-      stored <= stored + {2'd0, to_storage} - {2'd0, from_storage};
+      stored <= stored + FILL_BITS'(to_storage) - FILL_BITS'(from_storage);
+    end
+  end
+
+  // Credits. A popped item that was credited early needs no credit, any other one does. With the credit
+  // of this cycle unused, an item still owed a credit gets it early while fewer than SPARE are.
+  logic [EARLY_BITS-1:0] early;
+  logic                  pop_owed;
+  logic [EARLY_BITS-1:0] early_after_pop;
+  logic [HELD_BITS-1:0]  held_next;
+  logic                  credit_early;
+
+  assign pop_owed = pop && (early == '0);
+  assign early_after_pop = early - EARLY_BITS'(pop && !pop_owed);
+  assign held_next = HELD_BITS'(head_valid) + HELD_BITS'(stored) + HELD_BITS'(push) - HELD_BITS'(pop);
+  assign credit_early = !pop_owed && (held_next > HELD_BITS'(early_after_pop)) && (early_after_pop < EARLY_BITS'(SPARE));
+  assign credit = pop_owed || credit_early;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early <= '0;
+    end else begin
+      early <= early_after_pop + EARLY_BITS'(credit_early);
     end
   end
 
@@ -58,7 +88,7 @@ module tsb_lane_fifo (
 
     tsb_clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (to_storage && (write_ptr == 3'(entry))),
+      .enable     (to_storage && (write_ptr == PTR_BITS'(entry))),
       .test_enable(clock_gate_test),
       .gated_clk  (entry_clk[entry])
     );
@@ -105,7 +135,7 @@ module tsb_lane_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (!(push && !pop && head_valid && (stored == 3'(ENTRIES))));
+      assert (!(push && !pop && head_valid && (stored == FILL_BITS'(ENTRIES))));
       assert (!(pop && !head_valid));
     end
   end

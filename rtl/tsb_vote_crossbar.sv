@@ -33,6 +33,7 @@ module tsb_vote_crossbar #(
   lane_item_t [LANES-1:0]      head;
   logic [LANES-1:0][BANKS-1:0][1:0] head_request;
   logic [LANES-1:0]            lane_pop;
+  logic [LANES-1:0]            fifo_credit;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     tsb_lane_fifo u_lane_fifo (
@@ -44,7 +45,8 @@ module tsb_vote_crossbar #(
       .pop            (lane_pop[lane]),
       .head_valid     (head_valid[lane]),
       .head           (head[lane]),
-      .head_request   (head_request[lane])
+      .head_request   (head_request[lane]),
+      .credit         (fifo_credit[lane])
     );
   end
 
@@ -154,7 +156,7 @@ module tsb_vote_crossbar #(
       lane_credit <= '0;
       marker_crossing <= '0;
     end else begin
-      lane_credit <= lane_pop;
+      lane_credit <= fifo_credit;
       marker_crossing <= marker_crossing + TAG_BITS'(place_marker);
     end
   end
