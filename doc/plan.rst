@@ -57,8 +57,8 @@ crossing loader     1      per plane eight staging slots of four clusters and tw
 pair scheduler      1      once a crossing is loaded on all planes, enumerates the cluster pairs of the six
                            plane pairs, eight per cycle, and may start the next crossing on lane 4
 doublet lane        8      y window, two 11x12 multiplications, offsets, bin, bank and address
-vote crossbar       1      eight lane FIFOs to twelve banks, round-robin per bank, registered credits,
-                           end-of-crossing markers
+vote crossbar       1      eight lane FIFOs of nine items to twelve banks, round-robin per bank, registered
+                           credits, end-of-crossing markers
 vote queue          24     one queue of eight entries for even and one for odd crossings beside each bank;
                            a vote for the bin of the newest entry joins it
 vote bank           12     read, update and write back one bin per cycle, scrubber, fire decision, stub FIFO
@@ -164,8 +164,15 @@ Queues                              vote_rate    back-end cells (unit synthesis)
 four entries, no groups             3.47         23,400
 four entries, groups                3.88         30,000
 six entries, groups                 5.02         37,500
-eight entries, groups (built)       5.35         42,500
+eight entries, groups               5.35         42,500
+the same and a spare lane entry     5.47         41,200
 =================================== ============ ==============================
+
+Lane credits. A lane's credit comes back eight cycles after the beat that used it when the crossbar takes its
+item at once, and beats go out in about nine cycles of ten, so eight credits leave almost no slack. Each lane
+FIFO therefore holds one item more than the lane's credits and returns a credit as soon as an item arrives
+while none of its items has been credited that way. The lane still never has more than eight items
+outstanding, and every credited item has its entry. The last row of the table is the built back end.
 
 With a back end that took every lane head at once the same front end reaches 6.03. What remains is lanes held
 at the crossbar, where a bank takes two heads per cycle and no lane may pass an item of crossing N + 2 before
