@@ -185,15 +185,10 @@ module tsb_staging_buffer
   logic [2:0]       return_slot;
   logic [1:0]       return_index;
 
-  assign row_pending[0] = overflow_read_next[0] != overflow_read_end[0];
-  assign row_pending[1] = overflow_read_next[1] != overflow_read_end[1];
   assign overflow_pending = |row_pending;
   assign read_row = row_pending[head_row] ? head_row : !head_row;
 
   always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      slot_pending[j] = slot_read_next[j] != slot_read_end[j];
-    end
     for (int r = 0; r < SLOTS; r++) begin
       ring_pending[r] = slot_pending[3'(head_slot + 3'(r))];
     end
@@ -206,6 +201,7 @@ module tsb_staging_buffer
   end
 
   // The port request ORs flops only, so it stays out of the ring order and the builder's store decision.
+  // The pending flags are registered beside the read counters for the same reason.
   assign read_enable = overflow_pending || (|slot_pending);
   assign read_slot = head_slot + read_offset;
   assign read_index = overflow_pending ? overflow_read_next[read_row][2:0] : slot_read_next[read_slot];
@@ -271,17 +267,8 @@ module tsb_staging_buffer
       slot_ended <= '0;
       slot_filled <= '0;
       slot_final <= '0;
-      slot_read_next <= '0;
-      slot_read_end <= '0;
       overflow_filled <= '0;
-      overflow_read_next <= {2{4'(ROW)}};
-      overflow_read_end <= {2{4'(ROW)}};
     end else begin
-      if (overflow_pending) begin
-        overflow_read_next[read_row] <= overflow_read_next[read_row] + 4'd1;
-      end else if (read_enable) begin
-        slot_read_next[read_slot] <= slot_read_next[read_slot] + 3'd1;
-      end
       if (stage_write && stage_overflow) begin
         overflow_filled[stage_row] <= overflow_filled[stage_row] + 3'd1;
       end else if (stage_write) begin
@@ -295,11 +282,53 @@ module tsb_staging_buffer
         slot_ended[head_slot] <= entry_finished;
         slot_filled[head_slot] <= '0;
         slot_final[head_slot] <= entry_count;
-        slot_read_next[head_slot] <= '0;
-        slot_read_end[head_slot] <= entry_count[3:2] != 2'd0 ? 3'(ROW) : entry_count[2:0];
         overflow_filled[head_row] <= '0;
-        overflow_read_next[head_row] <= 4'(ROW);
-        overflow_read_end[head_row] <= after_written > 4'(ROW) ? after_written : 4'(ROW);
+      end
+    end
+  end
+
+  // read counters and their pending flags
+  logic [SLOTS-1:0][2:0] slot_read_next_state;
+  logic [SLOTS-1:0][2:0] slot_read_end_state;
+  logic [1:0][3:0]       overflow_read_next_state;
+  logic [1:0][3:0]       overflow_read_end_state;
+
+  always_comb begin
+    slot_read_next_state = slot_read_next;
+    slot_read_end_state = slot_read_end;
+    overflow_read_next_state = overflow_read_next;
+    overflow_read_end_state = overflow_read_end;
+    if (overflow_pending) begin
+      overflow_read_next_state[read_row] = overflow_read_next[read_row] + 4'd1;
+    end else if (read_enable) begin
+      slot_read_next_state[read_slot] = slot_read_next[read_slot] + 3'd1;
+    end
+    if (release_head) begin
+      slot_read_next_state[head_slot] = '0;
+      slot_read_end_state[head_slot] = entry_count[3:2] != 2'd0 ? 3'(ROW) : entry_count[2:0];
+      overflow_read_next_state[head_row] = 4'(ROW);
+      overflow_read_end_state[head_row] = after_written > 4'(ROW) ? after_written : 4'(ROW);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_read_next <= '0;
+      slot_read_end <= '0;
+      slot_pending <= '0;
+      overflow_read_next <= {2{4'(ROW)}};
+      overflow_read_end <= {2{4'(ROW)}};
+      row_pending <= '0;
+    end else begin
+      slot_read_next <= slot_read_next_state;
+      slot_read_end <= slot_read_end_state;
+      overflow_read_next <= overflow_read_next_state;
+      overflow_read_end <= overflow_read_end_state;
+      for (int j = 0; j < SLOTS; j++) begin
+        slot_pending[j] <= slot_read_next_state[j] != slot_read_end_state[j];
+      end
+      for (int k = 0; k < 2; k++) begin
+        row_pending[k] <= overflow_read_next_state[k] != overflow_read_end_state[k];
       end
     end
   end
