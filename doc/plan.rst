@@ -106,12 +106,15 @@ and that the write completes. The kit's documentation does not say so, and the f
 corrupted data either way.
 
 A queue entry holds a group of votes for one bin of one crossing, which the bank applies on one read. A
-vote joins the newest entry of its queue when that entry is for the same bin and crossing and the bank is
-not taking it in the same cycle, and two votes that reach the queue together for one bin share a new
+vote joins the newest entry of its queue when that entry is for the same bin and crossing, the bank is
+not taking it in the same cycle, and the vote adds no plane to the entry's first and second masks. A vote
+that would add one opens an entry of its own, because under the stricter fire rule of the later revision it
+may be the vote that completes four planes. Two votes that reach the queue together for one bin share a new
 entry. The entry keeps its first mask, the first mask that differs from it, and the number of votes up to
 and including that second mask. The bank applies the group in that order, every repeat of the first mask
 before the second mask and the rest after it. The vote order within a crossing is free, so this is one of
-the allowed orders. Before a fire the mask holds one pair, and every pair differs from every other pair
+the allowed orders, and a vote left out of a group is one that adds no plane, so some order puts it after
+the fire under either rule. Before a fire under the base rule the mask holds one pair, and every pair differs from every other pair
 in at least one plane, so the group fires on its first mask or on its second one. The votes after the
 second mask change neither the fire nor the stub, and the count of a word that has fired never shows
 again, so the entry does not keep them. For example, 0011, 0101 and 0011 for one bin join one entry

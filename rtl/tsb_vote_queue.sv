@@ -75,9 +75,20 @@ module tsb_vote_queue #(
   logic second_joins;
   logic pair_new;
 
-  assign first_joins = take_first && newest_open && (newest_addr == slot_vote[0].addr)
+  // A vote that would add a plane past the second mask opens an entry of its own. Dropped from a group,
+  // it could be the one that completes four planes, which the stricter fire rule waits for.
+  logic [3:0] middle_second_mask;
+  logic first_fits;
+  logic second_fits;
+
+  assign first_fits = (newest_second_mask == 4'd0)
+                    || ((first_mask & ~(newest_first_mask | newest_second_mask)) == 4'd0);
+  assign second_fits = (middle_second_mask == 4'd0)
+                     || ((second_mask & ~(newest_first_mask | middle_second_mask)) == 4'd0);
+
+  assign first_joins = take_first && newest_open && first_fits && (newest_addr == slot_vote[0].addr)
                      && (newest_later == slot_vote[0].tag[1]);
-  assign second_joins = take_second && newest_open && (newest_addr == slot_vote[1].addr)
+  assign second_joins = take_second && newest_open && second_fits && (newest_addr == slot_vote[1].addr)
                       && (newest_later == slot_vote[1].tag[1]);
 
   // both slots for one bin of one crossing, with no entry to join, share a new one
@@ -86,7 +97,6 @@ module tsb_vote_queue #(
 
   // A vote that repeats the first mask adds one. Another mask becomes the second one if there is none
   // yet and adds one. Past the second mask the count no longer shows in any stub.
-  logic [3:0] middle_second_mask;
   logic [3:0] grown_second_mask;
   logic       first_adds;
   logic       second_adds;
