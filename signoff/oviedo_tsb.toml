@@ -29,4 +29,50 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["hit0_data[0]", "hit1_data[0]", "hit2_data[0]", "hit3_data[0]"]
+reason = "bit 0 of the hit word is a spare that the receiver sends as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ are served alike, and no register has a bit above 25"
+
+# clock-domain crossings between hclk and clk_core, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through two stages on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bus_reset_sync.stage1", "u_bus_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously, released through two stages on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bus_reset_sync.stage2", "u_core_reset_sync.stage2"]
+reason = "each domain sees the other's reset through a two-stage synchronizer and clears its side of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_toggle", "u_register_file.acknowledge_toggle"]
+reason = "toggle handshake of one access: request through three stages on clk_core, acknowledge back on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_index", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+reason = "held by the slave from the request toggle until the acknowledge returns; used only when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+reason = "written before the acknowledge toggles and held until the next access; the slave takes it only once the synchronized acknowledge matches"
