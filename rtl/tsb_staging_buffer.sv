@@ -201,7 +201,8 @@ module tsb_staging_buffer
   end
 
   // The port request ORs flops only, so it stays out of the ring order and the builder's store decision.
-  // The pending flags are registered beside the read counters for the same reason.
+  // The pending flags are registered beside the read counters for the same reason, and a release only
+  // picks the new slot's flag at their last select.
   assign read_enable = overflow_pending || (|slot_pending);
   assign read_slot = head_slot + read_offset;
   assign read_index = overflow_pending ? overflow_read_next[read_row][2:0] : slot_read_next[read_slot];
@@ -325,10 +326,10 @@ module tsb_staging_buffer
       overflow_read_next <= overflow_read_next_state;
       overflow_read_end <= overflow_read_end_state;
       for (int j = 0; j < SLOTS; j++) begin
-        slot_pending[j] <= slot_read_next_state[j] != slot_read_end_state[j];
+        slot_pending[j] <= (release_head && head_slot == 3'(j)) ? entry_count != 4'd0 : slot_read_next_state[j] != slot_read_end[j];
       end
       for (int k = 0; k < 2; k++) begin
-        row_pending[k] <= overflow_read_next_state[k] != overflow_read_end_state[k];
+        row_pending[k] <= (release_head && head_row == 1'(k)) ? after_written > 4'(ROW) : overflow_read_next_state[k] != overflow_read_end[k];
       end
     end
   end
