@@ -1,9 +1,10 @@
 # Floorplan, macro, pin and power grid settings
 
-# Core 3196.32 x 2131.92 um (6659 sites by 564 rows), 3:2. At placement p5 the cells took 2.449 mm2
-# beside 0.888 mm2 of SRAM; with 8% more for the tree and hold repair that is 52% of the core.
-export DIE_AREA = 0 0 3216.48 2154.60
-export CORE_AREA = 10.08 11.34 3206.40 2143.26
+# Core 3458.88 x 2305.80 um (7206 sites by 610 rows), 3:2. The RTL of run p7 places 3.02 mm2 of cells
+# beside 0.888 mm2 of SRAM, and routing added 7.7% to the cells in run r1, so the routed design would
+# take 52% of this core.
+export DIE_AREA = 0 0 3479.04 2328.48
+export CORE_AREA = 10.08 11.34 3468.96 2317.14
 
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
