@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5, and
-measurement of the built block added A1 and A2. Every case below held against the plan as it stood, and all
-but A2 led to a change. The last column names the testbench run (``+test=NAME``), model or flow run that
+measurement of the built block added A1 to A3. The vote groups and the staging window changed the architecture,
+so the changed plan was reviewed again in the same way, which added V1 to V5. Every case below held against
+the plan as it stood, and all but V2 led to a change. The last column names the testbench run (``+test=NAME``), model or flow run that
 covers it.
 
 .. list-table::
@@ -29,7 +30,8 @@ covers it.
        false stubs or hide real ones.
      - high
      - Every bank writes all 256 words empty after ``rst_core_n`` is released, with the hit ports not ready.
-     - ``reset_core`` run (a track into a bin used before the reset); gate simulation from random starts
+     - ``reset_core`` run (a track into a bin used before the reset); gate simulation from random starts; our
+       four-state simulation with the SRAMs unknown at start
    * - R3
      - A scrub slot forced once in nine cycles takes 658 crossings per sweep, over the 448 allowed, so a word
        tagged T reads as current at T + 512.
@@ -46,7 +48,7 @@ covers it.
      - With two staging slots the crossing after next finds both busy, its clusters are read back, and the loader
        falls to 4.35 cycles per crossing.
      - high
-     - Three staging slots per plane.
+     - Three staging slots per plane (eight smaller ones since case A3).
      - ``workload`` run, with the snooped and read cluster counts
    * - R6
      - One reset alone leaves the request and acknowledge toggles unequal, so the core replays a write or the
@@ -122,9 +124,53 @@ covers it.
        Deeper queues gave 4.37 (eight entries) and 4.49 (sixteen), where the three-slot front end and the
        lane credits limit instead.
      - high
-     - None yet. Two votes for one bin now share a read (3.34 to 3.47). One shared queue of eight entries
-       per bank and more lane credits are the next steps; the miss stands as an open item.
+     - Votes for one bin of one crossing join a group in the queue, the parity queues hold eight entries, and a
+       lane FIFO holds one item more than its credits and returns a credit early: 5.38 votes per cycle, for
+       about 17,000 more cells. Still short of 6 (case V2).
+     - ``workload`` run, FIGURE vote_rate; back-end unit bench
+   * - A3
+     - With three staging slots the front end alone (no doublet voting) needs 3.70 cycles per crossing on the
+       workload, against the 3.42 that six votes per cycle allow, and no number of full slots with whole beats
+       reaches 3.42 (four gave 3.59, eight 3.37).
+     - high
+     - Eight slots of four clusters per plane with an overflow row per crossing parity, two issue copies, and a
+       crossing that starts on lane 4 of the previous crossing's last beat: 3.36 cycles per crossing, for
+       about 6,700 more cells.
+     - ``workload`` run; front-end unit bench
+   * - V1
+     - Under the later four-plane rule, a group of a track's votes that keeps only its first two masks (0011
+       and 0101) reaches three planes and drops 1001, the vote that would complete four, so the track sends no
+       stub.
+     - high
+     - A vote joins a group only if it adds no plane to the group's two masks; otherwise it opens an entry.
+       Workload 5.47 to 5.38 votes per cycle.
+     - back-end unit bench and every run's scoreboard (base rule); the four-plane case belongs to the bench of
+       the rule change, which is not written yet
+   * - V2
+     - With the groups, the back end as built sustains 5.38 votes per cycle; a back end that takes every lane
+       head at once reaches 6.03 with the same front end. Lanes still wait for the N + 2 rule and for the two
+       grants a bank gives per cycle.
+     - high
+     - None yet. Combining votes for one bin within a beat ahead of the crossbar, or queues that take more
+       heads per cycle, are the candidates; the miss stands as an open item.
      - ``workload`` run, FIGURE vote_rate
+   * - V3
+     - The floorplan was sized before the staging window and the deeper queues, which add about 24,000 cells.
+     - medium
+     - Core sized again from the placement of the new RTL (3,458.88 x 2,305.80 um). Staging only the x and y
+       of a cluster (19 of its 31 bits) would save about 0.18 mm2 of cells and is not done.
+     - floorplan check at placement
+   * - V4
+     - The latency table left out the queue write, so the planned total was one cycle short.
+     - low
+     - Table corrected to 21 cycles; the latency run measures 17 to 22.
+     - ``latency`` run, FIGURE latency_cycles
+   * - V5
+     - A short crossing between a large one and the head can leave a single cycle for the read-back of
+       clusters 4 to 7, and the scheduler then waits.
+     - low
+     - Stated in the plan as a performance cost, which the measured cycles per crossing include.
+     - ``workload`` run
 
 Checked and found sound: macro area and core size, the bank stack height and channel tracks, pins on one long
 edge on Metal2 with Metal5 crossing the macros, two-deep forwarding, the 21-cycle latency, the insertion

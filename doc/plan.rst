@@ -192,10 +192,12 @@ about 2.9 cycles per crossing on the workload and the scheduler about 3.1, and a
 its slowest plane is done, so the window of staged crossings decides how well the bursts of the two sides
 even out. With three slots a builder was held for a slot in a fifth of its cycles, and the front end alone
 managed 3.70 cycles per crossing. Eight slots keep the builders going, but eight slots of eight clusters
-would double the staging flops. A plane has five or more clusters in about 4% of crossings (Poisson, mean
+would take 1.6 times the staging flops of the built window. A plane has five or more clusters in about 4% of crossings (Poisson, mean
 1.87), so a slot keeps clusters 0 to 3 only. Clusters 4 to 7 have room in one overflow row per crossing
 parity, which serves the head crossing and the one behind it. A cluster 4 to 7 written earlier is read back
-from the list when its crossing reaches the second place, which leaves a crossing's time for the reads. A
+from the list when its crossing reaches the second place. That usually leaves a crossing's time for the
+reads, but a short crossing in between can leave a single cycle, and the scheduler then waits two or three
+cycles for the reads, which the measured cycles per crossing include. A
 builder holds a write for a crossing eight or more places past the head while the scheduler is busy, so
 almost every other cluster is snooped.
 
@@ -208,9 +210,9 @@ input register, clustering, list write and capture        4
 scheduler and three beats of eight doublets               4
 lane (fetch and difference, two multiply stages, bin)     4
 lane FIFO, crossbar arbitration, outbound register        3
-queue, read, read register, update                        3
+queue write, read, read register, update                  4
 collector and output register                             2
-total (limit 24)                                          20
+total (limit 24)                                          21
 ========================================================= =======
 
 The built pipeline is longer in the builder (a close queue in front of the list write bus) and shorter in
