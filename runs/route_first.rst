@@ -110,9 +110,10 @@ routing that it starts was not run.
 Sign-off
 --------
 
-All groups ran on the final layout. The logic, timing, layout and deck groups were also run on their
-own so that the first results came sooner. Where the verdict below is FAIL only because an open-items
-row no longer matches a failure, the check itself passed.
+Every check ran on the final layout, in runs of a few groups each. A whole run was started beside
+them and was stopped by the kernel for lack of memory after its first ten checks, so no run holds all
+the figures. Where the verdict below reads "passes", the check itself passed and failed only because
+its open-items row no longer matches a failure.
 
 =============== ========= ====================================================================
 check           verdict   figure or cause
@@ -130,16 +131,19 @@ structure       open      11 unread inputs (``hit0_data[0]`` to ``hit3_data[0]``
                           and 6 more)
 crossings       open      7,597 crossings with no listed scheme, among them both resets
 frozen          N/A       nothing is frozen
+rebuilt         N/A       no view is listed
+levels          N/A       no hardened block
+faults          N/A       no fault is listed
 placement       passes    stale open-items row; utilisation 52.8%
 macros          passes    stale open-items row
 grid            passes    stale open-items row
 routing         passes    stale open-items row; 0 router violations
 antenna         open      16 nets, as above
-power           passes    205.9 mW (clock 87.7 mW), only with the workload named
+power           passes    205.9 mW (clock 87.7 mW), with the workload named
                           ``test=workload,seed=1``
-ir              passes    0.18% (2.1 mV) over the TopMetal1 pins
+ir              passes    0.18% (2.1 mV) over the TopMetal1 pins, same workload
 drc             running   the kit's deck with the extra rules
-lvs             running   Magic extraction of the whole GDS
+lvs             passes    stale open-items row; the SRAMs are the kit's black boxes
 corners         passes    stale open-items row
 parasitics      passes    stale open-items row
 slack           open      setup -1.621 ns func slow (4,930 endpoints), -8.698 ns shift slow;
@@ -150,13 +154,14 @@ electrical      open      17 slew and 5 capacitance misses at SRAM pins; 7 ``sca
 sdc             passes    stale open-items row
 constrained     passes    stale open-items row
 exceptions      passes    stale open-items row
-goals           open      only with the bench figures of the same run
-record          open      no ``runs/signoff.csv`` yet
+goals           open      vote rate 3.469 against 6; latency met
+record          open      no ``runs/signoff.csv`` yet, which needs a whole run
 =============== ========= ====================================================================
 
-The shift mode misses setup by 8.7 ns from ``rst_core_n`` into
-``u_ahb_slave.u_core_alive_sync.stage[0]``, a path that the functional mode bounds and the shift
-mode does not. The power check's ``[power]`` workload names ``test=workload``, which the bench runs
+The shift mode misses setup by 8.7 ns from ``rst_core_n`` into the hclk synchronizer
+``u_ahb_slave.u_core_alive_sync.stage[0]``. In that mode the port carries a 10 ns input delay on
+clk_core, and the 7.13 ns bound between the two clocks counts it, so no layout can meet the path.
+The power check's ``[power]`` workload names ``test=workload``, which the bench runs
 as ``test=workload,seed=1``, so the check could not start with the committed configuration.
 
 Changes for the next run
