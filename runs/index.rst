@@ -5,9 +5,11 @@ One row for each run that reached a stage, newest last. Slack is at the slow cor
 corner (hold) for ``clk_core`` with ideal clocks before the clock tree, so hold figures are indications
 only. Area is the standard-cell area without fill. The last column names the run record by its title
 (Second placement stands for *Placement after the throughput and timing changes*, Third placement for
-*Placement of the session's final RTL*). The WNS column is over all path groups; in p5 the worst
-``clk_core`` path is -1.467 ns and the worst path a scan output. Overflow and DRC figures need global and detailed
-routing, which no run has reached yet.
+*Placement of the session's final RTL*, Fourth placement for *Placement of the RTL with vote groups
+and the eight-slot window*). The WNS column is over all path groups; in p5 the worst
+``clk_core`` path is -1.467 ns and the worst path a scan output. Run r1 is routed: its slack is sign-off's,
+from extracted parasitics after the clock tree and repair, and its DRC column counts the router's own
+violations (the kit's deck is read by the sign-off drc check).
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -19,4 +21,6 @@ p3     detailed placement      -2.716       -7,195     -0.426       not run    n
 p4     detailed placement      -2.631       -2,373     -0.447       not run    not run    2,171,000    Second placement
 p5     detailed placement      -2.366       -3,583     -0.406       not run    not run    2,227,000    Third placement
 p6     detailed placement      -1.288       -3,172     -0.222       not run    not run    2,230,000    Third placement
+r1     GDS (from p6)           -1.621       -1,779     -0.268       0          0 (router)  2,707,489    First routed layout
+p7     detailed placement      -2.222       -700       -0.234       not run    not run    3,026,305    Fourth placement
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
