@@ -61,24 +61,37 @@ module tsb_lane_fifo (
   end
 
   // Credits. A popped item that was credited early needs no credit, any other one does. With the credit
-  // of this cycle unused, an item still owed a credit gets it early while fewer than SPARE are.
+  // of this cycle unused, an item still owed a credit gets it early while fewer than SPARE are. The pop
+  // arrives late from the arbiters, so both outcomes are formed beforehand and the pop picks one.
+  logic [HELD_BITS-1:0]  held;
   logic [EARLY_BITS-1:0] early;
-  logic                  pop_owed;
-  logic [EARLY_BITS-1:0] early_after_pop;
-  logic [HELD_BITS-1:0]  held_next;
-  logic                  credit_early;
+  logic [1:0]            credit_if;
+  logic [1:0][EARLY_BITS-1:0] early_if;
 
-  assign pop_owed = pop && (early == '0);
-  assign early_after_pop = early - EARLY_BITS'(pop && !pop_owed);
-  assign held_next = HELD_BITS'(head_valid) + HELD_BITS'(stored) + HELD_BITS'(push) - HELD_BITS'(pop);
-  assign credit_early = !pop_owed && (held_next > HELD_BITS'(early_after_pop)) && (early_after_pop < EARLY_BITS'(SPARE));
-  assign credit = pop_owed || credit_early;
+  assign held = HELD_BITS'(head_valid) + HELD_BITS'(stored) + HELD_BITS'(push);
+
+  for (genvar popped = 0; popped < 2; popped++) begin : g_credit
+    logic                  pop_owed;
+    logic [EARLY_BITS-1:0] early_after_pop;
+    logic [HELD_BITS-1:0]  held_next;
+    logic                  credit_early;
+
+    assign pop_owed = popped && (early == '0);
+    assign early_after_pop = early - EARLY_BITS'(popped && !pop_owed);
+    assign held_next = held - HELD_BITS'(popped);
+    assign credit_early = !pop_owed && (held_next > HELD_BITS'(early_after_pop))
+                          && (early_after_pop < EARLY_BITS'(SPARE));
+    assign credit_if[popped] = pop_owed || credit_early;
+    assign early_if[popped] = early_after_pop + EARLY_BITS'(credit_early);
+  end
+
+  assign credit = pop ? credit_if[1] : credit_if[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early <= '0;
     end else begin
-      early <= early_after_pop + EARLY_BITS'(credit_early);
+      early <= pop ? early_if[1] : early_if[0];
     end
   end
 
@@ -100,12 +113,15 @@ module tsb_lane_fifo (
     assign storage[entry] = entry_item;
   end
 
-  // head register
+  // Head register. What it loads depends only on the stored items and the input, and the pop from
+  // the arbiters only enables the load.
+  logic       waiting;
   lane_item_t next_head;
   logic       next_valid;
 
-  assign next_head = from_storage ? storage[read_ptr] : push_item;
-  assign next_valid = from_storage || from_input;
+  assign waiting = (stored != '0);
+  assign next_head = waiting ? storage[read_ptr] : push_item;
+  assign next_valid = waiting || push;
 
   // The request names the bank and the parity queue, so the arbiters need no decode of the head.
   logic [NUM_BANKS-1:0][1:0] next_request;

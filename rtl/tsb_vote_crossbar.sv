@@ -67,13 +67,6 @@ module tsb_vote_crossbar #(
   logic [BANKS-1:0][1:0]      room_one;
   logic [BANKS-1:0][1:0]      room_two;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_room
-    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      assign room_one[bank][parity] = (queue_free[bank][parity] != '0);
-      assign room_two[bank][parity] = (queue_free[bank][parity] >= FREE_BITS'(2));
-    end
-  end
-
   // marker placement
   logic marker_ready;
   logic marker_room;
@@ -98,13 +91,13 @@ module tsb_vote_crossbar #(
   logic [BANKS-1:0][LANES-1:0] first_grant;
   logic [BANKS-1:0][LANES-1:0] second_grant;
   logic [BANKS-1:0][LANES-1:0] priority_mask;
+  logic [BANKS-1:0][LANES-1:0] second_pick;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_arbiter
     logic [LANES-1:0] eligible_first;
     logic [LANES-1:0] eligible_second;
     logic [LANES-1:0] upper_first;
     logic [LANES-1:0] lower_second;
-    logic [LANES-1:0] second_pick;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_eligible
       assign eligible_first[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_one[bank]);
@@ -122,15 +115,15 @@ module tsb_vote_crossbar #(
         first_grant[bank] = lowest_one(eligible_first);
       end
       if (lower_second != '0) begin
-        second_pick = highest_one(lower_second);
+        second_pick[bank] = highest_one(lower_second);
       end else begin
-        second_pick = highest_one(eligible_second);
+        second_pick[bank] = highest_one(eligible_second);
       end
     end
 
     // One request seen by both picks is granted once. Both picks are one-hot, and a second pick exists
     // only where a first one does, so a mask does the job of a compare.
-    assign second_grant[bank] = second_pick & ~first_grant[bank];
+    assign second_grant[bank] = second_pick[bank] & ~first_grant[bank];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -146,7 +139,8 @@ module tsb_vote_crossbar #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign lane_granted[lane][bank] = first_grant[bank][lane] || second_grant[bank][lane];
+      // a second pick that is also the first grant is still this lane's grant
+      assign lane_granted[lane][bank] = first_grant[bank][lane] || second_pick[bank][lane];
     end
     assign lane_pop[lane] = lane_skip[lane] || (lane_granted[lane] != '0);
   end
@@ -213,22 +207,58 @@ module tsb_vote_crossbar #(
     marker_vote.tag <= marker_crossing;
   end
 
-  // queue credit counters
+  // Queue room. The room flags are registered from the count that the next cycle will see, so the
+  // arbiters start from flops. The sum of the count and the returned credits is formed from registers
+  // only, and each cycle's sends then just pick which threshold it has to pass.
   logic [BANKS-1:0][1:0][FREE_BITS-1:0] queue_sent;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_free
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      assign queue_sent[bank][parity] = FREE_BITS'(next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0]))
-                                      + FREE_BITS'(next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0]))
-                                      + FREE_BITS'(place_marker && (marker_crossing[0] == parity[0]));
+      localparam int AVAIL_BITS = $clog2(QUEUE_DEPTH + 3);
+
+      logic [AVAIL_BITS-1:0] avail;
+      logic [4:0]            avail_at_least;
+      logic [2:0]            sends;
+
+      assign avail = AVAIL_BITS'(queue_free[bank][parity]) + AVAIL_BITS'(queue_credit[bank][parity]);
+
+      for (genvar level = 0; level < 5; level++) begin : g_level
+        assign avail_at_least[level] = (avail >= AVAIL_BITS'(level + 1));
+      end
+
+      assign sends[0] = next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0]);
+      assign sends[1] = next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0]);
+      assign sends[2] = place_marker && (marker_crossing[0] == parity[0]);
+      assign queue_sent[bank][parity] = FREE_BITS'(sends[0]) + FREE_BITS'(sends[1]) + FREE_BITS'(sends[2]);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           queue_free[bank][parity] <= FREE_BITS'(QUEUE_DEPTH);
+          room_one[bank][parity] <= 1'b1;
+          room_two[bank][parity] <= (QUEUE_DEPTH >= 2);
         end else begin
-          queue_free[bank][parity] <= queue_free[bank][parity] + FREE_BITS'(queue_credit[bank][parity])
-                                    - queue_sent[bank][parity];
+          queue_free[bank][parity] <= FREE_BITS'(avail - AVAIL_BITS'(queue_sent[bank][parity]));
+          unique case (sends)
+            3'b000: begin
+              room_one[bank][parity] <= avail_at_least[0];
+              room_two[bank][parity] <= avail_at_least[1];
+            end
+            3'b001, 3'b010, 3'b100: begin
+              room_one[bank][parity] <= avail_at_least[1];
+              room_two[bank][parity] <= avail_at_least[2];
+            end
+            3'b011, 3'b101, 3'b110: begin
+              room_one[bank][parity] <= avail_at_least[2];
+              room_two[bank][parity] <= avail_at_least[3];
+            end
+            default: begin
+              room_one[bank][parity] <= avail_at_least[3];
+              room_two[bank][parity] <= avail_at_least[4];
+            end
+          endcase
           assert (queue_free[bank][parity] <= FREE_BITS'(QUEUE_DEPTH));
+          assert (room_one[bank][parity] == (queue_free[bank][parity] != '0));
+          assert (room_two[bank][parity] == (queue_free[bank][parity] >= FREE_BITS'(2)));
         end
       end
     end
