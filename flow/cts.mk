@@ -1,8 +1,9 @@
 # Clock tree settings
 
 # The kit's fanout limit of 8 holds on the tree too, so a leaf buffer takes at most 8 sinks.
-# Buffers stand 300 um apart because at 100 um the tree had 25 levels and 3.5 ns of insertion at
-# the slow corner, against 2.9 ns here. The cluster diameter is left to the tree builder.
+# Buffers stand 300 um apart because at 100 um the register tree was 21 to 22 buffers deep, with
+# 3.2 to 3.8 ns of insertion at the slow corner, against 2.4 to 2.9 ns here. The cluster diameter is
+# left to the tree builder.
 # CTS_ARGS replaces the flow's own flags, so they are all repeated here. Without a non-default
 # rule on the trunk, repair after the tree cannot stop at ODB-0445.
 export CTS_CLUSTER_SIZE = 8

@@ -14,8 +14,8 @@ report_tns -digits 3
 repair_timing_helper
 
 # Setup repair strings dozens of rebuffer cells in series on some paths and then fails on them.
-# One such chain of 33 cells cost about 4.2 ns, so every rebuffer cell between two others is removed,
-# and slew, fanout and hold are repaired once more.
+# One such chain of 33 cells cost about 4.2 ns, so every rebuffer cell between two others is
+# removed, and slew, fanout and hold are repaired once more.
 set chained {}
 foreach cell [get_cells -quiet rebuffer*] {
   set name [get_full_name $cell]
@@ -46,11 +46,11 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# tree and slack
-report_clock_skew -digits 3
-report_clock_latency -digits 3
+# Tree and slack, one corner at a time, since a report over both mixes their latencies.
 report_tns -digits 3
 foreach corner {slow fast} {
+  report_clock_skew -scenes $corner -digits 3
+  report_clock_latency -scenes $corner -digits 3
   puts "Worst slack by group at the $corner corner"
   report_checks -path_delay max -scenes $corner -format slack_only -digits 3
   report_checks -path_delay min -scenes $corner -format slack_only -digits 3
