@@ -79,6 +79,9 @@ passed crossing N, the crossbar writes marker N into the twelve queues of N's pa
 item of crossing N + 2 before then. A bank drains the queue of crossing N up to its marker, passes the marker
 into its stub FIFO, and only then turns to the other queue. The collector moves to crossing N + 1 once all
 twelve banks have passed marker N.
+Each bank grants up to two lane heads per cycle, from a registered flag per queue for one and for two free
+entries. The flags are formed a cycle ahead from the queue's count, its returned credits and that cycle's
+grants and marker, so the arbiters start from flops and the four-cycle credit loop keeps its length.
 
 Two protocol models in Murphi check this order and the bank pipeline below at the smallest size where requests
 collide (*Protocol models*, in the model notes). They settled these rules, which the RTL follows:

@@ -43,7 +43,13 @@ module tsb_lane_fifo (
   assign from_input = head_free && (stored == '0) && push;
   assign to_storage = push && !from_input;
 
-  // pointers
+  // Pointers. The fill count is formed for a held and for a free head, and the late head_free picks one.
+  logic [FILL_BITS-1:0] stored_if_held;
+  logic [FILL_BITS-1:0] stored_if_free;
+
+  assign stored_if_held = stored + FILL_BITS'(push);
+  assign stored_if_free = stored + FILL_BITS'(push && (stored != '0)) - FILL_BITS'(stored != '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -56,7 +62,7 @@ module tsb_lane_fifo (
       if (from_storage) begin
         read_ptr <= (read_ptr == PTR_BITS'(LAST_ENTRY)) ? '0 : read_ptr + 1'b1;
       end
-      stored <= stored + FILL_BITS'(to_storage) - FILL_BITS'(from_storage);
+      stored <= head_free ? stored_if_free : stored_if_held;
     end
   end
 

@@ -265,8 +265,13 @@ module tsb_vote_crossbar #(
   end
 
   // helpers
+  // Both picks look at every lower or higher lane at once, so no carry or found chain runs across the lanes.
   function automatic logic [LANES-1:0] lowest_one(input logic [LANES-1:0] bits);
-    return bits & (~bits + 1'b1);
+    logic [LANES-1:0] result;
+    for (int lane = 0; lane < LANES; lane++) begin
+      result[lane] = bits[lane] && ((bits & ((LANES'(1) << lane) - 1'b1)) == '0);
+    end
+    return result;
   endfunction
 
   function automatic logic [2:0] lane_index(input logic [LANES-1:0] onehot);
@@ -282,12 +287,8 @@ module tsb_vote_crossbar #(
 
   function automatic logic [LANES-1:0] highest_one(input logic [LANES-1:0] bits);
     logic [LANES-1:0] result;
-    logic             found;
-    result = '0;
-    found = 1'b0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      result[lane] = bits[lane] && !found;
-      found = found || bits[lane];
+    for (int lane = 0; lane < LANES; lane++) begin
+      result[lane] = bits[lane] && ((bits & ~((LANES'(2) << lane) - 1'b1)) == '0);
     end
     return result;
   endfunction
