@@ -64,7 +64,9 @@ doublet lanes                                       8         -0.18       -0.6
 other                                               70        -0.94       -14.1
 =================================================== ========= =========== ===========
 
-The total negative slack fell to a fifth of p6's, but the worst path is 0.9 ns worse. The next RTL
-work is the crossbar's room check (register the per-bank room as a count ready for the next cycle
-instead of summing grants and credits in front of the arbiter), then the issue copies' select.
+The total negative slack fell to a fifth of p6's, but the worst path is 0.9 ns worse. Commits 0a04755
+and d7df6ad then kept each queue's room in registered flags formed from the next cycle's count and
+replaced the arbiter's ripple chain, with the same cycles. On the synthesized netlist of our own timing
+script the worst crossbar path went from -1.46 to +1.35 ns; the placement of that RTL has not been run.
+The issue copies' select is next.
 This run was not routed; the routed figures of the session come from run r1 on the older RTL.
