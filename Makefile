@@ -16,6 +16,10 @@ help:
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make synth      synthesis with scan flops"
 	@echo "make place      floorplan, power grid and placement"
+	@echo "make cts        clock tree and timing repair"
+	@echo "make route      global and detailed routing with antenna repair"
+	@echo "make finish     fill, final report, GDS, netlist and DEF"
+	@echo "make own-checks our own checks of the targets that sign-off does not measure"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    every stage to GDS and the whole sign-off"
 
