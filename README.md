@@ -27,7 +27,7 @@ the eight-slot staging window, a new cluster builder), and that RTL has been pla
 | outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um, 49.1% at placement (p7); r1 routed on the smaller core at 52.77% | p7, r1 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5; our check finds no TopMetal2 shape in the GDS | r1 |
 | static IR drop | at most 2% per rail | 0.18% (2.1 mV), 206 mW on the workload | r1 |
-| DRC and LVS | clean | LVS passes; router violations 0; the kit's DRC deck is listed in the open items | r1 |
+| DRC and LVS | clean | LVS passes; router violations 0; seven of the eight DRC decks found no marker, and the eighth had not ended after 2 h 17 min | r1 |
 | size | about 32,000 cells planned, 64,000 ceiling | 140,287 logic cells in synthesis (buffers and ties left out) | p7 |
 | RTL coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | sign-off coverage check |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 and 18 of 20 caught | sign-off mutants check |
@@ -36,9 +36,10 @@ the eight-slot staging window, a new cluster builder), and that RTL has been pla
 
 The block is not signed off, and RTL freeze has not been declared. The whole RTL is written at full size
 (eight doublet lanes, the floor of the plan) and passes every run of the self-checking testbench. Run r1
-took the design of commit 32f9764 through clock tree, routing and GDS, and every sign-off check ran on it
-once: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners,
-parasitics, sdc, constrained and exceptions passed there. Since then the RTL has changed for throughput, so
+took the design of commit 32f9764 through clock tree, routing and GDS, and every sign-off check ran on it,
+in runs of a few groups each (a whole run was stopped by the kernel for lack of memory, so no single run
+holds every figure). Gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
+lvs, corners, parasitics, sdc, constrained and exceptions passed there; the DRC check did not finish. Since then the RTL has changed for throughput, so
 the routed database is older than the RTL.
 
 What is open, with the figures above (each stands in `signoff/pending`):
