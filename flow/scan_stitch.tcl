@@ -76,11 +76,22 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $stitched {
-  set input_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  if {$input_net eq "NULL"} {
-    set input_net [odb::dbNet_create $block "scan_in_$index"]
-    [$block findBTerm "scan_in\[$index\]"] connect $input_net
+  set input_port [$block findBTerm "scan_in\[$index\]"]
+  set port_net [$input_port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$index"]
+    $input_port connect $port_net
   }
+
+  # The ports were buffered before the chains existed, so the chain's input gets its own buffer
+  # beside the port.
+  set input_net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  [$input_buffer findITerm A] connect $port_net
+  [$input_buffer findITerm X] connect $input_net
+  set port_box [$input_port getBBox]
+  $input_buffer setLocation [$port_box xMin] [expr {max([$port_box yMin], [[$block getCoreArea] yMin])}]
+  $input_buffer setPlacementStatus PLACED
   set previous $input_net
   foreach inst $chain {
     [$inst findITerm SCD] connect $previous
