@@ -125,10 +125,11 @@ foreach chain $stitched {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm X] connect $output_net
-  foreach inst [list $gate $buffer] {
-    $inst setLocation {*}[[lindex $chain end] getLocation]
-    $inst setPlacementStatus PLACED
-  }
+  $gate setLocation {*}[[lindex $chain end] getLocation]
+  $gate setPlacementStatus PLACED
+  set port_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+  $buffer setLocation [$port_box xMin] [expr {max([$port_box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
 
   puts $report "chain $index: [llength $chain] registers, [clock_port_of [lindex $chain 0]], from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index
