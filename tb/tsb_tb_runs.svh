@@ -141,42 +141,53 @@ task automatic run_stall();
   print_totals();
 endtask
 
-// One bank busy for over 512 crossings; a bin left with two planes must not match 512 crossings later
+// One bank busy for over 512 crossings. Every bank gets two-plane words at two complementary addresses, so a
+// scrub address that misses any address bit leaves one of them to match again 512 crossings later.
 task automatic run_scrub();
   tsb_config settings;
   crossing_stimulus stimulus;
   crossing_result result;
   int avoid[$];
+  int stale_bins[$];
   int bank;
-  int stale_busy;
-  int stale_idle;
+  int address;
+  int row;
+  int index;
   localparam int FIRST = 3;
+  localparam int PER_CROSSING = 5;
+  localparam int LATER = 512;
 
   settings = new();
   tsb_traffic::workload_constants(settings, 16, 1);
   power_on_reset();
   bring_up(settings);
   bank = random.range(0, 11);
-  stale_busy = tsb_traffic::pick_track_bin(random, bank, avoid);
-  avoid.push_back(stale_busy);
-  stale_idle = tsb_traffic::pick_track_bin(random, (bank + 5) % 12, avoid);
-  avoid.push_back(stale_idle);
-  $display("busy bank %0d, stale bins %0d and %0d", bank, stale_busy, stale_idle);
 
-  for (int crossing = 0; crossing < FIRST + 520; crossing++) begin
+  // both addresses of each pair must hold a workload track
+  for (int stale_bank = 0; stale_bank < 12; stale_bank++) begin
+    do address = random.range(106, 149);
+    while (!tsb_traffic::bin_reachable(12 * address + stale_bank) || !tsb_traffic::bin_reachable(12 * (255 - address) + stale_bank));
+    stale_bins.push_back(12 * address + stale_bank);
+    stale_bins.push_back(12 * (255 - address) + stale_bank);
+  end
+  avoid = stale_bins;
+  $display("busy bank %0d, stale bins%s", bank, tsb_traffic::list_text(stale_bins));
+
+  // Busy tracks take rows 4 + 36 k; the stale tracks sit between them, beyond the y window.
+  for (int crossing = 0; crossing < FIRST + LATER + 8; crossing++) begin
     stimulus = tsb_traffic::bank_crossing(random, 5, bank, avoid, 0.0);
-    if (crossing == FIRST) begin
-      tsb_traffic::add_bin_track(stimulus, stale_busy, 22, 10, 4'b0011);
-      tsb_traffic::add_bin_track(stimulus, stale_idle, 58, 10, 4'b0011);
-    end
-    if (crossing == FIRST + 512) begin
-      tsb_traffic::add_bin_track(stimulus, stale_busy, 22, 10, 4'b0110);
-      tsb_traffic::add_bin_track(stimulus, stale_idle, 58, 10, 4'b0110);
+    for (int slot = 0; slot < PER_CROSSING; slot++) begin
+      row = 22 + 36 * slot;
+      index = (crossing - FIRST) * PER_CROSSING + slot;
+      if (crossing >= FIRST && index < stale_bins.size())
+        tsb_traffic::add_bin_track(stimulus, stale_bins[index], row, 10, 4'b0011);
+      index = (crossing - FIRST - LATER) * PER_CROSSING + slot;
+      if (crossing >= FIRST + LATER && index < stale_bins.size())
+        tsb_traffic::add_bin_track(stimulus, stale_bins[index], row, 10, 4'b0110);
     end
     stimulus.finish();
     result = send_crossing(stimulus);
-    if ((crossing == FIRST || crossing == FIRST + 512) && (result.allowed.exists(stale_busy) || result.allowed.exists(stale_idle)))
-      fail("bench: a stale-word bin fires in the model");
+    foreach (stale_bins[stale]) if (result.allowed.exists(stale_bins[stale])) fail("bench: a stale-word bin fires in the model");
   end
   wait_drained(100000);
   check_registers(1);

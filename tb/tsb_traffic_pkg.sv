@@ -171,6 +171,19 @@ package tsb_traffic_pkg;
       return 1;
     endfunction
 
+    static function automatic bit bin_reachable(int bin);
+      int column0;
+      int column_step;
+      return track_for_bin(bin / 64, bin % 64, column0, column_step);
+    endfunction
+
+    static function automatic string list_text(ref int values[$]);
+      string text;
+      text = "";
+      foreach (values[index]) text = {text, $sformatf(" %0d", values[index])};
+      return text;
+    endfunction
+
     // A random workload bin in one bank, or any bank when bank < 0, avoiding the listed bins
     static function automatic int pick_track_bin(random_source random, int bank, ref int avoid[$]);
         int sbin;
