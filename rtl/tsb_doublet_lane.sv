@@ -1,8 +1,8 @@
 // Doublet lane
 //
 // Four stages turn a (pair, a, b) command into a lane item: fetch of both cluster positions with their
-// differences and the pair's multipliers, y-window cut and the two products split into 6-bit halves of each constant, slope and
-// intercept sums, and the bin with its bank and address. A doublet that casts no vote leaves the lane only
+// differences and the pair's multipliers, y-window cut and the two products in halves of each constant, slope
+// and intercept sums, and the bin with its bank and address. A doublet that casts no vote leaves the lane only
 // when it carries the crossing's last flag; otherwise its credit goes straight back to the scheduler. The lane
 // counts the last flags it sends, which gives the crossing tag of its items.
 module tsb_doublet_lane
@@ -80,6 +80,10 @@ module tsb_doublet_lane
   logic         product_last;
   logic [2:0]   product_pair;
   logic [9:0]   product_x;
+  logic [16:0]  slope_low_term;
+  logic [16:0]  slope_high_term;
+  logic [16:0]  intercept_low_term;
+  logic [16:0]  intercept_high_term;
   logic signed [16:0] slope_low;
   logic signed [16:0] slope_high;
   logic signed [16:0] intercept_low;
@@ -88,6 +92,35 @@ module tsb_doublet_lane
   assign window_low = pair_config[difference_pair].ywin_lo;
   assign window_high = pair_config[difference_pair].ywin_hi;
   assign in_window = $signed(dy) >= $signed(window_low) && $signed(dy) <= $signed(window_high);
+
+  // each constant in two halves of three radix-4 digits, the high half counting bit 5 of the low one
+  tsb_partial_product u_slope_low (
+    .multiplicand(dx),
+    .multiplier  (difference_slope_k[5:0]),
+    .below       (1'b0),
+    .product     (slope_low_term)
+  );
+
+  tsb_partial_product u_slope_high (
+    .multiplicand(dx),
+    .multiplier  (difference_slope_k[11:6]),
+    .below       (difference_slope_k[5]),
+    .product     (slope_high_term)
+  );
+
+  tsb_partial_product u_intercept_low (
+    .multiplicand(dx),
+    .multiplier  (difference_intercept_k[5:0]),
+    .below       (1'b0),
+    .product     (intercept_low_term)
+  );
+
+  tsb_partial_product u_intercept_high (
+    .multiplicand(dx),
+    .multiplier  (difference_intercept_k[11:6]),
+    .below       (difference_intercept_k[5]),
+    .product     (intercept_high_term)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,10 +135,10 @@ module tsb_doublet_lane
     product_last <= difference_last;
     product_pair <= difference_pair;
     product_x <= difference_x;
-    slope_low <= 17'($signed(dx) * $signed({1'b0, difference_slope_k[5:0]}));
-    slope_high <= 17'($signed(dx) * $signed(difference_slope_k[11:6]));
-    intercept_low <= 17'($signed(dx) * $signed({1'b0, difference_intercept_k[5:0]}));
-    intercept_high <= 17'($signed(dx) * $signed(difference_intercept_k[11:6]));
+    slope_low <= slope_low_term;
+    slope_high <= slope_high_term;
+    intercept_low <= intercept_low_term;
+    intercept_high <= intercept_high_term;
   end
 
   // slope and intercept
