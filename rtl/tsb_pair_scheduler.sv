@@ -40,9 +40,9 @@ module tsb_pair_scheduler
     return (pair == 0) ? 2'd1 : (((pair == 1) || (pair == 3)) ? 2'd2 : 2'd3);
   endfunction
 
-  // position 8 * beat + lane at or past a position
-  function automatic logic reached(logic [8:0] position, logic [5:0] beat, logic [2:0] lane);
-    return (position[8:3] < beat) || (position[8:3] == beat && position[2:0] <= lane);
+  // a position, counted from the current beat, at or below a lane
+  function automatic logic reached(logic [9:0] rest, logic [2:0] lane);
+    return rest[9] || (rest[8:3] == 6'd0 && rest[2:0] <= lane);
   endfunction
 
   // product of two counts of at most eight, with a count of eight as a shift
@@ -205,11 +205,13 @@ module tsb_pair_scheduler
 
   // issue stage
   // A crossing occupies positions from its start (0 or 4) up to its finish, which is its length plus the start.
-  logic [6:1][8:0]  pair_end;
+  // The pair ends, the finish and the last round are kept as positions counted from the current beat, eight
+  // fewer at every beat, so each lane compares them with its own number only.
+  logic [6:1][9:0]  pair_rest;
   logic [3:1][3:0]  issue_count;
   logic             start_high;
-  logic [8:0]       finish;
-  logic [8:0]       last_round;
+  logic [9:0]       finish_rest;
+  logic [9:0]       last_rest;
   logic [5:0]       final_beat;
   logic             straddle_ok;
   logic [5:0]       beat;
@@ -239,46 +241,36 @@ module tsb_pair_scheduler
     end
   end
 
-  // beat copy per lane
-  // Each lane compares its own copy of the beat counter with the pair ends, so the counter does not
-  // drive some fifty comparators through a buffer tree. The keep attribute holds the copies apart.
-  logic [NUM_LANES-1:0][5:0] lane_beat;
-
-  for (genvar l = 0; l < NUM_LANES; l++) begin : g_beat
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lane_beat[l] <= '0;
-      end else if (load_any) begin
-        lane_beat[l] <= load_beat;
-      end else if (beat_fire && !issue_done) begin
-        lane_beat[l] <= lane_beat[l] + 6'd1;
-      end
-    end
-  end
-
-  // A crossing that starts on lane 4 has every position moved on by four.
+  // A crossing that starts on lane 4 has every position moved on by four, and its first beat is beat 1.
   always_ff @(posedge clk) begin
     if (load_next) begin
       for (int j = 1; j <= NUM_PAIRS; j++) begin
-        pair_end[j] <= next_end[j] + (straddle ? 9'd4 : 9'd0);
+        pair_rest[j] <= {1'b0, next_end[j]} - (straddle ? 10'd4 : 10'd0);
       end
-      finish <= next_length + (straddle ? 9'd4 : 9'd0);
-      last_round <= next_length - (straddle ? 9'd4 : 9'd8);
+      finish_rest <= {1'b0, next_length} - (straddle ? 10'd4 : 10'd0);
+      last_rest <= {1'b0, next_length} - (straddle ? 10'd12 : 10'd8);
       final_beat <= 6'((straddle ? next_length + 9'd3 : next_length - 9'd1) >> 3);
       straddle_ok <= straddle ? ends_high(next_length[2:0]) : ends_low(next_length[2:0]);
       start_high <= straddle;
       issue_count <= next_count;
     end else if (load_direct) begin
-      pair_end <= slot_end[candidate_slot];
-      finish <= slot_length[candidate_slot];
-      last_round <= slot_last_round[candidate_slot];
+      for (int j = 1; j <= NUM_PAIRS; j++) begin
+        pair_rest[j] <= {1'b0, slot_end[candidate_slot][j]};
+      end
+      finish_rest <= {1'b0, slot_length[candidate_slot]};
+      last_rest <= {1'b0, slot_last_round[candidate_slot]};
       final_beat <= slot_final_beat[candidate_slot];
       straddle_ok <= slot_ends_low[candidate_slot];
       start_high <= 1'b0;
       for (int p = 1; p < NUM_PLANES; p++) begin
         issue_count[p] <= candidate_count[p][candidate_slot];
       end
+    end else if (beat_fire && !issue_done) begin
+      for (int j = 1; j <= NUM_PAIRS; j++) begin
+        pair_rest[j] <= pair_rest[j] - 10'd8;
+      end
+      finish_rest <= finish_rest - 10'd8;
+      last_rest <= last_rest - 10'd8;
     end
   end
 
@@ -320,11 +312,11 @@ module tsb_pair_scheduler
       logic [5:0] stepped;
       logic       fresh;
       for (int j = 1; j <= NUM_PAIRS; j++) begin
-        passed[l][j] = reached(pair_end[j], lane_beat[l], 3'(l));
+        passed[l][j] = reached(pair_rest[j], 3'(l));
       end
       in_range[l] = !passed[l][6];
-      lane_needs[l] = !reached(finish, lane_beat[l], 3'(l));
-      lane_last[l] = lane_needs[l] && reached(last_round, lane_beat[l], 3'(l));
+      lane_needs[l] = !reached(finish_rest, 3'(l));
+      lane_last[l] = lane_needs[l] && reached(last_rest, 3'(l));
       pair_count = 3'd0;
       for (int j = 1; j < NUM_PAIRS; j++) begin
         pair_count = pair_count + {2'd0, passed[l][j]};
@@ -337,11 +329,11 @@ module tsb_pair_scheduler
       start_low = '0;
       radix = '0;
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        start_low |= {3{lane_in_pair[l][k]}} & ((k == 0) ? {start_high, 2'd0} : pair_end[k][2:0]);
+        start_low |= {3{lane_in_pair[l][k]}} & ((k == 0) ? {start_high, 2'd0} : pair_rest[k][2:0]);
         radix |= {4{lane_in_pair[l][k]}} & issue_count[upper_plane(k)];
       end
       lane_radix[l] = radix;
-      fresh = lane_beat[l] == 6'd0 || (start_high && l < 4 && lane_beat[l] == 6'd1) || !(|(lane_in_pair[l] & held_in_pair[l]));
+      fresh = beat_first || (start_high && l < 4 && beat == 6'd1) || !(|(lane_in_pair[l] & held_in_pair[l]));
       split = split_offset(3'(l) - start_low, radix);
       stepped = step_position(held_lower[l], held_upper[l], held_radix[l]);
       if (fresh) begin

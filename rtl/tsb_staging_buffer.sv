@@ -173,6 +173,7 @@ module tsb_staging_buffer
   logic [2:0]       read_offset;
   logic [2:0]       read_slot;
   logic [2:0]       read_index;
+  logic [2:0]       row_read_next;
   logic [4:0]       read_crossing;
   logic             read_tag_valid;
   logic             read_tag_overflow;
@@ -205,7 +206,8 @@ module tsb_staging_buffer
   // picks the new slot's flag at their last select.
   assign read_enable = overflow_pending || (|slot_pending);
   assign read_slot = head_slot + read_offset;
-  assign read_index = overflow_pending ? overflow_read_next[read_row][2:0] : slot_read_next[read_slot];
+  assign row_read_next = 3'(overflow_read_next[read_row]);
+  assign read_index = overflow_pending ? row_read_next : slot_read_next[read_slot];
   assign read_crossing = oldest_crossing[4:0] + (overflow_pending ? {4'd0, read_row != head_row} : {2'd0, read_offset});
   assign read_address = {read_crossing, read_index};
   assign port_busy = read_enable || return_valid;
