@@ -2,11 +2,10 @@
 //
 // Hit words pass an input register, with a skid register behind the port so that hit_ready comes from flops,
 // and meet a table of ten open groups. Each cycle the table closes the lowest group that the head pixel has left
-// behind and, when at most one had to close, places the pixel in the same cycle (join the lowest adjacent group,
-// else open the lowest free entry, else drop it). That decision reads only registered bits per group (open, in
-// the current column or the one before, and the row touches of the head, found as the head was loaded), and the
-// wide fields of the chosen entry are written a cycle later. Closed groups wait in a short queue whose head
-// applies the charge threshold and the eight-cluster limit and writes kept clusters to the plane's list.
+// behind and, when at most one had to close, places the pixel (join the lowest adjacent group, else open the
+// lowest free entry, else drop it) from row touches found as the head was loaded. The sums of the chosen entry
+// are written a cycle later, and a closed group is read out of the table in the cycle after it closes, into a
+// short queue whose head applies the charge threshold and the eight-cluster limit and writes to the list.
 module tsb_cluster_builder
   import tsb_pkg::*;
 (
@@ -41,15 +40,6 @@ module tsb_cluster_builder
     logic [8:0] column;
     logic [7:0] row;
   } pixel_t;
-
-  typedef struct packed {
-    logic [8:0] first_column;
-    logic [8:0] last_column;
-    logic [7:0] row_min;
-    logic [7:0] row_max;
-    logic [3:0] size;
-    logic [7:0] charge;
-  } group_summary_t;
 
   // input register and skid register
   pixel_t      head;
@@ -118,49 +108,52 @@ module tsb_cluster_builder
 
   // column step of the head
   // An open group lies in the current column (that of the last pixel taken) or in the one before, so the head
-  // only needs its step from the current column. The step is found as the head is loaded, against both columns
-  // that can be current after this edge, and the late pixel decision picks one.
+  // only needs its step from the current column, found as the head is loaded.
   logic [8:0] current_column;
-  logic [8:0] current_column_before;
+  logic [8:0] reference_column;
   logic       head_same;
   logic       head_next;
+  logic       next_same;
+  logic       next_next;
   logic       pixel_take;
+  logic       column_step;
   logic       head_far;
 
   assign head_far = !head_same && !head_next;
+  assign reference_column = head_pixel ? head.column : current_column;
+  assign next_same = next_head.column == reference_column;
+  assign next_next = next_head.column == reference_column + 9'd1;
+  assign column_step = pixel_take && !head_same;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_column <= '0;
-      current_column_before <= '0;
       head_same <= 1'b0;
       head_next <= 1'b0;
     end else begin
       if (pixel_take) begin
         current_column <= head.column;
-        current_column_before <= head.column - 9'd1;
       end
       if (head_load) begin
-        if (head_pixel) begin
-          head_same <= next_head.column == head.column;
-          head_next <= next_head.column == head.column + 9'd1;
-        end else begin
-          head_same <= next_head.column == current_column;
-          head_next <= next_head.column == current_column + 9'd1;
-        end
+        head_same <= next_same;
+        head_next <= next_next;
       end
     end
   end
 
   // group table
+  // A span is kept as the rows it reaches, one below its lowest and one above its highest row, held inside
+  // 0 to 255, so that a touch is a plain compare with the new row. The last span is the group's span in its
+  // last column. Of its span in the column before the current one only the top is kept, copied from the last
+  // span whenever a pixel moves the current column on. The bottom is not needed: a group in the current
+  // column reached its first pixel there from that span, and every later head of the column lies above it.
   logic [OPEN_GROUPS-1:0]       group_open;
   logic [OPEN_GROUPS-1:0]       group_current;
+  logic [OPEN_GROUPS-1:0]       group_before_valid;
+  logic [OPEN_GROUPS-1:0][7:0]  group_before_high;
+  logic [OPEN_GROUPS-1:0][7:0]  group_last_low;
+  logic [OPEN_GROUPS-1:0][7:0]  group_last_high;
   logic [OPEN_GROUPS-1:0][8:0]  group_first_column;
-  logic [OPEN_GROUPS-1:0][7:0]  group_reach_low;
-  logic [OPEN_GROUPS-1:0][7:0]  group_reach_high;
-  logic [OPEN_GROUPS-1:0]       group_has_previous;
-  logic [OPEN_GROUPS-1:0][7:0]  group_previous_reach_low;
-  logic [OPEN_GROUPS-1:0][7:0]  group_previous_reach_high;
   logic [OPEN_GROUPS-1:0][7:0]  group_row_min;
   logic [OPEN_GROUPS-1:0][7:0]  group_row_max;
   logic [OPEN_GROUPS-1:0][3:0]  group_size;
@@ -168,20 +161,18 @@ module tsb_cluster_builder
   logic                         flush_pending;
 
   // neighbourhood of the head pixel
-  logic [OPEN_GROUPS-1:0] same_column;
-  logic [OPEN_GROUPS-1:0] previous_column;
+  // Rows arrive in ascending order within a column, so of the groups in the current column only the one that
+  // took the last pixel can reach the head from its own column, and only when the head is the next row.
+  logic [OPEN_GROUPS-1:0] touch;
+  logic [OPEN_GROUPS-1:0] taker;
+  logic                   row_follows;
   logic [OPEN_GROUPS-1:0] adjacent;
-  logic [OPEN_GROUPS-1:0] touch_high;
-  logic [OPEN_GROUPS-1:0] touch_low;
-  logic [OPEN_GROUPS-1:0] touch_previous;
 
   always_comb begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
-      same_column[i] = head_same && group_current[i];
-      previous_column[i] = head_same ? !group_current[i] : head_next && group_current[i];
       adjacent[i] = group_open[i] && !flush_pending &&
-                    ((same_column[i] && (touch_high[i] || touch_previous[i])) ||
-                     (previous_column[i] && touch_low[i] && touch_high[i]));
+                    (head_same ? (group_before_valid[i] && touch[i]) || (taker[i] && row_follows)
+                               : head_next && group_current[i] && touch[i]);
     end
   end
 
@@ -227,6 +218,8 @@ module tsb_cluster_builder
   logic                         entry_free;
   logic [OPEN_GROUPS-1:0]       join_select;
   logic [OPEN_GROUPS-1:0]       open_select;
+  logic [OPEN_GROUPS-1:0]       take_select;
+  logic [OPEN_GROUPS-1:0]       low_write;
   logic                         pixel_joins;
   logic                         pixel_opens;
   logic                         pixel_lost;
@@ -243,14 +236,23 @@ module tsb_cluster_builder
   assign pixel_joins = pixel_take && (|adjacent);
   assign pixel_opens = pixel_take && !(|adjacent) && entry_free;
   assign pixel_lost = pixel_take && !(|adjacent) && !entry_free;
+  assign take_select = pixel_opens ? open_select : (pixel_joins ? join_select : '0);
+  assign low_write = take_select & (pixel_opens || !head_same ? '1 : ~group_current);
 
   // a trailer is taken once its own crossing is flushed; a filler word carries nothing
   assign head_consume = pixel_take || head_filler || (head_trailer && !flush_pending && step_done);
+
+  logic [7:0] head_reach_low;
+  logic [7:0] head_reach_high;
+
+  assign head_reach_low = (head.row == 8'd0) ? 8'd0 : head.row - 8'd1;
+  assign head_reach_high = (head.row == 8'hFF) ? 8'hFF : head.row + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_open <= '0;
       group_current <= '0;
+      taker <= '0;
       flush_pending <= 1'b0;
     end else begin
       if (close_fire) begin
@@ -259,14 +261,14 @@ module tsb_cluster_builder
       if (pixel_opens) begin
         group_open <= (group_open & ~(close_fire ? close_select : '0)) | open_select;
       end
-      if (pixel_take && !head_same) begin
+      if (column_step) begin
         group_current <= '0;
       end
-      if (pixel_opens) begin
-        group_current <= (head_same ? group_current : '0) | open_select;
+      if (pixel_opens || pixel_joins) begin
+        group_current <= (head_same ? group_current : '0) | take_select;
       end
-      if (pixel_joins) begin
-        group_current <= (head_same ? group_current : '0) | join_select;
+      if (pixel_take) begin
+        taker <= take_select;
       end
       if (end_fire) begin
         flush_pending <= 1'b0;
@@ -277,52 +279,98 @@ module tsb_cluster_builder
     end
   end
 
-  // pending field update
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      if (column_step) begin
+        group_before_high[i] <= group_last_high[i];
+        group_before_valid[i] <= group_current[i];
+      end
+      if (pixel_opens && open_select[i]) begin
+        group_before_valid[i] <= 1'b0;
+      end
+      if (low_write[i]) begin
+        group_last_low[i] <= head_reach_low;
+      end
+      if (take_select[i]) begin
+        group_last_high[i] <= head_reach_high;
+      end
+    end
+  end
+
+  // row touches of the next head
+  // The next head's row is compared as it is loaded, against the span that its column step will use, as the
+  // spans stand after this edge. Only the last span of the entry placed now has to be read through. A head
+  // pixel is always taken when the next head loads, so its own column step picks the span without waiting
+  // for the decision.
+  logic [7:0]             next_row;
+  logic [7:0]             taker_reach;
+  logic                   taken_high;
+  logic                   taken_low;
+  logic                   use_before;
+  logic [OPEN_GROUPS-1:0] span_low;
+  logic [OPEN_GROUPS-1:0] span_high;
+  logic [OPEN_GROUPS-1:0] before_high;
+  logic [OPEN_GROUPS-1:0] next_touch;
+
+  assign next_row = next_head.row;
+  assign taken_high = next_row <= head_reach_high;
+  assign taken_low = head_reach_low <= next_row;
+  assign use_before = next_same && !(head_pixel && !head_same);
+
+  always_comb begin
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      span_low[i] = group_last_low[i] <= next_row;
+      span_high[i] = next_row <= group_last_high[i];
+      before_high[i] = next_row <= group_before_high[i];
+      if (use_before) begin
+        next_touch[i] = span_low[i] && before_high[i];
+      end else if (!next_same && take_select[i]) begin
+        next_touch[i] = taken_high && (low_write[i] ? taken_low : span_low[i]);
+      end else begin
+        next_touch[i] = span_low[i] && span_high[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_take) begin
+      taker_reach <= head_reach_high;
+    end
+    if (head_load) begin
+      touch <= next_touch;
+      row_follows <= next_row <= (head_pixel ? head_reach_high : taker_reach);
+    end
+  end
+
+  // sums of the entry placed a cycle ago
   logic [OPEN_GROUPS-1:0] update_entry;
   logic                   update_open;
-  logic                   update_advance;
   logic [8:0]             update_column;
   logic [7:0]             update_row;
-  logic [7:0]             update_reach_low;
-  logic [7:0]             update_reach_high;
   logic [3:0]             update_charge;
-  logic                   pixel_advances;
-  logic [7:0]             head_reach_low;
-  logic [7:0]             head_reach_high;
-
-  // A span is kept as the rows it reaches, one below its lowest and one above its highest row, held inside
-  // 0 to 255, so that a touch is a plain compare with the new row.
-  assign head_reach_low = (head.row == 8'd0) ? 8'd0 : head.row - 8'd1;
-  assign head_reach_high = (head.row == 8'hFF) ? 8'hFF : head.row + 8'd1;
-  assign pixel_advances = pixel_joins && !(|(join_select & same_column));
+  logic [7:0]             entry_row_min;
+  logic [7:0]             entry_row_max;
+  logic [3:0]             entry_size;
+  logic [7:0]             entry_charge;
+  logic [7:0]             new_row_min;
+  logic [7:0]             new_row_max;
+  logic [3:0]             new_size;
+  logic [7:0]             new_charge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_entry <= '0;
     end else begin
-      update_entry <= pixel_opens ? open_select : (pixel_joins ? join_select : '0);
+      update_entry <= take_select;
     end
   end
 
   always_ff @(posedge clk) begin
     update_open <= pixel_opens;
-    update_advance <= pixel_advances;
     update_column <= head.column;
     update_row <= head.row;
-    update_reach_low <= head_reach_low;
-    update_reach_high <= head_reach_high;
     update_charge <= head.charge;
   end
-
-  // new fields of the pending entry
-  logic [7:0] entry_row_min;
-  logic [7:0] entry_row_max;
-  logic [3:0] entry_size;
-  logic [7:0] entry_charge;
-  logic [7:0] new_row_min;
-  logic [7:0] new_row_max;
-  logic [3:0] new_size;
-  logic [7:0] new_charge;
 
   always_comb begin
     entry_row_min = '0;
@@ -330,12 +378,10 @@ module tsb_cluster_builder
     entry_size = '0;
     entry_charge = '0;
     for (int i = 0; i < OPEN_GROUPS; i++) begin
-      if (update_entry[i]) begin
-        entry_row_min = group_row_min[i];
-        entry_row_max = group_row_max[i];
-        entry_size = group_size[i];
-        entry_charge = group_charge[i];
-      end
+      entry_row_min |= update_entry[i] ? group_row_min[i] : '0;
+      entry_row_max |= update_entry[i] ? group_row_max[i] : '0;
+      entry_size |= update_entry[i] ? group_size[i] : '0;
+      entry_charge |= update_entry[i] ? group_charge[i] : '0;
     end
     if (update_open) begin
       new_row_min = update_row;
@@ -350,91 +396,16 @@ module tsb_cluster_builder
     end
   end
 
-  // table entries
   always_ff @(posedge clk) begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
       if (update_entry[i]) begin
         if (update_open) begin
           group_first_column[i] <= update_column;
-          group_has_previous[i] <= 1'b0;
         end
-        if (update_advance) begin
-          group_previous_reach_low[i] <= group_reach_low[i];
-          group_previous_reach_high[i] <= group_reach_high[i];
-          group_has_previous[i] <= 1'b1;
-        end
-        if (update_open || update_advance) begin
-          group_reach_low[i] <= update_reach_low;
-        end
-        group_reach_high[i] <= update_reach_high;
         group_row_min[i] <= new_row_min;
         group_row_max[i] <= new_row_max;
         group_size[i] <= new_size;
         group_charge[i] <= new_charge;
-      end
-    end
-  end
-
-  // row touches of the next head
-  // The next head's row is compared as it is loaded, against each group's spans as they will stand after this
-  // edge. The pending update and the pixel placed now give the spans of their own entries.
-  logic [7:0]             next_row;
-  logic                   taken_high;
-  logic                   taken_low;
-  logic                   update_high;
-  logic                   update_low;
-  logic [OPEN_GROUPS-1:0] field_high;
-  logic [OPEN_GROUPS-1:0] field_low;
-  logic [OPEN_GROUPS-1:0] field_previous;
-  logic [OPEN_GROUPS-1:0] stay_high;
-  logic [OPEN_GROUPS-1:0] stay_low;
-  logic [OPEN_GROUPS-1:0] stay_previous;
-
-  assign next_row = next_head.row;
-  assign taken_high = next_row <= head_reach_high;
-  assign taken_low = head_reach_low <= next_row;
-  assign update_high = next_row <= update_reach_high;
-  assign update_low = update_reach_low <= next_row;
-
-  always_comb begin
-    for (int i = 0; i < OPEN_GROUPS; i++) begin
-      field_high[i] = next_row <= group_reach_high[i];
-      field_low[i] = group_reach_low[i] <= next_row;
-      field_previous[i] = group_has_previous[i] && group_previous_reach_low[i] <= next_row &&
-                          next_row <= group_previous_reach_high[i];
-      if (update_entry[i]) begin
-        stay_high[i] = update_high;
-        stay_low[i] = (update_open || update_advance) ? update_low : field_low[i];
-        stay_previous[i] = update_open ? 1'b0 : (update_advance ? field_low[i] && field_high[i] : field_previous[i]);
-      end else begin
-        stay_high[i] = field_high[i];
-        stay_low[i] = field_low[i];
-        stay_previous[i] = field_previous[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < OPEN_GROUPS; i++) begin
-      if (head_load) begin
-        if (pixel_opens && open_select[i]) begin
-          touch_high[i] <= taken_high;
-          touch_low[i] <= taken_low;
-          touch_previous[i] <= 1'b0;
-        end else if (pixel_joins && join_select[i]) begin
-          touch_high[i] <= taken_high;
-          if (same_column[i]) begin
-            touch_low[i] <= stay_low[i];
-            touch_previous[i] <= stay_previous[i];
-          end else begin
-            touch_low[i] <= taken_low;
-            touch_previous[i] <= stay_low[i] && stay_high[i];
-          end
-        end else begin
-          touch_high[i] <= stay_high[i];
-          touch_low[i] <= stay_low[i];
-          touch_previous[i] <= stay_previous[i];
-        end
       end
     end
   end
@@ -455,57 +426,78 @@ module tsb_cluster_builder
     return wide[8] ? 8'hFF : wide[7:0];
   endfunction
 
+  // read-out of the closed group
+  // The group is read a cycle after it closes, when its last sums have landed. An entry that a pixel opens in
+  // the closing cycle gets its sums only at the end of the read-out cycle, so the read sees the closed group.
+  logic [OPEN_GROUPS-1:0] closed_entry;
+  logic                   closed_valid;
+  logic                   closed_end;
+  logic [8:0]             closed_last_column;
+  logic [8:0]             closed_first_column;
+  logic [7:0]             closed_row_min;
+  logic [7:0]             closed_row_max;
+  cluster_t               closed_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_valid <= 1'b0;
+    end else begin
+      closed_valid <= close_fire || end_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closed_entry <= close_fire ? close_select : '0;
+    closed_end <= end_fire;
+    closed_last_column <= (|(close_select & group_current)) ? current_column : current_column - 9'd1;
+  end
+
+  always_comb begin
+    closed_first_column = '0;
+    closed_row_min = '0;
+    closed_row_max = '0;
+    closed_group = '0;
+    for (int i = 0; i < OPEN_GROUPS; i++) begin
+      closed_first_column |= closed_entry[i] ? group_first_column[i] : '0;
+      closed_row_min |= closed_entry[i] ? group_row_min[i] : '0;
+      closed_row_max |= closed_entry[i] ? group_row_max[i] : '0;
+      closed_group.size |= closed_entry[i] ? group_size[i] : '0;
+      closed_group.charge |= closed_entry[i] ? group_charge[i] : '0;
+    end
+    closed_group.x = {1'b0, closed_first_column} + {1'b0, closed_last_column};
+    closed_group.y = {1'b0, closed_row_min} + {1'b0, closed_row_max};
+  end
+
   // close queue
-  // The table closes into the queue only while an entry is free, which keeps the head's write decision out
-  // of the table's step.
-  localparam int CLOSE_DEPTH = 4;
+  // The group in read-out goes straight to the list write bus when the queue is empty. The table closes only
+  // while the queue has room for that group and the one it closes.
+  localparam int CLOSE_DEPTH = 2;
   localparam int POINTER_BITS = (CLOSE_DEPTH > 1) ? $clog2(CLOSE_DEPTH) : 1;
 
+  cluster_t [CLOSE_DEPTH-1:0]          queue_group;
+  logic [CLOSE_DEPTH-1:0]              queue_has_group;
+  logic [CLOSE_DEPTH-1:0]              queue_end;
+  logic [CLOSE_DEPTH-1:0]              queue_valid;
+  logic [POINTER_BITS-1:0]             queue_write;
+  logic [POINTER_BITS-1:0]             queue_read;
+  logic [POINTER_BITS:0]               queue_used;
   cluster_t                            close_group;
-  group_summary_t                      close_summary;
   logic                                close_valid;
   logic                                close_has_group;
   logic                                close_end;
-  group_summary_t                      selected_group;
-  logic                                selected_current;
-  logic                                keep_move;
+  logic                                queue_head;
   logic                                queue_push;
-  logic [CLOSE_DEPTH-1:0]              queue_valid;
-  logic [CLOSE_DEPTH-1:0]              queue_has_group;
-  logic [CLOSE_DEPTH-1:0]              queue_end;
-  group_summary_t [CLOSE_DEPTH-1:0]    queue_group;
-  logic [POINTER_BITS-1:0]             queue_write;
-  logic [POINTER_BITS-1:0]             queue_read;
+  logic                                queue_pop;
+  logic                                keep_move;
 
-  // a group updated in this cycle is read with its pending values
   always_comb begin
-    logic [8:0] first_column;
-    first_column = '0;
-    selected_group = '0;
-    selected_current = 1'b0;
-    for (int i = 0; i < OPEN_GROUPS; i++) begin
-      if (close_select[i]) begin
-        first_column = group_first_column[i];
-        selected_group.row_min = group_row_min[i];
-        selected_group.row_max = group_row_max[i];
-        selected_group.size = group_size[i];
-        selected_group.charge = group_charge[i];
-        selected_current = group_current[i];
-      end
+    queue_used = '0;
+    for (int e = 0; e < CLOSE_DEPTH; e++) begin
+      queue_used += (POINTER_BITS + 1)'(queue_valid[e]);
     end
-    selected_group.first_column = first_column;
-    if (|(close_select & update_entry)) begin
-      selected_group.first_column = update_open ? update_column : first_column;
-      selected_group.row_min = new_row_min;
-      selected_group.row_max = new_row_max;
-      selected_group.size = new_size;
-      selected_group.charge = new_charge;
-    end
-    selected_group.last_column = selected_current ? current_column : current_column_before;
   end
 
-  assign close_ready = !(&queue_valid);
-  assign queue_push = close_fire || end_fire;
+  assign close_ready = queue_used + (POINTER_BITS + 1)'(closed_valid) < (POINTER_BITS + 1)'(CLOSE_DEPTH);
 
   function automatic logic [POINTER_BITS-1:0] pointer_step(logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(CLOSE_DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
@@ -521,35 +513,30 @@ module tsb_cluster_builder
         queue_valid[queue_write] <= 1'b1;
         queue_write <= pointer_step(queue_write);
       end
-      if (keep_move) begin
+      if (queue_pop) begin
         queue_valid[queue_read] <= 1'b0;
         queue_read <= pointer_step(queue_read);
       end
     end
   end
 
-  // The free entry at the write pointer takes the selected group in every cycle, and only its valid bit waits
-  // for the push, which keeps the late close decision off the queue's data registers.
   always_ff @(posedge clk) begin
     for (int e = 0; e < CLOSE_DEPTH; e++) begin
-      if (close_ready && queue_write == POINTER_BITS'(e)) begin
-        queue_group[e] <= selected_group;
-        queue_has_group[e] <= close_fire;
-        queue_end[e] <= end_fire;
+      if (queue_push && queue_write == POINTER_BITS'(e)) begin
+        queue_group[e] <= closed_group;
+        queue_has_group[e] <= |closed_entry;
+        queue_end[e] <= closed_end;
       end
     end
   end
 
-  // The queue keeps the raw column and row bounds and the head forms the centre sums, which keeps the
-  // adders out of the closing path.
-  assign close_valid = queue_valid[queue_read];
-  assign close_summary = queue_group[queue_read];
-  assign close_group.x = {1'b0, close_summary.first_column} + {1'b0, close_summary.last_column};
-  assign close_group.y = {1'b0, close_summary.row_min} + {1'b0, close_summary.row_max};
-  assign close_group.size = close_summary.size;
-  assign close_group.charge = close_summary.charge;
-  assign close_has_group = queue_has_group[queue_read];
-  assign close_end = queue_end[queue_read];
+  assign queue_head = queue_valid[queue_read];
+  assign queue_push = closed_valid && (queue_head || !keep_move);
+  assign queue_pop = queue_head && keep_move;
+  assign close_valid = queue_head || closed_valid;
+  assign close_group = queue_head ? queue_group[queue_read] : closed_group;
+  assign close_has_group = queue_head ? queue_has_group[queue_read] : |closed_entry;
+  assign close_end = queue_head ? queue_end[queue_read] : closed_end;
 
   // keep decision on the queue head, which drives the list write bus
   logic [3:0]  kept_count;
