@@ -161,18 +161,17 @@ module tsb_cluster_builder
   logic                         flush_pending;
 
   // neighbourhood of the head pixel
-  // Rows arrive in ascending order within a column, so of the groups in the current column only the one that
-  // took the last pixel can reach the head from its own column, and only when the head is the next row.
-  logic [OPEN_GROUPS-1:0] touch;
-  logic [OPEN_GROUPS-1:0] taker;
-  logic                   row_follows;
+  // The head touches a group's last span, or its span in the column before when the head is in the group's
+  // own column. The last span of a group in the head's own column only reaches one row above its top.
+  logic [OPEN_GROUPS-1:0] touch_last;
+  logic [OPEN_GROUPS-1:0] touch_before;
   logic [OPEN_GROUPS-1:0] adjacent;
 
   always_comb begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
       adjacent[i] = group_open[i] && !flush_pending &&
-                    (head_same ? (group_before_valid[i] && touch[i]) || (taker[i] && row_follows)
-                               : head_next && group_current[i] && touch[i]);
+                    (head_same ? touch_last[i] || (group_before_valid[i] && touch_before[i])
+                               : head_next && group_current[i] && touch_last[i]);
     end
   end
 
@@ -252,7 +251,6 @@ module tsb_cluster_builder
     if (!rst_n) begin
       group_open <= '0;
       group_current <= '0;
-      taker <= '0;
       flush_pending <= 1'b0;
     end else begin
       if (close_fire) begin
@@ -266,9 +264,6 @@ module tsb_cluster_builder
       end
       if (pixel_opens || pixel_joins) begin
         group_current <= (head_same ? group_current : '0) | take_select;
-      end
-      if (pixel_take) begin
-        taker <= take_select;
       end
       if (end_fire) begin
         flush_pending <= 1'b0;
@@ -298,47 +293,42 @@ module tsb_cluster_builder
   end
 
   // row touches of the next head
-  // The next head's row is compared as it is loaded, against the span that its column step will use, as the
-  // spans stand after this edge. Only the last span of the entry placed now has to be read through. A head
-  // pixel is always taken when the next head loads, so its own column step picks the span without waiting
-  // for the decision.
+  // The next head's row is compared as it is loaded, against the spans as they stand after this edge. Only
+  // the last span of the entry placed now has to be read through. A head pixel is always taken when the next
+  // head loads, so its own column step picks the span before without waiting for the decision.
   logic [7:0]             next_row;
-  logic [7:0]             taker_reach;
   logic                   taken_high;
   logic                   taken_low;
-  logic                   use_before;
+  logic                   step_load;
   logic [OPEN_GROUPS-1:0] span_low;
   logic [OPEN_GROUPS-1:0] span_high;
   logic [OPEN_GROUPS-1:0] before_high;
-  logic [OPEN_GROUPS-1:0] next_touch;
+  logic [OPEN_GROUPS-1:0] next_last;
+  logic [OPEN_GROUPS-1:0] next_before;
 
   assign next_row = next_head.row;
   assign taken_high = next_row <= head_reach_high;
   assign taken_low = head_reach_low <= next_row;
-  assign use_before = next_same && !(head_pixel && !head_same);
+  assign step_load = head_pixel && !head_same;
 
   always_comb begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
       span_low[i] = group_last_low[i] <= next_row;
       span_high[i] = next_row <= group_last_high[i];
       before_high[i] = next_row <= group_before_high[i];
-      if (use_before) begin
-        next_touch[i] = span_low[i] && before_high[i];
-      end else if (!next_same && take_select[i]) begin
-        next_touch[i] = taken_high && (low_write[i] ? taken_low : span_low[i]);
+      next_before[i] = span_low[i] && (step_load ? span_high[i] : before_high[i]);
+      if (take_select[i]) begin
+        next_last[i] = taken_high && (low_write[i] ? taken_low : span_low[i]);
       end else begin
-        next_touch[i] = span_low[i] && span_high[i];
+        next_last[i] = span_low[i] && span_high[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pixel_take) begin
-      taker_reach <= head_reach_high;
-    end
     if (head_load) begin
-      touch <= next_touch;
-      row_follows <= next_row <= (head_pixel ? head_reach_high : taker_reach);
+      touch_last <= next_last;
+      touch_before <= next_before;
     end
   end
 
