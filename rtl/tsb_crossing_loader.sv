@@ -3,8 +3,8 @@
 // Each plane has a staging buffer of eight crossing slots. Lanes 0 to 3 fetch from the low issue copy and lanes
 // 4 to 7 from the high one, and each copy takes the head slot and overflow row of every plane at the edge that
 // launches its lanes' first item of a crossing, so the previous crossing's last items are fetched before it
-// changes. A crossing that starts on lane 4 reaches the low copy one edge later, from the high copy, since the
-// head may have moved on by then.
+// changes. A crossing that starts on lane 4 reaches the low copy one edge later, when the head has already moved
+// on, so the staging buffer shows the slot that has just left the ring for that one cycle.
 module tsb_crossing_loader
   import tsb_pkg::*;
 (
@@ -73,6 +73,7 @@ module tsb_crossing_loader
       .oldest_crossing    (oldest_crossing),
       .head_slot          (head_slot),
       .release_head       (release_head),
+      .straddle_start     (straddle_start),
       .candidate_complete (plane_complete[p]),
       .candidate_count    (candidate_count[p]),
       .ahead_count        (ahead_count[p]),
@@ -104,7 +105,7 @@ module tsb_crossing_loader
     end
 
     always_ff @(posedge low_clock) begin
-      low_position <= low_follow ? high_position : head_position[p];
+      low_position <= head_position[p];
     end
 
     assign fetch_position[0][p] = low_position;

@@ -126,6 +126,7 @@ module tsb_front
   tsb_pair_scheduler u_scheduler (
     .clk              (clk),
     .rst_n            (rst_n),
+    .clock_gate_test  (clock_gate_test),
     .crossing_complete(crossing_complete),
     .candidate_count  (candidate_count),
     .ahead_count      (ahead_count),

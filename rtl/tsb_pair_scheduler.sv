@@ -10,6 +10,7 @@ module tsb_pair_scheduler
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             clock_gate_test,
 
   input  logic [1:0]                       crossing_complete,
   input  logic [NUM_PLANES-1:0][1:0][3:0]  candidate_count,
@@ -193,13 +194,20 @@ module tsb_pair_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_load) begin
-      next_end <= slot_end[candidate_slot];
-      next_length <= slot_length[candidate_slot];
-      for (int p = 1; p < NUM_PLANES; p++) begin
-        next_count[p] <= candidate_count[p][candidate_slot];
-      end
+  logic next_clock;
+
+  tsb_clock_gate u_next_gate (
+    .clk        (clk),
+    .enable     (next_load),
+    .test_enable(clock_gate_test),
+    .gated_clk  (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_end <= slot_end[candidate_slot];
+    next_length <= slot_length[candidate_slot];
+    for (int p = 1; p < NUM_PLANES; p++) begin
+      next_count[p] <= candidate_count[p][candidate_slot];
     end
   end
 
@@ -414,13 +422,22 @@ module tsb_pair_scheduler
 
   assign beat_fire = issue_valid && (&credit_ok);
 
-  always_ff @(posedge clk) begin
-    if (beat_fire) begin
-      held_in_pair <= item_in_pair;
-      held_radix <= item_radix;
-      held_lower <= next_lower;
-      held_upper <= next_upper;
-    end
+  // The registers that change only with a beat share one clock gate, so the late beat decision drives a
+  // single enable instead of some two hundred multiplexers.
+  logic beat_clock;
+
+  tsb_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (beat_fire),
+    .test_enable(clock_gate_test),
+    .gated_clk  (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    held_in_pair <= item_in_pair;
+    held_radix <= item_radix;
+    held_lower <= next_lower;
+    held_upper <= next_upper;
   end
 
   // credits
@@ -447,14 +464,12 @@ module tsb_pair_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_fire) begin
-      command_vote <= item_vote;
-      command_last <= item_last;
-      command_pair <= item_pair;
-      command_lower <= next_lower;
-      command_upper <= next_upper;
-    end
+  always_ff @(posedge beat_clock) begin
+    command_vote <= item_vote;
+    command_last <= item_last;
+    command_pair <= item_pair;
+    command_lower <= next_lower;
+    command_upper <= next_upper;
   end
 
 endmodule

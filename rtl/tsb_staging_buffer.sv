@@ -30,6 +30,7 @@ module tsb_staging_buffer
   input  logic [5:0]            oldest_crossing,
   input  logic [2:0]            head_slot,
   input  logic                  release_head,
+  input  logic                  straddle_start,
 
   output logic [1:0]            candidate_complete,
   output logic [1:0][3:0]       candidate_count,
@@ -64,11 +65,23 @@ module tsb_staging_buffer
     end
   end
 
-  // cluster count of every list slot, kept in flops
-  always_ff @(posedge clk) begin
-    if (bus_end) begin
-      list_count[write_crossing[4:0]] <= bus_final_count;
+  // cluster count of every list slot, kept in flops, one clock gate per slot
+  for (genvar c = 0; c < LIST_SLOTS; c++) begin : g_count
+    logic       count_clock;
+    logic [3:0] count;
+
+    tsb_clock_gate u_count_gate (
+      .clk        (clk),
+      .enable     (bus_end && write_crossing[4:0] == 5'(c)),
+      .test_enable(clock_gate_test),
+      .gated_clk  (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      count <= bus_final_count;
     end
+
+    assign list_count[c] = count;
   end
 
   // crossings from the head to the one on the write bus
@@ -386,7 +399,26 @@ module tsb_staging_buffer
     end
   end
 
-  assign head_position = {overflow_position[head_row], slot_position[head_slot]};
+  // Positions shown to the issue copies: the head, except in the cycle after a crossing starts on lane 4, when
+  // the low copy still takes that crossing from the slot and row that it has just left. Nothing overwrites
+  // them before the edge that ends that cycle.
+  logic [2:0] view_slot;
+  logic       view_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      view_slot <= '0;
+      view_row <= 1'b0;
+    end else if (release_head && !straddle_start) begin
+      view_slot <= head_slot + 3'd1;
+      view_row <= !head_row;
+    end else begin
+      view_slot <= head_slot;
+      view_row <= head_row;
+    end
+  end
+
+  assign head_position = {overflow_position[view_row], slot_position[view_slot]};
 
   // status of the head and the slot behind it
   logic [1:0][2:0] candidate_slot;
