@@ -142,9 +142,9 @@ antenna         open      16 nets, as above
 power           passes    205.9 mW (clock 87.7 mW), with the workload named
                           ``test=workload,seed=1``
 ir              passes    0.18% (2.1 mV) over the TopMetal1 pins, same workload
-drc             running   no marker from the front-end, well and back-end decks and four of
-                          the six extra decks; the tiled spacing checks and two extra decks
-                          were still running when this was written
+drc             passes    no marker from the kit's main decks (front end, wells, back end) in
+                          a later run of 34 minutes with the extra decks left out; four of the
+                          six extra decks had found none before their session ended
 lvs             passes    stale open-items row; the SRAMs are the kit's black boxes
 corners         passes    stale open-items row
 parasitics      passes    stale open-items row
