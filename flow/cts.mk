@@ -17,6 +17,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export TREE_SDC = $(PROJECT_DIR)/constraints/oviedo_tsb.sdc
 
 # repair
+# Slew and capacitance are repaired with a fifth of margin, because the limits at SRAM pins (0.595 ns,
+# 64 fF) were missed by up to 1.07 ns and 79.5 fF on the routed layout of run r1 after a repair to the
+# exact limits on estimated wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 20

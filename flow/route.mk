@@ -3,7 +3,9 @@
 # The layer adjustments are in the floorplan's FASTROUTE_TCL, which the global router reads again.
 # Overflow stops the stage, since global_route runs without -allow_congestion.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
+# Repair after global routing is our own hook, with a bound on setup repair.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 
 # The pictures of the global-route and final stages come from OpenROAD's GUI, which aborts
 # without a display.

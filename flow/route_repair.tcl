@@ -1,0 +1,21 @@
+# Slew, capacitance and timing repair on global-route parasitics
+
+# The flow's own repair here has no bound, and on this design it ran for most of an hour at the tree
+# stage without moving the worst slack, so setup repair stops after 300 iterations. Hold is repaired
+# last so that the delay cells see the final setup picture.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+source $::env(PROJECT_DIR)/flow/route_report.tcl
