@@ -1,4 +1,5 @@
-# Sign-off: the flow to GDS, the signoff command and our own checks of the targets it does not measure
+# Sign-off: the flow to GDS, the signoff command, our own checks of the targets it does not measure, and
+# the hand-off views
 
 SIGNOFF_CONFIG ?= signoff/oviedo_tsb.toml
 CHECKS_DIR := build/checks
@@ -31,6 +32,7 @@ signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

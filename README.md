@@ -97,11 +97,12 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: what CI runs (sign-off groups lock, design, bench and mutants; the flow through placement; the early constraint check on the placed database; the floorplan and scan check) |
+| `bash .ci/run` | the test command: what CI runs (sign-off groups lock, design, bench, coverage and mutants; the flow through placement; the early constraint check on the placed database; the floorplan and scan check) |
 | `make sim` | every testbench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
-| `make signoff` | every stage to GDS, the whole sign-off and our own checks |
+| `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views |
+| `make handoff` | the views for chip assembly from the routed database: GDS, LEF abstract, pin order, Liberty at each corner, netlist, SPEF and each mode's SDC, in `build/handoff` |
 | `make own-checks-test` | each of our own checks on its bad input, where it must fail |
 
 Build results go to `build/`, which can be a link to a cache folder.
