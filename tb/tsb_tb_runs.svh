@@ -779,6 +779,65 @@ task automatic run_groups();
   print_totals();
 endtask
 
+// Lane products at exact bin edges. In each group, random constants of pair 5 put one doublet exactly on a
+// slope edge and an intercept edge of the probe bin, from inside or from outside, so a product that is off by
+// one unit in that direction moves the vote out. Pair 3 adds two other planes to the bin, so the bin fires
+// exactly when the probe vote lands there. Filler clusters on plane 0, outside every y window, move the probe
+// doublet over all eight lane positions.
+task automatic probe_lane_products(int groups);
+  tsb_config settings;
+  crossing_stimulus stimulus;
+  crossing_result result;
+  localparam int SLOPE_BIN = 20;
+  localparam int INTERCEPT_BIN = 30;
+  localparam int WINDOW = 12;
+  int x0;
+  int dx;
+  int y0;
+  int slope_k;
+  int icpt_k;
+  int slope_edge;
+  int icpt_edge;
+  logic [11:0] base;
+
+  settings = new();
+  for (int pair = 0; pair < PAIRS; pair++)
+    settings.set_pair(pair, 0, 1024 * SLOPE_BIN + 512, 0, 8192 * INTERCEPT_BIN + 4096, -WINDOW, WINDOW);
+  program_registers(settings);
+
+  for (int group = 0; group < groups; group++) begin
+    x0 = random.range(0, 638);
+    dx = random.range(-x0, 638 - x0);
+    slope_k = sign_extend(random.next(), 12);
+    icpt_k = sign_extend(random.next(), 12);
+    slope_edge = group % 2 == 0 ? 0 : 1023;
+    icpt_edge = group / 2 % 2 == 0 ? 0 : 8191;
+    settings.set_pair(3, 0, 1024 * SLOPE_BIN + 512, 0, 8192 * INTERCEPT_BIN + 4096 - 1024 * x0, -WINDOW, WINDOW);
+    settings.set_pair(5, slope_k, 1024 * SLOPE_BIN + slope_edge - dx * slope_k, icpt_k,
+                      8192 * INTERCEPT_BIN + icpt_edge - 1024 * x0 - dx * icpt_k, -WINDOW, WINDOW);
+    write_register(ADDR_PAIR + 3 * PAIR_STRIDE + OFFSET_ICPT_OFFSET, settings.icpt_offset_register[3]);
+    base = ADDR_PAIR + 5 * PAIR_STRIDE;
+    write_register(base + OFFSET_SLOPE_K, settings.slope_k_register[5]);
+    write_register(base + OFFSET_SLOPE_OFFSET, settings.slope_offset_register[5]);
+    write_register(base + OFFSET_ICPT_K, settings.icpt_k_register[5]);
+    write_register(base + OFFSET_ICPT_OFFSET, settings.icpt_offset_register[5]);
+
+    for (int fillers = 0; fillers < 8; fillers++) begin
+      stimulus = new();
+      y0 = 2 * random.range(5, 150);
+      stimulus.add_cluster(1, x0, y0 - 10, 15);
+      stimulus.add_cluster(2, x0, y0, 15);
+      stimulus.add_cluster(3, x0 + dx, y0 + 10, 15);
+      for (int filler = 0; filler < fillers; filler++) stimulus.add_pixel(0, random.range(0, 319), y0 / 2 + 20 + 2 * filler, 9);
+      stimulus.finish();
+      result = send_crossing(stimulus);
+      if (result.fired() != 1 || !result.allowed.exists(SLOPE_BIN * 64 + INTERCEPT_BIN))
+        fail("bench: a lane product probe does not fire its bin in the model");
+    end
+    wait_drained(3000);
+  end
+endtask
+
 // Bin edges in every lane, and each plane in turn held 32 crossings ahead at many crossing counter phases
 task automatic run_edges();
   tsb_config settings;
@@ -806,6 +865,8 @@ task automatic run_edges();
     wait_drained(60000);
   end
   check_counters();
+  probe_lane_products(48);
+  program_registers(settings);
 
   // the crossing counters wrap several times with one plane ahead
   ahead_check = 1;
