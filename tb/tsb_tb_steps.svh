@@ -258,7 +258,10 @@ task automatic assert_core_reset();
     fail($sformatf("hit ready %b, stub_valid %b just after rst_core_n fell", hit_ready, stub_valid));
 endtask
 
+// The resets start high and fall just after time 0. A level that is low from the start gives no edge, so a
+// random start state would stay in the synchronizers until the first clock edge.
 task automatic power_on_reset();
+  #0.1;
   rst_core_n = 1'b0;
   hresetn = 1'b0;
   clear_expectations();
