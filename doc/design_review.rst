@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work by working con
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5, and
 measurement of the built block added A1 to A3. The vote groups and the staging window changed the architecture,
-so the changed plan was reviewed again in the same way, which added V1 to V5. Every case below held against
-the plan as it stood, and all but V2 led to a change. The last column names the testbench run (``+test=NAME``), model or flow run that
+so the changed plan was reviewed again in the same way, which added V1 to V5, and the size of the back end
+added V6. Every case below held against the plan as it stood, and all led to a change, though V2 is only
+partly fixed. The last column names the testbench run (``+test=NAME``), model or flow run that
 covers it.
 
 .. list-table::
@@ -151,8 +152,9 @@ covers it.
        head at once reaches 6.03 with the same front end. Lanes still wait for the N + 2 rule and for the two
        grants a bank gives per cycle.
      - high
-     - None yet. Combining votes for one bin within a beat ahead of the crossbar, or queues that take more
-       heads per cycle, are the candidates; the miss stands as an open item.
+     - Partly. The crossbar now sends the lane heads of one bin as one group (V6), which keeps 5.36 with far
+       fewer cells. A third pick per bank or deeper queues are what remain, and the miss of 6 stands as an
+       open item.
      - ``workload`` run, FIGURE vote_rate
    * - V3
      - The floorplan was sized before the staging window and the deeper queues, which add about 24,000 cells.
@@ -171,6 +173,18 @@ covers it.
      - low
      - Stated in the plan as a performance cost, which the measured cycles per crossing include.
      - ``workload`` run
+   * - V6
+     - Counted per module, the back end takes 47,800 of the block's 118,700 cells against the plan's 32,000
+       for the whole block, and 26,800 of them sit in the 24 queues of eight entries with their join logic.
+     - high
+     - The crossbar sends the lane heads of one bin as one group with its first mask, union, vote count and
+       an opposite-pair flag, and the queues become plain FIFOs that take the bank's two picks. The union
+       replaces the join rule of V1, so a group never hides the vote that completes four planes. The lane
+       FIFOs keep two tag bits. The back end takes 34,100 cells at 5.36 votes per cycle, and the latency run
+       gives 17 to 20 cycles.
+     - back-end unit bench (directed groups that fire on the first or second vote and a group whose count
+       decides a later stub, random runs checked against every vote order); every run's scoreboard;
+       ``workload`` and ``latency`` runs
 
 Checked and found sound: macro area and core size, the bank stack height and channel tracks, pins on one long
 edge on Metal2 with Metal5 crossing the macros, two-deep forwarding, the 21-cycle latency, the insertion

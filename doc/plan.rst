@@ -57,10 +57,9 @@ crossing loader     1      per plane eight staging slots of four clusters and tw
 pair scheduler      1      once a crossing is loaded on all planes, enumerates the cluster pairs of the six
                            plane pairs, eight per cycle, and may start the next crossing on lane 4
 doublet lane        8      y window, two 11x12 multiplications, offsets, bin, bank and address
-vote crossbar       1      eight lane FIFOs of nine items to twelve banks, round-robin per bank, registered
-                           credits, end-of-crossing markers
-vote queue          24     one queue of eight entries for even and one for odd crossings beside each bank;
-                           a vote for the bin of the newest entry joins it
+vote crossbar       1      eight lane FIFOs of nine items to twelve banks, two round-robin picks per bank,
+                           heads of one bin sent as one group, registered credits, end-of-crossing markers
+vote queue          24     one queue of eight groups for even and one for odd crossings beside each bank
 vote bank           12     read, update and write back one bin per cycle, scrubber, fire decision, stub FIFO
 bank memory         12     two-port 256x16 SRAM, port A reads, port B writes
 stub collector      1      drains the bank stub FIFOs crossing by crossing onto the stub port
@@ -79,9 +78,15 @@ passed crossing N, the crossbar writes marker N into the twelve queues of N's pa
 item of crossing N + 2 before then. A bank drains the queue of crossing N up to its marker, passes the marker
 into its stub FIFO, and only then turns to the other queue. The collector moves to crossing N + 1 once all
 twelve banks have passed marker N.
-Each bank grants up to two lane heads per cycle, from a registered flag per queue for one and for two free
-entries. The flags are formed a cycle ahead from the queue's count, its returned credits and that cycle's
-grants and marker, so the arbiters start from flops and the four-cycle credit loop keeps its length.
+Each bank picks up to two lane heads per cycle, the first by round robin upwards from its pointer and the
+second downwards from just below it, so the two picks need no chain. A picked head takes along every other
+head that votes for the same bin in the same crossing, and the group takes one queue entry. The crossbar
+compares the eight heads pairwise from their registers, so the grouping runs beside the arbiters and adds
+only an AND-OR to the lane pops. A second pick that falls into the first pick's group adds nothing. The
+picks use a registered flag per queue for one and for two free entries, formed a cycle ahead from the
+queue's count, its returned credit and that cycle's picks and marker, so the arbiters start from flops. The
+credit loop takes four cycles (outbound register, queue write, pop, credit register). A queue can take both
+picks of a cycle, and it swaps them once at its input so that each entry has a single source.
 
 Two protocol models in Murphi check this order and the bank pipeline below at the smallest size where requests
 collide (*Protocol models*, in the model notes). They settled these rules, which the RTL follows:
@@ -108,25 +113,41 @@ the scrubber's reads take the same path. We take it that such a collision corrup
 and that the write completes. The kit's documentation does not say so, and the forwarding never uses the
 corrupted data either way.
 
-A queue entry holds a group of votes for one bin of one crossing, which the bank applies on one read. A
-vote joins the newest entry of its queue when that entry is for the same bin and crossing, the bank is
-not taking it in the same cycle, and the vote adds no plane to the entry's first and second masks. A vote
-that would add one opens an entry of its own, because under the stricter fire rule of the later revision it
-may be the vote that completes four planes. Two votes that reach the queue together for one bin share a new
-entry. The entry keeps its first mask, the first mask that differs from it, and the number of votes up to
-and including that second mask. The bank applies the group in that order, every repeat of the first mask
-before the second mask and the rest after it. The vote order within a crossing is free, so this is one of
-the allowed orders, and a vote left out of a group is one that adds no plane, so some order puts it after
-the fire under either rule. Before a fire under the base rule the mask holds one pair, and every pair differs from every other pair
-in at least one plane, so the group fires on its first mask or on its second one. The votes after the
-second mask change neither the fire nor the stub, and the count of a word that has fired never shows
-again, so the entry does not keep them. For example, 0011, 0101 and 0011 for one bin join one entry
-(first mask 0011, second mask 0101, count 3). On an empty bin the group fires on 0101 with mask 0111 and
-count 3, which the order 0011, 0011, 0101 gives. On a bin that already holds 0110 it fires on the first
-0011 with mask 0111 and the old count plus one. A joined vote returns its queue credit at once, so a track
-takes one or two entries instead of six. The protocol models take each entry as one vote. The group's
-fire decision is checked by the back end's unit bench and by the testbench's scoreboard, which accepts
-exactly the stubs of some vote order.
+A queue entry holds a group of votes for one bin of one crossing, which the bank applies on one read. The
+crossbar forms the group from the lane heads of one cycle and sends, for every head, the group that it
+would lead:
+
+=============== ==================================================================================
+Field           Value
+=============== ==================================================================================
+first mask      the picked head's own mask
+union mask      OR of the masks of all members
+votes           number of members, saturating at 7
+opposite        a member holds the pair opposite to the first mask (0011 and 1100, for example)
+=============== ==================================================================================
+
+The bank applies the group as the first vote, then a second one, then the rest, which is one of the allowed
+orders because the vote order within a crossing is free. The word after the group has the old mask OR the
+union and the old count plus the votes. The second vote is the opposite pair when the group holds one.
+Otherwise it is a member that adds the lowest plane missing from the old mask OR the first mask. Such a
+member exists because every other pair shares exactly one plane with the first mask. The stub shows the word
+right after the vote that fires. Under the base rule a group that does not fire on its first vote holds a
+mask of at most two planes, and then any other mask fires, so the stub is either (old mask OR first mask,
+old count + 1) or (that mask OR the second vote's, old count + 2). For example, the heads 0011, 0101 and
+1001 for one empty bin, picked at the first of them, give first mask 0011, union 1111, three votes and no
+opposite pair. The stub is (0111, 2), which the order 0011, 0101, 1001 gives, and the word keeps (1111, 3).
+
+Because the union keeps every plane, a group never hides the vote that completes four planes, which the
+stricter rule of the later revision waits for. Under that rule the bank fires when the old mask OR the
+union first holds all four planes. If the first or the second vote completes them the stub count is the old
+count + 1 or + 2. Otherwise the first two votes hold three planes, any member with the fourth completes
+them, and the stub is (1111, old count + 3). The fire rule module gives the bank the number of group votes
+up to the firing one, so the later revision changes only that module.
+
+The protocol models take each entry as one vote. A group takes one entry and one credit where its votes
+would take several, and it leaves the order of crossings and markers as it is. The group's fire decision is
+checked by the back end's unit bench and by the testbench's scoreboard, which accepts exactly the stubs of
+some vote order.
 
 A bank word holds a 9-bit crossing tag, the plane mask and a saturating count. A word whose tag is not the
 vote's crossing reads as empty, so no bin needs clearing between crossings. The scrubber walks the 256
@@ -158,31 +179,40 @@ testbench measures the real figure.
 
 Bank queues. The banks are idle most of the time, so the queues are sized by the credit loop and by the
 bursts, not by the mean load. An entry that the bank frees reaches the crossbar's room count four cycles after
-the grant that filled it (outbound register, queue write, pop, credit register), so a queue that drains an
-entry every cycle needs four entries for the loop alone. A bank also keeps the next crossing's votes in its
-other queue until its marker passes, and a track puts six votes into one bin of one bank. A full queue holds
-its lane's head, the lane runs out of its eight credits, and the whole beat stalls. Groups cut a track to one
-or two entries. On the workload run, with the front end as built, the queue depth gives:
+the grant that filled it, so a queue that drains an entry every cycle needs four entries for the loop alone. A
+bank also keeps the next crossing's votes in its other queue until its marker passes, and a track puts six
+votes into one bin of one bank. A full queue holds its lane's head, the lane runs out of its eight credits,
+and the whole beat stalls. On the workload run, with the front end as built, the back end gives:
 
-=================================== ============ ==============================
-Queues                              vote_rate    back-end cells (unit synthesis)
-=================================== ============ ==============================
-four entries, no groups             3.47         23,400
-four entries, groups                3.88         30,000
-six entries, groups                 5.02         37,500
-eight entries, groups               5.35         42,500
-the same and a spare lane entry     5.47         41,200
-=================================== ============ ==============================
+============================================================ ========= =============
+Back end                                                     vote_rate back-end cells
+============================================================ ========= =============
+groups formed in the queues, two heads per bank, 8 entries   5.38      47,800
+lane-head groups, two picks per bank, 4 entries              4.11
+lane-head groups, two picks per bank, 6 entries              5.02
+lane-head groups, two picks per bank, 8 entries (built)      5.36      34,100
+the same without groups                                      4.53
+lane-head groups, one pick per queue, 6 entries              4.84
+lane-head groups, one pick per queue, 8 entries              5.05      about 30,100
+lane-head groups, one pick per queue, 12 entries             5.08
+============================================================ ========= =============
+
+With one pick per queue the queues are seldom full, but a head often loses the pick to another head of its
+queue, so the second pick is worth 0.3 votes per cycle for about 4,000 cells. Without groups a track's votes
+take six entries of one queue and the rate falls to 4.53. The cells are counted per module from a synthesis
+that keeps the hierarchy (typical library, buffers and ties left out), which gives 118,700 for the whole
+block before these changes.
 
 Lane credits. A lane's credit comes back eight cycles after the beat that used it when the crossbar takes its
 item at once, and beats go out in about nine cycles of ten, so eight credits leave almost no slack. Each lane
 FIFO therefore holds one item more than the lane's credits and returns a credit as soon as an item arrives
 while none of its items has been credited that way. The lane still never has more than eight items
-outstanding, and every credited item has its entry. The last row of the table is the built back end.
+outstanding, and every credited item has its entry. A second spare item gave 5.06 against 5.05 with one pick
+per queue, which is not worth its flops. The FIFO keeps only the two low bits of an item's crossing tag.
 
 With a back end that took every lane head at once the same front end reaches 6.03. What remains is lanes held
-at the crossbar, where a bank takes two heads per cycle and no lane may pass an item of crossing N + 2 before
-marker N. The cell counts come from a quick synthesis of the back end alone with the slow library.
+at the crossbar, where a bank takes two groups per cycle and no lane may pass an item of crossing N + 2 before
+marker N.
 
 List ports. Each list has one port and 3.5 accesses per crossing. A crossing needs 1.87 cluster writes and
 1.87 reads per plane, 3.74 in all, which does not fit. The loader therefore takes clusters off the write bus
@@ -219,7 +249,7 @@ total (limit 24)                                          21
 ========================================================= =======
 
 The built pipeline is longer in the builder (a close queue in front of the list write bus) and shorter in
-the lane and the collector. The testbench's latency run measures it: 17 to 22 cycles over its crossings.
+the lane and the collector. The testbench's latency run measures it: 17 to 20 cycles over its crossings.
 
 The issue copies. The lanes fetch positions from two issue copies, lanes 0 to 3 from the low copy and lanes 4
 to 7 from the high copy. The first beat of a crossing copies the head slot and its overflow row of all four

@@ -2,9 +2,10 @@
 module tsb_fire_rule (
   input  logic [3:0] old_mask,
   input  logic [3:0] first_mask,
+  input  logic [3:0] second_mask,
   input  logic [3:0] final_mask,
   output logic       fire,
-  output logic       first_fires
+  output logic [1:0] stub_votes
 );
 
   logic old_full;
@@ -15,9 +16,10 @@ module tsb_fire_rule (
   assign first_full = enough_planes(first_mask);
   assign final_full = enough_planes(final_mask);
 
-  // The mask only grows, so a group fires exactly when one of its votes does.
+  // The mask only grows, so a group fires exactly when one of its votes does. Under this rule a group that
+  // does not fire on its first vote fires on its second, the first other mask.
   assign fire = final_full && !old_full;
-  assign first_fires = first_full && !old_full;
+  assign stub_votes = first_full ? 2'd1 : 2'd2;
 
   // base rule, a jump from two planes to four fires too
   function automatic logic enough_planes(input logic [3:0] mask);

@@ -1,5 +1,6 @@
 // Lane FIFO of the vote crossbar: a head register with its queue request decoded, behind it clock-gated
-// entries. An item goes straight to the head when the head is free and nothing waits before it. The FIFO
+// entries. An item goes straight to the head when the head is free and nothing waits before it, and only the
+// two low bits of its crossing tag are kept. The FIFO
 // holds SPARE items more than the lane's credits, and it returns a credit as soon as an item arrives while
 // fewer than SPARE of the items it holds have been credited that way. The lane's credit loop then has
 // SPARE cycles of slack when the crossbar holds its head, and a credited item still has its entry.
@@ -11,7 +12,7 @@ module tsb_lane_fifo (
   input  tsb_pkg::lane_item_t                  push_item,
   input  logic                                 pop,
   output logic                                 head_valid,
-  output tsb_pkg::lane_item_t                  head,
+  output tsb_pkg::lane_head_t                  head,
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0]   head_request,
   output logic                                 credit
 );
@@ -29,7 +30,8 @@ module tsb_lane_fifo (
   logic [PTR_BITS-1:0]  write_ptr;
   logic [PTR_BITS-1:0]  read_ptr;
   logic [FILL_BITS-1:0] stored;
-  lane_item_t storage [ENTRIES];
+  lane_head_t storage [ENTRIES];
+  lane_head_t push_head;
   logic [ENTRIES-1:0] entry_clk;
 
   // routing of the incoming item
@@ -37,6 +39,9 @@ module tsb_lane_fifo (
   logic from_input;
   logic from_storage;
   logic to_storage;
+
+  assign push_head = {push_item.last, push_item.vote, push_item.bank, push_item.addr, push_item.mask,
+                       push_item.tag[1:0]};
 
   assign head_free = !head_valid || pop;
   assign from_storage = head_free && (stored != '0);
@@ -103,7 +108,7 @@ module tsb_lane_fifo (
 
   // storage
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    lane_item_t entry_item;
+    lane_head_t entry_item;
 
     tsb_clock_gate u_clock_gate (
       .clk        (clk),
@@ -113,7 +118,7 @@ module tsb_lane_fifo (
     );
 
     always_ff @(posedge entry_clk[entry]) begin
-      entry_item <= push_item;
+      entry_item <= push_head;
     end
 
     assign storage[entry] = entry_item;
@@ -122,11 +127,11 @@ module tsb_lane_fifo (
   // Head register. What it loads depends only on the stored items and the input, and the pop from
   // the arbiters only enables the load.
   logic       waiting;
-  lane_item_t next_head;
+  lane_head_t next_head;
   logic       next_valid;
 
   assign waiting = (stored != '0);
-  assign next_head = waiting ? storage[read_ptr] : push_item;
+  assign next_head = waiting ? storage[read_ptr] : push_head;
   assign next_valid = waiting || push;
 
   // The request names the bank and the parity queue, so the arbiters need no decode of the head.

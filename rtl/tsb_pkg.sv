@@ -42,13 +42,35 @@ package tsb_pkg;
     logic [TAG_BITS-1:0] tag;
   } lane_item_t;
 
+  // lane item as a lane FIFO keeps it, with the two tag bits that the crossbar needs
+  typedef struct packed {
+    logic       last;
+    logic       vote;
+    logic [3:0] bank;
+    logic [7:0] addr;
+    logic [3:0] mask;
+    logic [1:0] tag;
+  } lane_head_t;
+
+  // votes of the lane heads for one bin, as the crossbar sends them to a bank
+  typedef struct packed {
+    logic       parity;
+    logic [7:0] addr;
+    logic [3:0] first_mask;
+    logic [3:0] union_mask;
+    logic [2:0] votes;
+    logic       opposite;
+  } vote_group_t;
+
   // entry of a bank vote queue
   typedef struct packed {
-    logic                marker;
-    logic [7:0]          addr;
-    logic [3:0]          mask;
-    logic [TAG_BITS-1:0] tag;
-  } vote_t;
+    logic       marker;
+    logic [7:0] addr;
+    logic [3:0] first_mask;
+    logic [3:0] union_mask;
+    logic [2:0] votes;
+    logic       opposite;
+  } queue_entry_t;
 
   // bank memory word
   typedef struct packed {

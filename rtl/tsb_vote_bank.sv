@@ -1,7 +1,7 @@
 // Vote bank: one 256-word memory slice of the bins, its two parity queues and its stub FIFO.
 // A queue entry reads its bin on port A, the data is registered beside the macro, and in the third cycle the
 // word is forwarded from the two writes before, updated, checked by the fire rule and written on port B.
-// An entry holds a group of votes for one bin, applied as its first mask (repeated), then its second mask.
+// An entry holds a group of votes for one bin, applied as its first vote, then a second one, then the rest.
 // The scrubber reads one address in every cycle without a vote (markers included) and empties words 64 or
 // more crossings old. After reset every word is written empty once before the first vote is taken.
 module tsb_vote_bank #(
@@ -12,12 +12,12 @@ module tsb_vote_bank #(
   input  logic                 rst_n,
   input  logic                 clock_gate_test,
   // votes and markers from the crossbar
-  input  tsb_pkg::vote_t [tsb_pkg::NUM_LANES-1:0] lane_vote,
+  input  tsb_pkg::vote_group_t [tsb_pkg::NUM_LANES-1:0] lane_group,
   input  logic [1:0]           slot_valid,
   input  logic [1:0][2:0]      slot_lane,
   input  logic                 marker_valid,
-  input  tsb_pkg::vote_t       marker_vote,
-  output logic [1:0][1:0]      queue_credit,
+  input  logic                 marker_parity,
+  output logic [1:0]           queue_credit,
   // stub FIFO head to the collector
   output logic                 stub_valid,
   output logic                 stub_marker,
@@ -34,43 +34,33 @@ module tsb_vote_bank #(
   localparam int LAST_ADDR = BANK_WORDS - 1;
   localparam logic [TAG_BITS-1:0] SCRUB_AGE = TAG_BITS'(64);
 
-  // votes of our two crossbar slots
-  vote_t [1:0] slot_vote;
+  // groups of our two crossbar slots
+  vote_group_t [1:0] slot_group;
 
-  assign slot_vote[0] = lane_vote[slot_lane[0]];
-  assign slot_vote[1] = lane_vote[slot_lane[1]];
+  assign slot_group[0] = lane_group[slot_lane[0]];
+  assign slot_group[1] = lane_group[slot_lane[1]];
 
   // parity queues
-  logic [1:0]      queue_valid;
-  logic [1:0]      queue_marker;
-  logic [1:0][7:0] queue_addr;
-  logic [1:0]      queue_later;
-  logic [1:0][3:0] queue_first_mask;
-  logic [1:0][3:0] queue_second_mask;
-  logic [1:0][2:0] queue_count;
-  logic [1:0]      queue_pop;
+  logic [1:0]         queue_valid;
+  queue_entry_t [1:0] queue_head;
+  logic [1:0]         queue_pop;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_queue
     tsb_vote_queue #(
       .DEPTH (QUEUE_DEPTH),
       .PARITY(parity[0])
     ) u_queue (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .clock_gate_test (clock_gate_test),
-      .slot_valid      (slot_valid),
-      .slot_vote       (slot_vote),
-      .marker_valid    (marker_valid),
-      .marker_vote     (marker_vote),
-      .pop             (queue_pop[parity]),
-      .head_valid      (queue_valid[parity]),
-      .head_marker     (queue_marker[parity]),
-      .head_addr       (queue_addr[parity]),
-      .head_later      (queue_later[parity]),
-      .head_first_mask (queue_first_mask[parity]),
-      .head_second_mask(queue_second_mask[parity]),
-      .head_count      (queue_count[parity]),
-      .credit          (queue_credit[parity])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .clock_gate_test(clock_gate_test),
+      .slot_valid     (slot_valid),
+      .slot_group     (slot_group),
+      .marker_valid   (marker_valid),
+      .marker_parity  (marker_parity),
+      .pop            (queue_pop[parity]),
+      .head_valid     (queue_valid[parity]),
+      .head           (queue_head[parity]),
+      .credit         (queue_credit[parity])
     );
   end
 
@@ -85,8 +75,9 @@ module tsb_vote_bank #(
   logic       read_marker;
   logic [7:0] read_addr;
   logic [3:0] read_first_mask;
-  logic [3:0] read_second_mask;
-  logic [2:0] read_count;
+  logic [3:0] read_union_mask;
+  logic [2:0] read_votes;
+  logic       read_opposite;
   logic [TAG_BITS-1:0] read_tag;
 
   logic       update_vote;
@@ -94,16 +85,15 @@ module tsb_vote_bank #(
   logic       update_marker;
   logic [7:0] update_addr;
   logic [3:0] update_first_mask;
-  logic [3:0] update_second_mask;
-  logic [2:0] update_count;
+  logic [3:0] update_union_mask;
+  logic [2:0] update_votes;
+  logic       update_opposite;
   logic [TAG_BITS-1:0] update_tag;
 
   // issue (cycle 1)
-  logic       head_valid;
-  logic       head_marker;
-  logic [7:0] head_addr;
-  logic       head_later;
-  logic [1:0] pipeline_items;
+  logic         head_valid;
+  queue_entry_t head;
+  logic [1:0]   pipeline_items;
   logic       stub_room;
   logic       issue_vote;
   logic       issue_marker;
@@ -112,25 +102,23 @@ module tsb_vote_bank #(
   logic [7:0] memory_read_addr;
 
   // Words are tagged with our own crossing count, which equals the tag of every vote we take, so the
-  // queues keep only the tag bit that tells crossing N from N + 2.
+  // queues keep no tag.
   assign head_valid = queue_valid[crossing[0]];
-  assign head_marker = queue_marker[crossing[0]];
-  assign head_addr = queue_addr[crossing[0]];
-  assign head_later = queue_later[crossing[0]];
+  assign head = queue_head[crossing[0]];
 
   // R7: count every vote and marker still in flight, since each may push one entry
   assign pipeline_items = {1'b0, read_vote || read_marker} + {1'b0, update_vote || update_marker};
   assign stub_room = (3'(STUB_DEPTH) - stub_fill) > {1'b0, pipeline_items};
 
-  assign issue_vote = !clearing && head_valid && !head_marker && stub_room;
-  assign issue_marker = !clearing && head_valid && head_marker && stub_room;
+  assign issue_vote = !clearing && head_valid && !head.marker && stub_room;
+  assign issue_marker = !clearing && head_valid && head.marker && stub_room;
   assign issue_scrub = !clearing && !issue_vote;
 
   assign queue_pop[0] = (issue_vote || issue_marker) && !crossing[0];
   assign queue_pop[1] = (issue_vote || issue_marker) && crossing[0];
 
   assign memory_read = issue_vote || issue_scrub;
-  assign memory_read_addr = issue_vote ? head_addr : scrub_addr;
+  assign memory_read_addr = issue_vote ? head.addr : scrub_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,9 +158,10 @@ module tsb_vote_bank #(
 
   always_ff @(posedge clk) begin
     read_addr <= memory_read_addr;
-    read_first_mask <= queue_first_mask[crossing[0]];
-    read_second_mask <= queue_second_mask[crossing[0]];
-    read_count <= queue_count[crossing[0]];
+    read_first_mask <= head.first_mask;
+    read_union_mask <= head.union_mask;
+    read_votes <= head.votes;
+    read_opposite <= head.opposite;
     read_tag <= crossing;
   end
 
@@ -197,8 +186,9 @@ module tsb_vote_bank #(
   always_ff @(posedge clk) begin
     update_addr <= read_addr;
     update_first_mask <= read_first_mask;
-    update_second_mask <= read_second_mask;
-    update_count <= read_count;
+    update_union_mask <= read_union_mask;
+    update_votes <= read_votes;
+    update_opposite <= read_opposite;
     update_tag <= read_tag;
   end
 
@@ -221,15 +211,19 @@ module tsb_vote_bank #(
     end
   end
 
-  // group update, the first mask before the second
+  // Group update, the first vote, then a second, then the rest. The second vote is the opposite pair when
+  // the group holds it, since that one reaches four planes. Otherwise it is a member that adds the lowest
+  // plane the first mask lacks, and such a member exists because every other pair shares a plane with the
+  // first mask and so adds exactly one.
   logic [3:0] old_mask;
   logic [2:0] old_count;
   logic [3:0] first_mask;
-  logic [2:0] first_count;
+  logic [3:0] missing;
+  logic [3:0] second_mask;
   logic [3:0] group_count;
   bank_word_t new_word;
   logic       fire;
-  logic       first_fires;
+  logic [1:0] stub_votes;
 
   always_comb begin
     if (stored_word.tag == update_tag) begin
@@ -240,19 +234,25 @@ module tsb_vote_bank #(
       old_count = 3'd0;
     end
     first_mask = old_mask | update_first_mask;
-    first_count = (old_count == 3'd7) ? 3'd7 : old_count + 3'd1;
-    group_count = {1'b0, old_count} + {1'b0, update_count};
+    missing = update_union_mask & ~first_mask;
+    if (update_opposite) begin
+      second_mask = first_mask | ~update_first_mask;
+    end else begin
+      second_mask = first_mask | (missing & (~missing + 4'd1));
+    end
+    group_count = {1'b0, old_count} + {1'b0, update_votes};
     new_word.tag = update_tag;
-    new_word.mask = first_mask | update_second_mask;
+    new_word.mask = old_mask | update_union_mask;
     new_word.count = group_count[3] ? 3'd7 : group_count[2:0];
   end
 
   tsb_fire_rule u_fire_rule (
     .old_mask   (old_mask),
     .first_mask (first_mask),
+    .second_mask(second_mask),
     .final_mask (new_word.mask),
     .fire       (fire),
-    .first_fires(first_fires)
+    .stub_votes (stub_votes)
   );
 
   // scrub check
@@ -298,20 +298,28 @@ module tsb_vote_bank #(
     .write_data  (memory_write_word)
   );
 
-  // stub FIFO, stubs and markers in crossing order
+  // Stub FIFO, stubs and markers in crossing order. The stub shows the word after the vote of the group
+  // that fired it.
   logic [11:0] update_bin;
+  logic [3:0]  stub_sum;
+  logic [3:0]  fired_mask;
+  logic [2:0]  fired_count;
   logic [19:0] stub_push_data;
   logic [19:0] stub_head_data;
 
   assign update_bin = 12'(update_addr) * 12'd12 + 12'(BANK);
+  assign stub_sum = {1'b0, old_count} + {2'd0, stub_votes};
+  assign fired_count = stub_sum[3] ? 3'd7 : stub_sum[2:0];
 
   always_comb begin
-    if (first_fires) begin
-      stub_push_data = {update_marker, update_bin, first_mask, first_count};
-    end else begin
-      stub_push_data = {update_marker, update_bin, new_word.mask, new_word.count};
-    end
+    case (stub_votes)
+      2'd1: fired_mask = first_mask;
+      2'd2: fired_mask = second_mask;
+      default: fired_mask = new_word.mask;
+    endcase
   end
+
+  assign stub_push_data = {update_marker, update_bin, fired_mask, fired_count};
 
   tsb_fifo #(
     .WIDTH(20),
@@ -349,8 +357,6 @@ module tsb_vote_bank #(
       // a scrub sweep spans at most 256 crossings at any load
       assert (sweep_markers < 9'd256);
 
-      // every vote and marker belongs to the crossing we work on
-      assert (!((issue_vote || issue_marker) && (head_later != crossing[1])));
     end
   end
 

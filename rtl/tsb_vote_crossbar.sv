@@ -1,8 +1,9 @@
 // Vote crossbar from the eight lane FIFOs to the two parity queues of each of the twelve banks.
-// Every bank grants up to two lane heads per cycle: the first by round robin upwards from its pointer and
-// the second downwards from below it, so the two picks need no chain. Queue room is counted here from
-// registered credits. Marker N goes to all queues of its parity once every lane has passed the last item
-// of crossing N, and lanes that have already passed N+1 wait until then.
+// Every bank picks up to two lane heads per cycle: the first by round robin upwards from its pointer and
+// the second downwards from below it, so the two picks need no chain. A picked head takes along every other
+// head that votes for the same bin in the same crossing, and the bank gets the group as one queue entry.
+// Queue room is counted here from registered credits. Marker N goes to all queues of its parity once every
+// lane has passed the last item of crossing N, and lanes that have already passed N+1 wait until then.
 module tsb_vote_crossbar #(
   parameter int QUEUE_DEPTH = 4
 ) (
@@ -14,12 +15,12 @@ module tsb_vote_crossbar #(
   input  tsb_pkg::lane_item_t [tsb_pkg::NUM_LANES-1:0]  lane_item,
   output logic [tsb_pkg::NUM_LANES-1:0]                 lane_credit,
   // outbound registers to the bank queues
-  output tsb_pkg::vote_t [tsb_pkg::NUM_LANES-1:0]      lane_vote,
+  output tsb_pkg::vote_group_t [tsb_pkg::NUM_LANES-1:0] lane_group,
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0]            slot_valid,
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0][2:0]       slot_lane,
   output logic                                          marker_valid,
-  output tsb_pkg::vote_t                                marker_vote,
-  input  logic [tsb_pkg::NUM_BANKS-1:0][1:0][1:0]       queue_credit
+  output logic                                          marker_parity,
+  input  logic [tsb_pkg::NUM_BANKS-1:0][1:0]            queue_credit
 );
 
   import tsb_pkg::*;
@@ -30,7 +31,7 @@ module tsb_vote_crossbar #(
 
   // lane FIFOs
   logic [LANES-1:0]            head_valid;
-  lane_item_t [LANES-1:0]      head;
+  lane_head_t [LANES-1:0]      head;
   logic [LANES-1:0][BANKS-1:0][1:0] head_request;
   logic [LANES-1:0]            lane_pop;
   logic [LANES-1:0]            fifo_credit;
@@ -62,6 +63,60 @@ module tsb_vote_crossbar #(
     assign lane_skip[lane] = head_valid[lane] && head[lane].last && !head[lane].vote && !lane_blocked[lane];
   end
 
+  // Heads of one bin. Lanes that are not held at crossing N + 2 and vote for the same bank, address and
+  // parity are in one crossing, so one queue entry can take them all.
+  logic [LANES-1:0]            head_votes;
+  logic [LANES-1:0][LANES-1:0] same_bin;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_votes
+    assign head_votes[lane] = head_valid[lane] && head[lane].vote && !lane_blocked[lane];
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_row
+    for (genvar other = 0; other < LANES; other++) begin : g_column
+      if (other == lane) begin : g_self
+        assign same_bin[lane][other] = head_votes[lane];
+      end else if (other > lane) begin : g_pair
+        assign same_bin[lane][other] = head_votes[lane] && head_votes[other]
+                                     && (head[lane].bank == head[other].bank)
+                                     && (head[lane].addr == head[other].addr)
+                                     && (head[lane].tag[0] == head[other].tag[0]);
+      end else begin : g_mirror
+        assign same_bin[lane][other] = same_bin[other][lane];
+      end
+    end
+  end
+
+  // Group of each head as the bank would apply it, the head's own mask first. The union and the vote count
+  // cover the whole group, and a flag tells whether a member holds the opposite pair of the first mask.
+  vote_group_t [LANES-1:0] next_group;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_group
+    logic [LANES-1:0] opposite;
+    logic [3:0]       union_mask;
+    logic [3:0]       members;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_opposite
+      assign opposite[other] = same_bin[lane][other] && (head[other].mask == ~head[lane].mask);
+    end
+
+    always_comb begin
+      union_mask = 4'd0;
+      members = 4'd0;
+      for (int other = 0; other < LANES; other++) begin
+        union_mask = union_mask | (same_bin[lane][other] ? head[other].mask : 4'd0);
+        members = members + 4'(same_bin[lane][other]);
+      end
+    end
+
+    assign next_group[lane].parity = head[lane].tag[0];
+    assign next_group[lane].addr = head[lane].addr;
+    assign next_group[lane].first_mask = head[lane].mask;
+    assign next_group[lane].union_mask = union_mask;
+    assign next_group[lane].votes = members[3] ? 3'd7 : members[2:0];
+    assign next_group[lane].opposite = (opposite != '0);
+  end
+
   // queue room
   logic [BANKS-1:0][1:0][FREE_BITS-1:0] queue_free;
   logic [BANKS-1:0][1:0]      room_one;
@@ -89,6 +144,7 @@ module tsb_vote_crossbar #(
 
   // bank arbiters
   logic [BANKS-1:0][LANES-1:0] first_grant;
+  logic [BANKS-1:0][LANES-1:0] first_group;
   logic [BANKS-1:0][LANES-1:0] second_grant;
   logic [BANKS-1:0][LANES-1:0] priority_mask;
   logic [BANKS-1:0][LANES-1:0] second_pick;
@@ -121,9 +177,13 @@ module tsb_vote_crossbar #(
       end
     end
 
-    // One request seen by both picks is granted once. Both picks are one-hot, and a second pick exists
-    // only where a first one does, so a mask does the job of a compare.
-    assign second_grant[bank] = second_pick[bank] & ~first_grant[bank];
+    // A second pick in the first pick's group is already taken with it. Both picks are one-hot, and a
+    // second pick exists only where a first one does.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_first_group
+      assign first_group[bank][lane] = |(first_grant[bank] & same_bin[lane]);
+    end
+
+    assign second_grant[bank] = second_pick[bank] & ~first_group[bank];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -134,15 +194,20 @@ module tsb_vote_crossbar #(
     end
   end
 
-  // lane pops and credits
+  // Lane pops and credits. A lane pops when a pick of its bank falls on any head of its bin, which the
+  // same-bin rows give without waiting for the groups of the banks.
   logic [LANES-1:0][BANKS-1:0] lane_granted;
+  logic [LANES-1:0]            lane_picked;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      // a second pick that is also the first grant is still this lane's grant
       assign lane_granted[lane][bank] = first_grant[bank][lane] || second_pick[bank][lane];
     end
-    assign lane_pop[lane] = lane_skip[lane] || (lane_granted[lane] != '0);
+    assign lane_picked[lane] = (lane_granted[lane] != '0);
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pop_group
+    assign lane_pop[lane] = lane_skip[lane] || |(lane_picked & same_bin[lane]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,8 +230,9 @@ module tsb_vote_crossbar #(
     end
   end
 
-  // Outbound registers: every lane head is registered each cycle and each bank slot registers the
-  // index of its lane, so the lane data crosses to the banks once and the banks select from it.
+  // Outbound registers: the group of every lane head is registered each cycle and each bank slot
+  // registers the index of its picked lane, so the lane data crosses to the banks once and the banks
+  // select from it.
   logic [BANKS-1:0][1:0]      next_slot_valid;
   logic [BANKS-1:0][1:0][2:0] next_slot_lane;
   logic [BANKS-1:0][1:0]      next_slot_parity;
@@ -198,13 +264,8 @@ module tsb_vote_crossbar #(
 
   always_ff @(posedge clk) begin
     slot_lane <= next_slot_lane;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_vote[lane] <= {1'b0, head[lane].addr, head[lane].mask, head[lane].tag};
-    end
-    marker_vote.marker <= 1'b1;
-    marker_vote.addr <= 8'd0;
-    marker_vote.mask <= 4'd0;
-    marker_vote.tag <= marker_crossing;
+    lane_group <= next_group;
+    marker_parity <= marker_crossing[0];
   end
 
   // Queue room. The room flags are registered from the count that the next cycle will see, so the
@@ -214,7 +275,7 @@ module tsb_vote_crossbar #(
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_free
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      localparam int AVAIL_BITS = $clog2(QUEUE_DEPTH + 3);
+      localparam int AVAIL_BITS = $clog2(QUEUE_DEPTH + 2);
 
       logic [AVAIL_BITS-1:0] avail;
       logic [4:0]            avail_at_least;
@@ -300,7 +361,7 @@ module tsb_vote_crossbar #(
       for (int lane = 0; lane < LANES; lane++) begin
         // items arrive in crossing order, at most one crossing past the pending marker
         assert (!(head_valid[lane] && !lane_blocked[lane]
-                  && (head[lane].tag != marker_crossing + TAG_BITS'(lanes_ahead[lane]))));
+                  && (head[lane].tag != 2'(marker_crossing + TAG_BITS'(lanes_ahead[lane])))));
         assert (lanes_ahead[lane] != 2'd3);
       end
     end

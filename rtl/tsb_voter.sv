@@ -19,12 +19,12 @@ module tsb_voter (
   localparam int QUEUE_DEPTH = 8;
 
   // crossbar
-  vote_t [NUM_LANES-1:0]      lane_vote;
-  logic [BANKS-1:0][1:0]      slot_valid;
-  logic [BANKS-1:0][1:0][2:0] slot_lane;
-  logic                   marker_valid;
-  vote_t                  marker_vote;
-  logic [BANKS-1:0][1:0][1:0] queue_credit;
+  vote_group_t [NUM_LANES-1:0] lane_group;
+  logic [BANKS-1:0][1:0]       slot_valid;
+  logic [BANKS-1:0][1:0][2:0]  slot_lane;
+  logic                        marker_valid;
+  logic                        marker_parity;
+  logic [BANKS-1:0][1:0]       queue_credit;
 
   tsb_vote_crossbar #(
     .QUEUE_DEPTH(QUEUE_DEPTH)
@@ -35,11 +35,11 @@ module tsb_voter (
     .lane_valid     (lane_valid),
     .lane_item      (lane_item),
     .lane_credit    (lane_credit),
-    .lane_vote      (lane_vote),
+    .lane_group     (lane_group),
     .slot_valid     (slot_valid),
     .slot_lane      (slot_lane),
     .marker_valid   (marker_valid),
-    .marker_vote    (marker_vote),
+    .marker_parity  (marker_parity),
     .queue_credit   (queue_credit)
   );
 
@@ -60,11 +60,11 @@ module tsb_voter (
       .clk            (clk),
       .rst_n          (rst_n),
       .clock_gate_test(clock_gate_test),
-      .lane_vote      (lane_vote),
+      .lane_group     (lane_group),
       .slot_valid     (slot_valid[bank]),
       .slot_lane      (slot_lane[bank]),
       .marker_valid   (marker_valid),
-      .marker_vote    (marker_vote),
+      .marker_parity  (marker_parity),
       .queue_credit   (queue_credit[bank]),
       .stub_valid     (bank_stub_valid[bank]),
       .stub_marker    (bank_stub_marker[bank]),

@@ -299,6 +299,7 @@ module tb_voter;
   int cover_sweep_max = 0;
   int cover_two_votes = 0;
   int cover_group = 0;
+  int cover_group_three = 0;
   int cover_group_first_fires = 0;
   int cover_group_second_fires = 0;
   int cover_group_forward = 0;
@@ -331,17 +332,13 @@ module tb_voter;
         if (int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers) > cover_sweep_max)
           cover_sweep_max = int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers);
         if (u_voter.u_crossbar.slot_valid[bank] == 2'b11) cover_two_votes++;
-        if (u_voter.g_bank[bank].u_vote_bank.g_queue[0].u_queue.first_joins
-            || u_voter.g_bank[bank].u_vote_bank.g_queue[0].u_queue.second_joins
-            || u_voter.g_bank[bank].u_vote_bank.g_queue[1].u_queue.first_joins
-            || u_voter.g_bank[bank].u_vote_bank.g_queue[1].u_queue.second_joins)
-          cover_joins++;
         if (u_voter.g_bank[bank].u_vote_bank.update_vote
-            && u_voter.g_bank[bank].u_vote_bank.update_count > 3'd1) begin
+            && u_voter.g_bank[bank].u_vote_bank.update_votes > 3'd1) begin
           cover_group++;
-          if (u_voter.g_bank[bank].u_vote_bank.fire && u_voter.g_bank[bank].u_vote_bank.first_fires)
+          if (u_voter.g_bank[bank].u_vote_bank.update_votes > 3'd2) cover_group_three++;
+          if (u_voter.g_bank[bank].u_vote_bank.fire && u_voter.g_bank[bank].u_vote_bank.stub_votes == 2'd1)
             cover_group_first_fires++;
-          if (u_voter.g_bank[bank].u_vote_bank.fire && !u_voter.g_bank[bank].u_vote_bank.first_fires)
+          if (u_voter.g_bank[bank].u_vote_bank.fire && u_voter.g_bank[bank].u_vote_bank.stub_votes == 2'd2)
             cover_group_second_fires++;
           if ((u_voter.g_bank[bank].u_vote_bank.last_write_valid
                && u_voter.g_bank[bank].u_vote_bank.last_write_addr == u_voter.g_bank[bank].u_vote_bank.update_addr)
@@ -364,6 +361,9 @@ module tb_voter;
 
   always @(posedge clk) begin
     if (rst_n) cover_lane_blocked += $countones(u_voter.u_crossbar.lane_blocked & u_voter.u_crossbar.head_valid);
+    // heads taken along by another lane's pick
+    if (rst_n) cover_joins += $countones(u_voter.u_crossbar.lane_pop & ~u_voter.u_crossbar.lane_picked
+                                         & ~u_voter.u_crossbar.lane_skip);
   end
 
   task automatic report_cover(string test);
@@ -372,8 +372,10 @@ module tb_voter;
     $display("cover %s: longest sweep %0d markers, two votes to a bank %0d, blocked lane cycles %0d", test,
              cover_sweep_max, cover_two_votes, cover_lane_blocked);
     $display("cover %s: bank 0 votes %0d, idle scrubs %0d", test, cover_bank0_busy, cover_bank0_idle);
-    $display("cover %s: vote groups %0d, first fires %0d, second fires %0d, forwarded %0d, joins %0d", test,
-             cover_group, cover_group_first_fires, cover_group_second_fires, cover_group_forward, cover_joins);
+    $display("cover %s: vote groups %0d, of three or more %0d, first fires %0d, second fires %0d, forwarded %0d,",
+             test, cover_group, cover_group_three, cover_group_first_fires, cover_group_second_fires,
+             cover_group_forward);
+    $display("cover %s: heads taken along %0d", test, cover_joins);
   endtask
 
   // tests
@@ -408,36 +410,50 @@ module tb_voter;
     repeat (5) add_crossing(votes);
     drain();
     start();
-    // Groups that reach the queue together, each held back a cycle by votes to bins 1001 and 1201. In bin
-    // 1000 the group's second mask fires. In bin 1200 a lone vote goes first and the group's first mask
-    // fires. Every order of each group gives the same stub.
-    votes = '{vote(3, 1200, 4'b0011), vote(1, 1001, 4'b0011), vote(2, 1001, 4'b0011),
-              vote(1, 1000, 4'b0011), vote(2, 1000, 4'b1100),
-              vote(4, 1201, 4'b0011), vote(5, 1201, 4'b0011),
-              vote(4, 1200, 4'b0110), vote(5, 1200, 4'b0110)};
+    // Heads of one bin in one cycle go to the bank as one group. Lanes 1 and 2 reach bin 1000 together with
+    // disjoint pairs, so the group fires on its second mask. Lane 0 puts 0110 into bin 1200 first, and the
+    // pair that lanes 3 and 4 then send together fires on whichever mask the bank applies first. Lanes 5 to
+    // 7 send 0011 to bin 600 together, and lane 5 sends 0101 long after, which fires on the group's count.
+    votes = '{vote(1, 1000, 4'b0011), vote(2, 1000, 4'b1100), vote(0, 1200, 4'b0110),
+              vote(5, 600, 4'b0011), vote(6, 600, 4'b0011), vote(7, 600, 4'b0011)};
+    for (int filler = 0; filler < 20; filler++) begin
+      votes.push_back(vote(3, 1 + 12 * filler, 4'b0011));
+      votes.push_back(vote(4, 1 + 12 * filler, 4'b0101));
+    end
+    votes.push_back(vote(3, 1200, 4'b0011));
+    votes.push_back(vote(4, 1200, 4'b0101));
+    for (int filler = 0; filler < 60; filler++) votes.push_back(vote(5, 2 + 12 * filler, 4'b0011));
+    votes.push_back(vote(5, 600, 4'b0101));
     exact_stub[0 * 4096 + 1000] = {4'b1111, 3'd2};
     exact_stub[0 * 4096 + 1200] = {4'b0111, 3'd2};
+    exact_stub[0 * 4096 + 600] = {4'b0111, 3'd4};
     add_crossing(votes, 1'b1);
     drain();
     start();
-    // Bank 0 fires ten bins while stub_ready is low, so it stops taking entries. Lane 7 then sends
-    // 0011, 0101, 0011 to bin 600 behind 30 votes to bank 1, and all three join one entry. The group gives
-    // the order 0011, 0011, 0101 and a count of 3, where the order of arrival gives 2.
+    // Bank 0 fires ten bins while stub_ready is low, so it stops taking entries and the heads for it wait.
+    // Lanes 5 to 7 then reach bin 600 one after another and leave as one group of three planes.
     ready_low_cycles = 120;
     votes.delete();
     for (int bin = 0; bin < 120; bin += 12) begin
       votes.push_back(vote(0, bin, 4'b0011));
       votes.push_back(vote(0, bin, 4'b0101));
     end
-    for (int filler = 0; filler < 30; filler++) votes.push_back(vote(7, 1 + 12 * filler, 4'b0011));
-    votes.push_back(vote(7, 600, 4'b0011));
-    votes.push_back(vote(7, 600, 4'b0101));
-    votes.push_back(vote(7, 600, 4'b0011));
-    exact_stub[0 * 4096 + 600] = {4'b0111, 3'd3};
+    for (int filler = 0; filler < 30; filler++) begin
+      if (filler < 10) votes.push_back(vote(5, 1 + 12 * filler, 4'b0011));
+      if (filler < 20) votes.push_back(vote(6, 1 + 12 * filler, 4'b0011));
+      votes.push_back(vote(7, 1 + 12 * filler, 4'b0011));
+    end
+    votes.push_back(vote(5, 600, 4'b0011));
+    votes.push_back(vote(6, 600, 4'b0101));
+    votes.push_back(vote(7, 600, 4'b1001));
     add_crossing(votes, 1'b1);
     drain();
     if (cover_joins == 0) begin
-      $display("ERROR: no vote joined a waiting entry");
+      $display("ERROR: no head was taken along with another lane's pick");
+      errors++;
+    end
+    if (cover_group_three == 0) begin
+      $display("ERROR: no group of three or more votes");
       errors++;
     end
     if (cover_group_first_fires == 0 || cover_group_second_fires == 0) begin
