@@ -222,10 +222,15 @@ module tsb_cluster_builder
   logic                         pixel_joins;
   logic                         pixel_opens;
   logic                         pixel_lost;
+  logic                         join_waits;
+
+  // A pixel that joins a group of its column while a group of the column before closes waits a cycle, so
+  // that the read-out of the closed group and the sums of the joined one never need the read port together.
+  assign join_waits = close_before && (|open_before) && (|(group_open & group_current & touch_last));
 
   // The lowest free entry comes from the table flops alone. A group closing in this cycle takes its place
   // only when no free entry lies below it, which keeps the late close choice out of the priority.
-  assign pixel_take = head_pixel && step_done;
+  assign pixel_take = head_pixel && step_done && !join_waits;
   assign free_lower = any_lower(~group_open);
   assign free_select = ~group_open & ~free_lower;
   assign reuse_closed = close_fire && |(close_select & ~free_lower);
@@ -332,6 +337,29 @@ module tsb_cluster_builder
     end
   end
 
+  // read-out of the closed group
+  // The group is read a cycle after it closes, when its last sums have landed. An entry that a pixel opens in
+  // the closing cycle gets its sums only at the end of the read-out cycle, so the read sees the closed group.
+  logic [OPEN_GROUPS-1:0] closed_entry;
+  logic                   closed_valid;
+  logic                   closed_end;
+  logic [8:0]             closed_last_column;
+  cluster_t               closed_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_valid <= 1'b0;
+    end else begin
+      closed_valid <= close_fire || end_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closed_entry <= close_fire ? close_select : '0;
+    closed_end <= end_fire;
+    closed_last_column <= (|(close_select & group_current)) ? current_column : current_column - 9'd1;
+  end
+
   // sums of the entry placed a cycle ago
   logic [OPEN_GROUPS-1:0] update_entry;
   logic                   update_open;
@@ -362,17 +390,36 @@ module tsb_cluster_builder
     update_charge <= head.charge;
   end
 
+  // shared read port
+  // An opened entry needs no read, so at most one entry is read in a cycle: the one in read-out or the one
+  // that a pixel joined. Its select is registered on its own to keep the read short.
+  logic [OPEN_GROUPS-1:0] read_entry;
+  logic [8:0]             read_first_column;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_entry <= '0;
+    end else begin
+      read_entry <= (close_fire ? close_select : '0) | (pixel_joins ? join_select : '0);
+    end
+  end
+
   always_comb begin
+    read_first_column = '0;
     entry_row_min = '0;
     entry_row_max = '0;
     entry_size = '0;
     entry_charge = '0;
     for (int i = 0; i < OPEN_GROUPS; i++) begin
-      entry_row_min |= update_entry[i] ? group_row_min[i] : '0;
-      entry_row_max |= update_entry[i] ? group_row_max[i] : '0;
-      entry_size |= update_entry[i] ? group_size[i] : '0;
-      entry_charge |= update_entry[i] ? group_charge[i] : '0;
+      read_first_column |= read_entry[i] ? group_first_column[i] : '0;
+      entry_row_min |= read_entry[i] ? group_row_min[i] : '0;
+      entry_row_max |= read_entry[i] ? group_row_max[i] : '0;
+      entry_size |= read_entry[i] ? group_size[i] : '0;
+      entry_charge |= read_entry[i] ? group_charge[i] : '0;
     end
+  end
+
+  always_comb begin
     if (update_open) begin
       new_row_min = update_row;
       new_row_max = update_row;
@@ -416,46 +463,11 @@ module tsb_cluster_builder
     return wide[8] ? 8'hFF : wide[7:0];
   endfunction
 
-  // read-out of the closed group
-  // The group is read a cycle after it closes, when its last sums have landed. An entry that a pixel opens in
-  // the closing cycle gets its sums only at the end of the read-out cycle, so the read sees the closed group.
-  logic [OPEN_GROUPS-1:0] closed_entry;
-  logic                   closed_valid;
-  logic                   closed_end;
-  logic [8:0]             closed_last_column;
-  logic [8:0]             closed_first_column;
-  logic [7:0]             closed_row_min;
-  logic [7:0]             closed_row_max;
-  cluster_t               closed_group;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      closed_valid <= 1'b0;
-    end else begin
-      closed_valid <= close_fire || end_fire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    closed_entry <= close_fire ? close_select : '0;
-    closed_end <= end_fire;
-    closed_last_column <= (|(close_select & group_current)) ? current_column : current_column - 9'd1;
-  end
-
   always_comb begin
-    closed_first_column = '0;
-    closed_row_min = '0;
-    closed_row_max = '0;
-    closed_group = '0;
-    for (int i = 0; i < OPEN_GROUPS; i++) begin
-      closed_first_column |= closed_entry[i] ? group_first_column[i] : '0;
-      closed_row_min |= closed_entry[i] ? group_row_min[i] : '0;
-      closed_row_max |= closed_entry[i] ? group_row_max[i] : '0;
-      closed_group.size |= closed_entry[i] ? group_size[i] : '0;
-      closed_group.charge |= closed_entry[i] ? group_charge[i] : '0;
-    end
-    closed_group.x = {1'b0, closed_first_column} + {1'b0, closed_last_column};
-    closed_group.y = {1'b0, closed_row_min} + {1'b0, closed_row_max};
+    closed_group.x = {1'b0, read_first_column} + {1'b0, closed_last_column};
+    closed_group.y = {1'b0, entry_row_min} + {1'b0, entry_row_max};
+    closed_group.size = entry_size;
+    closed_group.charge = entry_charge;
   end
 
   // close queue
