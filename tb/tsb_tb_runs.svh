@@ -569,7 +569,9 @@ task automatic run_reset_both();
     fork
       ahb_read(ADDR_STUB_COUNT, value, status);
       begin
-        #(random.range(1, 150) + 0.21);
+        // Core clock edges sit at times ending in 5 ps and the wait starts at one, so an offset ending in 5 ps
+        // keeps the reset off every edge, where the port monitors would race it
+        #(random.range(1, 150) + 0.215);
         assert_core_reset();
         hresetn = 1'b0;
         release_ns = $realtime - 0.5 + RESET_NS;
