@@ -124,11 +124,9 @@ module tsb_pair_scheduler
   logic [2:0][5:0][6:0] ahead_size;
   logic [1:0][5:0][6:0] candidate_size;
 
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      for (int k = 0; k < NUM_PAIRS; k++) begin
-        ahead_size[r][k] = pair_size(ahead_count[lower_plane(k)][r], ahead_count[upper_plane(k)][r]);
-      end
+  for (genvar r = 0; r < 3; r++) begin : g_ahead
+    for (genvar k = 0; k < NUM_PAIRS; k++) begin : g_pair
+      assign ahead_size[r][k] = pair_size(ahead_count[lower_plane(k)][r], ahead_count[upper_plane(k)][r]);
     end
   end
 
@@ -143,36 +141,62 @@ module tsb_pair_scheduler
   // Pair ends are formed for both candidates, so the choice (which depends on the beat counter) only selects
   // among finished values. A crossing takes at least eight positions, and the decrements sit beside the first
   // sums instead of after the total.
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      logic [5:0][8:0] size;
-      logic [8:0]      end_two;
-      logic [8:0]      end_four;
-      logic [8:0]      last_index;
-      logic [8:0]      beyond_eight;
-      logic [5:0]      last_beat;
-      logic [2:0]      unused_low;
-      logic            short;
+  for (genvar j = 0; j < 2; j++) begin : g_candidate
+    logic [5:0][6:0] pair_sizes;
+    logic [5:0][8:0] size;
+    logic [6:1][8:0] ends;
+    logic [8:0]      end_two;
+    logic [8:0]      end_four;
+    logic [8:0]      total;
+    logic [8:0]      last_index;
+    logic [5:0]      last_beat;
+    logic [2:0]      unused_low;
+    logic [8:0]      beyond_eight;
+    logic            short;
+
+    assign pair_sizes = candidate_size[j];
+
+    always_comb begin
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        size[k] = {2'd0, candidate_size[j][k]};
+        size[k] = {2'd0, pair_sizes[k]};
       end
-      end_two = size[0] + size[1];
-      end_four = end_two + (size[2] + size[3]);
-      slot_end[j][1] = size[0];
-      slot_end[j][2] = end_two;
-      slot_end[j][3] = end_two + size[2];
-      slot_end[j][4] = end_four;
-      slot_end[j][5] = end_four + size[4];
-      slot_end[j][6] = end_four + (size[4] + size[5]);
-      last_index = end_four + (size[4] + size[5] - 9'd1);
-      beyond_eight = end_four + (size[4] + size[5] - 9'd8);
-      short = slot_end[j][6][8:4] == 5'd0 && (!slot_end[j][6][3] || slot_end[j][6][2:0] == 3'd0);
-      slot_length[j] = short ? 9'd8 : slot_end[j][6];
-      slot_last_round[j] = short ? 9'd0 : beyond_eight;
-      {last_beat, unused_low} = last_index;
-      slot_final_beat[j] = short ? 6'd0 : last_beat;
-      slot_ends_low[j] = !short && ends_low(slot_end[j][6][2:0]);
     end
+
+    assign end_two = size[0] + size[1];
+    assign end_four = end_two + (size[2] + size[3]);
+    assign ends[1] = size[0];
+    assign ends[2] = end_two;
+    assign ends[3] = end_two + size[2];
+    assign ends[4] = end_four;
+    assign ends[5] = end_four + size[4];
+    assign ends[6] = end_four + (size[4] + size[5]);
+    assign total = ends[6];
+    assign last_index = end_four + (size[4] + size[5] - 9'd1);
+    assign beyond_eight = end_four + (size[4] + size[5] - 9'd8);
+    assign {last_beat, unused_low} = last_index;
+    assign short = total[8:4] == 5'd0 && (!total[3] || total[2:0] == 3'd0);
+
+    assign slot_end[j] = ends;
+    assign slot_length[j] = short ? 9'd8 : total;
+    assign slot_last_round[j] = short ? 9'd0 : beyond_eight;
+    assign slot_final_beat[j] = short ? 6'd0 : last_beat;
+    assign slot_ends_low[j] = !short && ends_low(total[2:0]);
+  end
+
+  // the candidate that the issue stage would take
+  logic [6:1][8:0]  chosen_end;
+  logic [8:0]       chosen_length;
+  logic [3:1][3:0]  chosen_count;
+  logic [1:0][3:0]  unused_plane_counts;
+
+  assign chosen_end = candidate_slot ? slot_end[1] : slot_end[0];
+  assign chosen_length = candidate_slot ? slot_length[1] : slot_length[0];
+
+  // plane 0 is never the upper plane of a pair
+  assign unused_plane_counts = candidate_count[0];
+
+  for (genvar p = 1; p < NUM_PLANES; p++) begin : g_chosen
+    assign chosen_count[p] = candidate_slot ? candidate_count[p][1] : candidate_count[p][0];
   end
 
   // following crossing, held ready so that it can start within the final beat of the current one
@@ -204,11 +228,9 @@ module tsb_pair_scheduler
   );
 
   always_ff @(posedge next_clock) begin
-    next_end <= slot_end[candidate_slot];
-    next_length <= slot_length[candidate_slot];
-    for (int p = 1; p < NUM_PLANES; p++) begin
-      next_count[p] <= candidate_count[p][candidate_slot];
-    end
+    next_end <= chosen_end;
+    next_length <= chosen_length;
+    next_count <= chosen_count;
   end
 
   // issue stage
@@ -263,16 +285,14 @@ module tsb_pair_scheduler
       issue_count <= next_count;
     end else if (load_direct) begin
       for (int j = 1; j <= NUM_PAIRS; j++) begin
-        pair_rest[j] <= {1'b0, slot_end[candidate_slot][j]};
+        pair_rest[j] <= {1'b0, chosen_end[j]};
       end
-      finish_rest <= {1'b0, slot_length[candidate_slot]};
+      finish_rest <= {1'b0, chosen_length};
       last_rest <= {1'b0, slot_last_round[candidate_slot]};
       final_beat <= slot_final_beat[candidate_slot];
       straddle_ok <= slot_ends_low[candidate_slot];
       start_high <= 1'b0;
-      for (int p = 1; p < NUM_PLANES; p++) begin
-        issue_count[p] <= candidate_count[p][candidate_slot];
-      end
+      issue_count <= chosen_count;
     end else if (beat_fire && !issue_done) begin
       for (int j = 1; j <= NUM_PAIRS; j++) begin
         pair_rest[j] <= pair_rest[j] - 10'd8;
@@ -287,7 +307,6 @@ module tsb_pair_scheduler
   assign straddle = beat_final && straddle_ok && next_valid;
 
   // lane assignment of the beat
-  logic [NUM_LANES-1:0][6:1] passed;
   logic [NUM_LANES-1:0]      in_range;
   logic [NUM_LANES-1:0]      lane_needs;
   logic [NUM_LANES-1:0]      lane_last;
@@ -311,47 +330,50 @@ module tsb_pair_scheduler
   logic [NUM_LANES-1:0][3:0] credit;
   logic [NUM_LANES-1:0]      credit_ok;
 
-  always_comb begin
-    for (int l = 0; l < NUM_LANES; l++) begin
-      logic [2:0] pair_count;
-      logic [2:0] start_low;
-      logic [3:0] radix;
-      logic [5:0] split;
-      logic [5:0] stepped;
-      logic       fresh;
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    logic [6:1] lane_passed;
+    logic [5:0] in_pair;
+    logic [5:0] held_pair;
+    logic [2:0] pair_count;
+    logic [2:0] start_low;
+    logic [3:0] radix;
+    logic [5:0] split;
+    logic [5:0] stepped;
+    logic       fresh;
+
+    assign held_pair = held_in_pair[l];
+
+    always_comb begin
       for (int j = 1; j <= NUM_PAIRS; j++) begin
-        passed[l][j] = reached(pair_rest[j], 3'(l));
+        lane_passed[j] = reached(pair_rest[j], 3'(l));
       end
-      in_range[l] = !passed[l][6];
-      lane_needs[l] = !reached(finish_rest, 3'(l));
-      lane_last[l] = lane_needs[l] && reached(last_rest, 3'(l));
       pair_count = 3'd0;
       for (int j = 1; j < NUM_PAIRS; j++) begin
-        pair_count = pair_count + {2'd0, passed[l][j]};
+        pair_count = pair_count + {2'd0, lane_passed[j]};
       end
-      lane_pair[l] = pair_count;
       // The pair ends are in order, so the passed flags form a thermometer and each pair is one AND.
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        lane_in_pair[l][k] = (k == 0 || passed[l][k]) && (k == NUM_PAIRS - 1 || !passed[l][k + 1]);
+        in_pair[k] = (k == 0 || lane_passed[k]) && (k == NUM_PAIRS - 1 || !lane_passed[k + 1]);
       end
       start_low = '0;
       radix = '0;
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        start_low |= {3{lane_in_pair[l][k]}} & ((k == 0) ? {start_high, 2'd0} : pair_rest[k][2:0]);
-        radix |= {4{lane_in_pair[l][k]}} & issue_count[upper_plane(k)];
+        start_low |= {3{in_pair[k]}} & ((k == 0) ? {start_high, 2'd0} : 3'(pair_rest[k]));
+        radix |= {4{in_pair[k]}} & issue_count[upper_plane(k)];
       end
-      lane_radix[l] = radix;
-      fresh = beat_first || (start_high && l < 4 && beat == 6'd1) || !(|(lane_in_pair[l] & held_in_pair[l]));
+      fresh = beat_first || (start_high && l < 4 && beat == 6'd1) || !(|(in_pair & held_pair));
       split = split_offset(3'(l) - start_low, radix);
       stepped = step_position(held_lower[l], held_upper[l], held_radix[l]);
-      if (fresh) begin
-        lane_lower[l] = split[5:3];
-        lane_upper[l] = split[2:0];
-      end else begin
-        lane_lower[l] = stepped[5:3];
-        lane_upper[l] = stepped[2:0];
-      end
     end
+
+    assign in_range[l] = !lane_passed[6];
+    assign lane_needs[l] = !reached(finish_rest, 3'(l));
+    assign lane_last[l] = lane_needs[l] && reached(last_rest, 3'(l));
+    assign lane_pair[l] = pair_count;
+    assign lane_in_pair[l] = in_pair;
+    assign lane_radix[l] = radix;
+    assign lane_lower[l] = fresh ? split[5:3] : stepped[5:3];
+    assign lane_upper[l] = fresh ? split[2:0] : stepped[2:0];
   end
 
   // lanes 4 to 7 in the beat where the following crossing starts on lane 4
@@ -363,37 +385,40 @@ module tsb_pair_scheduler
   logic [NUM_LANES-1:4][2:0] early_lower;
   logic [NUM_LANES-1:4][2:0] early_upper;
 
-  always_comb begin
-    for (int l = 4; l < NUM_LANES; l++) begin
-      logic [1:0] offset;
-      logic [2:0] pair_count;
-      logic [1:0] start_low;
-      logic [3:0] radix;
-      logic [5:0] split;
-      offset = 2'(l - 4);
+  for (genvar l = 4; l < NUM_LANES; l++) begin : g_early
+    logic [1:0] offset;
+    logic [2:0] pair_count;
+    logic [1:0] start_low;
+    logic [3:0] radix;
+    logic [5:0] split;
+
+    assign offset = 2'(l - 4);
+
+    always_comb begin
       pair_count = 3'd0;
       for (int j = 1; j < NUM_PAIRS; j++) begin
-        pair_count = pair_count + {2'd0, next_end[j][8:2] == 7'd0 && next_end[j][1:0] <= offset};
+        pair_count = pair_count + {2'd0, next_end[j] <= {7'd0, offset}};
       end
       start_low = 2'd0;
       radix = 4'd0;
       for (int k = 0; k < NUM_PAIRS; k++) begin
         if (pair_count == 3'(k)) begin
           if (k != 0) begin
-            start_low = next_end[k][1:0];
+            start_low = 2'(next_end[k]);
           end
           radix = next_count[upper_plane(k)];
         end
       end
       split = split_offset({1'b0, offset - start_low}, radix);
-      early_vote[l] = !(next_end[6][8:2] == 7'd0 && next_end[6][1:0] <= offset);
-      early_last[l] = next_length[8:2] == 7'd2 && next_length[1:0] <= offset;
-      early_pair[l] = pair_count;
-      early_in_pair[l] = 6'b1 << pair_count;
-      early_radix[l] = radix;
-      early_lower[l] = split[5:3];
-      early_upper[l] = split[2:0];
     end
+
+    assign early_vote[l] = !(next_end[6] <= {7'd0, offset});
+    assign early_last[l] = next_length >= 9'd8 && next_length <= 9'd8 + {7'd0, offset};
+    assign early_pair[l] = pair_count;
+    assign early_in_pair[l] = 6'b1 << pair_count;
+    assign early_radix[l] = radix;
+    assign early_lower[l] = split[5:3];
+    assign early_upper[l] = split[2:0];
   end
 
   always_comb begin
