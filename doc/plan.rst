@@ -56,7 +56,8 @@ crossing loader     1      per plane eight staging slots of four clusters and tw
                            list write bus, reads back only what it missed; one issue copy per half of the lanes
 pair scheduler      1      once a crossing is loaded on all planes, enumerates the cluster pairs of the six
                            plane pairs, eight per cycle, and may start the next crossing on lane 4
-doublet lane        8      y window, two 11x12 multiplications, offsets, bin, bank and address
+doublet lane        8      y window, two 11x12 multiplications in radix-4 halves, offsets, bin, bank and
+                           address
 vote crossbar       1      eight lane FIFOs of nine items to twelve banks, two round-robin picks per bank,
                            heads of one bin sent as one group, registered credits, end-of-crossing markers
 vote queue          24     one queue of eight groups for even and one for odd crossings beside each bank
@@ -255,8 +256,10 @@ The issue copies. The lanes fetch positions from two issue copies, lanes 0 to 3 
 to 7 from the high copy. The first beat of a crossing copies the head slot and its overflow row of all four
 planes into both copies, and the staging slot is released at that beat. When the crossing starts on lane 4,
 only the high copy is written at that beat, since lanes 0 to 3 still fetch the end of the crossing before
-it. The low copy takes the crossing from the high copy one edge later, because by then the head may have
-moved on. Every lane counts the last flags that it sends, which gives the crossing tag of its items.
+it. The low copy takes the crossing one edge later. By then the head has moved on, so for that one cycle the
+staging buffer shows the slot and overflow row that the crossing has just left, which nothing can overwrite
+before that edge. Both copies therefore load from the same staging output, with no multiplexer in front of
+the low copy. Every lane counts the last flags that it sends, which gives the crossing tag of its items.
 
 Measured on the workload with nothing voting (every doublet outside the y window), cycles per crossing of the
 front end alone:
