@@ -275,6 +275,24 @@ four slots of four clusters, start on lane 4                      3.58
 eight slots of four clusters, start on lane 4 (built)             3.35
 ================================================================= =======
 
+Front-end size. A synthesis that keeps the hierarchy (typical library, buffers and ties left out) gives the
+front end's units these sizes:
+
+=============================== ====== ============ ===========
+Unit                            Copies Cells each   Flops each
+=============================== ====== ============ ===========
+staging buffer                  4      2,620        1,072
+crossing loader (issue copies)  1      1,221        1,217
+pair scheduler                  1      4,170        479
+doublet lane                    8      2,640        207
+=============================== ====== ============ ===========
+
+A lane's four partial products take 956 of its cells, and the rest is mostly the 24-way position fetches,
+the six-way constant selects and the sums. A staging buffer is mostly its 760 position flops, the cluster
+counts of the 32 list slots and the slot bookkeeping. Each position entry and each list count has its own
+clock gate (the 72 gates of a staging buffer are not in its count), and so have the scheduler's beat and
+next-crossing registers.
+
 SRAM timing. At the slow corner a read takes 5.07 to 5.44 ns from clock to data, up to 5.71 ns with the 5%
 derate. With 0.21 ns of uncertainty and about 0.1 ns of flop setup, that leaves about 1.1 ns in the 7.13 ns
 period for wire and clock skew, so every read port is captured by a register within about 50 um of its pins,
