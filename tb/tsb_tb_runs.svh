@@ -78,7 +78,7 @@ task automatic run_latency();
   print_totals();
 endtask
 
-// Lane drift: heavy crossings into one bank between light ones, and saturating counts
+// Lane drift: heavy crossings into one bank between light ones, saturating counts, and groups that wait in a bin
 task automatic run_drift();
   tsb_config settings;
   crossing_stimulus stimulus;
@@ -109,6 +109,9 @@ task automatic run_drift();
     endcase
     void'(send_crossing(stimulus));
   end
+
+  // groups of several votes that do not fire, in every queue entry of every bank
+  for (int crossing = 0; crossing < 480; crossing++) void'(send_crossing(tsb_traffic::split_crossing(random, avoid)));
   wait_drained(60000);
   check_registers(1);
   print_totals();

@@ -289,6 +289,40 @@ package tsb_traffic_pkg;
       return stimulus;
     endfunction
 
+    // Bins whose first votes come as one group of one to four pair 0 votes (a cluster on plane 0 and up to four
+    // in one column of plane 1), so that a queue entry holds the group's count before plane 2 fires the bin
+    static function automatic crossing_stimulus split_crossing(random_source random, ref int avoid[$]);
+      crossing_stimulus stimulus;
+      int taken[$];
+      int bin;
+      int column0;
+      int column_step;
+      int row;
+      int uppers;
+      int upper_total;
+      stimulus = new();
+      taken = avoid;
+      upper_total = 0;
+      for (int structure = 0; structure < 4; structure++) begin
+        bin = pick_track_bin(random, -1, taken);
+        if (bin < 0) continue;
+        taken.push_back(bin);
+        void'(track_for_bin(bin / 64, bin % 64, column0, column_step));
+        row = 10 + 45 * structure;
+        // two votes most often, since one bit of the count in three is off and still an allowed count
+        uppers = random.range(0, 3);
+        uppers = uppers == 0 ? 1 : (uppers == 3 ? 4 : 2);
+        if (upper_total + uppers > CLUSTER_LIMIT) uppers = CLUSTER_LIMIT - upper_total;
+        upper_total += uppers;
+        stimulus.add_pixel(0, column0, row, random.range(4, 15));
+        for (int upper = 0; upper < uppers; upper++) stimulus.add_pixel(1, column0 + column_step, row + 2 * upper, random.range(4, 15));
+        stimulus.add_pixel(2, column0 + 2 * column_step, row, random.range(4, 15));
+        if (random.chance(0.5)) stimulus.add_pixel(3, column0 + 3 * column_step, row, random.range(4, 15));
+      end
+      stimulus.finish();
+      return stimulus;
+    endfunction
+
     // Probe for one expected cluster of a pattern plane: a straight track through (x, y) on two partner planes,
     // with a slope of slope_step half pixels per plane. The partners alone hold two planes, so the bin fires
     // only if the pattern plane holds a cluster at (x, y).
