@@ -11,6 +11,7 @@ module tsb_cluster_builder
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            clock_gate_test,
 
   input  logic            hit_valid,
   input  hit_word_t       hit_data,
@@ -282,19 +283,50 @@ module tsb_cluster_builder
   always_ff @(posedge clk) begin
     for (int i = 0; i < OPEN_GROUPS; i++) begin
       if (column_step) begin
-        group_before_high[i] <= group_last_high[i];
         group_before_valid[i] <= group_current[i];
       end
       if (pixel_opens && open_select[i]) begin
         group_before_valid[i] <= 1'b0;
       end
-      if (low_write[i]) begin
-        group_last_low[i] <= head_reach_low;
-      end
-      if (take_select[i]) begin
-        group_last_high[i] <= head_reach_high;
-      end
     end
+  end
+
+  // span registers, each group behind its own clock gate
+  for (genvar i = 0; i < OPEN_GROUPS; i++) begin : g_span
+    logic span_clk;
+
+    tsb_clock_gate u_span_gate (
+      .clk        (clk),
+      .enable     (take_select[i]),
+      .test_enable(clock_gate_test),
+      .gated_clk  (span_clk)
+    );
+
+    logic [7:0] last_low;
+    logic [7:0] last_high;
+
+    always_ff @(posedge span_clk) begin
+      if (low_write[i]) begin
+        last_low <= head_reach_low;
+      end
+      last_high <= head_reach_high;
+    end
+
+    assign group_last_low[i] = last_low;
+    assign group_last_high[i] = last_high;
+  end
+
+  logic before_clk;
+
+  tsb_clock_gate u_before_gate (
+    .clk        (clk),
+    .enable     (column_step),
+    .test_enable(clock_gate_test),
+    .gated_clk  (before_clk)
+  );
+
+  always_ff @(posedge before_clk) begin
+    group_before_high <= group_last_high;
   end
 
   // row touches of the next head
@@ -433,18 +465,37 @@ module tsb_cluster_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < OPEN_GROUPS; i++) begin
-      if (update_entry[i]) begin
-        if (update_open) begin
-          group_first_column[i] <= update_column;
-        end
-        group_row_min[i] <= new_row_min;
-        group_row_max[i] <= new_row_max;
-        group_size[i] <= new_size;
-        group_charge[i] <= new_charge;
+  for (genvar i = 0; i < OPEN_GROUPS; i++) begin : g_sums
+    logic sums_clk;
+
+    tsb_clock_gate u_sums_gate (
+      .clk        (clk),
+      .enable     (update_entry[i]),
+      .test_enable(clock_gate_test),
+      .gated_clk  (sums_clk)
+    );
+
+    logic [8:0] first_column;
+    logic [7:0] row_min;
+    logic [7:0] row_max;
+    logic [3:0] size;
+    logic [7:0] charge;
+
+    always_ff @(posedge sums_clk) begin
+      if (update_open) begin
+        first_column <= update_column;
       end
+      row_min <= new_row_min;
+      row_max <= new_row_max;
+      size <= new_size;
+      charge <= new_charge;
     end
+
+    assign group_first_column[i] = first_column;
+    assign group_row_min[i] = row_min;
+    assign group_row_max[i] = row_max;
+    assign group_size[i] = size;
+    assign group_charge[i] = charge;
   end
 
   // bit i tells whether any bit below i is set; each bit is its own OR tree, so the lowest-entry choice
@@ -522,14 +573,29 @@ module tsb_cluster_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < CLOSE_DEPTH; e++) begin
-      if (queue_push && queue_write == POINTER_BITS'(e)) begin
-        queue_group[e] <= closed_group;
-        queue_has_group[e] <= |closed_entry;
-        queue_end[e] <= closed_end;
-      end
+  for (genvar e = 0; e < CLOSE_DEPTH; e++) begin : g_queue
+    logic entry_clk;
+
+    tsb_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (queue_push && queue_write == POINTER_BITS'(e)),
+      .test_enable(clock_gate_test),
+      .gated_clk  (entry_clk)
+    );
+
+    cluster_t entry_group;
+    logic     entry_has_group;
+    logic     entry_end;
+
+    always_ff @(posedge entry_clk) begin
+      entry_group <= closed_group;
+      entry_has_group <= |closed_entry;
+      entry_end <= closed_end;
     end
+
+    assign queue_group[e] = entry_group;
+    assign queue_has_group[e] = entry_has_group;
+    assign queue_end[e] = entry_end;
   end
 
   assign queue_head = queue_valid[queue_read];

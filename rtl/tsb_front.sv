@@ -48,6 +48,7 @@ module tsb_front
     tsb_cluster_builder u_builder (
       .clk            (clk),
       .rst_n          (rst_n),
+      .clock_gate_test(clock_gate_test),
       .hit_valid      (hit_valid[p]),
       .hit_data       (hit_data[p]),
       .hit_ready      (hit_ready[p]),

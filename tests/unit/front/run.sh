@@ -23,7 +23,7 @@ $out/product/Vtb_partial_product | grep -q '^PASS'
 $sim --top-module tb_doublet_lane -Mdir $out/lane rtl/tsb_pkg.sv rtl/tsb_partial_product.sv rtl/tsb_doublet_lane.sv tests/unit/front/tb_doublet_lane.sv
 $out/lane/Vtb_doublet_lane | grep -q '^PASS'
 
-$sim --top-module tb_cluster_builder -Mdir $out/builder rtl/tsb_pkg.sv rtl/tsb_cluster_builder.sv tests/unit/front/tb_cluster_builder.sv
+$sim --top-module tb_cluster_builder -Mdir $out/builder rtl/tsb_pkg.sv rtl/tsb_clock_gate.sv tb/cell_models.sv rtl/tsb_cluster_builder.sv tests/unit/front/tb_cluster_builder.sv
 $out/builder/Vtb_cluster_builder | grep -q '^PASS'
 
 $sim --top-module tb_front -Mdir $out/front rtl/tsb_pkg.sv rtl/tsb_clock_gate.sv tb/cell_models.sv $models $rtl tests/unit/front/tb_front.sv

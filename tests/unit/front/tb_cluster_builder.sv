@@ -6,6 +6,7 @@ module tb_cluster_builder;
 
   logic clk = 0;
   logic rst_n = 0;
+  logic clock_gate_test = 0;
   always #5 clk = !clk;
 
   logic       hit_valid;
