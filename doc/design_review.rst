@@ -178,9 +178,10 @@ covers it.
        for the whole block, and 26,800 of them sit in the 24 queues of eight entries with their join logic.
      - high
      - The crossbar sends the lane heads of one bin as one group with its first mask, union, vote count and
-       an opposite-pair flag, and the queues become plain FIFOs that take the bank's two picks. The union
+       an opposite-pair flag, and the queues become plain FIFOs that take the bank's two picks (a second pick
+       in the first pick's group is dropped at the bank and credited back). The union
        replaces the join rule of V1, so a group never hides the vote that completes four planes. The lane
-       FIFOs keep two tag bits. The back end takes 34,100 cells at 5.36 votes per cycle, and the latency run
+       FIFOs keep two tag bits. The back end takes 33,800 cells at 5.36 votes per cycle, and the latency run
        gives 17 to 20 cycles.
      - back-end unit bench (directed groups that fire on the first or second vote and a group whose count
        decides a later stub, random runs checked against every vote order); every run's scoreboard;

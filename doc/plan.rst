@@ -83,11 +83,13 @@ Each bank picks up to two lane heads per cycle, the first by round robin upwards
 second downwards from just below it, so the two picks need no chain. A picked head takes along every other
 head that votes for the same bin in the same crossing, and the group takes one queue entry. The crossbar
 compares the eight heads pairwise from their registers, so the grouping runs beside the arbiters and adds
-only an AND-OR to the lane pops. A second pick that falls into the first pick's group adds nothing. The
-picks use a registered flag per queue for one and for two free entries, formed a cycle ahead from the
-queue's count, its returned credit and that cycle's picks and marker, so the arbiters start from flops. The
-credit loop takes four cycles (outbound register, queue write, pop, credit register). A queue can take both
-picks of a cycle, and it swaps them once at its input so that each entry has a single source.
+only an AND-OR to the lane pops. The picks use a registered flag per queue for one and for two free
+entries, formed a cycle ahead from the queue's count, its returned credits and that cycle's picks and
+marker, so the arbiters start from flops. A second pick that falls into the first pick's group still goes
+out with a registered repeat flag and counts against the room, and the bank drops it and returns its credit.
+That keeps the group compare out of the room flags and out of the queue writes. The credit loop takes four
+cycles (outbound register, queue write, pop, credit register). A queue can take both picks of a cycle, and it swaps them once
+at its input so that each entry has a single source.
 
 Two protocol models in Murphi check this order and the bank pipeline below at the smallest size where requests
 collide (*Protocol models*, in the model notes). They settled these rules, which the RTL follows:
@@ -191,7 +193,7 @@ Back end                                                     vote_rate back-end 
 groups formed in the queues, two heads per bank, 8 entries   5.38      47,800
 lane-head groups, two picks per bank, 4 entries              4.11
 lane-head groups, two picks per bank, 6 entries              5.02
-lane-head groups, two picks per bank, 8 entries (built)      5.36      34,100
+lane-head groups, two picks per bank, 8 entries (built)      5.36      33,800
 the same without groups                                      4.53
 lane-head groups, one pick per queue, 6 entries              4.84
 lane-head groups, one pick per queue, 8 entries              5.05      about 30,100

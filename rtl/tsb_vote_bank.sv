@@ -15,9 +15,10 @@ module tsb_vote_bank #(
   input  tsb_pkg::vote_group_t [tsb_pkg::NUM_LANES-1:0] lane_group,
   input  logic [1:0]           slot_valid,
   input  logic [1:0][2:0]      slot_lane,
+  input  logic                 slot_repeat,
   input  logic                 marker_valid,
   input  logic                 marker_parity,
-  output logic [1:0]           queue_credit,
+  output logic [1:0][1:0]      queue_credit,
   // stub FIFO head to the collector
   output logic                 stub_valid,
   output logic                 stub_marker,
@@ -40,6 +41,11 @@ module tsb_vote_bank #(
   assign slot_group[0] = lane_group[slot_lane[0]];
   assign slot_group[1] = lane_group[slot_lane[1]];
 
+  // a second slot in the first slot's group is that group again, so it is dropped
+  logic [1:0] slot_taken;
+
+  assign slot_taken = {slot_valid[1] && !slot_repeat, slot_valid[0]};
+
   // parity queues
   logic [1:0]         queue_valid;
   queue_entry_t [1:0] queue_head;
@@ -53,8 +59,9 @@ module tsb_vote_bank #(
       .clk            (clk),
       .rst_n          (rst_n),
       .clock_gate_test(clock_gate_test),
-      .slot_valid     (slot_valid),
+      .slot_valid     (slot_taken),
       .slot_group     (slot_group),
+      .slot_dropped   (slot_valid[1] && slot_repeat),
       .marker_valid   (marker_valid),
       .marker_parity  (marker_parity),
       .pop            (queue_pop[parity]),

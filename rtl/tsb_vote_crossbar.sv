@@ -18,9 +18,10 @@ module tsb_vote_crossbar #(
   output tsb_pkg::vote_group_t [tsb_pkg::NUM_LANES-1:0] lane_group,
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0]            slot_valid,
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0][2:0]       slot_lane,
+  output logic [tsb_pkg::NUM_BANKS-1:0]                 slot_repeat,
   output logic                                          marker_valid,
   output logic                                          marker_parity,
-  input  logic [tsb_pkg::NUM_BANKS-1:0][1:0]            queue_credit
+  input  logic [tsb_pkg::NUM_BANKS-1:0][1:0][1:0]       queue_credit
 );
 
   import tsb_pkg::*;
@@ -94,6 +95,8 @@ module tsb_vote_crossbar #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_group
     logic [LANES-1:0] opposite;
     logic [3:0]       union_mask;
+    logic [3:0][1:0]  pairs;
+    logic [1:0][2:0]  quads;
     logic [3:0]       members;
 
     for (genvar other = 0; other < LANES; other++) begin : g_opposite
@@ -102,12 +105,19 @@ module tsb_vote_crossbar #(
 
     always_comb begin
       union_mask = 4'd0;
-      members = 4'd0;
       for (int other = 0; other < LANES; other++) begin
         union_mask = union_mask | (same_bin[lane][other] ? head[other].mask : 4'd0);
-        members = members + 4'(same_bin[lane][other]);
       end
     end
+
+    // member count as an adder tree, since it runs from the head registers to the outbound ones
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pairs
+      assign pairs[pair] = 2'(same_bin[lane][2 * pair]) + 2'(same_bin[lane][2 * pair + 1]);
+    end
+
+    assign quads[0] = 3'(pairs[0]) + 3'(pairs[1]);
+    assign quads[1] = 3'(pairs[2]) + 3'(pairs[3]);
+    assign members = 4'(quads[0]) + 4'(quads[1]);
 
     assign next_group[lane].parity = head[lane].tag[0];
     assign next_group[lane].addr = head[lane].addr;
@@ -143,8 +153,8 @@ module tsb_vote_crossbar #(
   assign place_marker = marker_ready && marker_room;
 
   // bank arbiters
+  logic [BANKS-1:0]            next_slot_repeat;
   logic [BANKS-1:0][LANES-1:0] first_grant;
-  logic [BANKS-1:0][LANES-1:0] first_group;
   logic [BANKS-1:0][LANES-1:0] second_grant;
   logic [BANKS-1:0][LANES-1:0] priority_mask;
   logic [BANKS-1:0][LANES-1:0] second_pick;
@@ -177,13 +187,19 @@ module tsb_vote_crossbar #(
       end
     end
 
-    // A second pick in the first pick's group is already taken with it. Both picks are one-hot, and a
-    // second pick exists only where a first one does.
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_first_group
-      assign first_group[bank][lane] = |(first_grant[bank] & same_bin[lane]);
+    // One request seen by both picks is granted once. Both picks are one-hot, and a second pick exists
+    // only where a first one does, so a mask does the job of a compare. A second pick in the first pick's
+    // group still goes out, flagged as a repeat that the bank drops and credits back, which keeps the
+    // group compare out of the room flags.
+    logic [LANES-1:0] first_members;
+
+    assign second_grant[bank] = second_pick[bank] & ~first_grant[bank];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_members
+      assign first_members[lane] = |(first_grant[bank] & same_bin[lane]);
     end
 
-    assign second_grant[bank] = second_pick[bank] & ~first_group[bank];
+    assign next_slot_repeat[bank] = |(second_grant[bank] & first_members);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -264,6 +280,7 @@ module tsb_vote_crossbar #(
 
   always_ff @(posedge clk) begin
     slot_lane <= next_slot_lane;
+    slot_repeat <= next_slot_repeat;
     lane_group <= next_group;
     marker_parity <= marker_crossing[0];
   end
@@ -275,7 +292,7 @@ module tsb_vote_crossbar #(
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_free
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      localparam int AVAIL_BITS = $clog2(QUEUE_DEPTH + 2);
+      localparam int AVAIL_BITS = $clog2(QUEUE_DEPTH + 3);
 
       logic [AVAIL_BITS-1:0] avail;
       logic [4:0]            avail_at_least;

@@ -1,7 +1,7 @@
 // Vote queue of one bank for the crossings of one parity.
 // It takes the crossbar's two outbound groups of its bank and the broadcast marker when their parity matches,
-// and writes each into an entry of its own behind clock-gated storage. Every popped entry goes back to the
-// crossbar as a registered credit, so a write never finds the queue full.
+// and writes each into an entry of its own behind clock-gated storage. Every popped entry and every slot that
+// the bank dropped goes back to the crossbar as a registered credit, so a write never finds the queue full.
 module tsb_vote_queue #(
   parameter int DEPTH = 4,
   parameter bit PARITY = 1'b0
@@ -11,12 +11,13 @@ module tsb_vote_queue #(
   input  logic                          clock_gate_test,
   input  logic [1:0]                    slot_valid,
   input  tsb_pkg::vote_group_t [1:0]    slot_group,
+  input  logic                          slot_dropped,
   input  logic                          marker_valid,
   input  logic                          marker_parity,
   input  logic                          pop,
   output logic                          head_valid,
   output tsb_pkg::queue_entry_t         head,
-  output logic                          credit
+  output logic [1:0]                    credit
 );
 
   import tsb_pkg::*;
@@ -54,7 +55,7 @@ module tsb_vote_queue #(
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
-      credit <= 1'b0;
+      credit <= 2'd0;
     end else begin
       if (write_second) begin
         write_ptr <= step(write_next);
@@ -65,7 +66,7 @@ module tsb_vote_queue #(
         read_ptr <= step(read_ptr);
       end
       count <= count + COUNT_BITS'(write_first) + COUNT_BITS'(write_second) - COUNT_BITS'(pop);
-      credit <= pop;
+      credit <= 2'(pop) + 2'(slot_dropped && (slot_group[1].parity == PARITY));
     end
   end
 

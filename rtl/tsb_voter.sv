@@ -22,9 +22,10 @@ module tsb_voter (
   vote_group_t [NUM_LANES-1:0] lane_group;
   logic [BANKS-1:0][1:0]       slot_valid;
   logic [BANKS-1:0][1:0][2:0]  slot_lane;
+  logic [BANKS-1:0]            slot_repeat;
   logic                        marker_valid;
   logic                        marker_parity;
-  logic [BANKS-1:0][1:0]       queue_credit;
+  logic [BANKS-1:0][1:0][1:0]  queue_credit;
 
   tsb_vote_crossbar #(
     .QUEUE_DEPTH(QUEUE_DEPTH)
@@ -38,6 +39,7 @@ module tsb_voter (
     .lane_group     (lane_group),
     .slot_valid     (slot_valid),
     .slot_lane      (slot_lane),
+    .slot_repeat    (slot_repeat),
     .marker_valid   (marker_valid),
     .marker_parity  (marker_parity),
     .queue_credit   (queue_credit)
@@ -63,6 +65,7 @@ module tsb_voter (
       .lane_group     (lane_group),
       .slot_valid     (slot_valid[bank]),
       .slot_lane      (slot_lane[bank]),
+      .slot_repeat    (slot_repeat[bank]),
       .marker_valid   (marker_valid),
       .marker_parity  (marker_parity),
       .queue_credit   (queue_credit[bank]),

@@ -304,6 +304,7 @@ module tb_voter;
   int cover_group_second_fires = 0;
   int cover_group_forward = 0;
   int cover_lane_blocked = 0;
+  int cover_slot_dropped = 0;
   int cover_joins = 0;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_cover
@@ -332,6 +333,8 @@ module tb_voter;
         if (int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers) > cover_sweep_max)
           cover_sweep_max = int'(u_voter.g_bank[bank].u_vote_bank.sweep_markers);
         if (u_voter.u_crossbar.slot_valid[bank] == 2'b11) cover_two_votes++;
+        if (u_voter.g_bank[bank].u_vote_bank.slot_valid[1] && u_voter.g_bank[bank].u_vote_bank.slot_repeat)
+          cover_slot_dropped++;
         if (u_voter.g_bank[bank].u_vote_bank.update_vote
             && u_voter.g_bank[bank].u_vote_bank.update_votes > 3'd1) begin
           cover_group++;
@@ -375,7 +378,8 @@ module tb_voter;
     $display("cover %s: vote groups %0d, of three or more %0d, first fires %0d, second fires %0d, forwarded %0d,",
              test, cover_group, cover_group_three, cover_group_first_fires, cover_group_second_fires,
              cover_group_forward);
-    $display("cover %s: heads taken along %0d", test, cover_joins);
+    $display("cover %s: heads taken along %0d, second slots dropped as the first group %0d", test, cover_joins,
+             cover_slot_dropped);
   endtask
 
   // tests
@@ -471,6 +475,10 @@ module tb_voter;
     start();
     random_crossings(3000, 0, 47, 16, 40);
     drain();
+    if (cover_slot_dropped == 0) begin
+      $display("ERROR: no second slot fell into the first slot's group");
+      errors++;
+    end
   endtask
 
   task automatic test_lag();
