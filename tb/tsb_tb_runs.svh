@@ -78,10 +78,12 @@ task automatic run_latency();
   print_totals();
 endtask
 
-// Lane drift: heavy crossings into one bank between light ones, saturating counts, and groups that wait in a bin
+// Lane drift: heavy crossings into one bank between light ones, saturating counts, groups that wait in a bin,
+// and groups of two disjoint pairs
 task automatic run_drift();
   tsb_config settings;
   crossing_stimulus stimulus;
+  crossing_result result;
   int avoid[$];
   int bank;
   int bin;
@@ -112,6 +114,13 @@ task automatic run_drift();
 
   // groups of several votes that do not fire, in every queue entry of every bank
   for (int crossing = 0; crossing < 480; crossing++) void'(send_crossing(tsb_traffic::split_crossing(random, avoid)));
+
+  // Groups of two disjoint pairs. A queue takes a marker in every crossing of its parity, so the bank that
+  // changes every second crossing finds its queue 13 entries on, which visits all eight entries in turn.
+  for (int crossing = 0; crossing < 720; crossing++) begin
+    result = send_crossing(tsb_traffic::disjoint_crossing(random, crossing / 2 % 12, avoid));
+    foreach (result.allowed[fired]) if (result.allowed[fired] != 128'd1 << (15 * 8 + 2)) fail("bench: a disjoint pairs bin allows more than 1111/2");
+  end
   wait_drained(60000);
   check_registers(1);
   print_totals();

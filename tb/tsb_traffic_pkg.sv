@@ -323,6 +323,31 @@ package tsb_traffic_pkg;
       return stimulus;
     endfunction
 
+    // One track whose planes sit in two rows, so that only two disjoint pairs vote for its bin (0011 and 1100,
+    // 0101 and 1010, or 0110 and 1001). The six doublets share a beat, so both votes reach the bank as one
+    // group, and the only stub that any order allows carries all four planes.
+    static function automatic crossing_stimulus disjoint_crossing(random_source random, int bank, ref int avoid[$]);
+      crossing_stimulus stimulus;
+      int bin;
+      int column0;
+      int column_step;
+      int row;
+      logic [3:0] lower_set;
+      stimulus = new();
+      bin = pick_track_bin(random, bank, avoid);
+      case (random.range(0, 2))
+        0: lower_set = 4'b0011;
+        1: lower_set = 4'b0101;
+        default: lower_set = 4'b1001;
+      endcase
+      void'(track_for_bin(bin / 64, bin % 64, column0, column_step));
+      row = random.range(4, 160);
+      for (int plane = 0; plane < PLANES; plane++)
+        stimulus.add_pixel(plane, column0 + plane * column_step, lower_set[plane] ? row : row + 20, random.range(4, 15));
+      stimulus.finish();
+      return stimulus;
+    endfunction
+
     // Probe for one expected cluster of a pattern plane: a straight track through (x, y) on two partner planes,
     // with a slope of slope_step half pixels per plane. The partners alone hold two planes, so the bin fires
     // only if the pattern plane holds a cluster at (x, y).
