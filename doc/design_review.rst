@@ -181,7 +181,7 @@ covers it.
        an opposite-pair flag, and the queues become plain FIFOs that take the bank's two picks (a second pick
        in the first pick's group is dropped at the bank and credited back). The union
        replaces the join rule of V1, so a group never hides the vote that completes four planes. The lane
-       FIFOs keep two tag bits. The back end takes 33,800 cells at 5.36 votes per cycle, and the latency run
+       FIFOs keep two tag bits. The back end takes 33,600 cells at 5.36 votes per cycle, and the latency run
        gives 17 to 20 cycles.
      - back-end unit bench (directed groups that fire on the first or second vote and a group whose count
        decides a later stub, random runs checked against every vote order); every run's scoreboard;

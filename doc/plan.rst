@@ -193,7 +193,7 @@ Back end                                                     vote_rate back-end 
 groups formed in the queues, two heads per bank, 8 entries   5.38      47,800
 lane-head groups, two picks per bank, 4 entries              4.11
 lane-head groups, two picks per bank, 6 entries              5.02
-lane-head groups, two picks per bank, 8 entries (built)      5.36      33,800
+lane-head groups, two picks per bank, 8 entries (built)      5.36      33,600
 the same without groups                                      4.53
 lane-head groups, one pick per queue, 6 entries              4.84
 lane-head groups, one pick per queue, 8 entries              5.05      30,200
@@ -201,7 +201,7 @@ lane-head groups, one pick per queue, 12 entries             5.08
 ============================================================ ========= =============
 
 With one pick per queue the queues are seldom full, but a head often loses the pick to another head of its
-queue, so the second pick is worth 0.3 votes per cycle for about 3,600 cells. Without groups a track's votes
+queue, so the second pick is worth 0.3 votes per cycle for about 3,400 cells. Without groups a track's votes
 take six entries of one queue and the rate falls to 4.53. The cells are counted per module from a synthesis
 that keeps the hierarchy (typical library, buffers and ties left out), which gives 118,700 for the whole
 block before these changes.
