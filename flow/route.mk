@@ -2,9 +2,11 @@
 
 # The layer adjustments are in the floorplan's FASTROUTE_TCL, which the global router reads again.
 # Overflow stops the stage, since global_route runs without -allow_congestion.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Repair after global routing is our own hook, with a bound on setup repair.
+# Repair after global routing is our own hook, with a bound on setup repair. Antennas are repaired in
+# the same hook after it, as the flow orders them, since repair_design stops with EST-0104 once the
+# antenna repair has changed the routes.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 
 # The pictures of the global-route and final stages come from OpenROAD's GUI, which aborts
