@@ -1,5 +1,7 @@
 # Timing repair after the clock tree
 
+source $::env(PROJECT_DIR)/flow/cts_tree.tcl
+
 # The port delays count from the mean arrival at the registers, which exists only once the tree
 # is built. Reading the SDC again creates the clocks again, and as ideal ones.
 set ::clock_tree_built 1
