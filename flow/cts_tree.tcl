@@ -159,10 +159,28 @@ insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -buffer_name clkbuf_port_
   -location [list [expr {[[$pin getBBox] xMin] / 1000.0}] 10.0]
 
 # Fanout
-# The builder drives up to 16 branches from the root of a small gated tree.
+# The builder drives up to 16 branches from the root of a small gated tree. Every net of both
+# trees is visited, from the ports down through buffers and clock gates.
+set tree_nets {}
+set pending [list [[$block findBTerm clk_core] getNet] [[$block findBTerm hclk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match *lgcp* [$master getName]])} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
 set split 0
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} continue
+foreach net $tree_nets {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {

@@ -37,8 +37,8 @@ Fix
 SRAM clock pins off before the tree is built. After it, ``flow/cts_tree.tcl`` moves each register
 leaf buffer to the nearest bottom branch with room (601 of 1,839 moved), moves the registers on
 branch nets down to the nearest leaf, hangs each SRAM clock pin on the nearest register leaf with
-room (66 to 275 um away), puts a ``sg13g2_buf_16`` at the ``clk_core`` pin and splits every tree
-net over 8 loads under new buffers. Timing repair follows in ``flow/cts_repair.tcl`` as before.
+room (66 to 275 um away), puts a ``sg13g2_buf_16`` at the ``clk_core`` pin and splits every net
+of both clock trees that has over 8 loads under new buffers. Timing repair follows in ``flow/cts_repair.tcl`` as before.
 
 Results
 -------
@@ -71,9 +71,16 @@ the same with ``-balance_levels``                 3.51        0.68     no change
 two clustering levels, 120 um                     3.43        0.54     156
 fix above with buffers 450 um apart               3.320       0.655
 fix above with buffers 600 um apart               3.232       0.618
+fix above with buffers 900 um apart               3.622       1.034
+fix above with every delay buffer removed         3.280       0.792    none
+fix above, delay buffers trimmed to 2.55-2.95 ns  3.17        0.55     24 removed
 ================================================= =========== ======== ==================
 
-The first four rows are from our own latency report over all clock pins, not from the check.
+The rows without three decimals are from our own latency report over all clock pins, not from the
+check. With every delay buffer gone, the register tree arrives 0.26 ns earlier but the gated
+branches spread over 0.78 ns, since the builder's pads balance them against each other. Trimming
+only the pads whose whole branch stays inside a window gains 0.06 ns of insertion for 0.1 ns of
+skew, so it was left out.
 
 Not run
 -------
