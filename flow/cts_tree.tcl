@@ -154,6 +154,9 @@ if {[info exists ::sram_clock_pins]} {
 
 # Port buffer
 # The input's driving cell (sg13g2_buf_4) took 0.26 ns to drive the trunks to the die centre.
+# The edits above went through odb, so the estimate is made again before the resizer's own
+# edits, which stop at EST-0104 otherwise.
+estimate_parasitics -placement
 set pin [$block findBTerm clk_core]
 insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -buffer_name clkbuf_port_clk_core \
   -location [list [expr {[[$pin getBBox] xMin] / 1000.0}] 10.0]
