@@ -82,10 +82,27 @@ branches spread over 0.78 ns, since the builder's pads balance them against each
 only the pads whose whole branch stays inside a window gains 0.06 ns of insertion for 0.1 ns of
 skew, so it was left out.
 
+Full tree stage
+---------------
+
+The flow's tree stage (``make do-cts`` on 4 threads, same placement) runs the touch-up as it is
+landed. Its first attempt stopped at EST-0104 on the port buffer, because the flow estimates the
+wires before the hook and our edits went through odb, so the estimate is now made again first.
+Before timing repair the slack reads as follows (both corners loaded, propagated clocks):
+
+=========================== ============ ============
+item                        latest run   this tree
+=========================== ============ ============
+worst setup slack (ns)      -2.036       -1.603
+worst hold slack (ns)       -0.588       -0.370
+total negative slack (ns)   -2,022       -1,801
+=========================== ============ ============
+
 Not run
 -------
 
-Timing repair after the new tree was not run, so setup and hold slack after it are not known. The
-slow corner's insertion stays over the limit of 3.0 ns, and well over the aim of 2.7 ns: the
-register tree alone is 13 buffers deep from the die centre, at about 0.14 ns a buffer. Routed and
-extracted figures follow the next full run.
+Slack after timing repair and the tree figures of the repaired database were not yet read when
+this record was written. The slow corner's insertion stays over the limit of 3.0 ns, and well over
+the aim of 2.7 ns: the register tree alone is 13 buffers deep from the die centre, at about
+0.14 ns a buffer, so a shallower tree needs a trunk and upper tree of our own. SRAM clock pins
+arrive with the registers, not earlier. Routed and extracted figures follow the next full run.
