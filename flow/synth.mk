@@ -2,7 +2,10 @@
 
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export ABC_AREA = 1
+# ABC restructures once for delay and maps with &nf, which keeps multiplexers whole. The area
+# script's mapper leaves 118,000 logic cells against the size check's 96,000, and the speed script's
+# five rounds fold the counters' carry trees into chains.
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth_abc.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 7130
 
 # Every register maps to sg13g2_dfrbp_1, which the scan swap turns into sg13g2_sdfrbp_1.

@@ -26,7 +26,8 @@ content_key = $(shell mkdir -p $(FLOW_STAMPS) && \
 # formed for the flow's own goals, so that a run of the bench or of the model leaves the stamps alone.
 FLOW_GOALS := synth floorplan place cts global-route route finish check-floorplan early place-image ci signoff
 ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
-SYNTH_KEY := $(call content_key,synth,design.json $(RTL_FILES) flow/config.mk flow/synth.mk)
+SYNTH_KEY := $(call content_key,synth,design.json $(RTL_FILES) flow/config.mk flow/synth.mk \
+  flow/synth_abc.tcl flow/synth_abc.script)
 FLOORPLAN_KEY := $(call content_key,floorplan,flow/config.mk flow/floorplan.mk constraints/*.sdc \
   flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl \
   flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl)

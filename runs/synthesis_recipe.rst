@@ -61,9 +61,9 @@ With the area script or ``syn1p``, neither is among the 300 worst endpoints.
 Candidate recipes
 -----------------
 
-Neither candidate that we placed reached the area script's total slack, so the flow still runs the
-area script. The better of the two, ``syn1p``, is one round of
-the speed script's restructuring and the mapper with pin permutation:
+Neither candidate that we placed reached the area script's total slack. The better of the two,
+``syn1p``, is now the flow's recipe (see the decision below). It is one round of the speed script's
+restructuring and the mapper with pin permutation:
 
 ::
 
@@ -136,9 +136,18 @@ better (-57 ns against -77). In all, ``synth_1`` fails on 1,000 endpoints agains
 buffers -1 ns, ``candidate_size`` -3 ns), but its crossbar lane FIFOs lose 308 ns on 455 endpoints.
 The size aim is met by both candidates and the timing aim by neither. The worst slack of ``synth_1``
 is as good as the area script's, but a total twice as large leaves the clock tree and routing more to
-repair, so we did not change the flow. Since the two candidates fail in different modules, a
-per-module choice (the crossbar with ``syn1p``, the loader and scheduler with ``ifp``) is the next
-thing to try. It needs the crossbar kept as a module of its own through ABC.
+repair. Since the two candidates fail in different modules, a per-module choice (the crossbar with
+``syn1p``, the loader and scheduler with ``ifp``) is the next thing to try. It needs the crossbar kept
+as a module of its own through ABC.
+
+Decision
+--------
+
+The flow now maps with ``syn1p`` (``flow/synth_abc.tcl`` and ``flow/synth_abc.script``). The size
+check is a limit of the specification, which the area script misses by 22,000 cells on this RTL, while
+``syn1p`` passes it with 7,600 to spare at the same placed worst slack. The extra misses sit mostly in
+the staging buffers' paths, which the timing repair after the clock tree and the RTL still have to
+take. No routed run uses the recipe yet: runs r3 and r4 were synthesized with the area script.
 
 What was not run
 ----------------
