@@ -98,11 +98,22 @@ worst hold slack (ns)       -0.588       -0.370
 total negative slack (ns)   -2,022       -1,801
 =========================== ============ ============
 
+After the hook's timing repair on the same placement (flow's figures, slow corner unless named):
+
+=========================== ============ ============
+item                        latest run   this tree
+=========================== ============ ============
+``clk_core`` setup (ns)     -0.633       -0.547
+total negative slack (ns)   -218         -160
+``clk_core`` hold, slow     +0.051       +0.053
+``clk_core`` hold, fast     +0.050       +0.049
+hold buffers                2,352        1,414
+=========================== ============ ============
+
 Not run
 -------
 
-Slack after timing repair and the tree figures of the repaired database were not yet read when
-this record was written. The slow corner's insertion stays over the limit of 3.0 ns, and well over
+Our clock check was not run on the repaired database. The slow corner's insertion stays over the limit of 3.0 ns, and well over
 the aim of 2.7 ns: the register tree alone is 13 buffers deep from the die centre, at about
 0.14 ns a buffer, so a shallower tree needs a trunk and upper tree of our own. SRAM clock pins
 arrive with the registers, not earlier. Routed and extracted figures follow the next full run.
