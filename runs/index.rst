@@ -23,4 +23,10 @@ p5     detailed placement      -2.366       -3,583     -0.406       not run    n
 p6     detailed placement      -1.288       -3,172     -0.222       not run    not run    2,230,000    Third placement
 r1     GDS (from p6)           -1.621       -1,779     -0.268       0          0 (router)  2,707,489    First routed layout
 p7     detailed placement      -2.222       -700       -0.234       not run    not run    3,026,305    Fourth placement
+r2     tree repair (stopped)   -1.484       -1,393     -0.211       not run    not run    2,785,810    Second routed layout
+p8     detailed placement      -0.877       -78        -0.203       not run    not run    2,501,800    Synthesis recipe
+p9     detailed placement      -3.053       -695       -0.218       not run    not run    2,505,800    Synthesis recipe
+p10    detailed placement      -1.063       -277       not read     not run    not run    2,502,800    Synthesis recipe
+r3     GRT (routing)           -0.850       -775       +0.039       0          running    3,259,800    Second routed layout
+r4     GRT (running)           -0.398       -57        +0.049       not run    not run    2,500,077    Second routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
