@@ -28,5 +28,5 @@ p8     detailed placement      -0.877       -78        -0.203       not run    n
 p9     detailed placement      -3.053       -695       -0.218       not run    not run    2,505,800    Synthesis recipe
 p10    detailed placement      -1.063       -277       not read     not run    not run    2,502,800    Synthesis recipe
 r3     GRT (routing)           -0.850       -775       +0.039       0          running    3,259,800    Second routed layout
-r4     GRT (running)           -0.398       -57        +0.049       not run    not run    2,500,077    Second routed layout
+r4     global route            -0.777       -342       +0.033       0          not run    3,029,557    Second routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -65,4 +65,7 @@ the builder's clock gates) with the new tree stage, still with the area script o
 recipe of the record *Synthesis recipe for the size check* came later: 116,769 logic cells, 21,405
 registers. It was placed at -1.090 ns (TNS -140 ns, hold -0.210 ns, 42% of the core) and reached
 -0.398 ns after the tree and its repair (TNS -57 ns, hold met at both corners with 1,562 hold
-buffers), with ``clk_core`` latencies of 2.53 to 3.13 ns in the flow's report.
+buffers), with ``clk_core`` latencies of 2.53 to 3.13 ns in the flow's report. Global routing
+found no overflow, and after the repair hook it read -0.777 ns (TNS -342 ns, hold +0.033 ns at the
+fast corner, 49% of the core) in 54 minutes, against -0.850 ns and 52% in r3. The run stopped there:
+its detailed routing would have ended too late in the session to be read.
