@@ -69,3 +69,9 @@ buffers), with ``clk_core`` latencies of 2.53 to 3.13 ns in the flow's report. G
 found no overflow, and after the repair hook it read -0.777 ns (TNS -342 ns, hold +0.033 ns at the
 fast corner, 49% of the core) in 54 minutes, against -0.850 ns and 52% in r3. The run stopped there:
 its detailed routing would have ended too late in the session to be read.
+
+.. image:: route_second_congestion_r4.png
+
+The congestion map of r4 after global routing (the flow's picture ``5_1_grt_congestion.png``, made
+smaller by ``scripts/scale_image.py``) shows the former in the middle and the bank channels in the
+east near their limit, and no overflow anywhere.
