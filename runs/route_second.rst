@@ -1,6 +1,11 @@
 Second routed layout
 ====================
 
+.. image:: route_second.png
+
+The routed layout of r3, from the flow's final report (``final_all.webp.png``, made smaller by
+``scripts/scale_image.py``).
+
 Runs r2 to r4 took the RTL of this session towards a second routed layout, with the flow changes
 that run r1 called for: tree buffers 300 um apart, the chained ``rebuffer`` cells removed after the
 tree's repair, repair after global routing, antenna repair after detailed routing, a buffer at every
