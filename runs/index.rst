@@ -7,9 +7,9 @@ only. Area is the standard-cell area without fill. The last column names the run
 (Second placement stands for *Placement after the throughput and timing changes*, Third placement for
 *Placement of the session's final RTL*, Fourth placement for *Placement of the RTL with vote groups
 and the eight-slot window*). The WNS column is over all path groups; in p5 the worst
-``clk_core`` path is -1.467 ns and the worst path a scan output. Run r1 is routed: its slack is sign-off's,
+``clk_core`` path is -1.467 ns and the worst path a scan output. Runs r1 and r3 are routed: their slack is sign-off's,
 from extracted parasitics after the clock tree and repair, and its DRC column counts the router's own
-violations (the kit's deck is read by the sign-off drc check).
+violations (the kit's deck is read by the sign-off drc check, and passed on r3).
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -27,6 +27,6 @@ r2     tree repair (stopped)   -1.484       -1,393     -0.211       not run    n
 p8     detailed placement      -0.877       -78        -0.203       not run    not run    2,501,800    Synthesis recipe
 p9     detailed placement      -3.053       -695       -0.218       not run    not run    2,505,800    Synthesis recipe
 p10    detailed placement      -1.063       -277       not read     not run    not run    2,502,800    Synthesis recipe
-r3     GRT (routing)           -0.850       -775       +0.039       0          running    3,259,800    Second routed layout
+r3     GDS, sign-off           -0.960       -108       -0.099       0          0          3,259,900    Second routed layout
 r4     global route            -0.777       -342       +0.033       0          not run    3,029,557    Second routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

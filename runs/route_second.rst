@@ -56,6 +56,86 @@ parasitics. The tree stage inserted 2,352 hold buffers and the repair after glob
 most of them on SRAM inputs, which need up to 1 ns of hold at the slow corner. Together with the tree
 they add 615,000 um2, 23% of the placed cells, and take the design from 44% to 52% of the core.
 
+Detailed routing took 57 minutes and ended with no violation (39,365 after the first pass, then
+8,054, 6,364, 62, 7, 7 and 0). The antenna check then found 15 nets; the
+repair with the filler taken out and the second detailed route (14 minutes) left one,
+``net91876`` on Metal3 at a ratio of 227 against 200. The final report read a static drop of 1.16% on
+VDD and 0.89% on VSS with the flow's own activity (0.64 W). The flow's steps from the restart took 72
+minutes of global routing, 99 of detailed routing with the antenna round and 14 of final report.
+
+Our own checks on r3 (``make own-checks``):
+
+========================= ============================================================ ========
+check                     result                                                       verdict
+========================= ============================================================ ========
+utilization               52.01% of the core (cells without fill, and SRAMs)           fails
+clock tree, slow          insertion 3.304 ns, skew 0.833 ns over 21,653 clock pins     fails
+clock tree, typical       insertion 2.165 ns, skew 0.511 ns                            passes
+clock tree, fast          insertion 1.524 ns, skew 0.348 ns                            passes
+clock tree fanout         16 loads on four nets (two loader gates, a scheduler gate,   fails
+                          the root of ``hclk``)
+TopMetal2                 no shape on the layer in the GDS                             passes
+scan shift                every chain of the routed netlist shifts the pattern         passes
+four-state simulation     no control output unknown after reset                        passes
+========================= ============================================================ ========
+
+``make handoff`` wrote every view from r3's database. The tree figures are those of the old tree;
+the new tree stage fixes the fanout and, on r3's placement, took the slow corner to 3.27 ns and
+0.45 ns with placement parasitics.
+
+One whole sign-off run read r3 (``signoff run --record``, 8 cores, about an hour; the figures are
+in ``runs/signoff.csv``):
+
+=============== ========= ====================================================================
+group           verdict   figures and misses
+=============== ========= ====================================================================
+lock, design    PASS
+bench           PASS      vote rate 5.376, latency 22 cycles (the RTL of commit fda402d)
+coverage        PASS
+mutants         PASS
+size            open      131,220 logic cells with the area script (the current recipe gives
+                          88,199 on the current RTL)
+gatesim         PASS
+equiv           PASS
+structure       PASS      11 unread inputs, all listed
+crossings       PASS
+placement       PASS
+macros          PASS
+grid            PASS
+antenna         open      one net, ratio 227 against 200 on Metal3
+power           PASS      235 mW on the workload (clock 105 mW)
+corners         PASS
+parasitics      PASS
+slack           open      setup -0.960 ns func slow (823 endpoints, -108 ns), -0.163 ns at
+                          ``hit2_ready``; hold -0.058 ns slow, -0.099 ns fast at bank SRAM
+                          address and scan inputs; shift setup passes
+clocks          PASS      tree, port-register skew (0.067 ns) and clock-pin slew (116 ps)
+electrical      open      SRAM data outputs up to 102.3 fF against 64 fF, one SRAM address
+                          slew 0.6015 ns against 0.5952 ns, fanout 16 on four tree nets
+sdc             PASS
+constrained     PASS
+exceptions      PASS
+lvs             PASS
+drc             PASS      the kit's main decks, no marker
+routing         PASS      no open, short or rule violation; nothing above Metal5
+ir              PASS      0.22% on VDD (2.6 mV), 0.14% on VSS
+rtl             PASS      against the RTL of commit fda402d
+goals           open      vote rate 5.376 against 6
+record          written   the run's figures, now in ``runs/signoff.csv``
+=============== ========= ====================================================================
+
+Its verdict was FAIL only for three open items whose rows had gone stale (rtl, clocks and
+record, which all passed); 22 checks passed, and size, antenna, slack, electrical and goals stayed
+open.
+
+The worst setup path runs from a bank's stub FIFO pointer into the collector's stub word; the
+current RTL reads -0.777 ns after global routing (r4). The hold misses sit at bank
+SRAM inputs. The repair after global routing met hold there with its 0.05 ns of margin on its own
+wire estimate, and the extracted parasitics moved these paths by more than that. The capacitance
+misses are on SRAM data outputs, which the repair with 20% margin did not take below 64 fF; we have
+not yet read why.
+
+
 The tree was built with the settings of commit b5b2d03. The flow's report after the tree gives
 ``clk_core`` latencies of 2.67 to 3.68 ns at the slow corner, with placement parasitics: the
 builder put the 794 clock gates and 28 SRAM clock pins on a macro tree and padded the two trees

@@ -6,70 +6,67 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run r1: lists at the west edge, banks in two columns in the east](runs/route_first.png)
+![Routed layout of run r3: lists at the west edge, banks in two columns in the east](runs/route_second.png)
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (named in the last column). Nothing here is signed off. The
-routed run r1 is of the RTL of commit 32f9764; the RTL has changed since (vote groups in the bank queues,
-the eight-slot staging window, a new cluster builder), and that RTL has been placed (run p7) but not routed.
+Figures come from the run records in `runs/` (named in the last column). Nothing here is signed off.
+The routed run r3 is of the RTL of commit fda402d; the RTL has changed since (the back end's groups in
+the crossbar, the builder's clock gates), and the current RTL has been taken through the clock tree and
+global routing with the area script of ABC (run r4) and placed with the flow's current synthesis recipe
+(the CI check of commit 844e0a1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -1.62 ns routed, sign-off's figure (current RTL: -2.22 ns at placement, ideal clocks) | r1 (p7) |
-| hold at every corner | slack at least 0 | -0.27 ns at SRAM inputs, slow corner; -0.19 ns at the fast one | r1 |
-| scan shift setup | slack at least 0 | -8.70 ns, a reset path that the shift constraints now hold by case analysis (not rerun) | r1 |
-| throughput | at least 6 votes per cycle | 5.38 votes per cycle | bench `workload`, seed 1, current RTL |
-| latency, last hit to last stub | at most 24 cycles | 22 cycles (22 at most over latency seeds 2, 15, 23, 31, 40) | bench `latency`, current RTL |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | sign-off sdc, constrained and exceptions pass; port skew 0.23 ns | r1 |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | sign-off: 3.25 ns and 0.70 ns; our check over every register and SRAM pin: 3.85 ns and 0.78 ns at the slow corner | r1 |
-| clock-pin slew | 150 ps (sign-off) | 198 ps on 5 pins at the typical corner | r1 |
-| outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um, 49.1% at placement (p7); r1 routed on the smaller core at 52.77% | p7, r1 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | no wire above Metal5; our check finds no TopMetal2 shape in the GDS | r1 |
-| static IR drop | at most 2% per rail | 0.18% (2.1 mV), 206 mW on the workload | r1 |
-| DRC and LVS | clean | LVS passes; router violations 0; seven of the eight DRC decks found no marker, and the eighth had not ended after 2 h 17 min | r1 |
-| size | about 32,000 cells planned, 64,000 ceiling | 140,287 logic cells in synthesis (buffers and ties left out) | p7 |
-| RTL coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 and 18 of 20 caught | sign-off mutants check |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.960 ns routed (sign-off, 823 endpoints, -108 ns in all); -0.163 ns at the `hit2_ready` output | r3 |
+| core clock, current RTL | as above | -1.063 ns placed (ideal clocks, TNS -277 ns); with the area script -1.090 ns placed and -0.398 ns after the tree and its repair | CI 844e0a1, r4 |
+| hold at every corner | slack at least 0 | -0.099 ns at the fast corner and -0.058 ns at the slow one, at bank SRAM address and scan inputs (59 endpoints) | r3 |
+| throughput | at least 6 votes per cycle | 5.359 votes per cycle | bench `workload`, seed 1, current RTL |
+| latency, last hit to last stub | at most 24 cycles | 20 cycles | bench `latency`, current RTL |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints; the one port miss is `hit2_ready` above | r3 |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | sign-off's clocks check passes (latency, skew and clock-pin slew over the registers); our check over every register and SRAM clock pin reads 3.304 ns and 0.833 ns at the slow corner with the old tree (typical and fast pass); the current tree stage reached 3.27 ns and 0.45 ns on the same placement with placement parasitics | r3 |
+| outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 52.01% routed by our check (r3); 49% after global routing of the current RTL (r4) | r3 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r3 |
+| static IR drop | at most 2% per rail | 0.22% on VDD and 0.14% on VSS (2.6 mV), 235 mW on the workload, sign-off | r3 |
+| DRC and LVS | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them) and LVS pass; the router ended with no violation | r3 |
+| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 88,199 logic cells in synthesis (buffers and ties left out) | CI 844e0a1 |
+| RTL coverage | 90% of lines and branches | 99.55% of lines, 99.04% of branches | sign-off coverage check, commit 20e86ca |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20 caught | sign-off mutants check, commit 20e86ca |
 
 ## Status
 
-The block is not signed off, and RTL freeze has not been declared. The whole RTL is written at full size
-(eight doublet lanes, the floor of the plan) and passes every run of the self-checking testbench. Run r1
-took the design of commit 32f9764 through clock tree, routing and GDS, and every sign-off check ran on it,
-in runs of a few groups each (a whole run was stopped by the kernel for lack of memory, so no single run
-holds every figure). Gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
-lvs, corners, parasitics, sdc, constrained and exceptions passed there; the DRC check did not finish. Since then the RTL has changed for throughput, so
-the routed database is older than the RTL.
+The block is not signed off, and RTL freeze has not been declared. Run r3 took the RTL of commit
+fda402d to a GDS, and one whole sign-off run read it, recorded in `runs/signoff.csv`. Lock, design,
+bench, coverage, mutants, gatesim, equiv, structure, crossings, placement, macros, grid, power,
+corners, parasitics, clocks, sdc, constrained, exceptions, lvs and drc passed there. Since then the
+RTL has shrunk (88,199 logic cells with the flow's current synthesis recipe, against 130,932 in r3)
+and the clock tree stage has been rebuilt; that RTL has been taken through global routing with the
+area script (run r4) but not yet routed in detail. Runs r3 and r4 are recorded in *Second routed
+layout*; the recipe, the tree and the run table are in `runs/`.
 
 What is open, with the figures above (each stands in `signoff/pending`):
 
-- Throughput is 5.38 votes per cycle against 6. Votes for one bin now join a group in the bank queue, and the
-  front end alone needs 3.36 cycles per crossing. Lanes still wait for the N + 2 rule and for the two grants a
-  bank gives per cycle (design review case V2).
-- Size is 140,287 logic cells, over the 96,000 that the size check allows and far over the plan's 32,000.
-  The staging window, the deeper queues and the eight lanes take most of it.
-- Timing: -1.62 ns routed (r1). At placement of the RTL of p7 the crossbar's room check into the lane FIFO
-  heads was the worst path (-2.22 ns). The room is now kept in registered flags, and on the synthesized
-  netlist that path meets with 1.35 ns to spare, but the current RTL has not been placed.
-- Clock tree: insertion and skew over the limits in r1. Buffers 300 um apart met 3.0 ns at every register
-  in a trial on the p6 placement; that setting is in the flow but has not been routed.
-- Hold misses at SRAM inputs, slew and capacitance misses at SRAM pins, and seven `scan_in` ports that reach
-  logic without a buffer (r1). Repair after global routing is back in the flow.
-- 16 nets over the antenna ratio after detailed routing in r1; the repair after routing is in the flow but not
-  yet run with a second detailed route.
-- Our own checks on r1: utilization 52.77% (over 52%) and the clock tree fail; the scan shift simulation, the
-  four-state simulation and the TopMetal2 check pass.
-- Five mutants survive on the current RTL (run of the CI check on commit 62e8df7). Four change nothing that
-  the specification fixes: a queue's newest entry never open to joins (only throughput moves), the scrubber
-  reading during the bank clear (the data is never used), and two registers without reset that are always
-  written before they are read (the builder's column flags and the scheduler's lane beats). The fifth is a
-  gap: a stuck bit of the scrubber's read address in one bank is not caught, so the scrub run needs a stale
-  word at such an address in that bank.
+- Throughput is 5.359 votes per cycle against 6. The crossbar now sends the lane heads that vote for one
+  bin of one crossing as one group, and the front end alone needs 3.39 cycles per crossing. A back end that
+  takes every lane head at once reached 6.03 on the same front end, so the front end leaves little room
+  too (design review cases V2 and A3).
+- Timing of the current RTL: -1.063 ns at placement with the flow's recipe, the worst paths being the
+  scheduler's held positions into the lanes' differences, the builder's read-out into the scheduler's
+  candidate sizes and the crossbar's room flags into the lane FIFO heads. The aim at placement is -0.36 ns.
+- Clock tree: the tree stage of the record *Clock tree of clk_core* reaches 3.27 ns of insertion and
+  0.45 ns of skew at the slow corner with placement parasitics, still over the 3.0 ns limit. A shallower
+  tree needs a trunk and upper tree of our own.
+- Hold at bank SRAM inputs (-0.099 ns at the fast corner in r3), capacitance on SRAM data outputs (up to
+  102.3 fF against 64 fF), one antenna net (ratio 227 against 200) and utilization 52.01% against 52% (r3:
+  the tree and 2,559 hold buffers added 23% to the placed cells; r4 reads 49% after global routing).
+- Surviving mutants on commit 20e86ca: the builder's cluster size register, which is written into the list
+  memory but read by nothing that reaches a port, the builder's store request with its end flag stuck (a
+  timing change only), a builder column flag without reset that every use masks, and the bank's clear flag in
+  the scrubber's issue condition (scrub reads during the clear, whose data the clear's writes replace).
 - The block has one level, so flat timing across a hierarchy does not apply.
 
-CI runs `bash .ci/run`, which took 46 minutes on this machine for commit 62e8df7 (the source sign-off groups
-beside the flow), most of it in global placement of 194,000 cells, against an aim of 20 minutes.
+CI runs `bash .ci/run`; its equivalent on commit 844e0a1 took 35 minutes on this machine, against an
+aim of 20 minutes.
 
 ## Layout of the repository
 
