@@ -14,7 +14,8 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Setup repair is bounded: on the placement of commit a3b21bd the worst slack stopped at -0.743 ns after
-# about 300 iterations, and the next 1,700 took 40 minutes for 4% of the TNS. Hold is repaired below.
+# about 300 iterations, and the next 1,700 took 40 minutes for 4% of the TNS. With -max_iterations 600
+# the repair of run r3 ended after 16 minutes. Hold is repaired below.
 repair_timing_helper -setup -max_iterations 600
 
 # Setup repair strings dozens of rebuffer cells in series on some paths and then fails on them.

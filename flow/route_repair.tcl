@@ -1,8 +1,8 @@
 # Slew, capacitance and timing repair on global-route parasitics
 
 # The flow's own repair here has no bound, and on this design it ran for most of an hour at the tree
-# stage without moving the worst slack, so setup repair stops after 300 iterations. Hold is repaired
-# last so that the delay cells see the final setup picture.
+# stage without moving the worst slack, so setup repair gets -max_iterations 300 (in run r3 it then
+# ended after 25 minutes). Hold is repaired last so that the delay cells see the final setup picture.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
