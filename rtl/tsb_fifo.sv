@@ -30,10 +30,10 @@ module tsb_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_ptr <= step(write_ptr);
       end
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= step(read_ptr);
       end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
@@ -59,6 +59,11 @@ module tsb_fifo #(
 
   assign head_valid = (count != '0);
   assign head_data = storage[read_ptr];
+
+  // pointer step with wrap, so the depth need not be a power of two
+  function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] pointer);
+    return (pointer == PTR_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   // usage checks
   always_ff @(posedge clk or negedge rst_n) begin

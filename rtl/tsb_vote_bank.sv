@@ -31,7 +31,7 @@ module tsb_vote_bank #(
 
   import tsb_pkg::*;
 
-  localparam int STUB_DEPTH = 4;
+  localparam int STUB_DEPTH = 8;
   localparam int LAST_ADDR = BANK_WORDS - 1;
   localparam logic [TAG_BITS-1:0] SCRUB_AGE = TAG_BITS'(64);
 
@@ -75,7 +75,7 @@ module tsb_vote_bank #(
   logic                clearing;
   logic [7:0]          scrub_addr;
   logic [TAG_BITS-1:0] crossing;
-  logic [2:0]          stub_fill;
+  logic [3:0]          stub_fill;
 
   logic       read_vote;
   logic       read_scrub;
@@ -115,7 +115,7 @@ module tsb_vote_bank #(
 
   // R7: count every vote and marker still in flight, since each may push one entry
   assign pipeline_items = {1'b0, read_vote || read_marker} + {1'b0, update_vote || update_marker};
-  assign stub_room = (3'(STUB_DEPTH) - stub_fill) > {1'b0, pipeline_items};
+  assign stub_room = (4'(STUB_DEPTH) - stub_fill) > {2'd0, pipeline_items};
 
   assign issue_vote = !clearing && head_valid && !head.marker && stub_room;
   assign issue_marker = !clearing && head_valid && head.marker && stub_room;
@@ -306,15 +306,18 @@ module tsb_vote_bank #(
   );
 
   // Stub FIFO, stubs and markers in crossing order. The stub shows the word after the vote of the group
-  // that fired it.
-  logic [11:0] update_bin;
+  // that fired it. The entries keep the address, and the head register that the collector reads takes the
+  // bin number as it loads, so the collector starts from flops.
   logic [3:0]  stub_sum;
   logic [3:0]  fired_mask;
   logic [2:0]  fired_count;
-  logic [19:0] stub_push_data;
-  logic [19:0] stub_head_data;
+  logic [15:0] stub_push_data;
+  logic        stub_entry_valid;
+  logic [15:0] stub_entry;
+  logic [2:0]  stub_stored;
+  logic        stub_head_free;
+  logic        stub_head_load;
 
-  assign update_bin = 12'(update_addr) * 12'd12 + 12'(BANK);
   assign stub_sum = {1'b0, old_count} + {2'd0, stub_votes};
   assign fired_count = stub_sum[3] ? 3'd7 : stub_sum[2:0];
 
@@ -326,24 +329,43 @@ module tsb_vote_bank #(
     endcase
   end
 
-  assign stub_push_data = {update_marker, update_bin, fired_mask, fired_count};
+  assign stub_push_data = {update_marker, update_addr, fired_mask, fired_count};
 
   tsb_fifo #(
-    .WIDTH(20),
-    .DEPTH(STUB_DEPTH)
+    .WIDTH(16),
+    .DEPTH(STUB_DEPTH - 1)
   ) u_stub_fifo (
     .clk            (clk),
     .rst_n          (rst_n),
     .clock_gate_test(clock_gate_test),
     .push           ((update_vote && fire) || update_marker),
     .push_data      (stub_push_data),
-    .pop            (stub_pop),
-    .head_valid     (stub_valid),
-    .head_data      (stub_head_data),
-    .count          (stub_fill)
+    .pop            (stub_head_load),
+    .head_valid     (stub_entry_valid),
+    .head_data      (stub_entry),
+    .count          (stub_stored)
   );
 
-  assign {stub_marker, stub_bin, stub_mask, stub_count} = stub_head_data;
+  assign stub_head_free = !stub_valid || stub_pop;
+  assign stub_head_load = stub_head_free && stub_entry_valid;
+  assign stub_fill = {1'b0, stub_stored} + {3'd0, stub_valid};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stub_valid <= 1'b0;
+    end else if (stub_head_free) begin
+      stub_valid <= stub_entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stub_head_load) begin
+      stub_marker <= stub_entry[15];
+      stub_bin <= 12'(stub_entry[14:7]) * 12'd12 + 12'(BANK);
+      stub_mask <= stub_entry[6:3];
+      stub_count <= stub_entry[2:0];
+    end
+  end
 
   // checks
   logic [8:0] sweep_markers;
