@@ -12,6 +12,7 @@
     "rtl/tsb_cluster_list.sv",
     "rtl/tsb_crossing_loader.sv",
     "rtl/tsb_pair_scheduler.sv",
+    "rtl/tsb_radix4_digits.sv",
     "rtl/tsb_partial_product.sv",
     "rtl/tsb_doublet_lane.sv",
     "rtl/tsb_front.sv",

@@ -617,10 +617,11 @@ module tsb_cluster_builder
   logic        store_go;
   logic        cluster_lost;
 
-  // A write for a crossing past the staging window waits while the scheduler is busy, because the slot it
-  // needs frees soon and a snooped cluster costs no read-back. An idle scheduler lets it through.
+  // A write for a crossing past the eight staging slots waits while the scheduler is busy, because the slot it
+  // needs frees soon and a snooped cluster costs no read-back. An idle scheduler lets it through. The window
+  // is judged from the crossing being decided, which runs a cycle ahead of the registered bus.
   assign build_offset = build_crossing - oldest_crossing;
-  assign beyond_window = build_offset >= 6'd3 && scheduler_busy;
+  assign beyond_window = build_offset >= 6'd8 && scheduler_busy;
   assign store_go = !port_busy && !beyond_window;
   assign above_threshold = close_has_group && close_group.charge >= threshold;
   assign keep_cluster = above_threshold && !kept_count[3];
@@ -655,11 +656,32 @@ module tsb_cluster_builder
   end
 
   // list write bus
-  assign write_valid = store_pending && store_go;
-  assign write_store = keep_cluster;
-  assign write_end = close_end;
-  assign write_crossing = build_crossing;
-  assign write_index = kept_count[2:0];
-  assign write_cluster = close_group;
+  // The bus is registered, so the loader's counts and the scheduler's pair sizes behind it start from flops.
+  // A write is decided a cycle before it reaches the list, and the loader lets such a write pass ahead of a
+  // read that became pending in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= store_pending && store_go;
+    end
+  end
+
+  logic write_clock;
+
+  tsb_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (store_pending && store_go),
+    .test_enable(clock_gate_test),
+    .gated_clk  (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_store <= keep_cluster;
+    write_end <= close_end;
+    write_crossing <= build_crossing;
+    write_index <= kept_count[2:0];
+    write_cluster <= close_group;
+  end
 
 endmodule

@@ -3,8 +3,8 @@
 // Each plane has a staging buffer of eight crossing slots. Lanes 0 to 3 fetch from the low issue copy and lanes
 // 4 to 7 from the high one, and each copy takes the head slot and overflow row of every plane at the edge that
 // launches its lanes' first item of a crossing, so the previous crossing's last items are fetched before it
-// changes. A crossing that starts on lane 4 reaches the low copy one edge later, when the head has already moved
-// on, so the staging buffer shows the slot that has just left the ring for that one cycle.
+// changes. A crossing that starts on lane 4 reaches the low copy one edge later, from the high copy, because the
+// head has moved on by then.
 module tsb_crossing_loader
   import tsb_pkg::*;
 (
@@ -25,7 +25,6 @@ module tsb_crossing_loader
   output logic [NUM_PLANES-1:0]            port_busy,
   output logic [NUM_PLANES-1:0]            loader_snoop,
   output logic [NUM_PLANES-1:0]            loader_read,
-  output logic [NUM_PLANES-1:0]            window_full,
 
   input  logic [5:0]                       oldest_crossing,
   input  logic [2:0]                       head_slot,
@@ -69,11 +68,9 @@ module tsb_crossing_loader
       .port_busy          (port_busy[p]),
       .snoop_pulse        (loader_snoop[p]),
       .read_pulse         (loader_read[p]),
-      .window_full        (window_full[p]),
       .oldest_crossing    (oldest_crossing),
       .head_slot          (head_slot),
       .release_head       (release_head),
-      .straddle_start     (straddle_start),
       .candidate_complete (plane_complete[p]),
       .candidate_count    (candidate_count[p]),
       .ahead_count        (ahead_count[p]),
@@ -104,8 +101,10 @@ module tsb_crossing_loader
       high_position <= head_position[p];
     end
 
+    // After a start on lane 4 the low copy takes the crossing from the high copy, since the next crossing may
+    // start on lane 4 of the very next beat and then needs the staging output for the high copy.
     always_ff @(posedge low_clock) begin
-      low_position <= head_position[p];
+      low_position <= low_follow ? high_position : head_position[p];
     end
 
     assign fetch_position[0][p] = low_position;

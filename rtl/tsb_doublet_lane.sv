@@ -26,18 +26,24 @@ module tsb_doublet_lane
 );
 
   // fetch and differences
-  // The pair's multipliers are selected here, beside the fetch, so that the product stage starts from flops.
+  // The pair's multipliers are selected and split into radix-4 digits here, beside the fetch, so that the
+  // product stage starts from flops.
   logic        difference_valid;
   logic        difference_vote;
   logic        difference_last;
   logic [2:0]  difference_pair;
+  logic [5:0]  difference_select;
   logic [10:0] dx;
   logic [9:0]  dy;
   logic [9:0]  difference_x;
-  logic [11:0] difference_slope_k;
-  logic [11:0] difference_intercept_k;
+  logic [1:0][8:0] slope_digits;
+  logic [1:0][8:0] intercept_digits;
+  logic [1:0][8:0] difference_slope_digits;
+  logic [1:0][8:0] difference_intercept_digits;
   logic [18:0] lower_position;
   logic [18:0] upper_position;
+  logic [11:0] slope_k;
+  logic [11:0] intercept_k;
 
   always_comb begin
     case (command_pair)
@@ -51,6 +57,34 @@ module tsb_doublet_lane
       default: upper_position = fetch_position[3][command_upper];
     endcase
   end
+
+  assign slope_k = pair_config[command_pair].slope_k;
+  assign intercept_k = pair_config[command_pair].icpt_k;
+
+  // each constant in two halves of three radix-4 digits, the high half counting bit 5 of the low one
+  tsb_radix4_digits u_slope_low_digits (
+    .multiplier(slope_k[5:0]),
+    .below     (1'b0),
+    .digits    (slope_digits[0])
+  );
+
+  tsb_radix4_digits u_slope_high_digits (
+    .multiplier(slope_k[11:6]),
+    .below     (slope_k[5]),
+    .digits    (slope_digits[1])
+  );
+
+  tsb_radix4_digits u_intercept_low_digits (
+    .multiplier(intercept_k[5:0]),
+    .below     (1'b0),
+    .digits    (intercept_digits[0])
+  );
+
+  tsb_radix4_digits u_intercept_high_digits (
+    .multiplier(intercept_k[11:6]),
+    .below     (intercept_k[5]),
+    .digits    (intercept_digits[1])
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,8 +101,8 @@ module tsb_doublet_lane
     dx <= {1'b0, upper_position[18:9]} - {1'b0, lower_position[18:9]};
     dy <= {1'b0, upper_position[8:0]} - {1'b0, lower_position[8:0]};
     difference_x <= lower_position[18:9];
-    difference_slope_k <= pair_config[command_pair].slope_k;
-    difference_intercept_k <= pair_config[command_pair].icpt_k;
+    difference_slope_digits <= slope_digits;
+    difference_intercept_digits <= intercept_digits;
   end
 
   // window cut and partial products
@@ -78,7 +112,7 @@ module tsb_doublet_lane
   logic         product_valid;
   logic         product_vote;
   logic         product_last;
-  logic [2:0]   product_pair;
+  logic [5:0]   product_select;
   logic [9:0]   product_x;
   logic [16:0]  slope_low_term;
   logic [16:0]  slope_high_term;
@@ -93,34 +127,36 @@ module tsb_doublet_lane
   assign window_high = pair_config[difference_pair].ywin_hi;
   assign in_window = $signed(dy) >= $signed(window_low) && $signed(dy) <= $signed(window_high);
 
-  // each constant in two halves of three radix-4 digits, the high half counting bit 5 of the low one
   tsb_partial_product u_slope_low (
     .multiplicand(dx),
-    .multiplier  (difference_slope_k[5:0]),
-    .below       (1'b0),
+    .digits      (difference_slope_digits[0]),
     .product     (slope_low_term)
   );
 
   tsb_partial_product u_slope_high (
     .multiplicand(dx),
-    .multiplier  (difference_slope_k[11:6]),
-    .below       (difference_slope_k[5]),
+    .digits      (difference_slope_digits[1]),
     .product     (slope_high_term)
   );
 
   tsb_partial_product u_intercept_low (
     .multiplicand(dx),
-    .multiplier  (difference_intercept_k[5:0]),
-    .below       (1'b0),
+    .digits      (difference_intercept_digits[0]),
     .product     (intercept_low_term)
   );
 
   tsb_partial_product u_intercept_high (
     .multiplicand(dx),
-    .multiplier  (difference_intercept_k[11:6]),
-    .below       (difference_intercept_k[5]),
+    .digits      (difference_intercept_digits[1]),
     .product     (intercept_high_term)
   );
+
+  // the pair one-hot, so that the offset select in the sum stage is a single AND-OR level
+  always_comb begin
+    for (int k = 0; k < NUM_PAIRS; k++) begin
+      difference_select[k] = difference_pair == 3'(k);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,7 +169,7 @@ module tsb_doublet_lane
   always_ff @(posedge clk) begin
     product_vote <= difference_vote && in_window;
     product_last <= difference_last;
-    product_pair <= difference_pair;
+    product_select <= difference_select;
     product_x <= difference_x;
     slope_low <= slope_low_term;
     slope_high <= slope_high_term;
@@ -147,14 +183,35 @@ module tsb_doublet_lane
   logic         sum_valid;
   logic         sum_vote;
   logic         sum_last;
-  logic [2:0]   sum_pair;
+  logic [3:0]   sum_mask;
+  logic [3:0]   product_mask;
   logic signed [24:0] slope;
   logic signed [24:0] intercept;
   logic [14:0]  slope_bin;
   logic [11:0]  intercept_bin;
 
-  assign slope_offset = pair_config[product_pair].slope_offset;
-  assign intercept_offset = pair_config[product_pair].icpt_offset;
+  // planes of each pair
+  function automatic logic [3:0] pair_mask(int pair);
+    case (pair)
+      0: return 4'b0011;
+      1: return 4'b0101;
+      2: return 4'b1001;
+      3: return 4'b0110;
+      4: return 4'b1010;
+      default: return 4'b1100;
+    endcase
+  endfunction
+
+  always_comb begin
+    slope_offset = '0;
+    intercept_offset = '0;
+    product_mask = '0;
+    for (int k = 0; k < NUM_PAIRS; k++) begin
+      slope_offset |= {24{product_select[k]}} & pair_config[k].slope_offset;
+      intercept_offset |= {24{product_select[k]}} & pair_config[k].icpt_offset;
+      product_mask |= {4{product_select[k]}} & pair_mask(k);
+    end
+  end
   assign slope = 25'(slope_high <<< 6) + 25'(slope_low) + 25'($signed(slope_offset));
   assign intercept = 25'(intercept_high <<< 6) + 25'(intercept_low) + {5'd0, product_x, 10'd0} + 25'($signed(intercept_offset));
 
@@ -169,7 +226,7 @@ module tsb_doublet_lane
   always_ff @(posedge clk) begin
     sum_vote <= product_vote;
     sum_last <= product_last;
-    sum_pair <= product_pair;
+    sum_mask <= product_mask;
     slope_bin <= 15'(slope >>> 10);
     intercept_bin <= 12'(intercept >>> 13);
   end
@@ -182,7 +239,6 @@ module tsb_doublet_lane
   logic [1:0] column_rest;
   logic [7:0] address;
   logic [3:0] bank;
-  logic [3:0] mask;
 
   assign bin_ok = slope_bin[14:6] == 9'd0 && slope_bin[5:0] <= 6'd47 && intercept_bin[11:6] == 6'd0;
   assign vote = sum_vote && bin_ok;
@@ -191,17 +247,6 @@ module tsb_doublet_lane
   assign column_rest = 2'(column_sum % 6'd3);
   assign address = {slope_bin[5:0], 2'd0} + {2'd0, slope_bin[5:0]} + {3'd0, column_third};
   assign bank = {column_rest, intercept_bin[1:0]};
-
-  always_comb begin
-    case (sum_pair)
-      3'd0: mask = 4'b0011;
-      3'd1: mask = 4'b0101;
-      3'd2: mask = 4'b1001;
-      3'd3: mask = 4'b0110;
-      3'd4: mask = 4'b1010;
-      default: mask = 4'b1100;
-    endcase
-  end
 
   // item register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,7 +280,7 @@ module tsb_doublet_lane
     item_vote <= vote;
     item_bank <= bank;
     item_address <= address;
-    item_mask <= mask;
+    item_mask <= sum_mask;
   end
 
   assign item.last = item_last;

@@ -42,7 +42,6 @@ module tsb_front
   logic [NUM_PLANES-1:0][18:0] read_position;
   logic [NUM_PLANES-1:0][18:0] write_position;
   logic [NUM_PLANES-1:0]      port_busy;
-  logic [NUM_PLANES-1:0]      window_full;
 
   for (genvar p = 0; p < NUM_PLANES; p++) begin : g_plane
     tsb_cluster_builder u_builder (
@@ -55,7 +54,7 @@ module tsb_front
       .hold_hits      (hold_hits),
       .threshold      (threshold[p]),
       .oldest_crossing(oldest_crossing),
-      .scheduler_busy (scheduler_busy && window_full[p]),
+      .scheduler_busy (scheduler_busy),
       .port_busy      (port_busy[p]),
       .write_valid    (write_valid[p]),
       .write_store    (write_store[p]),
@@ -104,7 +103,6 @@ module tsb_front
     .port_busy        (port_busy),
     .loader_snoop     (loader_snoop),
     .loader_read      (loader_read),
-    .window_full      (window_full),
     .oldest_crossing  (oldest_crossing),
     .head_slot        (head_slot),
     .release_head     (release_head),

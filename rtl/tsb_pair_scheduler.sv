@@ -41,9 +41,9 @@ module tsb_pair_scheduler
     return (pair == 0) ? 2'd1 : (((pair == 1) || (pair == 3)) ? 2'd2 : 2'd3);
   endfunction
 
-  // a position, counted from the current beat, at or below a lane
-  function automatic logic reached(logic [9:0] rest, logic [2:0] lane);
-    return rest[9] || (rest[8:3] == 6'd0 && rest[2:0] <= lane);
+  // a position, counted from the current beat, at or below a lane: passed, or within the beat and low enough
+  function automatic logic reached(logic passed, logic near, logic [2:0] low, logic [2:0] lane);
+    return passed || (near && low <= lane);
   endfunction
 
   // product of two counts of at most eight, with a count of eight as a shift
@@ -107,6 +107,7 @@ module tsb_pair_scheduler
 
   // next crossing to issue and its doublet count per pair
   logic                 issue_valid;
+  logic                 next_valid;
   logic                 candidate_slot;
   logic                 candidate_ready;
   logic [1:0][6:1][8:0] slot_end;
@@ -115,8 +116,8 @@ module tsb_pair_scheduler
   logic [1:0][5:0]      slot_final_beat;
   logic [1:0]           slot_ends_low;
 
-  // the head, or the crossing behind it once the head's first beat goes out
-  assign candidate_slot = issue_valid && beat_first;
+  // The head, or the crossing behind it while the head is in its first beat or waits as the following one.
+  assign candidate_slot = issue_valid && (beat_first || next_valid);
   assign candidate_ready = crossing_complete[candidate_slot];
   assign scheduler_busy = issue_valid;
 
@@ -200,13 +201,15 @@ module tsb_pair_scheduler
   end
 
   // following crossing, held ready so that it can start within the final beat of the current one
-  logic                 next_valid;
   logic [6:1][8:0]      next_end;
   logic [8:0]           next_length;
   logic [3:1][3:0]      next_count;
   logic                 next_load;
 
-  assign next_load = issue_valid && !next_valid && !issue_done && candidate_ready;
+  // The following crossing is loaded while the current one is issued, and again in the cycle where it moves
+  // on to the issue stage, so that a short crossing is followed by a start on lane 4 too. A crossing in its
+  // first beat still holds the head, and the one behind the following crossing then waits a cycle.
+  assign next_load = issue_valid && candidate_ready && (next_valid ? issue_done && !beat_first : !issue_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,10 +241,16 @@ module tsb_pair_scheduler
   // The pair ends, the finish and the last round are kept as positions counted from the current beat, eight
   // fewer at every beat, so each lane compares them with its own number only.
   logic [6:1][9:0]  pair_rest;
+  logic [6:1]       pair_near;
   logic [3:1][3:0]  issue_count;
   logic             start_high;
   logic [9:0]       finish_rest;
+  logic             finish_near;
   logic [9:0]       last_rest;
+  logic             last_near;
+  logic [6:1][9:0]  next_pair_rest;
+  logic [9:0]       next_finish_rest;
+  logic [9:0]       next_last_rest;
   logic [5:0]       final_beat;
   logic             straddle_ok;
   logic [5:0]       beat;
@@ -272,13 +281,45 @@ module tsb_pair_scheduler
   end
 
   // A crossing that starts on lane 4 has every position moved on by four, and its first beat is beat 1.
+  // Whether a position lies within the current beat is kept in a flop beside it, so that the lanes' compares
+  // start from flops. A step of one beat brings a position within the beat when its beat count is one.
+  always_comb begin
+    for (int j = 1; j <= NUM_PAIRS; j++) begin
+      next_pair_rest[j] = {1'b0, next_end[j]} - (straddle ? 10'd4 : 10'd0);
+    end
+    next_finish_rest = {1'b0, next_length} - (straddle ? 10'd4 : 10'd0);
+    next_last_rest = {1'b0, next_length} - (straddle ? 10'd12 : 10'd8);
+  end
+
   always_ff @(posedge clk) begin
     if (load_next) begin
       for (int j = 1; j <= NUM_PAIRS; j++) begin
-        pair_rest[j] <= {1'b0, next_end[j]} - (straddle ? 10'd4 : 10'd0);
+        pair_near[j] <= next_pair_rest[j][8:3] == 6'd0;
       end
-      finish_rest <= {1'b0, next_length} - (straddle ? 10'd4 : 10'd0);
-      last_rest <= {1'b0, next_length} - (straddle ? 10'd12 : 10'd8);
+      finish_near <= next_finish_rest[8:3] == 6'd0;
+      last_near <= next_last_rest[8:3] == 6'd0;
+    end else if (load_direct) begin
+      for (int j = 1; j <= NUM_PAIRS; j++) begin
+        pair_near[j] <= chosen_end[j][8:3] == 6'd0;
+      end
+      finish_near <= chosen_length[8:3] == 6'd0;
+      last_near <= slot_last_round[candidate_slot][8:3] == 6'd0;
+    end else if (beat_fire && !issue_done) begin
+      for (int j = 1; j <= NUM_PAIRS; j++) begin
+        pair_near[j] <= pair_rest[j][8:3] == 6'd1;
+      end
+      finish_near <= finish_rest[8:3] == 6'd1;
+      last_near <= last_rest[8:3] == 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_next) begin
+      for (int j = 1; j <= NUM_PAIRS; j++) begin
+        pair_rest[j] <= next_pair_rest[j];
+      end
+      finish_rest <= next_finish_rest;
+      last_rest <= next_last_rest;
       final_beat <= 6'((straddle ? next_length + 9'd3 : next_length - 9'd1) >> 3);
       straddle_ok <= straddle ? ends_high(next_length[2:0]) : ends_low(next_length[2:0]);
       start_high <= straddle;
@@ -345,7 +386,7 @@ module tsb_pair_scheduler
 
     always_comb begin
       for (int j = 1; j <= NUM_PAIRS; j++) begin
-        lane_passed[j] = reached(pair_rest[j], 3'(l));
+        lane_passed[j] = reached(pair_rest[j][9], pair_near[j], pair_rest[j][2:0], 3'(l));
       end
       pair_count = 3'd0;
       for (int j = 1; j < NUM_PAIRS; j++) begin
@@ -367,8 +408,8 @@ module tsb_pair_scheduler
     end
 
     assign in_range[l] = !lane_passed[6];
-    assign lane_needs[l] = !reached(finish_rest, 3'(l));
-    assign lane_last[l] = lane_needs[l] && reached(last_rest, 3'(l));
+    assign lane_needs[l] = !reached(finish_rest[9], finish_near, finish_rest[2:0], 3'(l));
+    assign lane_last[l] = lane_needs[l] && reached(last_rest[9], last_near, last_rest[2:0], 3'(l));
     assign lane_pair[l] = pair_count;
     assign lane_in_pair[l] = in_pair;
     assign lane_radix[l] = radix;
@@ -489,12 +530,37 @@ module tsb_pair_scheduler
     end
   end
 
-  always_ff @(posedge beat_clock) begin
-    command_vote <= item_vote;
-    command_last <= item_last;
-    command_pair <= item_pair;
-    command_lower <= next_lower;
-    command_upper <= next_upper;
+  // Each lane's command loads only when the lane takes an item, through a clock gate of its own. The command
+  // copies of the positions then do not merge with the held ones, so they can be placed beside their lane.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_command
+    logic command_clock;
+
+    tsb_clock_gate u_command_gate (
+      .clk        (clk),
+      .enable     (beat_fire && needs_item[l]),
+      .test_enable(clock_gate_test),
+      .gated_clk  (command_clock)
+    );
+
+    logic       vote;
+    logic       last;
+    logic [2:0] pair;
+    logic [2:0] lower;
+    logic [2:0] upper;
+
+    always_ff @(posedge command_clock) begin
+      vote <= item_vote[l];
+      last <= item_last[l];
+      pair <= item_pair[l];
+      lower <= next_lower[l];
+      upper <= next_upper[l];
+    end
+
+    assign command_vote[l] = vote;
+    assign command_last[l] = last;
+    assign command_pair[l] = pair;
+    assign command_lower[l] = lower;
+    assign command_upper[l] = upper;
   end
 
 endmodule

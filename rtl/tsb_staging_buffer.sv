@@ -25,12 +25,10 @@ module tsb_staging_buffer
   output logic                  port_busy,
   output logic                  snoop_pulse,
   output logic                  read_pulse,
-  output logic                  window_full,
 
   input  logic [5:0]            oldest_crossing,
   input  logic [2:0]            head_slot,
   input  logic                  release_head,
-  input  logic                  straddle_start,
 
   output logic [1:0]            candidate_complete,
   output logic [1:0][3:0]       candidate_count,
@@ -88,16 +86,6 @@ module tsb_staging_buffer
   logic [5:0] entry_progress;
 
   assign entry_progress = bus_crossing - oldest_crossing;
-
-  // Window full is registered, so the builder's store decision starts from a flop.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_full <= 1'b0;
-    end else begin
-      window_full <= (bus_end && !release_head) ? entry_progress >= 6'(SLOTS - 1) :
-                     (release_head && !bus_end) ? entry_progress > 6'(SLOTS) : entry_progress >= 6'(SLOTS);
-    end
-  end
 
   // slot state
   logic [SLOTS-1:0]      slot_ended;
@@ -181,6 +169,7 @@ module tsb_staging_buffer
   logic [1:0]       row_pending;
   logic             overflow_pending;
   logic             read_row;
+  logic             read_request;
   logic [SLOTS-1:0] slot_pending;
   logic [SLOTS-1:0] ring_pending;
   logic [2:0]       read_offset;
@@ -216,14 +205,16 @@ module tsb_staging_buffer
 
   // The port request ORs flops only, so it stays out of the ring order and the builder's store decision.
   // The pending flags are registered beside the read counters for the same reason, and a release only
-  // picks the new slot's flag at their last select.
-  assign read_enable = overflow_pending || (|slot_pending);
+  // picks the new slot's flag at their last select. The builder decides a write a cycle ahead, from the
+  // request and the read in flight, so a read that became pending meanwhile waits one cycle for it.
+  assign read_request = overflow_pending || (|slot_pending);
+  assign read_enable = read_request && !(write_valid && write_store);
   assign read_slot = head_slot + read_offset;
   assign row_read_next = 3'(overflow_read_next[read_row]);
   assign read_index = overflow_pending ? row_read_next : slot_read_next[read_slot];
   assign read_crossing = oldest_crossing[4:0] + (overflow_pending ? {4'd0, read_row != head_row} : {2'd0, read_offset});
   assign read_address = {read_crossing, read_index};
-  assign port_busy = read_enable || return_valid;
+  assign port_busy = read_request || read_tag_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,7 +305,7 @@ module tsb_staging_buffer
     slot_read_end_state = slot_read_end;
     overflow_read_next_state = overflow_read_next;
     overflow_read_end_state = overflow_read_end;
-    if (overflow_pending) begin
+    if (read_enable && overflow_pending) begin
       overflow_read_next_state[read_row] = overflow_read_next[read_row] + 4'd1;
     end else if (read_enable) begin
       slot_read_next_state[read_slot] = slot_read_next[read_slot] + 3'd1;
@@ -399,9 +390,7 @@ module tsb_staging_buffer
     end
   end
 
-  // Positions shown to the issue copies: the head, except in the cycle after a crossing starts on lane 4, when
-  // the low copy still takes that crossing from the slot and row that it has just left. Nothing overwrites
-  // them before the edge that ends that cycle.
+  // Positions shown to the issue copies: the head, from a local copy of its slot number.
   logic [2:0] view_slot;
   logic       view_row;
 
@@ -409,7 +398,7 @@ module tsb_staging_buffer
     if (!rst_n) begin
       view_slot <= '0;
       view_row <= 1'b0;
-    end else if (release_head && !straddle_start) begin
+    end else if (release_head) begin
       view_slot <= head_slot + 3'd1;
       view_row <= !head_row;
     end else begin

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=${FRONT_OUT:-build/front}
 mkdir -p $out
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-rtl="rtl/tsb_partial_product.sv rtl/tsb_cluster_builder.sv rtl/tsb_cluster_list.sv rtl/tsb_staging_buffer.sv rtl/tsb_crossing_loader.sv rtl/tsb_pair_scheduler.sv rtl/tsb_doublet_lane.sv rtl/tsb_front.sv"
+rtl="rtl/tsb_radix4_digits.sv rtl/tsb_partial_product.sv rtl/tsb_cluster_builder.sv rtl/tsb_cluster_list.sv rtl/tsb_staging_buffer.sv rtl/tsb_crossing_loader.sv rtl/tsb_pair_scheduler.sv rtl/tsb_doublet_lane.sv rtl/tsb_front.sv"
 models="-DFUNCTIONAL $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 sim="verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Itests/unit/front"
 
@@ -17,10 +17,10 @@ lint_off -rule UNUSEDPARAM -file "*tsb_pkg.sv"
 EOF
 verilator --lint-only -Wall --top-module tsb_front $out/lint.vlt rtl/tsb_pkg.sv rtl/tsb_clock_gate.sv tb/cell_models.sv $rtl $models
 
-$sim --top-module tb_partial_product -Mdir $out/product rtl/tsb_partial_product.sv tests/unit/front/tb_partial_product.sv
+$sim --top-module tb_partial_product -Mdir $out/product rtl/tsb_radix4_digits.sv rtl/tsb_partial_product.sv tests/unit/front/tb_partial_product.sv
 $out/product/Vtb_partial_product | grep -q '^PASS'
 
-$sim --top-module tb_doublet_lane -Mdir $out/lane rtl/tsb_pkg.sv rtl/tsb_partial_product.sv rtl/tsb_doublet_lane.sv tests/unit/front/tb_doublet_lane.sv
+$sim --top-module tb_doublet_lane -Mdir $out/lane rtl/tsb_pkg.sv rtl/tsb_radix4_digits.sv rtl/tsb_partial_product.sv rtl/tsb_doublet_lane.sv tests/unit/front/tb_doublet_lane.sv
 $out/lane/Vtb_doublet_lane | grep -q '^PASS'
 
 $sim --top-module tb_cluster_builder -Mdir $out/builder rtl/tsb_pkg.sv rtl/tsb_clock_gate.sv tb/cell_models.sv rtl/tsb_cluster_builder.sv tests/unit/front/tb_cluster_builder.sv

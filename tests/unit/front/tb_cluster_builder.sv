@@ -208,15 +208,18 @@ module tb_cluster_builder;
     end
   end
 
-  // write bus check
+  // write bus check; the bus is registered, so a write obeys the port and window of the cycle before
   int current_index = 0;
+  logic decided_busy = 1'b0;
+  logic decided_scheduler = 1'b0;
+  logic [5:0] decided_oldest = '0;
   always @(posedge clk) begin
     if (rst_n) begin
       if (hit_drop) seen_hit_drops++;
       if (cluster_drop) seen_cluster_drops++;
     end
     if (rst_n && write_valid) begin
-      if (port_busy || (scheduler_busy && 6'(write_crossing - oldest_crossing) >= 6'd3)) begin
+      if (decided_busy || (decided_scheduler && 6'(write_crossing - decided_oldest) >= 6'd8)) begin
         $display("ERROR write while the port is busy or beyond the staging window");
         errors++;
       end
@@ -250,6 +253,9 @@ module tb_cluster_builder;
         ended++;
       end
     end
+    decided_busy = port_busy;
+    decided_scheduler = scheduler_busy;
+    decided_oldest = oldest_crossing;
   end
 
   initial begin

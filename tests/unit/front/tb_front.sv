@@ -326,6 +326,9 @@ module tb_front;
   int reads;
   int snoops;
   int not_ready_cycles;
+  int loaded;
+  int positions;
+  int half_positions;
   int released;
   int issued;
   int finished;
@@ -351,6 +354,13 @@ module tb_front;
           dut.g_plane[3].u_builder.beyond_window && dut.g_plane[3].u_builder.store_pending) held_cycles++;
       reads += $countones(loader_read);
       snoops += $countones(loader_snoop);
+      if (dut.u_scheduler.load_next || dut.u_scheduler.load_direct) begin
+        int length;
+        length = dut.u_scheduler.load_next ? int'(dut.u_scheduler.next_length) : int'(dut.u_scheduler.chosen_length);
+        loaded++;
+        positions += length;
+        half_positions += 4 * ((length + 3) / 4);
+      end
       for (int p = 0; p < 4; p++) begin
         if (hit_valid[p] && !hit_ready[p]) not_ready_cycles++;
       end
@@ -425,6 +435,9 @@ module tb_front;
     reads = 0;
     snoops = 0;
     not_ready_cycles = 0;
+    loaded = 0;
+    positions = 0;
+    half_positions = 0;
     sum_first_to_end = 0;
     sum_end_to_beat = 0;
     sum_beat_to_release = 0;
@@ -464,6 +477,8 @@ module tb_front;
   task automatic report_measure(int count, int cycles, int votes);
     $display("  scheduler: beats %0d, credit stalls %0d, idle %0d (read-back %0d, crossing not complete %0d)",
              beat_cycles, stall_cycles, reading_cycles + chain_cycles, reading_cycles, chain_cycles);
+    $display("  lane positions per crossing %.2f, %.2f beats in lanes, %.2f beats in half beats",
+             real'(positions) / loaded, real'(positions) / loaded / 8.0, real'(half_positions) / loaded / 8.0);
     $display("  builders: a list write held for a staging slot in %0d cycles", held_cycles);
     for (int p = 0; p < 4; p++) begin
       $display("  builder %0d: word taken %0d, held for a slot %0d, port busy %0d, crossing end %0d, several closes %0d, no word %0d",

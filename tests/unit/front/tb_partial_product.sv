@@ -4,22 +4,33 @@ module tb_partial_product;
 
   logic [10:0] multiplicand;
   logic [11:0] multiplier;
+  logic [1:0][8:0] digits;
   logic [16:0] low_product;
   logic [16:0] high_product;
   logic [22:0] product;
   int          errors = 0;
 
+  tsb_radix4_digits u_low_digits (
+    .multiplier(multiplier[5:0]),
+    .below     (1'b0),
+    .digits    (digits[0])
+  );
+
+  tsb_radix4_digits u_high_digits (
+    .multiplier(multiplier[11:6]),
+    .below     (multiplier[5]),
+    .digits    (digits[1])
+  );
+
   tsb_partial_product u_low (
     .multiplicand(multiplicand),
-    .multiplier  (multiplier[5:0]),
-    .below       (1'b0),
+    .digits      (digits[0]),
     .product     (low_product)
   );
 
   tsb_partial_product u_high (
     .multiplicand(multiplicand),
-    .multiplier  (multiplier[11:6]),
-    .below       (multiplier[5]),
+    .digits      (digits[1]),
     .product     (high_product)
   );
 
