@@ -160,6 +160,7 @@ module tsb_cluster_builder
   logic [OPEN_GROUPS-1:0][3:0]  group_size;
   logic [OPEN_GROUPS-1:0][7:0]  group_charge;
   logic                         flush_pending;
+  logic                         end_extra;
 
   // neighbourhood of the head pixel
   // The head touches a group's last span, or its span in the column before when the head is in the group's
@@ -196,7 +197,7 @@ module tsb_cluster_builder
   logic                         close_fire;
   logic                         end_fire;
 
-  assign close_all = flush_pending || head_trailer;
+  assign close_all = flush_pending || end_extra || head_trailer;
   assign close_every = close_all || (head_pixel && head_far);
   assign close_before = !close_all && head_pixel && head_next;
   assign open_before = group_open & ~group_current;
@@ -244,8 +245,10 @@ module tsb_cluster_builder
   assign take_select = pixel_opens ? open_select : (pixel_joins ? join_select : '0);
   assign low_write = take_select & (pixel_opens || !head_same ? '1 : ~group_current);
 
-  // a trailer is taken once its own crossing is flushed; a filler word carries nothing
-  assign head_consume = pixel_take || head_filler || (head_trailer && !flush_pending && step_done);
+  // A trailer is taken in any cycle that sends an end. When the end belongs to the crossing before it, its own
+  // end follows in the next cycle (end_extra), which leaves the close path free for that one end only, so an
+  // empty crossing costs a single cycle. A filler word carries nothing.
+  assign head_consume = pixel_take || head_filler || (head_trailer && end_fire);
 
   logic [7:0] head_reach_low;
   logic [7:0] head_reach_high;
@@ -258,6 +261,7 @@ module tsb_cluster_builder
       group_open <= '0;
       group_current <= '0;
       flush_pending <= 1'b0;
+      end_extra <= 1'b0;
     end else begin
       if (close_fire) begin
         group_open <= group_open & ~close_select;
@@ -273,6 +277,7 @@ module tsb_cluster_builder
       end
       if (end_fire) begin
         flush_pending <= 1'b0;
+        end_extra <= head_trailer && (flush_pending || end_extra);
       end
       if (pixel_take && head.last) begin
         flush_pending <= 1'b1;
