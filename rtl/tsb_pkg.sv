@@ -12,7 +12,7 @@ package tsb_pkg;
   localparam int OPEN_GROUPS = 10;
   localparam int TAG_BITS = 9;
   localparam int CROSSING_BITS = 13;
-  localparam int LANE_CREDITS = 12;
+  localparam int LANE_CREDITS = 13;
 
   // hit word
   typedef struct packed {

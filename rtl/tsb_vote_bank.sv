@@ -31,7 +31,7 @@ module tsb_vote_bank #(
 
   import tsb_pkg::*;
 
-  localparam int STUB_DEPTH = 8;
+  localparam int STUB_DEPTH = 7;
   localparam int LAST_ADDR = BANK_WORDS - 1;
   localparam logic [TAG_BITS-1:0] SCRUB_AGE = TAG_BITS'(64);
 

@@ -34,7 +34,11 @@ module tsb_vote_crossbar #(
   logic [LANES-1:0]            head_valid;
   lane_head_t [LANES-1:0]      head;
   logic [LANES-1:0][BANKS-1:0][1:0] head_request;
+  logic [LANES-1:0]            head_votes;
+  logic [LANES-1:0]            lane_skip;
   logic [LANES-1:0]            lane_pop;
+  logic [LANES-1:0]            lane_hold;
+  logic [LANES-1:0]            lane_resume;
   logic [LANES-1:0]            fifo_credit;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -45,33 +49,37 @@ module tsb_vote_crossbar #(
       .push           (lane_valid[lane]),
       .push_item      (lane_item[lane]),
       .pop            (lane_pop[lane]),
+      .hold           (lane_hold[lane]),
+      .resume         (lane_resume[lane]),
       .head_valid     (head_valid[lane]),
       .head           (head[lane]),
       .head_request   (head_request[lane]),
+      .head_vote      (head_votes[lane]),
+      .head_skip      (lane_skip[lane]),
       .credit         (fifo_credit[lane])
     );
   end
 
-  // crossing state of the lanes
+  // Crossing state of the lanes. A lane two crossings past the pending marker is held, and the lane FIFO
+  // takes the hold with the head it loads, so the arbiters see only live requests. The hold of a head loaded
+  // at this edge is formed from registers alone, since a head that is replaced has been popped.
   logic [LANES-1:0][1:0] lanes_ahead;
   logic [TAG_BITS-1:0]   marker_crossing;
   logic [LANES-1:0]      lane_blocked;
-  logic [LANES-1:0]      lane_skip;
+  logic                  place_marker;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_state
-    // two crossings past the pending marker
+    logic [2:0] ahead_after_pop;
+
     assign lane_blocked[lane] = lanes_ahead[lane][1];
-    assign lane_skip[lane] = head_valid[lane] && head[lane].last && !head[lane].vote && !lane_blocked[lane];
+    assign ahead_after_pop = 3'(lanes_ahead[lane]) + 3'(head_valid[lane] && head[lane].last) - 3'(place_marker);
+    assign lane_hold[lane] = (ahead_after_pop >= 3'd2);
+    assign lane_resume[lane] = lane_blocked[lane] && place_marker;
   end
 
-  // Heads of one bin. Lanes that are not held at crossing N + 2 and vote for the same bank, address and
-  // parity are in one crossing, so one queue entry can take them all.
-  logic [LANES-1:0]            head_votes;
+  // Heads of one bin. Live lanes that vote for the same bank, address and parity are in one crossing, so
+  // one queue entry can take them all.
   logic [LANES-1:0][LANES-1:0] same_bin;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_votes
-    assign head_votes[lane] = head_valid[lane] && head[lane].vote && !lane_blocked[lane];
-  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_row
     for (genvar other = 0; other < LANES; other++) begin : g_column
@@ -135,7 +143,6 @@ module tsb_vote_crossbar #(
   // marker placement
   logic marker_ready;
   logic marker_room;
-  logic place_marker;
 
   logic [LANES-1:0] lane_passed;
   logic [BANKS-1:0] marker_fits;
@@ -166,8 +173,8 @@ module tsb_vote_crossbar #(
     logic [LANES-1:0] lower_second;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_eligible
-      assign eligible_first[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_one[bank]);
-      assign eligible_second[lane] = !lane_blocked[lane] && |(head_request[lane][bank] & room_two[bank]);
+      assign eligible_first[lane] = |(head_request[lane][bank] & room_one[bank]);
+      assign eligible_second[lane] = |(head_request[lane][bank] & room_two[bank]);
     end
 
     // first pick upwards from the pointer, second pick downwards from just below it
@@ -380,6 +387,8 @@ module tsb_vote_crossbar #(
         assert (!(head_valid[lane] && !lane_blocked[lane]
                   && (head[lane].tag != 2'(marker_crossing + TAG_BITS'(lanes_ahead[lane])))));
         assert (lanes_ahead[lane] != 2'd3);
+        // a head is live exactly when its lane is not held
+        assert ((head_votes[lane] || lane_skip[lane]) == (head_valid[lane] && !lane_blocked[lane]));
       end
     end
   end
