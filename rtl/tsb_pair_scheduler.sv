@@ -426,9 +426,13 @@ module tsb_pair_scheduler
   logic [NUM_LANES-1:4][2:0] early_lower;
   logic [NUM_LANES-1:4][2:0] early_upper;
 
+  // As for the other lanes, the passed pair ends form a thermometer, so each pair is one AND and the selects
+  // are AND-OR levels.
   for (genvar l = 4; l < NUM_LANES; l++) begin : g_early
     logic [1:0] offset;
-    logic [2:0] pair_count;
+    logic [6:1] passed;
+    logic [5:0] in_pair;
+    logic [2:0] pair_number;
     logic [1:0] start_low;
     logic [3:0] radix;
     logic [5:0] split;
@@ -436,27 +440,27 @@ module tsb_pair_scheduler
     assign offset = 2'(l - 4);
 
     always_comb begin
-      pair_count = 3'd0;
-      for (int j = 1; j < NUM_PAIRS; j++) begin
-        pair_count = pair_count + {2'd0, next_end[j] <= {7'd0, offset}};
+      for (int j = 1; j <= NUM_PAIRS; j++) begin
+        passed[j] = next_end[j] <= {7'd0, offset};
       end
-      start_low = 2'd0;
-      radix = 4'd0;
       for (int k = 0; k < NUM_PAIRS; k++) begin
-        if (pair_count == 3'(k)) begin
-          if (k != 0) begin
-            start_low = 2'(next_end[k]);
-          end
-          radix = next_count[upper_plane(k)];
-        end
+        in_pair[k] = (k == 0 || passed[k]) && (k == NUM_PAIRS - 1 || !passed[k + 1]);
+      end
+      pair_number = '0;
+      start_low = '0;
+      radix = '0;
+      for (int k = 0; k < NUM_PAIRS; k++) begin
+        pair_number |= {3{in_pair[k]}} & 3'(k);
+        start_low |= {2{in_pair[k]}} & ((k == 0) ? 2'd0 : next_end[k][1:0]);
+        radix |= {4{in_pair[k]}} & next_count[upper_plane(k)];
       end
       split = split_offset({1'b0, offset - start_low}, radix);
     end
 
-    assign early_vote[l] = !(next_end[6] <= {7'd0, offset});
+    assign early_vote[l] = !passed[6];
     assign early_last[l] = next_length >= 9'd8 && next_length <= 9'd8 + {7'd0, offset};
-    assign early_pair[l] = pair_count;
-    assign early_in_pair[l] = 6'b1 << pair_count;
+    assign early_pair[l] = pair_number;
+    assign early_in_pair[l] = in_pair;
     assign early_radix[l] = radix;
     assign early_lower[l] = split[5:3];
     assign early_upper[l] = split[2:0];

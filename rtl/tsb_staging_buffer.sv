@@ -390,21 +390,32 @@ module tsb_staging_buffer
     end
   end
 
-  // Positions shown to the issue copies: the head, from a local copy of its slot number.
+  // Positions shown to the issue copies: the head, from a local copy of its slot number. The copy loads through
+  // a clock gate of its own, so that synthesis keeps it apart from the scheduler's head register and each
+  // plane's multiplexers get a select of their own. It has no reset and loads in the first cycle after one.
   logic [2:0] view_slot;
   logic       view_row;
+  logic       view_stale;
+  logic       view_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      view_slot <= '0;
-      view_row <= 1'b0;
-    end else if (release_head) begin
-      view_slot <= head_slot + 3'd1;
-      view_row <= !head_row;
+      view_stale <= 1'b1;
     end else begin
-      view_slot <= head_slot;
-      view_row <= head_row;
+      view_stale <= 1'b0;
     end
+  end
+
+  tsb_clock_gate u_view_gate (
+    .clk        (clk),
+    .enable     (release_head || view_stale),
+    .test_enable(clock_gate_test),
+    .gated_clk  (view_clock)
+  );
+
+  always_ff @(posedge view_clock) begin
+    view_slot <= release_head ? head_slot + 3'd1 : head_slot;
+    view_row <= release_head ? !head_row : head_row;
   end
 
   assign head_position = {overflow_position[view_row], slot_position[view_slot]};
