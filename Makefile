@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/oviedo_tsb.toml
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/eco.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
 
@@ -20,6 +21,7 @@ help:
 	@echo "make cts        clock tree and timing repair"
 	@echo "make route      global and detailed routing with antenna repair"
 	@echo "make finish     fill, final report, GDS, netlist and DEF"
+	@echo "make eco        SRAM loads, hold and antennas repaired on the routed database"
 	@echo "make handoff    views for chip assembly: GDS, LEF, pin order, Liberty, netlist, SPEF, SDC"
 	@echo "make own-checks our own checks of the targets that sign-off does not measure"
 	@echo "make ci         what CI runs"

@@ -5,12 +5,12 @@ SIGNOFF_CONFIG ?= signoff/oviedo_tsb.toml
 CHECKS_DIR := build/checks
 CHECKS_THREADS ?= 3
 
-# the results that signoff/oviedo_tsb.toml names
+# the results that signoff/oviedo_tsb.toml names: the layout from the ECO, the netlist from synthesis
 SIGNOFF_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/base
 SIGNOFF_REPORTS := build/flow/reports/ihp-sg13g2/oviedo_tsb/base
-FINAL_ODB := $(SIGNOFF_RESULTS)/6_final.odb
-FINAL_GDS := $(SIGNOFF_RESULTS)/6_final.gds
-FINAL_NETLIST := $(SIGNOFF_RESULTS)/6_final.v
+FINAL_ODB := $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS := $(FINAL_RESULTS)/6_final.gds
+FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
 SCAN_REPORT := $(SIGNOFF_REPORTS)/scan_chains.txt
 
 # Icarus cannot parse the RTL yet, so the four-state run uses the synthesized netlist.
@@ -28,7 +28,7 @@ OWN_CHECKS := check-utilization check-clock-tree check-topmetal2 check-scan-shif
 .PHONY: signoff own-checks own-checks-test $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: finish
+signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -1,0 +1,183 @@
+# ECO on the routed database: SRAM output loads, hold, antennas and a bounded setup repair
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PROJECT_DIR)/flow/eco_timing.tcl
+set_thread_count $::env(NUM_CORES)
+
+# sign-off's three corners
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+log_cmd read_db $::env(ECO_SOURCE)
+set wired 0
+foreach net [[ord::get_db_block] getNets] {
+  incr wired [expr {[$net getWire] ne "NULL"}]
+}
+if {!$wired} {
+  error "$::env(ECO_SOURCE) has no routed net"
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_cmd_units -time ns -capacitance fF
+define_process_corner -ext_model_index 0 X
+
+# The SDC takes its port budgets from the clock arrivals, so it is read with the parasitics in, and
+# they are read again after it, as sign-off does.
+eco_extract before
+eco_read_parasitics before
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(PROJECT_DIR)
+source $::env(ECO_SDC)
+cd $here
+set_propagated_clock [all_clocks]
+eco_read_parasitics before
+eco_report before
+
+# The nets whose pins change or move lose their wires further down, so each net's pins, and each
+# cell's master and place, are kept from here.
+set block [ord::get_db_block]
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [eco_net_pins $net]
+}
+set cell_state {}
+foreach inst [$block getInsts] {
+  dict set cell_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+log_cmd global_route -start_incremental
+
+# SRAM output loads
+# The data outputs carry a max_capacitance on their Liberty bus. A net over the limit with the
+# margin gets a buffer beside the SRAM pin, which then drives the whole net.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    set load [eco_pin_load $pin]
+    if {$load <= $::env(ECO_SRAM_LOAD_FF)} continue
+    lassign [$iterm getAvgXY] found x y
+    set gap [ord::microns_to_dbu 4]
+    set y [expr {$y - [$outline yMin] < [$outline yMax] - $y ? [$outline yMin] - $gap : [$outline yMax] + $gap}]
+    puts "ECO buffer on [get_full_name $pin]: [format %.1f $load] fF"
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $::env(ECO_SRAM_BUFFER) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_sram_buffer_$buffered -net_name eco_sram_net_$buffered
+    incr buffered
+  }
+}
+puts "ECO SRAM output buffers: $buffered"
+log_cmd repair_design -verbose
+
+# Setup is sized only, since new buffers there would cost hold and routing.
+log_cmd repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+
+# Hold at every corner is repaired last, with a margin for the routes that change.
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+
+# The resizer leaves some endpoints (RSZ-0064). Each gets a delay cell of its own in front of it,
+# where its setup slack allows one.
+set mended 0
+set ends [sta::find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-9}] \
+  -group_path_count 1000 -endpoint_path_count 1]
+foreach end $ends {
+  set pin [$end pin]
+  if {[$pin is_top_level_port] || [get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_ROOM)} continue
+  set net [get_nets -of_objects $pin]
+  puts "ECO delay cell at [get_full_name $pin]: hold [format %.3f [expr {[$end slack] * 1e9}]] ns"
+  insert_buffer -net $net -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
+    -buffer_name eco_hold_cell_$mended -net_name eco_hold_net_$mended
+  incr mended
+}
+puts "ECO delay cells at single endpoints: $mended"
+
+# Legalization
+# Only new and resized cells may move, so every other cell is locked for the placer and freed after.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cell_state $name] || [lindex [dict get $cell_state $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cell_state $name] && [lrange [dict get $cell_state $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    dict set changed $name 1
+  }
+}
+puts "ECO cells new, resized or moved: [dict size $changed]"
+
+# Rerouting
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set touched [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [eco_net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1 }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO nets rerouted: $rerouted"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route {*}$route_args
+
+# Antennas
+# Rerouted nets can break the rule again, so up to three rounds run, as after the flow's routing.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![repair_antennas -ratio_margin 10]} break
+  log_cmd detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+if {![design_is_routed]} {
+  error "The ECO leaves unrouted nets"
+}
+
+eco_extract after
+eco_read_parasitics after
+eco_report after
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb

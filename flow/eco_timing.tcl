@@ -1,0 +1,57 @@
+# Parasitics and timing of the ECO, read as sign-off reads them
+
+# Sign-off extracts once with the platform's rules and 10 times the technology LEF's via resistance,
+# and scales the capacitance by 1.12 for the slow corner and 0.88 for the fast one. We do the
+# same, and put the LEF's via values back so that the database leaves unchanged.
+proc eco_extract {name} {
+  set tech [ord::get_db_tech]
+  set kept {}
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    dict set kept $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  dict for {layer ohms} $kept {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+
+  set spef $::env(RESULTS_DIR)/eco_$name.spef
+  log_cmd write_spef $spef
+  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    exec sed "1,40s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
+  }
+  file delete $spef
+}
+
+proc eco_read_parasitics {name} {
+  foreach corner {slow typ fast} {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco_$name.spef.$corner
+  }
+}
+
+proc eco_report {name} {
+  puts "ECO timing $name"
+  report_tns -digits 3
+  foreach corner {slow typ fast} {
+    puts "ECO corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators -format end -digits 3
+    set report $::env(REPORTS_DIR)/eco_${name}_hold_$corner.rpt
+    report_check_types -scenes $corner -min_delay -violators -format end -digits 3 > $report
+    puts "ECO $name $corner hold endpoints below 0 ns: [eco_violators $report]"
+  }
+}
+
+proc eco_violators {report} {
+  set channel [open $report]
+  set count [regexp -all -line {VIOLATED} [read $channel]]
+  close $channel
+  return $count
+}
+
+# pin and wire capacitance on a pin's net at the slow corner, in fF
+proc eco_pin_load {pin} {
+  set net [get_nets -of_objects $pin]
+  return [expr {[$net capacitance [sta::find_scene slow] max] * 1e15}]
+}

@@ -1,0 +1,42 @@
+# ECO on the routed database, in a flow variant of its own that the sign-off and the hand-off read
+
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
+ECO_ORFS := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+
+# the final files of the block, for the sign-off's own checks and the hand-off
+FINAL_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
+
+# settings
+# The SRAM data outputs may carry 64 fF. Every such net over 51 fF at the slow corner gets a buffer
+# beside its pin, so that a net that the routing of the ECO lengthens stays under the limit too.
+export ECO_SRAM_LOAD_FF = 51
+export ECO_SRAM_BUFFER = sg13g2_buf_4
+export ECO_SETUP_ITERATIONS = 100
+export ECO_HOLD_MARGIN = 0.03
+export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
+export ECO_HOLD_SETUP_ROOM = 1.0
+export ECO_SDC = $(CURDIR)/constraints/oviedo_tsb.sdc
+
+ifneq ($(filter eco signoff,$(MAKECMDGOALS)),)
+ECO_KEY := $(call content_key,eco,flow/config.mk mk/eco.mk $(wildcard flow/eco*.tcl) constraints/*.sdc)
+endif
+
+.PHONY: eco
+
+eco: $(FLOW_STAMPS)/eco.done
+
+# The ECO starts from the base variant's final database and writes the filled database of its own
+# variant, from which the flow's final report and GDS steps make the 6_final files.
+$(FLOW_STAMPS)/eco.done: $(ECO_KEY) $(FLOW_STAMPS)/finish.done
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	touch $@
+
+$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v: $(FLOW_STAMPS)/eco.done
