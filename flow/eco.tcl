@@ -140,16 +140,23 @@ foreach inst [$block getInsts] {
 puts "ECO cells new, resized or moved: [dict size $changed]"
 
 # Rerouting
+# The router stops with DRT-1010 (a non-orthogonal wire) on wires read back from the saved database
+# where they reach an SRAM pin or a port off the routing grid, and all saved wires come marked as
+# altered. So nets at SRAM pins and ports are routed again too, and the kept wires are unmarked.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
   set touched [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [eco_net_pins $net]}]
   foreach iterm [$net getITerms] {
-    if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1 }
+    set inst [$iterm getInst]
+    if {[dict exists $changed [$inst getName]] || [[$inst getMaster] isBlock]} { set touched 1 }
   }
+  if {[llength [$net getBTerms]]} { set touched 1 }
   if {$touched} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
+  } else {
+    $net setWireAltered 0
   }
 }
 puts "ECO nets rerouted: $rerouted"
