@@ -140,9 +140,9 @@ foreach inst [$block getInsts] {
 puts "ECO cells new, resized or moved: [dict size $changed]"
 
 # Rerouting
-# The router stops with DRT-1010 (a non-orthogonal wire) on wires read back from the saved database
-# where they reach an SRAM pin or a port off the routing grid, and all saved wires come marked as
-# altered. So nets at SRAM pins and ports are routed again too, and the kept wires are unmarked.
+# The router stops with DRT-1010 (a non-orthogonal wire) on saved wires that reach an SRAM pin or a
+# port off the routing grid, once it reads them back from the database. So every net at an SRAM pin
+# or a port is routed again too.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -155,8 +155,6 @@ foreach net [$block getNets] {
   if {$touched} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
-  } else {
-    $net setWireAltered 0
   }
 }
 puts "ECO nets rerouted: $rerouted"
