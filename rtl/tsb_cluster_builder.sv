@@ -5,7 +5,8 @@
 // behind and, when at most one had to close, places the pixel (join the lowest adjacent group, else open the
 // lowest free entry, else drop it) from row touches found as the head was loaded. The sums of the chosen entry
 // are written a cycle later, and a closed group is read out of the table in the cycle after it closes, into a
-// short queue whose head applies the charge threshold and the eight-cluster limit and writes to the list.
+// short queue whose head applies the charge threshold and the eight-cluster limit and writes to the list
+// through a register.
 module tsb_cluster_builder
   import tsb_pkg::*;
 (
@@ -27,6 +28,7 @@ module tsb_cluster_builder
   output logic            write_store,
   output logic            write_end,
   output logic [5:0]      write_crossing,
+  output logic [5:0]      write_offset,
   output logic [2:0]      write_index,
   output cluster_t        write_cluster,
 
@@ -616,6 +618,8 @@ module tsb_cluster_builder
   logic [5:0]  build_crossing;
   logic [5:0]  build_offset;
   logic        above_threshold;
+  logic        queue_above;
+  logic        closed_above;
   logic        keep_cluster;
   logic        store_request;
   logic        store_pending;
@@ -628,7 +632,11 @@ module tsb_cluster_builder
   assign build_offset = build_crossing - oldest_crossing;
   assign beyond_window = build_offset >= 6'd8 && scheduler_busy;
   assign store_go = !port_busy && !beyond_window;
-  assign above_threshold = close_has_group && close_group.charge >= threshold;
+  // The charge is compared on both sources before the queue head picks one, which keeps the eight-bit
+  // select out of the keep decision.
+  assign queue_above = queue_group[queue_read].charge >= threshold;
+  assign closed_above = closed_group.charge >= threshold;
+  assign above_threshold = close_has_group && (queue_head ? queue_above : closed_above);
   assign keep_cluster = above_threshold && !kept_count[3];
   assign store_request = keep_cluster || close_end;
   assign store_pending = close_valid && store_request;
@@ -685,6 +693,7 @@ module tsb_cluster_builder
     write_store <= keep_cluster;
     write_end <= close_end;
     write_crossing <= build_crossing;
+    write_offset <= build_offset;
     write_index <= kept_count[2:0];
     write_cluster <= close_group;
   end

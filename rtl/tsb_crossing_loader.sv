@@ -16,6 +16,7 @@ module tsb_crossing_loader
   input  logic [NUM_PLANES-1:0]            write_store,
   input  logic [NUM_PLANES-1:0]            write_end,
   input  logic [NUM_PLANES-1:0][5:0]       write_crossing,
+  input  logic [NUM_PLANES-1:0][5:0]       write_offset,
   input  logic [NUM_PLANES-1:0][2:0]       write_index,
   input  logic [NUM_PLANES-1:0][18:0]      write_position,
 
@@ -60,6 +61,7 @@ module tsb_crossing_loader
       .write_store        (write_store[p]),
       .write_end          (write_end[p]),
       .write_crossing     (write_crossing[p]),
+      .write_offset       (write_offset[p]),
       .write_index        (write_index[p]),
       .write_position     (write_position[p]),
       .read_enable        (read_enable[p]),

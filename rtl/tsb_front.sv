@@ -35,6 +35,7 @@ module tsb_front
   logic [NUM_PLANES-1:0]      write_store;
   logic [NUM_PLANES-1:0]      write_end;
   logic [NUM_PLANES-1:0][5:0] write_crossing;
+  logic [NUM_PLANES-1:0][5:0] write_offset;
   logic [NUM_PLANES-1:0][2:0] write_index;
   cluster_t [NUM_PLANES-1:0]  write_cluster;
   logic [NUM_PLANES-1:0]      read_enable;
@@ -60,6 +61,7 @@ module tsb_front
       .write_store    (write_store[p]),
       .write_end      (write_end[p]),
       .write_crossing (write_crossing[p]),
+      .write_offset   (write_offset[p]),
       .write_index    (write_index[p]),
       .write_cluster  (write_cluster[p]),
       .cluster_drop   (cluster_drop[p]),
@@ -95,6 +97,7 @@ module tsb_front
     .write_store      (write_store),
     .write_end        (write_end),
     .write_crossing   (write_crossing),
+    .write_offset     (write_offset),
     .write_index      (write_index),
     .write_position   (write_position),
     .read_enable      (read_enable),

@@ -16,6 +16,7 @@ module tsb_staging_buffer
   input  logic                  write_store,
   input  logic                  write_end,
   input  logic [5:0]            write_crossing,
+  input  logic [5:0]            write_offset,
   input  logic [2:0]            write_index,
   input  logic [18:0]           write_position,
 
@@ -104,18 +105,32 @@ module tsb_staging_buffer
   assign head_row = oldest_crossing[0];
 
   // snoop of the write bus
-  logic [5:0] write_offset;
+  // The builder sends each write with its crossing's distance from the head as it stood when the write was
+  // decided, a cycle earlier, so the long path from the scheduler's head count stays out of the bus logic. A
+  // release in that cycle has moved the head on by one since.
+  logic       release_seen;
+  logic [5:0] bus_offset;
+  logic       unused_crossing_bit;
   logic       write_in_window;
   logic [2:0] write_slot;
   logic       write_high;
 
-  assign write_offset = write_crossing - oldest_crossing;
-  assign write_in_window = write_offset < 6'(SLOTS);
-  assign write_slot = head_slot + write_offset[2:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_seen <= 1'b0;
+    end else begin
+      release_seen <= release_head;
+    end
+  end
+
+  assign bus_offset = write_offset - {5'd0, release_seen};
+  assign unused_crossing_bit = write_crossing[5];
+  assign write_in_window = bus_offset < 6'(SLOTS);
+  assign write_slot = head_slot + bus_offset[2:0];
   assign write_high = write_index[2];
 
   // entry of the crossing eight ahead of the head, taken when the head is released
-  logic [5:0] entry_crossing;
+  logic [4:0] entry_crossing;
   logic       progress_over;
   logic       progress_at;
   logic       progress_below;
@@ -123,7 +138,7 @@ module tsb_staging_buffer
   logic       entry_running;
   logic [3:0] entry_count;
 
-  assign entry_crossing = oldest_crossing + 6'(SLOTS);
+  assign entry_crossing = oldest_crossing[4:0] + 5'(SLOTS);
 
   // The progress is compared before the late bus end picks the result.
   assign progress_over = entry_progress > 6'(SLOTS);
@@ -135,10 +150,10 @@ module tsb_staging_buffer
   always_comb begin
     entry_count = '0;
     if (entry_finished) begin
-      if (bus_end && write_crossing == entry_crossing) begin
+      if (bus_end && bus_offset == 6'(SLOTS)) begin
         entry_count = bus_final_count;
       end else begin
-        entry_count = list_count[entry_crossing[4:0]];
+        entry_count = list_count[entry_crossing];
       end
     end else if (entry_running) begin
       entry_count = bus_count_next;
@@ -156,7 +171,7 @@ module tsb_staging_buffer
 
   always_comb begin
     after_written = '0;
-    if (bus_end && write_crossing == oldest_crossing + 6'd2) begin
+    if (bus_end && bus_offset == 6'd2) begin
       after_written = bus_final_count;
     end else if (slot_ended[after_slot]) begin
       after_written = slot_final[after_slot];
@@ -250,7 +265,7 @@ module tsb_staging_buffer
 
   assign snoop_store = write_valid && write_store && write_in_window;
   assign snoop_slot = snoop_store && !write_high;
-  assign snoop_overflow = snoop_store && write_high && write_offset[2:1] == 2'd0;
+  assign snoop_overflow = snoop_store && write_high && bus_offset[2:1] == 2'd0;
   assign stage_write = snoop_slot || snoop_overflow || return_valid;
   assign stage_overflow = return_valid ? return_overflow : snoop_overflow;
   assign stage_row = return_valid ? return_row : write_crossing[0];
@@ -450,7 +465,7 @@ module tsb_staging_buffer
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      end_at[r] = write_end && write_offset == 6'(r);
+      end_at[r] = write_end && bus_offset == 6'(r);
       ahead_count[r] = slot_final[3'(head_slot + 3'(r))];
       if (write_valid && end_at[r]) begin
         ahead_count[r] = write_store ? bus_count_up : bus_count;

@@ -21,6 +21,7 @@ module tb_cluster_builder;
   logic       write_store;
   logic       write_end;
   logic [5:0] write_crossing;
+  logic [5:0] write_offset;
   logic [2:0] write_index;
   cluster_t   write_cluster;
   logic       cluster_drop;
@@ -221,6 +222,10 @@ module tb_cluster_builder;
     if (rst_n && write_valid) begin
       if (decided_busy || (decided_scheduler && 6'(write_crossing - decided_oldest) >= 6'd8)) begin
         $display("ERROR write while the port is busy or beyond the staging window");
+        errors++;
+      end
+      if (write_offset != 6'(write_crossing - decided_oldest)) begin
+        $display("ERROR write offset %0d for crossing %0d with the head at %0d", write_offset, write_crossing, decided_oldest);
         errors++;
       end
       if (write_crossing != 6'(ended)) begin
