@@ -39,19 +39,23 @@ module tsb_lane_fifo (
   // head load
   logic head_free;
   logic waiting;
-  logic load;
 
   assign head_free = !head_valid || pop;
   assign waiting = (unread != '0);
-  assign load = head_free && (waiting || push);
 
-  // Pointers. The count of unread items is formed for a held and for a free head, and the late head_free
-  // picks one.
+  // Read side. Each register is formed for a popped and for a kept head beforehand, and the pop, which
+  // comes late from the arbiters, only picks one.
   logic [FILL_BITS-1:0] unread_if_held;
   logic [FILL_BITS-1:0] unread_if_free;
+  logic [FILL_BITS-1:0] unread_if_kept;
+  logic [PTR_BITS-1:0]  read_if_free;
+  logic [PTR_BITS-1:0]  read_if_kept;
 
   assign unread_if_held = unread + FILL_BITS'(push);
   assign unread_if_free = unread + FILL_BITS'(push && waiting) - FILL_BITS'(waiting);
+  assign unread_if_kept = head_valid ? unread_if_held : unread_if_free;
+  assign read_if_free = (waiting || push) ? step(read_ptr) : read_ptr;
+  assign read_if_kept = head_valid ? read_ptr : read_if_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,10 +66,8 @@ module tsb_lane_fifo (
       if (push) begin
         write_ptr <= step(write_ptr);
       end
-      if (load) begin
-        read_ptr <= step(read_ptr);
-      end
-      unread <= head_free ? unread_if_free : unread_if_held;
+      read_ptr <= pop ? read_if_free : read_if_kept;
+      unread <= pop ? unread_if_free : unread_if_kept;
     end
   end
 
@@ -138,8 +140,8 @@ module tsb_lane_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= next_valid;
+    end else begin
+      head_valid <= pop ? next_valid : (head_valid || next_valid);
     end
   end
 
@@ -160,7 +162,7 @@ module tsb_lane_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (!(push && !load && (unread == FILL_BITS'(ENTRIES))));
+      assert (!(push && !head_free && (unread == FILL_BITS'(ENTRIES))));
       assert (!(pop && !head_valid));
     end
   end
