@@ -1,19 +1,21 @@
 # Clock tree settings
 
 # The kit's fanout limit of 8 holds on the tree too, so a leaf buffer takes at most 8 sinks.
-# Buffers stand 300 um apart because at 100 um the register tree was 21 to 22 buffers deep, with
-# 3.2 to 3.8 ns of insertion at the slow corner, against 2.4 to 2.9 ns here. The cluster diameter is
-# left to the tree builder.
-# The builder puts the 794 clock gates on its macro tree, which by default takes groups of 4 over
-# up to 840 um. Groups of 8 within 100 um make that tree as deep as the register tree, so fewer
-# delay buffers pad one against the other.
+# Buffers stand 450 um apart: at 300 um the tree was 10 to 11 buffers deep from the die centre,
+# and 450 um took 0.18 ns off the latest pins at the slow corner and 0.13 ns off the earliest.
+# The cluster diameter is left to the tree builder.
+# The builder puts the 694 clock gates on its macro tree, which by default takes groups of 4 over
+# up to 840 um. Groups of 8 within 100 um make that tree as deep as the register tree.
 # CTS_ARGS replaces the flow's own flags, so they are all repeated here. Without a non-default
 # rule on the trunk, repair after the tree cannot stop at ODB-0445.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+export CTS_BUF_DISTANCE = 450
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none \
   -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 100
+
+# Leaves more than this ahead of the latest clk_core pin are padded (ns)
+export CTS_SKEW_WINDOW = 0.42
 
 # SRAM clock pins go on register leaves, and the tree is mended before timing repair.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_detach.tcl

@@ -43,7 +43,25 @@ proc nearest_leaf {leaves x y} {
   return [list $best $best_distance]
 }
 
-# Register tree leaves
+# Halve a list of {x y item} at the median of its longer side until every part has at most
+# size items within a box of span (half perimeter, dbu)
+proc spatial_groups {items size span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  if {$count == 1 || ($count <= $size && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {$count / 2}]
+  return [concat [spatial_groups [lrange $items 0 [expr {$half - 1}]] $size $span] \
+    [spatial_groups [lrange $items $half end] $size $span]]
+}
+
+# Register tree leaves and their parents
 set leaves {}
 set branches {}
 foreach inst [$block getInsts] {
@@ -52,7 +70,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$input getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set leaves $inst [$iterm getInst]
-      dict set branches [$iterm getInst] 0
+      dict set branches [$iterm getInst] 1
     }
   }
 }
@@ -60,57 +78,18 @@ if {![dict size $leaves]} {
   error "no leaf buffers on the register tree of clk_core"
 }
 
-# The builder's bottom branches are often pushed out of the SRAM columns, and some of their
-# leaves end up 400 to 900 um away, which cost up to 0.35 ns. Each leaf goes to the nearest
-# bottom branch with room instead. Registers that hang on a branch net directly are a stage
-# early, so they go down to the nearest leaf.
+# Registers that hang on a branch net directly are a stage early, so they go down to the
+# nearest leaf.
 set direct {}
 foreach branch [dict keys $branches] {
-  set count 0
   foreach iterm [[output_net $branch] getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set load [$iterm getInst]
-    if {[dict exists $leaves $load]} continue
-    if {[[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend direct $iterm
-    } else {
-      incr count
     }
   }
-  dict set branches $branch $count
 }
-
-set pairs {}
-dict for {leaf parent} $leaves {
-  lassign [$leaf getLocation] x y
-  set near {}
-  foreach branch [dict keys $branches] {
-    lappend near [list [distance $branch $x $y] $leaf $branch]
-  }
-  lappend pairs {*}[lrange [lsort -integer -index 0 $near] 0 15]
-}
-set assigned {}
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair d leaf branch
-  if {[dict exists $assigned $leaf] || [dict get $branches $branch] >= $::tree_fanout} continue
-  dict set assigned $leaf $branch
-  dict incr branches $branch
-}
-set moved 0
-dict for {leaf parent} $leaves {
-  if {[dict exists $assigned $leaf]} {
-    set branch [dict get $assigned $leaf]
-  } else {
-    set branch $parent
-  }
-  if {$branch ne $parent} {
-    set input [$leaf findITerm A]
-    $input disconnect
-    $input connect [output_net $branch]
-    incr moved
-  }
-}
-puts "Moved $moved of [dict size $leaves] register leaf buffers to nearer branches"
 
 set leaf_loads {}
 foreach leaf [dict keys $leaves] {
@@ -152,18 +131,83 @@ if {[info exists ::sram_clock_pins]} {
   }
 }
 
-# Port buffer
-# The input's driving cell (sg13g2_buf_4) took 0.26 ns to drive the trunks to the die centre.
+# Gates one level up
+# The builder puts the clock gates on a tree of their own, and a gated register sits below its
+# gate's leaf buffer, the gate and the gate's own tree. Where the parent of a gate leaf buffer has
+# room for all of its gates, the leaf buffer goes, latest first.
+estimate_parasitics -placement
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk_core [$inst getName]]} {
+    lappend gate_leaves [list [get_property [get_pins [$inst getName]/X] arrival_max_rise] $inst]
+  }
+}
+set lifted 0
+foreach pair [lsort -real -decreasing -index 0 $gate_leaves] {
+  set leaf [lindex $pair 1]
+  set input [[$leaf findITerm A] getNet]
+  set output [output_net $leaf]
+  if {[load_count $input] - 1 + [load_count $output] > $::tree_fanout} continue
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $output
+  incr lifted
+}
+puts "Moved the gates of $lifted of [llength $gate_leaves] gate leaf buffers to their parents"
+
+# Delay buffers
+# The builder pads the register tree against the gate tree with about 110 delay buffers, four of
+# them (0.55 ns) at the register root. They are removed, and skew is trimmed at the leaves below.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "Removed $removed delay buffers"
+
+# Port buffer and trunk
+# The input's driving cell (sg13g2_buf_4) took 0.26 ns to drive the trunks to the die centre, and
+# the port buffer alone 0.55 ns over the 1.2 mm, so a repeater halves the trunk.
 # The edits above went through odb, so the estimate is made again before the resizer's own
 # edits, which stop at EST-0104 otherwise.
 estimate_parasitics -placement
 set pin [$block findBTerm clk_core]
+set pin_x [expr {[[$pin getBBox] xMin] / 1000.0}]
 insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 -buffer_name clkbuf_port_clk_core \
-  -location [list [expr {[[$pin getBBox] xMin] / 1000.0}] 10.0]
+  -location [list $pin_x 10.0]
+set port_buffer [[lindex [[$pin getNet] getITerms] 0] getInst]
+set trunk [[$port_buffer findITerm X] getNet]
+set sum 0
+set count 0
+foreach iterm [$trunk getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] ok x y
+  incr sum $y
+  incr count
+}
+insert_buffer -net [$trunk getName] -buffer_cell sg13g2_buf_16 -buffer_name clkbuf_trunk_clk_core \
+  -location [list $pin_x [expr {$sum / $count / 2000.0}]]
 
-# Fanout
-# The builder drives up to 16 branches from the root of a small gated tree. Every net of both
-# trees is visited, from the ports down through buffers and clock gates.
+# Fanout and long nets
+# Every net of both trees is visited, from the ports down through buffers and clock gates. A net
+# over the fanout limit, or one of three loads or more spread over 500 um, is split into groups
+# under new buffers. Near some SRAM columns the builder left a branch 800 to 1,100 um from its
+# loads (0.4 to 0.55 ns), so a buffer for a group over 400 um away goes halfway to it.
+set split_span 500000
+set split_reach 400000
 set tree_nets {}
 set pending [list [[$block findBTerm clk_core] getNet] [[$block findBTerm hclk] getNet]]
 while {[llength $pending]} {
@@ -185,35 +229,111 @@ while {[llength $pending]} {
 set split 0
 foreach net $tree_nets {
   set loads {}
+  set driver NULL
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
       lassign [$iterm getAvgXY] ok x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend loads [list $x $y [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
     }
   }
-  if {[llength $loads] <= $::tree_fanout} continue
-  set groups [expr {([llength $loads] + $::tree_fanout - 1) / $::tree_fanout}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  set loads [lsort -integer -index 0 $loads]
-  for {set start 0} {$start < [llength $loads]} {incr start $size} {
+  set count [llength $loads]
+  if {$driver eq "NULL" || ($count < 3 && $count <= $::tree_fanout)} continue
+  set groups [spatial_groups $loads $::tree_fanout $split_span]
+  if {[llength $groups] > $::tree_fanout} {
+    set groups [spatial_groups $loads $::tree_fanout 1e12]
+  }
+  if {[llength $groups] == 1} continue
+  lassign [$driver getLocation] dx dy
+  set buffers 0
+  foreach group $groups {
+    if {[llength $group] == 1 && $count <= $::tree_fanout} continue
     set sx 0
     set sy 0
     set pins {}
-    set group [lrange $loads $start [expr {$start + $size - 1}]]
     foreach load $group {
-      lassign $load x y name
+      lassign $load x y load_pin
       incr sx $x
       incr sy $y
-      lappend pins [get_pins $name]
+      lappend pins $load_pin
     }
-    set n [llength $group]
+    set x [expr {$sx / [llength $group]}]
+    set y [expr {$sy / [llength $group]}]
+    if {abs($x - $dx) + abs($y - $dy) > $split_reach} {
+      set x [expr {($x + $dx) / 2}]
+      set y [expr {($y + $dy) / 2}]
+    }
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
       -buffer_name clkbuf_split_$split -net_name clknet_split_$split \
-      -location [list [expr {$sx / $n / 1000.0}] [expr {$sy / $n / 1000.0}]]
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr split
+    incr buffers
   }
-  puts "[$net getName]: [llength $loads] loads split under $groups buffers"
+  puts "[$net getName]: $count loads split under $buffers buffers"
 }
+
+# Skew trim
+# Leaf buffers whose registers arrive over the skew window ahead of the latest clk_core pin get
+# up to three small buffers ahead of them, one for about 0.14 ns each.
+estimate_parasitics -placement
+set window $::env(CTS_SKEW_WINDOW)
+set step 0.14
+set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_drivers {}
+set latest 0
+set pending [list [[$block findBTerm clk_core] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set arrival -1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match *lgcp* [$master getName]])} {
+      set pin_arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      set arrival [expr {max($arrival, $pin_arrival)}]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  if {$arrival < 0} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaf_drivers [list [$iterm getInst] $arrival]
+    }
+  }
+  set latest [expr {max($latest, $arrival)}]
+}
+set floor [expr {$latest - $window}]
+set pads 0
+foreach pair $leaf_drivers {
+  lassign $pair leaf arrival
+  if {$arrival >= $floor || ![string match clkbuf_* [$leaf getName]]} continue
+  set count [expr {min(3, int(ceil(($floor - $arrival) / $step)))}]
+  lassign [$leaf getLocation] x y
+  set input [$leaf findITerm A]
+  for {set i 1} {$i <= $count} {incr i} {
+    set pad [odb::dbInst_create $block $pad_master clkbuf_pad_$pads]
+    set net [odb::dbNet_create $block clknet_pad_$pads]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect [$input getNet]
+    [$pad findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    $pad setLocation $x [expr {$y + $i * [$pad_master getHeight]}]
+    $pad setPlacementStatus PLACED
+    set input [$pad findITerm A]
+    incr pads
+  }
+}
+puts [format "Latest clk_core pin at %.3f ns: %d buffers ahead of leaves that drive earlier pins" $latest $pads]
+global_connect
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
