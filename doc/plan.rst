@@ -221,7 +221,9 @@ List ports. Each list has one port and 3.5 accesses per crossing. A crossing nee
 1.87 reads per plane, 3.74 in all, which does not fit. The loader therefore takes clusters off the write bus
 whenever a staging slot is loading the crossing being written, and reads back only what it missed. The
 loader's reads win the port, so a plane that runs ahead after an overload is held back by its ready until the
-loader catches up.
+loader catches up. The list write bus leaves the builder from registers, so the builder decides a write a
+cycle ahead, from the loader's pending reads and the read in flight. A read that becomes pending in that
+cycle waits one cycle for the decided write.
 
 Staging window. A slot is held from its first capture to the first beat of its crossing. The builders take
 about 2.9 cycles per crossing on the workload and the scheduler about 3.1, and a crossing can start only once
@@ -251,31 +253,45 @@ collector and output register                             2
 total (limit 24)                                          21
 ========================================================= =======
 
-The built pipeline is longer in the builder (a close queue in front of the list write bus) and shorter in
-the lane and the collector. The testbench's latency run measures it: 17 to 20 cycles over its crossings.
+The built pipeline is longer in the builder (a close queue and a register in front of the list write bus)
+and shorter in the lane. The testbench's latency run measures it: 19 to 22 cycles over its crossings.
 
 The issue copies. The lanes fetch positions from two issue copies, lanes 0 to 3 from the low copy and lanes 4
 to 7 from the high copy. The first beat of a crossing copies the head slot and its overflow row of all four
 planes into both copies, and the staging slot is released at that beat. When the crossing starts on lane 4,
 only the high copy is written at that beat, since lanes 0 to 3 still fetch the end of the crossing before
-it. The low copy takes the crossing one edge later. By then the head has moved on, so for that one cycle the
-staging buffer shows the slot and overflow row that the crossing has just left, which nothing can overwrite
-before that edge. Both copies therefore load from the same staging output, with no multiplexer in front of
-the low copy. Every lane counts the last flags that it sends, which gives the crossing tag of its items.
+it. The low copy takes the crossing from the high copy one edge later. A crossing of eight positions that
+starts on lane 4 ends on lane 3 of the next beat, and the crossing after it can then start on lane 4 of that
+beat, so the high copy needs the staging output again at the edge where the low copy loads. That costs a
+multiplexer of 608 bits in front of the low copy. The scheduler loads the following crossing while the
+current one is issued, and loads the one after it in the cycle where the following crossing moves on, so a
+short crossing is followed by a start on lane 4 as well. Every lane counts the last flags that it sends,
+which gives the crossing tag of its items.
 
 Measured on the workload with nothing voting (every doublet outside the y window), cycles per crossing of the
 front end alone:
 
-================================================================= =======
-Front end                                                         Cycles
-================================================================= =======
-three slots of eight clusters, whole beats                        3.70
-four slots of eight clusters, whole beats                         3.59
-eight slots of eight clusters, whole beats                        3.37
-eight slots of four clusters and two overflow rows, whole beats   3.46
-four slots of four clusters, start on lane 4                      3.58
-eight slots of four clusters, start on lane 4 (built)             3.35
-================================================================= =======
+=================================================================== =======
+Front end                                                           Cycles
+=================================================================== =======
+three slots of eight clusters, whole beats                          3.70
+four slots of eight clusters, whole beats                           3.59
+eight slots of eight clusters, whole beats                          3.37
+eight slots of four clusters and two overflow rows, whole beats     3.46
+four slots of four clusters, start on lane 4                        3.58
+eight slots of four clusters, start on lane 4                       3.35
+the same, measured again before the changes below                  3.39
+registered list write bus, lane-4 starts back to back               3.41
+an empty crossing in one builder cycle (built)                      3.36
+=================================================================== =======
+
+The front end alone is now limited by the coupling of its two halves. On the front-end unit bench's copy of
+the workload, each builder takes 2.79 hit words per crossing (one a cycle, the input rate) and about 0.2
+cycles more for words that leave two or more groups behind and for crossing ends, and the scheduler issues
+3.16 beats per crossing, against 3.14 with starts on lane 0 or 4 and 2.99 if every lane position were used.
+A builder is held a third of a cycle per crossing because it is eight crossings ahead, and the scheduler
+waits a quarter of a cycle per crossing for a crossing that a slower plane has not finished. Starts on any
+lane would need a second 24-way fetch in every lane (about 4,800 cells).
 
 Front-end size. A synthesis that keeps the hierarchy (typical library, buffers and ties left out) gives the
 front end's units these sizes:
@@ -283,17 +299,20 @@ front end's units these sizes:
 =============================== ====== ============ ===========
 Unit                            Copies Cells each   Flops each
 =============================== ====== ============ ===========
-staging buffer                  4      2,620        1,072
-crossing loader (issue copies)  1      1,221        1,217
-pair scheduler                  1      4,170        479
-doublet lane                    8      2,640        207
+cluster builder                 4      3,516        921
+staging buffer                  4      2,634        1,073
+crossing loader (issue copies)  1      1,829        1,217
+pair scheduler                  1      4,333        535
+doublet lane                    8      2,777        223
 =============================== ====== ============ ===========
 
 A lane's four partial products take 956 of its cells, and the rest is mostly the 24-way position fetches,
-the six-way constant selects and the sums. A staging buffer is mostly its 760 position flops, the cluster
-counts of the 32 list slots and the slot bookkeeping. Each position entry and each list count has its own
-clock gate (the 72 gates of a staging buffer are not in its count), and so have the scheduler's beat and
-next-crossing registers.
+the six-way constant selects, the one-hot offset selects and the sums. A staging buffer is mostly its 760
+position flops, the cluster counts of the 32 list slots and the slot bookkeeping. The loader's count
+includes the 608 multiplexers in front of the low issue copy. Each position entry and each list count has
+its own clock gate (the 73 gates of a staging buffer are not in its count), and so have the scheduler's beat
+and next-crossing registers, each lane's command registers and the builder's list write bus. Against the
+RTL of commit c283886 the front end's units grew by 2,139 cells, 388 of them flops.
 
 SRAM timing. At the slow corner a read takes 5.07 to 5.44 ns from clock to data, up to 5.71 ns with the 5%
 derate. With 0.21 ns of uncertainty and about 0.1 ns of flop setup, that leaves about 1.1 ns in the 7.13 ns
