@@ -152,10 +152,14 @@ covers it.
        head at once reaches 6.03 with the same front end. Lanes still wait for the N + 2 rule and for the two
        grants a bank gives per cycle.
      - high
-     - Partly. The crossbar now sends the lane heads of one bin as one group (V6), which keeps 5.36 with far
-       fewer cells. A third pick per bank or deeper queues are what remain, and the miss of 6 stands as an
-       open item.
-     - ``workload`` run, FIGURE vote_rate
+     - Partly. The crossbar sends the lane heads of one bin as one group (V6), which keeps 5.36 with far
+       fewer cells. Banks that ran ahead of the slowest one then stopped at their stub FIFO of four items,
+       full of markers, in 15% of their cycles, so the stub FIFO holds seven items and each lane thirteen
+       credits: 5.88, against 5.98 for a back end that pops every head on the same front end. The miss of 6
+       stands as an open item.
+     - ``workload`` run, FIGURE vote_rate; ``stall`` run and the unit bench's stall test (room rule with
+       seven items); the crossbar's check that a head is live exactly when its lane is not held at N + 2, in
+       every run (``drift`` and the unit bench's lag test hold lanes there)
    * - V3
      - The floorplan was sized before the staging window and the deeper queues, which add about 24,000 cells.
      - medium

@@ -58,10 +58,12 @@ pair scheduler      1      once a crossing is loaded on all planes, enumerates t
                            plane pairs, eight per cycle, and may start the next crossing on lane 4
 doublet lane        8      y window, two 11x12 multiplications in radix-4 halves, offsets, bin, bank and
                            address
-vote crossbar       1      eight lane FIFOs of nine items to twelve banks, two round-robin picks per bank,
-                           heads of one bin sent as one group, registered credits, end-of-crossing markers
+vote crossbar       1      eight lane FIFOs of thirteen items to twelve banks, two round-robin picks per
+                           bank, heads of one bin sent as one group, registered credits, end-of-crossing
+                           markers
 vote queue          24     one queue of eight groups for even and one for odd crossings beside each bank
 vote bank           12     read, update and write back one bin per cycle, scrubber, fire decision, stub FIFO
+                           of seven items
 bank memory         12     two-port 256x16 SRAM, port A reads, port B writes
 stub collector      1      drains the bank stub FIFOs crossing by crossing onto the stub port
 AHB slave           1      ``hclk`` domain, one handshake per access
@@ -85,7 +87,12 @@ head that votes for the same bin in the same crossing, and the group takes one q
 compares the eight heads pairwise from their registers, so the grouping runs beside the arbiters and adds
 only an AND-OR to the lane pops. The picks use a registered flag per queue for one and for two free
 entries, formed a cycle ahead from the queue's count, its returned credits and that cycle's picks and
-marker, so the arbiters start from flops. A second pick that falls into the first pick's group still goes
+marker, so the arbiters start from flops. The hold on crossing N + 2 stays out of the arbiters too. A lane
+FIFO applies it when it loads a head, and a held head shows no request until marker N is placed. The hold of
+a new head is known from registers, because a head that is replaced has been popped and its last flag is in
+the head register. The pop itself only opens the clock gate of the head register and steps the read side of
+the FIFO, since every item that arrives is written into the FIFO's ring whether the head is free or not. A
+second pick that falls into the first pick's group still goes
 out with a registered repeat flag and counts against the room, and the bank drops it and returns its credit.
 That keeps the group compare out of the room flags and out of the queue writes. The credit loop takes four
 cycles (outbound register, queue write, pop, credit register). A queue can take both picks of a cycle, and it swaps them once
@@ -159,7 +166,10 @@ addresses and writes an empty word where the tag is 64 or more crossings old. A 
 and every idle cycle, so a sweep ends within 256 crossings at any load.
 
 A bank issues a read or passes a marker only while the free entries of its stub FIFO exceed the items already
-in its pipeline. Without the pipeline term two fires a cycle apart could both see the last free entry.
+in its pipeline. Without the pipeline term two fires a cycle apart could both see the last free entry. The
+stub FIFO holds seven items, six entries of marker flag, address, mask and count and a head register that
+the collector reads. The head register forms the bin number as it loads, so the collector's pick starts
+from flops.
 
 The bank memories hold random words at power-up and after scan, and old words after a core reset. After
 ``rst_core_n`` is released every bank writes an empty word to all 256 addresses through port B, and the hit
@@ -184,8 +194,8 @@ Bank queues. The banks are idle most of the time, so the queues are sized by the
 bursts, not by the mean load. An entry that the bank frees reaches the crossbar's room count four cycles after
 the grant that filled it, so a queue that drains an entry every cycle needs four entries for the loop alone. A
 bank also keeps the next crossing's votes in its other queue until its marker passes, and a track puts six
-votes into one bin of one bank. A full queue holds its lane's head, the lane runs out of its eight credits,
-and the whole beat stalls. On the workload run, with the front end as built, the back end gives:
+votes into one bin of one bank. A full queue holds its lane's head, the lane runs out of its credits, and
+the whole beat stalls. On the workload run, with the front end of the time, the back end gave:
 
 ============================================================ ========= =============
 Back end                                                     vote_rate back-end cells
@@ -193,11 +203,13 @@ Back end                                                     vote_rate back-end 
 groups formed in the queues, two heads per bank, 8 entries   5.38      47,800
 lane-head groups, two picks per bank, 4 entries              4.11
 lane-head groups, two picks per bank, 6 entries              5.02
-lane-head groups, two picks per bank, 8 entries (built)      5.36      33,600
+lane-head groups, two picks per bank, 8 entries              5.36      33,600
 the same without groups                                      4.53
 lane-head groups, one pick per queue, 6 entries              4.84
 lane-head groups, one pick per queue, 8 entries              5.05      30,200
 lane-head groups, one pick per queue, 12 entries             5.08
+two picks, 8 entries, stub FIFO 7, 13 credits (built)        5.88      36,500
+the same with queues of 6 entries                            5.36
 ============================================================ ========= =============
 
 With one pick per queue the queues are seldom full, but a head often loses the pick to another head of its
@@ -206,16 +218,29 @@ take six entries of one queue and the rate falls to 4.53. The cells are counted 
 that keeps the hierarchy (typical library, buffers and ties left out), which gives 118,700 for the whole
 block before these changes.
 
-Lane credits. A lane's credit comes back eight cycles after the beat that used it when the crossbar takes its
-item at once, and beats go out in about nine cycles of ten, so eight credits leave almost no slack. Each lane
-FIFO therefore holds one item more than the lane's credits and returns a credit as soon as an item arrives
-while none of its items has been credited that way. The lane still never has more than eight items
-outstanding, and every credited item has its entry. A second spare item gave 5.06 against 5.05 with one pick
-per queue, which is not worth its flops. The FIFO keeps only the two low bits of an item's crossing tag.
+Stub FIFOs. A bank passes each marker into its stub FIFO, and the collector takes marker N only when every
+bank shows it, so a bank that runs ahead of the slowest one keeps a marker per crossing in its FIFO. With
+four items a bank two crossings ahead stopped at the room rule, its queues filled, and the lanes waiting
+for it used up their credits. The banks were stopped that way in 15% of their cycles on the workload. With
+seven items they are stopped in under 1%, and eight items give the same rate.
 
-With a back end that took every lane head at once the same front end reaches 6.03. What remains is lanes held
-at the crossbar, where a bank takes two groups per cycle and no lane may pass an item of crossing N + 2 before
-marker N.
+Lane credits. A lane's credit comes back about eight cycles after the beat that used it when the crossbar
+takes its item at once, and every cycle that a head waits for a pick or at the N + 2 rule keeps a credit
+away. Each lane has thirteen credits, and its FIFO holds thirteen items, a ring of twelve entries and the
+head register. Lane FIFOs of 9, 11, 12 and 13 items gave 5.74, 5.84, 5.86 and 5.88 with the larger stub
+FIFOs. An earlier FIFO held one item more than its credits and returned one credit as the item
+arrived. Thirteen plain credits do as well on the same flops, because the scheduler then holds that credit
+from the start. The scheduler's credit counter has four bits, so up to fifteen credits fit. The FIFO keeps
+only the two low bits of an item's crossing tag.
+
+A back end that pops every lane head in every cycle, with the votes dropped, lets the front end reach 5.98
+on the workload (5.983, front end of commit c283886), and the back end as built reaches 98.3% of that.
+The faster front end of commit bdcf5e2 reaches 6.04 that way, and the back end 5.88 (97.3%). There
+fourteen credits would give 5.92 for about 450 more cells, which we left out to keep the back end within
+3,000 cells of its size before these changes. What remains is lanes held at the crossbar. A lane head
+waits at the N + 2 rule in 12% of lane cycles, for a pick in 3% and for queue room in 1%, and the
+scheduler waits for credits in 3% of its cycles. The run record *Back-end throughput and crossbar timing*
+has the counts.
 
 List ports. Each list has one port and 3.5 accesses per crossing. A crossing needs 1.87 cluster writes and
 1.87 reads per plane, 3.74 in all, which does not fit. The loader therefore takes clusters off the write bus
@@ -254,7 +279,8 @@ total (limit 24)                                          21
 ========================================================= =======
 
 The built pipeline is longer in the builder (a close queue and a register in front of the list write bus)
-and shorter in the lane. The testbench's latency run measures it: 19 to 22 cycles over its crossings.
+and in the bank (the stub FIFO's head register), and shorter in the lane. The testbench's latency run
+measures it: 19 to 22 cycles over its crossings.
 
 The issue copies. The lanes fetch positions from two issue copies, lanes 0 to 3 from the low copy and lanes 4
 to 7 from the high copy. The first beat of a crossing copies the head slot and its overflow row of all four

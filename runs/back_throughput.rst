@@ -1,0 +1,121 @@
+Back-end throughput and crossbar timing
+=======================================
+
+The workload run of the testbench (``+test=workload +seed=1``) gave 5.359 votes per cycle on the RTL of
+commit c283886, against the 6 that the specification asks for. A back end that pops every lane head in
+every cycle reached 5.983 on the same front end, so the back end as built lost about 10%. We counted
+where the lane cycles went, fixed the two largest causes, and cut the longest crossbar paths at the same
+time.
+
+Where the cycles went
+---------------------
+
+The counts come from a probe bound into the crossbar, the scheduler and the banks for the bench build only.
+It counts the cycles between the arrival of crossings 100 and 600 at the hit ports, the window in which the
+workload run measures its rate. A lane cycle is counted once, in the first class that applies: no head,
+head popped, head held at the N + 2 rule, head held for queue room, head with room that no pick took.
+
+=============================================== ============ ============ ============
+Share of cycles                                 c283886      stub FIFO 8  built
+=============================================== ============ ============ ============
+lane: no head                                   9.6%         12.2%        4.1%
+lane: head popped                               73.3%        78.4%        80.4%
+lane: held at the N + 2 rule                    11.1%        6.2%         11.8%
+lane: held for queue room                       2.6%         0.4%         0.8%
+lane: room but no pick                          3.4%         2.8%         3.0%
+scheduler: beat held for lane credits           13.4%        5.7%         3.3%
+bank: vote                                      41.5%        44.3%        45.6%
+bank: marker                                    26.5%        28.3%        29.1%
+bank: stopped by the stub FIFO room rule        14.6%        0.0%         0.5%
+bank: idle while the other parity waits         5.4%         5.0%         6.4%
+workload vote_rate                              5.359        5.736        5.879
+=============================================== ============ ============ ============
+
+The banks were stopped by their stub FIFO in 15% of their cycles, more than by anything else. A bank
+passes each marker into its stub FIFO, and the collector takes marker N only when every bank shows it, so a
+bank that runs ahead of the slowest one keeps one marker per crossing in its FIFO. With four items and the
+room rule's pipeline term, a bank two crossings ahead stopped. Its queues then filled, the heads for it
+waited, and the lanes behind them used up their eight credits, which held the scheduler's beats in 13% of
+its cycles. The second cause was the lane credits themselves. Even with room in every stub FIFO a head
+waits at the N + 2 rule or for a pick in about 15% of lane cycles, and each wait keeps a credit away.
+
+Fix
+---
+
+The stub FIFO holds seven items: six entries of marker flag, address, mask and count, and a head register
+that forms the bin number as it loads, so the collector's pick starts from flops. Each lane has thirteen
+credits, and its FIFO holds thirteen items in a ring of twelve entries and the head register. The FIFO no
+longer returns a credit early, since thirteen plain credits do exactly as well on the same flops.
+
+Variants on the workload (front end of commit c283886, back end otherwise as built):
+
+========================================================= ========= ======= ===============
+Back end                                                  vote_rate latency back-end cells
+========================================================= ========= ======= ===============
+commit c283886: stub FIFO 4, 8 credits and one early      5.359     20      33,621
+stub FIFO 8                                               5.736
+stub FIFO 8, 10 credits and one early                     5.838
+stub FIFO 8, 12 credits and one early (commit 7a9c1bb)    5.879     21      37,410
+the same with queues of 6 entries                         5.359
+stub FIFO 8 or 7, 12 credits                              5.859
+stub FIFO 7, 11 credits and one early, crossing N first   5.862
+stub FIFO 7, 13 credits (commit b8d8151)                  5.879     21      36,179
+read side formed ahead of the pop (built, same cycles)    5.879     21      36,477
+every lane head popped in every cycle                     5.983
+========================================================= ========= ======= ===============
+
+The front end then changed (commit bdcf5e2, 3.36 cycles per crossing alone). On it the back end as built
+gives 5.876 and a back end that pops every head 6.041, so the share fell to 97.3%. The lane credits decide
+the rest there: fourteen gave 5.917 (97.9%) and fifteen the same, but fourteen take 450 more cells, and
+we keep the back end within 3,000 cells of its size before these changes (fourteen would make it 3,300). A stub FIFO of eight items gave 5.886 with
+thirteen credits, and one of six 5.862 with fourteen.
+
+The queues stay at eight entries, because six lose everything that the stub FIFO gained. Picking the heads
+of the pending marker's crossing first shortened the N + 2 holds (8.6% of lane cycles) but moved the wait
+to the picks, for 0.003 votes per cycle, which is not worth a deeper arbiter.
+
+Timing
+------
+
+In the placement of the flow's check on commit 844e0a1 (the design reads -1.063 ns there), the worst
+back-end paths started at the register of the N + 2 hold and went through both picks of every bank and the
+lane pops into the lane FIFO heads, at -0.669 ns. Our own timing report of that database:
+
+.. code-block:: text
+
+   -0.669 u_voter.u_crossbar.lane_blocked[6]$_DFF_PN0_/Q -> ...g_lane[5].u_lane_fifo.write_ptr[0]$_DFFE_PN0P_/D
+   -0.604 u_voter.u_crossbar.lane_blocked[6]$_DFF_PN0_/Q -> u_voter.u_crossbar.room_two[0]$_DFF_PN1_/D
+   -0.490 u_voter.g_bank[1].u_vote_bank.u_stub_fifo.read_ptr[0]$_DFFE_PN0P_/Q -> u_voter.u_collector.stub_data[1]
+
+124 back-end endpoints were below -0.36 ns. The hold flop fanned out to all 24 arbiters and the group
+compares through 1.15 ns of buffers, and the pop then selected some fifty head flops of its lane. Now the
+lane FIFO applies the hold as it loads a head (the hold of a new head follows from registers, because a head
+that is replaced has been popped), so the arbiters see only live requests. Every item that arrives is
+written into the ring, and the pop only opens the head register's clock gate and steps the read side. The
+collector reads the stub FIFO's head register instead of its read multiplexer. The cycles are unchanged.
+
+Placed with the committed flow (``make place``, two threads) on commit b8d8151, which also holds the
+front end's timing changes of commit 1202191, the whole design reads -0.870 ns (a ``scan_en`` input path
+into a builder) and -145 ns in total, against -1.063 and -277 ns before. The back end's worst path is now a room flag through both picks and the lane pop into a lane FIFO's
+read side:
+
+.. code-block:: text
+
+   -0.382 u_voter.u_crossbar.room_one[2]$_DFF_PN1_/Q_N -> ...g_lane[6].u_lane_fifo.unread[3]$_DFF_PN0_/D
+   -0.360 u_voter.u_crossbar.room_one[2]$_DFF_PN1_/Q_N -> ...g_lane[6].u_lane_fifo.unread[1]$_DFF_PN0_/D
+   -0.267 u_voter.u_crossbar.room_one[2]$_DFF_PN1_/Q_N -> ...g_lane[6].u_lane_fifo.head_valid$_DFFE_PN0P_/D
+   -0.211 u_voter.g_bank[0].u_vote_bank.update_addr[2]$_DFF_P_/Q -> ...u_stub_fifo.write_ptr[1]$_DFFE_PN0P_/D
+
+One endpoint stays below the aim of -0.36 ns, by 22 ps, and 75 back-end endpoints are below zero. The last
+0.8 ns of that path merged the pop into the read-side logic, so the lane FIFO now forms its read pointer,
+its unread count and its head flag for a popped and for a kept head and lets the pop pick one (commit
+8af9516, same cycles).
+
+Not run
+-------
+
+The Murphi models were not run again, because the crossing-order protocol did not change: the hold, the
+markers and the room rule are the same, with deeper FIFOs. The probe is not part of the repository. The
+last change to the lane FIFO's read side was not placed again, so the -0.382 ns above is the figure of
+commit b8d8151. The cell counts are the per-module counts of a synthesis that keeps the hierarchy, with
+the logic of the RTL's assertions in them, as in the counts before.
