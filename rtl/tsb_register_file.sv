@@ -38,6 +38,8 @@ module tsb_register_file (
   logic        serve;
   logic        write;
   logic [31:0] read_value;
+  logic [3:0]  snoop_taken;
+  logic [3:0]  read_taken;
   logic [2:0]  snooped;
   logic [2:0]  read_back;
 
@@ -133,9 +135,21 @@ module tsb_register_file (
     end
   end
 
+  // The loader's pulses come from four staging buffers across the west half, so they are registered
+  // here before the sum, which keeps the wire out of the counters' carry chain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_taken <= '0;
+      read_taken <= '0;
+    end else begin
+      snoop_taken <= cluster_snooped;
+      read_taken <= cluster_read;
+    end
+  end
+
   // clusters per cycle over the four planes
-  assign snooped = 3'(cluster_snooped[0]) + 3'(cluster_snooped[1]) + 3'(cluster_snooped[2]) + 3'(cluster_snooped[3]);
-  assign read_back = 3'(cluster_read[0]) + 3'(cluster_read[1]) + 3'(cluster_read[2]) + 3'(cluster_read[3]);
+  assign snooped = 3'(snoop_taken[0]) + 3'(snoop_taken[1]) + 3'(snoop_taken[2]) + 3'(snoop_taken[3]);
+  assign read_back = 3'(read_taken[0]) + 3'(read_taken[1]) + 3'(read_taken[2]) + 3'(read_taken[3]);
 
   // STUB_COUNT, CROSSING_COUNT, SNOOP_COUNT, READ_COUNT, wrapping, cleared by a write
   always_ff @(posedge clk or negedge rst_n) begin
@@ -159,13 +173,13 @@ module tsb_register_file (
 
       if (write && (request_index == 7'h0E)) begin
         snoop_count <= '0;
-      end else if (cluster_snooped != 4'd0) begin
+      end else if (snoop_taken != 4'd0) begin
         snoop_count <= snoop_count + 32'(snooped);
       end
 
       if (write && (request_index == 7'h0F)) begin
         read_count <= '0;
-      end else if (cluster_read != 4'd0) begin
+      end else if (read_taken != 4'd0) begin
         read_count <= read_count + 32'(read_back);
       end
     end
