@@ -9,7 +9,8 @@ only. Area is the standard-cell area without fill. The last column names the run
 and the eight-slot window*). The WNS column is over all path groups; in p5 the worst
 ``clk_core`` path is -1.467 ns and the worst path a scan output. Runs r1 and r3 are routed: their slack is sign-off's,
 from extracted parasitics after the clock tree and repair, and its DRC column counts the router's own
-violations (the kit's deck is read by the sign-off drc check, and passed on r3).
+violations (the kit's deck is read by the sign-off drc check, and passed on r3). Run e1 is the ECO
+stage on r3's routed database, and its figures are the resizer's estimates before the ECO's routing.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -29,4 +30,5 @@ p9     detailed placement      -3.053       -695       -0.218       not run    n
 p10    detailed placement      -1.063       -277       not read     not run    not run    2,502,800    Synthesis recipe
 r3     GDS, sign-off           -0.960       -108       -0.099       0          0          3,259,900    Second routed layout
 r4     global route            -0.777       -342       +0.033       0          not run    3,029,557    Second routed layout
+e1     ECO on r3, routing      -0.313       not read   +0.031       not read   not run    not read     ECO stage on run r3
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
