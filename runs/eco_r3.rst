@@ -78,9 +78,9 @@ database::
 All 57 such nets end at an SRAM pin or a port, each off the routing grid (the router lists 166 SRAM
 pins with no pin on the grid). The stage now routes every net at an SRAM pin or a port again, 4,148
 nets in all against 913 whose pins changed. With that, the router passed the point where it had
-stopped, but its first pass then counted 359,200 violations at 30%. We had first also marked the
-kept wires as unaltered, and that pass went on to 701,856 violations at 60%. Since the same count
-came at 30% without the marking, the count does not come from it, and the cause is not yet known.
+stopped, but its first pass then counted 359,200 violations at 30%, 701,856 at 60% and 1,034,533
+at 80%. We had first also marked the kept wires as unaltered, and that pass gave the same counts, so
+they do not come from the marking. Their cause is not yet known.
 
 Runtime and what is open
 ------------------------
