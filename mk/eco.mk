@@ -4,8 +4,12 @@ ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
 ECO_ORFS := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
-# the final files of the block, for the sign-off's own checks and the hand-off
-FINAL_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
+# the final files of the block, for the sign-off, our own checks and the hand-off
+# The ECO's detailed routing has not yet ended on a routed database (on runs r3 and r5 its first pass
+# counted hundreds of thousands of violations), so the sign-off still reads the base variant. Set
+# FINAL_VARIANT to eco, with [files] in signoff/oviedo_tsb.toml, once the ECO routes clean.
+FINAL_VARIANT := base
+FINAL_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/$(FINAL_VARIANT)
 
 # settings
 # The SRAM data outputs may carry 64 fF. Every such net over 51 fF at the slow corner gets a buffer
@@ -39,4 +43,6 @@ $(FLOW_STAMPS)/eco.done: $(ECO_KEY) $(FLOW_STAMPS)/finish.done
 	$(ECO_ORFS) do-gds
 	touch $@
 
+ifeq ($(FINAL_VARIANT),$(ECO_VARIANT))
 $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v: $(FLOW_STAMPS)/eco.done
+endif

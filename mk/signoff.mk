@@ -5,7 +5,7 @@ SIGNOFF_CONFIG ?= signoff/oviedo_tsb.toml
 CHECKS_DIR := build/checks
 CHECKS_THREADS ?= 3
 
-# the results that signoff/oviedo_tsb.toml names: the layout from the ECO, the netlist from synthesis
+# the results that signoff/oviedo_tsb.toml names: the final layout (FINAL_RESULTS) and the synthesized netlist
 SIGNOFF_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/base
 SIGNOFF_REPORTS := build/flow/reports/ihp-sg13g2/oviedo_tsb/base
 FINAL_ODB := $(FINAL_RESULTS)/6_final.odb
@@ -28,7 +28,7 @@ OWN_CHECKS := check-utilization check-clock-tree check-topmetal2 check-scan-shif
 .PHONY: signoff own-checks own-checks-test $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: eco
+signoff: $(if $(filter $(ECO_VARIANT),$(FINAL_VARIANT)),eco,finish)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
