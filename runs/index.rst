@@ -6,7 +6,8 @@ corner (hold) for ``clk_core`` with ideal clocks before the clock tree, so hold 
 only. Area is the standard-cell area without fill. The last column names the run record by its title
 (Second placement stands for *Placement after the throughput and timing changes*, Third placement for
 *Placement of the session's final RTL*, Fourth placement for *Placement of the RTL with vote groups
-and the eight-slot window*). The WNS column is over all path groups; in p5 the worst
+and the eight-slot window*, Back-end throughput for *Back-end throughput and crossbar timing*, Front-end timing for *Front-end
+timing and cycles per crossing*). The WNS column is over all path groups; in p5 the worst
 ``clk_core`` path is -1.467 ns and the worst path a scan output. Runs r1 and r3 are routed: their slack is sign-off's,
 from extracted parasitics after the clock tree and repair, and its DRC column counts the router's own
 violations (the kit's deck is read by the sign-off drc check, and passed on r3). Run e1 is the ECO
@@ -31,4 +32,10 @@ p10    detailed placement      -1.063       -277       not read     not run    n
 r3     GDS, sign-off           -0.960       -108       -0.099       0          0          3,259,900    Second routed layout
 r4     global route            -0.777       -342       +0.033       0          not run    3,029,557    Second routed layout
 e1     ECO on r3, routing      -0.313       not read   +0.031       not read   not run    not read     ECO stage on run r3
+p11    detailed placement      -0.795       -203       not read     not run    not run    not read     Front-end timing
+p12    detailed placement      -0.870       -145       not read     not run    not run    not read     Back-end throughput
+p13    detailed placement      -0.833       -39        not read     not run    not run    not read     Front-end timing
+r5     GDS, sign-off           -1.179       -49        -0.092       0          0          2,991,626    Third routed layout
+e2     ECO on r5, stopped      -1.043       not read   not read     not read   not run    not read     Third routed layout
+p14    detailed placement      -1.953       -23        -0.494       not run    not run    2,637,800    Third routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

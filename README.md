@@ -6,67 +6,67 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run r3: lists at the west edge, banks in two columns in the east](runs/route_second.png)
+![Routed layout of run r5: lists at the west edge, banks in two columns in the east](runs/route_third.png)
 
 ## Targets and results
 
 Figures come from the run records in `runs/` (named in the last column). Nothing here is signed off.
-The routed run r3 is of the RTL of commit fda402d; the RTL has changed since (the back end's groups in
-the crossbar, the builder's clock gates), and the current RTL has been taken through the clock tree and
-global routing with the area script of ABC (run r4) and placed with the flow's current synthesis recipe
-(the CI check of commit 844e0a1).
+The routed run r5 is of the RTL of commit c283886. The RTL has changed since (the front end's timing
+work, the back end's stub FIFOs and lane credits, the register file's registered pulses), and the
+current RTL has been placed (run p14) but not routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.960 ns routed (sign-off, 823 endpoints, -108 ns in all); -0.163 ns at the `hit2_ready` output | r3 |
-| core clock, current RTL | as above | -1.063 ns placed (ideal clocks, TNS -277 ns); with the area script -1.090 ns placed and -0.398 ns after the tree and its repair | CI 844e0a1, r4 |
-| hold at every corner | slack at least 0 | -0.099 ns at the fast corner and -0.058 ns at the slow one, at bank SRAM address and scan inputs (59 endpoints) | r3 |
-| throughput | at least 6 votes per cycle | 5.359 votes per cycle | bench `workload`, seed 1, current RTL |
-| latency, last hit to last stub | at most 24 cycles | 20 cycles | bench `latency`, current RTL |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints; the one port miss is `hit2_ready` above | r3 |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | sign-off's clocks check passes (latency, skew and clock-pin slew over the registers); our check over every register and SRAM clock pin reads 3.304 ns and 0.833 ns at the slow corner with the old tree (typical and fast pass); the current tree stage reached 3.27 ns and 0.45 ns on the same placement with placement parasitics | r3 |
-| outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 52.01% routed by our check (r3); 49% after global routing of the current RTL (r4) | r3 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r3 |
-| static IR drop | at most 2% per rail | 0.22% on VDD and 0.14% on VSS (2.6 mV), 235 mW on the workload, sign-off | r3 |
-| DRC and LVS | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them) and LVS pass; the router ended with no violation | r3 |
-| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 88,199 logic cells in synthesis (buffers and ties left out) | CI 844e0a1 |
-| RTL coverage | 90% of lines and branches | 99.55% of lines, 99.04% of branches | sign-off coverage check, commit 20e86ca |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20 caught | sign-off mutants check, commit 20e86ca |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -1.179 ns routed (sign-off, 290 endpoints, -49.4 ns in all), in the stub FIFO read into the collector; shift mode +0.433 ns | r5 |
+| core clock, current RTL | as above | -1.953 ns placed before repair (ideal clocks, 52 endpoints, TNS -22.7 ns), against -1.063 ns and -277 ns for the RTL of r5 | p14 |
+| hold at every corner | slack at least 0 | -0.221 ns at the slow corner (stub FIFO scan inputs behind the latest gated clocks) and -0.092 ns at the fast one (bank SRAM data inputs) | r5 |
+| throughput | at least 6 votes per cycle | 5.876 votes per cycle (5.359 on the RTL of r5) | bench `workload`, seed 1, commit 208abe2 |
+| latency, last hit to last stub | at most 24 cycles | 22 cycles (20 on the RTL of r5) | bench `latency`, commit 208abe2 |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks pass); the port paths' own slack was not read separately | r5 |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | sign-off's clocks check passes; our check over every register and SRAM clock pin reads 3.293 ns and 1.013 ns at the slow corner and 0.676 ns of skew at the typical one (fast passes); the tree stage since then reads 3.151 ns and 0.507 ns with placement parasitics on the same placement | r5 |
+| outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 48.65% routed by our check | r5 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r5 |
+| static IR drop | at most 2% per rail | 0.15% (1.75 mV), 188 mW on the workload, sign-off | r5 |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r5 |
+| electrical limits | Liberty's slew, capacitance and fanout | plane 1's list SRAM: four data inputs at up to 0.904 ns against 0.5952 ns and one data output at 86.6 fF against 64 fF | r5 |
+| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 88,374 logic cells by the size check (buffers and ties left out) | r5 |
+| RTL coverage | 90% of lines and branches | 99.57% of lines, 99.03% of branches | sign-off coverage check, commit 4944d56 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20 caught | sign-off mutants check, commits 4944d56 and 8af9516 |
 
 ## Status
 
-The block is not signed off, and RTL freeze has not been declared. Run r3 took the RTL of commit
-fda402d to a GDS, and one whole sign-off run read it, recorded in `runs/signoff.csv`. Lock, design,
-bench, coverage, mutants, gatesim, equiv, structure, crossings, placement, macros, grid, power,
-corners, parasitics, clocks, sdc, constrained, exceptions, lvs and drc passed there. Since then the
-RTL has shrunk (88,199 logic cells with the flow's current synthesis recipe, against 130,932 in r3)
-and the clock tree stage has been rebuilt; that RTL has been taken through global routing with the
-area script (run r4) but not yet routed in detail. Runs r3 and r4 are recorded in *Second routed
-layout*; the recipe, the tree and the run table are in `runs/`.
+The block is not signed off, and RTL freeze has not been declared. Run r5 took the RTL of commit
+c283886 to a GDS, and one whole sign-off run read it, recorded in `runs/signoff.csv`. 24 checks pass
+there, among them lock, design, size, structure, bench, coverage, mutants, gatesim, equiv,
+crossings, placement, macros, grid, parasitics, corners, power, ir, clocks, sdc, constrained,
+exceptions, routing, drc and lvs, and the antenna rule holds. Runs r5 and p14 are recorded in
+*Third routed layout*, and the run table is `runs/index.rst`.
 
 What is open, with the figures above (each stands in `signoff/pending`):
 
-- Throughput is 5.359 votes per cycle against 6. The crossbar now sends the lane heads that vote for one
-  bin of one crossing as one group, and the front end alone needs 3.39 cycles per crossing. A back end that
-  takes every lane head at once reached 6.03 on the same front end, so the front end leaves little room
-  too (design review cases V2 and A3).
-- Timing of the current RTL: -1.063 ns at placement with the flow's recipe, the worst paths being the
-  scheduler's held positions into the lanes' differences, the builder's read-out into the scheduler's
-  candidate sizes and the crossbar's room flags into the lane FIFO heads. The aim at placement is -0.36 ns.
-- Clock tree: the tree stage of the record *Clock tree of clk_core* reaches 3.27 ns of insertion and
-  0.45 ns of skew at the slow corner with placement parasitics, still over the 3.0 ns limit. A shallower
-  tree needs a trunk and upper tree of our own.
-- Hold at bank SRAM inputs (-0.099 ns at the fast corner in r3), capacitance on SRAM data outputs (up to
-  102.3 fF against 64 fF), one antenna net (ratio 227 against 200) and utilization 52.01% against 52% (r3:
-  the tree and 2,559 hold buffers added 23% to the placed cells; r4 reads 49% after global routing).
-- Surviving mutants on commit 20e86ca: the builder's cluster size register, which is written into the list
-  memory but read by nothing that reaches a port, the builder's store request with its end flag stuck (a
-  timing change only), a builder column flag without reset that every use masks, and the bank's clear flag in
-  the scrubber's issue condition (scrub reads during the clear, whose data the clear's writes replace).
+- Throughput is 5.876 votes per cycle against 6. A back end that pops every lane head reaches 6.041
+  on the same front end, and the front end alone needs 3.36 cycles per crossing, against the 3.5 that
+  six votes per cycle leave (design review cases V2 and A3, *Back-end throughput and crossbar timing*,
+  *Front-end timing and cycles per crossing*).
+- Setup: -1.179 ns routed on the RTL of r5, in a path that the current RTL has changed; the current
+  RTL places at -1.953 ns before repair, in the builder's charge compare and two undersized gates.
+  The aim at placement is -0.36 ns.
+- Hold at the slow corner (-0.221 ns) follows from the clock skew of the routed tree, 1.013 ns by our
+  check, and hold at bank SRAM inputs (-0.092 ns at the fast corner) from extraction after the flow's
+  last hold repair. The rebuilt tree stage (*Clock tree of clk_core*) is not yet routed.
+- Clock insertion is over 3.0 ns at the slow corner by our check, with the old and the new tree stage.
+- Electrical limits at one list SRAM (slew at data inputs, capacitance at one data output).
+- The ECO stage (`make eco`, *ECO stage on run r3*) repairs SRAM loads, setup by sizing and hold on
+  the routed database, but its detailed routing has not yet ended: on r3 and on r5 its first pass
+  counted hundreds of thousands of violations. The sign-off therefore still reads the base variant.
+- Surviving mutants in r5's sign-off run (the same four on commit 4944d56): the builder's group register without reset and a bit of its
+  sums register that nothing reads, the builder's store request with its end flag stuck (a timing
+  change only), and the bank's clear flag in the scrubber's issue condition (scrub reads during the
+  clear, whose data the clear's writes replace).
 - The block has one level, so flat timing across a hierarchy does not apply.
 
-CI runs `bash .ci/run`; its equivalent on commit 844e0a1 took 35 minutes on this machine, against an
-aim of 20 minutes.
+CI runs `bash .ci/run`; it took 31 minutes (1,866 s) at the last landing, against an aim of 20
+minutes. Global placement takes half of it.
 
 ## Layout of the repository
 
@@ -98,6 +98,7 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make sim` | every testbench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
+| `make eco` | the ECO on the routed database, in flow variant `eco` (its detailed routing does not yet end, see Status) |
 | `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views |
 | `make handoff` | the views for chip assembly from the routed database: GDS, LEF abstract, pin order, Liberty at each corner, netlist, SPEF and each mode's SDC, in `build/handoff` |
 | `make own-checks-test` | each of our own checks on its bad input, where it must fail |
