@@ -30,8 +30,8 @@ current RTL has been placed (run p14) but not routed.
 | DRC, LVS and antennas | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r5 |
 | electrical limits | Liberty's slew, capacitance and fanout | plane 1's list SRAM: four data inputs at up to 0.904 ns against 0.5952 ns and one data output at 86.6 fF against 64 fF | r5 |
 | size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 88,374 logic cells by the size check (buffers and ties left out) | r5 |
-| RTL coverage | 90% of lines and branches | 99.57% of lines, 99.03% of branches | sign-off coverage check, commit 4944d56 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20 caught | sign-off mutants check, commits 4944d56 and 8af9516 |
+| RTL coverage | 90% of lines and branches | 99.57% of lines, 99.05% of branches | sign-off coverage check, commit 208abe2 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20 caught | sign-off mutants check, commit 208abe2 |
 
 ## Status
 
@@ -59,7 +59,7 @@ What is open, with the figures above (each stands in `signoff/pending`):
 - The ECO stage (`make eco`, *ECO stage on run r3*) repairs SRAM loads, setup by sizing and hold on
   the routed database, but its detailed routing has not yet ended: on r3 and on r5 its first pass
   counted hundreds of thousands of violations. The sign-off therefore still reads the base variant.
-- Surviving mutants in r5's sign-off run (the same four on commit 4944d56): the builder's group register without reset and a bit of its
+- Surviving mutants in r5's sign-off run (the same four on commit 208abe2): the builder's group register without reset and a bit of its
   sums register that nothing reads, the builder's store request with its end flag stuck (a timing
   change only), and the bank's clear flag in the scrubber's issue condition (scrub reads during the
   clear, whose data the clear's writes replace).
