@@ -135,8 +135,8 @@ fell from -277 ns on 1,000 endpoints (c283886) to -22.7 ns on 52, but the worst 
 About 1.9 ns of that path sits in two gates that placement left at their smallest size on long nets
 (an ``a22oi_1`` at 0.142 pF and 1.84 ns of slew, a ``nor2_1`` at 0.110 pF), which the repair after
 the tree resizes; the rest is the builder's charge compare added in commit 4944d56, which no
-placement had measured. The next builder change and the tree stage of commit 29216c4 have not been
-run on this placement.
+placement had measured. The sign-off's early run (sdc, constrained, exceptions) and our floorplan and
+scan check pass on p14. The tree stage of commit 29216c4 has not been run on this placement.
 
 Not run
 -------
