@@ -161,6 +161,7 @@ module tsb_cluster_builder
   logic [OPEN_GROUPS-1:0][7:0]  group_row_max;
   logic [OPEN_GROUPS-1:0][3:0]  group_size;
   logic [OPEN_GROUPS-1:0][7:0]  group_charge;
+  logic [OPEN_GROUPS-1:0]       group_above;
   logic                         flush_pending;
   logic                         end_extra;
 
@@ -413,6 +414,8 @@ module tsb_cluster_builder
   logic [7:0]             new_row_max;
   logic [3:0]             new_size;
   logic [7:0]             new_charge;
+  logic                   new_above;
+  logic                   entry_above;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -449,12 +452,14 @@ module tsb_cluster_builder
     entry_row_max = '0;
     entry_size = '0;
     entry_charge = '0;
+    entry_above = 1'b0;
     for (int i = 0; i < OPEN_GROUPS; i++) begin
       read_first_column |= read_entry[i] ? group_first_column[i] : '0;
       entry_row_min |= read_entry[i] ? group_row_min[i] : '0;
       entry_row_max |= read_entry[i] ? group_row_max[i] : '0;
       entry_size |= read_entry[i] ? group_size[i] : '0;
       entry_charge |= read_entry[i] ? group_charge[i] : '0;
+      entry_above |= read_entry[i] && group_above[i];
     end
   end
 
@@ -472,6 +477,10 @@ module tsb_cluster_builder
     end
   end
 
+  // The threshold is applied as the sums are written, so the keep decision at read-out only picks a flag. A
+  // group that takes no pixel after a threshold write is judged by the old value.
+  assign new_above = new_charge >= threshold;
+
   for (genvar i = 0; i < OPEN_GROUPS; i++) begin : g_sums
     logic sums_clk;
 
@@ -487,6 +496,7 @@ module tsb_cluster_builder
     logic [7:0] row_max;
     logic [3:0] size;
     logic [7:0] charge;
+    logic       above;
 
     always_ff @(posedge sums_clk) begin
       if (update_open) begin
@@ -496,6 +506,7 @@ module tsb_cluster_builder
       row_max <= new_row_max;
       size <= new_size;
       charge <= new_charge;
+      above <= new_above;
     end
 
     assign group_first_column[i] = first_column;
@@ -503,6 +514,7 @@ module tsb_cluster_builder
     assign group_row_max[i] = row_max;
     assign group_size[i] = size;
     assign group_charge[i] = charge;
+    assign group_above[i] = above;
   end
 
   // bit i tells whether any bit below i is set; each bit is its own OR tree, so the lowest-entry choice
@@ -537,6 +549,7 @@ module tsb_cluster_builder
   cluster_t [CLOSE_DEPTH-1:0]          queue_group;
   logic [CLOSE_DEPTH-1:0]              queue_has_group;
   logic [CLOSE_DEPTH-1:0]              queue_end;
+  logic [CLOSE_DEPTH-1:0]              queue_above;
   logic [CLOSE_DEPTH-1:0]              queue_valid;
   logic [POINTER_BITS-1:0]             queue_write;
   logic [POINTER_BITS-1:0]             queue_read;
@@ -593,16 +606,19 @@ module tsb_cluster_builder
     cluster_t entry_group;
     logic     entry_has_group;
     logic     entry_end;
+    logic     entry_pass;
 
     always_ff @(posedge entry_clk) begin
       entry_group <= closed_group;
       entry_has_group <= |closed_entry;
       entry_end <= closed_end;
+      entry_pass <= entry_above;
     end
 
     assign queue_group[e] = entry_group;
     assign queue_has_group[e] = entry_has_group;
     assign queue_end[e] = entry_end;
+    assign queue_above[e] = entry_pass;
   end
 
   assign queue_head = queue_valid[queue_read];
@@ -618,8 +634,6 @@ module tsb_cluster_builder
   logic [5:0]  build_crossing;
   logic [5:0]  build_offset;
   logic        above_threshold;
-  logic        queue_above;
-  logic        closed_above;
   logic        keep_cluster;
   logic        store_request;
   logic        store_pending;
@@ -632,11 +646,7 @@ module tsb_cluster_builder
   assign build_offset = build_crossing - oldest_crossing;
   assign beyond_window = build_offset >= 6'd8 && scheduler_busy;
   assign store_go = !port_busy && !beyond_window;
-  // The charge is compared on both sources before the queue head picks one, which keeps the eight-bit
-  // select out of the keep decision.
-  assign queue_above = queue_group[queue_read].charge >= threshold;
-  assign closed_above = closed_group.charge >= threshold;
-  assign above_threshold = close_has_group && (queue_head ? queue_above : closed_above);
+  assign above_threshold = close_has_group && (queue_head ? queue_above[queue_read] : entry_above);
   assign keep_cluster = above_threshold && !kept_count[3];
   assign store_request = keep_cluster || close_end;
   assign store_pending = close_valid && store_request;
