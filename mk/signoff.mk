@@ -28,9 +28,11 @@ OWN_CHECKS := check-utilization check-clock-tree check-topmetal2 check-scan-shif
 .PHONY: signoff own-checks own-checks-test $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(if $(filter $(ECO_VARIANT),$(FINAL_VARIANT)),eco,finish)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
