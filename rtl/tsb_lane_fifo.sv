@@ -2,7 +2,8 @@
 // clock-gated entries. Every pushed item is written into the ring, and the head takes the oldest item that it
 // has not held yet, straight from the input when the ring has none, so the writes never wait for the pop.
 // The head's request and its two flags already leave out a head that the crossbar holds at crossing N + 2,
-// which keeps the hold out of the arbiters. The ring and the head hold exactly the lane's credits.
+// which keeps the hold out of the arbiters, and the crossbar can resume or hold again a head that it keeps.
+// The ring and the head hold exactly the lane's credits.
 module tsb_lane_fifo (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -12,6 +13,7 @@ module tsb_lane_fifo (
   input  logic                                 pop,
   input  logic                                 hold,
   input  logic                                 resume,
+  input  logic                                 rehold,
   output logic                                 head_valid,
   output tsb_pkg::lane_head_t                  head,
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0]   head_request,
@@ -95,16 +97,19 @@ module tsb_lane_fifo (
 
   // Head register. What it loads depends only on the ring and the input, and the pop from the arbiters
   // only opens its clock gate. A held head that the crossbar resumes keeps its item and gets its request
-  // back.
+  // back, and one that it holds again keeps its item and loses the request. The crossbar asks for either
+  // only for a head that is not popped in that cycle.
   lane_head_t next_head;
   logic       next_valid;
   logic       resume_head;
+  logic       keep_head;
   logic       item_clk;
   logic       state_clk;
 
   assign next_head = waiting ? storage[read_ptr] : push_head;
   assign next_valid = waiting || push;
   assign resume_head = resume && head_valid;
+  assign keep_head = (resume || rehold) && head_valid;
 
   tsb_clock_gate u_item_gate (
     .clk        (clk),
@@ -115,7 +120,7 @@ module tsb_lane_fifo (
 
   tsb_clock_gate u_state_gate (
     .clk        (clk),
-    .enable     (head_free || resume_head),
+    .enable     (head_free || keep_head),
     .test_enable(clock_gate_test),
     .gated_clk  (state_clk)
   );
@@ -129,8 +134,8 @@ module tsb_lane_fifo (
   logic                      load_live;
   logic [NUM_BANKS-1:0][1:0] load_request;
 
-  assign load_head = resume_head ? head : next_head;
-  assign load_live = resume_head || (next_valid && !hold);
+  assign load_head = keep_head ? head : next_head;
+  assign load_live = keep_head ? resume_head : (next_valid && !hold);
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_request
     assign load_request[bank][0] = load_live && load_head.vote && (load_head.bank == 4'(bank)) && !load_head.tag[0];
@@ -164,6 +169,8 @@ module tsb_lane_fifo (
     end else begin
       assert (!(push && !head_free && (unread == FILL_BITS'(ENTRIES))));
       assert (!(pop && !head_valid));
+      assert (!(pop && (resume || rehold)));
+      assert (!(resume && rehold));
     end
   end
 

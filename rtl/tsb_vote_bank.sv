@@ -16,6 +16,7 @@ module tsb_vote_bank #(
   input  logic [1:0]           slot_valid,
   input  logic [1:0][2:0]      slot_lane,
   input  logic                 slot_repeat,
+  input  logic [1:0]           slot_cancel,
   input  logic                 marker_valid,
   input  logic                 marker_parity,
   output logic [1:0][1:0]      queue_credit,
@@ -41,14 +42,18 @@ module tsb_vote_bank #(
   assign slot_group[0] = lane_group[slot_lane[0]];
   assign slot_group[1] = lane_group[slot_lane[1]];
 
-  // a second slot in the first slot's group is that group again, so it is dropped
+  // A second slot in the first slot's group is that group again, and a cancelled slot came from a head that
+  // the crossbar released a cycle too early, so both are dropped and credited back.
   logic [1:0] slot_taken;
+  logic [1:0] slot_dropped;
 
-  assign slot_taken = {slot_valid[1] && !slot_repeat, slot_valid[0]};
+  assign slot_dropped = {slot_valid[1] && (slot_repeat || slot_cancel[1]), slot_valid[0] && slot_cancel[0]};
+  assign slot_taken = slot_valid & ~slot_dropped;
 
   // parity queues
   logic [1:0]         queue_valid;
   queue_entry_t [1:0] queue_head;
+  logic [1:0]         queue_through;
   logic [1:0]         queue_pop;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_queue
@@ -61,12 +66,13 @@ module tsb_vote_bank #(
       .clock_gate_test(clock_gate_test),
       .slot_valid     (slot_taken),
       .slot_group     (slot_group),
-      .slot_dropped   (slot_valid[1] && slot_repeat),
+      .slot_dropped   (slot_dropped),
       .marker_valid   (marker_valid),
       .marker_parity  (marker_parity),
       .pop            (queue_pop[parity]),
       .head_valid     (queue_valid[parity]),
       .head           (queue_head[parity]),
+      .marker_through (queue_through[parity]),
       .credit         (queue_credit[parity])
     );
   end
@@ -100,6 +106,7 @@ module tsb_vote_bank #(
   // issue (cycle 1)
   logic         head_valid;
   queue_entry_t head;
+  logic         marker_through;
   logic [1:0]   pipeline_items;
   logic       stub_room;
   logic       issue_vote;
@@ -112,13 +119,14 @@ module tsb_vote_bank #(
   // queues keep no tag.
   assign head_valid = queue_valid[crossing[0]];
   assign head = queue_head[crossing[0]];
+  assign marker_through = queue_through[crossing[0]];
 
   // R7: count every vote and marker still in flight, since each may push one entry
   assign pipeline_items = {1'b0, read_vote || read_marker} + {1'b0, update_vote || update_marker};
   assign stub_room = (4'(STUB_DEPTH) - stub_fill) > {2'd0, pipeline_items};
 
   assign issue_vote = !clearing && head_valid && !head.marker && stub_room;
-  assign issue_marker = !clearing && head_valid && head.marker && stub_room;
+  assign issue_marker = !clearing && ((head_valid && head.marker) || marker_through) && stub_room;
   assign issue_scrub = !clearing && !issue_vote;
 
   assign queue_pop[0] = (issue_vote || issue_marker) && !crossing[0];

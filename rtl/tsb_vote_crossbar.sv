@@ -3,7 +3,9 @@
 // the second downwards from below it, so the two picks need no chain. A picked head takes along every other
 // head that votes for the same bin in the same crossing, and the bank gets the group as one queue entry.
 // Queue room is counted here from registered credits. Marker N goes to all queues of its parity once every
-// lane has passed the last item of crossing N, and lanes that have already passed N+1 wait until then.
+// lane has passed the last item of crossing N, and lanes that have already passed N+1 wait until then. Where
+// the marker is sure to be placed in the next cycle unless a live last head of N misses its pick, their
+// heads take part in that cycle's picks, and a pick that turns out early is cancelled.
 module tsb_vote_crossbar #(
   parameter int QUEUE_DEPTH = 4
 ) (
@@ -19,6 +21,7 @@ module tsb_vote_crossbar #(
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0]            slot_valid,
   output logic [tsb_pkg::NUM_BANKS-1:0][1:0][2:0]       slot_lane,
   output logic [tsb_pkg::NUM_BANKS-1:0]                 slot_repeat,
+  output logic [tsb_pkg::NUM_BANKS-1:0][1:0]            slot_cancel,
   output logic                                          marker_valid,
   output logic                                          marker_parity,
   input  logic [tsb_pkg::NUM_BANKS-1:0][1:0][1:0]       queue_credit
@@ -39,6 +42,7 @@ module tsb_vote_crossbar #(
   logic [LANES-1:0]            lane_pop;
   logic [LANES-1:0]            lane_hold;
   logic [LANES-1:0]            lane_resume;
+  logic [LANES-1:0]            lane_rehold;
   logic [LANES-1:0]            fifo_credit;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -51,6 +55,7 @@ module tsb_vote_crossbar #(
       .pop            (lane_pop[lane]),
       .hold           (lane_hold[lane]),
       .resume         (lane_resume[lane]),
+      .rehold         (lane_rehold[lane]),
       .head_valid     (head_valid[lane]),
       .head           (head[lane]),
       .head_request   (head_request[lane]),
@@ -66,19 +71,44 @@ module tsb_vote_crossbar #(
   logic [LANES-1:0][1:0] lanes_ahead;
   logic [TAG_BITS-1:0]   marker_crossing;
   logic [LANES-1:0]      lane_blocked;
+  logic [LANES-1:0]      head_live;
+  logic [LANES-1:0]      lane_cancel;
   logic                  place_marker;
+  logic                  release_next;
+  logic                  released;
+  logic [1:0]            reserved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= release_next;
+    end
+  end
+
+  assign reserved[0] = released && !marker_crossing[0];
+  assign reserved[1] = released && marker_crossing[0];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_state
     logic [2:0] ahead_after_pop;
+    logic       kept_live;
 
     assign lane_blocked[lane] = lanes_ahead[lane][1];
+    assign head_live[lane] = head_votes[lane] || lane_skip[lane];
     assign ahead_after_pop = 3'(lanes_ahead[lane]) + 3'(head_valid[lane] && head[lane].last) - 3'(place_marker);
-    assign lane_hold[lane] = (ahead_after_pop >= 3'd2);
-    assign lane_resume[lane] = lane_blocked[lane] && place_marker;
+    assign lane_hold[lane] = (ahead_after_pop >= 3'd2) && !release_next;
+
+    // a kept head is live next cycle unless it stays two crossings ahead without a release
+    assign kept_live = !(lane_blocked[lane] && !place_marker) || release_next;
+    assign lane_resume[lane] = head_valid[lane] && !head_live[lane] && kept_live;
+    assign lane_rehold[lane] = head_live[lane] && !kept_live;
+
+    // a live head of a held lane without the marker was released too early
+    assign lane_cancel[lane] = lane_blocked[lane] && !place_marker;
   end
 
-  // Heads of one bin. Live lanes that vote for the same bank, address and parity are in one crossing, so
-  // one queue entry can take them all.
+  // Heads of one bin. Live lanes that vote for the same bank, address and crossing can share one queue
+  // entry. Two tag bits tell crossing N from a released N + 2.
   logic [LANES-1:0][LANES-1:0] same_bin;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_row
@@ -89,7 +119,7 @@ module tsb_vote_crossbar #(
         assign same_bin[lane][other] = head_votes[lane] && head_votes[other]
                                      && (head[lane].bank == head[other].bank)
                                      && (head[lane].addr == head[other].addr)
-                                     && (head[lane].tag[0] == head[other].tag[0]);
+                                     && (head[lane].tag == head[other].tag);
       end else begin : g_mirror
         assign same_bin[lane][other] = same_bin[other][lane];
       end
@@ -157,7 +187,7 @@ module tsb_vote_crossbar #(
 
   assign marker_ready = &lane_passed;
   assign marker_room = &marker_fits;
-  assign place_marker = marker_ready && marker_room;
+  assign place_marker = marker_ready && (released || marker_room);
 
   // bank arbiters
   logic [BANKS-1:0]            next_slot_repeat;
@@ -217,6 +247,36 @@ module tsb_vote_crossbar #(
     end
   end
 
+  // Early release. The next marker is placed in the next cycle if every lane has passed its crossing by
+  // then and every queue of its parity has room. We take a live last head that has room as passed, and ask
+  // for three free entries, since this cycle's picks may take two. The room flags of the next cycle then
+  // keep one entry of each such queue for the marker, which is placed without looking at them.
+  logic                  next_parity;
+  logic [LANES-1:0]      likely_passed;
+  logic [BANKS-1:0][1:0] room_three;
+  logic [BANKS-1:0]      release_room;
+  logic [LANES-1:0]      head_room;
+
+  assign next_parity = marker_crossing[0] ^ place_marker;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_likely
+    logic [BANKS-1:0] room_at;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign room_at[bank] = |(head_request[lane][bank] & room_one[bank]);
+    end
+
+    assign head_room[lane] = (room_at != '0);
+    assign likely_passed[lane] = (lanes_ahead[lane] == 2'd2) || ((lanes_ahead[lane] == 2'd1) && !place_marker)
+                               || lane_skip[lane] || (head_votes[lane] && head[lane].last && head_room[lane]);
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_release_room
+    assign release_room[bank] = room_three[bank][next_parity];
+  end
+
+  assign release_next = (&likely_passed) && (&release_room);
+
   // Lane pops and credits. A lane pops when a pick of its bank falls on any head of its bin, which the
   // same-bin rows give without waiting for the groups of the banks.
   logic [LANES-1:0][BANKS-1:0] lane_granted;
@@ -230,7 +290,7 @@ module tsb_vote_crossbar #(
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop_group
-    assign lane_pop[lane] = lane_skip[lane] || |(lane_picked & same_bin[lane]);
+    assign lane_pop[lane] = (lane_skip[lane] || |(lane_picked & same_bin[lane])) && !lane_cancel[lane];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,6 +319,7 @@ module tsb_vote_crossbar #(
   logic [BANKS-1:0][1:0]      next_slot_valid;
   logic [BANKS-1:0][1:0][2:0] next_slot_lane;
   logic [BANKS-1:0][1:0]      next_slot_parity;
+  logic [BANKS-1:0][1:0]      next_slot_cancel;
 
   logic [LANES-1:0] head_parity;
 
@@ -273,6 +334,8 @@ module tsb_vote_crossbar #(
     assign next_slot_lane[bank][1] = lane_index(second_grant[bank]);
     assign next_slot_parity[bank][0] = |(first_grant[bank] & head_parity);
     assign next_slot_parity[bank][1] = |(second_grant[bank] & head_parity);
+    assign next_slot_cancel[bank][0] = |(first_grant[bank] & lane_cancel);
+    assign next_slot_cancel[bank][1] = |(second_grant[bank] & lane_cancel);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,13 +351,15 @@ module tsb_vote_crossbar #(
   always_ff @(posedge clk) begin
     slot_lane <= next_slot_lane;
     slot_repeat <= next_slot_repeat;
+    slot_cancel <= next_slot_cancel;
     lane_group <= next_group;
     marker_parity <= marker_crossing[0];
   end
 
   // Queue room. The room flags are registered from the count that the next cycle will see, so the
   // arbiters start from flops. The sum of the count and the returned credits is formed from registers
-  // only, and each cycle's sends then just pick which threshold it has to pass.
+  // only, and each cycle's sends then just pick which threshold it has to pass. Where heads are released
+  // for the next cycle, the flags of the marker's queues leave out the entry that the marker will take.
   logic [BANKS-1:0][1:0][FREE_BITS-1:0] queue_sent;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_free
@@ -302,14 +367,20 @@ module tsb_vote_crossbar #(
       localparam int AVAIL_BITS = $clog2(QUEUE_DEPTH + 3);
 
       logic [AVAIL_BITS-1:0] avail;
-      logic [4:0]            avail_at_least;
+      logic [5:0]            avail_at_least;
+      logic [4:0]            room_at_least;
+      logic                  reserve;
       logic [2:0]            sends;
 
       assign avail = AVAIL_BITS'(queue_free[bank][parity]) + AVAIL_BITS'(queue_credit[bank][parity]);
 
-      for (genvar level = 0; level < 5; level++) begin : g_level
+      for (genvar level = 0; level < 6; level++) begin : g_level
         assign avail_at_least[level] = (avail >= AVAIL_BITS'(level + 1));
       end
+
+      assign reserve = release_next && (next_parity == parity[0]);
+      assign room_at_least = reserve ? avail_at_least[5:1] : avail_at_least[4:0];
+      assign room_three[bank][parity] = avail_at_least[2];
 
       assign sends[0] = next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0]);
       assign sends[1] = next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0]);
@@ -325,25 +396,25 @@ module tsb_vote_crossbar #(
           queue_free[bank][parity] <= FREE_BITS'(avail - AVAIL_BITS'(queue_sent[bank][parity]));
           unique case (sends)
             3'b000: begin
-              room_one[bank][parity] <= avail_at_least[0];
-              room_two[bank][parity] <= avail_at_least[1];
+              room_one[bank][parity] <= room_at_least[0];
+              room_two[bank][parity] <= room_at_least[1];
             end
             3'b001, 3'b010, 3'b100: begin
-              room_one[bank][parity] <= avail_at_least[1];
-              room_two[bank][parity] <= avail_at_least[2];
+              room_one[bank][parity] <= room_at_least[1];
+              room_two[bank][parity] <= room_at_least[2];
             end
             3'b011, 3'b101, 3'b110: begin
-              room_one[bank][parity] <= avail_at_least[2];
-              room_two[bank][parity] <= avail_at_least[3];
+              room_one[bank][parity] <= room_at_least[2];
+              room_two[bank][parity] <= room_at_least[3];
             end
             default: begin
-              room_one[bank][parity] <= avail_at_least[3];
-              room_two[bank][parity] <= avail_at_least[4];
+              room_one[bank][parity] <= room_at_least[3];
+              room_two[bank][parity] <= room_at_least[4];
             end
           endcase
           assert (queue_free[bank][parity] <= FREE_BITS'(QUEUE_DEPTH));
-          assert (room_one[bank][parity] == (queue_free[bank][parity] != '0));
-          assert (room_two[bank][parity] == (queue_free[bank][parity] >= FREE_BITS'(2)));
+          assert (room_one[bank][parity] == (queue_free[bank][parity] >= FREE_BITS'(1) + FREE_BITS'(reserved[parity])));
+          assert (room_two[bank][parity] == (queue_free[bank][parity] >= FREE_BITS'(2) + FREE_BITS'(reserved[parity])));
         end
       end
     end
@@ -387,8 +458,10 @@ module tsb_vote_crossbar #(
         assert (!(head_valid[lane] && !lane_blocked[lane]
                   && (head[lane].tag != 2'(marker_crossing + TAG_BITS'(lanes_ahead[lane])))));
         assert (lanes_ahead[lane] != 2'd3);
-        // a head is live exactly when its lane is not held
-        assert ((head_votes[lane] || lane_skip[lane]) == (head_valid[lane] && !lane_blocked[lane]));
+        // a head is live exactly when its lane is not held or was released in the cycle before
+        assert (head_live[lane] == (head_valid[lane] && (!lane_blocked[lane] || released)));
+        // a released head goes out only with the marker
+        assert (!(lane_pop[lane] && lane_blocked[lane] && !place_marker));
       end
     end
   end

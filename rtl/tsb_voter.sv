@@ -23,6 +23,7 @@ module tsb_voter (
   logic [BANKS-1:0][1:0]       slot_valid;
   logic [BANKS-1:0][1:0][2:0]  slot_lane;
   logic [BANKS-1:0]            slot_repeat;
+  logic [BANKS-1:0][1:0]       slot_cancel;
   logic                        marker_valid;
   logic                        marker_parity;
   logic [BANKS-1:0][1:0][1:0]  queue_credit;
@@ -40,6 +41,7 @@ module tsb_voter (
     .slot_valid     (slot_valid),
     .slot_lane      (slot_lane),
     .slot_repeat    (slot_repeat),
+    .slot_cancel    (slot_cancel),
     .marker_valid   (marker_valid),
     .marker_parity  (marker_parity),
     .queue_credit   (queue_credit)
@@ -66,6 +68,7 @@ module tsb_voter (
       .slot_valid     (slot_valid[bank]),
       .slot_lane      (slot_lane[bank]),
       .slot_repeat    (slot_repeat[bank]),
+      .slot_cancel    (slot_cancel[bank]),
       .marker_valid   (marker_valid),
       .marker_parity  (marker_parity),
       .queue_credit   (queue_credit[bank]),
