@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     lappend sram_cells [string map {\\ {}} [$inst getName]]
   }
 }
-puts "SRAM pin cells kept through setup and hold repair: [llength $sram_cells]"
+puts "SRAM pin cells kept through the setup repair: [llength $sram_cells]"
 set_dont_touch [get_cells $sram_cells]
 
 global_route -start_incremental
@@ -74,12 +74,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations 300
+
+# The hold repair stops with RSZ-3009 when every load of a net it buffers is untouchable.
+unset_dont_touch [get_cells $sram_cells]
 # Hold at the bank SRAM inputs of run r5 came out 0.14 ns worse routed than here, so this repair
 # keeps 0.1 ns where the tree stage keeps 0.05 ns.
 set ::env(HOLD_SLACK_MARGIN) 0.1
 repair_timing_helper -hold
 report_checks -path_delay min -to [get_pins $sram_inputs] -format end -digits 3
-unset_dont_touch [get_cells $sram_cells]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
