@@ -112,7 +112,9 @@ module tsb_doublet_lane
   logic         product_valid;
   logic         product_vote;
   logic         product_last;
-  logic [5:0]   product_select;
+  logic [23:0]  product_slope_offset;
+  logic [23:0]  product_intercept_offset;
+  logic [3:0]   product_mask;
   logic [9:0]   product_x;
   logic [16:0]  slope_low_term;
   logic [16:0]  slope_high_term;
@@ -151,10 +153,35 @@ module tsb_doublet_lane
     .product     (intercept_high_term)
   );
 
-  // the pair one-hot, so that the offset select in the sum stage is a single AND-OR level
+  // planes of each pair
+  function automatic logic [3:0] pair_mask(int pair);
+    case (pair)
+      0: return 4'b0011;
+      1: return 4'b0101;
+      2: return 4'b1001;
+      3: return 4'b0110;
+      4: return 4'b1010;
+      default: return 4'b1100;
+    endcase
+  endfunction
+
+  // The pair's offsets are selected here and registered beside the sum stage, since a select register there
+  // drove 48 multiplexers across the lane ahead of a 25-bit sum.
+  logic [23:0] slope_offset;
+  logic [23:0] intercept_offset;
+  logic [3:0]  difference_mask;
+
   always_comb begin
     for (int k = 0; k < NUM_PAIRS; k++) begin
       difference_select[k] = difference_pair == 3'(k);
+    end
+    slope_offset = '0;
+    intercept_offset = '0;
+    difference_mask = '0;
+    for (int k = 0; k < NUM_PAIRS; k++) begin
+      slope_offset |= {24{difference_select[k]}} & pair_config[k].slope_offset;
+      intercept_offset |= {24{difference_select[k]}} & pair_config[k].icpt_offset;
+      difference_mask |= {4{difference_select[k]}} & pair_mask(k);
     end
   end
 
@@ -169,7 +196,9 @@ module tsb_doublet_lane
   always_ff @(posedge clk) begin
     product_vote <= difference_vote && in_window;
     product_last <= difference_last;
-    product_select <= difference_select;
+    product_slope_offset <= slope_offset;
+    product_intercept_offset <= intercept_offset;
+    product_mask <= difference_mask;
     product_x <= difference_x;
     slope_low <= slope_low_term;
     slope_high <= slope_high_term;
@@ -178,42 +207,17 @@ module tsb_doublet_lane
   end
 
   // slope and intercept
-  logic [23:0]  slope_offset;
-  logic [23:0]  intercept_offset;
   logic         sum_valid;
   logic         sum_vote;
   logic         sum_last;
   logic [3:0]   sum_mask;
-  logic [3:0]   product_mask;
   logic signed [24:0] slope;
   logic signed [24:0] intercept;
   logic [14:0]  slope_bin;
   logic [11:0]  intercept_bin;
 
-  // planes of each pair
-  function automatic logic [3:0] pair_mask(int pair);
-    case (pair)
-      0: return 4'b0011;
-      1: return 4'b0101;
-      2: return 4'b1001;
-      3: return 4'b0110;
-      4: return 4'b1010;
-      default: return 4'b1100;
-    endcase
-  endfunction
-
-  always_comb begin
-    slope_offset = '0;
-    intercept_offset = '0;
-    product_mask = '0;
-    for (int k = 0; k < NUM_PAIRS; k++) begin
-      slope_offset |= {24{product_select[k]}} & pair_config[k].slope_offset;
-      intercept_offset |= {24{product_select[k]}} & pair_config[k].icpt_offset;
-      product_mask |= {4{product_select[k]}} & pair_mask(k);
-    end
-  end
-  assign slope = 25'(slope_high <<< 6) + 25'(slope_low) + 25'($signed(slope_offset));
-  assign intercept = 25'(intercept_high <<< 6) + 25'(intercept_low) + {5'd0, product_x, 10'd0} + 25'($signed(intercept_offset));
+  assign slope = 25'(slope_high <<< 6) + 25'(slope_low) + 25'($signed(product_slope_offset));
+  assign intercept = 25'(intercept_high <<< 6) + 25'(intercept_low) + {5'd0, product_x, 10'd0} + 25'($signed(product_intercept_offset));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

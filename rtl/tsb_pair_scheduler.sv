@@ -115,6 +115,7 @@ module tsb_pair_scheduler
   logic [1:0][8:0]      slot_last_round;
   logic [1:0][5:0]      slot_final_beat;
   logic [1:0]           slot_ends_low;
+  logic [1:0]           slot_last_near;
 
   // The head, or the crossing behind it while the head is in its first beat or waits as the following one.
   assign candidate_slot = issue_valid && (beat_first || next_valid);
@@ -182,6 +183,8 @@ module tsb_pair_scheduler
     assign slot_last_round[j] = short ? 9'd0 : beyond_eight;
     assign slot_final_beat[j] = short ? 6'd0 : last_beat;
     assign slot_ends_low[j] = !short && ends_low(total[2:0]);
+    // the last round lies within the first beat when the crossing is shorter than sixteen positions
+    assign slot_last_near[j] = total[8:4] == 5'd0;
   end
 
   // the candidate that the issue stage would take
@@ -303,7 +306,7 @@ module tsb_pair_scheduler
         pair_near[j] <= chosen_end[j][8:3] == 6'd0;
       end
       finish_near <= chosen_length[8:3] == 6'd0;
-      last_near <= slot_last_round[candidate_slot][8:3] == 6'd0;
+      last_near <= slot_last_near[candidate_slot];
     end else if (beat_fire && !issue_done) begin
       for (int j = 1; j <= NUM_PAIRS; j++) begin
         pair_near[j] <= pair_rest[j][8:3] == 6'd1;
