@@ -155,11 +155,15 @@ covers it.
      - Partly. The crossbar sends the lane heads of one bin as one group (V6), which keeps 5.36 with far
        fewer cells. Banks that ran ahead of the slowest one then stopped at their stub FIFO of four items,
        full of markers, in 15% of their cycles, so the stub FIFO holds seven items and each lane thirteen
-       credits: 5.88, against 5.98 for a back end that pops every head on the same front end. The miss of 6
-       stands as an open item.
+       credits: 5.88, against 5.98 for a back end that pops every head on the same front end. Lanes then
+       still waited at the N + 2 rule in 13% of their cycles, so held heads join the picks of the cycle in
+       which the marker is placed, and an empty queue hands a marker straight to its bank: 5.991 against
+       6.041 (99.2%) on the front end of commit bdcf5e2, 5.998 against 6.099 on that of commit c49afc1.
+       The miss of 6 stands as an open item.
      - ``workload`` run, FIGURE vote_rate; ``stall`` run and the unit bench's stall test (room rule with
-       seven items); the crossbar's check that a head is live exactly when its lane is not held at N + 2, in
-       every run (``drift`` and the unit bench's lag test hold lanes there)
+       seven items); the crossbar's checks that a head is live exactly when its lane is not held at N + 2
+       or was released, and that a released head pops only with its marker, in every run (``drift`` and
+       the unit bench's lag test hold lanes there)
    * - V3
      - The floorplan was sized before the staging window and the deeper queues, which add about 24,000 cells.
      - medium

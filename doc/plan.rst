@@ -88,7 +88,7 @@ compares the eight heads pairwise from their registers, so the grouping runs bes
 only an AND-OR to the lane pops. The picks use a registered flag per queue for one and for two free
 entries, formed a cycle ahead from the queue's count, its returned credits and that cycle's picks and
 marker, so the arbiters start from flops. The hold on crossing N + 2 stays out of the arbiters too. A lane
-FIFO applies it when it loads a head, and a held head shows no request until marker N is placed. The hold of
+FIFO applies it when it loads a head, and a held head shows no request until it is released. The hold of
 a new head is known from registers, because a head that is replaced has been popped and its last flag is in
 the head register. The pop itself only opens the clock gate of the head register and steps the read side of
 the FIFO, since every item that arrives is written into the FIFO's ring whether the head is free or not. A
@@ -97,6 +97,22 @@ out with a registered repeat flag and counts against the room, and the bank drop
 That keeps the group compare out of the room flags and out of the queue writes. The credit loop takes four
 cycles (outbound register, queue write, pop, credit register). A queue can take both picks of a cycle, and it swaps them once
 at its input so that each entry has a single source.
+
+Held heads are released into the picks of the cycle in which marker N is placed, not the cycle after. The
+crossbar decides this one cycle ahead from registers. It releases when every lane has passed N or shows a
+live last head of N with room in its queue, and every queue of N's parity has three free entries, because
+that cycle's picks may still take two. The lane FIFOs then load or resume their held heads as live. In the
+next cycle the room flags of those queues leave out one entry for the marker, and the marker is placed
+without looking at them. The queue writes a marker ahead of the groups that arrive with it, so a released
+vote of N + 2 still lands behind marker N. If a last head of N misses its pick after all, the marker waits
+and any pick of a released head is cancelled: the lane does not pop, the slot goes out with a cancel flag,
+and the bank drops it and returns its credit as it does for a repeat. The lane FIFO then holds that head
+again. For example, a crossing that starts on lane 4 puts lanes 4 to 7 one crossing ahead of lanes 0 to 3,
+so the next crossing reaches lane 4 one beat after lanes 0 to 3 take their last items of N. Such a head now
+goes out in the cycle in which marker N is placed instead of a cycle later.
+
+A queue that is empty when a marker arrives hands it to its bank in the same cycle, and its entry is written
+and read at the same edge. A bank that has drained crossing N then turns to the other queue a cycle earlier.
 
 Two protocol models in Murphi check this order and the bank pipeline below at the smallest size where requests
 collide (*Protocol models*, in the model notes). They settled these rules, which the RTL follows:
@@ -107,6 +123,10 @@ collide (*Protocol models*, in the model notes). They settled these rules, which
   bounded. That bound is what the 9-bit tag and the 13-bit stub crossing field rely on.
 - A marker counts as a pipeline item and takes a stub FIFO entry in the room rule.
 - The collector takes nothing more from a bank that has passed the current marker until every bank has.
+
+Releasing held heads in the marker's own cycle keeps the second rule, since the queue writes the marker
+ahead of every released vote. Such a cycle is a sequence of the models' moves (the marker placed in every
+queue, then the released items passed), so the models stay as they are.
 
 Each counterexample that the models found on a broken variant (one queue per bank, no hold on N + 2, the room
 rule without its pipeline term, one forwarding stage, no scrub in marker slots) has a directed case in the
@@ -226,21 +246,23 @@ seven items they are stopped in under 1%, and eight items give the same rate.
 
 Lane credits. A lane's credit comes back about eight cycles after the beat that used it when the crossbar
 takes its item at once, and every cycle that a head waits for a pick or at the N + 2 rule keeps a credit
-away. Each lane has thirteen credits, and its FIFO holds thirteen items, a ring of twelve entries and the
-head register. Lane FIFOs of 9, 11, 12 and 13 items gave 5.74, 5.84, 5.86 and 5.88 with the larger stub
-FIFOs. An earlier FIFO held one item more than its credits and returned one credit as the item
-arrived. Thirteen plain credits do as well on the same flops, because the scheduler then holds that credit
-from the start. The scheduler's credit counter has four bits, so up to fifteen credits fit. The FIFO keeps
-only the two low bits of an item's crossing tag.
+away. A lane can pop only one item per cycle and receives one in most cycles, so a wait is made up only in
+cycles without a beat. Each lane has thirteen credits, and its FIFO holds thirteen items, a ring of twelve
+entries and the head register. Lane FIFOs of 9, 11, 12 and 13 items gave 5.74, 5.84, 5.86 and 5.88 with the
+larger stub FIFOs. With the early release, fourteen credits give the same 5.991 as thirteen. An earlier FIFO
+held one item more than its credits and returned one credit as the item arrived. Thirteen plain credits do
+as well on the same flops, because the scheduler then holds that credit from the start. The scheduler's
+credit counter has four bits, so up to fifteen credits fit. The FIFO keeps only the two low bits of an
+item's crossing tag.
 
-A back end that pops every lane head in every cycle, with the votes dropped, lets the front end reach 5.98
-on the workload (5.983, front end of commit c283886), and the back end as built reaches 98.3% of that.
-The faster front end of commit bdcf5e2 reaches 6.04 that way, and the back end 5.88 (97.3%). There
-fourteen credits would give 5.92 for about 450 more cells, which we left out to keep the back end within
-3,000 cells of its size before these changes. What remains is lanes held at the crossbar. A lane head
-waits at the N + 2 rule in 12% of lane cycles, for a pick in 3% and for queue room in 1%, and the
-scheduler waits for credits in 3% of its cycles. The run record *Back-end throughput and crossbar timing*
-has the counts.
+A back end that pops every lane head in every cycle, with the votes dropped, lets the front end of commit
+bdcf5e2 reach 6.041 on the workload. Before the early release the back end reached 5.876 there (97.3%),
+and a lane head waited at the N + 2 rule in 13% of lane cycles. With the release and the marker handed
+through an empty queue it reaches 5.991 (99.2%), the wait at the N + 2 rule falls to 8% of lane cycles,
+and the scheduler waits for credits in 2.4% of the workload's cycles instead of 4.9%. What remains is
+mostly heads that lose a pick (3% of lane cycles) and the lanes they keep at the N + 2 rule. The faster
+front end of commit c49afc1 reaches 6.099 with every head popped, and the back end 5.998 (98.3%). The run
+record *Back-end throughput and crossbar timing* has the counts.
 
 List ports. Each list has one port and 3.5 accesses per crossing. A crossing needs 1.87 cluster writes and
 1.87 reads per plane, 3.74 in all, which does not fit. The loader therefore takes clusters off the write bus

@@ -119,3 +119,115 @@ markers and the room rule are the same, with deeper FIFOs. The probe is not part
 last change to the lane FIFO's read side was not placed again, so the -0.382 ns above is the figure of
 commit b8d8151. The cell counts are the per-module counts of a synthesis that keeps the hierarchy, with
 the logic of the RTL's assertions in them, as in the counts before.
+
+Release at the marker
+---------------------
+
+On the front end of commit bdcf5e2 the back end kept 97.3% of what a back end that pops every head allows
+(5.876 against 6.041). We counted the lane cycles again with a probe bound into the bench build, over the
+same window of crossings 100 to 600. Lane heads held at the N + 2 rule were the largest loss, in 12.8% of
+lane cycles, and the scheduler waited for lane credits in 4.9% of the workload's cycles. When it waited,
+the lane without credits was nearly always popping its head in that cycle (97 of 114 lane cycles), so the
+credits were tied up by waits that had happened earlier. A lane pops one item per cycle and receives one
+with most beats, so a lost cycle is made up only in a cycle without a beat.
+
+Much of the hold is built into the crossing order. A crossing that starts on lane 4 puts lanes 4 to 7 one
+crossing ahead of lanes 0 to 3, so crossing N + 2 reaches lane 4 one beat after lanes 0 to 3 take their
+last items of N. Marker N was placed in the cycle after their pops, and the held head became live one
+cycle after that. The banks lost time at the same place: a bank that had drained crossing N waited for
+marker N to be written into its empty queue and read back, idle in 7.1% of its cycles while the other
+queue held votes.
+
+Fix
+~~~
+
+The crossbar now decides a cycle ahead, from registers, that the marker will be placed: every lane has
+passed N or shows a live last head of N with room, and every queue of N's parity has three free entries.
+The held heads are then loaded or resumed as live and join the picks of the marker's own cycle, the room
+flags of N's queues leave out the marker's entry, and a queue writes a marker ahead of the groups that
+come with it. A last head of N that misses its pick after all leaves the marker for later, and the
+released heads' picks of that cycle are cancelled and credited back like repeats (15 lane cycles on the
+workload, 402 releases for 500 markers). A queue that is empty when a marker arrives hands it to the bank
+in the same cycle.
+
+Variants, with the vote rate of the workload's seed 1 and the mean over seeds 1 to 8 (front end of commit
+bdcf5e2). The first release variant places heads in the marker's cycle from the placing decision itself,
+which is too late a signal for the arbiters; it was measured on a copy of the RTL only.
+
+========================================================= ========= ============== ===============
+Back end                                                  seed 1    seeds 1 to 8   back-end cells
+========================================================= ========= ============== ===============
+before (13 credits)                                       5.876     6.046          36,532
+14 credits                                                5.917     6.058
+15 credits                                                5.917     6.064
+release from the placing decision                         5.914     6.079
+marker through an empty queue                             5.952     6.116
+both                                                      5.983     6.157
+built: release decided a cycle ahead, marker through      5.991     6.143          37,491
+the same with 14 credits                                  5.991     6.152
+every lane head popped in every cycle                     6.041     6.234
+========================================================= ========= ============== ===============
+
+Fourteen credits add nothing on seed 1 and 0.009 on the mean, so the lanes keep thirteen. They would
+also take about 450 cells more than the 1,000 that we allow the back end for this change. The latency
+run gives 22 cycles as before.
+
+The front end of commit c49afc1 offers more. There the workload gives 5.998 (5.910 before), against 6.099
+for a back end that pops every head, so the share falls to 98.3% (6.183 against 6.316 over seeds 1 to 8).
+The lane cycles split much as in the built column below (held at the N + 2 rule 8.3%, no pick 3.1%), and
+the scheduler waits for credits in 2.5% of the cycles.
+
+Share of cycles, before and after, from the probe:
+
+=============================================== ============ ============
+Share of cycles                                 before       built
+=============================================== ============ ============
+lane: no head                                   2.6%         6.4%
+lane: head popped                               80.3%        81.8%
+lane: held at the N + 2 rule                    12.8%        7.7%
+lane: held for queue room                       1.0%         0.8%
+lane: room but no pick                          3.3%         3.3%
+scheduler: beat held for lane credits           4.9%         2.4%
+bank: vote                                      45.7%        46.7%
+bank: marker                                    29.0%        29.6%
+bank: stopped by the stub FIFO room rule        0.6%         0.8%
+bank: idle while the other parity waits         7.1%         3.9%
+workload vote_rate                              5.876        5.991
+=============================================== ============ ============
+
+The cells are the per-module counts of the back end in a synthesis that keeps the hierarchy, as above:
+959 more, 531 of them in the crossbar and about 28 in each of the 24 queues, whose writes now take a
+marker and two groups in one cycle.
+
+Timing
+~~~~~~
+
+The release decision runs from registers (the lanes' crossing counts, the head flags and the room sums)
+into the lane FIFOs' hold, the room flags' thresholds and one register, and it meets a late signal only
+at the lane pops, which are cancelled by a signal that is ready early. We placed commit 5defde2 with the
+committed flow (``make place``, two threads). The whole design reads -0.839 ns and -80.1 ns in total,
+worst in the loader's staging slots. Our own report of both databases, over endpoints in the back end:
+
+.. code-block:: text
+
+   placement p14 (commit 1cff44c)
+   -0.324 u_voter.g_bank[6].u_vote_bank.update_vote$_DFF_PN0_/Q -> u_voter.g_bank[6].u_vote_bank.crossing[8]$_DFFE_PN0P_/D
+   -0.223 u_voter.u_crossbar.room_one[8]$_DFF_PN1_/Q_N -> _357558_/D
+   -0.204 u_voter.u_crossbar.room_one[8]$_DFF_PN1_/Q_N -> u_voter.u_crossbar.g_lane[7].u_lane_fifo.read_ptr[1]$_DFFE_PN0P_/D
+   commit 5defde2
+   -0.287 u_voter.u_crossbar.room_two[14]$_DFF_PN1_/Q_N -> _365737_/D
+   -0.228 u_voter.g_bank[7].u_vote_bank.update_addr[1]$_DFF_P_/Q -> u_voter.g_bank[7].u_vote_bank.u_stub_fifo.count[2]$_DFF_PN0_/D
+   -0.226 u_voter.u_crossbar.room_two[14]$_DFF_PN1_/Q_N -> u_voter.u_crossbar.g_lane[3].u_lane_fifo.unread[3]$_DFF_PN0_/D
+   -0.226 u_voter.u_crossbar.room_one[7]$_DFF_PN1_/Q_N -> u_voter.u_crossbar.queue_free[27]$_DFF_PN1_/D
+
+No back-end endpoint is below -0.36 ns in either placement, and 41 are below zero against 11 before. The
+worst paths are the same picks into the lane FIFOs' read side, and the bank's fire decision into its stub
+FIFO count.
+
+Not run
+~~~~~~~
+
+The Murphi models were not run again. The protocol keeps its rules, since a released head is passed only
+after its marker stands in every queue, and a crossbar cycle that does both is a sequence of the models'
+moves. The probe and the copies of the RTL with the other variants are not part of the repository. The
+placement of commit 5defde2 was not taken on to a clock tree or routing.

@@ -306,6 +306,10 @@ module tb_voter;
   int cover_lane_blocked = 0;
   int cover_slot_dropped = 0;
   int cover_joins = 0;
+  int cover_released = 0;
+  int cover_cancelled = 0;
+  int cover_marker_through = 0;
+  int cover_marker_with_groups = 0;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_cover
     always @(posedge clk) begin
@@ -335,6 +339,16 @@ module tb_voter;
         if (u_voter.u_crossbar.slot_valid[bank] == 2'b11) cover_two_votes++;
         if (u_voter.g_bank[bank].u_vote_bank.slot_valid[1] && u_voter.g_bank[bank].u_vote_bank.slot_repeat)
           cover_slot_dropped++;
+        if ((u_voter.g_bank[bank].u_vote_bank.slot_valid & u_voter.g_bank[bank].u_vote_bank.slot_cancel) != 2'b00)
+          cover_cancelled++;
+        if (u_voter.g_bank[bank].u_vote_bank.marker_through && u_voter.g_bank[bank].u_vote_bank.issue_marker)
+          cover_marker_through++;
+        if (u_voter.g_bank[bank].u_vote_bank.marker_valid
+            && ((u_voter.g_bank[bank].u_vote_bank.slot_taken[0]
+                 && u_voter.g_bank[bank].u_vote_bank.slot_group[0].parity == u_voter.g_bank[bank].u_vote_bank.marker_parity)
+             || (u_voter.g_bank[bank].u_vote_bank.slot_taken[1]
+                 && u_voter.g_bank[bank].u_vote_bank.slot_group[1].parity == u_voter.g_bank[bank].u_vote_bank.marker_parity)))
+          cover_marker_with_groups++;
         if (u_voter.g_bank[bank].u_vote_bank.update_vote
             && u_voter.g_bank[bank].u_vote_bank.update_votes > 3'd1) begin
           cover_group++;
@@ -364,6 +378,8 @@ module tb_voter;
 
   always @(posedge clk) begin
     if (rst_n) cover_lane_blocked += $countones(u_voter.u_crossbar.lane_blocked & u_voter.u_crossbar.head_valid);
+    // heads of lanes two crossings ahead that leave in the cycle of their marker
+    if (rst_n) cover_released += $countones(u_voter.u_crossbar.lane_pop & u_voter.u_crossbar.lane_blocked);
     // heads taken along by another lane's pick
     if (rst_n) cover_joins += $countones(u_voter.u_crossbar.lane_pop & ~u_voter.u_crossbar.lane_picked
                                          & ~u_voter.u_crossbar.lane_skip);
@@ -380,6 +396,9 @@ module tb_voter;
              cover_group_forward);
     $display("cover %s: heads taken along %0d, second slots dropped as the first group %0d", test, cover_joins,
              cover_slot_dropped);
+    $display("cover %s: heads released with their marker %0d, slots cancelled %0d, markers through an empty queue %0d,",
+             test, cover_released, cover_cancelled, cover_marker_through);
+    $display("cover %s: markers written with groups of their parity %0d", test, cover_marker_with_groups);
   endtask
 
   // tests
@@ -477,6 +496,11 @@ module tb_voter;
     drain();
     if (cover_slot_dropped == 0) begin
       $display("ERROR: no second slot fell into the first slot's group");
+      errors++;
+    end
+    if (cover_released == 0 || cover_cancelled == 0 || cover_marker_through == 0 || cover_marker_with_groups == 0) begin
+      $display("ERROR: released heads %0d, cancelled slots %0d, markers through %0d, markers with groups %0d",
+               cover_released, cover_cancelled, cover_marker_through, cover_marker_with_groups);
       errors++;
     end
   endtask
