@@ -406,6 +406,8 @@ module tsb_cluster_builder
   logic [8:0]             update_column;
   logic [7:0]             update_row;
   logic [3:0]             update_charge;
+  logic                   update_above;
+  logic [7:0]             update_need;
   logic [7:0]             entry_row_min;
   logic [7:0]             entry_row_max;
   logic [3:0]             entry_size;
@@ -430,6 +432,8 @@ module tsb_cluster_builder
     update_column <= head.column;
     update_row <= head.row;
     update_charge <= head.charge;
+    update_above <= {4'd0, head.charge} >= threshold;
+    update_need <= threshold - {4'd0, head.charge};
   end
 
   // shared read port
@@ -478,8 +482,9 @@ module tsb_cluster_builder
   end
 
   // The threshold is applied as the sums are written, so the keep decision at read-out only picks a flag. A
-  // group that takes no pixel after a threshold write is judged by the old value.
-  assign new_above = new_charge >= threshold;
+  // group that takes no pixel after a threshold write is judged by the old value. The new pixel's charge is
+  // taken off the threshold a cycle early, so the flag needs no sum behind the read multiplexer.
+  assign new_above = update_above || (!update_open && entry_charge >= update_need);
 
   for (genvar i = 0; i < OPEN_GROUPS; i++) begin : g_sums
     logic sums_clk;

@@ -17,6 +17,8 @@ module tsb_doublet_lane
   input  logic [2:0]                       command_pair,
   input  logic [2:0]                       command_lower,
   input  logic [2:0]                       command_upper,
+  input  logic [2:0]                       command_lower_plane,
+  input  logic [2:0]                       command_upper_plane,
   input  logic [NUM_PLANES-1:0][7:0][18:0] fetch_position,
   input  pair_config_t [NUM_PAIRS-1:0]     pair_config,
 
@@ -45,17 +47,14 @@ module tsb_doublet_lane
   logic [11:0] slope_k;
   logic [11:0] intercept_k;
 
+  // lower planes 0 to 2 and upper planes 1 to 3, one-hot
   always_comb begin
-    case (command_pair)
-      3'd0, 3'd1, 3'd2: lower_position = fetch_position[0][command_lower];
-      3'd3, 3'd4: lower_position = fetch_position[1][command_lower];
-      default: lower_position = fetch_position[2][command_lower];
-    endcase
-    case (command_pair)
-      3'd0: upper_position = fetch_position[1][command_upper];
-      3'd1, 3'd3: upper_position = fetch_position[2][command_upper];
-      default: upper_position = fetch_position[3][command_upper];
-    endcase
+    lower_position = '0;
+    upper_position = '0;
+    for (int p = 0; p < 3; p++) begin
+      lower_position |= command_lower_plane[p] ? fetch_position[p][command_lower] : '0;
+      upper_position |= command_upper_plane[p] ? fetch_position[p + 1][command_upper] : '0;
+    end
   end
 
   assign slope_k = pair_config[command_pair].slope_k;

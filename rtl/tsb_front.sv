@@ -124,6 +124,8 @@ module tsb_front
   logic [NUM_LANES-1:0][2:0] command_pair;
   logic [NUM_LANES-1:0][2:0] command_lower;
   logic [NUM_LANES-1:0][2:0] command_upper;
+  logic [NUM_LANES-1:0][2:0] command_lower_plane;
+  logic [NUM_LANES-1:0][2:0] command_upper_plane;
 
   tsb_pair_scheduler u_scheduler (
     .clk              (clk),
@@ -144,7 +146,9 @@ module tsb_front
     .command_last     (command_last),
     .command_pair     (command_pair),
     .command_lower    (command_lower),
-    .command_upper    (command_upper)
+    .command_upper    (command_upper),
+    .command_lower_plane(command_lower_plane),
+    .command_upper_plane(command_upper_plane)
   );
 
   // lanes
@@ -158,6 +162,8 @@ module tsb_front
       .command_pair  (command_pair[l]),
       .command_lower (command_lower[l]),
       .command_upper (command_upper[l]),
+      .command_lower_plane(command_lower_plane[l]),
+      .command_upper_plane(command_upper_plane[l]),
       .fetch_position(fetch_position[l / 4]),
       .pair_config   (pair_config),
       .item_valid    (lane_valid[l]),

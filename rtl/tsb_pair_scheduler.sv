@@ -29,7 +29,9 @@ module tsb_pair_scheduler
   output logic [NUM_LANES-1:0]             command_last,
   output logic [NUM_LANES-1:0][2:0]        command_pair,
   output logic [NUM_LANES-1:0][2:0]        command_lower,
-  output logic [NUM_LANES-1:0][2:0]        command_upper
+  output logic [NUM_LANES-1:0][2:0]        command_upper,
+  output logic [NUM_LANES-1:0][2:0]        command_lower_plane,
+  output logic [NUM_LANES-1:0][2:0]        command_upper_plane
 );
 
   // lower and upper plane of each pair
@@ -539,6 +541,8 @@ module tsb_pair_scheduler
 
   // Each lane's command loads only when the lane takes an item, through a clock gate of its own. The command
   // copies of the positions then do not merge with the held ones, so they can be placed beside their lane.
+  // The pair's lower and upper planes go along one-hot, taken from the pair's one-hot rather than decoded
+  // from its number, so the lane's fetch starts its plane select from flops.
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_command
     logic command_clock;
 
@@ -554,6 +558,8 @@ module tsb_pair_scheduler
     logic [2:0] pair;
     logic [2:0] lower;
     logic [2:0] upper;
+    logic [2:0] lower_planes;
+    logic [2:0] upper_planes;
 
     always_ff @(posedge command_clock) begin
       vote <= item_vote[l];
@@ -561,6 +567,8 @@ module tsb_pair_scheduler
       pair <= item_pair[l];
       lower <= next_lower[l];
       upper <= next_upper[l];
+      lower_planes <= {item_in_pair[l][5], |item_in_pair[l][4:3], |item_in_pair[l][2:0]};
+      upper_planes <= {item_in_pair[l][5] || item_in_pair[l][4] || item_in_pair[l][2], item_in_pair[l][3] || item_in_pair[l][1], item_in_pair[l][0]};
     end
 
     assign command_vote[l] = vote;
@@ -568,6 +576,8 @@ module tsb_pair_scheduler
     assign command_pair[l] = pair;
     assign command_lower[l] = lower;
     assign command_upper[l] = upper;
+    assign command_lower_plane[l] = lower_planes;
+    assign command_upper_plane[l] = upper_planes;
   end
 
 endmodule

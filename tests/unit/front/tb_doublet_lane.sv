@@ -14,6 +14,8 @@ module tb_doublet_lane;
   logic [2:0]                       command_pair;
   logic [2:0]                       command_lower;
   logic [2:0]                       command_upper;
+  logic [2:0]                       command_lower_plane;
+  logic [2:0]                       command_upper_plane;
   logic [NUM_PLANES-1:0][7:0][18:0] fetch_position;
   pair_config_t [NUM_PAIRS-1:0]     pair_config;
   logic [TAG_BITS-1:0]              item_tag;
@@ -22,6 +24,20 @@ module tb_doublet_lane;
   logic                             credit_return;
 
   tsb_doublet_lane dut (.*);
+
+  // planes of the pair, one-hot, as the scheduler sends them
+  always_comb begin
+    case (command_pair)
+      3'd0, 3'd1, 3'd2: command_lower_plane = 3'b001;
+      3'd3, 3'd4: command_lower_plane = 3'b010;
+      default: command_lower_plane = 3'b100;
+    endcase
+    case (command_pair)
+      3'd0: command_upper_plane = 3'b001;
+      3'd1, 3'd3: command_upper_plane = 3'b010;
+      default: command_upper_plane = 3'b100;
+    endcase
+  end
 
   typedef struct {
     bit valid;
