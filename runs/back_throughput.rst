@@ -224,6 +224,23 @@ No back-end endpoint is below -0.36 ns in either placement, and 41 are below zer
 worst paths are the same picks into the lane FIFOs' read side, and the bank's fire decision into its stub
 FIFO count.
 
+Sign-off of the sources
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` of lock, design, bench, coverage and mutants on commit b8cd8fb passed, with the figures
+vote_rate 5.998 and latency_cycles 22. The benches catch 28 of 30 mutants over all modules and 18 of 20
+in control logic, as before. One survivor is new and sits in the lane FIFO:
+
+.. code-block:: text
+
+   survivor 10 (all): rtl/tsb_lane_fifo.sv:112: u_voter.u_crossbar.g_lane[3].u_lane_fifo.resume stuck at 1
+   in 'resume || rehold', in the logic of u_voter.u_crossbar.g_lane[3].u_lane_fifo.keep_head
+
+It loads every new head of that lane as held, and the crossbar resumes it a cycle later, so the stubs stay
+right and only the rate drops. The crossbar's check that a head is live exactly when its lane is not held
+catches it in the RTL, but the mutants run without assertions, and the workload run does not fail on a
+low rate. A floor on the workload's vote rate in the testbench would catch it.
+
 Not run
 ~~~~~~~
 
