@@ -284,7 +284,8 @@ from the list when its crossing reaches the second place. That usually leaves a 
 reads, but a short crossing in between can leave a single cycle, and the scheduler then waits two or three
 cycles for the reads, which the measured cycles per crossing include. A
 builder holds a write for a crossing eight or more places past the head while the scheduler is busy, so
-almost every other cluster is snooped.
+almost every other cluster is snooped. Its close queue of four entries, about two crossings of clusters and
+ends, lets the group table go on taking words while such a write waits.
 
 Latency from a crossing's last hit to its last stub, with no contention and 21 doublets, as planned:
 
@@ -328,18 +329,23 @@ eight slots of eight clusters, whole beats                          3.37
 eight slots of four clusters and two overflow rows, whole beats     3.46
 four slots of four clusters, start on lane 4                        3.58
 eight slots of four clusters, start on lane 4                       3.35
-the same, measured again before the changes below                  3.39
+the same, measured again before the changes below                   3.39
 registered list write bus, lane-4 starts back to back               3.41
-an empty crossing in one builder cycle (built)                      3.36
+an empty crossing in one builder cycle                              3.36
+close queue of four entries instead of two (built)                  3.32
 =================================================================== =======
 
-The front end alone is now limited by the coupling of its two halves. On the front-end unit bench's copy of
-the workload, each builder takes 2.79 hit words per crossing (one a cycle, the input rate) and about 0.2
-cycles more for words that leave two or more groups behind and for crossing ends, and the scheduler issues
-3.16 beats per crossing, against 3.14 with starts on lane 0 or 4 and 2.99 if every lane position were used.
-A builder is held a third of a cycle per crossing because it is eight crossings ahead, and the scheduler
-waits a quarter of a cycle per crossing for a crossing that a slower plane has not finished. Starts on any
-lane would need a second 24-way fetch in every lane (about 4,800 cells).
+The front end alone is limited by the coupling of its two halves. On the front-end unit bench's copy of
+the workload, each builder takes 2.79 hit words per crossing (one a cycle, the input rate) and about 0.25
+cycles more for words that leave two or more groups behind, for crossing ends and for the list port, and
+the scheduler issues 3.12 beats per crossing, against 3.09 with starts on lane 0 or 4 and 2.93 if every
+lane position were used. A builder is held about a third of a cycle per crossing because it is eight
+crossings ahead, and with a close queue of two entries the scheduler waited 0.24 cycles per crossing for a
+crossing that a slower plane had not finished. Each such wait costs about three cycles, since a crossing's
+end passes the registered write bus and the staging buffer, and the scheduler loads the crossing one edge
+after it is complete. The queue of four entries brings the wait to about 0.2 cycles per crossing. Six and
+eight entries would give 3.31 and 3.29 for about 550 and 1,100 more cells. Starts on any lane would need a
+second 24-way fetch in every lane (about 4,800 cells).
 
 Front-end size. A synthesis that keeps the hierarchy (typical library, buffers and ties left out) gives the
 front end's units these sizes:
@@ -347,20 +353,23 @@ front end's units these sizes:
 =============================== ====== ============ ===========
 Unit                            Copies Cells each   Flops each
 =============================== ====== ============ ===========
-cluster builder                 4      3,516        921
-staging buffer                  4      2,634        1,073
+cluster builder                 4      3,618        1,014
+staging buffer                  4      2,637        1,073
 crossing loader (issue copies)  1      1,829        1,217
-pair scheduler                  1      4,333        535
-doublet lane                    8      2,777        223
+pair scheduler                  1      4,424        583
+doublet lane                    8      2,696        269
 =============================== ====== ============ ===========
 
-A lane's four partial products take 956 of its cells, and the rest is mostly the 24-way position fetches,
-the six-way constant selects, the one-hot offset selects and the sums. A staging buffer is mostly its 760
+A lane's four partial products take 956 of its cells, and the rest is mostly the 24-way position fetches
+(by a one-hot plane from the scheduler and a three-bit index), the six-way constant and offset selects and
+the sums. A staging buffer is mostly its 760
 position flops, the cluster counts of the 32 list slots and the slot bookkeeping. The loader's count
 includes the 608 multiplexers in front of the low issue copy. Each position entry and each list count has
 its own clock gate (the 73 gates of a staging buffer are not in its count), and so have the scheduler's beat
 and next-crossing registers, each lane's command registers and the builder's list write bus. Against the
-RTL of commit c283886 the front end's units grew by 2,139 cells, 388 of them flops.
+RTL of commit c283886 the front end's units grew by 2,139 cells, 388 of them flops, and the builder's charge
+flags and longer close queue, the lanes' offset registers and the one-hot plane selects then added 216
+more, with 788 more flops (the lanes' fetch got smaller).
 
 SRAM timing. At the slow corner a read takes 5.07 to 5.44 ns from clock to data, up to 5.71 ns with the 5%
 derate. With 0.21 ns of uncertainty and about 0.1 ns of flop setup, that leaves about 1.1 ns in the 7.13 ns

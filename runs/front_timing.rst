@@ -63,13 +63,13 @@ Placed timing
 
 Two placements of our own, with ``make place`` and the committed flow, at the slow corner before repair:
 
-========================== ========== ========= ========= ================== ===================
+========================== ========== ========= ========= ==================== ===================
 RTL                        WNS (ns)   TNS (ns)  failing   front-end worst (ns) front end < -0.36
-========================== ========== ========= ========= ================== ===================
-844e0a1 (CI run)           -1.063     -277.0    1,000     -1.063             268
-1202191                    -0.795     -202.6    779       -0.431             6
-9e58f1f                    -0.833     -38.8     297       -0.833             15
-========================== ========== ========= ========= ================== ===================
+========================== ========== ========= ========= ==================== ===================
+844e0a1 (CI run)           -1.063     -277.0    1,000     -1.063               268
+1202191                    -0.795     -202.6    779       -0.431               6
+9e58f1f                    -0.833     -38.8     297       -0.833               15
+========================== ========== ========= ========= ==================== ===================
 
 The back end changed between these runs too, and its crossbar set the worst path of the first one. The first
 placement also listed 24 front-end endpoints behind ``scan_en`` (-0.405 ns, the scan enable of the builder's
@@ -154,3 +154,196 @@ What was not run
 The last RTL (commit 4944d56) was not placed, so the two fixes of the second placement's worst paths are not
 measured. No clock tree, repair or routing was run on any of these placements, and gate-level simulation,
 equivalence and the flat size check were not run.
+
+Charge compare, lane offsets and the close queue
+------------------------------------------------
+
+Placement p14 of commit 208abe2 read -1.953 ns, and its five worst paths all ran from plane 1's builder
+``read_entry`` into ``cluster_drop``, the close queue's pointers and flags and ``kept_count``. About 20
+levels, with two long wires. The builder of plane 1 sits around its list macro. Its read multiplexer of the
+group charges was placed near (580, 450) um, beside the macro, but the keep decision behind it went through
+two gates placed among plane 1's staging buffer registers near (300, 1005) um, 520 um away. The ``a22oi_1``
+that drove that wire saw 0.142 pF (1.43 ns), and the ``nor2_1`` that brought it back to the drop pulse near
+(430, 620) um saw 0.110 pF (1.23 ns):
+
+.. code-block:: text
+
+   5.089 ^ _262700_/Y (sg13g2_a22oi_1)   0.142 pF  1.433 ns   at (567, 484), loads at (302, 1005) and (466, 605)
+   5.623 v _262702_/Y (sg13g2_nor2_1)    0.011 pF  0.534 ns   at (302, 1005)
+   6.850 ^ _262724_/Y (sg13g2_nor2_1)    0.110 pF  1.227 ns   at (298, 1005), load at (431, 620)
+   8.524 ^ cluster_drop/D                -1.953 ns slack
+
+Cause
+~~~~~
+
+The keep decision compared the eight-bit charge of the group in read-out with the threshold, and the read
+multiplexer of ten groups sat in front of that compare (commit 4944d56 only moved the compare ahead of the
+queue head's select). The decision then fans out to the queue, the counters and the list write bus, whose
+registers and clock gate the placer puts beside the staging buffer that reads them.
+
+Fix
+~~~
+
+- The builder applies the threshold when it writes a group's sums and keeps the result as a flag beside
+  them. The read-out picks that flag with the same ten-way select as the sums, and each close queue entry
+  keeps its own copy, so the keep decision starts from a ten-way AND-OR of one bit behind the ``read_entry``
+  flops. A group
+  that takes no pixel after a threshold write is judged by the old value, which the interface's rule for
+  constants written while crossings run allows.
+- Our first placement of the fixed RTL brought out two other front-end paths. Each lane now selects its
+  pair's slope and intercept offsets and its plane mask in the product stage and registers them, so its
+  sum stage starts from flops. Before, the one-hot pair register drove 52 AND-OR gates across the lane
+  through three buffers (2.5 ns to the first offset bit) ahead of the 25-bit sums. This costs 46 flops a
+  lane.
+- The scheduler flags a last round within the first beat straight from the candidate's total (below 16
+  positions), instead of comparing the last round after subtracting eight and selecting the short case.
+- The second placement showed the charge flag itself behind the read multiplexer, a saturating sum and the
+  compare (-0.403 ns), and lane 0's fetch behind the decode of the pair number (-0.653 ns into ``dx``). The
+  builder now takes the new pixel's charge off the threshold as the pixel is taken, a cycle early, so the
+  flag is a single compare of the group's charge after the read. The scheduler sends each lane its pair's
+  lower and upper planes one-hot beside the pair number, formed from the pair's one-hot, and the lane
+  selects the plane with an AND-OR from those flops. This costs nine flops a builder and six in the
+  scheduler for each lane.
+
+Placed timing
+~~~~~~~~~~~~~
+
+``make place FLOW_THREADS=1`` with the committed flow, slow corner, ideal clocks, before repair:
+
+============================== ========== ========= ========= ==================== ===================
+RTL                            WNS (ns)   TNS (ns)  failing   front-end worst (ns) front end < -0.36
+============================== ========== ========= ========= ==================== ===================
+208abe2 (p14)                  -1.953     -22.7     52        -1.953               13
+97c9846, charge flag           -1.281     -270.0    935       -0.450               3 (205)
+74ad9f1, lane offsets          -0.653     -13.7     65        -0.653               9
+============================== ========== ========= ========= ==================== ===================
+
+The last column counts front-end endpoints below -0.36 ns, with the scan enable pins among them in
+parentheses. The worst path of the placement of commit 97c9846 is not a path of the RTL. It runs from the ``scan_en``
+port to the scan enable pins of the scheduler's ``next_end`` registers (-1.281 ns), and 429 of the
+endpoints below -0.2 ns are scan enable pins behind that port's buffer tree as the placement leaves it. In p14 the same paths read -0.120 ns. The constraint on them (17.13 ns from ``scan_en``) and
+the buffer tree belong to the flow. Leaving them out, every endpoint below -0.2 ns was:
+
+.. code-block:: text
+
+   -0.713  u_voter.g_bank[1].u_vote_bank.stub_valid -> u_voter.g_bank[1].u_vote_bank.crossing[8]
+   -0.551  u_voter.g_bank[1].u_vote_bank.stub_valid -> u_voter.g_bank[1].u_vote_bank.crossing[7]
+   -0.450  u_front.u_scheduler.candidate_size[0] -> u_front.u_scheduler.last_near
+   -0.433  u_front.g_lane[0].u_lane.product_select[5] -> u_front.g_lane[0].u_lane.slope_bin[14]
+   -0.391  u_front.g_lane[0].u_lane.product_select[5] -> u_front.g_lane[0].u_lane.slope_bin[13]
+   -0.326  u_voter.g_bank[1].u_vote_bank.stub_valid -> u_voter.g_bank[1].u_vote_bank.crossing[6]
+   -0.308  u_front.g_lane[0].u_lane.product_select[5] -> u_front.g_lane[0].u_lane.slope_bin[12]
+   -0.271  u_front.u_scheduler.candidate_size[0] -> u_front.u_scheduler.last_rest[0]
+   -0.270  u_front.u_scheduler.candidate_size[0] -> u_front.u_scheduler.final_beat[0]
+   -0.233  u_voter.u_crossbar.room_one[20] -> (crossbar)
+
+No builder path is left below -0.2 ns.
+
+In the placement of commit 74ad9f1 the scan enable paths are back above -0.2 ns, the lanes' sum stage and
+the scheduler's last round are gone from the list, and the only endpoints below -0.36 ns are in the front
+end:
+
+.. code-block:: text
+
+   -0.653  u_front.u_scheduler.g_command[0].pair[2] -> u_front.g_lane[0].u_lane.dx[10]      (4 endpoints)
+   -0.403  u_front.g_plane[1].u_builder.read_entry[0] -> u_front.g_plane[1].u_builder.g_sums[N].above   (5)
+   -0.337  u_voter.u_crossbar.room_two[9] -> (crossbar)
+   -0.319  u_front.u_scheduler.oldest_crossing[0] -> u_front.g_plane[1].u_builder.build_crossing[5]
+   -0.307  u_front.u_scheduler.oldest_crossing[0] -> u_front.u_scheduler.pair_rest[42]
+
+The first path spends 3.2 ns in the pair decode in front of lane 0's fetch multiplexers (an ``inv_1`` at
+0.119 pF, then a ``nand2_1`` and an ``o21ai_1`` at 0.045 pF each), and the second 2.1 ns in the buffers of
+the ``read_entry`` select and 2.6 ns in the sum and compare behind the multiplexer. The fix of both
+(commit 41c8807) has not been placed.
+
+Cycles per crossing
+~~~~~~~~~~~~~~~~~~~
+
+The front end alone was measured as before, on the workload run with every doublet outside the y window.
+Its 3.36 cycles per crossing split, on the unit bench, into 3.12 beats and 0.24 cycles in which the
+scheduler has no crossing to issue. We counted those idle cycles by the state of the planes that had not
+finished the head crossing. In 42% of them every plane is done, and the scheduler is loading the crossing,
+which it does one edge after the staging buffer reports it complete. In the others, the unfinished plane's
+builder is still taking the crossing's words in about half of the cases, has decided the crossing's end,
+which is still on its way through the registered write bus and the staging buffer, in a fifth, and waits
+for read-backs in the rest. So every time the scheduler catches up with a builder it loses about three
+cycles, and it catches up whenever a burst of words meets a builder that was held at the edge of the
+eight-slot window.
+
+The builder's close queue is what lets the group table go on while a write waits for a slot. It had two
+entries, and a crossing needs about two (its clusters and its end, which usually shares the last cluster's
+write). With four it holds about two crossings, so the table keeps taking words for about one crossing
+more while a builder is held:
+
+================================================================== ========= ========= =========
+RTL                                                                front end vote_rate latency
+================================================================== ========= ========= =========
+208abe2, before                                                    3.36      5.876     22
+close queue of four entries (commit c49afc1)                       3.32      5.910     22
+the same, with the back end of commit 5defde2 (commit 74ad9f1)     3.32      5.998     22
+last timing changes (commit 41c8807)                               3.32      5.998     22
+================================================================== ========= ========= =========
+
+Tried on the same workload and not kept:
+
+================================================================== =========
+Variant                                                            front end
+================================================================== =========
+close queue of six entries (about 550 cells more than four)        3.31
+close queue of eight entries (about 1,100 cells more than four)    3.29
+a write past the window goes through while the close queue is full 3.33
+================================================================== =========
+
+What limits the front end now is the same coupling. The builders need about 3.05 cycles per crossing (one
+word a cycle, 2.77 words, plus closes of two or more groups, crossing ends and the list port), and the
+scheduler about 3.1 beats with starts on lane 0 or 4, while the window and the close queue hold about ten crossings between them.
+Each catch-up costs the three cycles of the end's path, and neither side alone can go much faster: the
+builders take one word a cycle, and finer starts than lane 0 or 4 need a second fetch in the lanes that
+start a crossing. A deeper queue gains less with each entry.
+
+Size
+~~~~
+
+Counted per module as before (typical library, buffers and ties left out), with the same script for both
+commits. The staging buffer and the loader have the same RTL in both, so their difference is synthesis
+noise:
+
+============================== ============= ============= ======
+Unit                           208abe2       41c8807       Change
+============================== ============= ============= ======
+cluster builder (each)         3,489         3,618         +129
+staging buffer (each)          2,603         2,637         +34
+crossing loader                1,829         1,829         0
+pair scheduler                 4,354         4,424         +70
+doublet lane (each)            2,776         2,696         -80
+front end in all               53,394        53,610        +216
+flops in the front end         11,592        12,380        +788
+============================== ============= ============= ======
+
+A builder gains 93 flops (two queue entries of 34 bits, their pointers, the ten charge flags and the
+threshold less the new pixel's charge), the scheduler 48 (the one-hot planes of every lane's command), and
+a lane 46 (the two offsets and the mask in place of the six-bit pair register). The lane is smaller in
+all, since its fetch selects the plane from one-hot flops instead of decoding the pair number. At commit
+74ad9f1, before the last changes, the front end counted 54,276 cells.
+
+Checks
+~~~~~~
+
+``signoff run signoff/oviedo_tsb.toml --only lock,design,bench,coverage,mutants`` on commit 41c8807 (and
+before on commit 74ad9f1, with the same verdicts): design, bench (12 runs, vote rate 5.998, latency 22),
+coverage (99.83% of lines, 99.24% of branches) and mutants (28 of 30 and 18 of 20 caught) pass, and lock
+has nothing to compare. The survivors are the builder's group column flags without reset, the store
+request's end flag, the bank's clear flag in the scrubber's issue, and the lane FIFO's resume flag. The
+uncovered branch in the builder is the saturation of a group's charge sum at 255. The front-end unit bench
+(``tests/unit/front/run.sh``, lint included) passes, with its lane bench driving the new one-hot plane
+selects from the pair number as the scheduler does. ``make sim`` passed after every rebase.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Commit 41c8807 was not placed, so its two fixes are not measured. No clock tree, repair or routing was run
+on these placements, and gate-level simulation, equivalence and the flat size check were not run. The
+scan enable paths of the first placement were not followed up, since they come and go with the flow's
+buffering of that port. The unit bench's copy of the workload changes with the design's timing, because its
+stimulus is drawn in processes that run beside the design, so we compared cycles per crossing on the
+top-level workload run, which repeats from its seed.
