@@ -105,3 +105,68 @@ Not run on the ECO's result: the flow's final report and GDS, the sign-off group
 electrical, antenna and routing, DRC and LVS, and our own checks. The stage has therefore not yet
 been seen to end on r3, and the first figures after its routing will decide whether the nets at SRAM
 pins and ports can stay in the reroute.
+
+The router on a routed database
+-------------------------------
+
+On r3 and on r5 the stage's first routing pass counts hundreds of thousands of violations, so it
+has not routed a database yet, and the sign-off still reads the base variant. We looked for a way
+to make OpenROAD's detailed router keep the saved wires and route only the changed nets, first on
+the kit's small ``gcd`` design (430 routed nets, 3 threads) and then with a few probes on r5.
+None of the recipes below is clean on both designs yet, so ``flow/eco.tcl`` is unchanged.
+
+On ``gcd`` the stage's own sequence works. We put 4 buffers on routed nets and upsized 6 cells, and
+the 24 nets at those cells lost their wires. With ``global_route -start_incremental`` and
+``-end_incremental`` around the edits, the guides of every unchanged net stay exactly as saved
+(417 of 436 nets, the 19 others are the rerouted ones), and on r5 without edits all 158,318 nets
+kept their 1,235,342 guides. A fresh ``detailed_route`` then reads the saved wires and keeps most
+of them, as the run with every wire destroyed shows:
+
+================================== ====================== ========== ==================
+case on gcd                        violations by pass     time (s)   unchanged nets kept
+================================== ====================== ========== ==================
+stage as it is (all guides)        56, 38, 40, 0          94         404 of 430
+every wire destroyed, guides kept  120, 64, 58, 0         154        294 of 430
+guides only on rerouted nets       58, then 33 to 57      893        141 of 430
+unchanged nets special, own wires  5, 0                   9          0 (wires dropped)
+unchanged nets as special wiring   116 ... 9 (no end)     stopped    309 of 430
+================================== ====================== ========== ==================
+
+Each time includes the router's pin access (about 55 s). Every case that ended left no antenna
+violation.
+The other cases showed why they fail:
+
+- Without guides, an unchanged net is routed again from its pins, and the router never ends: after
+  64 passes 34 violations are left (33 spacing, 1 short) and 269 unchanged nets have new wires.
+- ``-no_pin_access`` reuses the saved access points, but new and resized cells have none, and the
+  router stops at once (``[ERROR DRT-0218] Guide is not connected to design for net _001_``).
+- A special net is read only through its special wiring. The router ignores its regular wire,
+  writes none back, and routes the changed nets across it: with the wires put back, the router's
+  own check counted 235 shorts, 54 spacing and 1 cut short violations. It also stops with
+  ``[ERROR DRT-0300] Preferred access point is not found`` unless the access points were written by
+  ``pin_access`` in an earlier session, while the nets were still regular.
+- With the unchanged nets' shapes copied into special wiring (and their own wires detached and put
+  back after), the router routes only the changed nets (608 guides instead of 2,676), but a fixed
+  wire next to a new or moved cell blocks its pins. Routing the nets within 1 um of a changed cell
+  again left 9 violations that did not clear, and within 3 um, 7.
+
+On r5 the saved wires read back cleanly: the router's check (``drt::check_drc``) over the whole
+``6_final.odb`` found no violation in 10 minutes and did not stop with DRT-1010, so on r5 the nets
+at SRAM pins and ports may not need their reroute. The difference to ``gcd`` lies elsewhere. The flow routed r5
+with its 339,000 filler cells in place (477,844 components, 79,297 access groups), while the stage
+takes the fillers out first (138,889 components, 79,415 groups). The access points that the router
+picks may then differ from those that the saved wires end on, which would explain a first pass
+of 281,601 violations at 30% against 3,960 for the flow's own first pass from scratch. In the flow's
+own session the same router reroutes after antenna repair with 350 violations in its first pass,
+since it keeps its routing in memory there.
+
+What is open
+------------
+
+The stage still stops in its routing, and nothing after it has been run: the flow's final report
+and GDS, the sign-off groups, DRC, LVS and our own checks. The next attempt should first route r5
+without edits in a fresh session, once with the fillers taken out and once with them in place. If
+the fillers decide it, the stage can put them back (``filler_placement``) after legalization and
+before ``detailed_route``, as the flow's routing does. If not, the special-wiring recipe needs a
+second round that also frees the unchanged nets found in the remaining violations. Either run costs
+about 25 minutes of pin access on 3 threads before its first pass.
