@@ -12,6 +12,8 @@ timing and cycles per crossing*). The WNS column is over all path groups; in p5 
 from extracted parasitics after the clock tree and repair, and its DRC column counts the router's own
 violations (the kit's deck is read by the sign-off drc check, and passed on r3). Run e1 is the ECO
 stage on r3's routed database, and its figures are the resizer's estimates before the ECO's routing.
+Runs p14b and p14c are p14's RTL placed again with the placement setting of *CI time*, and p14c also
+with its synthesis setting. Their overflow is from a global route of the placed design.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -38,4 +40,6 @@ p13    detailed placement      -0.833       -39        not read     not run    n
 r5     GDS, sign-off           -1.179       -49        -0.092       0          0          2,991,626    Third routed layout
 e2     ECO on r5, stopped      -1.043       not read   not read     not read   not run    not read     Third routed layout
 p14    detailed placement      -1.953       -23        -0.494       not run    not run    2,637,800    Third routed layout
+p14b   detailed placement      -1.761       -21        -0.477       0          not run    not read     CI time
+p14c   detailed placement      -0.579       -5         -0.491       0          not run    not read     CI time
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

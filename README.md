@@ -65,8 +65,10 @@ What is open, with the figures above (each stands in `signoff/pending`):
   clear, whose data the clear's writes replace).
 - The block has one level, so flat timing across a hierarchy does not apply.
 
-CI runs `bash .ci/run`; it took 31 minutes (1,866 s) at the last landing, against an aim of 20
-minutes. Global placement takes half of it.
+CI runs `bash .ci/run`, against an aim of 20 minutes. With a congestion target for global placement
+and a single ABC pass in synthesis it took 37 minutes (2,210 s) on 2 flow threads, on a machine loaded
+well beyond its cores, where the same stages of p14 had taken about 45 minutes. The flow now needs a
+third less CPU time, and it has not been timed on CI's 8 threads (*CI time*).
 
 ## Layout of the repository
 
