@@ -284,7 +284,7 @@ from the list when its crossing reaches the second place. That usually leaves a 
 reads, but a short crossing in between can leave a single cycle, and the scheduler then waits two or three
 cycles for the reads, which the measured cycles per crossing include. A
 builder holds a write for a crossing eight or more places past the head while the scheduler is busy, so
-almost every other cluster is snooped. Its close queue of four entries, about two crossings of clusters and
+almost every other cluster is snooped. Its close queue of eight entries, about four crossings of clusters and
 ends, lets the group table go on taking words while such a write waits.
 
 Latency from a crossing's last hit to its last stub, with no contention and 21 doublets, as planned:
@@ -332,7 +332,8 @@ eight slots of four clusters, start on lane 4                       3.35
 the same, measured again before the changes below                   3.39
 registered list write bus, lane-4 starts back to back               3.41
 an empty crossing in one builder cycle                              3.36
-close queue of four entries instead of two (built)                  3.32
+close queue of four entries instead of two                          3.32
+close queue of eight entries (built)                                3.29
 =================================================================== =======
 
 The front end alone is limited by the coupling of its two halves. On the front-end unit bench's copy of

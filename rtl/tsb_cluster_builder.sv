@@ -549,7 +549,7 @@ module tsb_cluster_builder
   // The group in read-out goes straight to the list write bus when the queue is empty. The table closes only
   // while the queue has room for that group and the one it closes. Four entries hold about two crossings, so
   // the table keeps taking words while a write waits for a staging slot.
-  localparam int CLOSE_DEPTH = 4;
+  localparam int CLOSE_DEPTH = 8;
   localparam int POINTER_BITS = (CLOSE_DEPTH > 1) ? $clog2(CLOSE_DEPTH) : 1;
 
   cluster_t [CLOSE_DEPTH-1:0]          queue_group;

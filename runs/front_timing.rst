@@ -282,7 +282,13 @@ RTL                                                                front end vot
 close queue of four entries (commit c49afc1)                       3.32      5.910     22
 the same, with the back end of commit 5defde2 (commit 74ad9f1)     3.32      5.998     22
 last timing changes (commit 41c8807)                               3.32      5.998     22
+close queue of eight entries, about 1,100 cells more               3.29      6.026     22
 ================================================================== ========= ========= =========
+
+The queue of eight entries was taken once the back end's release at the marker had brought the rate to
+5.998, since the workload run now fails under the specification's 6 votes per cycle. Over seeds 1 to 8 of
+the workload it gives 6.207 votes per cycle on average (6.026 to 6.347), and a queue of six 6.195 (6.015 on
+seed 1). Its wider read select has not been placed.
 
 Tried on the same workload and not kept:
 
@@ -290,7 +296,6 @@ Tried on the same workload and not kept:
 Variant                                                            front end
 ================================================================== =========
 close queue of six entries (about 550 cells more than four)        3.31
-close queue of eight entries (about 1,100 cells more than four)    3.29
 a write past the window goes through while the close queue is full 3.33
 ================================================================== =========
 

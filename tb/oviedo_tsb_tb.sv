@@ -10,6 +10,7 @@ module oviedo_tsb_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int AHEAD_LIMIT = 32;
   localparam int LATENCY_LIMIT = 24;
+  localparam real RATE_LIMIT = 6.0;
 
   // run settings
   string test_name;

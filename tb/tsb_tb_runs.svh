@@ -29,6 +29,11 @@ task automatic run_workload();
              real'(votes_sent) / CROSSINGS, real'(doublets_sent) / CROSSINGS,
              real'(arrival_cycle[CROSSINGS - 1] - arrival_cycle[SETTLED]) / (CROSSINGS - 1 - SETTLED));
     $display("FIGURE vote_rate %0.3f", rate);
+    if (rate < RATE_LIMIT)
+      fail($sformatf("the workload sustained %0.3f votes per cycle, under the %0.1f required", rate, RATE_LIMIT));
+  end
+  else begin
+    fail("the last workload crossing never arrived, so no rate was measured");
   end
 
   read_register(ADDR_SNOOP_COUNT, snoop);
