@@ -152,21 +152,21 @@ The other cases showed why they fail:
 
 On r5 the saved wires read back cleanly: the router's check (``drt::check_drc``) over the whole
 ``6_final.odb`` found no violation in 10 minutes and did not stop with DRT-1010, so on r5 the nets
-at SRAM pins and ports may not need their reroute. The difference to ``gcd`` lies elsewhere. The flow routed r5
-with its 339,000 filler cells in place (477,844 components, 79,297 access groups), while the stage
-takes the fillers out first (138,889 components, 79,415 groups). The access points that the router
-picks may then differ from those that the saved wires end on, which would explain a first pass
-of 281,601 violations at 30% against 3,960 for the flow's own first pass from scratch. In the flow's
-own session the same router reroutes after antenna repair with 350 violations in its first pass,
-since it keeps its routing in memory there.
+at SRAM pins and ports may not need their reroute. We then ran the stage's routing alone on r5 in a
+fresh session, with the fillers taken out but without any edit: after 20 minutes of pin access its
+first pass stood at 0 violations at 50% of the die (8 minutes in), where the stage's run on r5 had
+281,601 at 30%. So the router keeps a saved routing of r5 as it keeps that of ``gcd``, and the
+fillers are not the cause. The violations come from what the stage changes before routing, that is
+from the 333 new, resized or moved cells, the nets whose wires it destroys (3,854 on r5, most of
+them only because they reach an SRAM pin or a port), or from the repair commands themselves.
 
 What is open
 ------------
 
 The stage still stops in its routing, and nothing after it has been run: the flow's final report
-and GDS, the sign-off groups, DRC, LVS and our own checks. The next attempt should first route r5
-without edits in a fresh session, once with the fillers taken out and once with them in place. If
-the fillers decide it, the stage can put them back (``filler_placement``) after legalization and
-before ``detailed_route``, as the flow's routing does. If not, the special-wiring recipe needs a
-second round that also frees the unchanged nets found in the remaining violations. Either run costs
-about 25 minutes of pin access on 3 threads before its first pass.
+and GDS, the sign-off groups, DRC, LVS and our own checks. The next attempt should add the stage's
+edits to that clean run on r5 one group at a time, first without destroying the nets at SRAM pins
+and ports (r5 read back without DRT-1010), then the SRAM buffers, then setup sizing
+and hold buffers, and read the first pass at 30% each time. Each such run costs about 20 minutes of
+pin access on 3 threads before its first pass. The special-wiring recipe stays a fallback, and needs
+a second round that also frees the unchanged nets found in the remaining violations.
