@@ -154,8 +154,8 @@ On r5 the saved wires read back cleanly: the router's check (``drt::check_drc``)
 ``6_final.odb`` found no violation in 10 minutes and did not stop with DRT-1010, so on r5 the nets
 at SRAM pins and ports may not need their reroute. We then ran the stage's routing alone on r5 in a
 fresh session, with the fillers taken out but without any edit: after 20 minutes of pin access its
-first pass stood at 0 violations at 50% of the die (8 minutes in), where the stage's run on r5 had
-281,601 at 30%. So the router keeps a saved routing of r5 as it keeps that of ``gcd``, and the
+first pass ended with 0 violations over the whole die after 14.7 minutes (0 at 30%, where the
+stage's run on r5 had 281,601 after the same 5 minutes). So the router keeps a saved routing of r5 as it keeps that of ``gcd``, and the
 fillers are not the cause. The violations come from what the stage changes before routing, that is
 from the 333 new, resized or moved cells, the nets whose wires it destroys (3,854 on r5, most of
 them only because they reach an SRAM pin or a port), or from the repair commands themselves.
