@@ -57,6 +57,27 @@ module tsb_doublet_lane
     end
   end
 
+  // Each difference selects its upper half by the lower half's borrow, since a borrow chain over the whole
+  // width behind the fetch multiplexers did not fit the cycle.
+  logic [5:0] dx_low;
+  logic [5:0] dx_high_clear;
+  logic [5:0] dx_high_borrow;
+  logic [5:0] dx_high;
+  logic [5:0] dy_low;
+  logic [4:0] dy_high_clear;
+  logic [4:0] dy_high_borrow;
+  logic [4:0] dy_high;
+
+  assign dx_low = {1'b0, upper_position[13:9]} - {1'b0, lower_position[13:9]};
+  assign dx_high_clear = {1'b0, upper_position[18:14]} - {1'b0, lower_position[18:14]};
+  assign dx_high_borrow = {1'b0, upper_position[18:14]} + {1'b1, ~lower_position[18:14]};
+  assign dx_high = dx_low[5] ? dx_high_borrow : dx_high_clear;
+
+  assign dy_low = {1'b0, upper_position[4:0]} - {1'b0, lower_position[4:0]};
+  assign dy_high_clear = {1'b0, upper_position[8:5]} - {1'b0, lower_position[8:5]};
+  assign dy_high_borrow = {1'b0, upper_position[8:5]} + {1'b1, ~lower_position[8:5]};
+  assign dy_high = dy_low[5] ? dy_high_borrow : dy_high_clear;
+
   assign slope_k = pair_config[command_pair].slope_k;
   assign intercept_k = pair_config[command_pair].icpt_k;
 
@@ -97,8 +118,8 @@ module tsb_doublet_lane
     difference_vote <= command_vote;
     difference_last <= command_last;
     difference_pair <= command_pair;
-    dx <= {1'b0, upper_position[18:9]} - {1'b0, lower_position[18:9]};
-    dy <= {1'b0, upper_position[8:0]} - {1'b0, lower_position[8:0]};
+    dx <= {dx_high, dx_low[4:0]};
+    dy <= {dy_high, dy_low[4:0]};
     difference_x <= lower_position[18:9];
     difference_slope_digits <= slope_digits;
     difference_intercept_digits <= intercept_digits;

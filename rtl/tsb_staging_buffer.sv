@@ -186,11 +186,15 @@ module tsb_staging_buffer
   logic             read_row;
   logic             read_request;
   logic [SLOTS-1:0] slot_pending;
-  logic [SLOTS-1:0] ring_pending;
-  logic [2:0]       read_offset;
+  logic [SLOTS-1:0] read_select;
+  logic [SLOTS-1:0] read_take;
+  logic             read_wrap;
   logic [2:0]       read_slot;
   logic [2:0]       read_index;
   logic [2:0]       row_read_next;
+  logic [2:0]       slot_read_index;
+  logic [4:0]       slot_crossing;
+  logic [4:0]       row_crossing;
   logic [4:0]       read_crossing;
   logic             read_tag_valid;
   logic             read_tag_overflow;
@@ -206,15 +210,51 @@ module tsb_staging_buffer
   assign overflow_pending = |row_pending;
   assign read_row = row_pending[head_row] ? head_row : !head_row;
 
-  always_comb begin
-    for (int r = 0; r < SLOTS; r++) begin
-      ring_pending[r] = slot_pending[3'(head_slot + 3'(r))];
+  // ring order from local copies of the head
+  // The head is kept here one-hot and as a mask of the slots at or above it, so the ring order is a pick of
+  // the lowest pending slot in two halves and every slot updates its own read counter, with no select by the
+  // head's number. Both copies step with every release, as the scheduler's head does, and reset with it.
+  logic [SLOTS-1:0] head_onehot;
+  logic [SLOTS-1:0] head_upward;
+  logic [SLOTS-1:0] pending_upper;
+  logic [SLOTS-1:0] pending_lower;
+  logic [SLOTS-1:0] first_upper;
+  logic [SLOTS-1:0] first_lower;
+  logic [SLOTS-1:0] before_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_onehot <= SLOTS'(1);
+      head_upward <= '1;
+    end else if (release_head) begin
+      head_onehot <= {head_onehot[SLOTS-2:0], head_onehot[SLOTS-1]};
+      head_upward <= head_onehot[SLOTS-1] ? '1 : head_upward & ~head_onehot;
     end
-    read_offset = 3'(SLOTS - 1);
-    for (int r = SLOTS - 2; r >= 0; r--) begin
-      if (ring_pending[r]) begin
-        read_offset = 3'(r);
+  end
+
+  assign pending_upper = slot_pending & head_upward;
+  assign pending_lower = slot_pending & ~head_upward;
+  assign before_head = {head_onehot[0], head_onehot[SLOTS-1:1]};
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      first_upper[j] = pending_upper[j];
+      first_lower[j] = pending_lower[j];
+      for (int i = 0; i < j; i++) begin
+        first_upper[j] &= !pending_upper[i];
+        first_lower[j] &= !pending_lower[i];
       end
+    end
+  end
+
+  // With nothing pending the pick falls on the slot before the head, the last in ring order.
+  assign read_select = (|pending_upper) ? first_upper : ((|pending_lower) ? first_lower : before_head);
+  assign read_wrap = |(read_select & ~head_upward);
+
+  always_comb begin
+    read_slot = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      read_slot |= {3{read_select[j]}} & 3'(j);
     end
   end
 
@@ -224,10 +264,21 @@ module tsb_staging_buffer
   // request and the read in flight, so a read that became pending meanwhile waits one cycle for it.
   assign read_request = overflow_pending || (|slot_pending);
   assign read_enable = read_request && !(write_valid && write_store);
-  assign read_slot = head_slot + read_offset;
   assign row_read_next = 3'(overflow_read_next[read_row]);
-  assign read_index = overflow_pending ? row_read_next : slot_read_next[read_slot];
-  assign read_crossing = oldest_crossing[4:0] + (overflow_pending ? {4'd0, read_row != head_row} : {2'd0, read_offset});
+
+  always_comb begin
+    slot_read_index = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_read_index |= {3{read_select[j]}} & slot_read_next[j];
+    end
+  end
+
+  // The head's slot number equals the low bits of the oldest crossing, so a slot's crossing is its number
+  // above the oldest crossing's upper bits, one more when the slot lies below the head.
+  assign slot_crossing = {oldest_crossing[4:3] + {1'b0, read_wrap}, read_slot};
+  assign row_crossing = oldest_crossing[4:0] + {4'd0, read_row != head_row};
+  assign read_index = overflow_pending ? row_read_next : slot_read_index;
+  assign read_crossing = overflow_pending ? row_crossing : slot_crossing;
   assign read_address = {read_crossing, read_index};
   assign port_busy = read_request || read_tag_valid;
 
@@ -310,6 +361,17 @@ module tsb_staging_buffer
   end
 
   // read counters and their pending flags
+  // Each slot compares its counter and the counter one up with its end beside the pick, and the pick only
+  // selects between the two.
+  logic [SLOTS-1:0]      slot_read_open;
+  logic [SLOTS-1:0]      slot_read_up;
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_read
+    assign read_take[j] = read_enable && !overflow_pending && read_select[j];
+    assign slot_read_open[j] = slot_read_next[j] != slot_read_end[j];
+    assign slot_read_up[j] = slot_read_next[j] + 3'd1 != slot_read_end[j];
+  end
+
   logic [SLOTS-1:0][2:0] slot_read_next_state;
   logic [SLOTS-1:0][2:0] slot_read_end_state;
   logic [1:0][3:0]       overflow_read_next_state;
@@ -322,12 +384,17 @@ module tsb_staging_buffer
     overflow_read_end_state = overflow_read_end;
     if (read_enable && overflow_pending) begin
       overflow_read_next_state[read_row] = overflow_read_next[read_row] + 4'd1;
-    end else if (read_enable) begin
-      slot_read_next_state[read_slot] = slot_read_next[read_slot] + 3'd1;
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      if (read_take[j]) begin
+        slot_read_next_state[j] = slot_read_next[j] + 3'd1;
+      end
+      if (release_head && head_onehot[j]) begin
+        slot_read_next_state[j] = '0;
+        slot_read_end_state[j] = entry_count[3:2] != 2'd0 ? 3'(ROW) : entry_count[2:0];
+      end
     end
     if (release_head) begin
-      slot_read_next_state[head_slot] = '0;
-      slot_read_end_state[head_slot] = entry_count[3:2] != 2'd0 ? 3'(ROW) : entry_count[2:0];
       overflow_read_next_state[head_row] = 4'(ROW);
       overflow_read_end_state[head_row] = after_written > 4'(ROW) ? after_written : 4'(ROW);
     end
@@ -347,7 +414,7 @@ module tsb_staging_buffer
       overflow_read_next <= overflow_read_next_state;
       overflow_read_end <= overflow_read_end_state;
       for (int j = 0; j < SLOTS; j++) begin
-        slot_pending[j] <= (release_head && head_slot == 3'(j)) ? entry_count != 4'd0 : slot_read_next_state[j] != slot_read_end[j];
+        slot_pending[j] <= (release_head && head_onehot[j]) ? entry_count != 4'd0 : (read_take[j] ? slot_read_up[j] : slot_read_open[j]);
       end
       for (int k = 0; k < 2; k++) begin
         row_pending[k] <= (release_head && head_row == 1'(k)) ? after_written > 4'(ROW) : overflow_read_next_state[k] != overflow_read_end[k];
