@@ -210,10 +210,10 @@ module tsb_staging_buffer
   assign overflow_pending = |row_pending;
   assign read_row = row_pending[head_row] ? head_row : !head_row;
 
-  // ring order from local copies of the head
-  // The head is kept here one-hot and as a mask of the slots at or above it, so the ring order is a pick of
-  // the lowest pending slot in two halves and every slot updates its own read counter, with no select by the
-  // head's number. Both copies step with every release, as the scheduler's head does, and reset with it.
+  // ring order from a local one-hot head
+  // The ring order is a pick of the lowest pending slot at or above the head, else of the lowest below it, and
+  // every slot updates its own read counter, so nothing waits for a select by the head's number. The copy
+  // steps with every release, as the scheduler's head does, and resets with it.
   logic [SLOTS-1:0] head_onehot;
   logic [SLOTS-1:0] head_upward;
   logic [SLOTS-1:0] pending_upper;
@@ -225,10 +225,16 @@ module tsb_staging_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_onehot <= SLOTS'(1);
-      head_upward <= '1;
     end else if (release_head) begin
       head_onehot <= {head_onehot[SLOTS-2:0], head_onehot[SLOTS-1]};
-      head_upward <= head_onehot[SLOTS-1] ? '1 : head_upward & ~head_onehot;
+    end
+  end
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_upward
+    if (j == 0) begin : g_first
+      assign head_upward[j] = head_onehot[j];
+    end else begin : g_next
+      assign head_upward[j] = head_upward[j - 1] || head_onehot[j];
     end
   end
 
@@ -361,15 +367,8 @@ module tsb_staging_buffer
   end
 
   // read counters and their pending flags
-  // Each slot compares its counter and the counter one up with its end beside the pick, and the pick only
-  // selects between the two.
-  logic [SLOTS-1:0]      slot_read_open;
-  logic [SLOTS-1:0]      slot_read_up;
-
   for (genvar j = 0; j < SLOTS; j++) begin : g_read
     assign read_take[j] = read_enable && !overflow_pending && read_select[j];
-    assign slot_read_open[j] = slot_read_next[j] != slot_read_end[j];
-    assign slot_read_up[j] = slot_read_next[j] + 3'd1 != slot_read_end[j];
   end
 
   logic [SLOTS-1:0][2:0] slot_read_next_state;
@@ -414,7 +413,7 @@ module tsb_staging_buffer
       overflow_read_next <= overflow_read_next_state;
       overflow_read_end <= overflow_read_end_state;
       for (int j = 0; j < SLOTS; j++) begin
-        slot_pending[j] <= (release_head && head_onehot[j]) ? entry_count != 4'd0 : (read_take[j] ? slot_read_up[j] : slot_read_open[j]);
+        slot_pending[j] <= (release_head && head_onehot[j]) ? entry_count != 4'd0 : slot_read_next_state[j] != slot_read_end[j];
       end
       for (int k = 0; k < 2; k++) begin
         row_pending[k] <= (release_head && head_row == 1'(k)) ? after_written > 4'(ROW) : overflow_read_next_state[k] != overflow_read_end[k];
