@@ -17,6 +17,8 @@ module tsb_doublet_lane
   input  logic [2:0]                       command_pair,
   input  logic [2:0]                       command_lower,
   input  logic [2:0]                       command_upper,
+  input  logic [2:0]                       command_lower_y,
+  input  logic [2:0]                       command_upper_y,
   input  logic [2:0]                       command_lower_plane,
   input  logic [2:0]                       command_upper_plane,
   input  logic [NUM_PLANES-1:0][7:0][18:0] fetch_position,
@@ -48,12 +50,15 @@ module tsb_doublet_lane
   logic [11:0] intercept_k;
 
   // lower planes 0 to 2 and upper planes 1 to 3, one-hot
+  // The x half of each position is selected by the command's position and the y half by its copy.
   always_comb begin
     lower_position = '0;
     upper_position = '0;
     for (int p = 0; p < 3; p++) begin
-      lower_position |= command_lower_plane[p] ? fetch_position[p][command_lower] : '0;
-      upper_position |= command_upper_plane[p] ? fetch_position[p + 1][command_upper] : '0;
+      lower_position[18:9] |= command_lower_plane[p] ? fetch_position[p][command_lower][18:9] : '0;
+      lower_position[8:0] |= command_lower_plane[p] ? fetch_position[p][command_lower_y][8:0] : '0;
+      upper_position[18:9] |= command_upper_plane[p] ? fetch_position[p + 1][command_upper][18:9] : '0;
+      upper_position[8:0] |= command_upper_plane[p] ? fetch_position[p + 1][command_upper_y][8:0] : '0;
     end
   end
 

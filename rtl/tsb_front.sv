@@ -124,6 +124,8 @@ module tsb_front
   logic [NUM_LANES-1:0][2:0] command_pair;
   logic [NUM_LANES-1:0][2:0] command_lower;
   logic [NUM_LANES-1:0][2:0] command_upper;
+  logic [NUM_LANES-1:0][2:0] command_lower_y;
+  logic [NUM_LANES-1:0][2:0] command_upper_y;
   logic [NUM_LANES-1:0][2:0] command_lower_plane;
   logic [NUM_LANES-1:0][2:0] command_upper_plane;
 
@@ -147,6 +149,8 @@ module tsb_front
     .command_pair     (command_pair),
     .command_lower    (command_lower),
     .command_upper    (command_upper),
+    .command_lower_y  (command_lower_y),
+    .command_upper_y  (command_upper_y),
     .command_lower_plane(command_lower_plane),
     .command_upper_plane(command_upper_plane)
   );
@@ -162,6 +166,8 @@ module tsb_front
       .command_pair  (command_pair[l]),
       .command_lower (command_lower[l]),
       .command_upper (command_upper[l]),
+      .command_lower_y(command_lower_y[l]),
+      .command_upper_y(command_upper_y[l]),
       .command_lower_plane(command_lower_plane[l]),
       .command_upper_plane(command_upper_plane[l]),
       .fetch_position(fetch_position[l / 4]),

@@ -30,6 +30,8 @@ module tsb_pair_scheduler
   output logic [NUM_LANES-1:0][2:0]        command_pair,
   output logic [NUM_LANES-1:0][2:0]        command_lower,
   output logic [NUM_LANES-1:0][2:0]        command_upper,
+  output logic [NUM_LANES-1:0][2:0]        command_lower_y,
+  output logic [NUM_LANES-1:0][2:0]        command_upper_y,
   output logic [NUM_LANES-1:0][2:0]        command_lower_plane,
   output logic [NUM_LANES-1:0][2:0]        command_upper_plane
 );
@@ -543,14 +545,24 @@ module tsb_pair_scheduler
   // copies of the positions then do not merge with the held ones, so they can be placed beside their lane.
   // The pair's lower and upper planes go along one-hot, taken from the pair's one-hot rather than decoded
   // from its number, so the lane's fetch starts its plane select from flops.
+  // The positions are sent twice, once for the x half of the fetch and once for the y half, to halve the
+  // multiplexer selects behind each flop. The copy has a clock gate of its own, so synthesis keeps it apart.
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_command
     logic command_clock;
+    logic copy_clock;
 
     tsb_clock_gate u_command_gate (
       .clk        (clk),
       .enable     (beat_fire && needs_item[l]),
       .test_enable(clock_gate_test),
       .gated_clk  (command_clock)
+    );
+
+    tsb_clock_gate u_copy_gate (
+      .clk        (clk),
+      .enable     (beat_fire && needs_item[l]),
+      .test_enable(clock_gate_test),
+      .gated_clk  (copy_clock)
     );
 
     logic       vote;
@@ -560,6 +572,13 @@ module tsb_pair_scheduler
     logic [2:0] upper;
     logic [2:0] lower_planes;
     logic [2:0] upper_planes;
+    logic [2:0] lower_y;
+    logic [2:0] upper_y;
+
+    always_ff @(posedge copy_clock) begin
+      lower_y <= next_lower[l];
+      upper_y <= next_upper[l];
+    end
 
     always_ff @(posedge command_clock) begin
       vote <= item_vote[l];
@@ -576,6 +595,8 @@ module tsb_pair_scheduler
     assign command_pair[l] = pair;
     assign command_lower[l] = lower;
     assign command_upper[l] = upper;
+    assign command_lower_y[l] = lower_y;
+    assign command_upper_y[l] = upper_y;
     assign command_lower_plane[l] = lower_planes;
     assign command_upper_plane[l] = upper_planes;
   end
