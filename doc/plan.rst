@@ -285,7 +285,9 @@ reads, but a short crossing in between can leave a single cycle, and the schedul
 cycles for the reads, which the measured cycles per crossing include. A
 builder holds a write for a crossing eight or more places past the head while the scheduler is busy, so
 almost every other cluster is snooped. Its close queue of eight entries, about four crossings of clusters and
-ends, lets the group table go on taking words while such a write waits.
+ends, lets the group table go on taking words while such a write waits. Read-backs go to the first slot with
+clusters missing, in ring order from the head. The loader picks it with a one-hot copy of the head, and each
+slot steps its own read counter, so no select by the head's number lies in front of the pending flags.
 
 Latency from a crossing's last hit to its last stub, with no contention and 21 doublets, as planned:
 
@@ -355,10 +357,10 @@ front end's units these sizes:
 Unit                            Copies Cells each   Flops each
 =============================== ====== ============ ===========
 cluster builder                 4      3,618        1,014
-staging buffer                  4      2,637        1,073
+staging buffer                  4      2,680        1,081
 crossing loader (issue copies)  1      1,829        1,217
-pair scheduler                  1      4,424        583
-doublet lane                    8      2,696        269
+pair scheduler                  1      4,436        631
+doublet lane                    8      2,710        269
 =============================== ====== ============ ===========
 
 A lane's four partial products take 956 of its cells, and the rest is mostly the 24-way position fetches
@@ -370,7 +372,8 @@ its own clock gate (the 73 gates of a staging buffer are not in its count), and 
 and next-crossing registers, each lane's command registers and the builder's list write bus. Against the
 RTL of commit c283886 the front end's units grew by 2,139 cells, 388 of them flops, and the builder's charge
 flags and longer close queue, the lanes' offset registers and the one-hot plane selects then added 216
-more, with 788 more flops (the lanes' fetch got smaller).
+more, with 788 more flops (the lanes' fetch got smaller). The staging buffers' read pick, the lanes'
+differences in two halves and a second copy of each command's cluster indices added 296 cells (80 flops).
 
 SRAM timing. At the slow corner a read takes 5.07 to 5.44 ns from clock to data, up to 5.71 ns with the 5%
 derate. With 0.21 ns of uncertainty and about 0.1 ns of flop setup, that leaves about 1.1 ns in the 7.13 ns

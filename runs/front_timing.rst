@@ -352,3 +352,113 @@ scan enable paths of the first placement were not followed up, since they come a
 buffering of that port. The unit bench's copy of the workload changes with the design's timing, because its
 stimulus is drawn in processes that run beside the design, so we compared cycles per crossing on the
 top-level workload run, which repeats from its seed.
+
+Staging read-back pick and lane differences
+-------------------------------------------
+
+The placement of commit 0660648 (run p15, the committed flow, slow corner, ideal clocks, before repair) read
+-0.777 ns worst and -33.9 ns total. Twelve front-end endpoints were below -0.36 ns:
+
+.. code-block:: text
+
+   -0.777  u_front.u_scheduler.head_slot -> u_front.u_loader.g_plane[0].u_staging.slot_pending   (7 endpoints)
+   -0.587  u_front.u_scheduler.g_command[1].lower -> u_front.g_lane[1].u_lane.dx               (2)
+   -0.546  hit2_data -> u_front.g_plane[2].u_builder.touch_before
+   -0.505  u_front.u_scheduler.g_command[0].upper -> u_front.g_lane[0].u_lane.dy
+   -0.493  u_front.u_scheduler.g_command[0].upper -> u_front.g_lane[0].u_lane.dx
+
+Cause
+~~~~~
+
+A staging buffer found the slot to read back by rotating its pending flags by the head slot number and
+taking the first one in ring order. The slot number was then the head plus that offset, and it selected the
+slot's read counter, whose increment was compared with the slot's end to form every slot's next pending
+flag. That is about 22 levels in series, with the head's add at a slew of 0.94 ns and the offset's
+priority encoder at 0.72 ns. The lanes' ``dx`` and ``dy`` are ten- and nine-bit differences of the two
+fetched positions, and synthesis maps them as borrow chains behind the 24-way fetch. Each bit of the
+command's cluster indices selects some 114 multiplexers of the fetch, and the placement's buffer trees
+take 2.3 to 2.8 ns from the flop to the last select.
+
+Fix
+~~~
+
+- The staging buffer keeps its own one-hot copy of the head slot, which steps with every release as the
+  scheduler's head does. The pick takes the lowest pending slot at or above the head, or else the lowest
+  below it, as a one-hot select. Each slot steps its own read counter when it is picked, so its pending flag
+  waits only for the pick. The read address takes the slot's crossing from the slot number and the oldest
+  crossing's upper bits, since the head slot always equals the oldest crossing's three low bits.
+- Each lane forms the upper half of ``dx`` and ``dy`` for both borrows and picks one with the lower half's
+  borrow.
+- After the first placement, the scheduler sends each lane a second copy of the cluster indices through a
+  clock gate of its own. The lane selects the x half of each position with one copy and the y half with
+  the other, so each flop drives half the selects.
+
+Placed timing
+~~~~~~~~~~~~~
+
+``make place FLOW_THREADS=2`` with the committed flow, slow corner, ideal clocks, before repair:
+
+============================== ========== ========= ========= ==================== ===================
+RTL                            WNS (ns)   TNS (ns)  failing   front-end worst (ns) front end < -0.36
+============================== ========== ========= ========= ==================== ===================
+0660648 (p15)                  -0.777     -33.9     149       -0.777               12
+7789eae, pick and differences  -0.893     -154.2    440       -0.543               12
+e6eeb9e, copy of the indices    -1.012     -77.6     280       -0.441               1
+============================== ========== ========= ========= ==================== ===================
+
+The last column counts front-end endpoints below -0.36 ns. Both later placements also hold the builder's
+close queue of eight entries (commit f6b7c5b), which p15 does not. The slot pending flags are gone from
+every list below -0.2 ns, and so is the builder's input path (``hit2_data`` into ``touch_before``,
+-0.546 ns in p15), which we did not change. The worst paths of both later placements are in the back
+end: the crossbar's ``room_one`` into the lane FIFOs' ``head_request`` (-0.893 ns in 7789eae, -0.454 ns in
+e6eeb9e) and the collector's ``skid_valid`` into ``skid_data`` (-1.012 ns in e6eeb9e, not listed before).
+In the placement of commit e6eeb9e the front end's endpoints below -0.2 ns are:
+
+.. code-block:: text
+
+   -0.441  u_front.u_scheduler.g_command[6].upper[0] -> u_front.g_lane[6].u_lane.dx[10]
+   -0.306  u_front.u_scheduler.g_command[6].upper[0] -> u_front.g_lane[6].u_lane.dx[8]
+   -0.255  u_front.u_scheduler.g_command[0].lower[0] -> u_front.g_lane[0].u_lane.dx[10]
+
+The remaining path still spends 2.3 ns from the index flop to the fetch multiplexers, through a ``buf_1``
+at 0.106 pF and three ``buf_2`` levels, and 2.7 ns in the difference. In the placement of commit 7789eae
+the scheduler's ``final_beat`` into the command and held positions of lanes 5 and 7 read -0.387 ns. That
+path did not change with our RTL and is not below -0.2 ns in the other two placements, so it comes and
+goes with the placement.
+
+Cycles and size
+~~~~~~~~~~~~~~~
+
+The pick chooses the same slot as the ring order did, so the cycles are unchanged: the workload run gives
+6.026 votes per cycle and the latency run 22 cycles, as on commit f6b7c5b.
+
+Counted per module (typical library, buffers, ties and clock gates left out), with the same script for the
+RTL of commit 7d30c36 and of commit e6eeb9e:
+
+============================== ============= ============= ======
+Unit                           7d30c36       e6eeb9e       Change
+============================== ============= ============= ======
+staging buffer (each)          2,612         2,655         +43
+pair scheduler                 4,435         4,447         +12
+doublet lane (each)            1,830         1,844         +14
+front end in all                                           +296
+============================== ============= ============= ======
+
+The lane's count leaves out its four partial products, which did not change. A staging buffer gains eight
+flops (the one-hot head) and the scheduler 48 (the copies of the indices) and eight clock gates. The
+scheduler's logic came out 36 cells smaller, which is synthesis noise of the size seen before.
+
+Checks
+~~~~~~
+
+``make sim`` passed after every rebase (12 runs, vote rate 6.026, latency 22). The front-end unit benches
+of the lane, the partial products and the whole front end pass, and so does the lint of the front end.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The builder's unit bench was not rerun, since the builder did not change. The sign-off groups lock,
+design, bench, coverage and mutants were started on commit e6eeb9e after it landed, and had not finished
+when this record was written. No clock tree, repair or routing was run on these placements, and
+gate-level simulation, equivalence and the flat size check were not run. The remaining lane path and the
+back-end paths were not followed up.
