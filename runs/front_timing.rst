@@ -356,7 +356,7 @@ top-level workload run, which repeats from its seed.
 Staging read-back pick and lane differences
 -------------------------------------------
 
-The placement of commit 0660648 (run p15, the committed flow, slow corner, ideal clocks, before repair) read
+The placement of commit 0660648 (run p18, the committed flow, slow corner, ideal clocks, before repair) read
 -0.777 ns worst and -33.9 ns total. Twelve front-end endpoints were below -0.36 ns:
 
 .. code-block:: text
@@ -401,15 +401,15 @@ Placed timing
 ============================== ========== ========= ========= ==================== ===================
 RTL                            WNS (ns)   TNS (ns)  failing   front-end worst (ns) front end < -0.36
 ============================== ========== ========= ========= ==================== ===================
-0660648 (p15)                  -0.777     -33.9     149       -0.777               12
+0660648 (p18)                  -0.777     -33.9     149       -0.777               12
 7789eae, pick and differences  -0.893     -154.2    440       -0.543               12
 e6eeb9e, copy of the indices    -1.012     -77.6     280       -0.441               1
 ============================== ========== ========= ========= ==================== ===================
 
 The last column counts front-end endpoints below -0.36 ns. Both later placements also hold the builder's
-close queue of eight entries (commit f6b7c5b), which p15 does not. The slot pending flags are gone from
+close queue of eight entries (commit f6b7c5b), which p18 does not. The slot pending flags are gone from
 every list below -0.2 ns, and so is the builder's input path (``hit2_data`` into ``touch_before``,
--0.546 ns in p15), which we did not change. The worst paths of both later placements are in the back
+-0.546 ns in p18), which we did not change. The worst paths of both later placements are in the back
 end: the crossbar's ``room_one`` into the lane FIFOs' ``head_request`` (-0.893 ns in 7789eae, -0.454 ns in
 e6eeb9e) and the collector's ``skid_valid`` into ``skid_data`` (-1.012 ns in e6eeb9e, not listed before).
 In the placement of commit e6eeb9e the front end's endpoints below -0.2 ns are:

@@ -13,7 +13,11 @@ from extracted parasitics after the clock tree and repair, and its DRC column co
 violations (the kit's deck is read by the sign-off drc check, and passed on r3). Run e1 is the ECO
 stage on r3's routed database, and its figures are the resizer's estimates before the ECO's routing.
 Runs p14b and p14c are p14's RTL placed again with the placement setting of *CI time*, and p14c also
-with its synthesis setting. Their overflow is from a global route of the placed design.
+with its synthesis setting. Their overflow is from a global route of the placed design. Runs p15 to
+p17 are the placements of commits 97c9846, 5defde2 and 74ad9f1 on which the front-end and back-end
+changes were judged, on one or two threads, and p18 is commit 0660648 with the settings of *CI time*.
+Runs p19 and p20 are commits 7789eae and e6eeb9e, the front end's last changes with the close queue
+of eight entries, on two threads.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -42,4 +46,11 @@ e2     ECO on r5, stopped      -1.043       not read   not read     not read   n
 p14    detailed placement      -1.953       -23        -0.494       not run    not run    2,637,800    Third routed layout
 p14b   detailed placement      -1.761       -21        -0.477       0          not run    not read     CI time
 p14c   detailed placement      -0.579       -5         -0.491       0          not run    not read     CI time
+p15    detailed placement      -1.281       -270       not read     not run    not run    not read     Front-end timing
+p16    detailed placement      -0.839       -80        -0.473       not run    not run    not read     Back-end throughput
+p17    detailed placement      -0.653       -14        not read     not run    not run    not read     Front-end timing
+r6     GDS, sign-off           -0.289       -5.2       -0.010       0          0          3,184,502    Fourth routed layout
+p18    detailed placement      -0.777       -34        -0.484       not run    not run    2,725,530    Fourth routed layout
+p19    detailed placement      -0.893       -154       not read     not run    not run    not read     Front-end timing
+p20    detailed placement      -1.012       -78        not read     not run    not run    not read     Front-end timing
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -6,63 +6,59 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run r5: lists at the west edge, banks in two columns in the east](runs/route_third.png)
+![Routed layout of run r6: lists at the west edge, banks in two columns in the east](runs/route_fourth.png)
 
 ## Targets and results
 
 Figures come from the run records in `runs/` (named in the last column). Nothing here is signed off.
-The routed run r5 is of the RTL of commit c283886. The RTL has changed since (the front end's timing
-work, the back end's stub FIFOs and lane credits, the register file's registered pulses), and the
-current RTL has been placed (run p14) but not routed.
+The routed run r6 is of the RTL of commit 208abe2. The RTL has changed since (the front end's timing
+work, the back end's release at the marker, the builder's close queue of eight entries), and that RTL
+has been placed (runs p18 to p20) but not routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -1.179 ns routed (sign-off, 290 endpoints, -49.4 ns in all), in the stub FIFO read into the collector; shift mode +0.433 ns | r5 |
-| core clock, current RTL | as above | -1.953 ns placed before repair (ideal clocks, 52 endpoints, TNS -22.7 ns), against -1.063 ns and -277 ns for the RTL of r5 | p14 |
-| hold at every corner | slack at least 0 | -0.221 ns at the slow corner (stub FIFO scan inputs behind the latest gated clocks) and -0.092 ns at the fast one (bank SRAM data inputs) | r5 |
-| throughput | at least 6 votes per cycle | 5.876 votes per cycle (5.359 on the RTL of r5) | bench `workload`, seed 1, commit 208abe2 |
-| latency, last hit to last stub | at most 24 cycles | 22 cycles (20 on the RTL of r5) | bench `latency`, commit 208abe2 |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks pass); the port paths' own slack was not read separately | r5 |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | sign-off's clocks check passes; our check over every register and SRAM clock pin reads 3.293 ns and 1.013 ns at the slow corner and 0.676 ns of skew at the typical one (fast passes); the tree stage since then reads 3.151 ns and 0.507 ns with placement parasitics on the same placement | r5 |
-| outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 48.65% routed by our check | r5 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r5 |
-| static IR drop | at most 2% per rail | 0.15% (1.75 mV), 188 mW on the workload, sign-off | r5 |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r5 |
-| electrical limits | Liberty's slew, capacitance and fanout | plane 1's list SRAM: four data inputs at up to 0.904 ns against 0.5952 ns and one data output at 86.6 fF against 64 fF | r5 |
-| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 88,374 logic cells by the size check (buffers and ties left out) | r5 |
-| RTL coverage | 90% of lines and branches | 99.57% of lines, 99.05% of branches | sign-off coverage check, commit 208abe2 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 18 of 20 caught | sign-off mutants check, commit 208abe2 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.289 ns routed (sign-off, 51 endpoints, -5.24 ns in all), in lane 0's product select into its intercept bin; shift mode +1.139 ns | r6 |
+| core clock, current RTL | as above | -1.012 ns placed before repair (ideal clocks, TNS -77.6 ns) on commit e6eeb9e, in the collector's skid register and the crossbar's room flags; the front end's worst is -0.441 ns (a lane's difference). The aim at placement is -0.36 ns. Commit 0660648 placed at -0.777 ns | p20, p18 |
+| hold at every corner | slack at least 0 | -0.019 ns at the slow corner and -0.010 ns at the fast and typical ones, at 2 endpoints (bank 3's scrub address into its SRAM) | r6 |
+| throughput | at least 6 votes per cycle | 6.026 votes per cycle (6.207 on average over seeds 1 to 8); r6's RTL gives 5.876 | bench `workload`, seed 1, commit f6b7c5b |
+| latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit f6b7c5b |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks pass); the port paths' own slack was not read separately | r6 |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | sign-off's clocks check passes (latency 2.191 ns, skew 0.572 ns); our check over every register and SRAM clock pin reads 2.631 ns insertion and 0.604 ns skew at the slow corner, 4 ps over (typical and fast pass) | r6 |
+| outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 51.07% routed by our check | r6 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r6 |
+| static IR drop | at most 2% per rail | 0.19% (2.32 mV on VDD), 209 mW on the workload, sign-off | r6 |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r6 |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner | r6 |
+| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 91,770 logic cells by the size check (buffers and ties left out) | r6 |
+| RTL coverage | 90% of lines and branches | 99.83% of lines, 99.24% of branches | sign-off coverage check, commit f6b7c5b |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught | sign-off mutants check, commit f6b7c5b |
 
 ## Status
 
-The block is not signed off, and RTL freeze has not been declared. Run r5 took the RTL of commit
-c283886 to a GDS, and one whole sign-off run read it, recorded in `runs/signoff.csv`. 24 checks pass
-there, among them lock, design, size, structure, bench, coverage, mutants, gatesim, equiv,
-crossings, placement, macros, grid, parasitics, corners, power, ir, clocks, sdc, constrained,
-exceptions, routing, drc and lvs, and the antenna rule holds. Runs r5 and p14 are recorded in
-*Third routed layout*, and the run table is `runs/index.rst`.
+The block is not signed off, and RTL freeze has not been declared. Run r6 took the RTL of commit
+208abe2 to a GDS, and `make signoff SIGNOFF_FLAGS=--record` ran the whole sign-off, our own checks and
+the hand-off views on it as one command, from placement p14 on; `runs/signoff.csv` holds its figures.
+25 checks pass there, among them lock, design, size, structure, bench, coverage, mutants, gatesim,
+equiv, crossings, placement, macros, grid, parasitics, corners, power, ir, clocks, sdc, constrained,
+exceptions, antenna, routing, drc and lvs. Its verdict lists rtl and electrical as failed only because
+nothing fails under their open items any more, and slack and goals as open. Run r6 and placement p18
+are recorded in *Fourth routed layout*, and the run table is `runs/index.rst`.
 
 What is open, with the figures above (each stands in `signoff/pending`):
 
-- Throughput is 5.876 votes per cycle against 6. A back end that pops every lane head reaches 6.041
-  on the same front end, and the front end alone needs 3.36 cycles per crossing, against the 3.5 that
-  six votes per cycle leave (design review cases V2 and A3, *Back-end throughput and crossbar timing*,
-  *Front-end timing and cycles per crossing*).
-- Setup: -1.179 ns routed on the RTL of r5, in a path that the current RTL has changed; the current
-  RTL places at -1.953 ns before repair, in the builder's charge compare and two undersized gates.
-  The aim at placement is -0.36 ns.
-- Hold at the slow corner (-0.221 ns) follows from the clock skew of the routed tree, 1.013 ns by our
-  check, and hold at bank SRAM inputs (-0.092 ns at the fast corner) from extraction after the flow's
-  last hold repair. The rebuilt tree stage (*Clock tree of clk_core*) is not yet routed.
-- Clock insertion is over 3.0 ns at the slow corner by our check, with the old and the new tree stage.
-- Electrical limits at one list SRAM (slew at data inputs, capacitance at one data output).
-- The ECO stage (`make eco`, *ECO stage on run r3*) repairs SRAM loads, setup by sizing and hold on
-  the routed database, but its detailed routing has not yet ended: on r3 and on r5 its first pass
-  counted hundreds of thousands of violations. The sign-off therefore still reads the base variant.
-- Surviving mutants in r5's sign-off run (the same four on commit 208abe2): the builder's group register without reset and a bit of its
-  sums register that nothing reads, the builder's store request with its end flag stuck (a timing
-  change only), and the bank's clear flag in the scrubber's issue condition (scrub reads during the
-  clear, whose data the clear's writes replace).
+- Setup (-0.289 ns, 51 endpoints) and hold (-0.019 ns, 2 endpoints) on r6. The ECO stage (`make eco`,
+  *ECO stage on run r3*) is meant to repair such misses on the routed database, but its detailed
+  routing has not yet ended; on r5 the router's pass over the saved routing without edits ends clean,
+  so the violations come from the stage's edits, among them the rerouting of every net at an SRAM pin or
+  port. The sign-off therefore reads the base variant.
+- The routed database is of an older RTL than main's, which places at -1.012 ns before repair against
+  the aim of -0.36 ns (p20), now in the back end's collector and crossbar; one front-end endpoint is at
+  -0.441 ns. Placement varies from run to run by a few tenths of a nanosecond on the same paths.
+- Clock skew at the slow corner is 0.604 ns by our check against 0.6 ns (it was 1.013 ns on r5); the
+  latest pins are the loader's fetch positions and the earliest the collector's skid register.
+- Surviving mutants on commit f6b7c5b: the builder's group register without reset, the builder's store
+  request with its end flag stuck (a timing change only), and the bank's clear flag in the scrubber's
+  issue condition (scrub reads during the clear, whose data the clear's writes replace).
 - The block has one level, so flat timing across a hierarchy does not apply.
 
 CI runs `bash .ci/run`, against an aim of 20 minutes. With a congestion target for global placement
@@ -101,7 +97,7 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
 | `make eco` | the ECO on the routed database, in flow variant `eco` (its detailed routing does not yet end, see Status) |
-| `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views |
+| `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make handoff` | the views for chip assembly from the routed database: GDS, LEF abstract, pin order, Liberty at each corner, netlist, SPEF and each mode's SDC, in `build/handoff` |
 | `make own-checks-test` | each of our own checks on its bad input, where it must fail |
 
