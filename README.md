@@ -20,8 +20,8 @@ has been placed (runs p18 to p20) but not routed.
 | core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.289 ns routed (sign-off, 51 endpoints, -5.24 ns in all), in lane 0's product select into its intercept bin; shift mode +1.139 ns | r6 |
 | core clock, current RTL | as above | -1.012 ns placed before repair (ideal clocks, TNS -77.6 ns) on commit e6eeb9e, in the collector's skid register and the crossbar's room flags; the front end's worst is -0.441 ns (a lane's difference). The aim at placement is -0.36 ns. Commit 0660648 placed at -0.777 ns | p20, p18 |
 | hold at every corner | slack at least 0 | -0.019 ns at the slow corner and -0.010 ns at the fast and typical ones, at 2 endpoints (bank 3's scrub address into its SRAM) | r6 |
-| throughput | at least 6 votes per cycle | 6.026 votes per cycle (6.207 on average over seeds 1 to 8); r6's RTL gives 5.876 | bench `workload`, seed 1, commit f6b7c5b |
-| latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit f6b7c5b |
+| throughput | at least 6 votes per cycle | 6.026 votes per cycle (6.207 on average over seeds 1 to 8); r6's RTL gives 5.876 | bench `workload`, seed 1, commit e6eeb9e |
+| latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit e6eeb9e |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks pass); the port paths' own slack was not read separately | r6 |
 | clock insertion and skew | at most 3.0 ns and 0.6 ns | sign-off's clocks check passes (latency 2.191 ns, skew 0.572 ns); our check over every register and SRAM clock pin reads 2.631 ns insertion and 0.604 ns skew at the slow corner, 4 ps over (typical and fast pass) | r6 |
 | outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 51.07% routed by our check | r6 |
@@ -30,8 +30,8 @@ has been placed (runs p18 to p20) but not routed.
 | DRC, LVS and antennas | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r6 |
 | electrical limits | Liberty's slew, capacitance and fanout | pass at every corner | r6 |
 | size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 91,770 logic cells by the size check (buffers and ties left out) | r6 |
-| RTL coverage | 90% of lines and branches | 99.83% of lines, 99.24% of branches | sign-off coverage check, commit f6b7c5b |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught | sign-off mutants check, commit f6b7c5b |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches | sign-off coverage check, commit e6eeb9e |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught | sign-off mutants check, commit e6eeb9e |
 
 ## Status
 
@@ -56,7 +56,7 @@ What is open, with the figures above (each stands in `signoff/pending`):
   -0.441 ns. Placement varies from run to run by a few tenths of a nanosecond on the same paths.
 - Clock skew at the slow corner is 0.604 ns by our check against 0.6 ns (it was 1.013 ns on r5); the
   latest pins are the loader's fetch positions and the earliest the collector's skid register.
-- Surviving mutants on commit f6b7c5b: the builder's group register without reset, the builder's store
+- Surviving mutants on commit e6eeb9e: the builder's group register without reset, the builder's store
   request with its end flag stuck (a timing change only), and the bank's clear flag in the scrubber's
   issue condition (scrub reads during the clear, whose data the clear's writes replace).
 - The block has one level, so flat timing across a hierarchy does not apply.
