@@ -140,7 +140,10 @@ The first runs through the head slot compare (an ``xnor2_1`` with five loads at 
 two select stages into the staging buffer's pending flags, the second through an ``a221oi_1`` at 1.07
 ns of slew into the lane's carry chain. The early sign-off run (sdc, constrained, exceptions) and our
 floorplan and scan check pass on it; our check reads 47.2% utilization there. The front end's changes
-that followed were placed as p19 and p20 (*Front-end timing and cycles per crossing*).
+that followed were placed as p19 and p20 (*Front-end timing and cycles per crossing*). The CI part of the
+flow on the RTL of this landing (``make place``, ``make early`` and ``make check-floorplan`` on 4 threads,
+checkout of commit 0fe9c13) placed exactly as p20 on 2 threads (-1.012 ns, TNS -77.572 ns), and its
+early sign-off run and our floorplan and scan check pass (48.4% utilization at placement).
 
 Not run
 -------
