@@ -4,39 +4,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PROJECT_DIR)/flow/eco_timing.tcl
 set_thread_count $::env(NUM_CORES)
 
-# sign-off's three corners
-define_corners slow typ fast
-foreach corner {slow typ fast} {
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $file
-  }
-}
-log_cmd read_db $::env(ECO_SOURCE)
-set wired 0
-foreach net [[ord::get_db_block] getNets] {
-  incr wired [expr {[$net getWire] ne "NULL"}]
-}
-if {!$wired} {
-  error "$::env(ECO_SOURCE) has no routed net"
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FASTROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-set_cmd_units -time ns -capacitance fF
-define_process_corner -ext_model_index 0 X
-
-# The SDC takes its port budgets from the clock arrivals, so it is read with the parasitics in, and
-# they are read again after it, as sign-off does.
-eco_extract before
-eco_read_parasitics before
-set ::clock_tree_built 1
-set here [pwd]
-cd $::env(PROJECT_DIR)
-source $::env(ECO_SDC)
-cd $here
-set_propagated_clock [all_clocks]
-eco_read_parasitics before
-eco_report before
+# The parasitics come from the extraction session before this one, since an extracted database
+# can't be routed again.
+eco_read_design $::env(ECO_SOURCE)
+eco_read_timing before
 
 # The nets whose pins change or move lose their wires further down, so each net's pins, and each
 # cell's master and place, are kept from here.
@@ -89,8 +60,11 @@ foreach inst [$block getInsts] {
 puts "ECO SRAM output buffers: $buffered"
 log_cmd repair_design -verbose
 
-# Setup is sized only, since new buffers there would cost hold and routing.
+# Setup is sized first, since sizing changes the routing least. Buffers and pin swaps then take what
+# sizing leaves, with a margin for the routes that change.
 log_cmd repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 
 # Hold at every corner is repaired last, with a margin for the routes that change.
@@ -140,18 +114,13 @@ foreach inst [$block getInsts] {
 puts "ECO cells new, resized or moved: [dict size $changed]"
 
 # Rerouting
-# The router stops with DRT-1010 (a non-orthogonal wire) on saved wires that reach an SRAM pin or a
-# port off the routing grid, once it reads them back from the database. So every net at an SRAM pin
-# or a port is routed again too.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
   set touched [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [eco_net_pins $net]}]
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $changed [$inst getName]] || [[$inst getMaster] isBlock]} { set touched 1 }
+    if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1 }
   }
-  if {[llength [$net getBTerms]]} { set touched 1 }
   if {$touched} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
@@ -167,9 +136,11 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
 
 # Antennas
-# Rerouted nets can break the rule again, so up to three rounds run, as after the flow's routing.
-for {set round 1} {$round <= 3} {incr round} {
-  if {![repair_antennas -ratio_margin 10]} break
+# Rerouted nets can break the rule again, so up to three rounds run, as after the flow's routing, each
+# only while the router's check finds a violation. The repair's own count is not a guide: on run r6 it
+# asked for a round after finding no violation.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 10
   log_cmd detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -180,9 +151,5 @@ global_connect
 if {![design_is_routed]} {
   error "The ECO leaves unrouted nets"
 }
-
-eco_extract after
-eco_read_parasitics after
-eco_report after
 
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,5 +1,41 @@
 # Parasitics and timing of the ECO, read as sign-off reads them
 
+# the three corners of sign-off, the database and the platform's wire models
+proc eco_read_design {database} {
+  define_corners slow typ fast
+  foreach corner {slow typ fast} {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $file
+    }
+  }
+  log_cmd read_db $database
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    incr wired [expr {[$net getWire] ne "NULL"}]
+  }
+  if {!$wired} {
+    error "$database has no routed net"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FASTROUTE_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_cmd_units -time ns -capacitance fF
+  define_process_corner -ext_model_index 0 X
+}
+
+# The SDC takes its port budgets from the clock arrivals, so it is read with the parasitics in, and
+# they are read again after it, as sign-off does.
+proc eco_read_timing {name} {
+  eco_read_parasitics $name
+  set ::clock_tree_built 1
+  set here [pwd]
+  cd $::env(PROJECT_DIR)
+  source $::env(ECO_SDC)
+  cd $here
+  set_propagated_clock [all_clocks]
+  eco_read_parasitics $name
+}
+
 # Sign-off extracts once with the platform's rules and 10 times the technology LEF's via resistance,
 # and scales the capacitance by 1.12 for the slow corner and 0.88 for the fast one. We do the
 # same, and put the LEF's via values back so that the database leaves unchanged.

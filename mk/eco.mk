@@ -5,10 +5,7 @@ ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
 ECO_ORFS := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
 # the final files of the block, for the sign-off, our own checks and the hand-off
-# The ECO's detailed routing has not yet ended on a routed database (on runs r3 and r5 its first pass
-# counted hundreds of thousands of violations), so the sign-off still reads the base variant. Set
-# FINAL_VARIANT to eco, with [files] in signoff/oviedo_tsb.toml, once the ECO routes clean.
-FINAL_VARIANT := base
+FINAL_VARIANT := eco
 FINAL_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/$(FINAL_VARIANT)
 
 # settings
@@ -17,6 +14,7 @@ FINAL_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/$(FINAL_VARIANT)
 export ECO_SRAM_LOAD_FF = 51
 export ECO_SRAM_BUFFER = sg13g2_buf_4
 export ECO_SETUP_ITERATIONS = 100
+export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ECO_HOLD_SETUP_ROOM = 1.0
@@ -35,8 +33,12 @@ eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(ECO_KEY) $(FLOW_STAMPS)/finish.done
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
+	ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_NAME=before $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_before
 	ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
+	ECO_SOURCE=$(ECO_RESULTS)/6_1_fill.odb ECO_NAME=after $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_after
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
