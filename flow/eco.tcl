@@ -34,6 +34,41 @@ foreach inst [$block getInsts] {
 remove_fillers
 log_cmd global_route -start_incremental
 
+# Clock skew
+# The tree builder can leave a leaf cluster of the core clock early, beside the root. Every leaf net
+# whose loads all arrive more than the skew limit before the latest register, less a margin, gets a
+# buffer in front of its loads, ahead of the timing repairs that then see it.
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set clocks [get_property $pin clocks]
+  if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[llength $clocks] == 1 && [get_property $clocks name] eq "clk_core"} {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set early_nets {}
+dict for {name arrival} $arrivals {
+  if {$arrival < $latest - $::env(ECO_SKEW_LIMIT)} {
+    dict set early_nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+  }
+}
+set padded 0
+foreach net [dict keys $early_nets] {
+  set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  set late 0
+  foreach load $loads {
+    set arrival [get_property $load arrival_max_rise]
+    if {$arrival >= $latest - $::env(ECO_SKEW_LIMIT)} { set late 1 }
+  }
+  if {$late} continue
+  puts "ECO clock pad on $net: [llength $loads] loads"
+  insert_buffer -net [get_nets $net] -buffer_cell $::env(ECO_CLOCK_PAD_CELL) \
+    -buffer_name eco_clock_pad_$padded -net_name eco_clock_pad_net_$padded
+  incr padded
+}
+puts [format "ECO clock pads: %d, latest clk_core register %.3f ns" $padded $latest]
+
 # SRAM output loads
 # The data outputs carry a max_capacitance on their Liberty bus. A net over the limit with the
 # margin gets a buffer beside the SRAM pin, which then drives the whole net.
