@@ -1,4 +1,4 @@
-# ECO on the routed database: SRAM output loads, hold, antennas and a bounded setup repair
+# ECO on the routed database: early clock leaves, SRAM output loads, setup, hold and antennas
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PROJECT_DIR)/flow/eco_timing.tcl
