@@ -17,7 +17,8 @@ with its synthesis setting. Their overflow is from a global route of the placed 
 p17 are the placements of commits 97c9846, 5defde2 and 74ad9f1 on which the front-end and back-end
 changes were judged, on one or two threads, and p18 is commit 0660648 with the settings of *CI time*.
 Runs p19 and p20 are commits 7789eae and e6eeb9e, the front end's last changes with the close queue
-of eight entries, on two threads.
+of eight entries, on two threads. Runs e3 and e4 are the ECO stage on r6's routed
+database, stopped before they wrote a database, and their slack figures are the resizer's estimates.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -53,4 +54,6 @@ r6     GDS, sign-off           -0.289       -5.2       -0.010       0          0
 p18    detailed placement      -0.777       -34        -0.484       not run    not run    2,725,530    Fourth routed layout
 p19    detailed placement      -0.893       -154       not read     not run    not run    not read     Front-end timing
 p20    detailed placement      -1.012       -78        not read     not run    not run    not read     Front-end timing
+e3     ECO on r6, stopped      -0.089       not read   +0.030       not read   0 (router)  not read     ECO stage on run r6
+e4     ECO on r6, stopped      +0.034       not read   +0.030       not read   0 (router)  not read     ECO stage on run r6
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -44,13 +44,13 @@ exceptions, antenna, routing, drc and lvs. Its verdict lists rtl and electrical 
 nothing fails under their open items any more, and slack and goals as open. Run r6 and placement p18
 are recorded in *Fourth routed layout*, and the run table is `runs/index.rst`.
 
-What is open, with the figures above (each stands in `signoff/pending`):
+What is open, with the figures above (each stands in `signoff/pending`, except r6's setup and hold, which the ECO of run r7 is to repair):
 
-- Setup (-0.289 ns, 51 endpoints) and hold (-0.019 ns, 2 endpoints) on r6. The ECO stage (`make eco`,
-  *ECO stage on run r3*) is meant to repair such misses on the routed database, but its detailed
-  routing has not yet ended; on r5 the router's pass over the saved routing without edits ends clean,
-  so the violations come from the stage's edits, among them the rerouting of every net at an SRAM pin or
-  port. The sign-off therefore reads the base variant.
+- Setup (-0.289 ns, 51 endpoints) and hold (-0.019 ns, 2 endpoints) on r6. The ECO stage (`make eco`)
+  now routes a routed database clean (*ECO stage on run r6*): its earlier runs had extracted the layout
+  in the session that then routed it, and the extractor rewrites every wire. On r6 it routed with no
+  violation left, but its result has not been read by sign-off there. The sign-off and our own checks
+  now read the ECO variant, and run r7 of main's RTL goes through it.
 - The routed database is of an older RTL than main's, which places at -1.012 ns before repair against
   the aim of -0.36 ns (p20), now in the back end's collector and crossbar; one front-end endpoint is at
   -0.441 ns. Placement varies from run to run by a few tenths of a nanosecond on the same paths.
@@ -96,7 +96,7 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make sim` | every testbench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
-| `make eco` | the ECO on the routed database, in flow variant `eco` (its detailed routing does not yet end, see Status) |
+| `make eco` | the ECO on the routed database, in flow variant `eco`: early clock leaves, SRAM output loads, setup and hold, antennas; sign-off reads its result |
 | `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make handoff` | the views for chip assembly from the routed database: GDS, LEF abstract, pin order, Liberty at each corner, netlist, SPEF and each mode's SDC, in `build/handoff` |
 | `make own-checks-test` | each of our own checks on its bad input, where it must fail |
