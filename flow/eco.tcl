@@ -93,7 +93,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO SRAM output buffers: $buffered"
-log_cmd repair_design -verbose
+
+# No repair_design here. On run r7 it answered 15 nets over the fanout limit with buf_1 cells that
+# each drove 0.2 to 0.35 pF of routed wire, and setup fell from -0.399 to -0.954 ns.
 
 # Setup is sized first, since sizing changes the routing least. Buffers and pin swaps then take what
 # sizing leaves, with a margin for the routes that change.
