@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO SRAM output buffers: $buffered"
 
-# No repair_design here. On run r7 it answered 15 nets over the fanout limit with buf_1 cells that
+# No repair_design here. On run r7 it answered 29 nets over the fanout limit with 43 buf_1 cells that
 # each drove 0.2 to 0.35 pF of routed wire, and setup fell from -0.399 to -0.954 ns.
 
 # Setup is sized first, since sizing changes the routing least. Buffers and pin swaps then take what

@@ -19,6 +19,9 @@ changes were judged, on one or two threads, and p18 is commit 0660648 with the s
 Runs p19 and p20 are commits 7789eae and e6eeb9e, the front end's last changes with the close queue
 of eight entries, on two threads. Runs e3 and e4 are the ECO stage on r6's routed
 database, stopped before they wrote a database, and their slack figures are the resizer's estimates.
+Run r7 is main's RTL from a clean checkout, and its figures are sign-off's on the base variant. Run e5
+is its first ECO, whose figures come from the extraction after it, and e6 the second, stopped for lack
+of memory, with the resizer's estimates.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -56,4 +59,7 @@ p19    detailed placement      -0.893       -154       not read     not run    n
 p20    detailed placement      -1.012       -78        not read     not run    not run    not read     Front-end timing
 e3     ECO on r6, stopped      -0.089       not read   +0.030       not read   0 (router)  not read     ECO stage on run r6
 e4     ECO on r6, stopped      +0.034       not read   +0.030       not read   0 (router)  not read     ECO stage on run r6
+r7     GDS, sign-off           -0.399       -17.4      -0.021       0          0          3,458,849    Fifth routed layout
+e5     ECO on r7, extracted    -0.954       -213       +0.033       not read   0 (router)  not read     Fifth routed layout
+e6     ECO on r7, stopped      +0.021       not read   +0.034       not read   not run    not read     Fifth routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -6,56 +6,60 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run r6: lists at the west edge, banks in two columns in the east](runs/route_fourth.png)
+![Routed layout of run r7: lists at the west edge, banks in two columns in the east](runs/route_fifth.png)
 
 ## Targets and results
 
 Figures come from the run records in `runs/` (named in the last column). Nothing here is signed off.
-The routed run r6 is of the RTL of commit 208abe2. The RTL has changed since (the front end's timing
-work, the back end's release at the marker, the builder's close queue of eight entries), and that RTL
-has been placed (runs p18 to p20) but not routed.
+Run r7 is of main's RTL (commit e6eeb9e), from a clean checkout to a GDS, and its sign-off figures are
+of the base variant, before the ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.289 ns routed (sign-off, 51 endpoints, -5.24 ns in all), in lane 0's product select into its intercept bin; shift mode +1.139 ns | r6 |
-| core clock, current RTL | as above | -1.012 ns placed before repair (ideal clocks, TNS -77.6 ns) on commit e6eeb9e, in the collector's skid register and the crossbar's room flags; the front end's worst is -0.441 ns (a lane's difference). The aim at placement is -0.36 ns. Commit 0660648 placed at -0.777 ns | p20, p18 |
-| hold at every corner | slack at least 0 | -0.019 ns at the slow corner and -0.010 ns at the fast and typical ones, at 2 endpoints (bank 3's scrub address into its SRAM) | r6 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.399 ns routed (sign-off, 153 endpoints, -17.41 ns in all), from lane 1's head request in the vote crossbar into lane 4's read pointer; shift mode passes | r7 |
+| core clock, placed | -0.36 ns or better before repair | -1.012 ns (ideal clocks, TNS -77.6 ns) on commit e6eeb9e, in the collector's skid register and the crossbar's room flags; the front end's worst is -0.441 ns (a lane's difference) | p20, r7 |
+| hold at every corner | slack at least 0 | -0.021 ns at the fast corner, -0.017 ns at the typical and -0.005 ns at the slow one, at 1 to 2 endpoints (bank 5's last write address into a stub FIFO entry's scan input) | r7 |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle (6.207 on average over seeds 1 to 8); r6's RTL gives 5.876 | bench `workload`, seed 1, commit e6eeb9e |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit e6eeb9e |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks pass); the port paths' own slack was not read separately | r6 |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | sign-off's clocks check passes (latency 2.191 ns, skew 0.572 ns); our check over every register and SRAM clock pin reads 2.631 ns insertion and 0.604 ns skew at the slow corner, 4 ps over (typical and fast pass) | r6 |
-| outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 51.07% routed by our check | r6 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r6 |
-| static IR drop | at most 2% per rail | 0.19% (2.32 mV on VDD), 209 mW on the workload, sign-off | r6 |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r6 |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner | r6 |
-| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 91,770 logic cells by the size check (buffers and ties left out) | r6 |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks pass); the port paths' own slack was not read separately | r7 |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | our check over every register and SRAM clock pin reads 2.716 ns insertion and 0.636 ns skew at the slow corner (typical 1.799 and 0.405 ns, fast 1.279 and 0.268 ns pass); sign-off's clocks check fails on clock-pin slew, 169 ps against 150 ps at 6 pins of plane 1's builder at the typical corner | r7 |
+| outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 54.51% routed by our check, over the limit (r6: 51.07%) | r7 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r7 |
+| static IR drop | at most 2% per rail | 0.13% on VDD (1.61 mV) and 0.14% on VSS (1.71 mV), static, sign-off; the power check passes | r7 |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r7 |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner | r7 |
+| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 96,811 logic cells by the size check (buffers and ties left out), 811 over; r6's RTL held 91,770 | r7 |
 | RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches | sign-off coverage check, commit e6eeb9e |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught | sign-off mutants check, commit e6eeb9e |
 
 ## Status
 
-The block is not signed off, and RTL freeze has not been declared. Run r6 took the RTL of commit
-208abe2 to a GDS, and `make signoff SIGNOFF_FLAGS=--record` ran the whole sign-off, our own checks and
-the hand-off views on it as one command, from placement p14 on; `runs/signoff.csv` holds its figures.
-25 checks pass there, among them lock, design, size, structure, bench, coverage, mutants, gatesim,
-equiv, crossings, placement, macros, grid, parasitics, corners, power, ir, clocks, sdc, constrained,
-exceptions, antenna, routing, drc and lvs. Its verdict lists rtl and electrical as failed only because
-nothing fails under their open items any more, and slack and goals as open. Run r6 and placement p18
-are recorded in *Fourth routed layout*, and the run table is `runs/index.rst`.
+The block is not signed off, and RTL freeze has not been declared. Run r7 is the first whole run from a
+clean checkout: `make signoff SIGNOFF_FLAGS=--record` took a fresh clone of main's RTL (commit e6eeb9e)
+from synthesis to a GDS on 8 threads. In the sign-off of its base variant 24 checks pass (among them
+lvs, drc, routing, antenna, electrical, ir, power, equiv, gatesim, crossings, bench, coverage and
+mutants) and three fail (slack, size and clocks); its rtl check, the last, had not ended when this was
+written, so `runs/signoff.csv` still holds r6's figures. Run r7 is recorded in *Fifth routed layout*, the ECO stage in *ECO stage on run r6*, and
+the run table is `runs/index.rst`.
 
-What is open, with the figures above (each stands in `signoff/pending`, except r6's setup and hold, which the ECO of run r7 is to repair):
+What is open, with the figures above (each stands in `signoff/pending`, except setup and hold, which
+the ECO is to repair):
 
-- Setup (-0.289 ns, 51 endpoints) and hold (-0.019 ns, 2 endpoints) on r6. The ECO stage (`make eco`)
-  now routes a routed database clean (*ECO stage on run r6*): its earlier runs had extracted the layout
-  in the session that then routed it, and the extractor rewrites every wire. On r6 it routed with no
-  violation left, but its result has not been read by sign-off there. The sign-off and our own checks
-  now read the ECO variant, and run r7 of main's RTL goes through it.
-- The routed database is of an older RTL than main's, which places at -1.012 ns before repair against
-  the aim of -0.36 ns (p20), now in the back end's collector and crossbar; one front-end endpoint is at
-  -0.441 ns. Placement varies from run to run by a few tenths of a nanosecond on the same paths.
-- Clock skew at the slow corner is 0.604 ns by our check against 0.6 ns (it was 1.013 ns on r5); the
-  latest pins are the loader's fetch positions and the earliest the collector's skid register.
+- Setup (-0.399 ns, 153 endpoints) and hold (-0.021 ns, 2 endpoints) on r7's base variant. The ECO
+  stage (`make eco`) now routes a routed database clean: its earlier runs had extracted the layout in
+  the session that then routed it, and the extractor rewrites every wire. Its first run on r7 routed
+  clean but lost setup (-0.954 ns) to fanout buffers from `repair_design`, which the stage now leaves
+  out. The second run on r7 was stopped by the kernel for lack of memory beside the sign-off, and a third
+  was running when this was written.
+- Size: the synthesized netlist of main's RTL holds 96,811 logic cells, 811 over the size check's
+  96,000; r6's RTL held 91,770.
+- Utilization 54.51% by our check against 52%, with 12,000 more standard cells than r6 (of which 1,716
+  hold buffers from the tree stage, against 285 on r6).
+- Clock skew at the slow corner is 0.636 ns by our check against 0.6 ns, and six clock pins of plane
+  1's builder see 169 ps of slew at the typical corner against sign-off's 150 ps. The ECO stage pads
+  clock leaves that arrive early.
+- Placed timing of main's RTL is -1.012 ns before repair against the aim of -0.36 ns (p20), in the
+  back end's collector and crossbar; one front-end endpoint is at -0.441 ns.
 - Surviving mutants on commit e6eeb9e: the builder's group register without reset, the builder's store
   request with its end flag stuck (a timing change only), and the bank's clear flag in the scrubber's
   issue condition (scrub reads during the clear, whose data the clear's writes replace).
