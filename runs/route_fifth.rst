@@ -76,8 +76,10 @@ Sign-off of the base variant
 ----------------------------
 
 While the ECO ran again, ``signoff run signoff/oviedo_tsb.toml --record`` read the base variant (the
-file names of the configuration pointed at it for that run), with 7 cores. It had passed 24 checks and failed three when this record was written, with its last check (rtl)
-still running::
+file names of the configuration pointed at it for that run), with 7 cores. Its verdict::
+
+    SIGNOFF FAIL oviedo_tsb (not signed off): 26 passed; failed: size, slack, clocks; not applicable:
+      frozen, rebuilt, levels, faults, record
 
     FAIL  size         1 of 2 items passed
             fail cells: 96811 cells (at most 96000), buffers and ties aside; 64000 planned
@@ -87,9 +89,10 @@ still running::
     FAIL  clocks       14 of 16 items passed
             fail slew/func/typ_1p20V_25C: 168.93 ps (at most 150), u_front.g_plane[1].u_builder.write_cluster[10]$_DFF_P_/CLK; 6 of 24550 pins over
 
-The passes include lvs, drc (main decks), routing, antenna, electrical (every corner), ir (0.13% on
-VDD, 0.14% on VSS), power, equiv, gatesim, crossings, placement, grid, bench, coverage and mutants
-(the same three survivors as before).
+The passes include rtl (the routed netlist against main's RTL), lvs, drc (main decks),
+routing, antenna, electrical (every corner), ir (0.13% on VDD, 0.14% on VSS), power (230 mW on the
+workload, 209 mW on r6), equiv, gatesim, crossings, placement, grid, bench, coverage, mutants (the
+same three survivors as before) and goals (6.026 votes per cycle, latency 22).
 
 ============================ ================== ==================
 figure (sign-off)            r6                 r7, base

@@ -25,7 +25,7 @@ of the base variant, before the ECO.
 | clock insertion and skew | at most 3.0 ns and 0.6 ns | our check over every register and SRAM clock pin reads 2.716 ns insertion and 0.636 ns skew at the slow corner (typical 1.799 and 0.405 ns, fast 1.279 and 0.268 ns pass); sign-off's clocks check fails on clock-pin slew, 169 ps against 150 ps at 6 pins of plane 1's builder at the typical corner | r7 |
 | outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 54.51% routed by our check, over the limit (r6: 51.07%) | r7 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r7 |
-| static IR drop | at most 2% per rail | 0.13% on VDD (1.61 mV) and 0.14% on VSS (1.71 mV), static, sign-off; the power check passes | r7 |
+| static IR drop | at most 2% per rail | 0.13% on VDD (1.61 mV) and 0.14% on VSS (1.71 mV), static, 230 mW on the workload, sign-off | r7 |
 | DRC, LVS and antennas | clean | DRC (the kit's main decks; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r7 |
 | electrical limits | Liberty's slew, capacitance and fanout | pass at every corner | r7 |
 | size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 96,811 logic cells by the size check (buffers and ties left out), 811 over; r6's RTL held 91,770 | r7 |
@@ -36,10 +36,10 @@ of the base variant, before the ECO.
 
 The block is not signed off, and RTL freeze has not been declared. Run r7 is the first whole run from a
 clean checkout: `make signoff SIGNOFF_FLAGS=--record` took a fresh clone of main's RTL (commit e6eeb9e)
-from synthesis to a GDS on 8 threads. In the sign-off of its base variant 24 checks pass (among them
-lvs, drc, routing, antenna, electrical, ir, power, equiv, gatesim, crossings, bench, coverage and
-mutants) and three fail (slack, size and clocks); its rtl check, the last, had not ended when this was
-written, so `runs/signoff.csv` still holds r6's figures. Run r7 is recorded in *Fifth routed layout*, the ECO stage in *ECO stage on run r6*, and
+from synthesis to a GDS on 8 threads. The sign-off of its base variant (`runs/signoff.csv`) reads
+`SIGNOFF FAIL oviedo_tsb (not signed off): 26 passed; failed: size, slack, clocks`. Among the passes
+are rtl, lvs, drc, routing, antenna, electrical, ir, power (230 mW on the workload), equiv, gatesim,
+crossings, bench, coverage, mutants and goals. Run r7 is recorded in *Fifth routed layout*, the ECO stage in *ECO stage on run r6*, and
 the run table is `runs/index.rst`.
 
 What is open, with the figures above (each stands in `signoff/pending`, except setup and hold, which
