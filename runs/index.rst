@@ -20,8 +20,8 @@ Runs p19 and p20 are commits 7789eae and e6eeb9e, the front end's last changes w
 of eight entries, on two threads. Runs e3 and e4 are the ECO stage on r6's routed
 database, stopped before they wrote a database, and their slack figures are the resizer's estimates.
 Run r7 is main's RTL from a clean checkout, and its figures are sign-off's on the base variant. Run e5
-is its first ECO, whose figures come from the extraction after it, and e6 the second, stopped for lack
-of memory, with the resizer's estimates.
+is its first ECO, whose figures come from the extraction after it, e6 the second, stopped for lack
+of memory, with the resizer's estimates, and e7 the third, again from the extraction after it.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -62,4 +62,5 @@ e4     ECO on r6, stopped      +0.034       not read   +0.030       not read   0
 r7     GDS, sign-off           -0.399       -17.4      -0.021       0          0          3,458,849    Fifth routed layout
 e5     ECO on r7, extracted    -0.954       -213       +0.033       not read   0 (router)  not read     Fifth routed layout
 e6     ECO on r7, stopped      +0.021       not read   +0.034       not read   not run    not read     Fifth routed layout
+e7     ECO on r7, extracted    -0.217       -1.38      +0.034       not read   0 (router)  not read     Fifth routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -3,7 +3,7 @@ Fifth routed layout
 
 .. image:: route_fifth.png
 
-The routed layout of run r7 before its ECO, from the flow's final report of the base variant
+The routed layout of run r7 after its ECO (run e7), from the flow's final report of the ECO variant
 (``final_all.webp.png``, made smaller by ``scripts/scale_image.py``).
 
 Run r7 is the first whole run from a clean checkout. A fresh clone of main at commit 1552fe6 (RTL of
@@ -126,8 +126,10 @@ the GDS, and the clock tree::
       earliest 2.080 ns at u_voter.g_bank[5].u_vote_bank.prior_write_word[8], skew 0.636 ns
     FAIL clk_core skew 0.636 ns at slow is over 0.6 ns
 
-Typical (1.799 ns, 0.405 ns) and fast (1.279 ns, 0.268 ns) pass. The scan shift and four-state
-simulations were not run on r7.
+Typical (1.799 ns, 0.405 ns) and fast (1.279 ns, 0.268 ns) pass. The scan shift simulation pushed
+a pattern through all eight chains of the base variant's netlist (3,492 to 3,496 registers in seven,
+82 in the hclk chain) and passes, and the four-state simulation passes (no unknown sample of the
+control outputs after reset).
 
 The ECO stage, second try
 -------------------------
@@ -140,11 +142,58 @@ sign-off, which was then in its DRC and LVS, and the kernel stopped it for lack 
 the first pass (the router held 14 GB, the DRC 6.8 GB and the LVS extraction 3.8 GB of the machine's
 48 GB). We started the stage alone again (``make eco``, 8 threads).
 
+The third run (e7) made the same edits and routed them clean in 27 minutes (863 violations after the
+first pass, then 120, 111 and 0), and the router's check then found no antenna violation, so no
+antenna round ran. The extraction after it reads:
+
+============================ ================== ==================
+figure (ECO's extraction)    r7, base           r7, after e7
+============================ ================== ==================
+setup, slow (ns)             -0.399             -0.217
+total negative slack (ns)    -17.37             -1.38
+hold, slow (ns)              -0.005             +0.136
+hold, typical (ns)           -0.017             +0.070
+hold, fast (ns)              -0.021             +0.034
+slew or capacitance misses   0                  0
+============================ ================== ==================
+
+Hold is repaired at every corner, and setup improved by 0.18 ns, but the resizer's estimate of
++0.021 ns did not hold once the changed nets were routed and extracted. The worst path after the
+ECO, read with the slow corner alone on the same parasitics, runs from the scheduler's
+``pair_rest[11]`` through 26 cells into command 3's ``lower_y[2]`` (-0.217 ns), and its capture clock
+arrives 0.47 ns before its launch clock (2.075 against 2.542 ns of clock network delay). Next come
+bank 6's update address into the enables of its stub FIFO's clock gates (-0.196 to -0.181 ns). Sizing
+and pin swaps can't take such a path. The scheduler's logic has to be cut in the RTL, or the clock
+tree has to bring the two ends closer.
+
+Sign-off read the ECO variant's final database in a run of its own with only the slack, electrical
+and clocks checks (``--only``, so no sign-off)::
+
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.21746 ns (at least 0), u_front.u_scheduler.pair_rest[11]$_DFFE_PP_/Q
+              to u_front.u_scheduler.g_command[3].lower_y[2]$_DFF_P_/D; 16 of 50513 endpoints miss, by 1.383 ns in all
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 168.94 ps (at most 150), u_front.g_plane[1].u_builder.write_cluster[10]$_DFF_P_/CLK; 6 of 24550 pins over
+    figures: period_ns=7.13 setup_slack_ns=-0.21746 hold_slack_ns=0.031794
+
+So sign-off agrees with the ECO's own extraction to the picosecond: hold passes at every corner in
+both modes, and setup misses by 0.217 ns at 16 endpoints. Our clock tree check on the ECO variant
+(the same script and extraction as for the base variant) passes at every corner, the six padded
+leaves having taken the skew at the slow corner from 0.636 to 0.546 ns::
+
+    FIGURE clock_insertion_clk_core_slow_ns 2.716
+    FIGURE clock_skew_clk_core_slow_ns 0.546
+    check_clock_tree: clean at slow in func
+
+Typical reads 1.799 ns and 0.346 ns, fast 1.279 ns and 0.235 ns.
+
 What stands
 -----------
 
-No figure after the ECO has been read by sign-off. The ECO variant's final files, the sign-off of
-that variant, the hand-off views and the scan shift and four-state simulations are not run on r7.
+The ECO variant of r7 has not had a whole sign-off run: its final report and GDS ran, and sign-off's
+slack, electrical and clocks checks and our clock tree check read it, but drc, lvs, routing, antenna,
+the other checks, the hand-off views and our other checks were not run on it.
 Besides setup and hold, r7 misses three targets that the ECO does not address: the size check (the
 RTL), utilization (the RTL and the tree stage's 1,716 hold buffers), and the clock-pin slew at six
 builder registers (the tree stage).

@@ -6,23 +6,24 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run r7: lists at the west edge, banks in two columns in the east](runs/route_fifth.png)
+![Routed layout of run r7 after its ECO: lists at the west edge, banks in two columns in the east](runs/route_fifth.png)
 
 ## Targets and results
 
 Figures come from the run records in `runs/` (named in the last column). Nothing here is signed off.
-Run r7 is of main's RTL (commit e6eeb9e), from a clean checkout to a GDS, and its sign-off figures are
-of the base variant, before the ECO.
+Run r7 is of main's RTL (commit e6eeb9e), from a clean checkout to a GDS. Its whole sign-off is of the
+base variant, before the ECO; the ECO variant was read by sign-off's slack, electrical and clocks
+checks alone, and by our clock check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.399 ns routed (sign-off, 153 endpoints, -17.41 ns in all), from lane 1's head request in the vote crossbar into lane 4's read pointer; shift mode passes | r7 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.217 ns after the ECO (sign-off's slack check, 16 endpoints, -1.38 ns in all), in the scheduler; -0.399 ns before it (153 endpoints, -17.41 ns), in the vote crossbar's grant logic; shift mode passes | r7 |
 | core clock, placed | -0.36 ns or better before repair | -1.012 ns (ideal clocks, TNS -77.6 ns) on commit e6eeb9e, in the collector's skid register and the crossbar's room flags; the front end's worst is -0.441 ns (a lane's difference) | p20, r7 |
-| hold at every corner | slack at least 0 | -0.021 ns at the fast corner, -0.017 ns at the typical and -0.005 ns at the slow one, at 1 to 2 endpoints (bank 5's last write address into a stub FIFO entry's scan input) | r7 |
+| hold at every corner | slack at least 0 | +0.032 ns after the ECO (sign-off's slack check, every corner and mode); -0.021 ns before it, at 2 endpoints | r7 |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle (6.207 on average over seeds 1 to 8); r6's RTL gives 5.876 | bench `workload`, seed 1, commit e6eeb9e |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit e6eeb9e |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks pass); the port paths' own slack was not read separately | r7 |
-| clock insertion and skew | at most 3.0 ns and 0.6 ns | our check over every register and SRAM clock pin reads 2.716 ns insertion and 0.636 ns skew at the slow corner (typical 1.799 and 0.405 ns, fast 1.279 and 0.268 ns pass); sign-off's clocks check fails on clock-pin slew, 169 ps against 150 ps at 6 pins of plane 1's builder at the typical corner | r7 |
+| clock insertion and skew | at most 3.0 ns and 0.6 ns | our check over every register and SRAM clock pin reads 2.716 ns insertion and 0.546 ns skew at the slow corner after the ECO (0.636 ns before it), and passes at every corner; sign-off's clocks check fails on clock-pin slew, 169 ps against 150 ps at 6 pins of plane 1's builder at the typical corner | r7 |
 | outline and utilization | 3:2, 52% | core 3,458.88 x 2,305.80 um; 54.51% routed by our check, over the limit (r6: 51.07%) | r7 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r7 |
 | static IR drop | at most 2% per rail | 0.13% on VDD (1.61 mV) and 0.14% on VSS (1.71 mV), static, 230 mW on the workload, sign-off | r7 |
@@ -42,22 +43,27 @@ are rtl, lvs, drc, routing, antenna, electrical, ir, power (230 mW on the worklo
 crossings, bench, coverage, mutants and goals. Run r7 is recorded in *Fifth routed layout*, the ECO stage in *ECO stage on run r6*, and
 the run table is `runs/index.rst`.
 
-What is open, with the figures above (each stands in `signoff/pending`, except setup and hold, which
-the ECO is to repair):
+What is open, with the figures above (each stands in `signoff/pending`):
 
 - Setup (-0.399 ns, 153 endpoints) and hold (-0.021 ns, 2 endpoints) on r7's base variant. The ECO
   stage (`make eco`) now routes a routed database clean: its earlier runs had extracted the layout in
   the session that then routed it, and the extractor rewrites every wire. Its first run on r7 routed
   clean but lost setup (-0.954 ns) to fanout buffers from `repair_design`, which the stage now leaves
-  out. The second run on r7 was stopped by the kernel for lack of memory beside the sign-off, and a third
-  was running when this was written.
+  out. Its third run on r7 (e7) took setup to -0.217 ns (TNS -17.4 to -1.4 ns) and
+  repaired hold at every corner (+0.034 ns at the fast corner), by its own extraction after routing.
+  The worst path left is the scheduler's, 26 cells from its pair counter into a command's position,
+  with 0.47 ns of clock skew against it. Sign-off's slack, electrical and clocks
+  checks on the ECO variant, run alone, read the same: setup -0.217 ns at 16 endpoints, hold +0.032 ns,
+  electrical limits pass, and the clock-pin slew is unchanged. Our clock check on it passes at every
+  corner (skew 0.546 ns at the slow corner, from 0.636 ns, with six clock leaves padded). The ECO
+  variant has not had a whole sign-off run.
 - Size: the synthesized netlist of main's RTL holds 96,811 logic cells, 811 over the size check's
   96,000; r6's RTL held 91,770.
 - Utilization 54.51% by our check against 52%, with 12,000 more standard cells than r6 (of which 1,716
   hold buffers from the tree stage, against 285 on r6).
-- Clock skew at the slow corner is 0.636 ns by our check against 0.6 ns, and six clock pins of plane
-  1's builder see 169 ps of slew at the typical corner against sign-off's 150 ps. The ECO stage pads
-  clock leaves that arrive early.
+- Six clock pins of plane 1's builder see 169 ps of slew at the typical corner against sign-off's
+  150 ps. Clock skew at the slow corner was 0.636 ns on the base variant by our check, over its 0.6 ns;
+  on the ECO variant it is 0.546 ns and passes.
 - Placed timing of main's RTL is -1.012 ns before repair against the aim of -0.36 ns (p20), in the
   back end's collector and crossbar; one front-end endpoint is at -0.441 ns.
 - Surviving mutants on commit e6eeb9e: the builder's group register without reset, the builder's store
