@@ -40,10 +40,11 @@ clean checkout: `make signoff SIGNOFF_FLAGS=--record` took a fresh clone of main
 from synthesis to a GDS on 8 threads. The sign-off of its base variant (`runs/signoff.csv`) reads
 `SIGNOFF FAIL oviedo_tsb (not signed off): 26 passed; failed: size, slack, clocks`. Among the passes
 are rtl, lvs, drc, routing, antenna, electrical, ir, power (230 mW on the workload), equiv, gatesim,
-crossings, bench, coverage, mutants and goals. Run r7 is recorded in *Fifth routed layout*, the ECO stage in *ECO stage on run r6*, and
-the run table is `runs/index.rst`.
+crossings, bench, coverage, mutants and goals. Run r7 is recorded in *Fifth routed layout*, the ECO
+stage in *ECO stage on run r6*, and the run table is `runs/index.rst`.
 
-What is open, with the figures above (each stands in `signoff/pending`):
+What is open, with the figures above (sign-off's misses and our utilization check stand in
+`signoff/pending`):
 
 - Setup (-0.399 ns, 153 endpoints) and hold (-0.021 ns, 2 endpoints) on r7's base variant. The ECO
   stage (`make eco`) now routes a routed database clean: its earlier runs had extracted the layout in
