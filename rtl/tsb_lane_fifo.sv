@@ -129,18 +129,32 @@ module tsb_lane_fifo (
     head <= next_head;
   end
 
-  // The request names the bank and the parity queue, so the arbiters need no decode of the head.
-  lane_head_t                load_head;
-  logic                      load_live;
+  // The request names the bank and the parity queue, so the arbiters need no decode of the head. It is
+  // decoded from the kept and from the next head beforehand, and the late hold, resume and rehold only
+  // choose between the two in the last gate.
+  logic                      take_kept;
+  logic                      take_next;
+  logic [NUM_BANKS-1:0][1:0] kept_request;
+  logic [NUM_BANKS-1:0][1:0] next_request;
   logic [NUM_BANKS-1:0][1:0] load_request;
+  logic                      next_vote;
+  logic                      next_skip;
 
-  assign load_head = keep_head ? head : next_head;
-  assign load_live = keep_head ? resume_head : (next_valid && !hold);
+  assign take_kept = resume_head;
+  assign take_next = !keep_head && !hold;
+  assign next_vote = next_valid && next_head.vote;
+  assign next_skip = next_valid && next_head.last && !next_head.vote;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_request
-    assign load_request[bank][0] = load_live && load_head.vote && (load_head.bank == 4'(bank)) && !load_head.tag[0];
-    assign load_request[bank][1] = load_live && load_head.vote && (load_head.bank == 4'(bank)) && load_head.tag[0];
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      assign kept_request[bank][parity] = head.vote && (head.bank == 4'(bank)) && (head.tag[0] == parity[0]);
+      assign next_request[bank][parity] = next_vote && (next_head.bank == 4'(bank))
+                                        && (next_head.tag[0] == parity[0]);
+    end
   end
+
+  assign load_request = ({2 * NUM_BANKS{take_kept}} & kept_request)
+                      | ({2 * NUM_BANKS{take_next}} & next_request);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,8 +168,8 @@ module tsb_lane_fifo (
   // reset and they load the empty request of an empty lane.
   always_ff @(posedge state_clk) begin
     head_request <= load_request;
-    head_vote <= load_live && load_head.vote;
-    head_skip <= load_live && load_head.last && !load_head.vote;
+    head_vote <= (take_kept && head.vote) || (take_next && next_vote);
+    head_skip <= (take_kept && head.last && !head.vote) || (take_next && next_skip);
   end
 
   // pointer step with wrap, so the ring need not be a power of two

@@ -1,7 +1,9 @@
 // Stub collector: drains the twelve bank stub FIFOs onto the stub port, one crossing at a time.
 // A stub at a FIFO head always belongs to the current crossing, because a bank's marker leaves only when
 // every bank shows the same marker at its head. A picked stub goes straight into the output register, or
-// into the skid register while stub_ready is low, so stub_ready reaches only the output stage.
+// into the skid register while stub_ready is low, so stub_ready reaches only the output stage. The skid
+// register loads the first head in every cycle in which it is empty, so its enable is a flop and the pick
+// reaches only its data.
 module tsb_stub_collector (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -29,15 +31,21 @@ module tsb_stub_collector (
 
   // choice among the heads
   logic [BANKS-1:0] stub_heads;
-  logic [BANKS-1:0] pick_onehot;
+  logic [BANKS-1:0] first_head;
   logic             pick;
   logic             crossing_end;
 
   assign stub_heads = bank_valid & ~bank_marker;
-  assign pick_onehot = skid_valid ? '0 : (stub_heads & (~stub_heads + 1'b1));
-  assign pick = (pick_onehot != '0);
+  assign pick = (stub_heads != '0) && !skid_valid;
   assign crossing_end = &(bank_valid & bank_marker);
-  assign bank_pop = pick_onehot | {BANKS{crossing_end}};
+  assign bank_pop = (skid_valid ? '0 : first_head) | {BANKS{crossing_end}};
+
+  // Each head looks at all lower banks at once, so no carry chain runs across the banks.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      first_head[bank] = stub_heads[bank] && ((stub_heads & ((BANKS'(1) << bank) - 1'b1)) == '0);
+    end
+  end
 
   // selected head
   stub_word_t picked_stub;
@@ -46,7 +54,7 @@ module tsb_stub_collector (
     picked_stub = '0;
     picked_stub.crossing = crossing;
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (pick_onehot[bank]) begin
+      if (first_head[bank]) begin
         picked_stub.bin |= bank_bin[bank];
         picked_stub.mask |= bank_mask[bank];
         picked_stub.count |= bank_count[bank];
@@ -85,7 +93,7 @@ module tsb_stub_collector (
     if (output_free) begin
       stub_data <= skid_valid ? skid_data : picked_stub;
     end
-    if (!output_free && pick) begin
+    if (!skid_valid) begin
       skid_data <= picked_stub;
     end
   end

@@ -89,17 +89,28 @@ module tsb_vote_crossbar #(
   assign reserved[0] = released && !marker_crossing[0];
   assign reserved[1] = released && marker_crossing[0];
 
+  // The hold and the kept heads' state depend on the marker and the release, which come late, so each is
+  // formed beforehand for a placed and for a waiting marker and the marker only picks one.
+  logic release_placed;
+  logic release_waiting;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_state
-    logic [2:0] ahead_after_pop;
-    logic       kept_live;
+    logic last_head;
+    logic hold_placed;
+    logic hold_waiting;
+    logic kept_live;
 
     assign lane_blocked[lane] = lanes_ahead[lane][1];
     assign head_live[lane] = head_votes[lane] || lane_skip[lane];
-    assign ahead_after_pop = 3'(lanes_ahead[lane]) + 3'(head_valid[lane] && head[lane].last) - 3'(place_marker);
-    assign lane_hold[lane] = (ahead_after_pop >= 3'd2) && !release_next;
+    assign last_head = head_valid[lane] && head[lane].last;
+
+    // a head is held where it would be two crossings past the marker after this cycle
+    assign hold_placed = lane_blocked[lane] && last_head && !release_placed;
+    assign hold_waiting = (lane_blocked[lane] || (lanes_ahead[lane][0] && last_head)) && !release_waiting;
+    assign lane_hold[lane] = place_marker ? hold_placed : hold_waiting;
 
     // a kept head is live next cycle unless it stays two crossings ahead without a release
-    assign kept_live = !(lane_blocked[lane] && !place_marker) || release_next;
+    assign kept_live = place_marker || !lane_blocked[lane] || release_waiting;
     assign lane_resume[lane] = head_valid[lane] && !head_live[lane] && kept_live;
     assign lane_rehold[lane] = head_live[lane] && !kept_live;
 
@@ -250,32 +261,43 @@ module tsb_vote_crossbar #(
   // Early release. The next marker is placed in the next cycle if every lane has passed its crossing by
   // then and every queue of its parity has room. We take a live last head that has room as passed, and ask
   // for three free entries, since this cycle's picks may take two. The room flags of the next cycle then
-  // keep one entry of each such queue for the marker, which is placed without looking at them.
-  logic                  next_parity;
-  logic [LANES-1:0]      likely_passed;
+  // keep one entry of each such queue for the marker, which is placed without looking at them. The decision
+  // is formed for a marker placed in this cycle and for one still waiting, and the marker picks one.
+  logic [LANES-1:0]      passed_placed;
+  logic [LANES-1:0]      passed_waiting;
   logic [BANKS-1:0][1:0] room_three;
-  logic [BANKS-1:0]      release_room;
+  logic [BANKS-1:0][1:0] release_room;
   logic [LANES-1:0]      head_room;
-
-  assign next_parity = marker_crossing[0] ^ place_marker;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_likely
     logic [BANKS-1:0] room_at;
+    logic             last_passes;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign room_at[bank] = |(head_request[lane][bank] & room_one[bank]);
     end
 
     assign head_room[lane] = (room_at != '0);
-    assign likely_passed[lane] = (lanes_ahead[lane] == 2'd2) || ((lanes_ahead[lane] == 2'd1) && !place_marker)
-                               || lane_skip[lane] || (head_votes[lane] && head[lane].last && head_room[lane]);
+    assign last_passes = lane_skip[lane] || (head_votes[lane] && head[lane].last && head_room[lane]);
+    assign passed_placed[lane] = lane_blocked[lane] || last_passes;
+    assign passed_waiting[lane] = (lanes_ahead[lane] != 2'd0) || last_passes;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_release_room
-    assign release_room[bank] = room_three[bank][next_parity];
+    assign release_room[bank][0] = room_three[bank][!marker_crossing[0]];
+    assign release_room[bank][1] = room_three[bank][marker_crossing[0]];
   end
 
-  assign release_next = (&likely_passed) && (&release_room);
+  always_comb begin
+    release_placed = &passed_placed;
+    release_waiting = &passed_waiting;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      release_placed &= release_room[bank][0];
+      release_waiting &= release_room[bank][1];
+    end
+  end
+
+  assign release_next = place_marker ? release_placed : release_waiting;
 
   // Lane pops and credits. A lane pops when a pick of its bank falls on any head of its bin, which the
   // same-bin rows give without waiting for the groups of the banks.
@@ -378,7 +400,8 @@ module tsb_vote_crossbar #(
         assign avail_at_least[level] = (avail >= AVAIL_BITS'(level + 1));
       end
 
-      assign reserve = release_next && (next_parity == parity[0]);
+      assign reserve = place_marker ? (release_placed && (marker_crossing[0] != parity[0]))
+                                    : (release_waiting && (marker_crossing[0] == parity[0]));
       assign room_at_least = reserve ? avail_at_least[5:1] : avail_at_least[4:0];
       assign room_three[bank][parity] = avail_at_least[2];
 
