@@ -300,15 +300,68 @@ module tsb_vote_crossbar #(
   assign release_next = place_marker ? release_placed : release_waiting;
 
   // Lane pops and credits. A lane pops when a pick of its bank falls on any head of its bin, which the
-  // same-bin rows give without waiting for the groups of the banks.
-  logic [LANES-1:0][BANKS-1:0] lane_granted;
+  // same-bin rows give without waiting for the groups of the banks. A head requests a single queue, so it
+  // is picked exactly when it wins in its own bank, and each lane works that out against the other lanes of
+  // its bank. Which lane goes first comes from registers, so the room flags meet one AND-OR here instead of
+  // the banks' grant selects and an OR over the banks.
+  logic [LANES-1:0]            head_room_two;
+  logic [LANES-1:0][LANES-1:0] same_bank;
+  logic [LANES-1:0][LANES-1:0] before_first;
+  logic [LANES-1:0][LANES-1:0] before_second;
   logic [LANES-1:0]            lane_picked;
+  logic [LANES-1:0]            lane_granted;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
+    logic [BANKS-1:0] room_two_at;
+    logic [LANES-1:0] bank_order;
+    logic             wins_first;
+    logic             wins_second;
+
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign lane_granted[lane][bank] = first_grant[bank][lane] || second_pick[bank][lane];
+      assign room_two_at[bank] = |(head_request[lane][bank] & room_two[bank]);
     end
-    assign lane_picked[lane] = (lane_granted[lane] != '0);
+
+    assign head_room_two[lane] = (room_two_at != '0);
+
+    // round-robin pointer of the head's bank
+    always_comb begin
+      bank_order = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_order |= (head[lane].bank == 4'(bank)) ? priority_mask[bank] : '0;
+      end
+    end
+
+    // lanes that the first pick (lowest at or above the pointer) and the second pick (highest below it)
+    // take ahead of this one
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      if (other == lane) begin : g_self
+        assign same_bank[lane][other] = 1'b0;
+        assign before_first[lane][other] = 1'b0;
+        assign before_second[lane][other] = 1'b0;
+      end else begin : g_pair
+        assign same_bank[lane][other] = (head[lane].bank == head[other].bank);
+        if (other < lane) begin : g_lower
+          assign before_first[lane][other] = bank_order[other] || !bank_order[lane];
+          assign before_second[lane][other] = !bank_order[other] && bank_order[lane];
+        end else begin : g_upper
+          assign before_first[lane][other] = bank_order[other] && !bank_order[lane];
+          assign before_second[lane][other] = !bank_order[other] || bank_order[lane];
+        end
+      end
+    end
+
+    assign wins_first = head_room[lane] && ((same_bank[lane] & before_first[lane] & head_room) == '0);
+    assign wins_second = head_room_two[lane] && ((same_bank[lane] & before_second[lane] & head_room_two) == '0);
+    assign lane_picked[lane] = wins_first || wins_second;
+
+    // the same from the banks' grants, for the checks
+    logic [BANKS-1:0] granted_at;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_granted
+      assign granted_at[bank] = first_grant[bank][lane] || second_pick[bank][lane];
+    end
+
+    assign lane_granted[lane] = (granted_at != '0);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop_group
@@ -485,6 +538,8 @@ module tsb_vote_crossbar #(
         assert (head_live[lane] == (head_valid[lane] && (!lane_blocked[lane] || released)));
         // a released head goes out only with the marker
         assert (!(lane_pop[lane] && lane_blocked[lane] && !place_marker));
+        // a lane is picked exactly where its bank grants it
+        assert (lane_picked[lane] == lane_granted[lane]);
       end
     end
   end
