@@ -40,10 +40,35 @@ module tsb_stub_collector (
   assign crossing_end = &(bank_valid & bank_marker);
   assign bank_pop = (skid_valid ? '0 : first_head) | {BANKS{crossing_end}};
 
-  // Each head looks at all lower banks at once, so no carry chain runs across the banks.
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      first_head[bank] = stub_heads[bank] && ((stub_heads & ((BANKS'(1) << bank) - 1'b1)) == '0);
+  // Lowest head first, in groups of the four banks around one channel. A head looks at the lower banks of
+  // its group and at the lower groups as a whole, so no chain runs along the twelve banks.
+  localparam int GROUP = 4;
+  localparam int GROUPS = BANKS / GROUP;
+
+  logic [GROUPS-1:0] group_heads;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_heads[group] = (stub_heads[group * GROUP +: GROUP] != '0);
+
+    for (genvar member = 0; member < GROUP; member++) begin : g_member
+      localparam int BANK = group * GROUP + member;
+
+      logic lower_member;
+      logic lower_group;
+
+      if (member == 0) begin : g_first_member
+        assign lower_member = 1'b0;
+      end else begin : g_later_member
+        assign lower_member = (stub_heads[group * GROUP +: member] != '0);
+      end
+
+      if (group == 0) begin : g_first_group
+        assign lower_group = 1'b0;
+      end else begin : g_later_group
+        assign lower_group = (group_heads[group - 1:0] != '0);
+      end
+
+      assign first_head[BANK] = stub_heads[BANK] && !lower_member && !lower_group;
     end
   end
 

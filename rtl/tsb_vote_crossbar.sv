@@ -305,17 +305,18 @@ module tsb_vote_crossbar #(
   // its bank. Which lane goes first comes from registers, so the room flags meet one AND-OR here instead of
   // the banks' grant selects and an OR over the banks.
   logic [LANES-1:0]            head_room_two;
+  logic [LANES-1:0]            upper_half;
   logic [LANES-1:0][LANES-1:0] same_bank;
   logic [LANES-1:0][LANES-1:0] before_first;
   logic [LANES-1:0][LANES-1:0] before_second;
+  logic [LANES-1:0]            wins_first;
+  logic [LANES-1:0]            wins_second;
   logic [LANES-1:0]            lane_picked;
   logic [LANES-1:0]            lane_granted;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
     logic [BANKS-1:0] room_two_at;
-    logic [LANES-1:0] bank_order;
-    logic             wins_first;
-    logic             wins_second;
+    logic [BANKS-1:0] upper_at;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign room_two_at[bank] = |(head_request[lane][bank] & room_two[bank]);
@@ -323,13 +324,13 @@ module tsb_vote_crossbar #(
 
     assign head_room_two[lane] = (room_two_at != '0);
 
-    // round-robin pointer of the head's bank
-    always_comb begin
-      bank_order = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_order |= (head[lane].bank == 4'(bank)) ? priority_mask[bank] : '0;
-      end
+    // Whether the lane is at or above its bank's round-robin pointer. Only lanes of the same bank are
+    // compared below, so each lane needs just its own bit of its own bank's mask.
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_pointer
+      assign upper_at[bank] = (head[lane].bank == 4'(bank)) && priority_mask[bank][lane];
     end
+
+    assign upper_half[lane] = (upper_at != '0);
 
     // lanes that the first pick (lowest at or above the pointer) and the second pick (highest below it)
     // take ahead of this one
@@ -341,18 +342,19 @@ module tsb_vote_crossbar #(
       end else begin : g_pair
         assign same_bank[lane][other] = (head[lane].bank == head[other].bank);
         if (other < lane) begin : g_lower
-          assign before_first[lane][other] = bank_order[other] || !bank_order[lane];
-          assign before_second[lane][other] = !bank_order[other] && bank_order[lane];
+          assign before_first[lane][other] = upper_half[other] || !upper_half[lane];
+          assign before_second[lane][other] = !upper_half[other] && upper_half[lane];
         end else begin : g_upper
-          assign before_first[lane][other] = bank_order[other] && !bank_order[lane];
-          assign before_second[lane][other] = !bank_order[other] || bank_order[lane];
+          assign before_first[lane][other] = upper_half[other] && !upper_half[lane];
+          assign before_second[lane][other] = !upper_half[other] || upper_half[lane];
         end
       end
     end
 
-    assign wins_first = head_room[lane] && ((same_bank[lane] & before_first[lane] & head_room) == '0);
-    assign wins_second = head_room_two[lane] && ((same_bank[lane] & before_second[lane] & head_room_two) == '0);
-    assign lane_picked[lane] = wins_first || wins_second;
+    assign wins_first[lane] = head_room[lane] && ((same_bank[lane] & before_first[lane] & head_room) == '0);
+    assign wins_second[lane] = head_room_two[lane]
+                             && ((same_bank[lane] & before_second[lane] & head_room_two) == '0);
+    assign lane_picked[lane] = wins_first[lane] || wins_second[lane];
 
     // the same from the banks' grants, for the checks
     logic [BANKS-1:0] granted_at;
@@ -458,8 +460,15 @@ module tsb_vote_crossbar #(
       assign room_at_least = reserve ? avail_at_least[5:1] : avail_at_least[4:0];
       assign room_three[bank][parity] = avail_at_least[2];
 
-      assign sends[0] = next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0]);
-      assign sends[1] = next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0]);
+      // the picks into this queue, from the lanes' own pick decisions
+      logic [LANES-1:0] requests;
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_request
+        assign requests[lane] = head_request[lane][bank][parity];
+      end
+
+      assign sends[0] = |(wins_first & requests);
+      assign sends[1] = |(wins_second & ~wins_first & requests);
       assign sends[2] = place_marker && (marker_crossing[0] == parity[0]);
       assign queue_sent[bank][parity] = FREE_BITS'(sends[0]) + FREE_BITS'(sends[1]) + FREE_BITS'(sends[2]);
 
@@ -491,6 +500,8 @@ module tsb_vote_crossbar #(
           assert (queue_free[bank][parity] <= FREE_BITS'(QUEUE_DEPTH));
           assert (room_one[bank][parity] == (queue_free[bank][parity] >= FREE_BITS'(1) + FREE_BITS'(reserved[parity])));
           assert (room_two[bank][parity] == (queue_free[bank][parity] >= FREE_BITS'(2) + FREE_BITS'(reserved[parity])));
+          assert (sends[0] == (next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0])));
+          assert (sends[1] == (next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0])));
         end
       end
     end
