@@ -37,7 +37,9 @@ module tsb_doublet_lane
   logic        difference_last;
   logic [2:0]  difference_pair;
   logic [5:0]  difference_select;
-  logic [10:0] dx;
+  logic [5:0]  dx_low_part;
+  logic [5:0]  dx_clear_part;
+  logic [5:0]  dx_borrow_part;
   logic [9:0]  dy;
   logic [9:0]  difference_x;
   logic [1:0][8:0] slope_digits;
@@ -63,11 +65,12 @@ module tsb_doublet_lane
   end
 
   // Each difference selects its upper half by the lower half's borrow, since a borrow chain over the whole
-  // width behind the fetch multiplexers did not fit the cycle.
+  // width behind the fetch multiplexers did not fit the cycle. The x difference registers both upper halves
+  // with the lower half's borrow and selects behind the register, since the four products pull its register
+  // away from the fetch.
   logic [5:0] dx_low;
   logic [5:0] dx_high_clear;
   logic [5:0] dx_high_borrow;
-  logic [5:0] dx_high;
   logic [5:0] dy_low;
   logic [4:0] dy_high_clear;
   logic [4:0] dy_high_borrow;
@@ -76,7 +79,6 @@ module tsb_doublet_lane
   assign dx_low = {1'b0, upper_position[13:9]} - {1'b0, lower_position[13:9]};
   assign dx_high_clear = {1'b0, upper_position[18:14]} - {1'b0, lower_position[18:14]};
   assign dx_high_borrow = {1'b0, upper_position[18:14]} + {1'b1, ~lower_position[18:14]};
-  assign dx_high = dx_low[5] ? dx_high_borrow : dx_high_clear;
 
   assign dy_low = {1'b0, upper_position[4:0]} - {1'b0, lower_position[4:0]};
   assign dy_high_clear = {1'b0, upper_position[8:5]} - {1'b0, lower_position[8:5]};
@@ -123,7 +125,9 @@ module tsb_doublet_lane
     difference_vote <= command_vote;
     difference_last <= command_last;
     difference_pair <= command_pair;
-    dx <= {dx_high, dx_low[4:0]};
+    dx_low_part <= dx_low;
+    dx_clear_part <= dx_high_clear;
+    dx_borrow_part <= dx_high_borrow;
     dy <= {dy_high, dy_low[4:0]};
     difference_x <= lower_position[18:9];
     difference_slope_digits <= slope_digits;
@@ -153,6 +157,10 @@ module tsb_doublet_lane
   assign window_low = pair_config[difference_pair].ywin_lo;
   assign window_high = pair_config[difference_pair].ywin_hi;
   assign in_window = $signed(dy) >= $signed(window_low) && $signed(dy) <= $signed(window_high);
+
+  logic [10:0] dx;
+
+  assign dx = {dx_low_part[5] ? dx_borrow_part : dx_clear_part, dx_low_part[4:0]};
 
   tsb_partial_product u_slope_low (
     .multiplicand(dx),
