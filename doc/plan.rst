@@ -91,7 +91,11 @@ marker, so the arbiters start from flops. The hold on crossing N + 2 stays out o
 FIFO applies it when it loads a head, and a held head shows no request until it is released. The hold of
 a new head is known from registers, because a head that is replaced has been popped and its last flag is in
 the head register. The pop itself only opens the clock gate of the head register and steps the read side of
-the FIFO, since every item that arrives is written into the FIFO's ring whether the head is free or not. A
+the FIFO, since every item that arrives is written into the FIFO's ring whether the head is free or not.
+The pops do not wait for the banks' grants. A head requests a single queue, so its lane is picked exactly
+when no other lane of the same bank with room comes before it in that bank's round-robin order, and the
+order and the bank compares come from registers. The room flags then reach a lane pop through one AND-OR,
+and the banks' grants only feed the outbound registers. A
 second pick that falls into the first pick's group still goes
 out with a registered repeat flag and counts against the room, and the bank drops it and returns its credit.
 That keeps the group compare out of the room flags and out of the queue writes. The credit loop takes four
@@ -103,7 +107,11 @@ crossbar decides this one cycle ahead from registers. It releases when every lan
 live last head of N with room in its queue, and every queue of N's parity has three free entries, because
 that cycle's picks may still take two. The lane FIFOs then load or resume their held heads as live. In the
 next cycle the room flags of those queues leave out one entry for the marker, and the marker is placed
-without looking at them. The queue writes a marker ahead of the groups that arrive with it, so a released
+without looking at them. The marker's placement is known late in the cycle, behind the room flags of its
+twelve queues, so the release, the hold of a new head and the state of a kept head are each formed for a
+placed and for a waiting marker, and the placement only picks one. The lane FIFO decodes the request of its
+kept head and of the head it would load beforehand, and the hold, resume and rehold choose between them in
+the last gate. The queue writes a marker ahead of the groups that arrive with it, so a released
 vote of N + 2 still lands behind marker N. If a last head of N misses its pick after all, the marker waits
 and any pick of a released head is cancelled: the lane does not pop, the slot goes out with a cancel flag,
 and the bank drops it and returns its credit as it does for a repeat. The lane FIFO then holds that head
@@ -190,6 +198,13 @@ in its pipeline. Without the pipeline term two fires a cycle apart could both se
 stub FIFO holds seven items, six entries of marker flag, address, mask and count and a head register that
 the collector reads. The head register forms the bin number as it loads, so the collector's pick starts
 from flops.
+
+The collector takes the lowest bank whose head holds a stub of the current crossing, and the crossing's end
+once every head shows its marker. The picked stub goes into the output register, or into a skid register
+while ``stub_ready`` is low, so ``stub_ready`` reaches only the output stage. The skid register loads the
+lowest head in every cycle in which it is empty, since its content matters only once it is full. Its load
+enable is then a flop, and the pick across the twelve banks, which sit along the whole height of the die,
+drives only data inputs.
 
 The bank memories hold random words at power-up and after scan, and old words after a core reset. After
 ``rst_core_n`` is released every bank writes an empty word to all 256 addresses through port B, and the hit
@@ -374,6 +389,9 @@ RTL of commit c283886 the front end's units grew by 2,139 cells, 388 of them flo
 flags and longer close queue, the lanes' offset registers and the one-hot plane selects then added 216
 more, with 788 more flops (the lanes' fetch got smaller). The staging buffers' read pick, the lanes'
 differences in two halves and a second copy of each command's cluster indices added 296 cells (80 flops).
+The x difference now registers both upper halves with the lower half's borrow and selects behind the
+register, at the start of the product stage, so the fetch stage ends in five-bit differences. That costs
+seven flops a lane.
 
 SRAM timing. At the slow corner a read takes 5.07 to 5.44 ns from clock to data, up to 5.71 ns with the 5%
 derate. With 0.21 ns of uncertainty and about 0.1 ns of flop setup, that leaves about 1.1 ns in the 7.13 ns

@@ -248,3 +248,146 @@ The Murphi models were not run again. The protocol keeps its rules, since a rele
 after its marker stands in every queue, and a crossbar cycle that does both is a sequence of the models'
 moves. The probe and the copies of the RTL with the other variants are not part of the repository. The
 placement of commit 5defde2 was not taken on to a clock tree or routing.
+
+Collector skid and the crossbar's late signals
+----------------------------------------------
+
+The placement of commit e6eeb9e (run p20, the CI's flow settings) read -1.012 ns at the slow corner before
+repair, and its worst paths ran from the collector's ``skid_valid`` into ``skid_data``. Behind them came the
+crossbar's room flags into the lane FIFOs' requests and the lanes' x difference. Our own report of the same
+database, over every endpoint below zero:
+
+.. code-block:: text
+
+   -1.114  u_voter.u_collector.skid_valid -> u_voter.u_collector.skid_data          (32 endpoints)
+   -0.660  u_voter.u_collector.skid_valid -> u_voter.u_collector.stub_valid
+   -0.652  u_front.u_scheduler.g_command[6].upper -> u_front.g_lane[6].u_lane.dx     (3 below -0.36)
+   -0.617  u_voter.u_crossbar.room_one -> ...u_lane_fifo.head_request               (64 below -0.36)
+   -0.515  u_voter.u_crossbar.room_one -> u_voter.u_crossbar.queue_free
+
+Our report reads 0.1 to 0.25 ns lower than the flow's on the same database, so we use it only to compare
+runs and groups. The flow's figures are in the table below.
+
+Cause
+~~~~~
+
+The skid register loaded the picked stub while the output was stalled, so its load enable was the pick.
+Synthesis formed the lowest stub head of the twelve banks as ``x & (~x + 1)`` and the pick as the OR of the
+result, a carry chain gated by ``skid_valid``, and that enable then drove the multiplexers of all 32 skid
+flops. The banks sit along the whole height of the die, so the chain ran up and down it. The flop drove
+its first gate about 700 um away, and a ``nor4_1`` and a ``nand3_1`` of the chain each took over a
+nanosecond on their wires:
+
+.. code-block:: text
+
+   0.855 ^ u_voter.u_collector.skid_valid/Q    at (3342, 1115)
+   1.236 v _208443_/Y (sg13g2_a21oi_1)          at (2982, 763)
+   5.473 ^ _334174_/Y (sg13g2_nor4_1)           1.060 ns
+   6.602 v _334392_/Y (sg13g2_nand3_1)          1.128 ns
+   7.657 v u_voter.u_collector.skid_data[2]/D   -1.114 ns slack
+
+In the crossbar, the request that a lane FIFO loads depends on the hold, the hold on the early release,
+and the release on whether marker N is placed in this cycle, since a lane one crossing ahead has passed
+only while the marker waits. The marker needs the room flags of its twelve queues, so the path ran from the
+room flags through the marker (about 1.7 ns), the release (about 4.5 ns), the hold (about 5.7 ns), the
+choice of the kept or the next head and the bank decode into ``head_request`` (7.2 ns). With that fixed, the next placement showed two paths of the
+banks' arbiters: the room flags through the grant selects and an OR over the twelve banks into the lane
+pops and the lane FIFOs' read side (-0.556 ns in our report), and through the grants and their parity into
+the room flags and free counts (-0.784 ns in the second placement). The collector's lowest-head pick was
+still a chain along the banks (-0.670 ns in the second placement).
+
+The lanes' x difference is the fetch of two positions by the scheduler's three-bit indices, 1.2 to 1.6 ns
+of buffer tree on the index, and a ten-bit difference in two halves whose upper half is selected by the
+lower half's borrow. Synthesis merged that select into a ripple across the width (twelve levels in the
+third placement), and the four products pull the ``dx`` register 300 to 600 um away from the fetch.
+
+Fix
+~~~
+
+- The collector's skid register loads the lowest head in every cycle in which it is empty, because its
+  content matters only once it is full. Its enable is then the ``skid_valid`` flop, and the pick drives
+  only data. The lowest head is found in groups of the four banks around one channel, from the lower
+  banks of the group and the lower groups as a whole, so no chain runs along the twelve banks.
+- The crossbar forms the release, the hold of a new head and the state of a kept head for a placed and
+  for a waiting marker, and the placement picks one. The lane FIFO decodes the request of its kept head
+  and of the head it would load beforehand, and the hold, resume and rehold choose in the last gate.
+- A head requests a single queue, so its lane is picked exactly when no other lane of its bank with room
+  comes before it in the bank's round-robin order. Each lane works that out from the room of the heads'
+  requests, pairwise bank compares of the head registers and its own bit of its bank's round-robin mask,
+  and the pops and the sends that set the room flags and free counts are formed from those decisions. The
+  banks' grants now only feed the outbound registers, and checks compare them with the lanes' decisions.
+- The lane registers both upper halves of ``dx`` with the lower half's borrow and selects behind the
+  register, at the start of the product stage.
+
+Placed timing
+~~~~~~~~~~~~~
+
+``make place FLOW_THREADS=3`` with the committed flow, slow corner, ideal clocks, before repair. The
+first four columns are the flow's report (TNS and failing endpoints of ``clk_core``), and the group
+columns our own report (worst slack, and in brackets the endpoints below -0.36 ns):
+
+=================== ======== ======== ======== ======== ============= ============= =============
+RTL                 WNS (ns) RTL (ns) TNS (ns) failing  collector     crossbar      lane dx
+=================== ======== ======== ======== ======== ============= ============= =============
+e6eeb9e (p20)       -1.012   -1.012   -77.6    280      -1.114 (34)   -0.617 (69)   -0.652 (5)
+0c418e1             -0.486   -0.486   -60.2    446      -0.355 (0)    -0.556 (10)   -0.711 (5)
+650e97d             -0.612   -0.612   -58.0    340      -0.670 (22)   -0.784 (56)   -0.310 (0)
+a49524f             -1.005   -1.005   -32.9    180      -0.063 (0)    -0.567 (32)   -1.250 (3)
+7565d1f             -0.655   -0.369   -42.0    298      -0.015 (0)    -0.192 (0)    above 0
+=================== ======== ======== ======== ======== ============= ============= =============
+
+The RTL column is the flow's worst path that does not start at the ``scan_en`` port. In the last run the
+worst path overall is ``scan_en`` into ``scan_out[6]``, and the worst ``clk_core`` path is ``scan_en`` into
+a builder's span register (-0.598 ns). Those paths come and go with the flow's buffering of that port: our
+report counts 533 endpoints behind it for commit 0c418e1, 413 for commit 7565d1f and at most 16 in the
+other runs. Without them the endpoints below zero went from 419 to 358, 500, 276 and 232 in our report, and
+those below -0.36 ns from 108 to 15, 96, 49 and 7.
+
+The same RTL places its paths 0.3 to 0.9 ns apart from run to run, so we judge the changes by the structure
+of the paths as well. Lane 1's ``dx`` read -1.005 ns in the flow's report of commit a49524f on lane RTL
+that had not changed since commit e6eeb9e, and bank 6's ``update_marker`` into its scrub address and queue counts
+read -0.648 ns there, in logic that none of our changes touched. In the last run the collector's pick is a
+few gates from the bank heads, the crossbar's room flags reach the lane FIFOs through the lanes' pick
+decisions, and the x difference ends in five-bit differences, with no lane endpoint below zero. The worst
+back-end path is a lane head's group compare into a slot's repeat flag (-0.192 ns). The seven endpoints
+below -0.36 ns all start in the scheduler, at ``pair_rest``, ``candidate_size`` and ``beat`` (-0.531 ns in
+our report, -0.369 ns in the flow's), in RTL that we did not change. The product stage has no endpoint
+below zero with the borrow select in front of it.
+
+Cycles and size
+~~~~~~~~~~~~~~~
+
+The vote rate (6.026) and the latency (22 cycles) are unchanged, and the stubs match the reference model
+in all twelve runs of the testbench after every change. The flow's synthesis of the whole block, counted
+without buffers and inverters, gave these cells (814 clock gates in every run):
+
+=================== ============ ============ ======
+RTL                 logic cells  flops        Change
+=================== ============ ============ ======
+e6eeb9e             69,177       24,550
+0c418e1             69,505       24,550       +328
+650e97d             70,237       24,550       +1,060
+a49524f             69,757       24,550       +580
+7565d1f             69,509       24,606       +388
+=================== ============ ============ ======
+
+The lanes' own pick decisions took most of it. Selecting each lane's whole round-robin mask by its bank
+cost about 480 cells in commit 650e97d, and a single bit per lane brought that back down. The x difference
+adds seven flops a lane, and the 248 logic cells fewer of the last synthesis are its noise, since the lane's
+logic hardly changed.
+
+Checks
+~~~~~~
+
+``make sim`` passed after every change (12 runs). The voter's unit bench (``tests/unit/voter/run.sh``, with
+assertions) passes all six tests, and its new checks were seen to fail: a lane order that ignores the
+lane's own place against the pointer fails ``lane_picked == lane_granted`` in the directed and random
+tests, and a second send that does not leave out the first pick fails the sends check in the random test.
+The front end's lint and the lane's unit bench pass.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No clock tree, repair or routing was run on these placements, and gate-level simulation, equivalence,
+coverage and mutants were not run. The Murphi models were not run again, because the order of crossings and
+markers did not change. The scan enable paths and bank 6's marker path were not followed up.
