@@ -383,11 +383,14 @@ Checks
 assertions) passes all six tests, and its new checks were seen to fail: a lane order that ignores the
 lane's own place against the pointer fails ``lane_picked == lane_granted`` in the directed and random
 tests, and a second send that does not leave out the first pick fails the sends check in the random test.
-The front end's lint and the lane's unit bench pass.
+The front end's unit benches (``tests/unit/front/run.sh``, lint included) pass on the last RTL.
+``signoff run signoff/oviedo_tsb.toml --only lock,design,bench`` on the last commit passes design and bench
+(vote rate 6.026, latency 22), and lock has nothing to compare.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
 No clock tree, repair or routing was run on these placements, and gate-level simulation, equivalence,
-coverage and mutants were not run. The Murphi models were not run again, because the order of crossings and
+coverage and mutants were not run. The mutants run without assertions, so the new checks of the lanes'
+pick decisions do not help there. The Murphi models were not run again, because the order of crossings and
 markers did not change. The scan enable paths and bank 6's marker path were not followed up.
