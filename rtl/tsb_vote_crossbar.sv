@@ -89,17 +89,28 @@ module tsb_vote_crossbar #(
   assign reserved[0] = released && !marker_crossing[0];
   assign reserved[1] = released && marker_crossing[0];
 
+  // The hold and the kept heads' state depend on the marker and the release, which come late, so each is
+  // formed beforehand for a placed and for a waiting marker and the marker only picks one.
+  logic release_placed;
+  logic release_waiting;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_state
-    logic [2:0] ahead_after_pop;
-    logic       kept_live;
+    logic last_head;
+    logic hold_placed;
+    logic hold_waiting;
+    logic kept_live;
 
     assign lane_blocked[lane] = lanes_ahead[lane][1];
     assign head_live[lane] = head_votes[lane] || lane_skip[lane];
-    assign ahead_after_pop = 3'(lanes_ahead[lane]) + 3'(head_valid[lane] && head[lane].last) - 3'(place_marker);
-    assign lane_hold[lane] = (ahead_after_pop >= 3'd2) && !release_next;
+    assign last_head = head_valid[lane] && head[lane].last;
+
+    // a head is held where it would be two crossings past the marker after this cycle
+    assign hold_placed = lane_blocked[lane] && last_head && !release_placed;
+    assign hold_waiting = (lane_blocked[lane] || (lanes_ahead[lane][0] && last_head)) && !release_waiting;
+    assign lane_hold[lane] = place_marker ? hold_placed : hold_waiting;
 
     // a kept head is live next cycle unless it stays two crossings ahead without a release
-    assign kept_live = !(lane_blocked[lane] && !place_marker) || release_next;
+    assign kept_live = place_marker || !lane_blocked[lane] || release_waiting;
     assign lane_resume[lane] = head_valid[lane] && !head_live[lane] && kept_live;
     assign lane_rehold[lane] = head_live[lane] && !kept_live;
 
@@ -250,43 +261,109 @@ module tsb_vote_crossbar #(
   // Early release. The next marker is placed in the next cycle if every lane has passed its crossing by
   // then and every queue of its parity has room. We take a live last head that has room as passed, and ask
   // for three free entries, since this cycle's picks may take two. The room flags of the next cycle then
-  // keep one entry of each such queue for the marker, which is placed without looking at them.
-  logic                  next_parity;
-  logic [LANES-1:0]      likely_passed;
+  // keep one entry of each such queue for the marker, which is placed without looking at them. The decision
+  // is formed for a marker placed in this cycle and for one still waiting, and the marker picks one.
+  logic [LANES-1:0]      passed_placed;
+  logic [LANES-1:0]      passed_waiting;
   logic [BANKS-1:0][1:0] room_three;
-  logic [BANKS-1:0]      release_room;
+  logic [BANKS-1:0][1:0] release_room;
   logic [LANES-1:0]      head_room;
-
-  assign next_parity = marker_crossing[0] ^ place_marker;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_likely
     logic [BANKS-1:0] room_at;
+    logic             last_passes;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign room_at[bank] = |(head_request[lane][bank] & room_one[bank]);
     end
 
     assign head_room[lane] = (room_at != '0);
-    assign likely_passed[lane] = (lanes_ahead[lane] == 2'd2) || ((lanes_ahead[lane] == 2'd1) && !place_marker)
-                               || lane_skip[lane] || (head_votes[lane] && head[lane].last && head_room[lane]);
+    assign last_passes = lane_skip[lane] || (head_votes[lane] && head[lane].last && head_room[lane]);
+    assign passed_placed[lane] = lane_blocked[lane] || last_passes;
+    assign passed_waiting[lane] = (lanes_ahead[lane] != 2'd0) || last_passes;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_release_room
-    assign release_room[bank] = room_three[bank][next_parity];
+    assign release_room[bank][0] = room_three[bank][!marker_crossing[0]];
+    assign release_room[bank][1] = room_three[bank][marker_crossing[0]];
   end
 
-  assign release_next = (&likely_passed) && (&release_room);
+  always_comb begin
+    release_placed = &passed_placed;
+    release_waiting = &passed_waiting;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      release_placed &= release_room[bank][0];
+      release_waiting &= release_room[bank][1];
+    end
+  end
+
+  assign release_next = place_marker ? release_placed : release_waiting;
 
   // Lane pops and credits. A lane pops when a pick of its bank falls on any head of its bin, which the
-  // same-bin rows give without waiting for the groups of the banks.
-  logic [LANES-1:0][BANKS-1:0] lane_granted;
+  // same-bin rows give without waiting for the groups of the banks. A head requests a single queue, so it
+  // is picked exactly when it wins in its own bank, and each lane works that out against the other lanes of
+  // its bank. Which lane goes first comes from registers, so the room flags meet one AND-OR here instead of
+  // the banks' grant selects and an OR over the banks.
+  logic [LANES-1:0]            head_room_two;
+  logic [LANES-1:0]            upper_half;
+  logic [LANES-1:0][LANES-1:0] same_bank;
+  logic [LANES-1:0][LANES-1:0] before_first;
+  logic [LANES-1:0][LANES-1:0] before_second;
+  logic [LANES-1:0]            wins_first;
+  logic [LANES-1:0]            wins_second;
   logic [LANES-1:0]            lane_picked;
+  logic [LANES-1:0]            lane_granted;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
+    logic [BANKS-1:0] room_two_at;
+    logic [BANKS-1:0] upper_at;
+
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign lane_granted[lane][bank] = first_grant[bank][lane] || second_pick[bank][lane];
+      assign room_two_at[bank] = |(head_request[lane][bank] & room_two[bank]);
     end
-    assign lane_picked[lane] = (lane_granted[lane] != '0);
+
+    assign head_room_two[lane] = (room_two_at != '0);
+
+    // Whether the lane is at or above its bank's round-robin pointer. Only lanes of the same bank are
+    // compared below, so each lane needs just its own bit of its own bank's mask.
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_pointer
+      assign upper_at[bank] = (head[lane].bank == 4'(bank)) && priority_mask[bank][lane];
+    end
+
+    assign upper_half[lane] = (upper_at != '0);
+
+    // lanes that the first pick (lowest at or above the pointer) and the second pick (highest below it)
+    // take ahead of this one
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      if (other == lane) begin : g_self
+        assign same_bank[lane][other] = 1'b0;
+        assign before_first[lane][other] = 1'b0;
+        assign before_second[lane][other] = 1'b0;
+      end else begin : g_pair
+        assign same_bank[lane][other] = (head[lane].bank == head[other].bank);
+        if (other < lane) begin : g_lower
+          assign before_first[lane][other] = upper_half[other] || !upper_half[lane];
+          assign before_second[lane][other] = !upper_half[other] && upper_half[lane];
+        end else begin : g_upper
+          assign before_first[lane][other] = upper_half[other] && !upper_half[lane];
+          assign before_second[lane][other] = !upper_half[other] || upper_half[lane];
+        end
+      end
+    end
+
+    assign wins_first[lane] = head_room[lane] && ((same_bank[lane] & before_first[lane] & head_room) == '0);
+    assign wins_second[lane] = head_room_two[lane]
+                             && ((same_bank[lane] & before_second[lane] & head_room_two) == '0);
+    assign lane_picked[lane] = wins_first[lane] || wins_second[lane];
+
+    // the same from the banks' grants, for the checks
+    logic [BANKS-1:0] granted_at;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_granted
+      assign granted_at[bank] = first_grant[bank][lane] || second_pick[bank][lane];
+    end
+
+    assign lane_granted[lane] = (granted_at != '0);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pop_group
@@ -378,12 +455,20 @@ module tsb_vote_crossbar #(
         assign avail_at_least[level] = (avail >= AVAIL_BITS'(level + 1));
       end
 
-      assign reserve = release_next && (next_parity == parity[0]);
+      assign reserve = place_marker ? (release_placed && (marker_crossing[0] != parity[0]))
+                                    : (release_waiting && (marker_crossing[0] == parity[0]));
       assign room_at_least = reserve ? avail_at_least[5:1] : avail_at_least[4:0];
       assign room_three[bank][parity] = avail_at_least[2];
 
-      assign sends[0] = next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0]);
-      assign sends[1] = next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0]);
+      // the picks into this queue, from the lanes' own pick decisions
+      logic [LANES-1:0] requests;
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_request
+        assign requests[lane] = head_request[lane][bank][parity];
+      end
+
+      assign sends[0] = |(wins_first & requests);
+      assign sends[1] = |(wins_second & ~wins_first & requests);
       assign sends[2] = place_marker && (marker_crossing[0] == parity[0]);
       assign queue_sent[bank][parity] = FREE_BITS'(sends[0]) + FREE_BITS'(sends[1]) + FREE_BITS'(sends[2]);
 
@@ -415,6 +500,8 @@ module tsb_vote_crossbar #(
           assert (queue_free[bank][parity] <= FREE_BITS'(QUEUE_DEPTH));
           assert (room_one[bank][parity] == (queue_free[bank][parity] >= FREE_BITS'(1) + FREE_BITS'(reserved[parity])));
           assert (room_two[bank][parity] == (queue_free[bank][parity] >= FREE_BITS'(2) + FREE_BITS'(reserved[parity])));
+          assert (sends[0] == (next_slot_valid[bank][0] && (next_slot_parity[bank][0] == parity[0])));
+          assert (sends[1] == (next_slot_valid[bank][1] && (next_slot_parity[bank][1] == parity[0])));
         end
       end
     end
@@ -462,6 +549,8 @@ module tsb_vote_crossbar #(
         assert (head_live[lane] == (head_valid[lane] && (!lane_blocked[lane] || released)));
         // a released head goes out only with the marker
         assert (!(lane_pop[lane] && lane_blocked[lane] && !place_marker));
+        // a lane is picked exactly where its bank grants it
+        assert (lane_picked[lane] == lane_granted[lane]);
       end
     end
   end
