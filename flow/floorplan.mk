@@ -1,10 +1,10 @@
 # Floorplan, macro, pin and power grid settings
 
-# Core 3458.88 x 2305.80 um (7206 sites by 610 rows), 3:2. The RTL of run p7 places 3.02 mm2 of cells
-# beside 0.888 mm2 of SRAM, and routing added 7.7% to the cells in run r1, so the routed design would
-# take 52% of this core.
-export DIE_AREA = 0 0 3479.04 2328.48
-export CORE_AREA = 10.08 11.34 3468.96 2317.14
+# Core 3549.60 x 2366.28 um (7395 sites by 626 rows), 3:2, 8.399 mm2. The routed design of run r7 held
+# 3.459 mm2 of standard cells beside 0.888 mm2 of SRAM, 54.51% of the earlier core of 7.975 mm2, and
+# would take 51.76% of this one.
+export DIE_AREA = 0 0 3569.76 2388.96
+export CORE_AREA = 10.08 11.34 3559.68 2377.62
 
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl

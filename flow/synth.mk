@@ -5,6 +5,9 @@ export SYNTH_HIERARCHICAL = 0
 # ABC restructures once for delay and maps with &nf, which keeps multiplexers whole. The area
 # script's mapper leaves 118,000 logic cells against the size check's 96,000, and the speed script's
 # five rounds fold the counters' carry trees into chains.
+# Structural choices come from &dch and the mapper runs six area-flow rounds: on the RTL of commit
+# 649a289 that left 95,528 logic cells where &synch2 with four rounds left 97,226 (runs/ record
+# "Synthesis recipe", section "Choices and area flow").
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth_abc.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 7130
 

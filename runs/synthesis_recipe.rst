@@ -160,3 +160,43 @@ speed script was not placed on the RTL of commit b5b2d03. We did not try a per-m
 script, the area script with more area recovery, or a delay target for ``&nf``. ABC sees every input
 and register output at time zero, so a target of 7.13 ns would relax the ``stub_ready`` paths, which
 have about 3 ns.
+
+Choices and area flow
+---------------------
+
+Run r7's netlist (RTL of commit e6eeb9e) held 96,811 logic cells by the size check, over its 96,000,
+and the collector, crossbar and lane changes merged in commit 649a289 add 388 more. Eight variants of
+the ABC script were synthesized on the RTL of commit 649a289 with ``make synth`` in worktrees of their
+own. Logic cells are counted from ``1_2_yosys.v`` without buffers and ties, with the 16 SRAMs in; the
+size check's count of run r7 was 46 below ours.
+
+=== ======================================== ============ ==========
+    structure and mapping                    logic cells  placed WNS
+=== ======================================== ============ ==========
+a   ``&synch2; &nf -p`` (recipe until now)   97,226
+b   as a without ``&if -g -K 6``             98,682
+c   ``&synch2; &nf -p -R 10 -F 6``           96,787
+e1  ``&synch2; &nf -p -R 30 -F 8``           96,440
+h1  ``&synch2; &nf -p -R 100 -F 8``          96,132
+f1  ``&dch -f; &nf -p``                      96,434
+g   ``&dch -f; &nf -p -R 10 -F 6``           95,935       -1.034 ns
+b2  ``&dch -f; &nf -p -R 30 -F 8``           95,491
+d   ``&dch; &nf -p -R 10 -F 6``              95,313       -1.869 ns
+h2  ``&dch; &nf -p``                         96,038
+e2  ``&dch; &nf -p -F 6``                    95,528
+=== ======================================== ============ ==========
+
+``&if -g`` (SOP balancing) saves cells rather than costing them. The structural choices of ``&dch``
+save about 700 cells against ``&synch2``, and its lighter ``-f`` form about 300. More area-flow rounds
+(``-F``) save a few hundred, and the delay relaxation (``-R``) a few hundred more. ``-a`` changed nothing.
+
+Variants g and d were placed (``make place FLOW_THREADS=4``, slow corner, ideal clocks, before repair)
+with the outline of this landing. Variant g's worst paths were the crossbar's room flags into the lane
+FIFOs' ``head_request`` (-1.034 ns, 378 endpoints failing, -147 ns). Variant d's worst was
+``stub_ready`` into the register file's 32-bit stub counter (-1.869 ns), whose carry the relaxed mapping
+left as a ripple, with 334 endpoints failing and -63 ns. The relaxation lets ABC deepen every path up
+to a tenth beyond the longest one it sees, and ABC sees no wire, so we dropped it.
+
+The flow now maps with e2, ``&dch; &nf -p -F 6``: 95,528 logic cells in our count, 1,698 below the
+recipe until now and about 470 below the size check. It was not placed on its own before the run that
+uses it; that run's placement is its first.
