@@ -422,7 +422,16 @@ register without a reset. With 8% more for the clock tree and hold repair the co
 
    (2.449 x 1.08 + 0.888) mm2 / 0.52 = 6.79 mm2, 3,196.32 x 2,131.92 um at 3:2
 
-which the floorplan uses now. The outline is fixed at RTL freeze from the first full pass.
+which the floorplan used until the first full pass. That pass (run r7) routed 3.459 mm2 of standard cells,
+with the tree, repair and hold cells, beside the SRAMs, 54.51% of the core of 7.975 mm2 that the floorplan had
+reached by then. The outline now comes from that routed design:
+
+.. code-block:: text
+
+   (3.459 + 0.888) mm2 / 0.5176 = 8.399 mm2: core 3,549.60 x 2,366.28 um (7,395 sites by 626 rows), 3:2
+   die 3,569.76 x 2,388.96 um = 8.528 mm2
+
+It leaves about a quarter of a point below the 52% for the cells that the next pass adds or removes.
 
 Data flows from west to east. The four lists stand at the west edge in two pairs, pin edge facing pin edge
 across a channel that holds the two builders and the read registers. The hit pins of each plane sit at the
