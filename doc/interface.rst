@@ -218,7 +218,8 @@ Address  Name                 Type  Reset        Fields
                                                  up to pair 5 at 0x1A0 to 0x1B0
 ======== ==================== ===== ============ ==============================================
 
-RC registers count up and are cleared by a write of any value. ``SNOOP_COUNT`` and ``READ_COUNT`` add up the kept
+RC registers count up and are cleared by a write of any value. ``STUB_COUNT`` counts a stub in the core
+cycle after it leaves. ``SNOOP_COUNT`` and ``READ_COUNT`` add up the kept
 clusters of all four planes, so on a steady workload they add up to the clusters that reach the doublet former. The two fields of ``OVERFLOW`` saturate at
 0xFFFF. ``STATUS.CLEAR_DONE`` is 0 from a core reset until the bank memories have been cleared, then 1. While
 ``CONTROL.HOLD_HITS`` is 1 every ``hitN_ready`` is low. The signed fields are two's complement, so the reset

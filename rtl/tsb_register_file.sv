@@ -40,6 +40,7 @@ module tsb_register_file (
   logic [31:0] read_value;
   logic [3:0]  snoop_taken;
   logic [3:0]  read_taken;
+  logic        stub_counted;
   logic [2:0]  snooped;
   logic [2:0]  read_back;
 
@@ -136,14 +137,18 @@ module tsb_register_file (
   end
 
   // The loader's pulses come from four staging buffers across the west half, so they are registered
-  // here before the sum, which keeps the wire out of the counters' carry chain.
+  // here before the sum, which keeps the wire out of the counters' carry chain. A sent stub is counted
+  // a cycle later too, because stub_ready arrives 3.6 ns into the cycle and synthesis may feed the
+  // count enable into the carry chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snoop_taken <= '0;
       read_taken <= '0;
+      stub_counted <= 1'b0;
     end else begin
       snoop_taken <= cluster_snooped;
       read_taken <= cluster_read;
+      stub_counted <= stub_sent;
     end
   end
 
@@ -161,7 +166,7 @@ module tsb_register_file (
     end else begin
       if (write && (request_index == 7'h0C)) begin
         stub_count <= '0;
-      end else if (stub_sent) begin
+      end else if (stub_counted) begin
         stub_count <= stub_count + 32'd1;
       end
 
