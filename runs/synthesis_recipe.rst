@@ -198,5 +198,24 @@ left as a ripple, with 334 endpoints failing and -63 ns. The relaxation lets ABC
 to a tenth beyond the longest one it sees, and ABC sees no wire, so we dropped it.
 
 The flow now maps with e2, ``&dch; &nf -p -F 6``: 95,528 logic cells in our count, 1,698 below the
-recipe until now and about 470 below the size check. It was not placed on its own before the run that
-uses it; that run's placement is its first.
+recipe until now and about 470 below the size check. It was not placed on its own before run r8, whose
+placement (11 threads, the same settings) was its first:
+
+.. code-block:: text
+
+   clk_core setup:    961 endpoints fail, TNS -355.824 ns
+   wns max -1.908      stub_ready -> u_register_file.stub_count[31]
+
+Grouped by start and end register in a session of our own on the placed database, 912 of the 961
+endpoints start at the ``scan_en`` port, whose buffer tree the placement stage builds afresh in every
+run (down to -1.225 ns). The other groups below zero were ``stub_ready`` into the stub counter (22
+endpoints, -1.908 ns), the crossbar's ``room_one`` into ``queue_free``, ``room_one`` and ``room_two``
+(20 endpoints, -0.374 ns), bank 6's ``update_addr`` into its stub FIFO pointer and count (4 endpoints,
+-0.187 ns), a staging buffer's ``release_seen`` into the scheduler's ``candidate_size`` (-0.172 ns), and
+two single endpoints above -0.04 ns. The flow's report adds the list memories' inputs from the builders'
+``write_cluster`` (-0.213 ns). The stub
+counter's enable comes from the ``stub_ready`` port, 3.6 ns into the cycle, and the mapping had folded it
+into the counter's carry as a ripple of sixteen gates. The tree stage's repair of r8 stopped at
+-2.028 ns on that path, so r8 was stopped there. The register file now registers the sent stub before
+it counts it (commit 74a2fcb), as it already did for the loader's cluster pulses, and run r9 starts from
+that RTL.
