@@ -69,6 +69,68 @@ foreach net [dict keys $early_nets] {
 }
 puts [format "ECO clock pads: %d, latest clk_core register %.3f ns" $padded $latest]
 
+# Clock-pin slew
+# Sign-off holds every register clock pin to 150 ps at the typical corner. The tree builder can leave
+# a net whose loads lie far apart: on run r7 a buf_16 of plane 1's builder write branch drove six
+# registers through 236 fF, and they saw 169 ps at the typical corner (209 ps at the slow one). A
+# buffer at the middle of those loads did not help (218 ps), since the wire to them stayed as long.
+# So the loads of such a net are taken in groups that lie close together, and each group with a pin
+# above the bound gets a buffer of its own among its loads. The long wire then ends at the buffers'
+# inputs, which sign-off does not bound. The slew read here is the worst over the corners, which is
+# the slow one.
+set slow_leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "no slew at [get_full_name $pin]"
+  }
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set strengthened 0
+foreach net [dict keys $slow_leaves] {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list [get_full_name $pin] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [get_property $pin slew_max]]
+  }
+  while {[llength $loads]} {
+    lassign [lindex $loads 0] seed_name seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $loads {
+      lassign $load name x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $::env(ECO_CLOCK_SLEW_RADIUS)} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    set worst 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach load $group {
+      lassign $load name x y slew
+      set worst [expr {max($worst, $slew)}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins $name]
+    }
+    if {$worst <= $::env(ECO_CLOCK_SLEW)} continue
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    puts [format "ECO clock buffer on %s at (%.1f, %.1f) for %d loads: %.3f ns" $net $x $y [llength $group] $worst]
+    insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $::env(ECO_CLOCK_SLEW_CELL) \
+      -location [list $x $y] -buffer_name eco_clock_slew_$strengthened -net_name eco_clock_slew_net_$strengthened
+    incr strengthened
+  }
+}
+puts "ECO clock buffers for slew: $strengthened"
+
 # SRAM output loads
 # The data outputs carry a max_capacitance on their Liberty bus. A net over the limit with the
 # margin gets a buffer beside the SRAM pin, which then drives the whole net.
@@ -97,6 +159,79 @@ puts "ECO SRAM output buffers: $buffered"
 # No repair_design here. On run r7 it answered 29 nets over the fanout limit with 43 buf_1 cells that
 # each drove 0.2 to 0.35 pF of routed wire, and setup fell from -0.399 to -0.954 ns.
 
+# Useful skew
+# The tree builder balances the gated branches only coarsely, and a path can end on a leaf that the
+# clock reaches well before the path's launch register: on run r7 the scheduler's pair_rest into a
+# lane command's lower_y missed by 0.217 ns after the ECO with its capture clock 0.47 ns early. Such
+# a leaf gets a pad buffer in front of its loads when every register on it has room for the delay:
+# hold slack at each data input, and setup slack of the paths that it launches, above the bound.
+# The scan inputs are left to the hold repair below, since a shift path is a direct wire from the
+# chain's last register and has little hold slack anywhere.
+# A leaf that drives a clock gate or an SRAM is left alone, since its delay would move a whole
+# branch or a macro. The tree builder's dummy loads (clkload) on a leaf only balance it.
+set skew_pads 0
+set skew_leaves {}
+# The paths are read into names first, since a path end is no longer valid once the netlist changes.
+set candidates {}
+foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count $::env(ECO_USEFUL_SKEW_PATHS) \
+    -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  if {[catch {get_cells -of_objects $start} start_cell] || [llength $start_cell] != 1} continue
+  if {[catch {get_cells -of_objects $finish} finish_cell] || [llength $finish_cell] != 1} continue
+  if {![string match sg13g2_*df* [get_property $finish_cell ref_name]]} continue
+  lappend candidates [list [get_full_name $start_cell]/CLK [get_full_name $finish_cell]/CLK \
+    [expr {[$end slack] * 1e9}] [get_full_name $finish]]
+}
+puts "ECO useful skew candidates: [llength $candidates] failing register endpoints"
+foreach candidate $candidates {
+  if {$skew_pads >= $::env(ECO_USEFUL_SKEW_LEAVES)} break
+  lassign $candidate launch_name capture_name slack finish_name
+  set launch_pin [get_pins -quiet $launch_name]
+  set capture_pin [get_pins -quiet $capture_name]
+  if {$launch_pin eq "" || $capture_pin eq ""} continue
+  set early [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_max_rise]}]
+  if {$early < $::env(ECO_USEFUL_SKEW_EARLY)} continue
+  set leaf [get_nets -of_objects $capture_pin]
+  set leaf_name [get_full_name $leaf]
+  if {[dict exists $skew_leaves $leaf_name]} continue
+  dict set skew_leaves $leaf_name 1
+  set refusal ""
+  foreach load [get_pins -of_objects $leaf -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[string match clkload* [get_full_name $cell]]} continue
+    if {![string match sg13g2_*df* [get_property $cell ref_name]]} {
+      set refusal "[get_full_name $load] is not a register"
+      break
+    }
+    foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+      set name [get_full_name $data]
+      if {$name eq [get_full_name $load] || [string match */SC? $name]} continue
+      set hold [get_property $data slack_min]
+      if {[string is double -strict $hold] && $hold < $::env(ECO_USEFUL_SKEW_ROOM)} {
+        set refusal [format "hold %.3f ns at %s" $hold $name]
+      }
+    }
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      set setup [get_property $out slack_max]
+      if {[string is double -strict $setup] && $setup < $::env(ECO_USEFUL_SKEW_ROOM)} {
+        set refusal [format "setup %.3f ns from %s" $setup [get_full_name $out]]
+      }
+    }
+    if {$refusal ne ""} break
+  }
+  if {$refusal ne ""} {
+    puts [format "ECO useful skew left out %s (capture %.3f ns before launch): %s" $leaf_name $early $refusal]
+    continue
+  }
+  puts [format "ECO useful skew pad on %s: capture %.3f ns before launch, slack %.3f ns at %s" $leaf_name $early \
+    $slack $finish_name]
+  insert_buffer -net $leaf -buffer_cell $::env(ECO_CLOCK_PAD_CELL) \
+    -buffer_name eco_skew_pad_$skew_pads -net_name eco_skew_pad_net_$skew_pads
+  incr skew_pads
+}
+puts "ECO useful skew pads: $skew_pads"
+
 # Setup is sized first, since sizing changes the routing least. Buffers and pin swaps then take what
 # sizing leaves, with a margin for the routes that change.
 log_cmd repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
@@ -111,14 +246,19 @@ log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap 
 # The resizer leaves some endpoints (RSZ-0064). Each gets a delay cell of its own in front of it,
 # where its setup slack allows one.
 set mended 0
-set ends [sta::find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-9}] \
-  -group_path_count 1000 -endpoint_path_count 1]
-foreach end $ends {
+set short_ends {}
+foreach end [sta::find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-9}] \
+    -group_path_count 1000 -endpoint_path_count 1] {
   set pin [$end pin]
-  if {[$pin is_top_level_port] || [get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_ROOM)} continue
-  set net [get_nets -of_objects $pin]
-  puts "ECO delay cell at [get_full_name $pin]: hold [format %.3f [expr {[$end slack] * 1e9}]] ns"
-  insert_buffer -net $net -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
+  if {[$pin is_top_level_port]} continue
+  lappend short_ends [list [get_full_name $pin] [expr {[$end slack] * 1e9}]]
+}
+foreach short_end $short_ends {
+  lassign $short_end name hold
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_ROOM)} continue
+  puts "ECO delay cell at $name: hold [format %.3f $hold] ns"
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
     -buffer_name eco_hold_cell_$mended -net_name eco_hold_net_$mended
   incr mended
 }

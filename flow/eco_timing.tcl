@@ -68,6 +68,7 @@ proc eco_read_parasitics {name} {
 proc eco_report {name} {
   puts "ECO timing $name"
   report_tns -digits 3
+  eco_clock_slew
   foreach corner {slow typ fast} {
     puts "ECO corner $corner"
     report_checks -path_delay max -scenes $corner -format slack_only -digits 3
@@ -77,6 +78,20 @@ proc eco_report {name} {
     report_check_types -scenes $corner -min_delay -violators -format end -digits 3 > $report
     puts "ECO $name $corner hold endpoints below 0 ns: [eco_violators $report]"
   }
+}
+
+# worst slew over every register clock pin and corner, which sign-off bounds at the typical corner
+proc eco_clock_slew {} {
+  set worst 0.0
+  set where ""
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+  }
+  puts [format "ECO worst clock pin slew %.3f ns at %s" $worst $where]
 }
 
 proc eco_violators {report} {

@@ -17,6 +17,19 @@ export ECO_SETUP_ITERATIONS = 100
 export ECO_SETUP_MARGIN = 0.05
 export ECO_SKEW_LIMIT = 0.57
 export ECO_CLOCK_PAD_CELL = sg13g2_buf_4
+# Clock pins above this slew at the slow corner (ns) get a buffer among their neighbours within the
+# radius (um): 150 ps at the typical corner, which sign-off reads, was 209 ps at the slow corner on
+# run r7.
+export ECO_CLOCK_SLEW = 0.175
+export ECO_CLOCK_SLEW_RADIUS = 60
+export ECO_CLOCK_SLEW_CELL = sg13g2_buf_4
+# Useful skew: of the worst failing setup paths, those whose capture clock arrives this much before
+# the launch clock (ns) may have the capture leaf padded, up to this many leaves, when each register
+# on the leaf keeps this much hold and setup slack (ns).
+export ECO_USEFUL_SKEW_PATHS = 200
+export ECO_USEFUL_SKEW_LEAVES = 20
+export ECO_USEFUL_SKEW_EARLY = 0.15
+export ECO_USEFUL_SKEW_ROOM = 0.2
 export ECO_HOLD_MARGIN = 0.03
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ECO_HOLD_SETUP_ROOM = 1.0
