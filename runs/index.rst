@@ -22,6 +22,11 @@ database, stopped before they wrote a database, and their slack figures are the 
 Run r7 is main's RTL from a clean checkout, and its figures are sign-off's on the base variant. Run e5
 is its first ECO, whose figures come from the extraction after it, e6 the second, stopped for lack
 of memory, with the resizer's estimates, and e7 the third, again from the extraction after it.
+Runs p21 and p22 are the merged RTL of commit 649a289 placed with two synthesis variants and the
+larger outline, on four threads. Run r8 is the next recipe from a clean checkout, stopped in its tree
+stage. Run e8 is the ECO stage with clock buffers for slew and useful skew on r7's routed database,
+with figures from the extraction after it. Run r9 is main's RTL of commit 74a2fcb from a clean checkout
+through its ECO, with sign-off's figures on the ECO variant.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -63,4 +68,9 @@ r7     GDS, sign-off           -0.399       -17.4      -0.021       0          0
 e5     ECO on r7, extracted    -0.954       -213       +0.033       not read   0 (router)  not read     Fifth routed layout
 e6     ECO on r7, stopped      +0.021       not read   +0.034       not read   not run    not read     Fifth routed layout
 e7     ECO on r7, extracted    -0.217       -1.38      +0.034       not read   0 (router)  not read     Fifth routed layout
+p21    detailed placement      -1.034       -147       -0.491       not run    not run    not read     Synthesis recipe
+p22    detailed placement      -1.869       -63        -0.475       not run    not run    not read     Synthesis recipe
+r8     tree repair (stopped)   -1.908       -356       -0.493       not run    not run    not read     Synthesis recipe
+e8     ECO on r7, extracted    -0.209       -1.23      +0.034       not read   0 (router)  not read     Sixth routed layout
+r9     ECO, sign-off (partial) -0.546       -1.75      +0.030       0          0 (router)  not read     Sixth routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
