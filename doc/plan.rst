@@ -431,7 +431,9 @@ reached by then. The outline now comes from that routed design:
    (3.459 + 0.888) mm2 / 0.5176 = 8.399 mm2: core 3,549.60 x 2,366.28 um (7,395 sites by 626 rows), 3:2
    die 3,569.76 x 2,388.96 um = 8.528 mm2
 
-It leaves about a quarter of a point below the 52% for the cells that the next pass adds or removes.
+It leaves about a quarter of a point below the 52% for the cells that the next pass adds or removes. Run r9,
+the first pass on this outline, routed 50.61% by our check, with the smaller netlist of the later synthesis
+recipe.
 
 Data flows from west to east. The four lists stand at the west edge in two pairs, pin edge facing pin edge
 across a channel that holds the two builders and the read registers. The hit pins of each plane sit at the

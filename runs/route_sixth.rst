@@ -83,12 +83,20 @@ routing, 8 for the extraction after, 14 for the final report and 1 for the GDS.
 Sign-off
 --------
 
-``signoff run signoff/oviedo_tsb.toml --record -j 14`` on the ECO variant. At the time of this record
-it had finished these groups: lock, design, bench, placement, structure, antenna, coverage, mutants,
-equiv, crossings, grid, gatesim, macros, parasitics, electrical, corners and power pass. The size check
-passed its count (the synthesized netlist is under 96,000 logic cells) and failed only on the open
-items, because the earlier size row no longer covers a miss; that row is now gone. The slack check is
-open on one item, setup in ``func`` at the slow corner:
+``signoff run signoff/oviedo_tsb.toml --record -j 14`` on the ECO variant, 62 minutes
+(``runs/signoff.csv`` holds its figures)::
+
+    SIGNOFF FAIL oviedo_tsb (not signed off): 26 passed; failed: size, clocks; open: slack
+
+The size and clocks checks passed every measured item (95,545 logic cells against 96,000; clock-pin
+slew 112.89 ps at the typical corner against 150 ps, port skew within its limits) and failed only on
+the open items, because the rows of run r7's size and slew misses no longer covered a miss. Both rows
+are gone, so the same run would now read SIGNOFF OPEN with the slack row alone. Among the passes are
+drc (590 rules, no marker), lvs, routing, antenna, rtl, equiv, gatesim, electrical, ir (0.16% on VSS,
+1.91 mV), power (224.2 mW on the workload), crossings, bench (vote rate 6.026, latency 22), coverage
+(99.84% of lines, 99.26% of branches) and mutants (29 of 30, and 18 of 20 in control logic).
+Sign-off's own utilization figure is 50.61%. The slack check is open on one item, setup in ``func``
+at the slow corner:
 
 .. code-block:: text
 
@@ -99,16 +107,20 @@ open on one item, setup in ``func`` at the slow corner:
    8.5953 ^ _367389_/Y (sg13g2_nor3_2)     213.5 fF, slew 2.080 ns, 1.579 ns
    8.6692 ^ ...g_entry[0].u_clock_gate.u_gate/GATE
 
-The logic of the path is not deep (the bank's update address through the stub FIFO's room and pointer
+Hold passes at every corner in both modes (+0.030 ns at the fast corner), and shift-mode setup has
++0.890 ns. The logic of the path is not deep (the bank's update address through the stub FIFO's room and pointer
 compare, 24 cells ending at 7.02 ns), but its last gate, a ``nor3_2``, drives 213 fF of wire to the
 clock gate of the FIFO entry, which the tree stage had placed far from it, and that wire costs 1.58 ns.
-The ECO's repair tried to buffer the net and gave up (RSZ-0075, ``makeBufferedNet failed``). Hold passes
-at every corner in both modes.
+The ECO's repair tried to buffer the net and gave up (RSZ-0075, ``makeBufferedNet failed``). The clock
+gates of the stub FIFO have to stay beside their enable logic, or the ECO has to buffer such a net
+itself.
 
 What was not run
 ----------------
 
-The remaining sign-off groups (clocks, routing, ir, drc, lvs, rtl, goals and the rest) and our own
-checks were still running when this record was written. The base variant had no sign-off run of its
+Our own checks on the ECO variant: utilization 50.61% (limit 52%), and the clock tree clean at every
+corner with 2.636 ns of insertion and 0.585 ns of skew at the slow corner (1.772 and 0.396 ns typical,
+1.278 and 0.287 ns fast); no TopMetal2 shape in the GDS. The scan shift and four-state simulations
+were still running when this record was written. The base variant had no sign-off run of its
 own. The ECO's new steps were routed once on r7 (run e8, before the clock-slew step took its present
 form) and once on r9.

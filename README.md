@@ -16,31 +16,33 @@ checks read the ECO variant, with `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.546 ns after the ECO (sign-off's slack check, 22 endpoints, -1.75 ns in all), bank 4's update address into its stub FIFO's clock gates, 1.58 ns of it on one wire; -0.598 ns before the ECO; shift mode passes | r9 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.546 ns after the ECO (sign-off's slack check, 22 endpoints, -1.75 ns in all), bank 4's update address into its stub FIFO's clock gates, 1.58 ns of it on one wire; -0.598 ns before the ECO; shift mode passes (+0.890 ns) | r9 |
 | core clock, placed | -0.36 ns or better before repair | -0.575 ns (ideal clocks, TNS -61.2 ns, 277 endpoints), bank 6's update address into its stub FIFO | r9 |
-| hold at every corner | slack at least 0 | passes at every corner in both modes after the ECO (sign-off's slack check; +0.030 ns at the fast corner by the ECO's extraction) | r9 |
+| hold at every corner | slack at least 0 | +0.030 ns after the ECO (sign-off's slack check, every corner and both modes) | r9 |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle | bench `workload`, seed 1, commit 74a2fcb |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit 74a2fcb |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) | r9 |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | worst clock-pin slew 144 ps at the slow corner after the ECO by its own extraction (212 ps before); sign-off's clocks check and our insertion and skew check not read yet | r9 |
-| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; about 50.6% by the flow's design area (4,248,805 um2 with SRAM); our check not read yet | r9 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | not read yet | r9 |
-| static IR drop | at most 2% per rail | not read yet (the flow's own report: 0.82% worst) | r9 |
-| DRC, LVS and antennas | clean | the router ended with no violation and no antenna violation; sign-off's antenna check passes; DRC and LVS not read yet | r9 |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.636 ns insertion and 0.585 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 112.89 ps at the typical corner (run r7: 168.93 ps) | r9 |
+| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 50.61% routed by our check (3,362,292 um2 of standard cells and 888,201 um2 of SRAM) | r9 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r9 |
+| static IR drop | at most 2% per rail | 0.16% on VSS (1.91 mV) and 0.14% on VDD (1.62 mV), static, 224.2 mW on the workload, sign-off | r9 |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r9 |
 | electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | r9 |
-| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | under 96,000 logic cells by the size check (95,528 by our count, buffers and ties left out) | r9 |
-| RTL coverage | 90% of lines and branches | pass (sign-off coverage check, commit 74a2fcb) | r9 |
-| mutants | 26 of 30, 14 of 20 in control logic | pass (sign-off mutants check, commit 74a2fcb) | r9 |
+| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 95,545 logic cells by the size check (buffers and ties left out), under its 96,000; run r7's RTL and recipe gave 96,811 | r9 |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, commit 74a2fcb) | r9 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, commit 74a2fcb) | r9 |
 
 ## Status
 
 The block is not signed off, and RTL freeze has not been declared. Run r9 took a fresh clone of main's
-RTL (commit 74a2fcb) from synthesis to a GDS on 11 threads, and `make signoff` then ran the ECO, the
-whole sign-off, our own checks and the hand-off views on 14 threads. The sign-off's groups that had
-finished when this was written: lock, design, bench, placement, structure, antenna, coverage, mutants,
-equiv, crossings, grid, gatesim, macros, parasitics, electrical, corners and power pass; size passes
-its count; slack is open (setup). The run is recorded in *Sixth routed layout*, the synthesis recipe
-in *Synthesis recipe*, and the run table is `runs/index.rst`.
+RTL (commit 74a2fcb) from synthesis to a GDS on 11 threads, and `make signoff SIGNOFF_FLAGS="--record
+-j 14"` then ran the ECO, the whole sign-off, our own checks and the hand-off views on 14 threads. Its
+sign-off (`runs/signoff.csv`) read `SIGNOFF FAIL oviedo_tsb (not signed off): 26 passed; failed:
+size, clocks; open: slack`. The size and clocks checks passed every measured item and failed only
+because the open-item rows of run r7's size and slew misses no longer covered a miss; those rows are
+gone, so the slack row is the one open item. Our utilization, clock-tree and TopMetal2 checks pass.
+The run is recorded in *Sixth routed layout*, the synthesis recipe in *Synthesis recipe*, and the run
+table is `runs/index.rst`.
 
 What is open, with the figures above (sign-off's misses and our own stand in `signoff/pending`):
 
@@ -48,8 +50,11 @@ What is open, with the figures above (sign-off's misses and our own stand in `si
   path's logic ends at 7.02 ns; its last gate drives 213 fF of wire to a clock gate placed far from
   it, and the ECO's buffering gave up on that net.
 - Placed timing: -0.575 ns before repair (r9), against the aim of -0.36 ns.
-- The ECO now pads 33 early clock leaves on r9 (6 on r7), since the tree's skew grew on the larger
-  outline.
+- The ECO padded 33 early clock leaves on r9 (6 on r7); why the tree left more leaves early on r9 was
+  not studied.
+- Surviving mutants on commit 74a2fcb, the same three as on commit e6eeb9e, still without a better
+  test: the builder's group register without reset, the builder's store request with its end flag
+  stuck (a timing change only), and the bank's clear flag in the scrubber's issue condition.
 - A branch that shortens the scheduler's issue stage (its command path from 26 to 17 cells) makes
   the synthesis recipe map the rest of the block tighter and adds about 3,300 logic cells, so it was
   not taken.
