@@ -72,5 +72,5 @@ p21    detailed placement      -1.034       -147       -0.491       not run    n
 p22    detailed placement      -1.869       -63        -0.475       not run    not run    not read     Synthesis recipe
 r8     tree repair (stopped)   -1.908       -356       -0.493       not run    not run    not read     Synthesis recipe
 e8     ECO on r7, extracted    -0.209       -1.23      +0.034       not read   0 (router)  not read     Sixth routed layout
-r9     ECO, sign-off (partial) -0.546       -1.75      +0.030       0          0 (router)  not read     Sixth routed layout
+r9     ECO, sign-off           -0.546       -1.75      +0.030       0          0          3,362,292    Sixth routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

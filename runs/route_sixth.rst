@@ -115,12 +115,16 @@ The ECO's repair tried to buffer the net and gave up (RSZ-0075, ``makeBufferedNe
 gates of the stub FIFO have to stay beside their enable logic, or the ECO has to buffer such a net
 itself.
 
+Our own checks on the ECO variant read utilization 50.61% (limit 52%), and the clock tree clean at every
+corner with 2.636 ns of insertion and 0.585 ns of skew at the slow corner (1.772 and 0.396 ns typical,
+1.278 and 0.287 ns fast); no TopMetal2 shape in the GDS. The scan shift and four-state simulations
+were still running when this record was written.
+
 What was not run
 ----------------
 
-Our own checks on the ECO variant: utilization 50.61% (limit 52%), and the clock tree clean at every
-corner with 2.636 ns of insertion and 0.585 ns of skew at the slow corner (1.772 and 0.396 ns typical,
-1.278 and 0.287 ns fast); no TopMetal2 shape in the GDS. The scan shift and four-state simulations
-were still running when this record was written. The base variant had no sign-off run of its
-own. The ECO's new steps were routed once on r7 (run e8, before the clock-slew step took its present
-form) and once on r9.
+The base variant had no sign-off run of its own. The ECO's new steps were routed once on r7 (run e8,
+before the clock-slew step took its present form) and once on r9. No second ECO round was tried on
+bank 4's path. A branch that shortens the scheduler's issue stage was placed but not taken, because
+the synthesis recipe then maps the rest of the block tighter and the netlist grows by about 3,300
+logic cells, over the size check.
