@@ -117,8 +117,10 @@ itself.
 
 Our own checks on the ECO variant read utilization 50.61% (limit 52%), and the clock tree clean at every
 corner with 2.636 ns of insertion and 0.585 ns of skew at the slow corner (1.772 and 0.396 ns typical,
-1.278 and 0.287 ns fast); no TopMetal2 shape in the GDS. The scan shift and four-state simulations
-were still running when this record was written.
+1.278 and 0.287 ns fast); no TopMetal2 shape in the GDS. The scan shift simulation of the routed
+netlist pushed its pattern through all eight chains (``SCAN PASS``), and the four-state simulation
+found no unknown control output after reset (``FOURSTATE PASS``). The hand-off views were written.
+``make signoff`` then ended with an error, as it does whenever the sign-off does not pass.
 
 What was not run
 ----------------

@@ -40,7 +40,8 @@ RTL (commit 74a2fcb) from synthesis to a GDS on 11 threads, and `make signoff SI
 sign-off (`runs/signoff.csv`) read `SIGNOFF FAIL oviedo_tsb (not signed off): 26 passed; failed:
 size, clocks; open: slack`. The size and clocks checks passed every measured item and failed only
 because the open-item rows of run r7's size and slew misses no longer covered a miss; those rows are
-gone, so the slack row is the one open item. Our utilization, clock-tree and TopMetal2 checks pass.
+gone, so the slack row is the one open item. Our utilization, clock-tree, TopMetal2, scan shift
+and four-state checks pass.
 The run is recorded in *Sixth routed layout*, the synthesis recipe in *Synthesis recipe*, and the run
 table is `runs/index.rst`.
 
