@@ -91,8 +91,8 @@ Sign-off
 The size and clocks checks passed every measured item (95,545 logic cells against 96,000; clock-pin
 slew 112.89 ps at the typical corner against 150 ps, port skew within its limits) and failed only on
 the open items, because the rows of run r7's size and slew misses no longer covered a miss. Both rows
-are gone. The size check alone, run again on r9 with the open items of this landing
-(``--only size``), passes (2 of 2 items). Among the passes are
+are gone. The size and clocks checks, run again alone on r9 with the open items of this landing
+(``--only size`` and ``--only clocks``), pass (2 of 2 and 16 of 16 items). Among the passes are
 drc (590 rules, no marker), lvs, routing, antenna, rtl, equiv, gatesim, electrical, ir (0.16% on VSS,
 1.91 mV), power (224.2 mW on the workload), crossings, bench (vote rate 6.026, latency 22), coverage
 (99.84% of lines, 99.26% of branches) and mutants (29 of 30, and 18 of 20 in control logic).
