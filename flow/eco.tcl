@@ -1,4 +1,4 @@
-# ECO on the routed database: early clock leaves, SRAM output loads, setup, hold and antennas
+# ECO on the routed database: early clock leaves, SRAM output loads, weak drivers, setup, hold and antennas
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PROJECT_DIR)/flow/eco_timing.tcl
@@ -155,6 +155,48 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO SRAM output buffers: $buffered"
+
+# Weak drivers on long wires
+# The placement's repairs can leave a small gate or buffer driving a long wire on a critical path. On run r9 a
+# nor3_2 drove a stub FIFO clock gate of bank 4 through 213 fF (1.58 ns at the slow corner), and the resizer's
+# rebuffering gave up on the routed net (RSZ-0075). So on each path within the slack bound, a driver whose slew
+# and load pass the bounds is upsized when it is a buffer, and otherwise gets a strong buffer beside it that
+# takes over its loads.
+set weak {}
+foreach end [sta::find_timing_paths -path_delay max -slack_max [expr {$::env(ECO_WIRE_SLACK) * 1e-9}] \
+    -group_path_count $::env(ECO_WIRE_PATHS) -endpoint_path_count 1] {
+  foreach pin [[$end path] pins] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match sg13g2_* $ref] || [string match *lgcp* $ref]} continue
+    set slew [get_property $pin slew_max]
+    set load [eco_pin_load $pin]
+    if {$slew > $::env(ECO_WIRE_SLEW) && $load > $::env(ECO_WIRE_LOAD_FF)} {
+      dict set weak [get_full_name $pin] [list $ref $slew $load]
+    }
+  }
+}
+set wire_buffers 0
+set wire_sizes 0
+dict for {name state} $weak {
+  lassign $state ref slew load
+  set cell [expr {$load > $::env(ECO_WIRE_HEAVY_FF) ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set pin [get_pins $name]
+  set summary [format "%s (%s): %.1f fF, %.3f ns" $name $ref $load $slew]
+  if {[string match sg13g2_buf_* $ref] && $ref ne "sg13g2_buf_16"} {
+    puts "ECO wire driver $summary, now $cell"
+    replace_cell [get_cells -of_objects $pin] $cell
+    incr wire_sizes
+  } else {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    puts "ECO wire buffer $summary, $cell"
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
+    incr wire_buffers
+  }
+}
+puts "ECO wire drivers upsized: $wire_sizes, buffered: $wire_buffers"
 
 # No repair_design here. On run r7 it answered 29 nets over the fanout limit with 43 buf_1 cells that
 # each drove 0.2 to 0.35 pF of routed wire, and setup fell from -0.399 to -0.954 ns.

@@ -30,6 +30,13 @@ export ECO_USEFUL_SKEW_PATHS = 200
 export ECO_USEFUL_SKEW_LEAVES = 20
 export ECO_USEFUL_SKEW_EARLY = 0.15
 export ECO_USEFUL_SKEW_ROOM = 0.2
+# Weak drivers: on paths within this slack (ns), up to this many endpoints, a driver whose slow-corner slew
+# (ns) and load (fF) pass these bounds is upsized or buffered, with a buf_16 above the heavy load.
+export ECO_WIRE_SLACK = 0.1
+export ECO_WIRE_PATHS = 500
+export ECO_WIRE_SLEW = 0.5
+export ECO_WIRE_LOAD_FF = 20
+export ECO_WIRE_HEAVY_FF = 150
 export ECO_HOLD_MARGIN = 0.03
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ECO_HOLD_SETUP_ROOM = 1.0
