@@ -79,7 +79,11 @@ four planes at the first word of one and the same crossing. A receiver that resu
 stopped would pair crossings of different bunch crossings, and nothing in the stream can detect that.
 
 Each plane may run up to 32 crossings ahead of the slowest plane. Beyond that its ``hitN_ready`` stays low
-until the others catch up. No word is ever lost by back pressure.
+until the others catch up. No word is ever lost by back pressure. The 32 crossings are a bound, not
+buffering that a receiver can count on. While the pair scheduler is busy, a plane whose next cluster
+belongs to a crossing eight or more past the scheduler's oldest one holds that cluster until the
+scheduler idles or a staging slot frees, so its ``hitN_ready`` can drop with a lead of only eight to
+eleven crossings.
 
 Clusters
 --------
