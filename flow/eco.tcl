@@ -161,10 +161,11 @@ puts "ECO SRAM output buffers: $buffered"
 # nor3_2 drove a stub FIFO clock gate of bank 4 through 213 fF (1.58 ns at the slow corner), and the resizer's
 # rebuffering gave up on the routed net (RSZ-0075). So on each path within the slack bound, a driver whose slew
 # and load pass the bounds is upsized when it is a buffer, and otherwise gets a strong buffer beside it that
-# takes over its loads.
+# takes over its loads. Several paths to each endpoint are read, since on run e9 the worst path's buffer left
+# a scheduler endpoint at -0.070 ns through a second one (an xor2_1 driving 67 fF).
 set weak {}
 foreach end [sta::find_timing_paths -path_delay max -slack_max [expr {$::env(ECO_WIRE_SLACK) * 1e-9}] \
-    -group_path_count $::env(ECO_WIRE_PATHS) -endpoint_path_count 1] {
+    -group_path_count $::env(ECO_WIRE_PATHS) -endpoint_path_count $::env(ECO_WIRE_ENDPOINT_PATHS)] {
   foreach pin [[$end path] pins] {
     if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
     set ref [get_property [get_cells -of_objects $pin] ref_name]
