@@ -159,22 +159,22 @@ puts "ECO SRAM output buffers: $buffered"
 # Weak drivers on long wires
 # The placement's repairs can leave a small gate or buffer driving a long wire on a critical path. On run r9 a
 # nor3_2 drove a stub FIFO clock gate of bank 4 through 213 fF (1.58 ns at the slow corner), and the resizer's
-# rebuffering gave up on the routed net (RSZ-0075). So on each path within the slack bound, a driver whose slew
-# and load pass the bounds is upsized when it is a buffer, and otherwise gets a strong buffer beside it that
-# takes over its loads. Several paths to each endpoint are read, since on run e9 the worst path's buffer left
-# a scheduler endpoint at -0.070 ns through a second one (an xor2_1 driving 67 fF).
+# rebuffering gave up on the routed net (RSZ-0075). So every driver whose slew and load pass the bounds, and
+# whose worst path is within the slack bound, is upsized when it is a buffer, and otherwise gets a strong
+# buffer beside it that takes over its loads. Every output pin is read, since on run e9 a search of the worst
+# path to each failing endpoint left a scheduler endpoint at -0.070 ns through a second path (an xor2_1
+# driving 67 fF).
 set weak {}
-foreach end [sta::find_timing_paths -path_delay max -slack_max [expr {$::env(ECO_WIRE_SLACK) * 1e-9}] \
-    -group_path_count $::env(ECO_WIRE_PATHS) -endpoint_path_count $::env(ECO_WIRE_ENDPOINT_PATHS)] {
-  foreach pin [[$end path] pins] {
-    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match sg13g2_* $ref] || [string match *lgcp* $ref]} continue
-    set slew [get_property $pin slew_max]
-    set load [eco_pin_load $pin]
-    if {$slew > $::env(ECO_WIRE_SLEW) && $load > $::env(ECO_WIRE_LOAD_FF)} {
-      dict set weak [get_full_name $pin] [list $ref $slew $load]
-    }
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match sg13g2_* $ref] || [string match *lgcp* $ref]} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $::env(ECO_WIRE_SLEW)} continue
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= $::env(ECO_WIRE_SLACK)} continue
+  set load [eco_pin_load $pin]
+  if {$load > $::env(ECO_WIRE_LOAD_FF)} {
+    dict set weak [get_full_name $pin] [list $ref $slew $load]
   }
 }
 set wire_buffers 0
@@ -290,7 +290,7 @@ log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap 
 # where its setup slack allows one.
 set mended 0
 set short_ends {}
-foreach end [sta::find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-9}] \
+foreach end [sta::find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
     -group_path_count 1000 -endpoint_path_count 1] {
   set pin [$end pin]
   if {[$pin is_top_level_port]} continue

@@ -30,12 +30,9 @@ export ECO_USEFUL_SKEW_PATHS = 200
 export ECO_USEFUL_SKEW_LEAVES = 40
 export ECO_USEFUL_SKEW_EARLY = 0.15
 export ECO_USEFUL_SKEW_ROOM = 0.2
-# Weak drivers: on paths within this slack (ns), up to this many paths in all and to each endpoint, a driver
-# whose slow-corner slew (ns) and load (fF) pass these bounds is upsized or buffered, with a buf_16 above the
-# heavy load. Run e9, with 0.1 ns and one path an endpoint, left three such drivers on paths that then failed.
+# Weak drivers: a driver whose worst path is within this slack (ns), and whose slow-corner slew (ns) and load
+# (fF) pass these bounds, is upsized or buffered, with a buf_16 above the heavy load.
 export ECO_WIRE_SLACK = 0.25
-export ECO_WIRE_PATHS = 2000
-export ECO_WIRE_ENDPOINT_PATHS = 10
 export ECO_WIRE_SLEW = 0.5
 export ECO_WIRE_LOAD_FF = 20
 export ECO_WIRE_HEAVY_FF = 150
