@@ -26,7 +26,8 @@ Runs p21 and p22 are the merged RTL of commit 649a289 placed with two synthesis 
 larger outline, on four threads. Run r8 is the next recipe from a clean checkout, stopped in its tree
 stage. Run e8 is the ECO stage with clock buffers for slew and useful skew on r7's routed database,
 with figures from the extraction after it. Run r9 is main's RTL of commit 74a2fcb from a clean checkout
-through its ECO, with sign-off's figures on the ECO variant.
+through its ECO, with sign-off's figures on the ECO variant. Run p23 is r9's netlist placed again with a
+setup repair after detailed placement, on three threads.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -73,4 +74,5 @@ p22    detailed placement      -1.869       -63        -0.475       not run    n
 r8     tree repair (stopped)   -1.908       -356       -0.493       not run    not run    not read     Synthesis recipe
 e8     ECO on r7, extracted    -0.209       -1.23      +0.034       not read   0 (router)  not read     Sixth routed layout
 r9     ECO, sign-off           -0.546       -1.75      +0.030       0          0          3,362,292    Sixth routed layout
+p23    detailed placement      -0.026       -0.04      -0.470       not run    not run    not read     Placement repair
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
