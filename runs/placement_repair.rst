@@ -36,5 +36,5 @@ The early sign-off run on p23's placed database passed its lock, exceptions, con
 checks, and our floorplan and scan check found it clean.
 
 The repair is not in main's flow. It changes every later stage, and the routed layout of this landing
-(run e10) was made without it, so it goes in with the next full run. Whether it helps the routed
+(run e11) was made without it, so it goes in with the next full run. Whether it helps the routed
 slack as well was not tried.
