@@ -53,15 +53,18 @@ What is open, with the figures above (sign-off's misses and our own stand in `si
 - Placed timing: -0.575 ns before repair (r9), against the aim of -0.36 ns.
 - The ECO padded 33 early clock leaves on r9 (6 on r7); why the tree left more leaves early on r9 was
   not studied.
-- Surviving mutants on commit 74a2fcb, the same three as on commit e6eeb9e, still without a better
-  test: the builder's group register without reset, the builder's store request with its end flag
-  stuck (a timing change only), and the bank's clear flag in the scrubber's issue condition.
+- Three mutants survive on commit 74a2fcb, the same three as on commit e6eeb9e. Two of them cannot
+  change the ports, by the argument in *Surviving mutants*: the builder's `group_current` is read
+  only for open groups, and a bank's scrub reads during its clear never write. The third, the
+  builder's store request with its end flag stuck at 1, only makes dropped clusters wait for the list
+  port, which shortens a plane's lead under back pressure by about one crossing. No rule of the
+  specification bounds that lead, so it still has no better test.
 - A branch that shortens the scheduler's issue stage (its command path from 26 to 17 cells) makes
   the synthesis recipe map the rest of the block tighter and adds about 3,300 logic cells, so it was
   not taken.
 - The block has one level, so flat timing across a hierarchy does not apply.
 
-CI runs `bash .ci/run`, against an aim of 20 minutes; the last landing's CI took 1,977 s (*CI time*).
+CI runs `bash .ci/run`, against an aim of 20 minutes; the last landing's CI took 1,794 s (*CI time*).
 
 ## Layout of the repository
 
