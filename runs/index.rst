@@ -27,7 +27,9 @@ larger outline, on four threads. Run r8 is the next recipe from a clean checkout
 stage. Run e8 is the ECO stage with clock buffers for slew and useful skew on r7's routed database,
 with figures from the extraction after it. Run r9 is main's RTL of commit 74a2fcb from a clean checkout
 through its ECO, with sign-off's figures on the ECO variant. Run p23 is r9's netlist placed again with a
-setup repair after detailed placement, on three threads.
+setup repair after detailed placement, on three threads. Runs e9 to e11 are the ECO stage with its
+weak-driver step on r9's routed base variant: e9 with figures from the extraction after it, e10
+stopped in its routing, and e11 with sign-off's figures.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -75,4 +77,7 @@ r8     tree repair (stopped)   -1.908       -356       -0.493       not run    n
 e8     ECO on r7, extracted    -0.209       -1.23      +0.034       not read   0 (router)  not read     Sixth routed layout
 r9     ECO, sign-off           -0.546       -1.75      +0.030       0          0          3,362,292    Sixth routed layout
 p23    detailed placement      -0.026       -0.04      -0.470       not run    not run    not read     Placement repair
+e9     ECO on r9, extracted    -0.070       -0.355     +0.030       not read   0 (router)  not read     Weak drivers in the ECO
+e10    ECO on r9, stopped      not read     not read   not read     not read   not run    not read     Weak drivers in the ECO
+e11    ECO on r9, sign-off     -0.005       -0.005     +0.029       0          0          3,368,227    Weak drivers in the ECO
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

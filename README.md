@@ -6,51 +6,53 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run r9 after its ECO: lists at the west edge, banks in two columns in the east](runs/route_sixth.png)
+![Routed layout of run e11 (run r9's routed design after its ECO): lists at the west edge, banks in two columns in the east](runs/route_seventh.png)
 
 ## Targets and results
 
 Figures come from the run records in `runs/` (named in the last column). Nothing here is signed off.
-Run r9 is main's RTL of commit 74a2fcb from a clean checkout to a GDS, and its sign-off and our own
-checks read the ECO variant, with `make signoff`.
+Run r9 is main's RTL of commit 74a2fcb from a clean checkout to a GDS. Run e11 is r9's routed design
+with the ECO stage of commit 0fee0e9, and its sign-off and our own checks read that ECO variant, with
+`make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.546 ns after the ECO (sign-off's slack check, 22 endpoints, -1.75 ns in all), bank 4's update address into its stub FIFO's clock gates, 1.58 ns of it on one wire; -0.598 ns before the ECO; shift mode passes (+0.890 ns) | r9 |
-| core clock, placed | -0.36 ns or better before repair | -0.575 ns (ideal clocks, TNS -61.2 ns, 277 endpoints), bank 6's update address into its stub FIFO | r9 |
-| hold at every corner | slack at least 0 | +0.030 ns after the ECO (sign-off's slack check, every corner and both modes) | r9 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.005 ns after the ECO (sign-off's slack check, one endpoint of 50,627), the scheduler's pair into lane command 3's lower y; -0.598 ns before the ECO; r9's ECO left -0.546 ns | e11 |
+| core clock, placed | -0.36 ns or better before repair | -0.575 ns (ideal clocks, TNS -61.2 ns, 277 endpoints), bank 6's update address into its stub FIFO; -0.026 ns with a setup repair after placement, which is not yet in the flow | r9, p23 |
+| hold at every corner | slack at least 0 | +0.029 ns after the ECO (sign-off's slack check, every corner and both modes) | e11 |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle | bench `workload`, seed 1, commit 74a2fcb |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit 74a2fcb |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) | r9 |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.636 ns insertion and 0.585 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 112.89 ps at the typical corner (run r7: 168.93 ps) | r9 |
-| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 50.61% routed by our check (3,362,292 um2 of standard cells and 888,201 um2 of SRAM) | r9 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r9 |
-| static IR drop | at most 2% per rail | 0.16% on VSS (1.91 mV) and 0.14% on VDD (1.62 mV), static, 224.2 mW on the workload, sign-off | r9 |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r9 |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | r9 |
-| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 95,545 logic cells by the size check (buffers and ties left out), under its 96,000; run r7's RTL and recipe gave 96,811 | r9 |
-| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, commit 74a2fcb) | r9 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, commit 74a2fcb) | r9 |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.629 ns insertion and 0.573 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 112.87 ps at the typical corner (run r7: 168.93 ps) | e11 |
+| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 50.68% routed by our check (3,368,227 um2 of standard cells and 888,201 um2 of SRAM) | e11 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | e11 |
+| static IR drop | at most 2% per rail | 0.16% on VSS (1.91 mV) and 0.14% on VDD (1.63 mV), static, 224.3 mW on the workload, sign-off | e11 |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | e11 |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | e11 |
+| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 95,545 logic cells by the size check (buffers and ties left out), under its 96,000; run r7's RTL and recipe gave 96,811 | e11 |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, commit 74a2fcb) | e11 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, commit 74a2fcb); the three survivors are read in *Surviving mutants* | e11 |
 
 ## Status
 
 The block is not signed off, and RTL freeze has not been declared. Run r9 took a fresh clone of main's
-RTL (commit 74a2fcb) from synthesis to a GDS on 11 threads, and `make signoff SIGNOFF_FLAGS="--record
--j 14"` then ran the ECO, the whole sign-off, our own checks and the hand-off views on 14 threads. Its
-sign-off (`runs/signoff.csv`) read `SIGNOFF FAIL oviedo_tsb (not signed off): 26 passed; failed:
-size, clocks; open: slack`. The size and clocks checks passed every measured item and failed only
-because the open-item rows of run r7's size and slew misses no longer covered a miss; those rows are
-gone, so the slack row is the one open item. Our utilization, clock-tree, TopMetal2, scan shift
-and four-state checks pass.
-The run is recorded in *Sixth routed layout*, the synthesis recipe in *Synthesis recipe*, and the run
-table is `runs/index.rst`.
+RTL (commit 74a2fcb) from synthesis to a GDS on 11 threads. Run e11 then ran the ECO stage of commit
+0fee0e9 on r9's routed design, and `make signoff SIGNOFF_FLAGS="--record -j 10"` ran the whole
+sign-off, our own checks and the hand-off views on 10 threads. Its sign-off (`runs/signoff.csv`) read
+`SIGNOFF OPEN oviedo_tsb (not signed off): 28 passed; open: slack`. The ECO's new step, which gives
+weak drivers on long wires a strong buffer, took setup from -0.546 ns (r9's ECO) to -0.005 ns, at one
+endpoint. Our utilization, clock-tree, TopMetal2, scan shift and four-state checks pass on e11. The
+runs are recorded in *Sixth routed layout* and *Weak drivers in the ECO*, the synthesis
+recipe in *Synthesis recipe*, and the run table is `runs/index.rst`.
 
 What is open, with the figures above (sign-off's misses and our own stand in `signoff/pending`):
 
-- Setup: -0.546 ns at 22 endpoints after the ECO, in bank 4's stub FIFO clock-gate enables. The
-  path's logic ends at 7.02 ns; its last gate drives 213 fF of wire to a clock gate placed far from
-  it, and the ECO's buffering gave up on that net.
-- Placed timing: -0.575 ns before repair (r9), against the aim of -0.36 ns.
+- Setup: -0.005 ns at one endpoint after the ECO (e11), the scheduler's `pair_near` into lane command
+  3's `lower_y`. The path's last buffer, a `buf_2`, drives 113 fF at 0.30 ns of slew, under the
+  ECO's weak-driver bound of 0.5 ns, so the ECO passed it over.
+- Placed timing: -0.575 ns before repair (r9), against the aim of -0.36 ns. A setup repair at the
+  end of placement reaches -0.026 ns on the same netlist (p23, *Placement repair*). It is not in the
+  flow yet, because it changes every later stage of the layout above.
 - The ECO padded 33 early clock leaves on r9 (6 on r7); why the tree left more leaves early on r9 was
   not studied.
 - Three mutants survive on commit 74a2fcb, the same three as on commit e6eeb9e. Two of them cannot
@@ -96,7 +98,7 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make sim` | every testbench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
-| `make eco` | the ECO on the routed database, in flow variant `eco`: early clock leaves, clock-pin slew, useful skew, SRAM output loads, setup and hold, antennas; sign-off reads its result |
+| `make eco` | the ECO on the routed database, in flow variant `eco`: early clock leaves, clock-pin slew, SRAM output loads, weak drivers on long wires, useful skew, setup and hold, antennas; sign-off reads its result |
 | `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make handoff` | the views for chip assembly from the routed database: GDS, LEF abstract, pin order, Liberty at each corner, netlist, SPEF and each mode's SDC, in `build/handoff` |
 | `make own-checks-test` | each of our own checks on its bad input, where it must fail |
