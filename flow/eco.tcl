@@ -163,17 +163,20 @@ puts "ECO SRAM output buffers: $buffered"
 # whose worst path is within the slack bound, is upsized when it is a buffer, and otherwise gets a strong
 # buffer beside it that takes over its loads. Every output pin is read, since on run e9 a search of the worst
 # path to each failing endpoint left a scheduler endpoint at -0.070 ns through a second path (an xor2_1
-# driving 67 fF).
+# driving 67 fF). A cell of drive 1 or 2 on a heavy load is taken at a lower slew, since on run e11 a buf_2
+# on 113 fF at 0.30 ns left a scheduler endpoint at -0.005 ns.
 set weak {}
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   set ref [get_property [get_cells -of_objects $pin] ref_name]
   if {![string match sg13g2_* $ref] || [string match *lgcp* $ref]} continue
   set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= $::env(ECO_WIRE_SLEW)} continue
+  if {![string is double -strict $slew]} continue
+  set small [regexp {_[12]$} $ref]
+  if {$slew <= $::env(ECO_WIRE_SLEW) && !($small && $slew > $::env(ECO_WIRE_SMALL_SLEW))} continue
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack] || $slack >= $::env(ECO_WIRE_SLACK)} continue
   set load [eco_pin_load $pin]
-  if {$load > $::env(ECO_WIRE_LOAD_FF)} {
+  if {$slew > $::env(ECO_WIRE_SLEW) && $load > $::env(ECO_WIRE_LOAD_FF) || $small && $load > $::env(ECO_WIRE_SMALL_LOAD_FF)} {
     dict set weak [get_full_name $pin] [list $ref $slew $load]
   }
 }
