@@ -29,7 +29,8 @@ with figures from the extraction after it. Run r9 is main's RTL of commit 74a2fc
 through its ECO, with sign-off's figures on the ECO variant. Run p23 is r9's netlist placed again with a
 setup repair after detailed placement, on three threads. Runs e9 to e11 are the ECO stage with its
 weak-driver step on r9's routed base variant: e9 with figures from the extraction after it, e10
-stopped in its routing, and e11 with sign-off's figures.
+stopped in its routing, and e11 with sign-off's figures. Run e12 is the same stage with the
+small-driver bound of commit a7f6a2b, with sign-off's figures (SIGNOFF PASS).
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -80,4 +81,5 @@ p23    detailed placement      -0.026       -0.04      -0.470       not run    n
 e9     ECO on r9, extracted    -0.070       -0.355     +0.030       not read   0 (router)  not read     Weak drivers in the ECO
 e10    ECO on r9, stopped      not read     not read   not read     not read   not run    not read     Weak drivers in the ECO
 e11    ECO on r9, sign-off     -0.005       -0.005     +0.029       0          0          3,368,227    Weak drivers in the ECO
+e12    ECO on r9, sign-off     +0.011       0          +0.029       0          0          3,368,631    Weak drivers in the ECO
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -1,10 +1,11 @@
 Weak drivers in the ECO
 =======================
 
-.. image:: route_seventh.png
+.. image:: route_eighth.png
 
-The routed layout of run e11, from the flow's final report of the ECO variant (``final_all.webp.png``,
-made smaller by ``scripts/scale_image.py``).
+The routed layout of run e12, the signed-off design, from the flow's final report of the ECO variant
+(``final_all.webp.png``, made smaller by ``scripts/scale_image.py``). The picture of run e11 is
+``route_seventh.png``.
 
 Run r9 missed setup by 0.546 ns after its ECO (*Sixth routed layout*). The logic of its worst path
 ends at 7.02 ns, and the last gate, a ``nor3_2``, drove 213 fF of routed wire to a clock gate of bank
@@ -69,8 +70,8 @@ The last buffer on that path carries 113 fF, but its slew (0.30 ns) is under the
 the step passed it over. A ``buf_8`` there would gain about 0.15 ns. A bound on load for each drive
 strength, rather than on slew, would have taken it.
 
-Sign-off
---------
+Sign-off of e11
+---------------
 
 ``make signoff FLOW_THREADS=10 SIGNOFF_FLAGS="--record -j 10"`` in the clone of run r9, pulled to
 commit 0fee0e9, ran e11's ECO stage (1 h 33 min with its final report and GDS), then the whole
@@ -97,9 +98,81 @@ corner with 2.629 ns of insertion and 0.573 ns of skew at the slow corner (1.766
 netlist pushed its pattern through all eight chains (``SCAN PASS``), and the four-state simulation found
 no unknown control output after reset (``FOURSTATE PASS``).
 
+Run e12: small drivers
+----------------------
+
+Commit a7f6a2b adds a second bound to the step: a cell of drive 1 or 2 (its name ends in ``_1`` or
+``_2``) is also a weak driver when its load is over 80 fF and its slew over 0.25 ns at the slow corner,
+within the same 0.25 ns of slack. Run e12 ran the ECO stage of that commit on r9's routed base
+variant again, on 14 threads (1 h 31 min with its final report and GDS), in a copy of r9's build
+folder:
+
+============================== ============ ============
+item                           e11          e12
+============================== ============ ============
+drivers upsized / buffered     29 / 203     51 / 207
+useful-skew leaves (limit)     28 (40)      28 (40)
+hold buffers                   31           31
+cells changed / nets rerouted  439 / 758    462 / 786
+router passes to no violation  2            2
+worst setup, slow (ns)         -0.005       +0.015
+total negative slack (ns)      -0.005       0
+worst hold, fast (ns)          +0.029       +0.029
+worst clock-pin slew, slow     0.144 ns     0.144 ns
+============================== ============ ============
+
+Slack is again the ECO's own extraction after it. The new bound took e11's last buffer,
+``place63748`` (``buf_2``, 113 fF, 0.367 ns of slew in the ECO's own reading), to a ``buf_8``,
+with 25 other drivers under 0.5 ns of slew that only the new bound takes: 26 in all, 22 ``buf_2``
+cells upsized to ``buf_8`` and four gates of drive 2 (an ``and3_2`` and three ``mux2_2``) given a
+``buf_8`` beside them, on 80 to 143 fF. The second router pass followed an antenna repair of 7
+diodes on 6 nets.
+
+Sign-off of e12
+---------------
+
+``make signoff FLOW_THREADS=14 SIGNOFF_FLAGS="--record -j 10"`` in the clone of run e12 at commit
+ba92cb6, whose pending list is empty, found the ECO stage current and ran the whole sign-off on the
+ECO variant (61 minutes; ``runs/signoff.csv`` holds its figures), then our own checks and the
+hand-off views::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    setup/func/slow_1p08V_125C   0.011143 ns, hit0_data[8] to
+                                 u_front.g_plane[0].u_builder.touch_last[2]$_DFFE_PP_/D
+    hold/func/fast_1p32V_m40C    0.029375 ns, u_front.g_lane[7].u_lane.item_address[1]$_DFF_P_/Q to
+                                 u_voter.u_crossbar.g_lane[7].u_lane_fifo.g_entry[0].entry_item[7]$_DFF_P_/D
+
+Every check passed: lock, design, size (95,545 logic cells, at most 96,000), structure, bench (vote
+rate 6.026, latency 22), placement, antenna, coverage (99.837% of lines, 99.261% of branches),
+crossings, equiv, gatesim, parasitics, electrical, slack, corners, mutants (29 of 30, and 18 of 20 in
+control logic), grid, power (224.3 mW on the workload), macros, exceptions, constrained, clocks
+(clock-pin slew 112.86 ps at the typical corner), sdc, ir (0.159% on VSS, 1.91 mV; 0.136% on VDD),
+rtl, routing, lvs, drc and goals. The notes that the run printed stand as they were for e11: DRC ran
+the kit's main decks and not its extra rules, nor density; equivalence compares with ``scan_en``,
+``test_mode`` and the clock gates' scan enable at 0, leaves ``scan_out`` out, and rests 165 of 76,602
+compare points on 20,000 random cycles; the SRAMs are black boxes in LVS; IR drop is static.
+
+Our own checks on the ECO variant, from the same command:
+
+.. code-block:: text
+
+   utilization 50.68%, limit 52%   (3,368,631 um2 of 154,395 cells, 888,201 um2 of 16 macros,
+                                    core 8,399,347 um2)
+   slow clk_core: 24553 clock pins, insertion 2.628 ns, skew 0.575 ns; hclk 0.639 / 0.044 ns
+   typ  clk_core: insertion 1.765 ns, skew 0.389 ns; hclk 0.419 / 0.031 ns
+   fast clk_core: insertion 1.272 ns, skew 0.282 ns; hclk 0.287 / 0.022 ns
+   worst tree fanout 8, limit 8; check_clock_tree: clean at slow, typ and fast in func
+   oviedo_tsb: 0 TopMetal2 shapes (layer 134)
+   chains 0 to 7: 3504 x 6, 3501 and 82 registers, each shifted through; SCAN PASS
+   4 stub cycles; 0 unknown samples of the control outputs; FOURSTATE PASS
+
+The clock-tree check ran in ``func`` only, since no SDC limits the slew of clock paths.
+
 What was not run
 ----------------
 
-The base variant was not routed again. No ECO round was run on e11's own routed result, and the
-weak-driver step was not tried with a bound on load for each drive strength. The placement repair
-of *Placement repair* was not combined with this ECO.
+The base variant was not routed again. No ECO round was run on e12's own routed result. The
+placement repair of *Placement repair* was not combined with this ECO.

@@ -6,53 +6,62 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run e11 (run r9's routed design after its ECO): lists at the west edge, banks in two columns in the east](runs/route_seventh.png)
+![Routed layout of run e12, the signed-off design (run r9's routed design after its ECO): lists at the west edge, banks in two columns in the east](runs/route_eighth.png)
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (named in the last column). Nothing here is signed off.
-Run r9 is main's RTL of commit 74a2fcb from a clean checkout to a GDS. Run e11 is r9's routed design
-with the ECO stage of commit 0fee0e9, and its sign-off and our own checks read that ECO variant, with
+Figures come from the run records in `runs/` (named in the last column). Run e12 is signed off:
+`signoff run` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r9 is main's RTL of commit 74a2fcb
+from a clean checkout to a GDS, on 11 threads. Run e12 is r9's routed design with the ECO stage of
+commit a7f6a2b, on 14 threads, and its sign-off and our own checks read that ECO variant, with
 `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | -0.005 ns after the ECO (sign-off's slack check, one endpoint of 50,627), the scheduler's pair into lane command 3's lower y; -0.598 ns before the ECO; r9's ECO left -0.546 ns | e11 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.011 ns after the ECO (sign-off's slack check), hit port 0's data into plane 0's builder; -0.598 ns before the ECO; run e11's ECO left -0.005 ns | e12 |
 | core clock, placed | -0.36 ns or better before repair | -0.575 ns (ideal clocks, TNS -61.2 ns, 277 endpoints), bank 6's update address into its stub FIFO; -0.026 ns with a setup repair after placement, which is not yet in the flow | r9, p23 |
-| hold at every corner | slack at least 0 | +0.029 ns after the ECO (sign-off's slack check, every corner and both modes) | e11 |
+| hold at every corner | slack at least 0 | +0.029 ns after the ECO (sign-off's slack check, every corner and both modes) | e12 |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle | bench `workload`, seed 1, commit 74a2fcb |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit 74a2fcb |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) | r9 |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.629 ns insertion and 0.573 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 112.87 ps at the typical corner (run r7: 168.93 ps) | e11 |
-| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 50.68% routed by our check (3,368,227 um2 of standard cells and 888,201 um2 of SRAM) | e11 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | e11 |
-| static IR drop | at most 2% per rail | 0.16% on VSS (1.91 mV) and 0.14% on VDD (1.63 mV), static, 224.3 mW on the workload, sign-off | e11 |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | e11 |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | e11 |
-| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 95,545 logic cells by the size check (buffers and ties left out), under its 96,000; run r7's RTL and recipe gave 96,811 | e11 |
-| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, commit 74a2fcb) | e11 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, commit 74a2fcb); the three survivors are read in *Surviving mutants* | e11 |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.628 ns insertion and 0.575 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 112.86 ps at the typical corner (run r7: 168.93 ps) | e12 |
+| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 50.68% routed by our check (3,368,631 um2 of standard cells and 888,201 um2 of SRAM) | e12 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | e12 |
+| static IR drop | at most 2% per rail | 0.16% on VSS (1.91 mV) and 0.14% on VDD (1.63 mV), static, 224.3 mW on the workload, sign-off | e12 |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | e12 |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | e12 |
+| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 95,545 logic cells by the size check (buffers and ties left out), under its 96,000; run r7's RTL and recipe gave 96,811 | e12 |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, commit 74a2fcb) | e12 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, commit 74a2fcb); the three survivors are read in *Surviving mutants* | e12 |
 
 ## Status
 
-The block is not signed off, and RTL freeze has not been declared. Run r9 took a fresh clone of main's
-RTL (commit 74a2fcb) from synthesis to a GDS on 11 threads. Run e11 then ran the ECO stage of commit
-0fee0e9 on r9's routed design, and `make signoff SIGNOFF_FLAGS="--record -j 10"` ran the whole
-sign-off, our own checks and the hand-off views on 10 threads. Its sign-off (`runs/signoff.csv`) read
-`SIGNOFF OPEN oviedo_tsb (not signed off): 28 passed; open: slack`. The ECO's new step, which gives
-weak drivers on long wires a strong buffer, took setup from -0.546 ns (r9's ECO) to -0.005 ns, at one
-endpoint. Our utilization, clock-tree, TopMetal2, scan shift and four-state checks pass on e11. The
-runs are recorded in *Sixth routed layout* and *Weak drivers in the ECO*, the synthesis
-recipe in *Synthesis recipe*, and the run table is `runs/index.rst`.
+The block is signed off: `SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record` (run e12, `runs/signoff.csv`). Run r9 took a fresh clone of main's RTL
+(commit 74a2fcb) from synthesis to a GDS on 11 threads. Run e12 ran the ECO stage of commit a7f6a2b on
+r9's routed design on 14 threads, and `make signoff FLOW_THREADS=14 SIGNOFF_FLAGS="--record -j 10"`
+at commit ba92cb6 ran the whole sign-off on the ECO variant, our own checks and the hand-off views.
+The ECO's weak-driver step, which gives small drivers on long wires a strong buffer, took setup from
+-0.546 ns (r9's ECO) to +0.011 ns. Our utilization, clock-tree, TopMetal2, scan shift and four-state
+checks pass on e12. The runs are recorded in *Sixth routed layout* and *Weak drivers in the ECO*, the
+synthesis recipe in *Synthesis recipe*, and the run table is `runs/index.rst`. The pending list
+(`signoff/pending`) is empty.
 
-What is open, with the figures above (sign-off's misses and our own stand in `signoff/pending`):
+RTL freeze: the RTL is frozen at commit 74a2fcb, the RTL of the signed-off run. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, written in its commit.
 
-- Setup: -0.005 ns at one endpoint after the ECO (e11), the scheduler's `pair_near` into lane command
-  3's `lower_y`. The path's last buffer, a `buf_2`, drives 113 fF at 0.30 ns of slew, under the
-  ECO's weak-driver bound of 0.5 ns, so the ECO passed it over.
+The outline is fixed: a 3:2 core of 3,549.60 x 2,366.28 um, die 8,528,014 um2, at 50.68% utilization
+by our own measure on e12 (the floorplan's limit is 52%).
+
+What is open, or was left out, with the figures above:
+
 - Placed timing: -0.575 ns before repair (r9), against the aim of -0.36 ns. A setup repair at the
   end of placement reaches -0.026 ns on the same netlist (p23, *Placement repair*). It is not in the
-  flow yet, because it changes every later stage of the layout above.
+  flow of the signed-off run, because it changes every later stage of the layout above.
+- The signed-off layout was made on 11 threads up to the base variant's GDS and on 14 threads for
+  the ECO. `make signoff` takes one count (`FLOW_THREADS`, 8 by default) for both, so a run from a
+  clean checkout is not the same run; whether it gives the same layout was not tried, and its layout
+  would need a sign-off run of its own.
 - The ECO padded 33 early clock leaves on r9 (6 on r7); why the tree left more leaves early on r9 was
   not studied.
 - Three mutants survive on commit 74a2fcb, the same three as on commit e6eeb9e. Two of them cannot
