@@ -145,6 +145,25 @@ hand-off views::
     hold/func/fast_1p32V_m40C    0.029375 ns, u_front.g_lane[7].u_lane.item_address[1]$_DFF_P_/Q to
                                  u_voter.u_crossbar.g_lane[7].u_lane_fifo.g_entry[0].entry_item[7]$_DFF_P_/D
 
+The worst path of each kind at the slow and fast corners in ``func``, from the slack check's items
+(``shift`` gives the same hold paths, and setup paths of the AHB read register with 0.890 ns and
+more):
+
+============ ========== ============================================================================
+check        slack (ns) path
+============ ========== ============================================================================
+setup, slow  +0.011     ``hit0_data[8]`` to ``u_front.g_plane[0].u_builder.touch_last[2]``
+setup, fast  +2.204     ``stub_ready`` to ``u_register_file.stub_counted``
+hold, slow   +0.100     ``u_voter.g_bank[2].u_vote_bank.crossing[0]`` to the scan input of its queue 0
+                        entry 0 ``entry_group[17]``
+hold, fast   +0.029     ``u_front.g_lane[7].u_lane.item_address[1]`` to
+                        ``u_voter.u_crossbar.g_lane[7].u_lane_fifo.g_entry[0].entry_item[7]``
+============ ========== ============================================================================
+
+The congestion picture of the flow's final report on the ECO variant:
+
+.. image:: route_eighth_congestion.png
+
 Every check passed: lock, design, size (95,545 logic cells, at most 96,000), structure, bench (vote
 rate 6.026, latency 22), placement, antenna, coverage (99.837% of lines, 99.261% of branches),
 crossings, equiv, gatesim, parasitics, electrical, slack, corners, mutants (29 of 30, and 18 of 20 in
