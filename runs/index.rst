@@ -30,7 +30,9 @@ through its ECO, with sign-off's figures on the ECO variant. Run p23 is r9's net
 setup repair after detailed placement, on three threads. Runs e9 to e11 are the ECO stage with its
 weak-driver step on r9's routed base variant: e9 with figures from the extraction after it, e10
 stopped in its routing, and e11 with sign-off's figures. Run e12 is the same stage with the
-small-driver bound of commit a7f6a2b, with sign-off's figures (SIGNOFF PASS).
+small-driver bound of commit a7f6a2b, with sign-off's figures (SIGNOFF PASS). Run r10 is p23's placed
+database taken through the clock tree, routing and the ECO of commit ba92cb6 on 14 threads, with
+figures from the ECO's extraction after it; it was stopped before sign-off.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -82,4 +84,5 @@ e9     ECO on r9, extracted    -0.070       -0.355     +0.030       not read   0
 e10    ECO on r9, stopped      not read     not read   not read     not read   not run    not read     Weak drivers in the ECO
 e11    ECO on r9, sign-off     -0.005       -0.005     +0.029       0          0          3,368,227    Weak drivers in the ECO
 e12    ECO on r9, sign-off     +0.011       0          +0.029       0          0          3,368,631    Weak drivers in the ECO
+r10    ECO, stopped            -0.057       -0.117     +0.007       0          0 (router)  not read     Placement repair
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -56,8 +56,10 @@ by our own measure on e12 (the floorplan's limit is 52%).
 What is open, or was left out, with the figures above:
 
 - Placed timing: -0.575 ns before repair (r9), against the aim of -0.36 ns. A setup repair at the
-  end of placement reaches -0.026 ns on the same netlist (p23, *Placement repair*). It is not in the
-  flow of the signed-off run, because it changes every later stage of the layout above.
+  end of placement reaches -0.026 ns on the same netlist (p23, *Placement repair*), but taken on
+  through the clock tree, routing and the ECO (run r10) it read -1.052 ns on the routed base and
+  -0.057 ns after the ECO, against r9's -0.598 and e12's +0.015 ns. It is not in main's flow, which
+  stays the flow of the signed-off run, so the placed aim is not met.
 - The signed-off layout was made on 11 threads up to the base variant's GDS and on 14 threads for
   the ECO. `make signoff` takes one count (`FLOW_THREADS`, 8 by default) for both, so a run from a
   clean checkout is not the same run; whether it gives the same layout was not tried, and its layout
