@@ -140,3 +140,31 @@ routing, and sign-off's equivalence, gate-level and structure checks have not re
 without the quick pass (only the size check has). The stage times were measured beside other runs on
 a full machine, with different thread counts, so a minute either way is load. CI itself runs the
 flow on 8 threads, and our CI run used 2.
+
+CI at the landing of run e12
+----------------------------
+
+``bash .ci/run`` on a fresh clone of main's commit 34b4f13, with an empty HOME, on a machine with
+no other run, passed in 1,757 s. The stage times come from the file times of the flow's logs, and
+the other branch's from its sign-off output:
+
+================================== ============
+stage                              wall time
+================================== ============
+Yosys                              6:03
+floorplan, with the scan swap      2:16
+global placement (two steps)       13:34
+resize                             1:31
+detailed placement and its report  2:56
+early run and floorplan check      about 3 min
+flow branch                        29:17
+sign-off groups (other branch)     6:47
+================================== ============
+
+The placed report read -0.575 ns (TNS -61.17 ns over 277 ``clk_core`` endpoints), the same as run
+r9's placement on 11 threads. The flow branch is the whole of the time. A CI that stopped after
+global placement, as the flow up to that step, was tried on p23's globally placed database: our
+floorplan check then finds 2,204 cells in the macros' keep-outs, which only detailed placement
+clears, so CI keeps the whole placement stage. Global placement, the longest step, sets the
+placement that the signed-off layout was built on, and its settings were left as they are. The aim
+of 20 minutes is not met.

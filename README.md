@@ -62,8 +62,10 @@ What is open, or was left out, with the figures above:
   stays the flow of the signed-off run, so the placed aim is not met.
 - The signed-off layout was made on 11 threads up to the base variant's GDS and on 14 threads for
   the ECO. `make signoff` takes one count (`FLOW_THREADS`, 8 by default) for both, so a run from a
-  clean checkout is not the same run; whether it gives the same layout was not tried, and its layout
-  would need a sign-off run of its own.
+  clean checkout is not the same run. Up to placement the count did not change the slack: CI's
+  placement on 8 threads read the same as r9's on 11 (-0.575 ns, TNS -61.17 ns; the databases were
+  not compared). Whether the later stages give the same layout was not tried, and such a layout would
+  need a sign-off run of its own.
 - The ECO padded 33 early clock leaves on r9 (6 on r7); why the tree left more leaves early on r9 was
   not studied.
 - Three mutants survive on commit 74a2fcb, the same three as on commit e6eeb9e. Two of them cannot
@@ -77,7 +79,9 @@ What is open, or was left out, with the figures above:
   not taken.
 - The block has one level, so flat timing across a hierarchy does not apply.
 
-CI runs `bash .ci/run`, against an aim of 20 minutes; the last landing's CI took 1,794 s (*CI time*).
+CI runs `bash .ci/run`, against an aim of 20 minutes, which is not met. The last landing's CI took
+1,794 s, and a run of `bash .ci/run` on a fresh clone of this landing, with an empty HOME, passed in
+1,757 s on an otherwise idle machine (*CI time*).
 
 ## Layout of the repository
 
