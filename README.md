@@ -19,7 +19,7 @@ commit a7f6a2b, on 14 threads, and its sign-off and our own checks read that ECO
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.011 ns after the ECO (sign-off's slack check), hit port 0's data into plane 0's builder; -0.598 ns before the ECO; run e11's ECO left -0.005 ns | e12 |
-| core clock, placed | -0.36 ns or better before repair | -0.575 ns (ideal clocks, TNS -61.2 ns, 277 endpoints), bank 6's update address into its stub FIFO; -0.026 ns with a setup repair after placement, which is not yet in the flow | r9, p23 |
+| core clock, placed | -0.36 ns or better before repair | -0.575 ns (ideal clocks, TNS -61.2 ns, 277 endpoints), bank 6's update address into its stub FIFO; -0.026 ns with a setup repair after placement, which did not carry through routing (-1.052 ns on the routed base, against r9's -0.598) and is not in the flow; the aim is not met | r9, p23, r10 |
 | hold at every corner | slack at least 0 | +0.029 ns after the ECO (sign-off's slack check, every corner and both modes) | e12 |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle | bench `workload`, seed 1, commit 74a2fcb |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit 74a2fcb |
