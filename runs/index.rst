@@ -32,7 +32,10 @@ weak-driver step on r9's routed base variant: e9 with figures from the extractio
 stopped in its routing, and e11 with sign-off's figures. Run e12 is the same stage with the
 small-driver bound of commit a7f6a2b, with sign-off's figures (SIGNOFF PASS). Run r10 is p23's placed
 database taken through the clock tree, routing and the ECO of commit ba92cb6 on 14 threads, with
-figures from the ECO's extraction after it; it was stopped before sign-off.
+figures from the ECO's extraction after it; it was stopped before sign-off. Run p24 is r9's global
+placement with the placement-stage repair at a transition limit of 0.75 ns (*Placement slew limit*),
+on three threads, and p25 the same repair after a global placement without the timing-driven mode,
+stopped in its repair after 27 minutes.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -85,4 +88,6 @@ e10    ECO on r9, stopped      not read     not read   not read     not read   n
 e11    ECO on r9, sign-off     -0.005       -0.005     +0.029       0          0          3,368,227    Weak drivers in the ECO
 e12    ECO on r9, sign-off     +0.011       0          +0.029       0          0          3,368,631    Weak drivers in the ECO
 r10    ECO, stopped            -0.057       -0.117     +0.007       0          0 (router)  not read     Placement repair
+p24    detailed placement      -0.042       -0.136     -0.495       not run    not run    not read     Placement slew limit
+p25    repair (stopped)        not read     not read   not read     not run    not run    not read     Placement slew limit
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

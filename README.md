@@ -59,7 +59,10 @@ What is open, or was left out, with the figures above:
   end of placement reaches -0.026 ns on the same netlist (p23, *Placement repair*), but taken on
   through the clock tree, routing and the ECO (run r10) it read -1.052 ns on the routed base and
   -0.057 ns after the ECO, against r9's -0.598 and e12's +0.015 ns. It is not in main's flow, which
-  stays the flow of the signed-off run, so the placed aim is not met.
+  stays the flow of the signed-off run, so the placed aim is not met. A lower transition limit for
+  the placement stage's own repair (0.75 ns, less the slew margin) took r9's global placement to
+  -0.042 ns placed (p24, *Placement slew limit*), at five more minutes of repair; run r11 takes it
+  from a clean checkout to sign-off, and until it passes the change stays out of main's flow.
 - The signed-off layout was made on 11 threads up to the base variant's GDS and on 14 threads for
   the ECO. `make signoff` takes one count (`FLOW_THREADS`, 8 by default) for both, so a run from a
   clean checkout is not the same run. Up to placement the count did not change the slack: CI's
