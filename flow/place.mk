@@ -9,5 +9,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # and global routing of the result found no overflow. At 1.10 the same netlist stops at round 4.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.10
 
+# The repair after global placement works to a data transition limit of 0.75 ns, less the slew margin
+# of 20%, so 0.6 ns (flow/place_resize.tcl). On r9's global placement this took the placed slack from
+# -0.575 ns to -0.042 ns (runs/ record "Placement slew limit").
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place_resize.tcl
+export PLACE_SLEW_LIMIT = 0.75
+
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
