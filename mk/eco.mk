@@ -1,4 +1,5 @@
-# ECO on the routed database, in a flow variant of its own that the sign-off and the hand-off read
+# ECO on the routed database, in a flow variant of its own that the sign-off and the hand-off read.
+# A first pass (flow/eco.tcl) and a second (flow/eco_chains.tcl), each on the extraction before it.
 
 ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
@@ -42,6 +43,12 @@ export ECO_HOLD_MARGIN = 0.03
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 export ECO_HOLD_SETUP_ROOM = 1.0
 export ECO_SDC = $(CURDIR)/constraints/oviedo_tsb.sdc
+# Second pass: a run of at least this many single-fanout buffers, within this span (um), on a path
+# within the slack bound (ns), loses buffers while the hold slack through it keeps the room (ns).
+export ECO_CHAIN_LENGTH = 4
+export ECO_CHAIN_SPAN_UM = 50
+export ECO_CHAIN_SLACK = 0.1
+export ECO_CHAIN_HOLD_ROOM = 0.2
 
 ifneq ($(filter eco signoff,$(MAKECMDGOALS)),)
 ECO_KEY := $(call content_key,eco,flow/config.mk mk/eco.mk $(wildcard flow/eco*.tcl) constraints/*.sdc)
@@ -59,6 +66,12 @@ $(FLOW_STAMPS)/eco.done: $(ECO_KEY) $(FLOW_STAMPS)/finish.done
 	ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_NAME=before $(ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_before
 	ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_pass1.odb
+	ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_pass1.odb ECO_NAME=pass1 $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_pass1
+	ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_pass1.odb ECO_NAME=pass1 $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_chains.tcl RUN_LOG_NAME_STEM=6_0_eco_chains
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	ECO_SOURCE=$(ECO_RESULTS)/6_1_fill.odb ECO_NAME=after $(ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_after
