@@ -168,3 +168,26 @@ floorplan check then finds 2,204 cells in the macros' keep-outs, which only deta
 clears, so CI keeps the whole placement stage. Global placement, the longest step, sets the
 placement that the signed-off layout was built on, and its settings were left as they are. The aim
 of 20 minutes is not met.
+
+CI with the placement slew limit
+--------------------------------
+
+``bash .ci/run`` on a fresh clone of commit 412261e (the flow of run r11 and the ECO of e13; CI runs
+no ECO), with an empty HOME, passed in 1,258 s. It ran on the machine of r11, which runs these
+stages in about half the time of the machine above, while run e13's final report and sign-off ran
+beside it (a load of 7 to 11 on 15 cores), so the figure is no idle measure. Stage times from the
+stage logs, on CI's 8 threads:
+
+================================== ==============================
+stage                              wall time
+================================== ==============================
+Yosys                              3:14
+floorplan, with the scan swap      0:54 (and 0:08 of conversion)
+global placement (two steps)       7:56
+resize, at the slew limit          4:06
+detailed placement and its report  1:33
+================================== ==============================
+
+The placed report read -0.042 ns (TNS -0.136 ns, 7 endpoints), the same as r11's placement on 14
+threads. On the same machine r11's own repair step took 3:20 on 14 threads, and r9's repair, without
+the limit, took 1:30 on the slower machine. The aim of 20 minutes (1,200 s) is not met by this run.

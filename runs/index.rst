@@ -35,7 +35,10 @@ database taken through the clock tree, routing and the ECO of commit ba92cb6 on 
 figures from the ECO's extraction after it; it was stopped before sign-off. Run p24 is r9's global
 placement with the placement-stage repair at a transition limit of 0.75 ns (*Placement slew limit*),
 on three threads, and p25 the same repair after a global placement without the timing-driven mode,
-stopped in its repair after 27 minutes.
+stopped in its repair after 27 minutes. Run r11 is main's RTL with the flow of commit 3f6c7e3 from an
+empty build folder through sign-off on 14 threads, with sign-off's figures, and e13 the ECO stage of
+commit 412261e on r11's routed base variant, from the same command, with sign-off's figures (SIGNOFF
+PASS).
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -90,4 +93,6 @@ e12    ECO on r9, sign-off     +0.011       0          +0.029       0          0
 r10    ECO, stopped            -0.057       -0.117     +0.007       0          0 (router)  not read     Placement repair
 p24    detailed placement      -0.042       -0.136     -0.495       not run    not run    not read     Placement slew limit
 p25    repair (stopped)        not read     not read   not read     not run    not run    not read     Placement slew limit
+r11    ECO, sign-off           -0.000122    -0.000122  +0.022       0          0          3,402,172    Seventh routed layout
+e13    ECO on r11, sign-off    +0.013       0          +0.022       0          0          3,402,049    Seventh routed layout
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

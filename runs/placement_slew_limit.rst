@@ -69,10 +69,12 @@ the last nets it visits (nets 120,000 to 140,000 of its list took 4 min 55 s), w
 identified.
 
 The limit is set by a hook and not in the SDC, so the later stages and sign-off keep the library's
-limit. The flow change (a hook file that sets the limit, and the limit of 0.75 ns in the placement
-settings) is not in main's flow at this landing: a placement that meets the aim counts only if the
-design still closes after routing and the ECO, and run r10 showed that a placed gain can be lost
-there (*Placement repair*). Run r11 takes the change from a clean checkout to sign-off.
+limit. The flow change is a hook file that sets the limit (``flow/place_resize.tcl``) and the limit
+of 0.75 ns in the placement settings (``flow/place.mk``). A placement that meets the aim counts only
+if the design still closes after routing and the ECO, and run r10 showed that a placed gain can be
+lost there (*Placement repair*). The change was first kept on a branch; run r11 took it from an empty
+build folder to sign-off, and with the ECO's second pass (run e13) the design signed off, so it is
+in main's flow from commit 3f6c7e3 (*Seventh routed layout*).
 
 Global placement time
 ---------------------

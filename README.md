@@ -6,71 +6,73 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run e12, the signed-off design (run r9's routed design after its ECO): lists at the west edge, banks in two columns in the east](runs/route_eighth.png)
+![Routed layout of run e13, the signed-off design (run r11's routed design after its ECO): lists at the west edge, banks in two columns in the east](runs/route_r11.png)
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (named in the last column). Run e12 is signed off:
-`signoff run` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r9 is main's RTL of commit 74a2fcb
-from a clean checkout to a GDS, on 11 threads. Run e12 is r9's routed design with the ECO stage of
-commit a7f6a2b, on 14 threads, and its sign-off and our own checks read that ECO variant, with
-`make signoff`.
+Figures come from the run records in `runs/` (named in the last column). Run e13 is signed off:
+`signoff run` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r11 is main's RTL of commit 74a2fcb
+with the flow of commit 3f6c7e3, from an empty build folder through the ECO and sign-off by one
+`make signoff` on 14 threads. Run e13 is the same command with the ECO's second pass (commit
+412261e): it reran the ECO stage on r11's routed base, and its sign-off and our own checks read that
+ECO variant.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.011 ns after the ECO (sign-off's slack check), hit port 0's data into plane 0's builder; -0.598 ns before the ECO; run e11's ECO left -0.005 ns | e12 |
-| core clock, placed | -0.36 ns or better before repair | -0.575 ns (ideal clocks, TNS -61.2 ns, 277 endpoints), bank 6's update address into its stub FIFO; -0.026 ns with a setup repair after placement, which did not carry through routing (-1.052 ns on the routed base, against r9's -0.598) and is not in the flow; the aim is not met | r9, p23, r10 |
-| hold at every corner | slack at least 0 | +0.029 ns after the ECO (sign-off's slack check, every corner and both modes) | e12 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.013 ns after the ECO (sign-off's slack check), bank 7's `update_addr[0]` into the enable of a stub FIFO clock gate; -0.523 ns on the routed base (the ECO's extraction); the ECO's first pass alone left -0.000122 ns (r11) | e13 |
+| core clock, placed | -0.36 ns or better before repair | -0.042 ns (ideal clocks, TNS -0.136 ns, 7 endpoints), the scheduler's `pair_near[2]` into lane command 1's `lower_y[1]`, with the placement stage's transition limit (*Placement slew limit*); r9's flow without it read -0.575 ns | r11 |
+| hold at every corner | slack at least 0 | +0.022 ns after the ECO (sign-off's slack check, every corner and both modes) | e13 |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle | bench `workload`, seed 1, commit 74a2fcb |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit 74a2fcb |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) | r9 |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.628 ns insertion and 0.575 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 112.86 ps at the typical corner (run r7: 168.93 ps) | e12 |
-| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 50.68% routed by our check (3,368,631 um2 of standard cells and 888,201 um2 of SRAM) | e12 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | e12 |
-| static IR drop | at most 2% per rail | 0.16% on VSS (1.91 mV) and 0.14% on VDD (1.63 mV), static, 224.3 mW on the workload, sign-off | e12 |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | e12 |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | e12 |
-| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 95,545 logic cells by the size check (buffers and ties left out), under its 96,000; run r7's RTL and recipe gave 96,811 | e12 |
-| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, commit 74a2fcb) | e12 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, commit 74a2fcb); the three survivors are read in *Surviving mutants* | e12 |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) | e13 |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.618 ns insertion and 0.575 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 122.78 ps at the typical corner | e13 |
+| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.08% routed by our check (3,402,049 um2 of standard cells and 888,201 um2 of SRAM) | e13 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | e13 |
+| static IR drop | at most 2% per rail | 0.23% on VSS (2.73 mV) and 0.17% on VDD (2.00 mV), static, 224.1 mW on the workload, sign-off | e13 |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | e13 |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | e13 |
+| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 95,545 logic cells by the size check (buffers and ties left out), under its 96,000; run r7's RTL and recipe gave 96,811 | e13 |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 74a2fcb) | e13 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, RTL of commit 74a2fcb); the three survivors are read in *Surviving mutants* | e13 |
 
 ## Status
 
 The block is signed off: `SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record` (run e12, `runs/signoff.csv`). Run r9 took a fresh clone of main's RTL
-(commit 74a2fcb) from synthesis to a GDS on 11 threads. Run e12 ran the ECO stage of commit a7f6a2b on
-r9's routed design on 14 threads, and `make signoff FLOW_THREADS=14 SIGNOFF_FLAGS="--record -j 10"`
-at commit ba92cb6 ran the whole sign-off on the ECO variant, our own checks and the hand-off views.
-The ECO's weak-driver step, which gives small drivers on long wires a strong buffer, took setup from
--0.546 ns (r9's ECO) to +0.011 ns. Our utilization, clock-tree, TopMetal2, scan shift and four-state
-checks pass on e12. The runs are recorded in *Sixth routed layout* and *Weak drivers in the ECO*, the
-synthesis recipe in *Synthesis recipe*, and the run table is `runs/index.rst`. The pending list
-(`signoff/pending`) is empty.
+levels, faults, record` (run e13, `runs/signoff.csv`). Run r11 took main's RTL (commit 74a2fcb) and
+flow from an empty build folder through the ECO, the whole sign-off, our own checks and the hand-off
+views with one command, `make signoff FLOW_THREADS=14 SIGNOFF_FLAGS="--record -j 14"`, on 14 threads
+for every stage. Its sign-off failed on one endpoint, by 0.000122 ns, on a path through a run of 17
+`buf_1` cells packed in one spot. The ECO's second pass takes such runs out on near-critical paths,
+and run e13, the same command after that change, reran the ECO stage on r11's routed base and the
+whole sign-off: setup +0.013 ns, hold +0.022 ns. Our utilization, clock-tree, TopMetal2, scan shift and
+four-state checks pass on e13. The runs are recorded in *Placement slew limit* and *Seventh routed
+layout*, the synthesis recipe in *Synthesis recipe*, and the run table is `runs/index.rst`. The
+pending list (`signoff/pending`) is empty.
 
 RTL freeze: the RTL is frozen at commit 74a2fcb, the RTL of the signed-off run. A later change to
 `rtl/` needs a reason from a report, a review or a failing test, written in its commit.
 
-The outline is fixed: a 3:2 core of 3,549.60 x 2,366.28 um, die 8,528,014 um2, at 50.68% utilization
-by our own measure on e12 (the floorplan's limit is 52%).
+The outline is fixed: a 3:2 core of 3,549.60 x 2,366.28 um, die 8,528,014 um2, at 51.08% utilization
+by our own measure on e13 (the floorplan's limit is 52%).
 
 What is open, or was left out, with the figures above:
 
-- Placed timing: -0.575 ns before repair (r9), against the aim of -0.36 ns. A setup repair at the
-  end of placement reaches -0.026 ns on the same netlist (p23, *Placement repair*), but taken on
-  through the clock tree, routing and the ECO (run r10) it read -1.052 ns on the routed base and
-  -0.057 ns after the ECO, against r9's -0.598 and e12's +0.015 ns. It is not in main's flow, which
-  stays the flow of the signed-off run, so the placed aim is not met. A lower transition limit for
-  the placement stage's own repair (0.75 ns, less the slew margin) took r9's global placement to
-  -0.042 ns placed (p24, *Placement slew limit*), at five more minutes of repair; run r11 takes it
-  from a clean checkout to sign-off, and until it passes the change stays out of main's flow.
-- The signed-off layout was made on 11 threads up to the base variant's GDS and on 14 threads for
-  the ECO. `make signoff` takes one count (`FLOW_THREADS`, 8 by default) for both, so a run from a
-  clean checkout is not the same run. Up to placement the count did not change the slack: CI's
-  placement on 8 threads read the same as r9's on 11 (-0.575 ns, TNS -61.17 ns; the databases were
-  not compared). Whether the later stages give the same layout was not tried, and such a layout would
-  need a sign-off run of its own.
-- The ECO padded 33 early clock leaves on r9 (6 on r7); why the tree left more leaves early on r9 was
-  not studied.
+- Placed timing: the aim is met at -0.042 ns (r11), with the placement stage's transition limit.
+  The gain did not carry through the later stages: r11's global route read -0.600 ns after its
+  repair against r9's -0.381 ns, and its routed base -0.523 ns against r9's -0.598 ns (*Seventh
+  routed layout*). One run of each flow cannot say whether the limit helps routed timing. A setup
+  repair at the end of placement (p23, *Placement repair*) is not in the flow.
+- The signed-off layout was made on 14 threads for every stage. `make signoff` without
+  `FLOW_THREADS` uses 8, and such a layout would need a sign-off run of its own. The ECO's first pass
+  printed the same lines in r11 and e13, so it repeats at a fixed count.
+- The global route's setup repair built the run of 17 `buf_1` cells that r11's first ECO pass could
+  not remove (*Seventh routed layout*); why it built them was not studied. The second pass removes
+  such runs only on paths within 0.1 ns of failing, and 10 other runs of four or more were left.
+- The ECO's second pass repeats the first pass's rerouting, antenna and fill steps (about 30 lines)
+  rather than sharing them, since moving them into a shared procedure would change the first pass's
+  file and so the inputs of the signed-off run.
+- The ECO padded 51 early clock leaves on r11 (33 on r9, 6 on r7); why the tree leaves so many leaves
+  early was not studied.
 - Three mutants survive on commit 74a2fcb, the same three as on commit e6eeb9e. Two of them cannot
   change the ports, by the argument in *Surviving mutants*: the builder's `group_current` is read
   only for open groups, and a bank's scrub reads during its clear never write. The third, the
@@ -82,9 +84,12 @@ What is open, or was left out, with the figures above:
   not taken.
 - The block has one level, so flat timing across a hierarchy does not apply.
 
-CI runs `bash .ci/run`, against an aim of 20 minutes, which is not met. The last landing's CI took
-1,794 s, and a run of `bash .ci/run` on a fresh clone of this landing, with an empty HOME, passed in
-1,757 s on an otherwise idle machine (*CI time*).
+CI runs `bash .ci/run`, against an aim of 20 minutes, which is not met. A run of `bash .ci/run` on a
+fresh clone of commit 412261e (this landing's flow), with an empty HOME, passed in 1,258 s on r11's
+machine, which runs the flow about twice as fast as the machine of the earlier landings (1,757 s
+there at the landing of e12), while run e13's final report and sign-off ran beside it. The placement
+stage's repair at the slew limit took 4:06 of it (r9's repair without the limit: 1:30 on the slower
+machine) (*CI time*).
 
 ## Layout of the repository
 
