@@ -191,3 +191,14 @@ detailed placement and its report  1:33
 The placed report read -0.042 ns (TNS -0.136 ns, 7 endpoints), the same as r11's placement on 14
 threads. On the same machine r11's own repair step took 3:20 on 14 threads, and r9's repair, without
 the limit, took 1:30 on the slower machine. The aim of 20 minutes (1,200 s) is not met by this run.
+
+On an idle machine
+------------------
+
+``bash .ci/run`` on a fresh clone of commit 5bd1236, with an empty HOME, on the same machine with no
+other run, passed in 991 s (16 min 31 s), under the aim of 20 minutes. Stage times from the stage
+logs: Yosys 3:06, global placement 5:49, its repair at the slew limit 2:46, detailed placement and
+its report 1:18; the sign-off groups of the other branch took 294 s. The placed report read -0.042 ns
+(TNS -0.136 ns, 7 endpoints) again. The aim is met on this machine; the machine of the earlier
+landings, which took 1,757 s for the flow before the slew limit, was not available to time this
+flow.

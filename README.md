@@ -84,12 +84,11 @@ What is open, or was left out, with the figures above:
   not taken.
 - The block has one level, so flat timing across a hierarchy does not apply.
 
-CI runs `bash .ci/run`, against an aim of 20 minutes, which is not met. A run of `bash .ci/run` on a
-fresh clone of commit 412261e (this landing's flow), with an empty HOME, passed in 1,258 s on r11's
-machine, which runs the flow about twice as fast as the machine of the earlier landings (1,757 s
-there at the landing of e12), while run e13's final report and sign-off ran beside it. The placement
-stage's repair at the slew limit took 4:06 of it (r9's repair without the limit: 1:30 on the slower
-machine) (*CI time*).
+CI runs `bash .ci/run`, against an aim of 20 minutes. A run on a fresh clone of commit 5bd1236,
+with an empty HOME, on an otherwise idle machine, passed in 991 s (16 min 31 s), which meets the
+aim on this machine. The machine of the earlier landings ran the flow about half as fast, and CI took
+1,757 s there at the landing of e12, without the slew limit; this flow was not timed on it. A run
+beside run e13's sign-off took 1,258 s (*CI time*).
 
 ## Layout of the repository
 
@@ -121,7 +120,7 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make sim` | every testbench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
-| `make eco` | the ECO on the routed database, in flow variant `eco`: early clock leaves, clock-pin slew, SRAM output loads, weak drivers on long wires, useful skew, setup and hold, antennas; sign-off reads its result |
+| `make eco` | the ECO on the routed database, in flow variant `eco`: early clock leaves, clock-pin slew, SRAM output loads, weak drivers on long wires, useful skew, setup and hold, antennas, and a second pass that takes out runs of packed single-fanout buffers on near-critical paths; sign-off reads its result |
 | `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make handoff` | the views for chip assembly from the routed database: GDS, LEF abstract, pin order, Liberty at each corner, netlist, SPEF and each mode's SDC, in `build/handoff` |
 | `make own-checks-test` | each of our own checks on its bad input, where it must fail |
