@@ -21,7 +21,7 @@ help:
 	@echo "make cts        clock tree and timing repair"
 	@echo "make route      global and detailed routing with antenna repair"
 	@echo "make finish     fill, final report, GDS, netlist and DEF"
-	@echo "make eco        SRAM loads, hold and antennas repaired on the routed database"
+	@echo "make postroute  post-route repair: SRAM loads, hold and antennas repaired on the routed database"
 	@echo "make handoff    views for chip assembly: GDS, LEF, pin order, Liberty, netlist, SPEF, SDC"
 	@echo "make own-checks our own checks of the targets that sign-off does not measure"
 	@echo "make ci         what CI runs"

@@ -1,7 +1,10 @@
 # Flow stages through OpenROAD-flow-scripts. Each stage reruns when the content of its inputs
 # changes, and starts from the database that the stage before it saved under build/flow.
 
-FLOW_THREADS ?= 8
+# Every stage, the post-route repair and sign-off included, runs on this many threads by default: the
+# count of the signed-off run, so that make signoff with no variables makes that run again. Results
+# repeat exactly only at one thread count. The machine has 15 cores and 48 GB.
+FLOW_THREADS ?= 14
 FLOW_VARIANT ?= base
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/oviedo_tsb/$(FLOW_VARIANT)

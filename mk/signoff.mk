@@ -3,7 +3,7 @@
 
 SIGNOFF_CONFIG ?= signoff/oviedo_tsb.toml
 CHECKS_DIR := build/checks
-CHECKS_THREADS ?= 3
+CHECKS_THREADS ?= $(FLOW_THREADS)
 
 # the results that signoff/oviedo_tsb.toml names: the final layout (FINAL_RESULTS) and the synthesized netlist
 SIGNOFF_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/base
@@ -30,9 +30,10 @@ OWN_CHECKS := check-utilization check-clock-tree check-topmetal2 check-scan-shif
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(if $(filter $(ECO_VARIANT),$(FINAL_VARIANT)),eco,finish)
+SIGNOFF_THREADS ?= $(FLOW_THREADS)
+signoff: $(if $(filter $(POSTROUTE_VARIANT),$(FINAL_VARIANT)),postroute,finish)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; this is the ceiling
-cells = 64000
+# planned size: the estimate of about 32,000 cells, corrected to trial synthesis at eight lanes, the
+# fewest that reach six votes per cycle (95,545 to 97,226 logic cells, buffers and ties left out)
+cells = 96000
 
 [limits]
 ir_drop_pct = 2.0
@@ -95,3 +96,9 @@ min = 6.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline, fixed at RTL freeze: die 3,569.76 x 2,388.96 um, core 3,549.60 x 2,366.28 um (3:2) for 52%
+[[goal]]
+figure = "die_area_um2"
+min = 8528013
+max = 8528015

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/oviedo_tsb/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/oviedo_tsb/postroute/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/oviedo_tsb/postroute/6_final.gds"
 
 # The kit's main rule decks run on every layout. Its extra decks are left out, as a release of a
 # design over 10,000 cells leaves them out: on the 8 mm2 layout of run r1 the main decks took 22

@@ -1,4 +1,4 @@
-# ECO second pass on the routed database: delay chains on setup-critical paths
+# Post-route repair, second pass on the routed database: delay chains on setup-critical paths
 #
 # The global route's setup repair can leave a run of single-fanout buffers packed in one spot, which
 # only adds delay. On run r11 eighteen buf_1 cells in a row, within 10 um of each other, lay on bank
@@ -10,16 +10,16 @@
 # spread over a distance is a repeater chain for a long wire and is left alone.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PROJECT_DIR)/flow/eco_timing.tcl
+source $::env(PROJECT_DIR)/flow/postroute_timing.tcl
 set_thread_count $::env(NUM_CORES)
 
-eco_read_design $::env(ECO_SOURCE)
-eco_read_timing $::env(ECO_NAME)
+postroute_read_design $::env(POSTROUTE_SOURCE)
+postroute_read_timing $::env(POSTROUTE_NAME)
 
 set block [ord::get_db_block]
 
 # a data buffer of the library: a chain member
-proc eco_chain_buffer {cell} {
+proc postroute_chain_buffer {cell} {
   if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
     return 0
   }
@@ -28,14 +28,14 @@ proc eco_chain_buffer {cell} {
 }
 
 # the single load pin of a buffer's output net, or nothing
-proc eco_chain_next {cell} {
+proc postroute_chain_next {cell} {
   set output [get_pins -of_objects $cell -filter "direction == output"]
   set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
   if {[llength $loads] != 1 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $output]]]} {
     return ""
   }
   set next [get_cells -of_objects $loads]
-  if {![eco_chain_buffer $next]} {
+  if {![postroute_chain_buffer $next]} {
     return ""
   }
   return $next
@@ -45,9 +45,9 @@ proc eco_chain_next {cell} {
 set followers {}
 set buffers {}
 foreach cell [get_cells *] {
-  if {![eco_chain_buffer $cell]} continue
+  if {![postroute_chain_buffer $cell]} continue
   lappend buffers $cell
-  set next [eco_chain_next $cell]
+  set next [postroute_chain_next $cell]
   if {$next ne ""} {
     dict set followers [get_full_name $next] 1
   }
@@ -56,16 +56,16 @@ set chains {}
 foreach cell $buffers {
   if {[dict exists $followers [get_full_name $cell]]} continue
   set chain [list $cell]
-  set next [eco_chain_next $cell]
+  set next [postroute_chain_next $cell]
   while {$next ne ""} {
     lappend chain $next
-    set next [eco_chain_next $next]
+    set next [postroute_chain_next $next]
   }
-  if {[llength $chain] >= $::env(ECO_CHAIN_LENGTH)} {
+  if {[llength $chain] >= $::env(POSTROUTE_CHAIN_LENGTH)} {
     lappend chains $chain
   }
 }
-puts "ECO buffer chains of $::env(ECO_CHAIN_LENGTH) or more: [llength $chains]"
+puts "Post-route buffer chains of $::env(POSTROUTE_CHAIN_LENGTH) or more: [llength $chains]"
 
 # Each edit takes out the first buffers of a chain: the loads of the last buffer taken move to the
 # chain's input net, and the buffers and the nets between them go.
@@ -75,7 +75,7 @@ foreach chain $chains {
   set first [lindex $chain 0]
   set last [lindex $chain end]
   set setup [get_property [get_pins -of_objects $last -filter "direction == output"] slack_max]
-  if {![string is double -strict $setup] || $setup >= $::env(ECO_CHAIN_SLACK)} continue
+  if {![string is double -strict $setup] || $setup >= $::env(POSTROUTE_CHAIN_SLACK)} continue
   set hold [get_property [get_pins -of_objects $first -filter "direction == input"] slack_min]
   if {![string is double -strict $hold]} continue
   set xs {}
@@ -88,8 +88,8 @@ foreach chain $chains {
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set summary [format "%s to %s, %d buffers over %.1f um, setup %.4f ns, hold %.3f ns" [get_full_name $first] \
     [get_full_name $last] [llength $chain] $span $setup $hold]
-  if {$span > $::env(ECO_CHAIN_SPAN_UM)} {
-    puts "ECO chain left as a repeater chain: $summary"
+  if {$span > $::env(POSTROUTE_CHAIN_SPAN_UM)} {
+    puts "Post-route chain left as a repeater chain: $summary"
     continue
   }
   # each buffer's delay at the fast corner, as its earliest output arrival less its input's
@@ -108,11 +108,11 @@ foreach chain $chains {
       }
       set delay [expr {max($delay, $arrival_out - $arrival_in)}]
     }
-    if {$hold - $saved - $delay < $::env(ECO_CHAIN_HOLD_ROOM)} break
+    if {$hold - $saved - $delay < $::env(POSTROUTE_CHAIN_HOLD_ROOM)} break
     set saved [expr {$saved + $delay}]
     lappend taken $cell
   }
-  puts [format "ECO chain %s: %d removed, %.3f ns less at the fast corner" $summary [llength $taken] $saved]
+  puts [format "Post-route chain %s: %d removed, %.3f ns less at the fast corner" $summary [llength $taken] $saved]
   if {![llength $taken]} continue
   set in_net [get_nets -of_objects [get_pins -of_objects $first -filter "direction == input"]]
   set out_net [get_nets -of_objects [get_pins -of_objects [lindex $taken end] -filter "direction == output"]]
@@ -129,10 +129,10 @@ foreach chain $chains {
   lappend edits [list [get_full_name $in_net] [get_full_name $out_net] $loads $cells $nets]
   incr removed [llength $taken]
 }
-puts "ECO chain buffers to remove: $removed"
+puts "Post-route chain buffers to remove: $removed"
 
 # The nets whose pins change lose their wires, as in the first pass.
-proc eco_net_pins {net} {
+proc postroute_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -144,7 +144,7 @@ proc eco_net_pins {net} {
 }
 set net_pins {}
 foreach net [$block getNets] {
-  dict set net_pins [$net getName] [eco_net_pins $net]
+  dict set net_pins [$net getName] [postroute_net_pins $net]
 }
 
 remove_fillers
@@ -167,17 +167,17 @@ foreach edit $edits {
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [eco_net_pins $net]} {
+  if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [postroute_net_pins $net]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     incr rerouted
   }
 }
-puts "ECO chain nets rerouted: $rerouted"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_chains_congestion.rpt
+puts "Post-route chain nets rerouted: $rerouted"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/postroute_chains_congestion.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_chains_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/postroute_chains_route_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
@@ -188,13 +188,13 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -ratio_margin 10
   log_cmd detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_chains_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/postroute_chains_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 if {![design_is_routed]} {
-  error "The ECO's second pass leaves unrouted nets"
+  error "The post-route repair's second pass leaves unrouted nets"
 }
 
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb

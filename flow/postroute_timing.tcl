@@ -1,7 +1,7 @@
-# Parasitics and timing of the ECO, read as sign-off reads them
+# Parasitics and timing of the post-route repair, read as sign-off reads them
 
 # the three corners of sign-off, the database and the platform's wire models
-proc eco_read_design {database} {
+proc postroute_read_design {database} {
   define_corners slow typ fast
   foreach corner {slow typ fast} {
     foreach file $::env([string toupper $corner]_LIB_FILES) {
@@ -25,21 +25,21 @@ proc eco_read_design {database} {
 
 # The SDC takes its port budgets from the clock arrivals, so it is read with the parasitics in, and
 # they are read again after it, as sign-off does.
-proc eco_read_timing {name} {
-  eco_read_parasitics $name
+proc postroute_read_timing {name} {
+  postroute_read_parasitics $name
   set ::clock_tree_built 1
   set here [pwd]
   cd $::env(PROJECT_DIR)
-  source $::env(ECO_SDC)
+  source $::env(POSTROUTE_SDC)
   cd $here
   set_propagated_clock [all_clocks]
-  eco_read_parasitics $name
+  postroute_read_parasitics $name
 }
 
 # Sign-off extracts once with the platform's rules and 10 times the technology LEF's via resistance,
 # and scales the capacitance by 1.12 for the slow corner and 0.88 for the fast one. We do the
 # same, and put the LEF's via values back so that the database leaves unchanged.
-proc eco_extract {name} {
+proc postroute_extract {name} {
   set tech [ord::get_db_tech]
   set kept {}
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
@@ -51,7 +51,7 @@ proc eco_extract {name} {
     [$tech findLayer $layer] setResistance $ohms
   }
 
-  set spef $::env(RESULTS_DIR)/eco_$name.spef
+  set spef $::env(RESULTS_DIR)/postroute_$name.spef
   log_cmd write_spef $spef
   foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
     exec sed "1,40s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
@@ -59,29 +59,29 @@ proc eco_extract {name} {
   file delete $spef
 }
 
-proc eco_read_parasitics {name} {
+proc postroute_read_parasitics {name} {
   foreach corner {slow typ fast} {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco_$name.spef.$corner
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/postroute_$name.spef.$corner
   }
 }
 
-proc eco_report {name} {
-  puts "ECO timing $name"
+proc postroute_report {name} {
+  puts "Post-route timing $name"
   report_tns -digits 3
-  eco_clock_slew
+  postroute_clock_slew
   foreach corner {slow typ fast} {
-    puts "ECO corner $corner"
+    puts "Post-route corner $corner"
     report_checks -path_delay max -scenes $corner -format slack_only -digits 3
     report_checks -path_delay min -scenes $corner -format slack_only -digits 3
     report_check_types -scenes $corner -max_slew -max_capacitance -violators -format end -digits 3
-    set report $::env(REPORTS_DIR)/eco_${name}_hold_$corner.rpt
+    set report $::env(REPORTS_DIR)/postroute_${name}_hold_$corner.rpt
     report_check_types -scenes $corner -min_delay -violators -format end -digits 3 > $report
-    puts "ECO $name $corner hold endpoints below 0 ns: [eco_violators $report]"
+    puts "Post-route $name $corner hold endpoints below 0 ns: [postroute_violators $report]"
   }
 }
 
 # worst slew over every register clock pin and corner, which sign-off bounds at the typical corner
-proc eco_clock_slew {} {
+proc postroute_clock_slew {} {
   set worst 0.0
   set where ""
   foreach pin [get_pins -hierarchical */CLK] {
@@ -91,10 +91,10 @@ proc eco_clock_slew {} {
       set where [get_full_name $pin]
     }
   }
-  puts [format "ECO worst clock pin slew %.3f ns at %s" $worst $where]
+  puts [format "Post-route worst clock pin slew %.3f ns at %s" $worst $where]
 }
 
-proc eco_violators {report} {
+proc postroute_violators {report} {
   set channel [open $report]
   set count [regexp -all -line {VIOLATED} [read $channel]]
   close $channel
@@ -102,7 +102,7 @@ proc eco_violators {report} {
 }
 
 # pin and wire capacitance on a pin's net at the slow corner, in fF
-proc eco_pin_load {pin} {
+proc postroute_pin_load {pin} {
   set net [get_nets -of_objects $pin]
   return [expr {[$net capacitance [sta::find_scene slow] max] * 1e15}]
 }

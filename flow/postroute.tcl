@@ -1,18 +1,18 @@
-# ECO on the routed database: early clock leaves, SRAM output loads, weak drivers, setup, hold and antennas
+# Post-route repair on the routed database: early clock leaves, SRAM output loads, weak drivers, setup, hold and antennas
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PROJECT_DIR)/flow/eco_timing.tcl
+source $::env(PROJECT_DIR)/flow/postroute_timing.tcl
 set_thread_count $::env(NUM_CORES)
 
 # The parasitics come from the extraction session before this one, since an extracted database
 # can't be routed again.
-eco_read_design $::env(ECO_SOURCE)
-eco_read_timing before
+postroute_read_design $::env(POSTROUTE_SOURCE)
+postroute_read_timing before
 
 # The nets whose pins change or move lose their wires further down, so each net's pins, and each
 # cell's master and place, are kept from here.
 set block [ord::get_db_block]
-proc eco_net_pins {net} {
+proc postroute_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -24,7 +24,7 @@ proc eco_net_pins {net} {
 }
 set net_pins {}
 foreach net [$block getNets] {
-  dict set net_pins [$net getName] [eco_net_pins $net]
+  dict set net_pins [$net getName] [postroute_net_pins $net]
 }
 set cell_state {}
 foreach inst [$block getInsts] {
@@ -49,7 +49,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set early_nets {}
 dict for {name arrival} $arrivals {
-  if {$arrival < $latest - $::env(ECO_SKEW_LIMIT)} {
+  if {$arrival < $latest - $::env(POSTROUTE_SKEW_LIMIT)} {
     dict set early_nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
   }
 }
@@ -59,15 +59,15 @@ foreach net [dict keys $early_nets] {
   set late 0
   foreach load $loads {
     set arrival [get_property $load arrival_max_rise]
-    if {$arrival >= $latest - $::env(ECO_SKEW_LIMIT)} { set late 1 }
+    if {$arrival >= $latest - $::env(POSTROUTE_SKEW_LIMIT)} { set late 1 }
   }
   if {$late} continue
-  puts "ECO clock pad on $net: [llength $loads] loads"
-  insert_buffer -net [get_nets $net] -buffer_cell $::env(ECO_CLOCK_PAD_CELL) \
+  puts "Post-route clock pad on $net: [llength $loads] loads"
+  insert_buffer -net [get_nets $net] -buffer_cell $::env(POSTROUTE_CLOCK_PAD_CELL) \
     -buffer_name eco_clock_pad_$padded -net_name eco_clock_pad_net_$padded
   incr padded
 }
-puts [format "ECO clock pads: %d, latest clk_core register %.3f ns" $padded $latest]
+puts [format "Post-route clock pads: %d, latest clk_core register %.3f ns" $padded $latest]
 
 # Clock-pin slew
 # Sign-off holds every register clock pin to 150 ps at the typical corner. The tree builder can leave
@@ -84,7 +84,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {![string is double -strict $slew]} {
     error "no slew at [get_full_name $pin]"
   }
-  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+  if {$slew > $::env(POSTROUTE_CLOCK_SLEW)} {
     dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
   }
 }
@@ -102,7 +102,7 @@ foreach net [dict keys $slow_leaves] {
     set rest {}
     foreach load $loads {
       lassign $load name x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $::env(ECO_CLOCK_SLEW_RADIUS)} {
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $::env(POSTROUTE_CLOCK_SLEW_RADIUS)} {
         lappend group $load
       } else {
         lappend rest $load
@@ -120,16 +120,16 @@ foreach net [dict keys $slow_leaves] {
       set sum_y [expr {$sum_y + $y}]
       lappend pins [get_pins $name]
     }
-    if {$worst <= $::env(ECO_CLOCK_SLEW)} continue
+    if {$worst <= $::env(POSTROUTE_CLOCK_SLEW)} continue
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
-    puts [format "ECO clock buffer on %s at (%.1f, %.1f) for %d loads: %.3f ns" $net $x $y [llength $group] $worst]
-    insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $::env(ECO_CLOCK_SLEW_CELL) \
+    puts [format "Post-route clock buffer on %s at (%.1f, %.1f) for %d loads: %.3f ns" $net $x $y [llength $group] $worst]
+    insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $::env(POSTROUTE_CLOCK_SLEW_CELL) \
       -location [list $x $y] -buffer_name eco_clock_slew_$strengthened -net_name eco_clock_slew_net_$strengthened
     incr strengthened
   }
 }
-puts "ECO clock buffers for slew: $strengthened"
+puts "Post-route clock buffers for slew: $strengthened"
 
 # SRAM output loads
 # The data outputs carry a max_capacitance on their Liberty bus. A net over the limit with the
@@ -142,19 +142,19 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} continue
     set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
-    set load [eco_pin_load $pin]
-    if {$load <= $::env(ECO_SRAM_LOAD_FF)} continue
+    set load [postroute_pin_load $pin]
+    if {$load <= $::env(POSTROUTE_SRAM_LOAD_FF)} continue
     lassign [$iterm getAvgXY] found x y
     set gap [ord::microns_to_dbu 4]
     set y [expr {$y - [$outline yMin] < [$outline yMax] - $y ? [$outline yMin] - $gap : [$outline yMax] + $gap}]
-    puts "ECO buffer on [get_full_name $pin]: [format %.1f $load] fF"
-    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $::env(ECO_SRAM_BUFFER) \
+    puts "Post-route buffer on [get_full_name $pin]: [format %.1f $load] fF"
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $::env(POSTROUTE_SRAM_BUFFER) \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_sram_buffer_$buffered -net_name eco_sram_net_$buffered
     incr buffered
   }
 }
-puts "ECO SRAM output buffers: $buffered"
+puts "Post-route SRAM output buffers: $buffered"
 
 # Weak drivers on long wires
 # The placement's repairs can leave a small gate or buffer driving a long wire on a critical path. On run r9 a
@@ -172,11 +172,11 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew]} continue
   set small [regexp {_[12]$} $ref]
-  if {$slew <= $::env(ECO_WIRE_SLEW) && !($small && $slew > $::env(ECO_WIRE_SMALL_SLEW))} continue
+  if {$slew <= $::env(POSTROUTE_WIRE_SLEW) && !($small && $slew > $::env(POSTROUTE_WIRE_SMALL_SLEW))} continue
   set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack] || $slack >= $::env(ECO_WIRE_SLACK)} continue
-  set load [eco_pin_load $pin]
-  if {$slew > $::env(ECO_WIRE_SLEW) && $load > $::env(ECO_WIRE_LOAD_FF) || $small && $load > $::env(ECO_WIRE_SMALL_LOAD_FF)} {
+  if {![string is double -strict $slack] || $slack >= $::env(POSTROUTE_WIRE_SLACK)} continue
+  set load [postroute_pin_load $pin]
+  if {$slew > $::env(POSTROUTE_WIRE_SLEW) && $load > $::env(POSTROUTE_WIRE_LOAD_FF) || $small && $load > $::env(POSTROUTE_WIRE_SMALL_LOAD_FF)} {
     dict set weak [get_full_name $pin] [list $ref $slew $load]
   }
 }
@@ -184,23 +184,23 @@ set wire_buffers 0
 set wire_sizes 0
 dict for {name state} $weak {
   lassign $state ref slew load
-  set cell [expr {$load > $::env(ECO_WIRE_HEAVY_FF) ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set cell [expr {$load > $::env(POSTROUTE_WIRE_HEAVY_FF) ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
   set pin [get_pins $name]
   set summary [format "%s (%s): %.1f fF, %.3f ns" $name $ref $load $slew]
   if {[string match sg13g2_buf_* $ref] && $ref ne "sg13g2_buf_16"} {
-    puts "ECO wire driver $summary, now $cell"
+    puts "Post-route wire driver $summary, now $cell"
     replace_cell [get_cells -of_objects $pin] $cell
     incr wire_sizes
   } else {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    puts "ECO wire buffer $summary, $cell"
+    puts "Post-route wire buffer $summary, $cell"
     insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
     incr wire_buffers
   }
 }
-puts "ECO wire drivers upsized: $wire_sizes, buffered: $wire_buffers"
+puts "Post-route wire drivers upsized: $wire_sizes, buffered: $wire_buffers"
 
 # No repair_design here. On run r7 it answered 29 nets over the fanout limit with 43 buf_1 cells that
 # each drove 0.2 to 0.35 pF of routed wire, and setup fell from -0.399 to -0.954 ns.
@@ -208,7 +208,7 @@ puts "ECO wire drivers upsized: $wire_sizes, buffered: $wire_buffers"
 # Useful skew
 # The tree builder balances the gated branches only coarsely, and a path can end on a leaf that the
 # clock reaches well before the path's launch register: on run r7 the scheduler's pair_rest into a
-# lane command's lower_y missed by 0.217 ns after the ECO with its capture clock 0.47 ns early. Such
+# lane command's lower_y missed by 0.217 ns after the post-route repair with its capture clock 0.47 ns early. Such
 # a leaf gets a pad buffer in front of its loads when every register on it has room for the delay:
 # hold slack at each data input, and setup slack of the paths that it launches, above the bound.
 # The scan inputs are left to the hold repair below, since a shift path is a direct wire from the
@@ -219,7 +219,7 @@ set skew_pads 0
 set skew_leaves {}
 # The paths are read into names first, since a path end is no longer valid once the netlist changes.
 set candidates {}
-foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count $::env(ECO_USEFUL_SKEW_PATHS) \
+foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count $::env(POSTROUTE_USEFUL_SKEW_PATHS) \
     -endpoint_path_count 1 -sort_by_slack] {
   set start [get_property $end startpoint]
   set finish [get_property $end endpoint]
@@ -229,15 +229,15 @@ foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_cou
   lappend candidates [list [get_full_name $start_cell]/CLK [get_full_name $finish_cell]/CLK \
     [expr {[$end slack] * 1e9}] [get_full_name $finish]]
 }
-puts "ECO useful skew candidates: [llength $candidates] failing register endpoints"
+puts "Post-route useful skew candidates: [llength $candidates] failing register endpoints"
 foreach candidate $candidates {
-  if {$skew_pads >= $::env(ECO_USEFUL_SKEW_LEAVES)} break
+  if {$skew_pads >= $::env(POSTROUTE_USEFUL_SKEW_LEAVES)} break
   lassign $candidate launch_name capture_name slack finish_name
   set launch_pin [get_pins -quiet $launch_name]
   set capture_pin [get_pins -quiet $capture_name]
   if {$launch_pin eq "" || $capture_pin eq ""} continue
   set early [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_max_rise]}]
-  if {$early < $::env(ECO_USEFUL_SKEW_EARLY)} continue
+  if {$early < $::env(POSTROUTE_USEFUL_SKEW_EARLY)} continue
   set leaf [get_nets -of_objects $capture_pin]
   set leaf_name [get_full_name $leaf]
   if {[dict exists $skew_leaves $leaf_name]} continue
@@ -254,46 +254,46 @@ foreach candidate $candidates {
       set name [get_full_name $data]
       if {$name eq [get_full_name $load] || [string match */SC? $name]} continue
       set hold [get_property $data slack_min]
-      if {[string is double -strict $hold] && $hold < $::env(ECO_USEFUL_SKEW_ROOM)} {
+      if {[string is double -strict $hold] && $hold < $::env(POSTROUTE_USEFUL_SKEW_ROOM)} {
         set refusal [format "hold %.3f ns at %s" $hold $name]
       }
     }
     foreach out [get_pins -of_objects $cell -filter "direction == output"] {
       set setup [get_property $out slack_max]
-      if {[string is double -strict $setup] && $setup < $::env(ECO_USEFUL_SKEW_ROOM)} {
+      if {[string is double -strict $setup] && $setup < $::env(POSTROUTE_USEFUL_SKEW_ROOM)} {
         set refusal [format "setup %.3f ns from %s" $setup [get_full_name $out]]
       }
     }
     if {$refusal ne ""} break
   }
   if {$refusal ne ""} {
-    puts [format "ECO useful skew left out %s (capture %.3f ns before launch): %s" $leaf_name $early $refusal]
+    puts [format "Post-route useful skew left out %s (capture %.3f ns before launch): %s" $leaf_name $early $refusal]
     continue
   }
-  puts [format "ECO useful skew pad on %s: capture %.3f ns before launch, slack %.3f ns at %s" $leaf_name $early \
+  puts [format "Post-route useful skew pad on %s: capture %.3f ns before launch, slack %.3f ns at %s" $leaf_name $early \
     $slack $finish_name]
-  insert_buffer -net $leaf -buffer_cell $::env(ECO_CLOCK_PAD_CELL) \
+  insert_buffer -net $leaf -buffer_cell $::env(POSTROUTE_CLOCK_PAD_CELL) \
     -buffer_name eco_skew_pad_$skew_pads -net_name eco_skew_pad_net_$skew_pads
   incr skew_pads
 }
-puts "ECO useful skew pads: $skew_pads"
+puts "Post-route useful skew pads: $skew_pads"
 
 # Setup is sized first, since sizing changes the routing least. Buffers and pin swaps then take what
 # sizing leaves, with a margin for the routes that change.
 log_cmd repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
-  -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+  -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
+log_cmd repair_timing -setup -setup_margin $::env(POSTROUTE_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
+  -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
 
 # Hold at every corner is repaired last, with a margin for the routes that change.
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
+log_cmd repair_timing -hold -hold_margin $::env(POSTROUTE_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
 
 # The resizer leaves some endpoints (RSZ-0064). Each gets a delay cell of its own in front of it,
 # where its setup slack allows one.
 set mended 0
 set short_ends {}
-foreach end [sta::find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+foreach end [sta::find_timing_paths -path_delay min -slack_max $::env(POSTROUTE_HOLD_MARGIN) \
     -group_path_count 1000 -endpoint_path_count 1] {
   set pin [$end pin]
   if {[$pin is_top_level_port]} continue
@@ -302,13 +302,13 @@ foreach end [sta::find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_M
 foreach short_end $short_ends {
   lassign $short_end name hold
   set pin [get_pins $name]
-  if {[get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_ROOM)} continue
-  puts "ECO delay cell at $name: hold [format %.3f $hold] ns"
-  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
+  if {[get_property $pin slack_max] < $::env(POSTROUTE_HOLD_SETUP_ROOM)} continue
+  puts "Post-route delay cell at $name: hold [format %.3f $hold] ns"
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::env(POSTROUTE_HOLD_CELL) \
     -buffer_name eco_hold_cell_$mended -net_name eco_hold_net_$mended
   incr mended
 }
-puts "ECO delay cells at single endpoints: $mended"
+puts "Post-route delay cells at single endpoints: $mended"
 
 # Legalization
 # Only new and resized cells may move, so every other cell is locked for the placer and freed after.
@@ -334,13 +334,13 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-puts "ECO cells new, resized or moved: [dict size $changed]"
+puts "Post-route cells new, resized or moved: [dict size $changed]"
 
 # Rerouting
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set touched [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [eco_net_pins $net]}]
+  set touched [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [postroute_net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1 }
   }
@@ -349,10 +349,10 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "ECO nets rerouted: $rerouted"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+puts "Post-route nets rerouted: $rerouted"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/postroute_congestion.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/postroute_route_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
@@ -366,13 +366,13 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -ratio_margin 10
   log_cmd detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/postroute_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 if {![design_is_routed]} {
-  error "The ECO leaves unrouted nets"
+  error "The post-route repair leaves unrouted nets"
 }
 
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb

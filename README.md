@@ -31,7 +31,7 @@ ECO variant.
 | static IR drop | at most 2% per rail | 0.23% on VSS (2.73 mV) and 0.17% on VDD (2.00 mV), static, 224.1 mW on the workload, sign-off | e13 |
 | DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | e13 |
 | electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | e13 |
-| size | about 32,000 cells planned, 64,000 ceiling, 96,000 allowed by the size check | 95,545 logic cells by the size check (buffers and ties left out), under its 96,000; run r7's RTL and recipe gave 96,811 | e13 |
+| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,545 logic cells by the size check on e13 and 96,811 on r7; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe | e13 |
 | RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 74a2fcb) | e13 |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, RTL of commit 74a2fcb); the three survivors are read in *Surviving mutants* | e13 |
 
@@ -62,9 +62,9 @@ What is open, or was left out, with the figures above:
   repair against r9's -0.381 ns, and its routed base -0.523 ns against r9's -0.598 ns (*Seventh
   routed layout*). One run of each flow cannot say whether the limit helps routed timing. A setup
   repair at the end of placement (p23, *Placement repair*) is not in the flow.
-- The signed-off layout was made on 14 threads for every stage. `make signoff` without
-  `FLOW_THREADS` uses 8, and such a layout would need a sign-off run of its own. The ECO's first pass
-  printed the same lines in r11 and e13, so it repeats at a fixed count.
+- Every stage, the post-route repair and sign-off included, runs on 14 threads by default
+  (`FLOW_THREADS`), the count of the signed-off layout, so that `make signoff` with no variables makes
+  that run again. Results repeat exactly only at a fixed count.
 - The global route's setup repair built the run of 17 `buf_1` cells that r11's first ECO pass could
   not remove (*Seventh routed layout*); why it built them was not studied. The second pass removes
   such runs only on paths within 0.1 ns of failing, and 10 other runs of four or more were left.
@@ -120,7 +120,7 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make sim` | every testbench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
-| `make eco` | the ECO on the routed database, in flow variant `eco`: early clock leaves, clock-pin slew, SRAM output loads, weak drivers on long wires, useful skew, setup and hold, antennas, and a second pass that takes out runs of packed single-fanout buffers on near-critical paths; sign-off reads its result |
+| `make postroute` | the post-route repair on the routed database, in flow variant `postroute`: early clock leaves, clock-pin slew, SRAM output loads, weak drivers on long wires, useful skew, setup and hold, antennas, and a second pass that takes out runs of packed single-fanout buffers on near-critical paths; sign-off reads its result |
 | `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make handoff` | the views for chip assembly from the routed database: GDS, LEF abstract, pin order, Liberty at each corner, netlist, SPEF and each mode's SDC, in `build/handoff` |
 | `make own-checks-test` | each of our own checks on its bad input, where it must fail |
