@@ -4,12 +4,12 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/oviedo_tsb.toml
 
--include mk/sim.mk
--include mk/model.mk
--include mk/flow.mk
--include mk/eco.mk
--include mk/signoff.mk
--include mk/handoff.mk
+include mk/sim.mk
+include mk/model.mk
+include mk/flow.mk
+include mk/postroute.mk
+include mk/signoff.mk
+include mk/handoff.mk
 
 .PHONY: help ci early signoff signoff-quick
 
