@@ -4,7 +4,8 @@ Runs
 One row for each run that reached a stage, newest last. Slack is at the slow corner (setup) and the fast
 corner (hold) for ``clk_core`` with ideal clocks before the clock tree, so hold figures are indications
 only. Area is the standard-cell area without fill. The last column names the run record by its title
-(Second placement stands for *Placement after the throughput and timing changes*, Third placement for
+(Closure classes stands for *Closure classes at their cause*, Rebuild for *Rebuild of the signed-off
+layout*, Second placement for *Placement after the throughput and timing changes*, Third placement for
 *Placement of the session's final RTL*, Fourth placement for *Placement of the RTL with vote groups
 and the eight-slot window*, Back-end throughput for *Back-end throughput and crossbar timing*, Front-end timing for *Front-end
 timing and cycles per crossing*). The WNS column is over all path groups; in p5 the worst
@@ -39,6 +40,15 @@ stopped in its repair after 27 minutes. Run r11 is main's RTL with the flow of c
 empty build folder through sign-off on 14 threads, with sign-off's figures, and e13 the ECO stage of
 commit 412261e on r11's routed base variant, from the same command, with sign-off's figures (SIGNOFF
 PASS).
+The post-route stage was called the ECO until commit 99ff237; the runs named e1 to e13 are runs of
+that stage, and the word ECO in the records before *Rebuild of the signed-off layout* means it. Run b1
+is main's flow from r11's global placement through the tree stage and the global route on two
+threads, and it repeats r11's logs line for line. Runs p26 to p28 are the trials of *Closure classes
+at their cause* on two threads, from r11's global placement (p26, p28) or tree database (p27), with
+the global route's own figures. Run r12 is main's flow of commit 99ff237 from a clean checkout by
+``make signoff`` with no variables, finished after commit eddb95d (*Rebuild of the signed-off
+layout*); its database is e13's, and its figures are e13's sign-off figures, since its own sign-off was
+killed for memory before drc, lvs, routing and ir reported.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -95,4 +105,9 @@ p24    detailed placement      -0.042       -0.136     -0.495       not run    n
 p25    repair (stopped)        not read     not read   not read     not run    not run    not read     Placement slew limit
 r11    ECO, sign-off           -0.000122    -0.000122  +0.022       0          0          3,402,172    Seventh routed layout
 e13    ECO on r11, sign-off    +0.013       0          +0.022       0          0          3,402,049    Seventh routed layout
+b1     global route            -0.600       -52.8      +0.091       0          not run    3,397,264    Closure classes
+p26    global route            -0.174       -8.6       +0.070       0          not run    3,419,995    Closure classes
+p27    global route            -0.461       -18.1      +0.091       0          not run    3,397,524    Closure classes
+p28    global route            -0.660       -59.8      +0.093       0          not run    3,415,858    Closure classes
+r12    post-route, sign-off    +0.013       0          +0.022       0          0          3,402,049    Rebuild
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -6,22 +6,23 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
-![Routed layout of run e13, the signed-off design (run r11's routed design after its ECO): lists at the west edge, banks in two columns in the east](runs/route_r11.png)
+![Routed layout of run e13, the signed-off design, which run r12 made again byte for byte: lists at the west edge, banks in two columns in the east](runs/route_r11.png)
 
 ## Targets and results
 
 Figures come from the run records in `runs/` (named in the last column). Run e13 is signed off:
 `signoff run` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r11 is main's RTL of commit 74a2fcb
-with the flow of commit 3f6c7e3, from an empty build folder through the ECO and sign-off by one
-`make signoff` on 14 threads. Run e13 is the same command with the ECO's second pass (commit
-412261e): it reran the ECO stage on r11's routed base, and its sign-off and our own checks read that
-ECO variant.
+with the flow of commit 3f6c7e3, from an empty build folder through the post-route repair (then
+called the ECO) and sign-off by one `make signoff` on 14 threads. Run e13 is the same command with the
+post-route repair's second pass (commit 412261e), rerun from r11's routed base. Run r12 is `make
+signoff` with no variables from a clean checkout of main's flow, and it made e13's database and netlist
+byte for byte (*Rebuild of the signed-off layout*).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.013 ns after the ECO (sign-off's slack check), bank 7's `update_addr[0]` into the enable of a stub FIFO clock gate; -0.523 ns on the routed base (the ECO's extraction); the ECO's first pass alone left -0.000122 ns (r11) | e13 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.013 ns after the post-route repair (sign-off's slack check), bank 7's `update_addr[0]` into the enable of a stub FIFO clock gate; -0.523 ns on the routed base (the post-route repair's extraction); its first pass alone left -0.000122 ns (r11) | e13 |
 | core clock, placed | -0.36 ns or better before repair | -0.042 ns (ideal clocks, TNS -0.136 ns, 7 endpoints), the scheduler's `pair_near[2]` into lane command 1's `lower_y[1]`, with the placement stage's transition limit (*Placement slew limit*); r9's flow without it read -0.575 ns | r11 |
-| hold at every corner | slack at least 0 | +0.022 ns after the ECO (sign-off's slack check, every corner and both modes) | e13 |
+| hold at every corner | slack at least 0 | +0.022 ns after the post-route repair (sign-off's slack check, every corner and both modes) | e13 |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle | bench `workload`, seed 1, commit 74a2fcb |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit 74a2fcb |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) | e13 |
@@ -38,16 +39,15 @@ ECO variant.
 ## Status
 
 The block is signed off: `SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record` (run e13, `runs/signoff.csv`). Run r11 took main's RTL (commit 74a2fcb) and
-flow from an empty build folder through the ECO, the whole sign-off, our own checks and the hand-off
-views with one command, `make signoff FLOW_THREADS=14 SIGNOFF_FLAGS="--record -j 14"`, on 14 threads
-for every stage. Its sign-off failed on one endpoint, by 0.000122 ns, on a path through a run of 17
-`buf_1` cells packed in one spot. The ECO's second pass takes such runs out on near-critical paths,
-and run e13, the same command after that change, reran the ECO stage on r11's routed base and the
-whole sign-off: setup +0.013 ns, hold +0.022 ns. Our utilization, clock-tree, TopMetal2, scan shift and
-four-state checks pass on e13. The runs are recorded in *Placement slew limit* and *Seventh routed
-layout*, the synthesis recipe in *Synthesis recipe*, and the run table is `runs/index.rst`. The
-pending list (`signoff/pending`) is empty.
+levels, faults, record` (run e13, `runs/signoff.csv`). Every stage, the post-route repair and sign-off
+included, now runs on 14 threads by default, the count of the signed-off run, and the post-route stage
+has a name of its own (`make postroute`, flow variant `postroute`, `flow/postroute*.tcl`), so that
+"ECO" names the stricter stub rule alone. Run r12, `make signoff` with no variables from a clean
+checkout of that flow, made e13's final database and netlist byte for byte; its GDS differs only in
+the header dates. Its own sign-off was killed twice for memory while two other full runs routed beside
+it, after 23 groups had passed and before drc, lvs, routing and ir reported (*Rebuild of the
+signed-off layout*). Our utilization, clock-tree, TopMetal2, scan shift and four-state checks pass on
+that database. The run table is `runs/index.rst`, and the pending list (`signoff/pending`) is empty.
 
 RTL freeze: the RTL is frozen at commit 74a2fcb, the RTL of the signed-off run. A later change to
 `rtl/` needs a reason from a report, a review or a failing test, written in its commit.
@@ -65,14 +65,17 @@ What is open, or was left out, with the figures above:
 - Every stage, the post-route repair and sign-off included, runs on 14 threads by default
   (`FLOW_THREADS`), the count of the signed-off layout, so that `make signoff` with no variables makes
   that run again. Results repeat exactly only at a fixed count.
-- The global route's setup repair built the run of 17 `buf_1` cells that r11's first ECO pass could
-  not remove (*Seventh routed layout*); why it built them was not studied. The second pass removes
-  such runs only on paths within 0.1 ns of failing, and 10 other runs of four or more were left.
-- The ECO's second pass repeats the first pass's rerouting, antenna and fill steps (about 30 lines)
-  rather than sharing them, since moving them into a shared procedure would change the first pass's
-  file and so the inputs of the signed-off run.
-- The ECO padded 51 early clock leaves on r11 (33 on r9, 6 on r7); why the tree leaves so many leaves
-  early was not studied.
+- The post-route repair's classes were traced to their stages (*Closure classes at their cause*).
+  Weak drivers: 125 of the 128 that r11's post-route repair took already stood in the placed design,
+  and a rule in placement and after the tree (p26) took r11's global route from -0.600 ns to -0.174
+  ns. Packed buffer runs: the global route's repair builds them while it is stuck on one endpoint, and
+  with the weak-driver rule it no longer got stuck (p26: none). Early clock leaves: the tree's skew
+  trim used the platform's clock-wire RC, which misjudged one subtree by 0.17 ns (p28 trims on a
+  fitted RC). From a clean checkout, the weak-driver rule gave a routed base of -0.067 ns (r13) and
+  the rule with the fitted trim -0.120 ns with no leaf left to pad (r14), against -0.523 ns on r11.
+  Until one of them is signed off at no less slack than e13, main's flow is e13's.
+- The post-route repair's second pass repeats the first pass's rerouting, antenna and fill steps
+  (about 30 lines) rather than sharing them.
 - Three mutants survive on commit 74a2fcb, the same three as on commit e6eeb9e. Two of them cannot
   change the ports, by the argument in *Surviving mutants*: the builder's `group_current` is read
   only for open groups, and a bank's scrub reads during its clear never write. The third, the
