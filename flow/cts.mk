@@ -25,6 +25,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export TREE_SDC = $(PROJECT_DIR)/constraints/oviedo_tsb.sdc
 
+# The weak-driver rule of the placement stage runs again after setup repair, on paths within this slack
+# (ns): the drivers that the post-route repair of run r11 took had 0.08 to 0.63 ns here.
+export CTS_WEAK_DRIVER_SLACK = 0.75
+
 # repair
 # Slew and capacitance are repaired with a fifth of margin, because the limits at SRAM pins (0.595 ns,
 # 64 fF) were missed by up to 1.07 ns and 79.5 fF on the routed layout of run r1 after a repair to the

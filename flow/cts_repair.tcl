@@ -40,7 +40,11 @@ puts "Removing [llength $chained] chained rebuffer cells"
 if {[llength $chained]} {
   remove_buffers {*}$chained
 }
-estimate_parasitics -placement
+
+# Weak drivers, with the slack bound of this stage
+set ::env(WEAK_DRIVER_SLACK) $::env(CTS_WEAK_DRIVER_SLACK)
+set ::env(WEAK_DRIVER_PREFIX) weak_tree
+source $::env(PROJECT_DIR)/flow/weak_drivers.tcl
 repair_design_helper
 repair_timing_helper -hold
 

@@ -165,42 +165,11 @@ puts "Post-route SRAM output buffers: $buffered"
 # path to each failing endpoint left a scheduler endpoint at -0.070 ns through a second path (an xor2_1
 # driving 67 fF). A cell of drive 1 or 2 on a heavy load is taken at a lower slew, since on run e11 a buf_2
 # on 113 fF at 0.30 ns left a scheduler endpoint at -0.005 ns.
-set weak {}
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-  set ref [get_property [get_cells -of_objects $pin] ref_name]
-  if {![string match sg13g2_* $ref] || [string match *lgcp* $ref]} continue
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew]} continue
-  set small [regexp {_[12]$} $ref]
-  if {$slew <= $::env(POSTROUTE_WIRE_SLEW) && !($small && $slew > $::env(POSTROUTE_WIRE_SMALL_SLEW))} continue
-  set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack] || $slack >= $::env(POSTROUTE_WIRE_SLACK)} continue
-  set load [postroute_pin_load $pin]
-  if {$slew > $::env(POSTROUTE_WIRE_SLEW) && $load > $::env(POSTROUTE_WIRE_LOAD_FF) || $small && $load > $::env(POSTROUTE_WIRE_SMALL_LOAD_FF)} {
-    dict set weak [get_full_name $pin] [list $ref $slew $load]
-  }
-}
-set wire_buffers 0
-set wire_sizes 0
-dict for {name state} $weak {
-  lassign $state ref slew load
-  set cell [expr {$load > $::env(POSTROUTE_WIRE_HEAVY_FF) ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
-  set pin [get_pins $name]
-  set summary [format "%s (%s): %.1f fF, %.3f ns" $name $ref $load $slew]
-  if {[string match sg13g2_buf_* $ref] && $ref ne "sg13g2_buf_16"} {
-    puts "Post-route wire driver $summary, now $cell"
-    replace_cell [get_cells -of_objects $pin] $cell
-    incr wire_sizes
-  } else {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    puts "Post-route wire buffer $summary, $cell"
-    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
-    incr wire_buffers
-  }
-}
-puts "Post-route wire drivers upsized: $wire_sizes, buffered: $wire_buffers"
+set ::env(WEAK_DRIVER_SCALE) 1.0
+set ::env(WEAK_DRIVER_SLACK) $::env(POSTROUTE_WIRE_SLACK)
+set ::env(WEAK_DRIVER_PREFIX) eco_wire
+set ::env(WEAK_DRIVER_PARASITICS) extracted
+source $::env(PROJECT_DIR)/flow/weak_drivers.tcl
 
 # No repair_design here. On run r7 it answered 29 nets over the fanout limit with 43 buf_1 cells that
 # each drove 0.2 to 0.35 pF of routed wire, and setup fell from -0.399 to -0.954 ns.

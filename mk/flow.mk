@@ -35,8 +35,8 @@ FLOORPLAN_KEY := $(call content_key,floorplan,flow/config.mk flow/floorplan.mk c
   flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl \
   flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl)
 PLACE_KEY := $(call content_key,place,flow/config.mk flow/place.mk flow/scan_stitch.tcl \
-  flow/check_constraints.tcl flow/report_place.tcl flow/place_resize.tcl)
-CTS_KEY := $(call content_key,cts,flow/config.mk flow/cts.mk $(wildcard flow/cts_*.tcl))
+  flow/check_constraints.tcl flow/report_place.tcl flow/place_resize.tcl flow/weak_drivers.tcl)
+CTS_KEY := $(call content_key,cts,flow/config.mk flow/cts.mk $(wildcard flow/cts_*.tcl) flow/weak_drivers.tcl)
 ROUTE_KEY := $(call content_key,route,flow/config.mk flow/route.mk flow/finish.mk $(wildcard flow/route_*.tcl))
 FINISH_KEY := $(call content_key,finish,flow/config.mk flow/finish.mk $(wildcard flow/finish_*.tcl))
 endif

@@ -35,14 +35,9 @@ export POSTROUTE_USEFUL_SKEW_PATHS = 200
 export POSTROUTE_USEFUL_SKEW_LEAVES = 40
 export POSTROUTE_USEFUL_SKEW_EARLY = 0.15
 export POSTROUTE_USEFUL_SKEW_ROOM = 0.2
-# Weak drivers: a driver whose worst path is within this slack (ns), and whose slow-corner slew (ns) and load
-# (fF) pass these bounds, is upsized or buffered, with a buf_16 above the heavy load.
+# Weak drivers: a driver whose worst path is within this slack (ns), and whose slow-corner slew and load
+# pass the bounds of flow/place.mk (WEAK_DRIVER_*), is upsized or buffered, with a buf_16 above the heavy load.
 export POSTROUTE_WIRE_SLACK = 0.25
-export POSTROUTE_WIRE_SLEW = 0.5
-export POSTROUTE_WIRE_LOAD_FF = 20
-export POSTROUTE_WIRE_HEAVY_FF = 150
-export POSTROUTE_WIRE_SMALL_SLEW = 0.25
-export POSTROUTE_WIRE_SMALL_LOAD_FF = 80
 export POSTROUTE_HOLD_MARGIN = 0.03
 export POSTROUTE_HOLD_CELL = sg13g2_dlygate4sd3_1
 export POSTROUTE_HOLD_SETUP_ROOM = 1.0
@@ -55,7 +50,8 @@ export POSTROUTE_CHAIN_SLACK = 0.1
 export POSTROUTE_CHAIN_HOLD_ROOM = 0.2
 
 ifneq ($(filter postroute signoff,$(MAKECMDGOALS)),)
-POSTROUTE_KEY := $(call content_key,postroute,flow/config.mk mk/postroute.mk $(wildcard flow/postroute*.tcl) constraints/*.sdc)
+POSTROUTE_KEY := $(call content_key,postroute,flow/config.mk flow/place.mk mk/postroute.mk $(wildcard flow/postroute*.tcl) \
+  flow/weak_drivers.tcl constraints/*.sdc)
 endif
 
 .PHONY: postroute
