@@ -14,8 +14,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none \
   -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 100
 
-# Leaves more than this ahead of the latest clk_core pin are padded (ns)
-export CTS_SKEW_WINDOW = 0.42
+# Leaves more than this ahead of the latest clk_core pin are padded (ns). The trim's estimate missed
+# the extracted leaf arrivals of run r11 by up to 0.16 ns, and post-route repair pads leaves over 0.57 ns.
+export CTS_SKEW_WINDOW = 0.40
+
+# Clock wire RC of the trim (kohm and pF per um). On the tree of run r11 this estimate came within
+# 0.16 ns of the extracted arrival at every leaf and within 0.06 ns at the latest pin.
+export CTS_TRIM_WIRE_RES = 6.6E-04
+export CTS_TRIM_WIRE_CAP = 1.7E-04
 
 # SRAM clock pins go on register leaves, and the tree is mended before timing repair.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_detach.tcl

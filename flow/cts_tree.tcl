@@ -275,64 +275,87 @@ foreach net $tree_nets {
 
 # Skew trim
 # Leaf buffers whose registers arrive over the skew window ahead of the latest clk_core pin get
-# up to three small buffers ahead of them, one for about 0.14 ns each.
-estimate_parasitics -placement
+# small buffers ahead of them, up to three a pass for about 0.14 ns each, and a second pass catches
+# the leaves that the first left short.
+# The trim estimates clock wires with an RC fitted to extracted arrivals, not the platform's. On the
+# tree of run r11 the platform's clock wire RC put the latest register at 3.08 ns against 2.65 ns
+# extracted after routing, and its error from leaf to leaf (up to 0.35 ns) hid 51 leaves that came out
+# 0.57 to 0.69 ns early. The fitted RC was within 0.16 ns at every leaf. The platform's values come
+# back after the trim, for the timing repair.
+proc clock_leaf_arrivals {block} {
+  set leaf_drivers {}
+  set latest 0
+  set pending [list [[$block findBTerm clk_core] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set arrival -1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match *lgcp* [$master getName]])} {
+        set pin_arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        set arrival [expr {max($arrival, $pin_arrival)}]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$arrival < 0} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaf_drivers [list [$iterm getInst] $arrival]
+      }
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $latest $leaf_drivers]
+}
+
+set_wire_rc -clock -resistance $::env(CTS_TRIM_WIRE_RES) -capacitance $::env(CTS_TRIM_WIRE_CAP)
 set window $::env(CTS_SKEW_WINDOW)
 set step 0.14
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
-set leaf_drivers {}
-set latest 0
-set pending [list [[$block findBTerm clk_core] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set arrival -1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || ([$master isSequential] && ![string match *lgcp* [$master getName]])} {
-      set pin_arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-      set arrival [expr {max($arrival, $pin_arrival)}]
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  if {$arrival < 0} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend leaf_drivers [list [$iterm getInst] $arrival]
-    }
-  }
-  set latest [expr {max($latest, $arrival)}]
-}
-set floor [expr {$latest - $window}]
 set pads 0
-foreach pair $leaf_drivers {
-  lassign $pair leaf arrival
-  if {$arrival >= $floor || ![string match clkbuf_* [$leaf getName]]} continue
-  set count [expr {min(3, int(ceil(($floor - $arrival) / $step)))}]
-  lassign [$leaf getLocation] x y
-  set input [$leaf findITerm A]
-  for {set i 1} {$i <= $count} {incr i} {
-    set pad [odb::dbInst_create $block $pad_master clkbuf_pad_$pads]
-    set net [odb::dbNet_create $block clknet_pad_$pads]
-    $net setSigType CLOCK
-    [$pad findITerm A] connect [$input getNet]
-    [$pad findITerm X] connect $net
-    $input disconnect
-    $input connect $net
-    $pad setLocation $x [expr {$y + $i * [$pad_master getHeight]}]
-    $pad setPlacementStatus PLACED
-    set input [$pad findITerm A]
-    incr pads
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  lassign [clock_leaf_arrivals $block] latest leaf_drivers
+  set floor [expr {$latest - $window}]
+  set earliest [tcl::mathfunc::min {*}[lmap pair $leaf_drivers {lindex $pair 1}]]
+  set padded 0
+  foreach pair $leaf_drivers {
+    lassign $pair leaf arrival
+    if {$arrival >= $floor || ![string match clkbuf_* [$leaf getName]]} continue
+    set count [expr {min(3, int(ceil(($floor - $arrival) / $step)))}]
+    lassign [$leaf getLocation] x y
+    set input [$leaf findITerm A]
+    for {set i 1} {$i <= $count} {incr i} {
+      set pad [odb::dbInst_create $block $pad_master clkbuf_pad_$pads]
+      set net [odb::dbNet_create $block clknet_pad_$pads]
+      $net setSigType CLOCK
+      [$pad findITerm A] connect [$input getNet]
+      [$pad findITerm X] connect $net
+      $input disconnect
+      $input connect $net
+      $pad setLocation $x [expr {$y + $i * [$pad_master getHeight]}]
+      $pad setPlacementStatus PLACED
+      set input [$pad findITerm A]
+      incr pads
+    }
+    incr padded
   }
+  puts [format "Trim pass %d: clk_core leaves %.3f to %.3f ns, %d leaves padded" $pass $earliest $latest $padded]
 }
-puts [format "Latest clk_core pin at %.3f ns: %d buffers ahead of leaves that drive earlier pins" $latest $pads]
+estimate_parasitics -placement
+lassign [clock_leaf_arrivals $block] latest leaf_drivers
+set earliest [tcl::mathfunc::min {*}[lmap pair $leaf_drivers {lindex $pair 1}]]
+puts [format "Trimmed clk_core leaves %.3f to %.3f ns on the fitted clock wire RC: %d buffers ahead of leaves" \
+  $earliest $latest $pads]
+source $::env(PLATFORM_DIR)/setRC.tcl
 global_connect
 
 set_placement_padding -global \
