@@ -48,7 +48,8 @@ at their cause* on two threads, from r11's global placement (p26, p28) or tree d
 the global route's own figures. Run r12 is main's flow of commit 99ff237 from a clean checkout by
 ``make signoff`` with no variables, finished after commit eddb95d (*Rebuild of the signed-off
 layout*); its database is e13's, and its figures are e13's sign-off figures, since its own sign-off was
-killed for memory before drc, lvs, routing and ir reported.
+killed for memory before drc, lvs, routing and ir reported. Runs r13 and r14 are the flows of commits ad5a7e3 and 0a68072 from
+clean checkouts by ``make signoff`` with no variables, with sign-off's figures; r14 is signed off.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -110,4 +111,6 @@ p26    global route            -0.174       -8.6       +0.070       0          n
 p27    global route            -0.461       -18.1      +0.091       0          not run    3,397,524    Closure classes
 p28    global route            -0.660       -59.8      +0.093       0          not run    3,415,858    Closure classes
 r12    post-route, sign-off    +0.013       0          +0.022       0          0          3,402,049    Rebuild
+r13    post-route, sign-off    +0.081       0          +0.021       0          0          3,421,536    Closure classes
+r14    post-route, sign-off    +0.027       0          +0.028       0          0          3,437,306    Closure classes
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
