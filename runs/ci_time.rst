@@ -202,3 +202,14 @@ its report 1:18; the sign-off groups of the other branch took 294 s. The placed 
 (TNS -0.136 ns, 7 endpoints) again. The aim is met on this machine; the machine of the earlier
 landings, which took 1,757 s for the flow before the slew limit, was not available to time this
 flow.
+
+With the weak-driver rule, on 14 threads
+----------------------------------------
+
+From commit 99ff237 the flow's stages run on 14 threads by default, in CI too, and from commit
+0a68072 the placement stage also holds weak drivers to the post-route bounds. ``bash .ci/run`` on a
+fresh clone of commit 47066c6, with an empty HOME, on the same machine with no other run, passed in
+888 s (14 min 48 s). Stage times from the stage logs: Yosys 2:13, global placement 5:27, its repair
+with the weak-driver step 2:56 (205 drivers upsized and 409 buffered), detailed placement and its
+report 1:14. The placed report read +0.030 ns with no failing endpoint, the same as run r14's
+placement. A run of commit eddb95d at low priority beside three full runs had taken 2,821 s.

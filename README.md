@@ -95,8 +95,9 @@ aim on this machine. The machine of the earlier landings ran the flow about half
 1,757 s there at the landing of e12, without the slew limit; this flow was not timed on it. A run
 beside run e13's sign-off took 1,258 s (*CI time*).
 Since then the flow stages in CI run on 14 threads by default, and the placement stage has the
-weak-driver step. A run on a fresh clone of commit eddb95d passed at low priority beside three full
-runs in 2,821 s, which says nothing of its time on an idle machine, and CI was not timed idle since.
+weak-driver step. A run on a fresh clone of commit 47066c6, with an empty HOME, on an otherwise idle
+machine, passed in 888 s (14 min 48 s). A run of commit eddb95d at low priority beside three full
+runs took 2,821 s.
 
 ## Layout of the repository
 
