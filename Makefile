@@ -10,6 +10,7 @@ include mk/flow.mk
 include mk/postroute.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 .PHONY: help ci early signoff signoff-quick
 

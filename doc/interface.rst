@@ -199,7 +199,7 @@ every register holds its reset value again and software must program the constan
 Address  Name                 Type  Reset        Fields
 ======== ==================== ===== ============ ==============================================
 0x000    ID                   RO    0x5453_4201  block identifier and revision
-0x004    CONTROL              RW    0x0000_0000  bit 1 ``HOLD_HITS``; bit 0 reserved, reads 0
+0x004    CONTROL              RW    0x0000_0000  bit 1 ``HOLD_HITS``, bit 0 ``FOUR_PLANES`` (ECO revision)
 0x008    STATUS               RO    see below    bit 0 ``CLEAR_DONE``
 0x010    THRESHOLD0           RW    0x0000_0000  [7:0] charge threshold of plane 0
 0x014    THRESHOLD1           RW    0x0000_0000  plane 1
@@ -229,7 +229,39 @@ clusters of all four planes, so on a steady workload they add up to the clusters
 ``CONTROL.HOLD_HITS`` is 1 every ``hitN_ready`` is low. The signed fields are two's complement, so the reset
 value of ``YWINDOW`` is a window from -512 to 511 that passes every doublet.
 
-Bit 0 of ``CONTROL`` is kept free for a later rule option and must be written as 0.
+Four-plane rule
+~~~~~~~~~~~~~~~
+
+The block is delivered in two revisions with the same ports. The base revision fires a bin on three planes,
+as above. The ECO revision adds ``CONTROL.FOUR_PLANES`` (bit 0). It is cleared by ``rst_core_n`` like every
+other register, and ``hresetn`` alone leaves it as it is. While it is 0 the ECO revision sends exactly the
+stubs of the base revision. In the base revision bit 0 reads 0 and ignores writes, so software tells the
+revisions apart by writing 1 to it and reading it back.
+
+While ``FOUR_PLANES`` is 1, a bank fires a bin when the bin's mask first holds all four planes. The stub's mask
+is then 1111 and its count is the number of votes after the firing vote, saturating at 7. For a group of votes
+that a bank applies at once (see the plan), the firing vote is the first vote when the old mask and the first
+mask hold all four planes, and the second when they hold three, or when the group holds the opposite pair of
+the first mask. Otherwise it is the third. For example, the heads 0011, 0101 and 1001 for one empty bin,
+picked at the first of them, give the stub (1111, 3), where the base rule gives (0111, 2). The heads 0011
+and 1100 give (1111, 2). Votes 0011 and 0101 for a bin in one cycle and 1001 in a later one give no stub
+for the first two (mask 0111) and (1111, 3) for the third.
+
+A write of ``FOUR_PLANES`` takes effect at one edge of ``clk_core``, as every register write does, and each
+vote that a bank applies after that edge follows the new rule. Votes reach the banks several cycles after
+their hits, so a crossing in flight at the write can be judged by both rules, bin by bin: the votes of a bin
+that a bank applied before the edge under the old rule, the rest under the new. So, in that crossing only:
+
+- a bin that fired on three planes under the base rule fires again, with mask 1111, when its fourth plane
+  arrives after ``FOUR_PLANES`` is set;
+- a bin that holds three planes under the four-plane rule without a stub does not fire in that crossing
+  once ``FOUR_PLANES`` is cleared, when its fourth plane arrives, since its mask already holds three.
+
+Every crossing that ``CROSSING_COUNT`` has counted before the write is judged by the old rule alone, and every
+crossing whose first hit word on every plane moves after the write's OKAY by the new rule alone. To change the
+rule on a crossing boundary, the hit sources pause after the end word of the same crossing on every plane,
+software waits until ``CROSSING_COUNT`` has counted that crossing, writes ``CONTROL``, and the sources go on.
+``HOLD_HITS`` can hold the streams while this is done, as long as it is set between crossings.
 
 AHB-Lite behaviour
 ------------------
@@ -293,6 +325,9 @@ an AHB write to a constant while crossings run   new value from one ``clk_core``
                                                  a crossing in flight uses the old or the new value
 an RC register write and a count in one cycle    the write wins and the count is lost
 ``HOLD_HITS`` set in the middle of a crossing    ready falls between words; nothing is lost
+``FOUR_PLANES`` changed while crossings run      each bin of a crossing in flight follows the old rule
+                                                 up to some vote and the new one after it (Four-plane
+                                                 rule above); earlier and later crossings one rule each
 ================================================ ===================================================
 
 Software is expected to program the constants after a core reset and before the first hit.
