@@ -142,6 +142,29 @@ diff -ru a/rtl/tsb_vote_bank.sv b/rtl/tsb_vote_bank.sv
      .fire       (fire),
      .stub_votes (stub_votes)
    );
+@@ -329,12 +332,17 @@
+   assign stub_sum = {1'b0, old_count} + {2'd0, stub_votes};
+   assign fired_count = stub_sum[3] ? 3'd7 : stub_sum[2:0];
+ 
++  // Under the four-plane rule every stub holds all four planes.
+   always_comb begin
+-    case (stub_votes)
+-      2'd1: fired_mask = first_mask;
+-      2'd2: fired_mask = second_mask;
+-      default: fired_mask = new_word.mask;
+-    endcase
++    if (four_planes) begin
++      fired_mask = 4'b1111;
++    end else begin
++      case (stub_votes)
++        2'd1: fired_mask = first_mask;
++        2'd2: fired_mask = second_mask;
++        default: fired_mask = new_word.mask;
++      endcase
++    end
+   end
+ 
+   assign stub_push_data = {update_marker, update_addr, fired_mask, fired_count};
 diff -ru a/rtl/tsb_voter.sv b/rtl/tsb_voter.sv
 --- a/rtl/tsb_voter.sv
 +++ b/rtl/tsb_voter.sv
