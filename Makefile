@@ -32,4 +32,4 @@ help:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick
 
-ci: signoff-quick place early check-floorplan
+ci: signoff-quick eco-bench place early check-floorplan

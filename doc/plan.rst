@@ -180,7 +180,7 @@ stricter rule of the later revision waits for. Under that rule the bank fires wh
 union first holds all four planes. If the first or the second vote completes them the stub count is the old
 count + 1 or + 2. Otherwise the first two votes hold three planes, any member with the fourth completes
 them, and the stub is (1111, old count + 3). The fire rule module gives the bank the number of group votes
-up to the firing one, so the later revision changes only that module.
+up to the firing one, so the later revision changes that module and sets the stub mask to 1111.
 
 The protocol models take each entry as one vote. A group takes one entry and one credit where its votes
 would take several, and it leaves the order of crossings and markers as it is. The group's fire decision is
@@ -457,11 +457,38 @@ synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper,
 ``scan_en`` or ``test_mode``. Synchronizers, clock gates and SRAMs are each behind a wrapper. Leaving test mode
 takes a reset of both domains, because scan leaves every register and memory in an unknown state.
 
-The later rule option
----------------------
+The four-plane ECO
+------------------
 
 Physics coordination is expected to approve a stricter stub rule after netlist freeze: a bank then fires only
-when the mask first holds all four planes. The control register keeps bit 0 free for it, the fire decision of
-each bank is one small piece of logic in its channel, and the floorplan leaves room beside the register file
-and in the bank channels for the change, which touches one flop, the register decode and read mux, and twelve
-fire decisions.
+when the mask first holds all four planes. The base revision ships without it, and the ECO revision adds it
+as ``CONTROL.FOUR_PLANES`` (interface document, section "Four-plane rule"). The change touches one flop, the
+register decode and read mux, and the fire decision of the twelve banks. Each fire decision is a small piece
+of logic in its bank's channel, and the floorplan leaves room beside the register file and in the bank
+channels for it.
+
+The ECO is a script on the signed-off base's routed database, not a new run of the flow. The frozen RTL,
+constraints and flow stay as they are, so that make still rebuilds the base, and the RTL change is a patch
+that make applies to a copy. The patched RTL is synthesized with the base's recipe, and equivalence proves the
+ECO's routed netlist against that synthesis. Its targets:
+
+=========================================== ==========================================================
+Target                                      Limit
+=========================================== ==========================================================
+instances added or moved                    200 at most, counted against the base's final database
+macros, pins, pin order, outline            unchanged
+power grid and clock tree                   unchanged, but for the new flop as a sink of its leaf
+the new flop's clock                        an existing ``clk_core`` leaf, whose fanout stays within the
+                                            kit's limit of 8 with it
+the new flop's scan                         in an existing chain, which gets one register longer
+timing, layout and electrical limits        those of the base, at every corner and mode
+=========================================== ==========================================================
+
+Synthesis maps the bank logic flat, so the nets that the change needs are found by their function. The
+script simulates each bank's update stage from its registers and matches the old mask, the first mask, the
+written mask, the group's three-plane and opposite flags, the push of the stub FIFO and the base's stub
+count. Where the bit is set and the first mask lacks a plane, the group's three-plane flag is cleared and its
+opposite flag set. The base's mask select then takes the second mask, which is 1111 with the opposite pair,
+and its count adds two votes. A group whose first mask holds two planes without the opposite pair completes
+four planes on its third vote, so an increment adds one more. The push takes the written mask with four
+planes where the old mask lacked one. That is 15 cells in each bank, and five in the register file.

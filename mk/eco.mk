@@ -14,7 +14,9 @@ eco-src: $(ECO_SRC)/design.json
 # copied files, so that the bench and the sign-off of the ECO revision read the patched ones.
 ECO_GOALS := eco-src eco-synth eco eco-signoff eco-checks eco-bench signoff handoff ci
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
-ECO_SRC_KEY := $(call content_key,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) mk/eco.mk)
+ECO_SRC_KEY := $(call content_key,eco_src,$(ECO_SOURCES) $(ECO_PATCHES))
+ECO_SYNTH_KEY := $(call content_key,eco_synth,$(ECO_SOURCES) $(ECO_PATCHES) flow/config.mk flow/synth.mk \
+  flow/synth_abc.tcl flow/synth_abc.script)
 endif
 
 $(ECO_SRC)/design.json: $(ECO_SRC_KEY)
@@ -28,3 +30,69 @@ $(ECO_SRC)/design.json: $(ECO_SRC_KEY)
 	  d["bench"]["files"] = [root + f for f in d["bench"]["files"]]; d["bench"]["inc"] = [root + f for f in d["bench"]["inc"]]; \
 	  d["model"] = root + d["model"]; \
 	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC)
+
+# synthesis of the patched RTL with the base's recipe: the netlist that equivalence proves the ECO
+# layout against, and the ECO revision's cell count
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/oviedo_tsb/$(ECO_VARIANT)
+ECO_STAMPS := $(FLOW_WORK)/stamps/$(ECO_VARIANT)
+ECO_ORFS := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_STAMPS)/synth.done
+
+$(ECO_STAMPS)/synth.done: $(ECO_SYNTH_KEY) | $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	$(ECO_ORFS) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))" do-yosys-canonicalize do-yosys
+	touch $@
+
+# The ECO on the signed-off routed database: a first pass that makes the change and routes it, and a
+# second that repairs setup and hold of the changed region on the first pass's extraction. It writes
+# the flow variant eco, whose final report and GDS come from the flow's own steps.
+ECO_FLOP := u_register_file.control_four_planes$$_DFFE_PN0P_
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_ENV := ECO_FLOP='$(ECO_FLOP)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl ECO_SCAN_BASE=$(CURDIR)/$(SCAN_REPORT) \
+  ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=8 ECO_FANOUT_BUFFER=sg13g2_buf_4 \
+  ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02
+
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ECO_KEY := $(call content_key,eco,mk/eco.mk mk/postroute.mk flow/eco.tcl flow/eco_route.tcl flow/eco_repair.tcl \
+  flow/eco_nets.py flow/postroute_timing.tcl flow/postroute_extract.tcl constraints/*.sdc)
+endif
+
+.PHONY: eco
+
+eco: $(ECO_STAMPS)/eco.done
+
+$(ECO_STAMPS)/eco.done: $(ECO_KEY) $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/postroute.done
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/postroute_*
+	python3 flow/eco_nets.py $(FINAL_NETLIST) $(ECO_LIBERTY) $(ECO_RESULTS)/eco_nets.tcl > $(ECO_LOGS)/eco_nets.log 2>&1 \
+	  || { cat $(ECO_LOGS)/eco_nets.log; exit 1; }
+	POSTROUTE_SOURCE=$(CURDIR)/$(FINAL_ODB) POSTROUTE_NAME=before $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/postroute_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_before
+	$(ECO_ENV) ECO_PASS=1 ECO_SOURCE=$(CURDIR)/$(FINAL_ODB) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_pass1.odb
+	POSTROUTE_SOURCE=$(ECO_RESULTS)/6_0_eco_pass1.odb POSTROUTE_NAME=pass1 $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/postroute_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_pass1
+	$(ECO_ENV) ECO_PASS=2 ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_pass1.odb $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_repair
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	POSTROUTE_SOURCE=$(ECO_RESULTS)/6_1_fill.odb POSTROUTE_NAME=after $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/postroute_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_after
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	touch $@
+
+# the patched bench on the patched RTL, in CI beside the base's sign-off groups
+.PHONY: eco-bench
+
+eco-bench: $(ECO_SRC)/design.json
+	signoff run signoff/oviedo_tsb_eco.toml --only lock,design,bench --out build/signoff/eco_quick

@@ -1,0 +1,411 @@
+# Four-plane ECO on the signed-off routed database: CONTROL.FOUR_PLANES, its read, and the fire
+# decision of the twelve banks
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PROJECT_DIR)/flow/postroute_timing.tcl
+set_thread_count $::env(NUM_CORES)
+
+postroute_read_design $::env(ECO_SOURCE)
+postroute_read_timing before
+source $::env(ECO_NETS)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+source $::env(PROJECT_DIR)/flow/eco_route.tcl
+eco_record_state
+
+remove_fillers
+log_cmd global_route -start_incremental
+
+# helpers
+proc eco_find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 970 "ECO: no net $name"
+  }
+  return $net
+}
+
+proc eco_find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 971 "ECO: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A new cell goes where its inputs come from, and the legalizer moves it to free sites nearby.
+proc eco_cell {master name pins output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 972 "ECO: cannot create $name"
+  }
+  set sum_x 0
+  set sum_y 0
+  set placed 0
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+    set driver [eco_driver $net]
+    if {$driver ne "" && $driver ne $inst} {
+      lassign [$driver getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr placed
+    }
+  }
+  set out_net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm $output] connect $out_net
+  if {$placed} {
+    $inst setLocation [expr {$sum_x / $placed}] [expr {$sum_y / $placed}]
+  }
+  $inst setPlacementStatus PLACED
+  lappend ::eco_cells $name
+  return $out_net
+}
+set ::eco_cells {}
+set ::eco_left {}
+
+# A matched signal in the polarity that a gate wants, through a new inverter where only the
+# complement exists
+proc eco_signal {group signal {inverted 0}} {
+  set key $group,$signal
+  if {![info exists ::eco_net($key)]} {
+    utl::error FLW 973 "ECO: no net for $signal in $group"
+  }
+  set net [eco_find_net $::eco_net($key)]
+  if {$::eco_inv($key) == $inverted} {
+    return $net
+  }
+  if {![info exists ::eco_inverted($key)]} {
+    set ::eco_inverted($key) [eco_cell sg13g2_inv_1 four_planes_${group}_not_$signal [dict create A $net] Y]
+  }
+  return $::eco_inverted($key)
+}
+
+# AND of four matched signals, as a NOR of their complements where those are what exists
+proc eco_and4 {group signals name} {
+  set inverted 0
+  foreach signal $signals {
+    incr inverted $::eco_inv($group,$signal)
+  }
+  if {$inverted > 2} {
+    set nets [lmap signal $signals {eco_signal $group $signal 1}]
+    return [eco_cell sg13g2_nor4_1 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] Y]
+  }
+  set nets [lmap signal $signals {eco_signal $group $signal 0}]
+  return [eco_cell sg13g2_and4_1 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] X]
+}
+
+# Moves every input pin on a net, but those of the given instances, to another net.
+proc eco_move_loads {from to keep} {
+  set moved 0
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+    if {[[$iterm getInst] getName] in $keep} continue
+    lappend ::eco_left $from
+    $iterm disconnect
+    $iterm connect $to
+    incr moved
+  }
+  return $moved
+}
+
+# The register
+# The new flop takes the write enable and reset of CONTROL.HOLD_HITS, and the scan enable of the chain it joins.
+set hold [eco_find_inst {u_register_file.control_hold_hits$_DFFE_PN0P_}]
+set hold_d [[$hold findITerm D] getNet]
+set hold_mux [eco_driver $hold_d]
+if {$hold_mux eq "" || ![string match sg13g2_mux2_* [[$hold_mux getMaster] getName]]} {
+  utl::error FLW 974 "ECO: HOLD_HITS is not loaded through a mux2"
+}
+set write_enable [[$hold_mux findITerm S] getNet]
+set write_data [eco_find_net {request_wdata\[0\]}]
+
+set flop_name $::env(ECO_FLOP)
+set flop [odb::dbInst_create $block [$hold getMaster] $flop_name]
+lassign [$hold getLocation] hold_x hold_y
+$flop setLocation $hold_x $hold_y
+$flop setPlacementStatus PLACED
+lappend ::eco_cells $flop_name
+set strict [odb::dbNet_create $block control_four_planes]
+set strict_n [odb::dbNet_create $block control_four_planes_n]
+[$flop findITerm Q] connect $strict
+[$flop findITerm Q_N] connect $strict_n
+[$flop findITerm RESET_B] connect [[$hold findITerm RESET_B] getNet]
+set flop_d [eco_cell sg13g2_mux2_1 four_planes_write [dict create A0 $strict A1 $write_data S $write_enable] X]
+[$flop findITerm D] connect $flop_d
+
+# Clock: the nearest clk_core leaf with a free fanout slot
+set leaf ""
+set leaf_distance 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*clk_core* [$net getName]]} continue
+  set sinks 0
+  set registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr sinks
+    if {[[$iterm getMTerm] getName] ne "CLK"} { set registers 0 }
+  }
+  if {!$registers || $sinks >= $::env(ECO_LEAF_FANOUT)} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / $sinks}]
+  set y [expr {$sum_y / $sinks}]
+  set distance [expr {abs($x - $hold_x) + abs($y - $hold_y)}]
+  if {$leaf eq "" || $distance < $leaf_distance} {
+    set leaf $net
+    set leaf_distance $distance
+    set leaf_sinks $sinks
+    set leaf_x $x
+    set leaf_y $y
+  }
+}
+if {$leaf eq ""} {
+  utl::error FLW 975 "ECO: no clk_core leaf with a free slot"
+}
+[$flop findITerm CLK] connect $leaf
+puts [format "ECO clock leaf %s: %d sinks before, their middle %.1f um from HOLD_HITS" [$leaf getName] $leaf_sinks \
+  [expr {double($leaf_distance) / $dbu}]]
+
+# The flop goes among the leaf's sinks, so that the leaf's wire stays as short as it was.
+$flop setLocation $leaf_x $leaf_y
+
+# Scan: after the nearest clk_core flop of a chain, ahead of its successor
+set scan_before ""
+set scan_distance 0
+foreach inst [$block getInsts] {
+  if {$inst eq $flop || ![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  set q [[$inst findITerm Q] getNet]
+  set successor ""
+  foreach iterm [$q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { set successor [$iterm getInst] }
+  }
+  if {$successor eq "" || [string match *sync* [$inst getName]]} continue
+  if {![string match *clk_core* [[[$inst findITerm CLK] getNet] getName]]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $hold_x) + abs($y - $hold_y)}]
+  if {$scan_before eq "" || $distance < $scan_distance} {
+    set scan_before $inst
+    set scan_after $successor
+    set scan_distance $distance
+  }
+}
+[$flop findITerm SCE] connect [[$scan_before findITerm SCE] getNet]
+[$flop findITerm SCD] connect [[$scan_before findITerm Q] getNet]
+[$scan_after findITerm SCD] disconnect
+[$scan_after findITerm SCD] connect $strict
+puts "ECO scan: [$scan_before getName] -> $flop_name -> [$scan_after getName]"
+set chain_file [open $::env(ECO_SCAN_LINK) w]
+puts $chain_file [list [$scan_before getName] $flop_name [$scan_after getName]]
+close $chain_file
+
+# The read of CONTROL bit 0
+set read_flop [eco_find_inst {u_register_file.read_data\[0\]$_DFFE_PP_}]
+set read_d [[$read_flop findITerm D] getNet]
+set index_high [[[eco_find_inst {u_ahb_slave.request_index\[6\]$_DFFE_PP_}] findITerm Q] getNet]
+set read_select [eco_cell sg13g2_nor2_1 four_planes_read_select \
+  [dict create A [eco_signal register_file read_load 1] B $index_high] Y]
+set read_bit [eco_cell sg13g2_and3_1 four_planes_read_bit \
+  [dict create A $read_select B [eco_signal register_file index_low_control 0] C $strict] X]
+set read_value [eco_cell sg13g2_or2_1 four_planes_read_value [dict create A $read_d B $read_bit] X]
+[$read_flop findITerm D] disconnect
+[$read_flop findITerm D] connect $read_value
+
+# The fire decision of each bank
+# The base's fire, stub mask and count stay, and the rule bit bends their inputs. Where the bit is
+# set and the first mask lacks a plane, the group's three-plane flag is cleared and its opposite
+# flag set: the base mask then takes the second mask, which is 1111 with the opposite pair, and the
+# base count adds two votes. A group whose first mask holds two planes without the opposite pair
+# completes four on its third vote, so its count takes one more. A stub is pushed when the written
+# mask holds four planes and the old mask did not.
+set push_selects {}
+set rule_selects {}
+for {set bank 0} {$bank < 12} {incr bank} {
+  set name four_planes_b$bank
+  set prefix "u_voter.g_bank\\\[$bank\\\].u_vote_bank."
+
+  set three [eco_signal $bank first_three 0]
+  set opposite [eco_signal $bank opposite 0]
+  set first_four [eco_and4 $bank {first_mask0 first_mask1 first_mask2 first_mask3} ${name}_first_four]
+  set keep [eco_cell sg13g2_or2_1 ${name}_keep [dict create A $strict_n B $first_four] X]
+  lappend rule_selects ${name}_keep/A
+  set rule_three [eco_cell sg13g2_and2_1 ${name}_three [dict create A $three B $keep] X]
+  set rule_opposite [eco_cell sg13g2_nand2b_1 ${name}_opposite [dict create A_N $opposite B $keep] Y]
+  set step [eco_cell sg13g2_nor3_1 ${name}_step [dict create A $three B $opposite C $keep] Y]
+  set rule_cells [list ${name}_three ${name}_opposite ${name}_step]
+  foreach {signal rule_net} [list first_three $rule_three opposite $rule_opposite] {
+    foreach copy $::eco_copies($bank,$signal) {
+      lassign $copy copy_name inverted
+      if {$inverted} {
+        utl::error FLW 977 "ECO: bank $bank carries $signal inverted on $copy_name"
+      }
+      set moved [eco_move_loads [eco_find_net $copy_name] $rule_net $rule_cells]
+      puts "ECO bank $bank: $moved loads of $copy_name take the rule's $signal"
+    }
+  }
+
+  # count after the firing vote, one more where the third vote completes four planes
+  set count_nets [lmap bit {0 1 2} {eco_signal $bank fired_count$bit 0}]
+  lassign $count_nets count0 count1 count2
+  set saturated [eco_cell sg13g2_and3_1 ${name}_saturated [dict create A $count0 B $count1 C $count2] X]
+  set carry0 [eco_cell sg13g2_nor2b_1 ${name}_carry0 [dict create A $saturated B_N $step] Y]
+  set count_next0 [eco_cell sg13g2_xor2_1 ${name}_count0 [dict create A $count0 B $carry0] X]
+  set carry1 [eco_cell sg13g2_and2_1 ${name}_carry1 [dict create A $count0 B $carry0] X]
+  set count_next1 [eco_cell sg13g2_xor2_1 ${name}_count1 [dict create A $count1 B $carry1] X]
+  set count_next2 [eco_cell sg13g2_a21o_1 ${name}_count2 [dict create A1 $carry1 A2 $count1 B1 $count2] X]
+  set fields [list $count_next0 $count_next1 $count_next2]
+  for {set entry 0} {$entry < 6} {incr entry} {
+    for {set bit 0} {$bit < 3} {incr bit} {
+      set register [eco_find_inst "${prefix}u_stub_fifo.g_entry\\\[$entry\\\].entry_data\\\[$bit\\\]\$_DFF_P_"]
+      set d [$register findITerm D]
+      lappend ::eco_left [$d getNet]
+      $d disconnect
+      $d connect [lindex $fields $bit]
+    }
+  }
+
+  # push on four planes
+  set written_four [eco_and4 $bank {write_mask0 write_mask1 write_mask2 write_mask3} ${name}_written_four]
+  set old_bits {}
+  set tagged 0
+  foreach bit {0 1 2 3} {
+    if {[info exists ::eco_net($bank,old_mask$bit)] && !$::eco_inv($bank,old_mask$bit)} {
+      lappend old_bits [eco_signal $bank old_mask$bit 0]
+      set tagged 1
+    } else {
+      lappend old_bits [eco_signal $bank stored_mask$bit 0]
+    }
+  }
+  if {!$tagged} {
+    utl::error FLW 976 "ECO: bank $bank has no old mask bit with its tag"
+  }
+  set old_not_four [eco_cell sg13g2_nand4_1 ${name}_old_not_four \
+    [dict create A [lindex $old_bits 0] B [lindex $old_bits 1] C [lindex $old_bits 2] D [lindex $old_bits 3]] Y]
+  # where only the complement of the base's push exists, the new push is made in that polarity
+  set polarity $::eco_inv($bank,push)
+  set push_four [eco_cell [expr {$polarity ? "sg13g2_a21oi_1" : "sg13g2_a21o_1"}] ${name}_push_four \
+    [dict create A1 $written_four A2 $old_not_four B1 [eco_signal $bank marker 0]] [expr {$polarity ? "Y" : "X"}]]
+  set push_base [eco_signal $bank push $polarity]
+  set push [eco_cell sg13g2_mux2_1 ${name}_push [dict create A0 $push_base A1 $push_four S $strict] X]
+  lappend push_selects ${name}_push/S
+  puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push ${name}_push_four]] loads take the rule's push"
+}
+
+# Dead logic
+# Buffered copies of the base's count that only the FIFO entries read are left without a load, and
+# go, with the buffers in front of them that then have none.
+set removed 0
+set candidates [lsort -unique $::eco_left]
+while {[llength $candidates]} {
+  set next {}
+  foreach net $candidates {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    set driver [eco_driver $net]
+    if {$loads || $driver eq "" || [$driver getName] in $::eco_cells} continue
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+    set input [[$driver findITerm A] getNet]
+    puts "ECO removes unloaded $master [$driver getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend next $input
+    incr removed
+  }
+  set candidates [lsort -unique $next]
+}
+puts "ECO cells removed: $removed"
+
+# Rule bit fanout
+# Each polarity of the bit reaches twelve banks, so it is split in two groups by place, each with a
+# buffer at the middle of its loads.
+proc eco_split {net pins buffer_name} {
+  set keyed {}
+  foreach pin $pins {
+    lassign [split $pin /] inst_name term
+    set inst [[ord::get_db_block] findInst $inst_name]
+    lassign [$inst getLocation] x y
+    lappend keyed [list $y $x [$inst findITerm $term]]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set group 0
+  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $part {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 0]
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(ECO_FANOUT_BUFFER)] ${buffer_name}_$group]
+    set out [odb::dbNet_create [ord::get_db_block] ${buffer_name}_${group}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_cells ${buffer_name}_$group
+    foreach item $part {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    incr group
+  }
+}
+eco_split $strict $push_selects four_planes_rule
+eco_split $strict_n $rule_selects four_planes_rule_n
+
+# Scan chain report: the chain that the flop joined is one register longer
+set net [[$scan_before findITerm SCD] getNet]
+set chain ""
+for {set steps 0} {$steps < 100000 && $chain eq ""} {incr steps} {
+  set source [eco_driver $net]
+  if {$source eq ""} break
+  if {[regexp {^scan_in_buffer_([0-9]+)$} [$source getName] -> chain]} break
+  if {[$source findITerm SCD] ne "NULL"} {
+    set net [[$source findITerm SCD] getNet]
+  } elseif {[$source findITerm A] ne "NULL"} {
+    set net [[$source findITerm A] getNet]
+  } else {
+    break
+  }
+}
+if {$chain eq ""} {
+  utl::error FLW 978 "ECO: [$scan_before getName] is on no chain from a scan input"
+}
+set base_report [open $::env(ECO_SCAN_BASE)]
+set eco_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+while {[gets $base_report line] >= 0} {
+  if {[regexp "^chain $chain: (\[0-9\]+) registers,(.*)$" $line -> count rest]} {
+    set line "chain $chain: [expr {$count + 1}] registers,$rest"
+  }
+  puts $eco_report $line
+}
+close $base_report
+close $eco_report
+puts "ECO scan: the flop joins chain $chain"
+
+puts "ECO cells added: [llength $::eco_cells]"
+eco_finish $::eco_cells

@@ -1,0 +1,68 @@
+# Second ECO pass: setup and hold of the changed region, on the extraction of the first pass's routing
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PROJECT_DIR)/flow/postroute_timing.tcl
+source $::env(PROJECT_DIR)/flow/eco_route.tcl
+set_thread_count $::env(NUM_CORES)
+
+postroute_read_design $::env(ECO_SOURCE)
+postroute_read_timing pass1
+postroute_report pass1
+
+set block [ord::get_db_block]
+set region {}
+set changes [open $::env(REPORTS_DIR)/eco_changed_1.txt]
+foreach name [split [read -nonewline $changes] \n] {
+  dict set region $name 1
+}
+close $changes
+eco_record_state
+remove_fillers
+log_cmd global_route -start_incremental
+
+# The repairs may size and buffer the ECO's own cells and nets and nothing else.
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $region [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set open 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $region [[$iterm getInst] getName]]} {
+      set open 1
+      break
+    }
+  }
+  if {!$open} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "ECO repair holds $held_cells cells and $held_nets nets"
+
+log_cmd repair_design -verbose
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
+  -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+set movable {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $::eco_cell_state $name] || [dict exists $region $name]} {
+    lappend movable $name
+  }
+}
+eco_finish $movable
