@@ -2,8 +2,12 @@
 # the hand-off views
 
 SIGNOFF_CONFIG ?= signoff/oviedo_tsb.toml
-CHECKS_DIR := build/checks
+CHECKS_ROOT := build/checks
 CHECKS_THREADS ?= $(FLOW_THREADS)
+
+# The base revision's checks write to CHECKS_DIR, whose extraction the hand-off reads too. The ECO
+# revision's run the same recipes into a folder of their own (mk/eco_checks.mk).
+CHECKS_DIR := $(CHECKS_ROOT)/base
 
 # the results that signoff/oviedo_tsb.toml names: the final layout (FINAL_RESULTS) and the synthesized netlist
 SIGNOFF_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/base
@@ -38,54 +42,89 @@ signoff: $(if $(filter $(POSTROUTE_VARIANT),$(FINAL_VARIANT)),postroute,finish)
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
+# Recipes shared by the revisions, each called with the revision's files and its own folder.
+# $(call check_utilization,ODB,FOLDER)
+define check_utilization
+@test -n "$(UTILIZATION_LIMIT)" || { echo "no UTILIZATION_LIMIT in flow/floorplan.mk"; exit 1; }
+@mkdir -p $(2)
+set -o pipefail; CHECK_ODB=$(1) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+  $(OPENROAD_BATCH) scripts/check_utilization.tcl 2>&1 | tee $(2)/utilization.log
+endef
+
+# $(call extract_parasitics,ODB,SPEF), on our own extraction with the platform's rules
+define extract_parasitics
+@mkdir -p $(dir $(2))
+echo 'read_db $(1); define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(RCX_RULES); write_spef $(2)' \
+  | $(OPENROAD_BATCH) > $(dir $(2))extract.log 2>&1 && test -s $(2) \
+  || { tail -3 $(dir $(2))extract.log; echo "no parasitics from $(1)"; rm -f $(2); exit 1; }
+endef
+
+# $(call check_clock_tree,ODB,SPEF,FOLDER): one session a corner, at most CHECKS_SESSIONS at once. The
+# shift mode only adds sessions where an SDC limits the slew of clock paths, since fanout and insertion
+# do not change with it.
+CHECKS_SESSIONS ?= 3
+define check_clock_tree
+@modes=func; grep -q -- '-clock_path' constraints/*.sdc && modes="func shift"; \
+rm -f $(3)/*.status; \
+for mode in $$modes; do \
+  for corner in $(CLOCK_CORNERS); do \
+    while [ "$$(jobs -rp | wc -l)" -ge $(CHECKS_SESSIONS) ]; do wait -n; done; \
+    { CHECK_ODB=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+        $(OPENROAD_BATCH) scripts/check_clock_tree.tcl > $(3)/$$mode.$$corner.log 2>&1; \
+      echo $$? > $(3)/$$mode.$$corner.status; } & \
+  done; \
+done; \
+wait; \
+status=0; \
+for mode in $$modes; do \
+  for corner in $(CLOCK_CORNERS); do \
+    grep -E '^(FAIL|FIGURE|check_clock_tree|[a-z]+ (clk_core|hclk):|worst tree)' $(3)/$$mode.$$corner.log \
+      || { echo "no result in $(3)/$$mode.$$corner.log"; status=1; }; \
+    [ "$$(cat $(3)/$$mode.$$corner.status 2>/dev/null)" = 0 ] || status=1; \
+  done; \
+done; \
+exit $$status
+endef
+
+# $(call check_topmetal2,GDS)
+define check_topmetal2
+klayout -b -r scripts/check_topmetal2.py -rd gds=$(1) -rd layers=$(KIT_LAYERS)
+endef
+
+# $(call check_scan_shift,NETLIST,CHAIN_REPORT,FOLDER)
+define check_scan_shift
+CHECK_THREADS=$(CHECKS_THREADS) bash scripts/check_scan_shift.sh $(1) $(2) $(3)
+endef
+
+# $(call check_fourstate,NETLIST,FOLDER)
+define check_fourstate
+bash scripts/check_fourstate.sh $(1) $(2)
+endef
+
+# base revision
 own-checks: $(OWN_CHECKS)
 
 check-utilization: $(FINAL_ODB)
-	@test -n "$(UTILIZATION_LIMIT)" || { echo "no UTILIZATION_LIMIT in flow/floorplan.mk"; exit 1; }
-	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; CHECK_ODB=$< UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
-	  $(OPENROAD_BATCH) scripts/check_utilization.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
+	$(call check_utilization,$<,$(CHECKS_DIR))
 
-# One session a corner, on our own extraction with the platform's rules. The shift mode only adds a
-# session where an SDC limits the slew of clock paths, since fanout and insertion do not change with it.
 $(CHECKS_DIR)/clock_tree/6_final.spef: $(FINAL_ODB)
-	@mkdir -p $(@D)
-	echo 'read_db $<; define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(RCX_RULES); write_spef $@' \
-	  | $(OPENROAD_BATCH) > $(@D)/extract.log 2>&1 && test -s $@ \
-	  || { tail -3 $(@D)/extract.log; echo "no parasitics from $<"; rm -f $@; exit 1; }
+	$(call extract_parasitics,$<,$@)
 
 check-clock-tree: $(CHECKS_DIR)/clock_tree/6_final.spef
-	@modes=func; grep -q -- '-clock_path' constraints/*.sdc && modes="func shift"; \
-	pids=""; \
-	for mode in $$modes; do \
-	  for corner in $(CLOCK_CORNERS); do \
-	    CHECK_ODB=$(FINAL_ODB) CLOCK_SPEF=$< CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
-	      $(OPENROAD_BATCH) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree/$$mode.$$corner.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	done; \
-	status=0; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for mode in $$modes; do \
-	  for corner in $(CLOCK_CORNERS); do \
-	    grep -E '^(FAIL|FIGURE|check_clock_tree|[a-z]+ (clk_core|hclk):|worst tree)' $(CHECKS_DIR)/clock_tree/$$mode.$$corner.log \
-	      || { echo "no result in $(CHECKS_DIR)/clock_tree/$$mode.$$corner.log"; status=1; }; \
-	  done; \
-	done; \
-	exit $$status
+	$(call check_clock_tree,$(FINAL_ODB),$<,$(CHECKS_DIR)/clock_tree)
 
 check-topmetal2: $(FINAL_GDS)
-	klayout -b -r scripts/check_topmetal2.py -rd gds=$< -rd layers=$(KIT_LAYERS)
+	$(call check_topmetal2,$<)
 
 check-scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
-	CHECK_THREADS=$(CHECKS_THREADS) bash scripts/check_scan_shift.sh $^ $(CHECKS_DIR)/scan_shift
+	$(call check_scan_shift,$(FINAL_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan_shift)
 
 check-fourstate: $(FOURSTATE_NETLIST)
-	bash scripts/check_fourstate.sh $< $(CHECKS_DIR)/fourstate
+	$(call check_fourstate,$<,$(CHECKS_DIR)/fourstate)
 
 # Each check on its bad input from tests/cases: the target passes only when the check fails there,
 # with the expected message.
-CHECKS_TESTS := $(CHECKS_DIR)/tests
+CHECKS_TESTS := $(CHECKS_ROOT)/tests
 expect_failure = { $(3); } > $(CHECKS_TESTS)/$(1).log 2>&1; status=$$?; \
   if [ $$status -ne 0 ] && grep -q -- '$(2)' $(CHECKS_TESTS)/$(1).log; then \
     echo "$(1): fails as it should: $$(grep -m1 -- '$(2)' $(CHECKS_TESTS)/$(1).log)"; \

@@ -35,3 +35,4 @@ iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$work/fourstate.vvp" \
 vvp -n "$work/fourstate.vvp" > "$work/fourstate.log" 2>&1 || true
 cat "$work/fourstate.log"
 grep -q '^FOURSTATE PASS$' "$work/fourstate.log" || fail "see $work/fourstate.log"
+grep -q '^CONTROL reads' "$work/fourstate.log" || fail "no CONTROL read in $work/fourstate.log"

@@ -128,6 +128,7 @@ module fourstate_tb;
 
   initial begin
     logic [31:0] status;
+    logic [31:0] control_value;
     bit error;
     int waited;
 
@@ -151,6 +152,14 @@ module fourstate_tb;
     bus_read(12'h008, status, error);
     if (error || $isunknown(status) || status[0] !== 1'b1) begin
       $display("FOURSTATE FAIL STATUS read gives %h, error %0d", status, error);
+      unknown++;
+    end
+
+    // CONTROL at its reset value, FOUR_PLANES included in the ECO revision
+    bus_read(12'h004, control_value, error);
+    $display("CONTROL reads %h after reset, error %0d", control_value, error);
+    if (error || $isunknown(control_value) || control_value !== 32'h0000_0000) begin
+      $display("FOURSTATE FAIL CONTROL read gives %h, error %0d", control_value, error);
       unknown++;
     end
 

@@ -1,0 +1,1 @@
+chain 0: 12 registers, clk_core, from u_core.chain_reg_0 to u_core.chain_reg_10
