@@ -109,7 +109,7 @@ if {[llength [$leaf getBTerms]]} {
     # Walk up from the leaf's driver in the start to the clock port.
     set net $start_leaf
     set path {}
-    set end "an undriven net"
+    set end "no port within 64 cells"
     for {set depth 0} {$depth < 64} {incr depth} {
       if {[llength [$net getBTerms]]} {
         set end "port [[lindex [$net getBTerms] 0] getName]"
@@ -135,7 +135,7 @@ if {[llength [$leaf getBTerms]]} {
       set net [$input getNet]
     }
     if {$end ne "port $clock"} {
-      fail "clock net $leaf_name is not on the $clock tree through buffers alone: going up from it, [join $path {, }] lead to $end"
+      fail "clock net $leaf_name is not on the $clock tree through buffers alone: above it [join $path {, }], then $end"
     } else {
       puts "leaf $leaf_name, driven by [pin_name $driver] ([$driver_master getName]), [llength $path] buffers and inverters from the $clock port, no clock gate"
     }
