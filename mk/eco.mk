@@ -53,10 +53,10 @@ $(ECO_STAMPS)/synth.done: $(ECO_SYNTH_KEY) | $(ECO_SRC)/design.json
 # The ECO on the signed-off routed database: a first pass that makes the change and routes it, and a
 # second that repairs setup and hold of the changed region on the first pass's extraction. It writes
 # the flow variant eco, whose final report and GDS come from the flow's own steps.
-ECO_FLOP := u_register_file.control_four_planes$$_DFFE_PN0P_
+ECO_FLOP_INSTANCE = $(ECO_FLOP)$$_DFFE_PN0P_
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_ENV := ECO_FLOP='$(ECO_FLOP)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl ECO_SCAN_BASE=$(CURDIR)/$(SCAN_REPORT) \
-  ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=8 ECO_FANOUT_BUFFER=sg13g2_buf_4 \
+ECO_ENV = ECO_FLOP='$(ECO_FLOP_INSTANCE)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl ECO_SCAN_BASE=$(CURDIR)/$(SCAN_REPORT) \
+  ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_FANOUT_BUFFER=sg13g2_buf_4 \
   ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02
 
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
@@ -96,3 +96,4 @@ $(ECO_STAMPS)/eco.done: $(ECO_KEY) $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/postr
 
 eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/oviedo_tsb_eco.toml --only lock,design,bench --out build/signoff/eco_quick
+include mk/eco_checks.mk
