@@ -1,28 +1,39 @@
-# Hand-off views for chip assembly: GDS, LEF abstract, pin order, Liberty per corner, netlist, SPEF, SDC per mode
+# Hand-off views for chip assembly, one folder a revision: GDS, LEF abstract, pin order, netlist,
+# Liberty and SPEF at each corner, and each mode's SDC
 
 HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := slow typ fast
+HANDOFF_THREADS ?= 1
 
-.PHONY: handoff
+# The ECO revision's final files, from its own flow variant
+HANDOFF_ECO_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/eco
 
-# One session a corner for the timing models, and one for the shift constraints.
-handoff: $(CHECKS_DIR)/clock_tree/6_final.spef $(FINAL_GDS) $(FINAL_NETLIST)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/oviedo_tsb.gds
-	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/oviedo_tsb.v
-	cp $< $(HANDOFF_DIR)/oviedo_tsb.spef
-	@pids=""; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPEF=$< HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(OPENROAD_BATCH) scripts/handoff_views.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPEF=$< HANDOFF_CORNER=typ HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(OPENROAD_BATCH) scripts/handoff_views.tcl > $(HANDOFF_DIR)/shift.log 2>&1 & pids="$$pids $$!"; \
-	status=0; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h '^FAIL' $(HANDOFF_DIR)/*.log && status=1; \
-	for view in oviedo_tsb.lef oviedo_tsb.pins oviedo_tsb.func.sdc oviedo_tsb.shift.sdc \
-	  oviedo_tsb_slow_1p08V_125C.lib oviedo_tsb_typ_1p20V_25C.lib oviedo_tsb_fast_1p32V_m40C.lib; do \
-	  test -s $(HANDOFF_DIR)/$$view || { echo "no $$view"; status=1; }; \
+handoff_revision = HANDOFF_RULES=$(RCX_RULES) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  bash scripts/handoff_revision.sh $(1) $(2) $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)
+
+.PHONY: handoff handoff-base handoff-eco handoff-check-test
+
+# Both revisions run one after the other, at most three OpenROAD sessions at a time, and each is tried
+# even when the other fails. A revision whose database is missing fails.
+handoff:
+	@status=0; \
+	for revision in base eco; do \
+	  $(MAKE) --no-print-directory handoff-$$revision || { echo "handoff: the $$revision revision failed"; status=1; }; \
 	done; \
 	exit $$status
+
+handoff-base: $(FINAL_ODB) $(FINAL_GDS) $(FINAL_NETLIST)
+	$(call handoff_revision,base,$(FINAL_RESULTS))
+
+handoff-eco: $(addprefix $(HANDOFF_ECO_RESULTS)/6_final.,odb gds v)
+	$(call handoff_revision,eco,$(HANDOFF_ECO_RESULTS))
+
+# The view check on a planted set of faults: it must fail, with each of the expected messages.
+handoff-check-test:
+	@mkdir -p $(CHECKS_TESTS)
+	@$(call expect_failure,handoff,HANDOFF CHECK FAIL,tclsh scripts/handoff_check.tcl tests/cases/handoff)
+	@for item in 'clock-to-output of stub_valid' 'hit0_valid .* west' 'no LEF pin stub_ready' \
+	  'oviedo_tsb_fast_1p32V_m40C.spef names no corner' 'library oviedo_tsb_typ_1p20V_25C'; do \
+	  grep -m1 -- "FAIL .*$$item" $(CHECKS_TESTS)/handoff.log || { echo "handoff: no '$$item' failure"; exit 1; }; \
+	done
+
+own-checks-test: handoff-check-test
