@@ -279,8 +279,8 @@ the block's repository.
 ``make handoff`` checks every view it writes: the netlist's ports are in the pin order on their planned
 edges, the LEF has each of them on the pin order's edge and layer and both supplies on TopMetal1, each
 Liberty names its corner's library, voltage and temperature, has every port, and has a clock-to-output
-that falls from slow to typical to fast, the fast one at most 0.75 of the slow, and each SPEF names its
-corner.
+that falls from slow to typical to fast, the fast one at most 0.75 of the slow, each SPEF names its
+corner, and OpenROAD reads the abstract and the three models back without a warning.
 
 Antennas at the block's edge
 ----------------------------

@@ -32,7 +32,8 @@ handoff-check-test:
 	@mkdir -p $(CHECKS_TESTS)
 	@$(call expect_failure,handoff,HANDOFF CHECK FAIL,tclsh scripts/handoff_check.tcl tests/cases/handoff)
 	@for item in 'clock-to-output of stub_valid' 'hit0_valid .* west' 'no LEF pin stub_ready' \
-	  'oviedo_tsb_fast_1p32V_m40C.spef names no corner' 'library oviedo_tsb_typ_1p20V_25C'; do \
+	  'oviedo_tsb_fast_1p32V_m40C.spef names no corner' 'library oviedo_tsb_typ_1p20V_25C' \
+	  'read back: .*library oviedo_tsb_slow_1p08V_125C already exists'; do \
 	  grep -m1 -- "FAIL .*$$item" $(CHECKS_TESTS)/handoff.log || { echo "handoff: no '$$item' failure"; exit 1; }; \
 	done
 

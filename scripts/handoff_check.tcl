@@ -344,6 +344,23 @@ foreach {mode core bus scan} {func 7.1300 25.0000 0 shift 50.0000 50.0000 1} {
   }
 }
 
+# The abstract and the models read back in OpenROAD without a warning
+if {[auto_execok openroad] eq ""} {
+  fault "openroad not found for the read-back"
+} else {
+  set ::env(HANDOFF_DIR) $dir
+  set readback [file join [file dirname [info script]] handoff_readback.tcl]
+  set status [catch {exec openroad -no_init -exit -no_splash $readback 2>@1} output]
+  foreach line [split $output "\n"] {
+    if {[regexp {WARNING|ERROR|^FAIL|^Error} $line]} {
+      fault "read back: $line"
+    }
+  }
+  if {$status && ![regexp {WARNING|ERROR|FAIL|Error} $output]} {
+    fault "read back: openroad stopped ($output)"
+  }
+}
+
 if {$faults} {
   puts "handoff check: $faults faults in $dir"
   exit 1
