@@ -261,8 +261,12 @@ Outputs          Clock        slow (ns)       typical (ns)    fast (ns)
 ``hrdata``       ``hclk``     0.846 to 1.122  0.537 to 0.697  0.366 to 0.455
 ================ ============ =============== =============== ===============
 
-The scan outputs have no arc, because the functional mode holds them at 0. For the ECO revision these
-figures are read from the Liberty files in ``build/handoff/eco``.
+The scan outputs have no arc, because the functional mode holds them at 0. For ``stub_valid``,
+``hreadyout`` and ``hit0_ready`` at the slow and fast corners we compared the models with the block's own
+timing of the same paths at 1 fF without derate. The models read 0.002 to 0.021 ns less, the most on
+``hreadyout`` at the slow corner (1.531 against 1.551 ns), so a top that times against the models should
+keep that much setup margin at those ports (r14). For the ECO revision these figures are read from the
+Liberty files in ``build/handoff/eco``.
 
 Parasitics. The SPEF files are one extraction with the kit's rules and ten times the technology LEF's via
 resistance, as sign-off runs it. Each corner's file scales the capacitance in its ``*C_UNIT`` line (1.12 at
@@ -296,7 +300,8 @@ Not checked at block level
 --------------------------
 
 - Timing across the boundary with the top's real drivers, loads and clock. Flat timing of the chip on the
-  block's netlist and SPEF, against timing on the Liberty models, has not been run.
+  block's netlist and SPEF, against timing on the Liberty models, has not been run, and the models were
+  compared with the block's own timing on three outputs only.
 - The LEF abstract in a top router. Its obstructions cover the pin shapes on their own layers, and a router
   that refuses a pin under an obstruction of its layer needs those areas cut out.
 - The IR drop of the top's grid, and the block's drop with the top's real sources in place of ideal ones.
