@@ -35,4 +35,3 @@ foreach library $libraries {
 }
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
-report_parasitic_annotation

@@ -9,6 +9,12 @@ foreach name {HANDOFF_SDC HANDOFF_LIB} {
 if {![file readable $::env(HANDOFF_SDC)]} {
   stop "no $::env(HANDOFF_SDC)"
 }
+set file [open $::env(HANDOFF_SDC)]
+set constraints [read $file]
+close $file
+if {[regexp {set_driving_cell} $constraints]} {
+  stop "$::env(HANDOFF_SDC) sets a driving cell"
+}
 
 # The SDC has no set_driving_cell: the model writer would add the assumed driver's delay to every
 # arc, and the top would then count its own driver on top of it.
