@@ -58,7 +58,7 @@ proc eco_cell {master name pins output} {
   dict for {pin net} $pins {
     [$inst findITerm $pin] connect $net
     set driver [eco_driver $net]
-    if {$driver ne "" && $driver ne $inst} {
+    if {$driver ne "" && $driver ne $inst && $net ni $::eco_global_nets} {
       lassign [$driver getLocation] x y
       incr sum_x $x
       incr sum_y $y
@@ -76,6 +76,7 @@ proc eco_cell {master name pins output} {
 }
 set ::eco_cells {}
 set ::eco_left {}
+set ::eco_global_nets {}
 
 # A matched signal in the polarity that a gate wants, through a new inverter where only the
 # complement exists
@@ -140,9 +141,8 @@ $flop setLocation $hold_x $hold_y
 $flop setPlacementStatus PLACED
 lappend ::eco_cells $flop_name
 set strict [odb::dbNet_create $block control_four_planes]
-set strict_n [odb::dbNet_create $block control_four_planes_n]
 [$flop findITerm Q] connect $strict
-[$flop findITerm Q_N] connect $strict_n
+lappend ::eco_global_nets $strict
 [$flop findITerm RESET_B] connect [[$hold findITerm RESET_B] getNet]
 set flop_d [eco_cell sg13g2_mux2_1 four_planes_write [dict create A0 $strict A1 $write_data S $write_enable] X]
 [$flop findITerm D] connect $flop_d
@@ -247,8 +247,8 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set three [eco_signal $bank first_three 0]
   set opposite [eco_signal $bank opposite 0]
   set first_four [eco_and4 $bank {first_mask0 first_mask1 first_mask2 first_mask3} ${name}_first_four]
-  set keep [eco_cell sg13g2_or2_1 ${name}_keep [dict create A $strict_n B $first_four] X]
-  lappend rule_selects ${name}_keep/A
+  set keep [eco_cell sg13g2_nand2b_1 ${name}_keep [dict create A_N $first_four B $strict] Y]
+  lappend rule_selects ${name}_keep/B
   set rule_three [eco_cell sg13g2_and2_1 ${name}_three [dict create A $three B $keep] X]
   set rule_opposite [eco_cell sg13g2_nand2b_1 ${name}_opposite [dict create A_N $opposite B $keep] Y]
   set step [eco_cell sg13g2_nor3_1 ${name}_step [dict create A $three B $opposite C $keep] Y]
@@ -339,43 +339,47 @@ while {[llength $candidates]} {
 puts "ECO cells removed: $removed"
 
 # Rule bit fanout
-# Each polarity of the bit reaches twelve banks, so it is split in two groups by place, each with a
-# buffer at the middle of its loads.
-proc eco_split {net pins buffer_name} {
-  set keyed {}
-  foreach pin $pins {
-    lassign [split $pin /] inst_name term
-    set inst [[ord::get_db_block] findInst $inst_name]
-    lassign [$inst getLocation] x y
-    lappend keyed [list $y $x [$inst findITerm $term]]
+# The bit reaches two pins in each of the twelve banks. A buffer beside the flop drives one buffer for
+# each group of three banks, placed among them, so that no net drives more than eight pins.
+set trunk [eco_cell $::env(ECO_FANOUT_BUFFER) four_planes_rule_trunk [dict create A $strict] X]
+lassign [$flop getLocation] flop_x flop_y
+[$block findInst four_planes_rule_trunk] setLocation $flop_x $flop_y
+set by_bank {}
+foreach pin [concat $push_selects $rule_selects] {
+  lassign [split $pin /] inst_name term
+  set inst [$block findInst $inst_name]
+  regexp {four_planes_b([0-9]+)_} $inst_name -> bank
+  dict lappend by_bank $bank [$inst findITerm $term]
+}
+set banks {}
+dict for {bank iterms} $by_bank {
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  lappend banks [list $bank $x $y]
+}
+set banks [lsort -integer -index 2 [lsort -integer -index 1 $banks]]
+for {set group 0} {$group < 4} {incr group} {
+  set members [lrange $banks [expr {3 * $group}] [expr {3 * $group + 2}]]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
   }
-  set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set group 0
-  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
-    set sum_x 0
-    set sum_y 0
-    foreach item $part {
-      incr sum_x [lindex $item 1]
-      incr sum_y [lindex $item 0]
-    }
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(ECO_FANOUT_BUFFER)] ${buffer_name}_$group]
-    set out [odb::dbNet_create [ord::get_db_block] ${buffer_name}_${group}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-    $buffer setPlacementStatus PLACED
-    lappend ::eco_cells ${buffer_name}_$group
-    foreach item $part {
-      set iterm [lindex $item 2]
+  set name four_planes_rule_$group
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_FANOUT_BUFFER)] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm X] connect $out
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_cells $name
+  foreach member $members {
+    foreach iterm [dict get $by_bank [lindex $member 0]] {
       $iterm disconnect
       $iterm connect $out
     }
-    incr group
   }
 }
-eco_split $strict $push_selects four_planes_rule
-eco_split $strict_n $rule_selects four_planes_rule_n
 
 # Scan chain report: the chain that the flop joined is one register longer
 set net [[$scan_before findITerm SCD] getNet]

@@ -23,7 +23,7 @@ log_cmd global_route -start_incremental
 # The repairs may size and buffer the ECO's own cells and nets and nothing else.
 set held_cells 0
 foreach inst [$block getInsts] {
-  if {![dict exists $region [$inst getName]]} {
+  if {![dict exists $region [$inst getName]] && ![string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
     incr held_cells
   }

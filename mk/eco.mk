@@ -2,6 +2,7 @@
 # equivalence proof, and applied by a script to the signed-off routed database.
 
 ECO_DIR := build/eco
+ECO_SIGNOFF_CONFIG := signoff/oviedo_tsb_eco.toml
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.sv)
@@ -91,9 +92,13 @@ $(ECO_STAMPS)/eco.done: $(ECO_KEY) $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/postr
 	$(ECO_ORFS) do-gds
 	touch $@
 
+build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.odb build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.gds \
+  build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.v build/flow/reports/ihp-sg13g2/oviedo_tsb/eco/scan_chains.txt: \
+  $(ECO_STAMPS)/eco.done
+
 # the patched bench on the patched RTL, in CI beside the base's sign-off groups
 .PHONY: eco-bench
 
 eco-bench: $(ECO_SRC)/design.json
-	signoff run signoff/oviedo_tsb_eco.toml --only lock,design,bench --out build/signoff/eco_quick
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_quick
 include mk/eco_checks.mk

@@ -35,10 +35,13 @@ OWN_CHECKS := check-utilization check-clock-tree check-topmetal2 check-scan-shif
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
-signoff: $(if $(filter $(POSTROUTE_VARIANT),$(FINAL_VARIANT)),postroute,finish)
+# The two sign-offs run one after the other, since each needs over 25 GB on 14 threads.
+signoff: $(if $(filter $(POSTROUTE_VARIANT),$(FINAL_VARIANT)),postroute,finish) eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
