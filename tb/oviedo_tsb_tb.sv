@@ -107,6 +107,7 @@ module oviedo_tsb_tb;
   `include "tsb_tb_stubs.svh"
   `include "tsb_tb_ahb.svh"
   `include "tsb_tb_steps.svh"
+  `include "tsb_tb_drops.svh"
   `include "tsb_tb_runs.svh"
 
   // Every input and bench variable gets a value at time 0, because netlist runs start from random state

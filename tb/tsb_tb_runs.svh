@@ -154,6 +154,7 @@ task automatic run_stall();
   wait_drained(60000);
 
   stall_mode = STUB_ALWAYS_READY;
+  check_dropped_crossing(settings);
   check_registers(1);
   print_totals();
 endtask
