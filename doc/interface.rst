@@ -85,6 +85,17 @@ belongs to a crossing eight or more past the scheduler's oldest one holds that c
 scheduler idles or a staging slot frees, so its ``hitN_ready`` can drop with a lead of only eight to
 eleven crossings.
 
+A cluster that the builder drops, below ``THRESHOLD`` or past the eighth of its crossing, is not written to
+the list and never needs a list cycle of its own. Only kept clusters and crossing ends are held, by the
+staging window above or while the loader reads clusters of that plane back from its list (counted in
+``READ_COUNT``), and a dropped cluster waits only behind such a held one of its own plane. So a plane takes
+the words of a crossing whose clusters are all dropped at the pace of its group table, as long as that
+crossing is at most eight past the scheduler's oldest one. While such a word is offered, ``hitN_ready`` is
+low for at most 10 cycles in a row, because the table closes one group a cycle and a pixel can leave ten
+open groups behind. ``HOLD_HITS`` and a read-back of that plane's list are the exceptions. The scheduler's
+oldest crossing is the oldest one whose doublets it has not started. A stub of crossing N leaves only after
+N has started, so once one has left, the rule holds for every crossing up to N + 9.
+
 Clusters
 --------
 
