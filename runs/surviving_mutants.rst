@@ -61,16 +61,113 @@ plane 3's lead over the scheduler while it is busy          11         10
 =========================================================== ========== ==========
 
 Every bench run gave identical figures and end times (vote rate, latency, catch-up after 32 crossings
-ahead, the noisy workloads). The RTL also holds dropped clusters that queue behind a crossing end
-that waits, so a test that tells the two apart would have to fix the builder's internal order of
-writes, which is the RTL's timing and not a rule of the specification. The mutant still has no
-better test. The measurement showed a gap in the specification, which said that a plane may run up
-to 32 crossings ahead. *Oviedo-TSB interface* (section "Hit stream") now says that the lead can end
+ahead, the noisy workloads). The RTL also holds dropped clusters that queue behind a crossing end that
+waits, so a test that tells the two apart by where a plane's hold begins would have to fix the builder's
+internal order of writes, which is the RTL's timing and not a rule of the specification. That is why the
+mutant stood. The measurement also showed a gap in the specification, which said that a plane may run up
+to 32 crossings ahead. *Oviedo-TSB interface* (section "Hit stream") says since then that the lead can end
 at eight to eleven crossings while the scheduler is busy.
+
+What the RTL does guarantee is weaker and needs no order of writes. A dropped cluster is never a store
+request, so it never waits for the list port or the staging window itself, only behind a held kept
+cluster or crossing end of its own plane. In a crossing whose clusters are all dropped and which lies at
+most eight past the scheduler's oldest crossing, no earlier item of the plane is held (the ends of
+crossings up to seven ahead pass, and without a read-back the port is free), so only the group table can
+stall its words. The same section of the interface now states this at the ports, with the figure that
+verification needs: while such a word is offered, ``hitN_ready`` is low for at most 10 cycles in a row,
+apart from ``HOLD_HITS`` and a read-back of that plane's list. It also says that a stub of crossing N
+leaves only after the scheduler has started N, which gives a testbench a lower bound on the oldest
+crossing. The mutant breaks the rule, since its dropped clusters of the crossing eight ahead wait for the
+window while the scheduler is busy.
+
+The 10 cycles are the group table's: it closes one group a cycle, and a pixel can leave ten open groups
+behind. We measured the RTL against the rule on a scratch bench that reads the scheduler's oldest crossing
+directly. Plane 3 got 1,500 crossings of sub-threshold patterns (ten groups in one column before a far
+pixel, ten groups at the crossing end, dense patches, a join while nine groups close, separate pixels)
+beside workload crossings on the other planes, with long ``stub_ready`` stalls. On two seeds the longest
+wait in a covered crossing was 9 cycles, while plane 3 spent 3,307 and 3,659 busy cycles exactly eight
+crossings ahead and waited up to 484 cycles in crossings further ahead, where the hold is allowed. With
+the mutant, a first version of that bench (without the join pattern) saw a wait of 326 cycles in a covered
+crossing. That bench is not kept, since it
+reaches into the design.
+
+The test is a directed phase at the end of the stall run, after its own checks. Pairs 0 to 2 get a slope
+constant of 192 and no intercept term, and a busy crossing holds eight clusters on each plane, those of
+plane 0 in one column. These pairs then put 192 votes into eight bins of bank 8, which takes one vote a
+cycle, so the lanes fill and the scheduler stays on the crossing long after its first stub. The plane
+under test gets a threshold of 12, eight empty crossings follow, and the plane is held back from the ninth
+until a stub of the busy crossing has left. It then sends 24 separate pixels below the threshold, and a
+word of that crossing may wait at most 10 cycles. The phase runs on each plane in turn, plane 3 first.
+Guards fail the run when no stub of the busy crossing leaves within 3,000 cycles, when the watched crossing
+does not complete, when a busy pair votes outside bank 8, and when ``READ_COUNT`` moves during the phase,
+since a read-back would void the rule. Each guard was seen to fail on a scratch copy of the bench with its
+input broken.
+
+We applied the mutation by hand to a scratch copy of the RTL, on plane 3's builder only, and ran the bench
+there. With the bench of commit e00f135 the stall run fails and the other eleven pass:
+
+.. code-block:: text
+
+   plane 3 took crossing 189 (24 words) by core cycle 13541, longest wait of a word 70 cycles
+   ERROR 96550.895 ns, core cycle 13541, stall: plane 3 held a word of crossing 189, whose clusters are
+   all dropped and which is at most 8 past the oldest crossing, for 70 cycles, over the 10 allowed
+   BENCH FAIL 1 errors
+
+=============================================== ============== =================
+stall run, seed 4, plane 3's phase              RTL            mutant 108
+=============================================== ============== =================
+first stub of busy crossing 180 (core cycle)    13,446         13,446
+last word of crossing 189 moved (core cycle)    13,471         13,541
+longest wait of a crossing 189 word (cycles)    0              70
+last stub of crossing 180 (core cycle)          13,581         13,581
+run                                             BENCH PASS     BENCH FAIL
+=============================================== ============== =================
+
+The same mutation on the builder of plane 0, 1 or 2 fails that plane's phase with a wait of 70 cycles as
+well. On the RTL every plane's phase waits 0 cycles, and the stall run takes 1.13 s of CPU against 1.02 s
+before.
+
+The sign-off's groups lock, design, bench, coverage and mutants, run with the new bench on four jobs,
+passed on commit e00f135 (the phase on plane 3 alone) and again on commit 3861d3a (every plane), where
+bench, coverage and mutants took 181 s, 184 s and 461 s. Coverage stayed at 99.84% of lines and 99.26% of
+branches. The lines of the second run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 181 s
+   PASS  coverage     3 of 3 items passed, 184 s
+   PASS  mutants      2 of 2 items passed, 461 s
+           note: survivor 24 (all): rtl/tsb_cluster_builder.sv:262: u_front.g_plane[2].u_builder.group_current is never reset
+           note: survivor 97 (control): rtl/tsb_vote_bank.sv:130: u_voter.g_bank[2].u_vote_bank.clearing stuck at 0 in '!clearing', in the logic of u_voter.g_bank[2].u_vote_bank.issue_scrub
+   SIGNOFF PARTIAL oviedo_tsb (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, ...
+
+Its mutants list now reads for mutant 108:
+
+.. code-block:: text
+
+   108,control,caught,"test=stall,seed=4","rtl/tsb_cluster_builder.sv:657: u_front.g_plane[3].u_builder.
+   close_end stuck at 1 in 'keep_cluster || close_end', in the logic of u_front.g_plane[3].u_builder.store_request"
+
+=================== ========================== ==========================
+mutants check       bench of commit 74a2fcb    bench with the new phase
+=================== ========================== ==========================
+all modules         29 of 30                   29 of 30
+control logic       18 of 20                   19 of 20
+survivors           24, 97, 108                24, 97
+=================== ========================== ==========================
 
 What was not run
 ----------------
 
-The sign-off's mutants check was run again on main's commit 1156814 with the bench unchanged
-(``--only bench,coverage,mutants``, two jobs, 1,431 s): bench 16 of 16 and coverage 3 of 3 passed,
-and mutants passed with the same three survivors.
+Before this change the mutants check was run again on main's commit 1156814 with the bench unchanged
+(``--only bench,coverage,mutants``, two jobs, 1,431 s): bench 16 of 16 and coverage 3 of 3 passed, and
+mutants passed with the same three survivors.
+
+The new phase ran on the RTL with Verilator only. The netlist runs of the sign-off's gatesim check and the
+ECO revision's bench (the copy that make eco-src patches) were not run with it. The phase checks crossings
+of separate pixels below the threshold, and neither a crossing that drops a ninth cluster nor the two
+exceptions of the rule, ``HOLD_HITS`` and a read-back. A crossing that mixes kept and dropped clusters has
+no port rule, because its dropped clusters wait behind its kept ones. The bound of 10 cycles rests on the
+argument above and on the scratch measurement (at most 9 cycles), not on a proof. The bench counts waits
+only once a stub of the busy crossing has left, which is later than the scheduler starts it, so a fault
+that held a dropped crossing only before that stub would pass. Mutants 24 and 97 stay as read above.
