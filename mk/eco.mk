@@ -16,7 +16,7 @@ eco-src: $(ECO_SRC)/design.json
 ECO_GOALS := eco-src eco-synth eco eco-signoff eco-checks eco-bench signoff handoff ci
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
 ECO_SRC_KEY := $(call content_key,eco_src,$(ECO_SOURCES) $(ECO_PATCHES))
-ECO_SYNTH_KEY := $(call content_key,eco_synth,$(ECO_SOURCES) $(ECO_PATCHES) flow/config.mk flow/synth.mk \
+ECO_SYNTH_KEY := $(call content_key,eco_synth,design.json $(RTL_FILES) eco/rtl.patch flow/config.mk flow/synth.mk \
   flow/synth_abc.tcl flow/synth_abc.script)
 endif
 
