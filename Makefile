@@ -23,10 +23,11 @@ help:
 	@echo "make route      global and detailed routing with antenna repair"
 	@echo "make finish     fill, final report, GDS, netlist and DEF"
 	@echo "make postroute  post-route repair: SRAM loads, hold and antennas repaired on the routed database"
-	@echo "make handoff    views for chip assembly: GDS, LEF, pin order, Liberty, netlist, SPEF, SDC"
-	@echo "make own-checks our own checks of the targets that sign-off does not measure"
+	@echo "make eco        the ECO revision: the four-plane rule by script on the routed base"
+	@echo "make handoff    views for chip assembly of both revisions: GDS, LEF, pin order, Liberty, netlist, SPEF, SDC"
+	@echo "make own-checks our own checks of the targets that sign-off does not measure (eco-checks: of the ECO)"
 	@echo "make ci         what CI runs"
-	@echo "make signoff    every stage to GDS and the whole sign-off"
+	@echo "make signoff    both revisions to GDS, both sign-offs, our own checks and the hand-off views"
 
 # sign-off groups that need only the sources
 signoff-quick:

@@ -131,7 +131,8 @@ set hold_mux [eco_driver $hold_d]
 if {$hold_mux eq "" || ![string match sg13g2_mux2_* [[$hold_mux getMaster] getName]]} {
   utl::error FLW 974 "ECO: HOLD_HITS is not loaded through a mux2"
 }
-set write_enable [[$hold_mux findITerm S] getNet]
+set hold_q [[$hold findITerm Q] getNet]
+set hold_data [eco_find_net {request_wdata\[1\]}]
 set write_data [eco_find_net {request_wdata\[0\]}]
 
 set flop_name $::env(ECO_FLOP)
@@ -144,7 +145,20 @@ set strict [odb::dbNet_create $block control_four_planes]
 [$flop findITerm Q] connect $strict
 lappend ::eco_global_nets $strict
 [$flop findITerm RESET_B] connect [[$hold findITerm RESET_B] getNet]
-set flop_d [eco_cell sg13g2_mux2_1 four_planes_write [dict create A0 $strict A1 $write_data S $write_enable] X]
+# the same mux as HOLD_HITS's, with bit 0 of the write data and the new flop's output
+set write_pins {}
+foreach pin {A0 A1 S} {
+  set net [[$hold_mux findITerm $pin] getNet]
+  if {$net eq $hold_q} {
+    set net $strict
+  } elseif {$net eq $hold_data} {
+    set net $write_data
+  } elseif {$pin ne "S"} {
+    utl::error FLW 979 "ECO: HOLD_HITS's mux takes [$net getName] on $pin"
+  }
+  dict set write_pins $pin $net
+}
+set flop_d [eco_cell sg13g2_mux2_1 four_planes_write $write_pins X]
 [$flop findITerm D] connect $flop_d
 
 # Clock: the nearest clk_core leaf with a free fanout slot
@@ -189,7 +203,7 @@ puts [format "ECO clock leaf %s: %d sinks before, their middle %.1f um from HOLD
 # The flop goes among the leaf's sinks, so that the leaf's wire stays as short as it was.
 $flop setLocation $leaf_x $leaf_y
 
-# Scan: after the nearest clk_core flop of a chain, ahead of its successor
+# Scan: after the clk_core flop of a chain nearest to the new flop, ahead of its successor
 set scan_before ""
 set scan_distance 0
 foreach inst [$block getInsts] {
@@ -203,7 +217,7 @@ foreach inst [$block getInsts] {
   if {$successor eq "" || [string match *sync* [$inst getName]]} continue
   if {![string match *clk_core* [[[$inst findITerm CLK] getNet] getName]]} continue
   lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $hold_x) + abs($y - $hold_y)}]
+  set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
   if {$scan_before eq "" || $distance < $scan_distance} {
     set scan_before $inst
     set scan_after $successor

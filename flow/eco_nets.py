@@ -71,83 +71,86 @@ def database_name(net):
     return net
 
 
-def main():
-    netlist_path, liberty_path, out_path = sys.argv[1:4]
-    library = read_liberty(liberty_path)
-    functions = {}
-    for cell, outputs in library.items():
-        for pin, expression in outputs.items():
-            if expression in ('IQ', 'IQN') or 'int_' in expression:
-                continue
-            functions[(cell, pin)] = compile_function(expression)
-    instances = read_netlist(netlist_path)
+class Simulation:
+    """A netlist's logic between registers, evaluated on random register values."""
 
-    # drivers of every net
-    driver = {}
-    for name, (cell, pins) in instances.items():
-        for pin, net in pins.items():
-            if (cell, pin) in functions or pin in ('Q', 'Q_N', 'GCLK', 'L_HI', 'L_LO') or pin.startswith(('A_DOUT', 'B_DOUT')):
-                driver[net] = (name, pin)
+    def __init__(self, netlist_path, liberty_path, seed=1):
+        library = read_liberty(liberty_path)
+        self.functions = {}
+        for cell, outputs in library.items():
+            for pin, expression in outputs.items():
+                if expression in ('IQ', 'IQN') or 'int_' in expression:
+                    continue
+                self.functions[(cell, pin)] = compile_function(expression)
+        self.instances = read_netlist(netlist_path)
+        self.driver = {}
+        for name, (cell, pins) in self.instances.items():
+            for pin, net in pins.items():
+                if (cell, pin) in self.functions or pin in ('Q', 'Q_N', 'GCLK', 'L_HI', 'L_LO') or \
+                        pin.startswith(('A_DOUT', 'B_DOUT')):
+                    self.driver[net] = (name, pin)
 
-    rng = random.Random(1)
-    values = {}
-    register_bits = {}
-    register_nets = {}
-    for name, (cell, pins) in instances.items():
-        if 'Q' in pins and '$_' in name:
-            register_nets[name.split('$_')[0]] = (pins['Q'], pins.get('Q_N'))
-            register_bits[name.split('$_')[0]] = rng.getrandbits(PATTERNS)
-        if cell == 'sg13g2_tiehi':
-            values[pins['L_HI']] = MASK
-        if cell == 'sg13g2_tielo':
-            values[pins['L_LO']] = 0
+        self.rng = random.Random(seed)
+        self.values = {}
+        self.register_bits = {}
+        register_nets = {}
+        for name, (cell, pins) in self.instances.items():
+            if 'Q' in pins and '$_' in name:
+                register_nets[name.split('$_')[0]] = (pins['Q'], pins.get('Q_N'))
+                self.register_bits[name.split('$_')[0]] = self.rng.getrandbits(PATTERNS)
+            if cell == 'sg13g2_tiehi':
+                self.values[pins['L_HI']] = MASK
+            if cell == 'sg13g2_tielo':
+                self.values[pins['L_LO']] = 0
 
-    # Random words almost never match a bin's tag or address, so the bank's stored words and write
-    # addresses copy the update stage's tag and address on most patterns.
-    def likely(probability):
+        # Random words almost never match a bin's tag or address, so the bank's stored words and write
+        # addresses copy the update stage's tag and address on most patterns.
+        for bank in range(BANKS):
+            prefix = f'u_voter.g_bank[{bank}].u_vote_bank.'
+            for source in ('read_word', 'last_write_word', 'prior_write_word'):
+                same = self.likely(0.75)
+                for bit in range(9):
+                    key = f'{prefix}{source}[{bit + 7}]'
+                    self.register_bits[key] = (same & self.register_bits[f'{prefix}update_tag[{bit}]']) | \
+                        (~same & MASK & self.register_bits[key])
+            for source in ('last_write_addr', 'prior_write_addr'):
+                same = self.likely(0.4)
+                for bit in range(8):
+                    key = f'{prefix}{source}[{bit}]'
+                    self.register_bits[key] = (same & self.register_bits[f'{prefix}update_addr[{bit}]']) | \
+                        (~same & MASK & self.register_bits[key])
+        for register, (q_net, q_n_net) in register_nets.items():
+            self.values[q_net] = self.register_bits[register]
+            if q_n_net:
+                self.values[q_n_net] = self.register_bits[register] ^ MASK
+
+    def likely(self, probability):
         word = 0
         for bit in range(PATTERNS):
-            if rng.random() < probability:
+            if self.rng.random() < probability:
                 word |= 1 << bit
         return word
 
-    for bank in range(BANKS):
-        prefix = f'u_voter.g_bank[{bank}].u_vote_bank.'
-        for source in ('read_word', 'last_write_word', 'prior_write_word'):
-            same = likely(0.75)
-            for bit in range(9):
-                key = f'{prefix}{source}[{bit + 7}]'
-                register_bits[key] = (same & register_bits[f'{prefix}update_tag[{bit}]']) | (~same & MASK & register_bits[key])
-        for source in ('last_write_addr', 'prior_write_addr'):
-            same = likely(0.4)
-            for bit in range(8):
-                key = f'{prefix}{source}[{bit}]'
-                register_bits[key] = (same & register_bits[f'{prefix}update_addr[{bit}]']) | (~same & MASK & register_bits[key])
-    for register, (q_net, q_n_net) in register_nets.items():
-        values[q_net] = register_bits[register]
-        if q_n_net:
-            values[q_n_net] = register_bits[register] ^ MASK
-
-    def evaluate(net, table=None):
+    def evaluate(self, net, table=None):
         if table is None:
-            table = values
+            table = self.values
         stack = [net]
         while stack:
             top = stack[-1]
             if top in table:
                 stack.pop()
                 continue
-            source = driver.get(top)
-            if source is None or (instances[source[0]][0], source[1]) not in functions:
-                if table is not values:
-                    table[top] = evaluate(top)
+            source = self.driver.get(top)
+            if source is None or (self.instances[source[0]][0], source[1]) not in self.functions:
+                if table is not self.values:
+                    table[top] = self.evaluate(top)
                 else:
-                    table[top] = rng.getrandbits(PATTERNS)
+                    table[top] = self.rng.getrandbits(PATTERNS)
                 stack.pop()
                 continue
             name, pin = source
-            cell, pins = instances[name]
-            code, inputs = functions[(cell, pin)]
+            cell, pins = self.instances[name]
+            code, inputs = self.functions[(cell, pin)]
             missing = [pins[i] for i in inputs if pins.get(i) not in table]
             if missing:
                 stack.extend(missing)
@@ -157,17 +160,75 @@ def main():
             stack.pop()
         return table[net]
 
-    def bits(register, width):
-        return [register_bits[f'{register}[{i}]'] for i in range(width)]
+    def bits(self, register, width):
+        return [self.register_bits[f'{register}[{i}]'] for i in range(width)]
 
-    def equal(a_bits, b_bits):
-        result = MASK
-        for a, b in zip(a_bits, b_bits):
-            result &= ~(a ^ b) & MASK
-        return result
+    def bit(self, register):
+        return self.register_bits[register]
 
-    def choose(select, a_bits, b_bits):
-        return [(select & a) | (~select & MASK & b) for a, b in zip(a_bits, b_bits)]
+
+def equal(a_bits, b_bits):
+    result = MASK
+    for a, b in zip(a_bits, b_bits):
+        result &= ~(a ^ b) & MASK
+    return result
+
+
+def choose(select, a_bits, b_bits):
+    return [(select & a) | (~select & MASK & b) for a, b in zip(a_bits, b_bits)]
+
+
+def at_least_three(mask):
+    a, b, c, d = mask
+    return (a & b & c) | (a & b & d) | (a & c & d) | (b & c & d)
+
+
+def bank_signals(sim, bank):
+    """A bank's update stage as the RTL computes it from the bank's registers."""
+    prefix = f'u_voter.g_bank[{bank}].u_vote_bank.'
+    update_addr = sim.bits(prefix + 'update_addr', 8)
+    last_hit = sim.bit(prefix + 'last_write_valid') & equal(sim.bits(prefix + 'last_write_addr', 8), update_addr)
+    prior_hit = sim.bit(prefix + 'prior_write_valid') & equal(sim.bits(prefix + 'prior_write_addr', 8), update_addr)
+    stored = choose(last_hit, sim.bits(prefix + 'last_write_word', 16),
+                    choose(prior_hit, sim.bits(prefix + 'prior_write_word', 16), sim.bits(prefix + 'read_word', 16)))
+    tag_match = equal(stored[7:16], sim.bits(prefix + 'update_tag', 9))
+    old_mask = [tag_match & b for b in stored[3:7]]
+    first_flags = sim.bits(prefix + 'update_first_mask', 4)
+    union = sim.bits(prefix + 'update_union_mask', 4)
+    first_mask = [o | f for o, f in zip(old_mask, first_flags)]
+    final_mask = [o | u for o, u in zip(old_mask, union)]
+    opposite = sim.bit(prefix + 'update_opposite')
+    missing = [u & ~f & MASK for u, f in zip(union, first_mask)]
+    lowest = []
+    seen = 0
+    for m in missing:
+        lowest.append(m & ~seen & MASK)
+        seen |= m
+    second_mask = [(opposite & (f | (g ^ MASK))) | (~opposite & MASK & (f | l))
+                   for f, g, l in zip(first_mask, first_flags, lowest)]
+    return {
+        'prefix': prefix, 'stored': stored, 'tag_match': tag_match, 'old_mask': old_mask,
+        'old_count': [tag_match & b for b in stored[0:3]], 'first_mask': first_mask, 'final_mask': final_mask,
+        'second_mask': second_mask, 'opposite': opposite, 'vote': sim.bit(prefix + 'update_vote'),
+        'marker': sim.bit(prefix + 'update_marker'), 'first_three': at_least_three(first_mask),
+        'fire': at_least_three(final_mask) & ~at_least_three(old_mask) & MASK,
+    }
+
+
+def saturated_sum(a_bits, b_bits):
+    total = []
+    carry = 0
+    for a, b in zip(a_bits, b_bits):
+        total.append(a ^ b ^ carry)
+        carry = (a & b) | (a & carry) | (b & carry)
+    return [(t | carry) & MASK for t in total]
+
+
+def main():
+    netlist_path, liberty_path, out_path = sys.argv[1:4]
+    sim = Simulation(netlist_path, liberty_path)
+    instances, driver, functions = sim.instances, sim.driver, sim.functions
+    register_bits, evaluate, rng = sim.register_bits, sim.evaluate, sim.rng
 
     lines = ['# generated by flow/eco_nets.py from ' + netlist_path.split('/')[-1]]
     missing_any = []
@@ -220,37 +281,13 @@ def main():
             lines.append(f'set eco_inv({group},{signal}) {inverted}')
         print(f'{group}: {len(cone)} nets in the cone, {found} of {len(targets)} signals found', flush=True)
     for bank in range(BANKS):
-        prefix = f'u_voter.g_bank[{bank}].u_vote_bank.'
-        reg = lambda n, w=1: bits(prefix + n, w) if w > 1 or f'{prefix}{n}[0]' in register_bits else [register_bits[prefix + n]]
-        update_addr = reg('update_addr', 8)
-        last_hit = register_bits[prefix + 'last_write_valid'] & equal(reg('last_write_addr', 8), update_addr)
-        prior_hit = register_bits[prefix + 'prior_write_valid'] & equal(reg('prior_write_addr', 8), update_addr)
-        stored = choose(last_hit, reg('last_write_word', 16), choose(prior_hit, reg('prior_write_word', 16), reg('read_word', 16)))
-        tag_match = equal(stored[7:16], reg('update_tag', 9))
-        old_mask = [tag_match & b for b in stored[3:7]]
-        old_count = [tag_match & b for b in stored[0:3]]
-        first_mask = [o | f for o, f in zip(old_mask, reg('update_first_mask', 4))]
-        final_mask = [o | u for o, u in zip(old_mask, reg('update_union_mask', 4))]
-        vote = register_bits[prefix + 'update_vote']
-        marker = register_bits[prefix + 'update_marker']
-        opposite = register_bits[prefix + 'update_opposite']
-        union = reg('update_union_mask', 4)
-        missing = [u & ~f & MASK for u, f in zip(union, first_mask)]
-        lowest = []
-        seen = 0
-        for m in missing:
-            lowest.append(m & ~seen & MASK)
-            seen |= m
-        flipped = [f ^ MASK for f in reg('update_first_mask', 4)]
-        second_mask = [(opposite & (f | x)) | (~opposite & MASK & (f | l)) for f, x, l in zip(first_mask, flipped, lowest)]
-
-        def at_least_three(mask):
-            a, b, c, d = mask
-            return (a & b & c) | (a & b & d) | (a & c & d) | (b & c & d)
-
-        first_three = at_least_three(first_mask)
-        fire = at_least_three(final_mask) & ~at_least_three(old_mask) & MASK
-        push = (vote & fire) | marker
+        signals = bank_signals(sim, bank)
+        prefix = signals['prefix']
+        stored, tag_match, old_mask = signals['stored'], signals['tag_match'], signals['old_mask']
+        old_count, first_mask, final_mask = signals['old_count'], signals['first_mask'], signals['final_mask']
+        second_mask, opposite, vote = signals['second_mask'], signals['opposite'], signals['vote']
+        marker, first_three = signals['marker'], signals['first_three']
+        push = (vote & signals['fire']) | marker
         targets = {'push': push, 'first_three': first_three, 'vote': vote, 'marker': marker,
                    'opposite': opposite}
         for i in range(4):
@@ -311,15 +348,7 @@ def main():
         carry = step & ~(count[0] & count[1] & count[2]) & MASK
         patched_count = [count[0] ^ carry, count[1] ^ (carry & count[0]), count[2] | (carry & count[0] & count[1])]
         votes = [first_four | (~first_three & ~opposite & MASK), ~first_four & MASK]
-        strict_sum = []
-        carry_in = 0
-        for bit in range(3):
-            a = old_count[bit]
-            b = votes[bit] if bit < 2 else 0
-            strict_sum.append(a ^ b ^ carry_in)
-            carry_in = (a & b) | (a & carry_in) | (b & carry_in)
-        overflow = carry_in
-        strict_count = [(v | overflow) & MASK for v in strict_sum]
+        strict_count = saturated_sum(old_count, votes + [0])
         base_count = [evaluate(count_roots[i]) for i in range(3)]
         expected_count = [(strict & c4) | (~strict & MASK & cb) for c4, cb in zip(strict_count, base_count)]
         expected_mask = [strict | evaluate(net) for net in mask_roots]
@@ -331,7 +360,7 @@ def main():
             missing_any.append((str(bank), 'rewired count and mask'))
 
     # register file: the read of CONTROL into read data bit 0
-    index = bits('u_ahb_slave.request_index', 7)
+    index = sim.bits('u_ahb_slave.request_index', 7)
     serve = register_bits['u_register_file.u_bus_alive_sync.stage[1]'] & \
         (register_bits['u_register_file.u_request_sync.stage[2]'] ^ register_bits['u_register_file.acknowledge_toggle'])
     load = serve & ~register_bits['u_ahb_slave.request_write'] & MASK

@@ -90,6 +90,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_KEY) $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/postr
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+	set -o pipefail; python3 flow/eco_verify.py $(ECO_RESULTS)/6_final.v $(ECO_LIBERTY) | tee $(ECO_LOGS)/eco_verify.log
 	touch $@
 
 build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.odb build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.gds \
@@ -101,4 +102,16 @@ build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.odb build/flow/results/ihp-
 
 eco-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_quick
+# The simulation of the ECO's rewiring on its netlist with two planted faults: it must fail on both.
+.PHONY: eco-verify-test
+
+eco-verify-test: build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.v
+	@mkdir -p $(CHECKS_TESTS)
+	@sed -f tests/cases/eco/verify_faults.sed $< > $(CHECKS_TESTS)/eco_faults.v
+	@$(call expect_failure,eco_verify,ECO VERIFY FAIL CONTROL write,python3 flow/eco_verify.py \
+	  $(CHECKS_TESTS)/eco_faults.v $(ECO_LIBERTY))
+	@grep -m1 'FAIL bank 3 entry 0 bit 1' $(CHECKS_TESTS)/eco_verify.log || { echo "eco_verify: no bank 3 failure"; exit 1; }
+
+eco-checks-test: eco-verify-test
+
 include mk/eco_checks.mk
