@@ -6,7 +6,7 @@ and pin counts against the floorplan, timing budgets across boundaries and corne
 and the design's own hazards. A second reading of the plan and the requirements added cases S1 to S5, and
 measurement of the built block added A1 to A3. The vote groups and the staging window changed the architecture,
 so the changed plan was reviewed again in the same way, which added V1 to V5, and the size of the back end
-added V6. Every case below held against the plan as it stood, and all led to a change, though V2 is only
+added V6. The ECO revision's four-plane rule added E1. Every case below held against the plan as it stood, and all led to a change, though V2 is only
 partly fixed. The last column names the testbench run (``+test=NAME``), model or flow run that
 covers it.
 
@@ -194,6 +194,24 @@ covers it.
      - back-end unit bench (directed groups that fire on the first or second vote and a group whose count
        decides a later stub, random runs checked against every vote order); every run's scoreboard;
        ``workload`` and ``latency`` runs
+   * - E1
+     - A write of ``FOUR_PLANES`` lands while votes of a crossing still wait in a bank. Votes applied
+       before the write's ``clk_core`` edge follow the old rule and the rest the new one, so a bin that
+       fired on three planes fires again with 1111 on its fourth plane once the bit is set, and a bin
+       that holds three planes stays silent once it is cleared. A bench that judges each crossing by one
+       rule reports false errors, and one that accepts anything near the write misses a bank that takes
+       the bit a crossing late.
+     - medium
+     - The interface gives the outcome bin by bin (section "Four-plane rule"): crossings counted by
+       ``CROSSING_COUNT`` before the write follow the old rule, crossings whose first hit word on every
+       plane moves after the write's OKAY the new one, and a crossing in flight, bin by bin, the old rule
+       up to some vote and the new one after it. A change on a crossing boundary pauses the sources and
+       waits for ``CROSSING_COUNT``. The reference model accepts for a crossing in flight the stubs of
+       some vote order and change point.
+     - ECO revision's ``workload`` run (12 changes on crossing boundaries and 16 in traffic, 326
+       crossings in flight), ``directed`` run (a bank held by ``stub_ready``: a bin fires again with 1111,
+       and a bin holding three planes stays silent), ``reset_bus`` run (the bit cleared at the second edge
+       after ``hresetn`` with crossings running), the model's self-test over every order and change point
 
 Checked and found sound: macro area and core size, the bank stack height and channel tracks, pins on one long
 edge on Metal2 with Metal5 crossing the macros, two-deep forwarding, the 21-cycle latency, the insertion
