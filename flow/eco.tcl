@@ -252,8 +252,9 @@ set read_value [eco_cell sg13g2_or2_1 four_planes_read_value [dict create A $rea
 # base count adds two votes. A group whose first mask holds two planes without the opposite pair
 # completes four on its third vote, so its count takes one more. A stub is pushed when the written
 # mask holds four planes and the old mask did not.
-set push_selects {}
 set rule_selects {}
+set rule_off [odb::dbNet_create $block four_planes_rule_off]
+lappend ::eco_global_nets $rule_off
 for {set bank 0} {$bank < 12} {incr bank} {
   set name four_planes_b$bank
   set prefix "u_voter.g_bank\\\[$bank\\\].u_vote_bank."
@@ -261,11 +262,19 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set three [eco_signal $bank first_three 0]
   set opposite [eco_signal $bank opposite 0]
   set first_four [eco_and4 $bank {first_mask0 first_mask1 first_mask2 first_mask3} ${name}_first_four]
-  set keep [eco_cell sg13g2_nand2b_1 ${name}_keep [dict create A_N $first_four B $strict] Y]
-  lappend rule_selects ${name}_keep/B
-  set rule_three [eco_cell sg13g2_and2_1 ${name}_three [dict create A $three B $keep] X]
-  set rule_opposite [eco_cell sg13g2_nand2b_1 ${name}_opposite [dict create A_N $opposite B $keep] Y]
-  set step [eco_cell sg13g2_nor3_1 ${name}_step [dict create A $three B $opposite C $keep] Y]
+  # The bit reaches the bank inverted (rule_off), one gate after the first mask's fourth plane.
+  set opposite_flop [eco_find_inst "${prefix}update_opposite\$_DFF_P_"]
+  set opposite_n [[$opposite_flop findITerm Q_N] getNet]
+  if {$opposite_n eq "NULL"} {
+    set opposite_n [odb::dbNet_create $block ${name}_opposite_n]
+    [$opposite_flop findITerm Q_N] connect $opposite_n
+  }
+  set rule_three [eco_cell sg13g2_a21o_1 ${name}_three [dict create A1 $three A2 $rule_off B1 $first_four] X]
+  set rule_opposite [eco_cell sg13g2_o21ai_1 ${name}_opposite [dict create A1 $rule_off A2 $first_four B1 $opposite_n] Y]
+  set step [eco_cell sg13g2_nor4_1 ${name}_step [dict create A $three B $opposite C $rule_off D $first_four] Y]
+  foreach pin {three/A2 opposite/A1 step/C} {
+    lappend rule_selects ${name}_$pin
+  }
   set rule_cells [list ${name}_three ${name}_opposite ${name}_step]
   foreach {signal rule_net} [list first_three $rule_three opposite $rule_opposite] {
     foreach copy $::eco_copies($bank,$signal) {
@@ -287,15 +296,10 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set carry1 [eco_cell sg13g2_and2_1 ${name}_carry1 [dict create A $count0 B $carry0] X]
   set count_next1 [eco_cell sg13g2_xor2_1 ${name}_count1 [dict create A $count1 B $carry1] X]
   set count_next2 [eco_cell sg13g2_a21o_1 ${name}_count2 [dict create A1 $carry1 A2 $count1 B1 $count2] X]
-  set fields [list $count_next0 $count_next1 $count_next2]
-  for {set entry 0} {$entry < 6} {incr entry} {
-    for {set bit 0} {$bit < 3} {incr bit} {
-      set register [eco_find_inst "${prefix}u_stub_fifo.g_entry\\\[$entry\\\].entry_data\\\[$bit\\\]\$_DFF_P_"]
-      set d [$register findITerm D]
-      lappend ::eco_left [$d getNet]
-      $d disconnect
-      $d connect [lindex $fields $bit]
-    }
+  # The base's buffers from the count to the FIFO entries stay, and take the new count.
+  set count_cells [list ${name}_saturated ${name}_count0 ${name}_carry1 ${name}_count1 ${name}_count2]
+  foreach bit {0 1 2} next [list $count_next0 $count_next1 $count_next2] {
+    eco_move_loads [eco_find_net $::eco_net($bank,fired_count$bit)] $next $count_cells
   }
 
   # push on four planes
@@ -320,8 +324,8 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set push_four [eco_cell [expr {$polarity ? "sg13g2_a21oi_1" : "sg13g2_a21o_1"}] ${name}_push_four \
     [dict create A1 $written_four A2 $old_not_four B1 [eco_signal $bank marker 0]] [expr {$polarity ? "Y" : "X"}]]
   set push_base [eco_signal $bank push $polarity]
-  set push [eco_cell sg13g2_mux2_1 ${name}_push [dict create A0 $push_base A1 $push_four S $strict] X]
-  lappend push_selects ${name}_push/S
+  set push [eco_cell sg13g2_mux2_1 ${name}_push [dict create A0 $push_four A1 $push_base S $rule_off] X]
+  lappend rule_selects ${name}_push/S
   puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push ${name}_push_four]] loads take the rule's push"
 }
 
@@ -353,13 +357,13 @@ while {[llength $candidates]} {
 puts "ECO cells removed: $removed"
 
 # Rule bit fanout
-# The bit reaches two pins in each of the twelve banks. A buffer beside the flop drives one buffer for
-# each group of three banks, placed among them, so that no net drives more than eight pins.
+# Each bank takes the bit inverted on four pins. A buffer beside the flop drives one inverter for each
+# pair of banks, placed between them, so that no net drives more than eight pins.
 set trunk [eco_cell $::env(ECO_FANOUT_BUFFER) four_planes_rule_trunk [dict create A $strict] X]
 lassign [$flop getLocation] flop_x flop_y
 [$block findInst four_planes_rule_trunk] setLocation $flop_x $flop_y
 set by_bank {}
-foreach pin [concat $push_selects $rule_selects] {
+foreach pin $rule_selects {
   lassign [split $pin /] inst_name term
   set inst [$block findInst $inst_name]
   regexp {four_planes_b([0-9]+)_} $inst_name -> bank
@@ -371,21 +375,21 @@ dict for {bank iterms} $by_bank {
   lappend banks [list $bank $x $y]
 }
 set banks [lsort -integer -index 2 [lsort -integer -index 1 $banks]]
-for {set group 0} {$group < 4} {incr group} {
-  set members [lrange $banks [expr {3 * $group}] [expr {3 * $group + 2}]]
+for {set group 0} {$group < 6} {incr group} {
+  set members [lrange $banks [expr {2 * $group}] [expr {2 * $group + 1}]]
   set sum_x 0
   set sum_y 0
   foreach member $members {
     incr sum_x [lindex $member 1]
     incr sum_y [lindex $member 2]
   }
-  set name four_planes_rule_$group
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_FANOUT_BUFFER)] $name]
+  set name four_planes_rule_off_$group
+  set inverter [odb::dbInst_create $block [$db findMaster $::env(ECO_FANOUT_INVERTER)] $name]
   set out [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm X] connect $out
-  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-  $buffer setPlacementStatus PLACED
+  [$inverter findITerm A] connect $trunk
+  [$inverter findITerm Y] connect $out
+  $inverter setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $inverter setPlacementStatus PLACED
   lappend ::eco_cells $name
   foreach member $members {
     foreach iterm [dict get $by_bank [lindex $member 0]] {
@@ -394,6 +398,7 @@ for {set group 0} {$group < 4} {incr group} {
     }
   }
 }
+odb::dbNet_destroy $rule_off
 
 # Scan chain report: the chain that the flop joined is one register longer
 set net [[$scan_before findITerm SCD] getNet]

@@ -45,11 +45,20 @@ foreach net [$block getNets] {
 }
 puts "ECO repair holds $held_cells cells and $held_nets nets"
 
-log_cmd repair_design -verbose
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
-  -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -verbose
+# The ECO's cells are sized up on failing paths. Buffers would have to move the pins of held cells,
+# so none are inserted, and a hold miss stops the pass.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
+set short 0
+foreach end [sta::find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  puts "ECO hold miss at [get_full_name [$end pin]]: [format %.3f [expr {[$end slack] * 1e9}]] ns"
+  incr short
+}
+if {$short} {
+  utl::error FLW 980 "ECO: $short hold misses after the repair"
+}
+report_worst_slack -max -digits 3
+report_tns -digits 3
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
