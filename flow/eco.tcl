@@ -103,10 +103,10 @@ proc eco_and4 {group signals name} {
   }
   if {$inverted > 2} {
     set nets [lmap signal $signals {eco_signal $group $signal 1}]
-    return [eco_cell sg13g2_nor4_1 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] Y]
+    return [eco_cell sg13g2_nor4_2 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] Y]
   }
   set nets [lmap signal $signals {eco_signal $group $signal 0}]
-  return [eco_cell sg13g2_and4_1 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] X]
+  return [eco_cell sg13g2_and4_2 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] X]
 }
 
 # Moves every input pin on a net, but those of the given instances, to another net.
@@ -269,9 +269,9 @@ for {set bank 0} {$bank < 12} {incr bank} {
     set opposite_n [odb::dbNet_create $block ${name}_opposite_n]
     [$opposite_flop findITerm Q_N] connect $opposite_n
   }
-  set rule_three [eco_cell sg13g2_a21o_1 ${name}_three [dict create A1 $three A2 $rule_off B1 $first_four] X]
+  set rule_three [eco_cell sg13g2_a21o_2 ${name}_three [dict create A1 $three A2 $rule_off B1 $first_four] X]
   set rule_opposite [eco_cell sg13g2_o21ai_1 ${name}_opposite [dict create A1 $rule_off A2 $first_four B1 $opposite_n] Y]
-  set step [eco_cell sg13g2_nor4_1 ${name}_step [dict create A $three B $opposite C $rule_off D $first_four] Y]
+  set step [eco_cell sg13g2_nor4_2 ${name}_step [dict create A $three B $opposite C $rule_off D $first_four] Y]
   foreach pin {three/A2 opposite/A1 step/C} {
     lappend rule_selects ${name}_$pin
   }
@@ -291,13 +291,14 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set count_nets [lmap bit {0 1 2} {eco_signal $bank fired_count$bit 0}]
   lassign $count_nets count0 count1 count2
   set saturated [eco_cell sg13g2_and3_1 ${name}_saturated [dict create A $count0 B $count1 C $count2] X]
-  set carry0 [eco_cell sg13g2_nor2b_1 ${name}_carry0 [dict create A $saturated B_N $step] Y]
-  set count_next0 [eco_cell sg13g2_xor2_1 ${name}_count0 [dict create A $count0 B $carry0] X]
-  set carry1 [eco_cell sg13g2_and2_1 ${name}_carry1 [dict create A $count0 B $carry0] X]
-  set count_next1 [eco_cell sg13g2_xor2_1 ${name}_count1 [dict create A $count1 B $carry1] X]
-  set count_next2 [eco_cell sg13g2_a21o_1 ${name}_count2 [dict create A1 $carry1 A2 $count1 B1 $count2] X]
+  set sum0 [eco_cell sg13g2_xor2_1 ${name}_sum0 [dict create A $count0 B $step] X]
+  set count_next0 [eco_cell sg13g2_or2_1 ${name}_count0 [dict create A $sum0 B $saturated] X]
+  set carry [eco_cell sg13g2_and2_1 ${name}_carry [dict create A $count0 B $step] X]
+  set sum1 [eco_cell sg13g2_xor2_1 ${name}_sum1 [dict create A $count1 B $carry] X]
+  set count_next1 [eco_cell sg13g2_or2_1 ${name}_count1 [dict create A $sum1 B $saturated] X]
+  set count_next2 [eco_cell sg13g2_a21o_1 ${name}_count2 [dict create A1 $carry A2 $count1 B1 $count2] X]
   # The base's buffers from the count to the FIFO entries stay, and take the new count.
-  set count_cells [list ${name}_saturated ${name}_count0 ${name}_carry1 ${name}_count1 ${name}_count2]
+  set count_cells [list ${name}_saturated ${name}_sum0 ${name}_carry ${name}_sum1 ${name}_count2]
   foreach bit {0 1 2} next [list $count_next0 $count_next1 $count_next2] {
     eco_move_loads [eco_find_net $::eco_net($bank,fired_count$bit)] $next $count_cells
   }
@@ -324,9 +325,47 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set push_four [eco_cell [expr {$polarity ? "sg13g2_a21oi_1" : "sg13g2_a21o_1"}] ${name}_push_four \
     [dict create A1 $written_four A2 $old_not_four B1 [eco_signal $bank marker 0]] [expr {$polarity ? "Y" : "X"}]]
   set push_base [eco_signal $bank push $polarity]
-  set push [eco_cell sg13g2_mux2_1 ${name}_push [dict create A0 $push_four A1 $push_base S $rule_off] X]
+  set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $push_four A1 $push_base S $rule_off] X]
   lappend rule_selects ${name}_push/S
   puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push ${name}_push_four]] loads take the rule's push"
+}
+
+# Placement of the new cells
+# Each new cell moves to the middle of the cells that drive it and the pins that it drives, a few
+# times over, so that a bank's new cells sit together beside the logic they join.
+for {set round 0} {$round < 8} {incr round} {
+  foreach name $::eco_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq $flop} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $::eco_global_nets} continue
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+          }
+        }
+      } else {
+        set driver [eco_driver $net]
+        if {$driver ne ""} {
+          lassign [$driver getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
 }
 
 # Dead logic
