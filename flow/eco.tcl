@@ -77,6 +77,7 @@ proc eco_cell {master name pins output} {
 set ::eco_cells {}
 set ::eco_left {}
 set ::eco_global_nets {}
+set ::eco_anchor {}
 
 # A matched signal in the polarity that a gate wants, through a new inverter where only the
 # complement exists
@@ -282,7 +283,9 @@ for {set bank 0} {$bank < 12} {incr bank} {
       if {$inverted} {
         utl::error FLW 977 "ECO: bank $bank carries $signal inverted on $copy_name"
       }
-      set moved [eco_move_loads [eco_find_net $copy_name] $rule_net $rule_cells]
+      set copy_net [eco_find_net $copy_name]
+      dict set ::eco_anchor [[eco_driver $rule_net] getName] [eco_driver $copy_net]
+      set moved [eco_move_loads $copy_net $rule_net $rule_cells]
       puts "ECO bank $bank: $moved loads of $copy_name take the rule's $signal"
     }
   }
@@ -300,7 +303,9 @@ for {set bank 0} {$bank < 12} {incr bank} {
   # The base's buffers from the count to the FIFO entries stay, and take the new count.
   set count_cells [list ${name}_saturated ${name}_sum0 ${name}_carry ${name}_sum1 ${name}_count2]
   foreach bit {0 1 2} next [list $count_next0 $count_next1 $count_next2] {
-    eco_move_loads [eco_find_net $::eco_net($bank,fired_count$bit)] $next $count_cells
+    set count_net [eco_find_net $::eco_net($bank,fired_count$bit)]
+    dict set ::eco_anchor [[eco_driver $next] getName] [eco_driver $count_net]
+    eco_move_loads $count_net $next $count_cells
   }
 
   # push on four planes
@@ -327,16 +332,22 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set push_base [eco_signal $bank push $polarity]
   set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $push_four A1 $push_base S $rule_off] X]
   lappend rule_selects ${name}_push/S
+  dict set ::eco_anchor ${name}_push [eco_driver $push_base]
   puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push ${name}_push_four]] loads take the rule's push"
 }
 
 # Placement of the new cells
-# Each new cell moves to the middle of the cells that drive it and the pins that it drives, a few
-# times over, so that a bank's new cells sit together beside the logic they join.
+# A cell that takes over the loads of a base net goes beside that net's driver, so that the net keeps
+# its length. Each other new cell moves to the middle of the cells that drive it and the pins that it
+# drives, a few times over, so that a bank's new cells sit together beside the logic they join.
+dict for {name anchor} $::eco_anchor {
+  lassign [$anchor getLocation] x y
+  [$block findInst $name] setLocation $x $y
+}
 for {set round 0} {$round < 8} {incr round} {
   foreach name $::eco_cells {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || $inst eq $flop} continue
+    if {$inst eq "NULL" || $inst eq $flop || [dict exists $::eco_anchor $name]} continue
     set sum_x 0
     set sum_y 0
     set count 0
