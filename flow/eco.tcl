@@ -277,6 +277,9 @@ for {set bank 0} {$bank < 12} {incr bank} {
     lappend rule_selects ${name}_$pin
   }
   set rule_cells [list ${name}_three ${name}_opposite ${name}_step]
+  foreach cell [concat ${name}_first_four $rule_cells] {
+    dict set ::eco_anchor $cell [$block findInst ${name}_first_four]
+  }
   foreach {signal rule_net} [list first_three $rule_three opposite $rule_opposite] {
     foreach copy $::eco_copies($bank,$signal) {
       lassign $copy copy_name inverted
@@ -284,7 +287,6 @@ for {set bank 0} {$bank < 12} {incr bank} {
         utl::error FLW 977 "ECO: bank $bank carries $signal inverted on $copy_name"
       }
       set copy_net [eco_find_net $copy_name]
-      dict set ::eco_anchor [[eco_driver $rule_net] getName] [eco_driver $copy_net]
       set moved [eco_move_loads $copy_net $rule_net $rule_cells]
       puts "ECO bank $bank: $moved loads of $copy_name take the rule's $signal"
     }
@@ -412,6 +414,14 @@ puts "ECO cells removed: $removed"
 set trunk [eco_cell $::env(ECO_FANOUT_BUFFER) four_planes_rule_trunk [dict create A $strict] X]
 lassign [$flop getLocation] flop_x flop_y
 [$block findInst four_planes_rule_trunk] setLocation $flop_x $flop_y
+
+# the flop drives the trunk and the next flop of its chain alone, and the trunk the rest
+foreach iterm [$strict getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] in {four_planes_write four_planes_read_bit}} {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+}
 set by_bank {}
 foreach pin $rule_selects {
   lassign [split $pin /] inst_name term
