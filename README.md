@@ -6,6 +6,15 @@ and lets each pair vote for a (slope, intercept) bin in twelve SRAM banks. A bin
 three planes sends a stub, and stubs leave in crossing order. It is written in SystemVerilog for IHP SG13G2 at
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
+The block is delivered in two revisions with the same ports and outline. The base revision is the
+signed-off layout of run r14. The ECO revision adds `CONTROL.FOUR_PLANES`, a stricter stub rule that fires
+a bin only when its mask first holds all four planes (*Oviedo-TSB interface*, section "Four-plane rule").
+It is made by a script on the base's routed database (`make eco`), with the RTL and bench changes as
+patches in `eco/` that make applies to a copy, so that make still rebuilds the base unchanged.
+
+Release 1.0 is not cut. Its release run, one `make signoff` from a clean checkout that builds both
+revisions and signs both off, has not been made, and the ECO revision does not meet setup yet (below).
+
 ![Routed layout of run r14, the signed-off design: lists at the west edge, banks in two columns in the east](runs/route_r14.png)
 
 ## Targets and results
@@ -107,10 +116,11 @@ runs took 2,821 s.
 | `tb/`, `model/` | the self-checking testbench and the reference model it checks against |
 | `model/murphi/` | protocol models of the crossing order and the bank pipeline |
 | `constraints/` | SDC by clock and interface, one file per mode for sign-off |
-| `flow/`, `mk/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and GDS on OpenROAD-flow-scripts |
-| `scripts/` | checks of our own (floorplan and scan targets, utilization, clock tree, TopMetal2, scan shift and four-state simulations, layout picture) |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | the plan, the interface specification and the design review |
+| `flow/`, `mk/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and GDS on OpenROAD-flow-scripts, the post-route repair and the ECO script |
+| `eco/` | the ECO revision's patches of the RTL and of the testbench and model, which make applies to a copy |
+| `scripts/` | checks of our own (floorplan and scan targets, utilization, clock tree, TopMetal2, scan shift and four-state simulations, the ECO's changes and new flop, the hand-off views, layout picture) and the hand-off views' scripts |
+| `signoff/` | the sign-off configurations of both revisions, their shared settings, the specification's limits and the open items |
+| `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | unit benches of the RTL groups, and inputs for our own checks |
 
@@ -125,13 +135,17 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: what CI runs (sign-off groups lock, design, bench, coverage and mutants; the flow through placement; the early constraint check on the placed database; the floorplan and scan check) |
+| `bash .ci/run` | the test command: what CI runs (sign-off groups lock, design, bench, coverage and mutants; the ECO revision's groups lock, design and bench on its patched RTL and bench; the flow through placement; the early constraint check on the placed database; the floorplan and scan check) |
 | `make sim` | every testbench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
 | `make postroute` | the post-route repair on the routed database, in flow variant `postroute`: early clock leaves, clock-pin slew, SRAM output loads, weak drivers on long wires, useful skew, setup and hold, antennas, and a second pass that takes out runs of packed single-fanout buffers on near-critical paths; sign-off reads its result |
-| `make signoff` | every stage to GDS, the whole sign-off, our own checks and the hand-off views (`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`) |
-| `make handoff` | the views for chip assembly from the routed database: GDS, LEF abstract, pin order, Liberty at each corner, netlist, SPEF and each mode's SDC, in `build/handoff` |
-| `make own-checks-test` | each of our own checks on its bad input, where it must fail |
+| `make eco-src`, `make eco-synth` | the patched copy of the sources in `build/eco/src`, and its synthesis with the base's recipe |
+| `make eco` | the ECO revision, flow variant `eco`: the four-plane rule by script on the base's signed-off database (`flow/eco*.tcl`, `flow/eco_nets.py`), a repair pass on its extraction, the final report, GDS and a simulation of the rewiring (`flow/eco_verify.py`) |
+| `make eco-bench` | the ECO revision's sign-off groups lock, design and bench |
+| `make signoff` | both revisions to GDS, both sign-offs one after the other, our own checks of both and the hand-off views (`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`) |
+| `make handoff` | the views for chip assembly of both revisions: GDS, LEF abstract, pin order, Liberty and SPEF at each corner, netlist and each mode's SDC, in `build/handoff/base` and `build/handoff/eco` (`make handoff-base`, `make handoff-eco`) |
+| `make own-checks`, `make eco-checks` | our own checks of the base and of the ECO revision |
+| `make own-checks-test`, `make eco-checks-test` | each of our own checks on its bad input, where it must fail |
 
 Build results go to `build/`, which can be a link to a cache folder.
