@@ -110,8 +110,37 @@ proc eco_and4 {group signals name} {
   return [eco_cell sg13g2_and4_2 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] X]
 }
 
-# Moves every input pin on a net, but those of the given instances, to another net.
+# Moves every input pin on a net, but those of the given instances, to another net. A scan chain
+# stays on the old net: a buffer or delay cell that drives scan inputs alone stays, and one that
+# drives other pins too hands its scan inputs back to the old net.
 proc eco_move_loads {from to keep} {
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $keep} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && \
+        ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set scan {}
+    set other 0
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        lappend scan $load
+      } else {
+        incr other
+      }
+    }
+    if {![llength $scan]} continue
+    if {!$other} {
+      puts "ECO keeps [$inst getName], which drives scan inputs alone, on [$from getName]"
+      lappend keep [$inst getName]
+      continue
+    }
+    foreach load $scan {
+      puts "ECO keeps the scan input [[$load getInst] getName]/SCD on [$from getName]"
+      $load disconnect
+      $load connect $from
+    }
+  }
   set moved 0
   foreach iterm [$from getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue

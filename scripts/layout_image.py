@@ -11,6 +11,7 @@ config.read_lef_with_def = False
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
+config.produce_inst_names = True
 config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
                     os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
                    [os.path.join(sram, name) for name in sorted(os.listdir(sram)) if name.endswith(".lef")]
@@ -26,12 +27,17 @@ canvas = picture.create_cell("placed")
 cells = picture.layer(1, 0)
 macros = picture.layer(2, 0)
 keepouts = picture.layer(3, 0)
+marked = picture.layer(5, 0)
+# -rd highlight=PREFIX draws the instances whose names start with it in red, enlarged by 8 um.
+highlight = globals().get("highlight", "")
 for inst in top.each_inst():
     name = inst.cell.name
     if name.startswith("RM_IHPSG13"):
         canvas.shapes(macros).insert(inst.bbox())
     elif name.startswith("sg13g2_"):
         canvas.shapes(cells).insert(inst.bbox())
+    if highlight and str(inst.property(1) or "").startswith(highlight):
+        canvas.shapes(marked).insert(inst.bbox().enlarged(int(8 / layout.dbu)))
 blockages = layout.find_layer(pya.LayerInfo("PLACEMENT_BLK"))
 if blockages is not None:
     canvas.shapes(keepouts).insert(top.shapes(blockages))
@@ -42,7 +48,7 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.show_layout(picture, False)
 view.clear_layers()
-for layer, color, pattern in ((2, 0x203a70, 0), (3, 0xf0a040, 0), (1, 0x9aa4b0, 0), (4, 0x404040, 1)):
+for layer, color, pattern in ((2, 0x203a70, 0), (3, 0xf0a040, 0), (1, 0x9aa4b0, 0), (4, 0x404040, 1), (5, 0xd01010, 0)):
     node = pya.LayerPropertiesNode()
     node.source = f"{layer}/0@1"
     node.fill_color = color
