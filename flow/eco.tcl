@@ -174,7 +174,6 @@ lappend ::eco_cells $flop_name
 set strict [odb::dbNet_create $block control_four_planes]
 [$flop findITerm Q] connect $strict
 lappend ::eco_global_nets $strict
-[$flop findITerm RESET_B] connect [[$hold findITerm RESET_B] getNet]
 # the same mux as HOLD_HITS's, with bit 0 of the write data and the new flop's output
 set write_pins {}
 foreach pin {A0 A1 S} {
@@ -232,6 +231,45 @@ puts [format "ECO clock leaf %s: %d sinks before, their middle %.1f um from HOLD
 
 # The flop goes among the leaf's sinks, so that the leaf's wire stays as short as it was.
 $flop setLocation $leaf_x $leaf_y
+
+# Reset: the net of HOLD_HITS's reset, or the nearest net of the same reset tree with a free slot
+proc eco_reset_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+set hold_reset [[$hold findITerm RESET_B] getNet]
+set reset_root [eco_reset_root $hold_reset]
+set reset_net ""
+set reset_distance 0
+foreach net [$block getNets] {
+  set sinks 0
+  set resets 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr sinks
+    incr resets [expr {[[$iterm getMTerm] getName] eq "RESET_B"}]
+  }
+  if {!$resets || $sinks >= $::env(ECO_LEAF_FANOUT)} continue
+  set driver [eco_driver $net]
+  if {$driver eq "" || [eco_reset_root $net] ne $reset_root} continue
+  lassign [$driver getLocation] x y
+  set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+  if {$reset_net eq "" || $distance < $reset_distance} {
+    set reset_net $net
+    set reset_distance $distance
+  }
+}
+if {$reset_net eq ""} {
+  utl::error FLW 981 "ECO: no net of the reset tree with a free slot"
+}
+[$flop findITerm RESET_B] connect $reset_net
+puts [format "ECO reset net %s, its driver %.1f um from the flop" [$reset_net getName] [expr {double($reset_distance) / $dbu}]]
+
+
 
 # Scan: after the clk_core flop of a chain nearest to the new flop, ahead of its successor
 set scan_before ""
