@@ -202,6 +202,10 @@ against the same limits with its own sign-off configuration, which freezes the p
 outline and clock tree. The slack, recovery and removal figures in these notes are r14's, and the ECO
 revision's are those that its own sign-off run records.
 
+The ECO revision is not signed off yet. Its first complete run, f4, misses setup at the slow corner by
+0.886 ns inside the bank channels and has two faults fixed since (run record *Four-plane ECO on the
+signed-off layout*). Its views are for trial assembly only until a signed-off ECO run replaces them.
+
 Views
 -----
 

@@ -10,7 +10,8 @@ Method
 
 The patched RTL (``eco/rtl.patch``) was synthesized with the base's recipe: 95,505 logic cells and
 24,608 registers, against 95,598 and 24,607 for the base RTL (our count of the two ``1_2_yosys.v``
-netlists, buffers, ties and macros left out). The routed netlist keeps no names between registers, so
+netlists, buffers, ties and macros left out). Sign-off's size check counts 95,485 logic cells for
+the patched RTL and 95,545 for the base. The routed netlist keeps no names between registers, so
 ``flow/eco_nets.py`` finds each bank's nets by simulation: every register takes random words, the
 bank's update stage is evaluated from the cells' Liberty functions, and a net matches a signal when it
 equals, on 2,048 patterns, what the RTL computes from the bank's registers. All twelve banks gave the
@@ -31,14 +32,129 @@ planted faults (``make eco-verify-test``).
 Runs
 ----
 
-@RUNS@
+Every run starts from r14's final database and ends with the first pass's routing (f1 to f3) or the
+whole stage (f4). Slack is from the stage's own extraction at the slow corner after the first pass, and
+for f4 after the second, which sign-off's slack check then read. Cells are those the ECO added.
+
+====== ===== ============ ============ ========== ================================================
+Run    Cells WNS (ns)     TNS (ns)     Hold (ns)  What changed
+====== ===== ============ ============ ========== ================================================
+f1     193   -1.506       -138.8       +0.029     first version: flags bent through a gate after the
+                                                  first mask's four planes, new count on the FIFO
+                                                  entries, 24 base buffers left unloaded and removed
+f2     184   -1.829       -163.1       +0.030     the bit inverted into the banks (a21o, o21ai,
+                                                  nor4), the base's buffers from the count to the
+                                                  entries kept
+f3     196   -1.067       -89.1        +0.028     cells moved to the middle of their drivers and
+                                                  loads, drive-2 flag cells, a three-gate increment
+f4     196   -0.886       -64.7        +0.028     a bank's flag cells together at the first-mask
+                                                  gate, a buf_16 trunk and inv_8 pair inverters for
+                                                  the bit; the repair pass resized 6 cells
+====== ===== ============ ============ ========== ================================================
+
+On f1 the routed count outputs were xor2_1 gates that drove the six FIFO entries over 136 fF (1.41 ns),
+where the base had driven them through buffers. The write mux of the new flop also took the write data
+and its own output on the wrong inputs, which reading HOLD_HITS's mux showed (its A0 is the data, its
+select the inverse of the write enable); the script now copies that mux pin for pin. On f2 the
+first-mask gate (nor4) sat between cells far apart and drove 56 to 102 fF. A run between f3 and f4 that
+put the flag cells beside the drivers of the nets they take over was stopped before its routing ended:
+the estimate after legalizing gave the first-mask gate 102 fF again.
+
+f4's sign-off (``signoff run signoff/oviedo_tsb_eco.toml -j 12`` on r14's build with the ECO of commit
+3b4df7f):
+
+.. code-block:: text
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  structure    7 of 7 items passed, 93 s
+    PASS  placement    3 of 3 items passed, 304 s
+    PASS  equiv        6 of 6 items passed, 306 s
+    PASS  bench        16 of 16 items passed, 320 s
+    PASS  frozen       7 of 7 items passed, 330 s
+    PASS  antenna      1 of 1 items passed, 362 s
+    PASS  coverage     3 of 3 items passed, 420 s
+    PASS  grid         7 of 7 items passed, 742 s
+    PASS  crossings    8 of 8 items passed, 916 s
+    PASS  macros       11 of 11 items passed, 1206 s
+    PASS  gatesim      24 of 24 items passed, 1230 s
+    PASS  power        4 of 4 items passed, 1254 s
+    PASS  parasitics   3 of 3 items passed, 1283 s
+    FAIL  electrical   16 of 19 items passed, 1284 s
+    FAIL  slack        35 of 36 items passed, 1288 s
+    PASS  corners      12 of 12 items passed, 1290 s
+    PASS  drc          3 of 3 items passed, 1316 s
+    PASS  lvs          11 of 11 items passed, 1340 s
+    PASS  mutants      2 of 2 items passed, 1355 s
+    PASS  ir           2 of 2 items passed, 1530 s
+    PASS  constrained  19 of 19 items passed, 1560 s
+    PASS  clocks       16 of 16 items passed, 1561 s
+    PASS  exceptions   3 of 3 items passed, 1561 s
+    PASS  sdc          21 of 21 items passed, 1561 s
+    PASS  rtl          7 of 7 items passed, 1622 s
+    PASS  routing      6 of 6 items passed, 1792 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL oviedo_tsb-eco (not signed off): 28 passed; failed: slack, electrical, record; not applicable: rebuilt, levels, faults
+
+Our own checks on f4: ``check_eco_changes`` counted 196 cells added and none moved, removed or resized
+(fill and decap apart: 585 added, 767 removed, 69 resized), under the limit of 200, with the macros and
+all 164,449 special shapes of the supply grid as in the start. ``check_eco_flop`` found the flop on
+``clknet_leaf_1284_clk_core_regs`` (8 sinks with it) and in chain 1 (3,505 registers) after
+``pair_config[281]``, and failed: chain 6 ended after 1,547 registers at bank 11's ``update_opposite``.
+``flow/eco_verify.py`` passed on the final netlist.
+
+.. image:: route_f4.png
+
+.. image:: eco_cells_f4.png
+
+The second picture draws every instance of f4 whose name starts with ``four_planes_`` in red, over the
+cells (grey) and SRAMs (blue): a group in each bank channel, and the register file's read and write
+beside the register file.
+
 
 What failed and why
 -------------------
 
-@FAILED@
+Setup misses by 0.886 ns on 151 endpoints, all in three classes. Bank 8's stub masks (22
+endpoints down to -0.886 ns) run through the opposite flag's new gate, an o21ai_1 (the kit has no
+larger one), which now sits with the bank's first-mask gate and drives the old flag net's 93 fF to the
+base's buffer beside the flag register: 1.16 ns, where the register's own output drove it before. The
+clock-gate enables of the stub FIFOs in banks 4 and 6 (-0.848 and -0.845 ns) take the push through the
+four-plane test and a mux2 after the written mask, which arrives late through a hold delay cell; the
+base's enables had 0.35 ns in bank 6. Bank 4's count (-0.813 ns) adds the three-plane gate ahead of the
+base's count logic and the increment after it. On r14 the same count and mask endpoints had 0.82 to
+1.61 ns of slack and the enables 0.35 to 0.92 ns (banks 0, 3, 6 and 9).
+
+The fixes that this points to are in the order of their gain. The push can take the four-plane test
+in place of the base's fire term inside the gate that makes the push, rather than a mux after it,
+which saves the mux and reads the unwritten final mask (found in eleven banks) instead of the written
+one. The opposite flag's gate can go back beside the flag register, which the first-mask gate (now
+with three close loads) can reach. Each costs no cell. With 196 cells and the limit at 200, a fix that
+adds a cell a bank does not fit, and the repair pass may only size the ECO's own cells.
+
+Two faults of f4 are fixed in commits after it and were not run through routing:
+
+- The flag's old net in banks 10 and 11 fed a hold delay cell on the scan chain, which moved with the
+  other loads, so chain 6 ran through the new gate in bank 11 (our flop check failed, and sign-off's
+  scan-free checks did not see it). A buffer or delay cell that drives only scan inputs now stays.
+- The new flop shared HOLD_HITS's reset net, whose buf_1 then drove 9 pins against the limit of 8
+  (sign-off electrical, fanout at every corner). The flop now takes the nearest net of the same reset
+  tree with a free slot.
+
+With both, the first pass's netlist before routing kept every chain (``check_eco_flop`` clean) and
+passed ``eco_verify.py``.
+
 
 What was not run
 ----------------
 
-@NOTRUN@
+f4 is not signed off and is not the ECO revision's release. Its sign-off was run on r14's build,
+not from a clean checkout. Our clock-tree, utilization, TopMetal2, scan shift and four-state checks
+and the hand-off views were not run on f4. The run that puts the two fixes above through routing, and
+the release run, are the next work.
+

@@ -49,7 +49,10 @@ the global route's own figures. Run r12 is main's flow of commit 99ff237 from a 
 ``make signoff`` with no variables, finished after commit eddb95d (*Rebuild of the signed-off
 layout*); its database is e13's, and its figures are e13's sign-off figures, since its own sign-off was
 killed for memory before drc, lvs, routing and ir reported. Runs r13 and r14 are the flows of commits ad5a7e3 and 0a68072 from
-clean checkouts by ``make signoff`` with no variables, with sign-off's figures; r14 is signed off.
+clean checkouts by ``make signoff`` with no variables, with sign-off's figures; r14 is signed off. Runs f1
+to f4 are the four-plane ECO on r14's final database (Four-plane ECO stands for *Four-plane ECO on the
+signed-off layout*); f1 to f3 stopped after the first pass, with the figures of its extraction, and f4's
+are sign-off's.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -113,4 +116,8 @@ p28    global route            -0.660       -59.8      +0.093       0          n
 r12    post-route, sign-off    +0.013       0          +0.022       0          0          3,402,049    Rebuild
 r13    post-route, sign-off    +0.081       0          +0.021       0          0          3,421,536    Closure classes
 r14    post-route, sign-off    +0.027       0          +0.028       0          0          3,437,306    Closure classes
+f1     ECO pass 1 (stopped)    -1.506       -138.8     +0.029       not read   0 (router)  not read     Four-plane ECO
+f2     ECO pass 1 (stopped)    -1.829       -163.1     +0.030       not read   0 (router)  not read     Four-plane ECO
+f3     ECO pass 1 (stopped)    -1.067       -89.1      +0.028       not read   0 (router)  not read     Four-plane ECO
+f4     ECO on r14, sign-off    -0.886       -64.74     +0.028       0          0          3,440,113    Four-plane ECO
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -19,29 +19,34 @@ revisions and signs both off, has not been made, and the ECO revision does not m
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (named in the last column). Run r14 is signed off:
+Figures come from the run records in `runs/` (named after each figure). Run r14 is signed off:
 `signoff run --record` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r14 is main's RTL of
 commit 74a2fcb with the flow of commit 0a68072, from a clean checkout through the post-route repair
 and sign-off by one `make signoff` with no variables, on 14 threads for every stage (*Closure classes
-at their cause*).
+at their cause*). Run f4 is the ECO on r14's build, with sign-off's figures, not signed off (*Four-plane
+ECO on the signed-off layout*).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.027 ns after the post-route repair (sign-off's slack check), the crossbar's `room_one[0]` into lane 2's `head_request[18]`; -0.120 ns (TNS -0.418 ns) on the routed base (the post-route repair's extraction), against -0.523 ns on r11 | r14 |
-| core clock, placed | -0.36 ns or better before repair | +0.030 ns (ideal clocks, no failing endpoint), with the placement stage's transition limit (*Placement slew limit*) and weak-driver rule (*Closure classes at their cause*); r11 read -0.042 ns | r14 |
-| hold at every corner | slack at least 0 | +0.028 ns after the post-route repair (sign-off's slack check, every corner and both modes), bank 5's `prior_write_valid` into its `prior_write_addr[3]` at the fast corner | r14 |
-| throughput | at least 6 votes per cycle | 6.026 votes per cycle | bench `workload`, seed 1, commit 74a2fcb |
-| latency, last hit to last stub | at most 24 cycles | 22 cycles | bench `latency`, commit 74a2fcb |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) | r14 |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.605 ns insertion and 0.467 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 133.9 ps at the typical corner | r14 |
-| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.50% routed by our check (sign-off's cell area 3,437,306 um2 and 888,201 um2 of SRAM) | r14 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS | r14 |
-| static IR drop | at most 2% per rail | 0.14% on VSS (1.65 mV) and 0.11% on VDD (1.35 mV), static, 229.6 mW on the workload, sign-off | r14 |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation | r14 |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) | r14 |
-| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,545 logic cells by the size check on r14 and e13, 96,811 on r7; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe | r14 |
-| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 74a2fcb) | r14 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 18 of 20 caught (sign-off mutants check, RTL of commit 74a2fcb); the three survivors are read in *Surviving mutants* | r14 |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.027 ns after the post-route repair (sign-off's slack check), the crossbar's `room_one[0]` into lane 2's `head_request[18]`; -0.120 ns (TNS -0.418 ns) on the routed base (the post-route repair's extraction), against -0.523 ns on r11 (r14) | -0.886 ns on 151 endpoints (TNS -64.7 ns, sign-off), bank 8's stub masks behind the opposite flag's new gate; not met (f4) |
+| core clock, placed | -0.36 ns or better before repair | +0.030 ns (ideal clocks, no failing endpoint), with the placement stage's transition limit (*Placement slew limit*) and weak-driver rule (*Closure classes at their cause*); r11 read -0.042 ns (r14) | not applicable: the ECO starts from the routed base |
+| hold at every corner | slack at least 0 | +0.028 ns after the post-route repair (sign-off's slack check, every corner and both modes), bank 5's `prior_write_valid` into its `prior_write_addr[3]` at the fast corner (r14) | +0.028 ns (sign-off, fast corner) (f4) |
+| throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, commit 74a2fcb) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL) |
+| latency, last hit to last stub | at most 24 cycles | 22 cycles (bench `latency`, commit 74a2fcb) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL) |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r14) | held (sign-off sdc and constrained) (f4) |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.605 ns insertion and 0.467 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 133.9 ps at the typical corner (r14) | tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 133.9 ps at the typical corner; our clock check not run on f4 |
+| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.50% routed by our check (sign-off's cell area 3,437,306 um2 and 888,201 um2 of SRAM) (r14) | outline as the base (sign-off frozen); 51.53% by our check (f4) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r14) | no TopMetal2 shape by our check (f4) |
+| static IR drop | at most 2% per rail | 0.14% on VSS (1.65 mV) and 0.11% on VDD (1.35 mV), static, 229.6 mW on the workload, sign-off (r14) | 0.14% on VSS (1.65 mV), static, 236.8 mW on the workload run, whose second part sets the bit, sign-off (f4) |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation (r14) | pass, and the router ended with no violation (f4) |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r14) | fanout 9 of 8 on one reset buffer at every corner (f4); the flow now picks a reset net with a free slot, not yet routed |
+| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,545 logic cells by the size check on r14 and e13, 96,811 on r7; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r14) | 95,485 logic cells by the size check on the patched RTL's synthesis (f4) |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 74a2fcb) (r14) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f4) |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check on the bench with the stall run's dropped-cluster phase, RTL of commit 74a2fcb); the two survivors, 24 and 97, are read in *Surviving mutants* | 29 of 30 and 19 of 20 caught on the patched RTL; survivors 24 and 97 (f4) |
+| ECO: instances added or moved | at most 200 | not applicable | 196 added, none moved, removed or resized (sign-off frozen figures and our change check) (f4) |
+| ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1284_clk_core_regs`, 8 sinks with it (f4) |
+| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 1, 3,505 registers; chain 6 broken at bank 11 (our flop check), fixed in the flow after f4, not yet routed (f4) |
+| ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f4) |
 
 ## Status
 
@@ -53,8 +58,17 @@ wrote r14's figures and passed. Every stage, the post-route repair and
 sign-off included, runs on 14 threads by default, the count of the signed-off run, and the post-route
 stage has a name of its own (`make postroute`, flow variant `postroute`, `flow/postroute*.tcl`), so
 that "ECO" names the stricter stub rule alone. Our utilization, clock-tree, TopMetal2, scan shift and
-four-state checks pass on r14. The run table is `runs/index.rst`, and the pending list
-(`signoff/pending`) is empty.
+four-state checks pass on r14. The run table is `runs/index.rst`.
+
+The ECO revision is not signed off. Its first complete run, f4, made by `make eco` on r14's build,
+read `SIGNOFF FAIL oviedo_tsb-eco: 28 passed; failed: slack, electrical, record`. Equivalence with the
+patched RTL's synthesis, the RTL comparison, the bench, gate simulation, coverage, mutants, frozen,
+DRC, LVS, antennas, IR drop and every other check passed. Setup misses by 0.886 ns on 151 endpoints
+in three classes, which *Four-plane ECO on the signed-off layout* traces to their cells, with the fixes
+it points to. One reset buffer drives 9 pins against 8, and bank 11's scan chain ran through a new
+gate (our flop check); both are fixed in the ECO script after f4 and checked on its netlist before
+routing, but not yet routed. Record fails because no figures are recorded for a revision that is not
+signed off. These items stand in `signoff/pending`. The ECO adds 196 cells against the limit of 200.
 
 The flow of r14 takes the post-route repair's classes out at their stages (*Closure classes at their
 cause*). Weak drivers on long wires get the post-route bounds after the placement repair and after the
@@ -87,12 +101,18 @@ What is open, or was left out, with the figures above:
   (about 30 lines) rather than sharing them.
 - Sign-off on 14 cores needs over 25 GB, so it cannot run beside a detailed route of this block on
   this machine: run r12's sign-off was killed for memory twice.
-- Three mutants survive on commit 74a2fcb, the same three as on commit e6eeb9e. Two of them cannot
-  change the ports, by the argument in *Surviving mutants*: the builder's `group_current` is read
-  only for open groups, and a bank's scrub reads during its clear never write. The third, the
-  builder's store request with its end flag stuck at 1, only makes dropped clusters wait for the list
-  port, which shortens a plane's lead under back pressure by about one crossing. No rule of the
-  specification bounds that lead, so it still has no better test.
+- Two mutants survive on commit 74a2fcb, both read in *Surviving mutants*: the builder's
+  `group_current` is read only for open groups, and a bank's scrub reads during its clear never
+  write. The third survivor of earlier runs, the builder's store request with its end flag stuck at 1,
+  is caught by the stall run's phase of dropped clusters, which checks the rule on dropped clusters
+  now in *Oviedo-TSB interface* (section "Hit stream").
+- The ECO revision's setup (above). The ECO finds the bank nets it joins by their simulated function,
+  since synthesis keeps no names between registers. Its 196 cells leave 4 of the 200 allowed, so a fix
+  that costs a cell in each bank does not fit, and its repair pass may only size the ECO's own cells.
+- The base `ahb` run never writes 1 to bit 0 of `CONTROL`, so that the base revision reads it as 0 and
+  ignores writes is not tested on the base RTL.
+- The hand-off views of the ECO revision, and our clock-tree, scan shift and four-state checks on it,
+  were not run on f4. The hand-off's view check was tried on the base and on a stand-in.
 - A branch that shortens the scheduler's issue stage (its command path from 26 to 17 cells) makes
   the synthesis recipe map the rest of the block tighter and adds about 3,300 logic cells, so it was
   not taken.
@@ -106,7 +126,10 @@ beside run e13's sign-off took 1,258 s (*CI time*).
 Since then the flow stages in CI run on 14 threads by default, and the placement stage has the
 weak-driver step. A run on a fresh clone of commit 47066c6, with an empty HOME, on an otherwise idle
 machine, passed in 888 s (14 min 48 s). A run of commit eddb95d at low priority beside three full
-runs took 2,821 s.
+runs took 2,821 s. CI now also runs the ECO revision's sign-off groups lock, design and bench on its
+patched RTL and bench. A run on a fresh clone of commit 7dd358c, with an empty HOME, at low priority
+beside the ECO's full sign-off on 12 threads, passed in 1,117 s (18 min 37 s); it was not timed on an
+idle machine.
 
 ## Layout of the repository
 
