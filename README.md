@@ -34,7 +34,7 @@ ECO on the signed-off layout*).
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, commit 74a2fcb) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL) |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles (bench `latency`, commit 74a2fcb) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL) |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r14) | held (sign-off sdc and constrained) (f4) |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.605 ns insertion and 0.467 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 133.9 ps at the typical corner (r14) | tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 133.9 ps at the typical corner; our clock check not run on f4 |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.605 ns insertion and 0.467 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 133.9 ps at the typical corner (r14) | our check: 2.605 ns insertion and 0.467 ns skew at the slow corner, clean at every corner; the tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 133.9 ps at the typical corner (f4) |
 | outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.50% routed by our check (sign-off's cell area 3,437,306 um2 and 888,201 um2 of SRAM) (r14) | outline as the base (sign-off frozen); 51.53% by our check (f4) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r14) | no TopMetal2 shape by our check (f4) |
 | static IR drop | at most 2% per rail | 0.14% on VSS (1.65 mV) and 0.11% on VDD (1.35 mV), static, 229.6 mW on the workload, sign-off (r14) | 0.14% on VSS (1.65 mV), static, 236.8 mW on the workload run, whose second part sets the bit, sign-off (f4) |
@@ -45,7 +45,7 @@ ECO on the signed-off layout*).
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check on the bench with the stall run's dropped-cluster phase, RTL of commit 74a2fcb); the two survivors, 24 and 97, are read in *Surviving mutants* | 29 of 30 and 19 of 20 caught on the patched RTL; survivors 24 and 97 (f4) |
 | ECO: instances added or moved | at most 200 | not applicable | 196 added, none moved, removed or resized (sign-off frozen figures and our change check) (f4) |
 | ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1284_clk_core_regs`, 8 sinks with it (f4) |
-| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 1, 3,505 registers; chain 6 broken at bank 11 (our flop check), fixed in the flow after f4, not yet routed (f4) |
+| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 1, 3,505 registers; chain 6 broken at bank 11 (our flop check and scan shift simulation), fixed in the flow after f4, not yet routed (f4) |
 | ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f4) |
 
 ## Status
@@ -66,7 +66,7 @@ patched RTL's synthesis, the RTL comparison, the bench, gate simulation, coverag
 DRC, LVS, antennas, IR drop and every other check passed. Setup misses by 0.886 ns on 151 endpoints
 in three classes, which *Four-plane ECO on the signed-off layout* traces to their cells, with the fixes
 it points to. One reset buffer drives 9 pins against 8, and bank 11's scan chain ran through a new
-gate (our flop check); both are fixed in the ECO script after f4 and checked on its netlist before
+gate (our flop check and scan shift simulation); both are fixed in the ECO script after f4 and checked on its netlist before
 routing, but not yet routed. Record fails because no figures are recorded for a revision that is not
 signed off. These items stand in `signoff/pending`. The ECO adds 196 cells against the limit of 200.
 
@@ -111,8 +111,9 @@ What is open, or was left out, with the figures above:
   that costs a cell in each bank does not fit, and its repair pass may only size the ECO's own cells.
 - The base `ahb` run never writes 1 to bit 0 of `CONTROL`, so that the base revision reads it as 0 and
   ignores writes is not tested on the base RTL.
-- The hand-off views of the ECO revision, and our clock-tree, scan shift and four-state checks on it,
-  were not run on f4. The hand-off's view check was tried on the base and on a stand-in.
+- On f4 our clock-tree check is clean at every corner, the four-state simulation reads `CONTROL` as 0
+  after reset, and `make handoff-eco` wrote views that pass their check, while the scan shift
+  simulation fails on chain 6 (the fault above).
 - A branch that shortens the scheduler's issue stage (its command path from 26 to 17 cells) makes
   the synthesis recipe map the rest of the block tighter and adds about 3,300 logic cells, so it was
   not taken.
