@@ -153,6 +153,13 @@ Two faults of f4 are fixed in commits after it and were not run through routing:
 With both, the first pass's netlist before routing kept every chain (``check_eco_flop`` clean) and
 passed ``eco_verify.py``.
 
+Run f5 is ``make eco`` of main's commit c81e0d6, with both fixes, on the same build. Its first pass
+read -0.886 ns (TNS -66.7 ns) and +0.027 ns of hold on its extraction, as f4. On the database after its
+second pass, ``check_eco_flop`` was clean (chain 1 of 3,505 registers, every other chain as in the
+start, the flop on ``clknet_leaf_1284_clk_core_regs`` with 8 sinks), ``check_eco_changes`` counted 196
+cells added and none moved, and the new flop's reset net (``net72136``) had 8 pins, as had HOLD_HITS's
+again. Sign-off, the scan shift simulation and the other checks were not run on f5.
+
 
 What was not run
 ----------------

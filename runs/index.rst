@@ -51,8 +51,8 @@ layout*); its database is e13's, and its figures are e13's sign-off figures, sin
 killed for memory before drc, lvs, routing and ir reported. Runs r13 and r14 are the flows of commits ad5a7e3 and 0a68072 from
 clean checkouts by ``make signoff`` with no variables, with sign-off's figures; r14 is signed off. Runs f1
 to f4 are the four-plane ECO on r14's final database (Four-plane ECO stands for *Four-plane ECO on the
-signed-off layout*); f1 to f3 stopped after the first pass, with the figures of its extraction, and f4's
-are sign-off's.
+signed-off layout*); f1 to f3 stopped after the first pass, with the figures of its extraction, f4's
+are sign-off's, and f5's are from the extraction after its first pass.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -120,4 +120,5 @@ f1     ECO pass 1 (stopped)    -1.506       -138.8     +0.029       not read   0
 f2     ECO pass 1 (stopped)    -1.829       -163.1     +0.030       not read   0 (router)  not read     Four-plane ECO
 f3     ECO pass 1 (stopped)    -1.067       -89.1      +0.028       not read   0 (router)  not read     Four-plane ECO
 f4     ECO on r14, sign-off    -0.886       -64.74     +0.028       0          0          3,440,113    Four-plane ECO
+f5     ECO pass 2, no sign-off -0.886       -66.7      +0.027       not read   0 (router)  not read     Four-plane ECO
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

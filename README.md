@@ -39,13 +39,13 @@ ECO on the signed-off layout*).
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r14) | no TopMetal2 shape by our check (f4) |
 | static IR drop | at most 2% per rail | 0.14% on VSS (1.65 mV) and 0.11% on VDD (1.35 mV), static, 229.6 mW on the workload, sign-off (r14) | 0.14% on VSS (1.65 mV), static, 236.8 mW on the workload run, whose second part sets the bit, sign-off (f4) |
 | DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation (r14) | pass, and the router ended with no violation (f4) |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r14) | fanout 9 of 8 on one reset buffer at every corner (f4); the flow now picks a reset net with a free slot, not yet routed |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r14) | fanout 9 of 8 on one reset buffer at every corner (f4); the script now picks a reset net with a free slot, 8 pins on f5, not read by sign-off |
 | size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,545 logic cells by the size check on r14 and e13, 96,811 on r7; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r14) | 95,485 logic cells by the size check on the patched RTL's synthesis (f4) |
 | RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 74a2fcb) (r14) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f4) |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check on the bench with the stall run's dropped-cluster phase, RTL of commit 74a2fcb); the two survivors, 24 and 97, are read in *Surviving mutants* | 29 of 30 and 19 of 20 caught on the patched RTL; survivors 24 and 97 (f4) |
 | ECO: instances added or moved | at most 200 | not applicable | 196 added, none moved, removed or resized (sign-off frozen figures and our change check) (f4) |
 | ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1284_clk_core_regs`, 8 sinks with it (f4) |
-| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 1, 3,505 registers; chain 6 broken at bank 11 (our flop check and scan shift simulation), fixed in the flow after f4, not yet routed (f4) |
+| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 1, 3,505 registers; chain 6 broken at bank 11 (our flop check and scan shift simulation) (f4); every chain whole by our flop check on f5, whose scan shift was not simulated (f5) |
 | ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f4) |
 
 ## Status
@@ -67,7 +67,8 @@ DRC, LVS, antennas, IR drop and every other check passed. Setup misses by 0.886 
 in three classes, which *Four-plane ECO on the signed-off layout* traces to their cells, with the fixes
 it points to. One reset buffer drives 9 pins against 8, and bank 11's scan chain ran through a new
 gate (our flop check and scan shift simulation); both are fixed in the ECO script after f4 and checked on its netlist before
-routing, but not yet routed. Record fails because no figures are recorded for a revision that is not
+routing. Run f5 routed them: our flop check is clean on it and the reset net holds 8 pins, but no
+sign-off has read f5 yet. Record fails because no figures are recorded for a revision that is not
 signed off. These items stand in `signoff/pending`. The ECO adds 196 cells against the limit of 200.
 
 The flow of r14 takes the post-route repair's classes out at their stages (*Closure classes at their
