@@ -158,7 +158,8 @@ read -0.886 ns (TNS -66.7 ns) and +0.027 ns of hold on its extraction, as f4. On
 second pass, ``check_eco_flop`` was clean (chain 1 of 3,505 registers, every other chain as in the
 start, the flop on ``clknet_leaf_1284_clk_core_regs`` with 8 sinks), ``check_eco_changes`` counted 196
 cells added and none moved, and the new flop's reset net (``net72136``) had 8 pins, as had HOLD_HITS's
-again. Sign-off, the scan shift simulation and the other checks were not run on f5.
+again. Its final netlist passed ``eco_verify.py`` and the scan shift simulation through all eight chains
+(``SCAN PASS``). Sign-off and our other checks were not run on f5.
 
 
 What was not run
