@@ -17,7 +17,7 @@ diff -ru a/rtl/oviedo_tsb.sv b/rtl/oviedo_tsb.sv
      .lane_valid     (lane_valid),
      .lane_item      (lane_item),
      .lane_credit    (lane_credit),
-@@ -186,6 +188,7 @@
+@@ -187,6 +189,7 @@
      .crossing_done     (crossing_done),
      .clear_done        (clear_done),
      .control_hold_hits (control_hold_hits),

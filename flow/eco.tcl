@@ -344,9 +344,12 @@ for {set bank 0} {$bank < 12} {incr bank} {
     lappend rule_selects ${name}_$pin
   }
   set rule_cells [list ${name}_three ${name}_opposite ${name}_step]
-  foreach cell [concat ${name}_first_four $rule_cells] {
+  # The opposite flag's gate drives the flag register's old net, which is long, so it goes beside the
+  # register; the others stay with the first-mask gate.
+  foreach cell [list ${name}_first_four ${name}_three ${name}_step] {
     dict set ::eco_anchor $cell [$block findInst ${name}_first_four]
   }
+  dict set ::eco_anchor ${name}_opposite $opposite_flop
   foreach {signal rule_net} [list first_three $rule_three opposite $rule_opposite] {
     foreach copy $::eco_copies($bank,$signal) {
       lassign $copy copy_name inverted

@@ -234,9 +234,10 @@ def main():
     missing_any = []
     cones = {}
 
-    def buffered_from(net, nets):
+    def buffered_from(net, nets, delays=False):
         source = driver.get(net)
-        if source is None or not instances[source[0]][0].startswith('sg13g2_buf_'):
+        kinds = ('sg13g2_buf_', 'sg13g2_dlygate') if delays else ('sg13g2_buf_',)
+        if source is None or not instances[source[0]][0].startswith(kinds):
             return False
         return instances[source[0]][1].get('A') in nets
 
@@ -257,13 +258,14 @@ def main():
         cones[group] = cone
 
         # Of the nets that carry one value, the ECO connects to the one that the others are buffered
-        # from.
+        # from, ahead of any hold delay cell (the repair pass of the ECO stops on a hold miss of the new
+        # paths).
         classes = {}
         for net in sorted(cone):
             classes.setdefault(evaluate(net), []).append(net)
         by_value = {}
         for value, nets in classes.items():
-            roots = [net for net in nets if not buffered_from(net, nets)]
+            roots = [net for net in nets if not buffered_from(net, nets, delays=True)]
             by_value[value] = (roots or nets)[0]
         found = 0
         for signal, value in sorted(targets.items()):

@@ -148,6 +148,7 @@ module oviedo_tsb (
   // registers
   tsb_ahb_slave u_ahb_slave (
     .hclk              (hclk),
+    .hresetn           (hresetn),
     .rst_n             (bus_rst_n),
     .core_rst_n        (core_rst_n),
     .hsel              (hsel),

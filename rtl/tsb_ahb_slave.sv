@@ -1,12 +1,13 @@
 // AHB-Lite slave of the register file
 //
-// The slave takes every address phase into flops without reset, decodes it here and answers an unlisted
+// The slave takes every address phase into flops, decodes it here and answers an unlisted
 // address, a size other than word, a misaligned address or a core in reset with the two-cycle ERROR
 // response. Every other transfer toggles request_toggle towards clk_core, holds its word index and write data
 // until the acknowledge toggle comes back through a synchronizer, and then completes with OKAY and the read
 // data that the register file holds. The first data-phase cycle of every transfer is a wait state.
 module tsb_ahb_slave (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        rst_n,
   input  logic        core_rst_n,
 
@@ -69,13 +70,19 @@ module tsb_ahb_slave (
   assign accept = hsel && hready && htrans[1];
 
   // address phase capture
-  // These flops have no reset, so that a transfer on the first two edges after hresetn is released is
-  // still seen while the reset synchronizer holds the rest of the slave. phase_held keeps a transfer
-  // taken on the first edge until the state machine can serve it. The master drives IDLE during reset,
-  // which clears both within two edges.
-  always_ff @(posedge hclk) begin
-    phase_valid <= accept;
-    phase_held <= phase_valid && !out_of_reset;
+  // These flops are cleared by the hresetn port itself rather than by the synchronized reset, so that
+  // hreadyout is high from the assertion of hresetn, and a transfer on the first two edges after its
+  // release is still seen while the reset synchronizer holds the rest of the slave. phase_held keeps a
+  // transfer taken on the first edge until the state machine can serve it. Both take 0 at every edge
+  // while hresetn is low, so its release needs no synchronizer here.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      phase_valid <= 1'b0;
+      phase_held <= 1'b0;
+    end else begin
+      phase_valid <= accept;
+      phase_held <= phase_valid && !out_of_reset;
+    end
   end
 
   always_ff @(posedge hclk or negedge rst_n) begin

@@ -51,6 +51,13 @@ modes = ["func"]
 reason = "asserted asynchronously, released through two stages on clk_core"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.phase_valid", "u_ahb_slave.phase_held"]
+modes = ["func"]
+reason = "the address-phase flops are cleared by the port itself, so that hreadyout is high through the bus reset and a transfer on the first edge after the release is seen; both take 0 at every edge while hresetn is low, since the master drives IDLE, so the release cannot upset them; the path is bound by the reset ports' set_max_delay like the synchronizer's reset pins"
+
+[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_bus_reset_sync.stage1", "u_bus_reset_sync.stage2"]
