@@ -150,7 +150,9 @@ Resets
 ------
 
 ``rst_core_n`` and ``hresetn`` are active low. Each is asserted asynchronously and released through a
-two-stage synchronizer of its own domain, so the top may drive them from any clock or none. Each must be
+two-stage synchronizer of its own domain, so the top may drive them from any clock or none. ``hresetn`` also
+clears the slave's two address-phase flops directly, which keeps ``hreadyout`` high through the bus reset.
+They take 0 at the release because the master drives IDLE until it leaves reset itself. Each must be
 held low for at least 16 ``hclk`` cycles (400 ns) with both clocks running. *Oviedo-TSB interface*,
 section *Resets*, says what a reset of one domain alone does.
 

@@ -83,14 +83,16 @@ until the others catch up. No word is ever lost by back pressure. The 32 crossin
 buffering that a receiver can count on. While the pair scheduler is busy, a plane whose next cluster
 belongs to a crossing eight or more past the scheduler's oldest one holds that cluster until the
 scheduler idles or a staging slot frees, so its ``hitN_ready`` can drop with a lead of only eight to
-eleven crossings.
+eleven crossings. A crossing end is held in the same way.
 
 A cluster that the builder drops, below ``THRESHOLD`` or past the eighth of its crossing, is not written to
 the list and never needs a list cycle of its own. Only kept clusters and crossing ends are held, by the
 staging window above or while the loader reads clusters of that plane back from its list (counted in
 ``READ_COUNT``), and a dropped cluster waits only behind such a held one of its own plane. So a plane takes
 the words of a crossing whose clusters are all dropped at the pace of its group table, as long as that
-crossing is at most eight past the scheduler's oldest one. While such a word is offered, ``hitN_ready`` is
+crossing is at most eight past the scheduler's oldest one. At exactly eight past, its words are still taken
+at that pace and its end waits in the window, which holds the next crossing's words. While such a word is
+offered, ``hitN_ready`` is
 low for at most 10 cycles in a row, because the table closes one group a cycle and a pixel can leave ten
 open groups behind. ``HOLD_HITS`` and a read-back of that plane's list are the exceptions. The scheduler's
 oldest crossing is the oldest one whose doublets it has not started. A stub of crossing N leaves only after
@@ -282,9 +284,19 @@ rising edge of ``hclk``. IDLE and BUSY transfers get a zero-wait OKAY. ``hburst`
 are not connected. A burst is served as single transfers.
 
 A valid transfer to a listed register with ``hsize`` = 2 (word) and ``haddr[1:0]`` = 0 is carried into the
-``clk_core`` domain and back. The slave holds ``hreadyout`` low for the wait states that this takes, which is
-typically four to six ``hclk`` cycles, and then gives OKAY with the read data. The write takes effect at one
-edge of ``clk_core``, with all its bits together.
+``clk_core`` domain and back. The slave holds ``hreadyout`` low for the wait states that this takes, and then
+gives OKAY with the read data. The write takes effect at one edge of ``clk_core``, with all its bits together.
+
+==================================================== ===========
+Served transfer, both clocks at their rated rates    Wait states
+==================================================== ===========
+any                                                  5 to 7
+address phase on the first edge after the release    6 to 8
+of ``hresetn``
+==================================================== ===========
+
+The upper figures allow each synchronizer on the way to take its input one edge late. With every
+synchronizer taking it at the first edge, as in simulation, the most are 6 and 7.
 
 The slave answers with the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then both high) to a
 transfer to an address that is not listed, with another ``hsize``, or not aligned, and to every transfer while
@@ -307,11 +319,16 @@ Event                      What the block does
                            assertion ends with ERROR. An access that the core had already served
                            before the assertion may still end with OKAY up to three ``hclk``
                            cycles later; a write is then cleared by the reset like every other
-                           register. After the release every bank memory is
-                           cleared (256 cycles), and ``hitN_ready`` stays low until that is done.
-``hresetn`` alone          Clears the slave and the handshake flops of both domains. The register
-                           file and all core traffic go on. A register write that the core is
-                           taking at the assertion is applied whole or not at all.
+                           register. Every access whose address phase falls on the fourth
+                           ``hclk`` edge after the release or later is served. After the release
+                           every bank memory is cleared (256 cycles). ``hitN_ready`` rises and
+                           ``CLEAR_DONE`` reads 1 at the 259th ``clk_core`` edge after the
+                           release, or the 260th where the synchronizer takes it one edge late.
+``hresetn`` alone          Clears the slave and the handshake flops of both domains.
+                           ``hreadyout`` is high and ``hresp`` low from the assertion until the
+                           release. The register file and all core traffic go on. A register
+                           write that the core is taking at the assertion is applied whole or
+                           not at all.
 both                       As both rows above.
 ========================== ==================================================================
 
@@ -332,8 +349,9 @@ a pixel that finds ten open groups               dropped and counted in ``OVERFL
 a plane 32 crossings ahead (full list)           ``hitN_ready`` low until a slot frees; nothing lost
 several stubs of one crossing                    any order among them
 stubs of different crossings                     crossing order
-an AHB write to a constant while crossings run   new value from one ``clk_core`` edge; each doublet of
-                                                 a crossing in flight uses the old or the new value
+an AHB write to a constant or a ``THRESHOLD``    new value from one ``clk_core`` edge; each doublet
+while crossings run                              and each cluster of a crossing in flight uses the
+                                                 old or the new value
 an RC register write and a count in one cycle    the write wins and the count is lost
 ``HOLD_HITS`` set in the middle of a crossing    ready falls between words; nothing is lost
 ``FOUR_PLANES`` changed while crossings run      each bin of a crossing in flight follows the old rule
@@ -346,7 +364,43 @@ Software is expected to program the constants after a core reset and before the 
 Performance
 -----------
 
-The block sustains six votes per ``clk_core`` cycle on the reference workload: tracks of one cluster per
-plane (six votes each) plus noise clusters, with a Poisson number of clusters of mean 1.87 per plane and
-crossing. The latency from the edge where a crossing's last hit word moves to the edge where its last stub
-moves is at most 24 cycles, when only that crossing is in flight and ``stub_ready`` is high.
+The block sustains six votes per ``clk_core`` cycle on the reference workload, with every hit port offered a
+word in every cycle. The workload's constants refer the slope to one plane spacing in slope bins of 8 half
+pixels, and the intercept to z = 1.5, between planes 1 and 2, in bins of 8 half pixels from x = 64 (the planes
+lie at z = 0 to 3):
+
+===== ======== ============== ======= ============= ===================
+Pair  SLOPE_K  SLOPE_OFFSET   ICPT_K  ICPT_OFFSET   YWINDOW
+===== ======== ============== ======= ============= ===================
+0     128      25,088         1,536   -65,536       -300 to 300
+1     64       25,088         768     -65,536       -300 to 300
+2     43       25,088         512     -65,536       -300 to 300
+3     128      25,088         512     -65,536       -300 to 300
+4     64       25,088         256     -65,536       -300 to 300
+5     128      25,088         -512    -65,536       -300 to 300
+===== ======== ============== ======= ============= ===================
+
+Every ``THRESHOLD`` is 2. The hits of a crossing are:
+
+========== ====================================================================================
+Part       Content
+========== ====================================================================================
+tracks     Poisson, mean 0.35 a crossing. A straight track has one single-pixel cluster on each
+           plane, a column step of 0, 4, 8 or 12 either way from plane to plane, all four pixels in
+           columns 96 to 223, a first row from 3 to 188 and a row step of -1, 0 or 1, and one charge
+           from 4 to 15
+noise      Poisson, mean 1.52 clusters a plane, in columns 96 to 223 and any row. One pixel (70%),
+           two in a column (15%), three (10%) or a square of four (5%), each pixel's charge from 2
+           to 15
+========== ====================================================================================
+
+Every other choice is uniform over its range. That gives 1.87 clusters per plane and crossing and about 22
+doublets. The rate depends on how the constants spread a crossing's votes over the twelve banks, because each
+bank applies one bin a cycle and the bank is the bin mod 12 (a slope row holds 64 bins, so bins one slope
+row apart are four banks apart). On the same hits, an intercept referred to one of the planes gave 5.0 to 5.4 votes per cycle in
+the bench's workload run (run record *Reference workload constants*), so constants for six refer it
+between planes, as above.
+
+The latency from the edge where a crossing's last hit word moves to the edge where its last stub moves is at
+most 24 cycles for a crossing of up to 21 doublets, when only that crossing is in flight and ``stub_ready`` is
+high.

@@ -39,8 +39,10 @@ pending at a core reset ends with ERROR.
 
 A master that drives a transfer in the first cycle after ``hresetn`` is released would otherwise be lost while
 our synchronizer still holds the slave in reset. The slave therefore captures every address phase in flops
-that the internal reset does not clear, and holds ``hreadyout`` low in the data phase until it is out of
-reset. Each reset must be held for 16 ``hclk`` cycles (400 ns, 56 ``clk_core`` cycles), which covers both
+that the ``hresetn`` port clears directly instead of the synchronized reset, and holds ``hreadyout`` low in the
+data phase until it is out of reset. The port keeps them clear, and ``hreadyout`` high, for the whole reset,
+as AHB-Lite requires of every slave. Their release needs no synchronizer, because the master drives IDLE
+until it is out of reset itself, so both take 0 at the edge of the release. Each reset must be held for 16 ``hclk`` cycles (400 ns, 56 ``clk_core`` cycles), which covers both
 synchronizers of both domains and one full handshake.
 
 Pipeline

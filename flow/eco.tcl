@@ -362,22 +362,49 @@ for {set bank 0} {$bank < 12} {incr bank} {
     }
   }
 
-  # count after the firing vote, one more where the third vote completes four planes
-  set count_nets [lmap bit {0 1 2} {eco_signal $bank fired_count$bit 0}]
-  lassign $count_nets count0 count1 count2
-  set saturated [eco_cell sg13g2_and3_1 ${name}_saturated [dict create A $count0 B $count1 C $count2] X]
-  set sum0 [eco_cell sg13g2_xor2_1 ${name}_sum0 [dict create A $count0 B $step] X]
-  set count_next0 [eco_cell sg13g2_or2_1 ${name}_count0 [dict create A $sum0 B $saturated] X]
-  set carry [eco_cell sg13g2_and2_1 ${name}_carry [dict create A $count0 B $step] X]
-  set sum1 [eco_cell sg13g2_xor2_1 ${name}_sum1 [dict create A $count1 B $carry] X]
-  set count_next1 [eco_cell sg13g2_or2_1 ${name}_count1 [dict create A $sum1 B $saturated] X]
-  set count_next2 [eco_cell sg13g2_a21o_1 ${name}_count2 [dict create A1 $carry A2 $count1 B1 $count2] X]
+  # count after the firing vote
+  # Where the third vote completes four planes (step), the count is one more than the base's. Where
+  # the bank has a net of the old count, that is the old count plus three, saturating at 7, and a mux
+  # after the base's count takes it, so the count path gains only the mux. Otherwise an incrementer
+  # follows the base's count.
+  set count_cells {}
+  set old_count 1
+  foreach bit {0 1 2} {
+    if {![info exists ::eco_net($bank,old_count$bit)]} { set old_count 0 }
+  }
+  foreach bit {0 1 2} {
+    if {$::eco_inv($bank,fired_count$bit)} {
+      utl::error FLW 982 "ECO: bank $bank carries count bit $bit inverted"
+    }
+    set count_net($bit) [eco_find_net $::eco_net($bank,fired_count$bit)]
+  }
+  if {$old_count} {
+    lassign [lmap bit {0 1 2} {eco_signal $bank old_count$bit 0}] old0 old1 old2
+    set plus_three(0) [eco_cell sg13g2_nand2b_1 ${name}_plus_three0 [dict create A_N $old2 B $old0] Y]
+    set old_odd [eco_cell sg13g2_xor2_1 ${name}_old_odd [dict create A $old0 B $old1] X]
+    set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old2 B $old_odd] Y]
+    set plus_three(2) [eco_cell sg13g2_or3_1 ${name}_plus_three2 [dict create A $old0 B $old1 C $old2] X]
+    foreach bit {0 1 2} {
+      set count_next($bit) [eco_cell sg13g2_mux2_2 ${name}_count$bit \
+        [dict create A0 $count_net($bit) A1 $plus_three($bit) S $step] X]
+      lappend count_cells ${name}_count$bit
+    }
+  } else {
+    puts "ECO bank $bank: no net of the old count, the step increments the base's count"
+    set saturated [eco_cell sg13g2_and3_1 ${name}_saturated [dict create A $count_net(0) B $count_net(1) C $count_net(2)] X]
+    set sum0 [eco_cell sg13g2_xor2_1 ${name}_sum0 [dict create A $count_net(0) B $step] X]
+    set count_next(0) [eco_cell sg13g2_or2_1 ${name}_count0 [dict create A $sum0 B $saturated] X]
+    set carry [eco_cell sg13g2_and2_1 ${name}_carry [dict create A $count_net(0) B $step] X]
+    set sum1 [eco_cell sg13g2_xor2_1 ${name}_sum1 [dict create A $count_net(1) B $carry] X]
+    set count_next(1) [eco_cell sg13g2_or2_1 ${name}_count1 [dict create A $sum1 B $saturated] X]
+    set count_next(2) [eco_cell sg13g2_a21o_1 ${name}_count2 [dict create A1 $carry A2 $count_net(1) B1 $count_net(2)] X]
+    set count_cells [list ${name}_saturated ${name}_sum0 ${name}_carry ${name}_sum1 ${name}_count2]
+  }
+
   # The base's buffers from the count to the FIFO entries stay, and take the new count.
-  set count_cells [list ${name}_saturated ${name}_sum0 ${name}_carry ${name}_sum1 ${name}_count2]
-  foreach bit {0 1 2} next [list $count_next0 $count_next1 $count_next2] {
-    set count_net [eco_find_net $::eco_net($bank,fired_count$bit)]
-    dict set ::eco_anchor [[eco_driver $next] getName] [eco_driver $count_net]
-    eco_move_loads $count_net $next $count_cells
+  foreach bit {0 1 2} {
+    dict set ::eco_anchor [[eco_driver $count_next($bit)] getName] [eco_driver $count_net($bit)]
+    eco_move_loads $count_net($bit) $count_next($bit) $count_cells
   }
 
   # push on four planes

@@ -267,7 +267,7 @@ def main():
         for value, nets in classes.items():
             roots = [net for net in nets if not buffered_from(net, nets, delays=True)]
             by_value[value] = (roots or nets)[0]
-        found = 0
+        found = {}
         for signal, value in sorted(targets.items()):
             net = by_value.get(value)
             inverted = 0
@@ -278,10 +278,11 @@ def main():
                 lines.append(f'# {group}: no net for {signal}')
                 missing_any.append((group, signal))
                 continue
-            found += 1
+            found[signal] = value
             lines.append(f'set eco_net({group},{signal}) {{{database_name(net)}}}')
             lines.append(f'set eco_inv({group},{signal}) {inverted}')
-        print(f'{group}: {len(cone)} nets in the cone, {found} of {len(targets)} signals found', flush=True)
+        print(f'{group}: {len(cone)} nets in the cone, {len(found)} of {len(targets)} signals found', flush=True)
+        return found
     for bank in range(BANKS):
         signals = bank_signals(sim, bank)
         prefix = signals['prefix']
@@ -323,7 +324,7 @@ def main():
         mask_roots = [count_roots[3 + i] for i in range(4)]
         for i in range(3):
             targets[f'fired_count{i}'] = evaluate(count_roots[i])
-        match(str(bank), roots, targets)
+        found = match(str(bank), roots, targets)
 
         # The ECO takes every net that carries the first mask's three planes or the opposite flag, in
         # either polarity, to the rule's versions of them. Simulated here with the rule bit at random,
@@ -347,8 +348,14 @@ def main():
                     lines.append(f'lappend eco_copies({bank},{signal}) [list {{{database_name(net)}}} {polarity}]')
         count = [evaluate(count_roots[i], table) for i in range(3)]
         mask = [evaluate(net, table) for net in mask_roots]
-        carry = step & ~(count[0] & count[1] & count[2]) & MASK
-        patched_count = [count[0] ^ carry, count[1] ^ (carry & count[0]), count[2] | (carry & count[0] & count[1])]
+        if all(f'old_count{i}' in found for i in range(3)):
+            # the old count plus three, saturating, behind a mux on the step
+            old0, old1, old2 = (found[f'old_count{i}'] for i in range(3))
+            plus_three = [old2 | (~old0 & MASK), old2 | (~(old0 ^ old1) & MASK), old0 | old1 | old2]
+            patched_count = [(step & p) | (~step & MASK & c) for p, c in zip(plus_three, count)]
+        else:
+            carry = step & ~(count[0] & count[1] & count[2]) & MASK
+            patched_count = [count[0] ^ carry, count[1] ^ (carry & count[0]), count[2] | (carry & count[0] & count[1])]
         votes = [first_four | (~first_three & ~opposite & MASK), ~first_four & MASK]
         strict_count = saturated_sum(old_count, votes + [0])
         base_count = [evaluate(count_roots[i]) for i in range(3)]
