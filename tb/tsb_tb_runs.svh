@@ -494,6 +494,72 @@ task automatic run_reset_core();
   print_totals();
 endtask
 
+// hreadyout and hresp while hresetn is low
+function automatic void check_bus_in_reset(string transfer_text, real delay_ns, int hclk_edge);
+  string when;
+  when = hclk_edge == 0 ? "just after the assertion" : $sformatf("at hclk edge %0d of the reset", hclk_edge);
+  if (hreadyout !== 1'b1 || hresp !== 1'b0)
+    fail($sformatf("%s with hresetn asserted %0.1f ns after its address phase, hreadyout %b and hresp %b %s, expected 1 and 0",
+                   transfer_text, delay_ns, hreadyout, hresp, when));
+endfunction
+
+// Bus reset in the hclk cycle after an address phase, with the bus IDLE from there on
+task automatic reset_bus_after_address_phase(tsb_config settings, bit write, real delay_ns);
+  logic [11:0] target;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [31:0] value;
+  ahb_status_t status;
+  string transfer_text;
+  real release_ns;
+  int hclk_edges;
+
+  target = ADDR_PAIR + OFFSET_YWINDOW;
+  old_value = registers.read_register(target);
+  new_value = old_value == settings.ywindow_register[0] ? ((32'(390) << 16) | (32'(-390) & 32'h3FF))
+                                                        : settings.ywindow_register[0];
+  transfer_text = write ? $sformatf("write of %03h", target) : $sformatf("read of %03h", target);
+
+  // Start in the middle of an idle cycle, so that the address phase falls on the next hclk edge
+  @(posedge hclk);
+  #(HCLK_PERIOD_NS / 2.0);
+  fork
+    begin
+      if (write) ahb_write(target, new_value, status);
+      else ahb_read(target, value, status);
+    end
+    begin
+      @(posedge hclk);
+      #(delay_ns);
+      if (!data_phase_ours || hsel || htrans != TRANS_IDLE)
+        fail($sformatf("bench: the %s is not in its data phase with the bus IDLE when hresetn falls", transfer_text));
+      hresetn = 1'b0;
+      release_ns = $realtime + RESET_NS;
+
+      #0.5;
+      check_bus_in_reset(transfer_text, delay_ns, 0);
+      hclk_edges = 0;
+      while ($realtime + HCLK_PERIOD_NS < release_ns) begin
+        @(posedge hclk);
+        hclk_edges++;
+        check_bus_in_reset(transfer_text, delay_ns, hclk_edges);
+      end
+
+      #(release_ns - $realtime);
+      hresetn = 1'b1;
+    end
+  join
+  $display("%s, hresetn %0.1f ns after its address phase: %0d hclk edges of the reset checked", transfer_text,
+           delay_ns, hclk_edges);
+
+  // the transfer is lost, or the write applied whole
+  read_register(target, value);
+  if (write && value == new_value) registers.write_register(target, new_value);
+  else if (value != old_value)
+    fail($sformatf("%03h reads %08h after a bus reset in the data phase of a %s, expected %08h%s", target, value,
+                   transfer_text, old_value, write ? $sformatf(" or %08h", new_value) : ""));
+endtask
+
 // Bus reset alone in each cycle of a register write while the core carries on
 task automatic run_reset_bus();
   tsb_config settings;
@@ -560,6 +626,9 @@ task automatic run_reset_bus();
       fail($sformatf("step %0d: %03h reads %08h after a bus reset, neither the old %08h nor the new %08h", step, target,
                      value, old_value, new_value));
   end
+
+  // hresetn in the cycle after the address phase of a read and of a write
+  for (int index = 0; index < 4; index++) reset_bus_after_address_phase(settings, index % 2 == 1, index < 2 ? 1.7 : 22.3);
 
   check_registers(0);
   wait_drained(60000);
