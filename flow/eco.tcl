@@ -90,6 +90,9 @@ proc eco_signal {group signal {inverted 0}} {
   if {$::eco_inv($key) == $inverted} {
     return $net
   }
+  if {[info exists ::eco_net_other($key)]} {
+    return [eco_find_net $::eco_net_other($key)]
+  }
   if {![info exists ::eco_inverted($key)]} {
     set ::eco_inverted($key) [eco_cell sg13g2_inv_1 four_planes_${group}_not_$signal [dict create A $net] Y]
   }
@@ -175,12 +178,22 @@ set strict [odb::dbNet_create $block control_four_planes]
 [$flop findITerm Q] connect $strict
 lappend ::eco_global_nets $strict
 # the same mux as HOLD_HITS's, with bit 0 of the write data and the new flop's output
+# The mux may take the write data through a repair buffer, so its data net is compared at the buffer's
+# input.
+proc eco_buffer_root {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 set write_pins {}
 foreach pin {A0 A1 S} {
   set net [[$hold_mux findITerm $pin] getNet]
   if {$net eq $hold_q} {
     set net $strict
-  } elseif {$net eq $hold_data} {
+  } elseif {[eco_buffer_root $net] eq [eco_buffer_root $hold_data]} {
     set net $write_data
   } elseif {$pin ne "S"} {
     utl::error FLW 979 "ECO: HOLD_HITS's mux takes [$net getName] on $pin"
@@ -379,11 +392,29 @@ for {set bank 0} {$bank < 12} {incr bank} {
     set count_net($bit) [eco_find_net $::eco_net($bank,fired_count$bit)]
   }
   if {$old_count} {
-    lassign [lmap bit {0 1 2} {eco_signal $bank old_count$bit 0}] old0 old1 old2
-    set plus_three(0) [eco_cell sg13g2_nand2b_1 ${name}_plus_three0 [dict create A_N $old2 B $old0] Y]
+    # Each gate takes the old count in the polarity that the bank has, so that no inverter is needed:
+    # bit 0 is old2 | !old0, bit 1 is old2 | !(old0 ^ old1), bit 2 is old0 | old1 | old2.
+    set old2 [eco_signal $bank old_count2 0]
+    set old0 [eco_find_net $::eco_net($bank,old_count0)]
+    set old1 [eco_find_net $::eco_net($bank,old_count1)]
+    set low_inverted [expr {$::eco_inv($bank,old_count0) + $::eco_inv($bank,old_count1)}]
+    if {$::eco_inv($bank,old_count0)} {
+      set plus_three(0) [eco_cell sg13g2_or2_1 ${name}_plus_three0 [dict create A $old2 B $old0] X]
+    } else {
+      set plus_three(0) [eco_cell sg13g2_nand2b_1 ${name}_plus_three0 [dict create A_N $old2 B $old0] Y]
+    }
     set old_odd [eco_cell sg13g2_xor2_1 ${name}_old_odd [dict create A $old0 B $old1] X]
-    set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old2 B $old_odd] Y]
-    set plus_three(2) [eco_cell sg13g2_or3_1 ${name}_plus_three2 [dict create A $old0 B $old1 C $old2] X]
+    if {$low_inverted == 1} {
+      set plus_three(1) [eco_cell sg13g2_or2_1 ${name}_plus_three1 [dict create A $old2 B $old_odd] X]
+    } else {
+      set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old2 B $old_odd] Y]
+    }
+    if {$low_inverted == 2} {
+      set plus_three(2) [eco_cell sg13g2_nand3b_1 ${name}_plus_three2 [dict create A_N $old2 B $old0 C $old1] Y]
+    } else {
+      set plus_three(2) [eco_cell sg13g2_or3_1 ${name}_plus_three2 \
+        [dict create A [eco_signal $bank old_count0 0] B [eco_signal $bank old_count1 0] C $old2] X]
+    }
     foreach bit {0 1 2} {
       set count_next($bit) [eco_cell sg13g2_mux2_2 ${name}_count$bit \
         [dict create A0 $count_net($bit) A1 $plus_three($bit) S $step] X]

@@ -9,7 +9,7 @@ pattern. The equivalence check of sign-off proves the result.
 
 Usage: eco_nets.py NETLIST LIBERTY OUT.tcl
 OUT.tcl sets eco_net(BANK,SIGNAL) to the net name and eco_inv(BANK,SIGNAL) to 1 where only the
-complement was found. It fails when a bank lacks a signal.
+complement was found, and eco_net_other(BANK,SIGNAL) to a net of the other polarity where one exists. It fails when a bank lacks a signal.
 """
 import random
 import re
@@ -281,6 +281,10 @@ def main():
             found[signal] = value
             lines.append(f'set eco_net({group},{signal}) {{{database_name(net)}}}')
             lines.append(f'set eco_inv({group},{signal}) {inverted}')
+            # a net of the other polarity too, which saves the ECO an inverter
+            other = by_value.get(value ^ MASK) if not inverted else by_value.get(value)
+            if other is not None:
+                lines.append(f'set eco_net_other({group},{signal}) {{{database_name(other)}}}')
         print(f'{group}: {len(cone)} nets in the cone, {len(found)} of {len(targets)} signals found', flush=True)
         return found
     for bank in range(BANKS):
