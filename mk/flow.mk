@@ -27,7 +27,8 @@ content_key = $(shell mkdir -p $(FLOW_STAMPS) && \
 
 # Every make in the checkout reads this file, and the keys are written as it is read. They are only
 # formed for the flow's own goals, so that a run of the bench or of the model leaves the stamps alone.
-FLOW_GOALS := synth floorplan place cts global-route route finish check-floorplan early place-image ci signoff eco-synth eco eco-signoff
+FLOW_GOALS := synth floorplan place cts global-route route finish postroute check-floorplan early place-image ci signoff \
+  eco-synth eco eco-signoff own-checks eco-checks handoff handoff-base handoff-eco
 ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
 SYNTH_KEY := $(call content_key,synth,design.json $(RTL_FILES) flow/config.mk flow/synth.mk \
   flow/synth_abc.tcl flow/synth_abc.script)
