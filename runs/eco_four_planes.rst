@@ -1,9 +1,10 @@
 Four-plane ECO on the signed-off layout
 =======================================
 
-The ECO revision adds ``CONTROL.FOUR_PLANES`` by a script on r14's final database (``make eco``, flow
-variant ``eco``). These are its first runs, f1 to f4, made on r14's build with the flow of this
-landing's commits. They settle the method and the cell count. None of them meets setup yet.
+The ECO revision adds ``CONTROL.FOUR_PLANES`` by a script on the signed-off base's final database
+(``make eco``, flow variant ``eco``). Runs f1 to f5 were made on r14's build and settle the method and the
+cell count. Run f6 is the script of commit 263e002 on r15, the base with the bus reset mend. None of
+them meets setup yet.
 
 Method
 ------
@@ -50,6 +51,10 @@ f3     196   -1.067       -89.1        +0.028     cells moved to the middle of t
 f4     196   -0.886       -64.7        +0.028     a bank's flag cells together at the first-mask
                                                   gate, a buf_16 trunk and inv_8 pair inverters for
                                                   the bit; the repair pass resized 6 cells
+f6     195   -1.684       -80.3        +0.030     on r15: signals ahead of hold delay cells, the
+                                                  opposite gate beside its register, the old count
+                                                  plus three behind a mux, gates in the polarity the
+                                                  bank has; the repair pass resized 3 cells
 ====== ===== ============ ============ ========== ================================================
 
 On f1 the routed count outputs were xor2_1 gates that drove the six FIFO entries over 136 fF (1.41 ns),
@@ -162,10 +167,96 @@ again. Its final netlist passed ``eco_verify.py`` and the scan shift simulation 
 (``SCAN PASS``). Sign-off and our other checks were not run on f5.
 
 
+Run f6 on the mended base
+-------------------------
+
+Run f6 is ``make eco`` of commit 263e002 on r15's build (*Bus reset mend laid out*), in the checkout
+that built r15. Its script differs from f5's in four points, each from f4's classes:
+
+- a signal is taken ahead of a hold delay cell, which moved the push's written mask ahead of the delay
+  cell that slowed the stub FIFO enables;
+- the opposite flag's gate sits beside the flag register, whose old net it drives;
+- where the bank has a net of the old count (all twelve on r15), a step takes the old count plus three,
+  which depends on the old count alone, through a mux after the base's count, in place of an
+  incrementer after it;
+- ``eco_nets.py`` names a net of the other polarity where one exists, and the old-count gates take the
+  polarity that the bank has, which saved 13 inverters (208 cells before, 195 after, on the netlist
+  before routing).
+
+HOLD_HITS's write mux on r15 takes the write data through a repair buffer, which the script now
+matches at the buffer's input. ``eco_verify.py`` passed on that netlist before routing and on f6's
+final netlist. The new flop joined ``clknet_leaf_1431_clk_core_regs`` (7 sinks before), the reset net
+``net72823`` and chain 0 after ``clusters_dropped[50]``.
+
+Setup missed by more than on f4, and in one bank. On the first pass's extraction at the slow corner,
+the worst 42 endpoints are bank 3's stub FIFO entries (-1.684 to -0.85 ns), then the clock-gate enables
+of banks 4, 5, 6, 9 and 10 (-0.70 to -0.44 ns) and one mask bit of bank 6 (-0.43 ns). Bank 3's path:
+
+.. code-block:: text
+
+     5   21.424    0.355    6.453 v _241846_/Y (sg13g2_a21oi_1)
+     3  151.249    1.704    8.156 ^ four_planes_b3_first_four/Y (sg13g2_nor4_2)
+     1    7.874    0.451    8.607 v four_planes_b3_opposite/Y (sg13g2_o21ai_1)
+     8  203.436    0.574    9.181 v place76148/X (sg13g2_buf_2)
+     ...
+                          -1.684   slack (VIOLATED)
+
+With the opposite gate beside its register, bank 3's first-mask gate drives 151 fF to it, where on f4
+the same gate beside the first-mask gate drove 93 fF in bank 8. Neither place suits every bank: the
+gate should go where the two nets together are shortest, bank by bank. The enables gained about
+0.15 ns on f4's (-0.70 against -0.848 ns) but still take the push through the four-plane test and a
+mux after the written mask. The repair pass resized three cells and left -1.684 ns.
+
+f6's sign-off (``signoff run signoff/oviedo_tsb_eco.toml -j 10``, in r15's checkout):
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  electrical   13 of 19 items passed, 874 s
+            fail fanout/func/slow_1p08V_125C: 8 pins over; worst _239897_/Y 10 (at most 8),
+              _258180_/X 10 (at most 8)
+    OPEN  slack        35 of 36 items passed, 880 s
+            fail setup/func/slow_1p08V_125C: -1.6839 ns (at least 0), ... 149 of 50629 endpoints
+              miss, by 80.27 ns in all
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN oviedo_tsb-eco (not signed off): 28 passed; open: slack, electrical, record;
+      not applicable: rebuilt, levels, faults
+
+Hold read +0.030 ns, IR drop 0.18% on ``VDD`` (2.20 mV) and 0.13% on ``VSS``, power 234.8 mW on the
+workload run whose second part sets the bit, coverage 99.84% of lines and 99.27% of branches, mutants 29
+of 30 and 19 of 20. The frozen check found no change to ports, pins, pin order, outline, clock tree or
+TopMetal1.
+
+The fanout failure is new on f6 and comes from the count change: the old-count nets that the three
+new count gates read had eight loads in banks 1, 2, 5, 8, 10 and 11 and now have nine or ten, and the
+new flop's write mux took ``request_wdata[0]`` to nine. The script taps base nets without counting their
+loads. A tap must take a net with a free slot, another net of the same value, or the other polarity.
+
+Our checks on f6: ``check_eco_changes`` counted 196 cells added (the 195 of the script and one antenna
+diode of the router) and none moved, removed or resized, and the grid unchanged; ``check_eco_flop`` was
+clean, with the flop on ``clknet_leaf_1431_clk_core_regs`` and in chain 0 (3,505 registers); the scan
+shift simulation passed through all eight chains; the clock tree was clean at every corner (2.590 ns
+insertion, 0.445 ns skew at the slow corner); utilization 51.40%; no TopMetal2 shape; ``FOURSTATE
+PASS``; ``make handoff-eco`` wrote views that pass their check.
+
+.. image:: route_f6.png
+
+.. image:: eco_cells_f6.png
+
+The second picture draws f6's instances named ``four_planes_*`` in red over the cells and SRAMs: a group in
+each bank channel, and the register file's read and write beside the register file.
+
 What was not run
 ----------------
 
-f4 is not signed off and is not the ECO revision's release. Its sign-off was run on r14's build,
-not from a clean checkout. The run that puts the two fixes above through routing, and
-the release run, are the next work.
+f4 and f6 are not signed off, and neither is the ECO revision's release. The per-bank placement of the
+opposite gate, a push that takes the four-plane test inside the base's push gate, and taps with a fanout
+check were not run.
 

@@ -7,69 +7,70 @@ three planes sends a stub, and stubs leave in crossing order. It is written in S
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
 The block is delivered in two revisions with the same ports and outline. The base revision is the
-signed-off layout of run r14. The ECO revision adds `CONTROL.FOUR_PLANES`, a stricter stub rule that fires
+signed-off layout of run r15. The ECO revision adds `CONTROL.FOUR_PLANES`, a stricter stub rule that fires
 a bin only when its mask first holds all four planes (*Oviedo-TSB interface*, section "Four-plane rule").
 It is made by a script on the base's routed database (`make eco`), with the RTL and bench changes as
 patches in `eco/` that make applies to a copy, so that make still rebuilds the base unchanged.
 
-Release 1.0 is not cut. Its release run, one `make signoff` from a clean checkout that builds both
-revisions and signs both off, has not been made, and the ECO revision does not meet setup yet (below).
+Release 1.0 is not cut. The ECO revision does not meet setup yet (below), and no single `make signoff`
+has built and signed off both revisions in one command.
 
-![Routed layout of run r14, the signed-off design: lists at the west edge, banks in two columns in the east](runs/route_r14.png)
+![Routed layout of run r15, the signed-off design: lists at the west edge, banks in two columns in the east](runs/route_r15.png)
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (named after each figure). Run r14 is signed off:
-`signoff run --record` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r14 is main's RTL of
-commit 74a2fcb with the flow of commit 0a68072, from a clean checkout through the post-route repair
-and sign-off by one `make signoff` with no variables, on 14 threads for every stage (*Closure classes
-at their cause*). Run f4 is the ECO on r14's build, with sign-off's figures, not signed off (*Four-plane
-ECO on the signed-off layout*).
+Figures come from the run records in `runs/` (named after each figure). Run r15 is signed off:
+`signoff run --record` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r15 is main's RTL of
+commit 118af6f (the bus reset mend) with r14's flow, from a clean clone through the post-route repair
+by `make postroute` on 14 threads for every stage, then sign-off (*Bus reset mend laid out*). Run f6
+is the ECO on r15's build, with sign-off's figures, not signed off (*Four-plane ECO on the signed-off
+layout*). Runs r14 and f4 are the same on the RTL before the mend.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.027 ns after the post-route repair (sign-off's slack check), the crossbar's `room_one[0]` into lane 2's `head_request[18]`; -0.120 ns (TNS -0.418 ns) on the routed base (the post-route repair's extraction), against -0.523 ns on r11 (r14) | -0.886 ns on 151 endpoints (TNS -64.7 ns, sign-off), bank 8's stub masks behind the opposite flag's new gate; not met (f4) |
-| core clock, placed | -0.36 ns or better before repair | +0.030 ns (ideal clocks, no failing endpoint), with the placement stage's transition limit (*Placement slew limit*) and weak-driver rule (*Closure classes at their cause*); r11 read -0.042 ns (r14) | not applicable: the ECO starts from the routed base |
-| hold at every corner | slack at least 0 | +0.028 ns after the post-route repair (sign-off's slack check, every corner and both modes), bank 5's `prior_write_valid` into its `prior_write_addr[3]` at the fast corner (r14) | +0.028 ns (sign-off, fast corner) (f4) |
-| throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, commit 74a2fcb) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL) |
-| latency, last hit to last stub | at most 24 cycles | 22 cycles (bench `latency`, commit 74a2fcb) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL) |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r14) | held (sign-off sdc and constrained) (f4) |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.605 ns insertion and 0.467 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 133.9 ps at the typical corner (r14) | our check: 2.605 ns insertion and 0.467 ns skew at the slow corner, clean at every corner; the tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 133.9 ps at the typical corner (f4) |
-| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.50% routed by our check (sign-off's cell area 3,437,306 um2 and 888,201 um2 of SRAM) (r14) | outline as the base (sign-off frozen); 51.53% by our check (f4) |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r14) | no TopMetal2 shape by our check (f4) |
-| static IR drop | at most 2% per rail | 0.14% on VSS (1.65 mV) and 0.11% on VDD (1.35 mV), static, 229.6 mW on the workload, sign-off (r14) | 0.14% on VSS (1.65 mV), static, 236.8 mW on the workload run, whose second part sets the bit, sign-off (f4) |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation (r14) | pass, and the router ended with no violation (f4) |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r14) | fanout 9 of 8 on one reset buffer at every corner (f4); the script now picks a reset net with a free slot, 8 pins on f5, not read by sign-off |
-| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,545 logic cells by the size check on r14 and e13, 96,811 on r7; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r14) | 95,485 logic cells by the size check on the patched RTL's synthesis (f4) |
-| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 74a2fcb) (r14) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f4) |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check on the bench with the stall run's dropped-cluster phase, RTL of commit 74a2fcb); the two survivors, 24 and 97, are read in *Surviving mutants* | 29 of 30 and 19 of 20 caught on the patched RTL; survivors 24 and 97 (f4) |
-| ECO: instances added or moved | at most 200 | not applicable | 196 added, none moved, removed or resized (sign-off frozen figures and our change check) (f4) |
-| ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1284_clk_core_regs`, 8 sinks with it (f4) |
-| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 1, 3,505 registers; chain 6 broken at bank 11 (our flop check and scan shift simulation) (f4); every chain whole by our flop check and the scan shift simulation passes on f5 (f5) |
-| ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f4) |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.024 ns after the post-route repair (sign-off's slack check), the scheduler's `pair_rest[29]` into `g_command[3].upper_y[1]`; -0.447 ns (TNS -3.59 ns) on the routed base (the post-route repair's extraction) (r15) | -1.684 ns on 149 endpoints (TNS -80.27 ns, sign-off), bank 3's stub FIFO entries behind its first-mask gate; not met (f6) |
+| core clock, placed | -0.36 ns or better before repair | -0.118 ns (ideal clocks, TNS -2.26 ns), with the placement stage's transition limit (*Placement slew limit*) and weak-driver rule (*Closure classes at their cause*) (r15) | not applicable: the ECO starts from the routed base |
+| hold at every corner | slack at least 0 | +0.029 ns after the post-route repair (sign-off's slack check, every corner and both modes), bank 5's `update_union_mask[1]` into its bank memory's `B_DIN[4]` at the fast corner (r15) | +0.030 ns (sign-off, fast corner) (f6) |
+| throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, sign-off bench on commit 118af6f) (r15) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL) (f6) |
+| latency, last hit to last stub | at most 24 cycles | 22 cycles (bench `latency`, sign-off bench on commit 118af6f) (r15) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL) (f6) |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r15) | held (sign-off sdc and constrained) (f6) |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 117.1 ps at the typical corner (r15) | our check: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; the tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 117.1 ps at the typical corner (f6) |
+| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.36% routed by our check (sign-off's cell area 3,426,119 um2 and 888,201 um2 of SRAM) (r15) | outline as the base (sign-off frozen); 51.40% by our check (f6) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r15) | no TopMetal2 shape by our check (f6) |
+| static IR drop | at most 2% per rail | 0.13% on VSS (1.58 mV) and 0.18% on VDD (2.18 mV), static, 227.6 mW on the workload, sign-off (r15) | 0.13% on VSS (1.57 mV) and 0.18% on VDD (2.20 mV), static, 234.8 mW on the workload run, whose second part sets the bit, sign-off (f6) |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation (r15) | pass, and the router ended with no violation (f6) |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r15) | fanout 10 of 8 at every corner, 8 pins over: base nets that the new gates tap (f6) |
+| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,376 logic cells by the size check on r15, 95,545 on r14; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r15) | 95,257 logic cells by the size check on the patched RTL's synthesis (f6) |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 118af6f) (r15) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f6) |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check, RTL of commit 118af6f); the two survivors, 24 and 97, are read in *Surviving mutants* (r15) | 29 of 30 and 19 of 20 caught on the patched RTL; survivors 24 and 97 (f6) |
+| ECO: instances added or moved | at most 200 | not applicable | 196 added (195 of the script, one antenna diode), none moved, removed or resized (sign-off frozen figures and our change check) (f6) |
+| ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1431_clk_core_regs`, 8 sinks with it (f6) |
+| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 0, 3,505 registers, every other chain as in the start (our flop check); the scan shift simulation passes through all eight chains (f6) |
+| ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f6) |
 
 ## Status
 
-The block is signed off: `SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record` on run r14 (`runs/signoff.csv`), made by `make signoff` with no variables from a
-clean checkout. That command's own sign-off passed every check but record, which found the power
-(229.6 mW) 2.4% above the figure recorded for e13; sign-off with `--record` on the same database then
-wrote r14's figures and passed. Every stage, the post-route repair and
-sign-off included, runs on 14 threads by default, the count of the signed-off run, and the post-route
-stage has a name of its own (`make postroute`, flow variant `postroute`, `flow/postroute*.tcl`), so
-that "ECO" names the stricter stub rule alone. Our utilization, clock-tree, TopMetal2, scan shift and
-four-state checks pass on r14. The run table is `runs/index.rst`.
+The base revision is signed off: `SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record` on run r15 (`signoff run --record`, figures in `runs/signoff.csv`). Run r15 is the
+layout of the mended bus slave, whose address-phase flops are now cleared by the `hresetn` port so that
+`hreadyout` is high through a bus reset (*Bus reset mend laid out*). It was built by `make postroute` from
+a clean clone of commit 118af6f, and its sign-off, our checks and hand-off views were run one by one in
+that checkout, as `make signoff` runs them. Our utilization, clock-tree, TopMetal2, scan shift and
+four-state checks pass on r15. Every stage, the post-route repair and sign-off included, runs on 14
+threads by default, the count of the signed-off runs. The run table is `runs/index.rst`.
 
-The ECO revision is not signed off. Its first complete run, f4, made by `make eco` on r14's build,
-read `SIGNOFF FAIL oviedo_tsb-eco: 28 passed; failed: slack, electrical, record`. Equivalence with the
-patched RTL's synthesis, the RTL comparison, the bench, gate simulation, coverage, mutants, frozen,
-DRC, LVS, antennas, IR drop and every other check passed. Setup misses by 0.886 ns on 151 endpoints
-in three classes, which *Four-plane ECO on the signed-off layout* traces to their cells, with the fixes
-it points to. One reset buffer drives 9 pins against 8, and bank 11's scan chain ran through a new
-gate (our flop check and scan shift simulation); both are fixed in the ECO script after f4 and checked on its netlist before
-routing. Run f5 routed them: our flop check and scan shift simulation pass on it and the reset net holds 8 pins, but no
-sign-off has read f5 yet. Record fails because no figures are recorded for a revision that is not
-signed off. These items stand in `signoff/pending`. The ECO adds 196 cells against the limit of 200.
+The ECO revision is not signed off. Its run on r15, f6, made by `make eco` in the same checkout, read
+`SIGNOFF OPEN oviedo_tsb-eco (not signed off): 28 passed; open: slack, electrical, record`. Equivalence
+with the patched RTL's synthesis, the RTL comparison, the bench, gate simulation, coverage, mutants,
+frozen, DRC, LVS, antennas, IR drop and every other check passed, and so did our checks of it (196 cells
+added and none moved, the flop's leaf and chain, the scan shift simulation, clock tree, utilization,
+TopMetal2, four-state) and its hand-off views' check. Setup misses by 1.684 ns, mostly in bank 3, whose
+first-mask gate drives a long net to the opposite gate that f6 placed beside the flag register, and by up
+to 0.70 ns at stub FIFO clock-gate enables in five banks. Eight base nets that the new gates tap now drive
+9 or 10 pins against the limit of 8. *Four-plane ECO on the signed-off layout* traces each to its cells
+and names the fixes, which were not run. Record fails because no figures are recorded for a revision that
+is not signed off. These items stand in `signoff/pending`. Run f4 on r14 read -0.886 ns, the best setup
+of the ECO so far, on the base before the mend.
 
 The flow of r14 takes the post-route repair's classes out at their stages (*Closure classes at their
 cause*). Weak drivers on long wires get the post-route bounds after the placement repair and after the
@@ -79,11 +80,12 @@ and the post-route repair from 312 cells new, resized or moved (51 clock pads, 1
 (no clock pad, 7 weak drivers). The previous signed-off layout, e13, is what main's flow of commit
 eddb95d makes from a clean checkout (run r12, *Rebuild of the signed-off layout*).
 
-RTL freeze: the RTL is frozen at commit 74a2fcb, the RTL of the signed-off run. A later change to
-`rtl/` needs a reason from a report, a review or a failing test, written in its commit.
+RTL freeze: the RTL is frozen at commit 118af6f, the RTL of the signed-off run. Its one change since the
+freeze at commit 74a2fcb, the bus reset mend, came with a failing test of the bus reset run. A later change
+to `rtl/` needs a reason from a report, a review or a failing test, written in its commit.
 
-The outline is fixed: a 3:2 core of 3,549.60 x 2,366.28 um, die 8,528,014 um2, at 51.50% utilization
-by our own measure on r14 (the floorplan's limit is 52%).
+The outline is fixed: a 3:2 core of 3,549.60 x 2,366.28 um, die 8,528,014 um2, at 51.36% utilization
+by our own measure on r15 (the floorplan's limit is 52%).
 
 What is open, or was left out, with the figures above:
 
@@ -102,19 +104,25 @@ What is open, or was left out, with the figures above:
   (about 30 lines) rather than sharing them.
 - Sign-off on 14 cores needs over 25 GB, so it cannot run beside a detailed route of this block on
   this machine: run r12's sign-off was killed for memory twice.
-- Two mutants survive on commit 74a2fcb, both read in *Surviving mutants*: the builder's
+- Two mutants survive on commit 118af6f as on 74a2fcb, both read in *Surviving mutants*: the builder's
   `group_current` is read only for open groups, and a bank's scrub reads during its clear never
   write. The third survivor of earlier runs, the builder's store request with its end flag stuck at 1,
   is caught by the stall run's phase of dropped clusters, which checks the rule on dropped clusters
   now in *Oviedo-TSB interface* (section "Hit stream").
-- The ECO revision's setup (above). The ECO finds the bank nets it joins by their simulated function,
-  since synthesis keeps no names between registers. Its 196 cells leave 4 of the 200 allowed, so a fix
-  that costs a cell in each bank does not fit, and its repair pass may only size the ECO's own cells.
+- The ECO revision's setup and fanout (above). The ECO finds the bank nets it joins by their simulated
+  function, since synthesis keeps no names between registers. Its 195 cells leave 5 of the 200 allowed,
+  so a fix that costs a cell in each bank does not fit, and its repair pass may only size the ECO's own
+  cells.
 - The base `ahb` run never writes 1 to bit 0 of `CONTROL`, so that the base revision reads it as 0 and
   ignores writes is not tested on the base RTL.
-- On f4 our clock-tree check is clean at every corner, the four-state simulation reads `CONTROL` as 0
-  after reset, and `make handoff-eco` wrote views that pass their check, while the scan shift
-  simulation fails on chain 6 (the fault above).
+- The release run was not one `make signoff`: `make postroute` and `make eco` built r15 and f6 in one
+  clean clone, and the two sign-offs, our checks of both and the hand-off views were then run one by
+  one in it. Between the two makes, the missing stage keys of `make postroute` made `make eco` start
+  the base again; it was stopped, and its databases up to placement were byte for byte the first
+  ones (*Bus reset mend laid out*). The goal list is fixed.
+- The figures of the hand-off views that *Oviedo-TSB integration notes* marks as r14's (the models
+  against the block's own timing, the SPEF files against sign-off's parasitics) were not read again
+  on r15.
 - A branch that shortens the scheduler's issue stage (its command path from 26 to 17 cells) makes
   the synthesis recipe map the rest of the block tighter and adds about 3,300 logic cells, so it was
   not taken.
