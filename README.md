@@ -139,7 +139,8 @@ machine, passed in 888 s (14 min 48 s). A run of commit eddb95d at low priority 
 runs took 2,821 s. CI now also runs the ECO revision's sign-off groups lock, design and bench on its
 patched RTL and bench. A run on a fresh clone of commit 7dd358c, with an empty HOME, at low priority
 beside the ECO's full sign-off on 12 threads, passed in 1,117 s (18 min 37 s); it was not timed on an
-idle machine.
+idle machine. A run on a fresh clone of commit 4598eb2 (the bus reset mend and its test), with an empty
+HOME, on an otherwise idle machine, passed in 1,248 s (20 min 48 s), 48 s over the aim.
 
 ## Layout of the repository
 
