@@ -402,5 +402,6 @@ the bench's workload run (run record *Reference workload constants*), so constan
 between planes, as above.
 
 The latency from the edge where a crossing's last hit word moves to the edge where its last stub moves is at
-most 24 cycles for a crossing of up to 21 doublets, when only that crossing is in flight and ``stub_ready`` is
-high.
+most 24 cycles for a crossing of up to 21 doublets under the reference workload's constants, when only that
+crossing is in flight and ``stub_ready`` is high. Bins of one crossing that share a bank lengthen it, since the
+bank applies one bin a cycle.

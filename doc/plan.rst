@@ -321,8 +321,8 @@ total (limit 24)                                          21
 ========================================================= =======
 
 The built pipeline is longer in the builder (a close queue and a register in front of the list write bus)
-and in the bank (the stub FIFO's head register), and shorter in the lane. The testbench's latency run
-measures it: 19 to 22 cycles over its crossings.
+and in the bank (the stub FIFO's head register), and shorter in the lane. The testbench's latency run, on
+the reference workload's constants, measures it: 19 to 22 cycles over its crossings.
 
 The issue copies. The lanes fetch positions from two issue copies, lanes 0 to 3 from the low copy and lanes 4
 to 7 from the high copy. The first beat of a crossing copies the head slot and its overflow row of all four

@@ -32,7 +32,7 @@ layout*). Runs r14 and f4 are the same on the RTL before the mend.
 | core clock, placed | -0.36 ns or better before repair | -0.118 ns (ideal clocks, TNS -2.26 ns), with the placement stage's transition limit (*Placement slew limit*) and weak-driver rule (*Closure classes at their cause*) (r15) | not applicable: the ECO starts from the routed base |
 | hold at every corner | slack at least 0 | +0.029 ns after the post-route repair (sign-off's slack check, every corner and both modes), bank 5's `update_union_mask[1]` into its bank memory's `B_DIN[4]` at the fast corner (r15) | +0.030 ns (sign-off, fast corner) (f6) |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, sign-off bench on commit 118af6f) (r15) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL) (f6) |
-| latency, last hit to last stub | at most 24 cycles | 22 cycles (bench `latency`, sign-off bench on commit 118af6f) (r15) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL) (f6) |
+| latency, last hit to last stub | at most 24 cycles | 22 cycles on the reference workload's constants (bench `latency`, sign-off bench on commit 118af6f) (r15) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL) (f6) |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r15) | held (sign-off sdc and constrained) (f6) |
 | clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 117.1 ps at the typical corner (r15) | our check: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; the tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 117.1 ps at the typical corner (f6) |
 | outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.36% routed by our check (sign-off's cell area 3,426,119 um2 and 888,201 um2 of SRAM) (r15) | outline as the base (sign-off frozen); 51.40% by our check (f6) |
