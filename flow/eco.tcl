@@ -79,38 +79,181 @@ set ::eco_left {}
 set ::eco_global_nets {}
 set ::eco_anchor {}
 
-# A matched signal in the polarity that a gate wants, through a new inverter where only the
-# complement exists
-proc eco_signal {group signal {inverted 0}} {
-  set key $group,$signal
-  if {![info exists ::eco_net($key)]} {
-    utl::error FLW 973 "ECO: no net for $signal in $group"
+# Taps of base nets
+# A new gate input adds a load to the base net that it taps, and Liberty allows at most
+# ECO_FANOUT_LIMIT loads on a net. A tap takes, of the nets that carry the signal in the polarity
+# that the gate wants (eco_nets.py lists them), one with a free slot and the earliest arrival on the
+# base's timing. Where none has a slot, it takes the other polarity through a new inverter, and where
+# no net of either polarity has one, a copy of a net's driver on the same inputs.
+set ::eco_fanout_limit $::env(ECO_FANOUT_LIMIT)
+set ::eco_inverters 0
+
+proc eco_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
   }
-  set net [eco_find_net $::eco_net($key)]
-  if {$::eco_inv($key) == $inverted} {
-    return $net
-  }
-  if {[info exists ::eco_net_other($key)]} {
-    return [eco_find_net $::eco_net_other($key)]
-  }
-  if {![info exists ::eco_inverted($key)]} {
-    set ::eco_inverted($key) [eco_cell sg13g2_inv_1 four_planes_${group}_not_$signal [dict create A $net] Y]
-  }
-  return $::eco_inverted($key)
+  return $loads
 }
 
-# AND of four matched signals, as a NOR of their complements where those are what exists
-proc eco_and4 {group signals name} {
-  set inverted 0
-  foreach signal $signals {
-    incr inverted $::eco_inv($group,$signal)
+proc eco_free {net {slots 1}} {
+  return [expr {[eco_loads $net] + $slots <= $::eco_fanout_limit}]
+}
+
+# arrival at a net's driver on the base's timing, the later of rise and fall (0 without timing)
+proc eco_arrival {net} {
+  set name [$net getName]
+  if {[info exists ::eco_arrival_cache($name)]} {
+    return $::eco_arrival_cache($name)
   }
-  if {$inverted > 2} {
-    set nets [lmap signal $signals {eco_signal $group $signal 1}]
-    return [eco_cell sg13g2_nor4_2 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] Y]
+  set arrival 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} break
+    foreach property {arrival_max_rise arrival_max_fall} {
+      if {![catch {get_property $pin $property} value] && [string is double -strict $value] && $value > $arrival} {
+        set arrival $value
+      }
+    }
   }
-  set nets [lmap signal $signals {eco_signal $group $signal 0}]
-  return [eco_cell sg13g2_and4_2 $name [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]] X]
+  set ::eco_arrival_cache($name) $arrival
+  return $arrival
+}
+
+# the nets of a signal in one polarity with free slots, the earliest first
+proc eco_candidates {group signal polarity {slots 1}} {
+  set key $group,$signal
+  set found {}
+  if {![info exists ::eco_all($key)]} {
+    return {}
+  }
+  foreach candidate $::eco_all($key) {
+    lassign $candidate name candidate_polarity
+    if {$candidate_polarity != $polarity} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || ![eco_free $net $slots]} continue
+    lappend found [list $net [eco_arrival $net]]
+  }
+  return [lmap entry [lsort -real -index 1 $found] {lindex $entry 0}]
+}
+
+# the polarity in which a tap needs no new cell, the preferred one first; -1 where neither has a slot
+proc eco_polarity {group signal prefer {slots 1}} {
+  foreach polarity [list $prefer [expr {1 - $prefer}]] {
+    if {[llength [eco_candidates $group $signal $polarity $slots]]} {
+      return $polarity
+    }
+  }
+  return -1
+}
+
+# A net with a free slot that carries a signal in the polarity wanted (0 true, 1 complement)
+proc eco_signal {group signal {polarity 0}} {
+  set key $group,$signal
+  if {![info exists ::eco_all($key)]} {
+    utl::error FLW 973 "ECO: no net for $signal in $group"
+  }
+  set nets [eco_candidates $group $signal $polarity]
+  if {[llength $nets]} {
+    return [lindex $nets 0]
+  }
+  set other [expr {1 - $polarity}]
+  set nets [eco_candidates $group $signal $other]
+  if {![llength $nets]} {
+    # no net of either polarity has a slot: a copy of the first net's driver, on the same inputs
+    lassign [lindex $::eco_all($key) 0] name copy_polarity
+    set source [eco_find_net $name]
+    set driver [eco_driver $source]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set inputs [[$iterm getMTerm] getName] [eco_slot [$iterm getNet]]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [[$iterm getMTerm] getName]
+      }
+    }
+    set copy [eco_cell [[$driver getMaster] getName] four_planes_${group}_copy_$signal $inputs $output]
+    puts "ECO $group: $signal copied from [$driver getName], whose nets have no free slot"
+    lappend ::eco_all($key) [list [$copy getName] $copy_polarity]
+    return [eco_signal $group $signal $polarity]
+  }
+  set inverter four_planes_${group}_[expr {$polarity ? "not_" : ""}]${signal}_[incr ::eco_inverters]
+  set out [eco_cell sg13g2_inv_1 $inverter [dict create A [lindex $nets 0]] Y]
+  lappend ::eco_all($key) [list [$out getName] $polarity]
+  return $out
+}
+
+# A net of the same value as a base net, with a free slot: the net itself, a copy that buffers
+# drive from it, or the complement from its register's Q_N through a new inverter
+proc eco_slot {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue candidate]
+    if {[eco_free $candidate]} {
+      return $candidate
+    }
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set driver [eco_driver $net]
+  if {$driver ne "" && [$driver findITerm Q_N] ne "NULL" && [[$driver findITerm Q] getNet] eq $net} {
+    set q_n [[$driver findITerm Q_N] getNet]
+    if {$q_n eq "NULL"} {
+      set q_n [odb::dbNet_create [ord::get_db_block] four_planes_q_n_[incr ::eco_inverters]]
+      [$driver findITerm Q_N] connect $q_n
+    }
+    if {[eco_free $q_n]} {
+      set name four_planes_copy_[incr ::eco_inverters]
+      puts "ECO: [$net getName] and its buffered copies have no free slot; $name inverts [$driver getName]/Q_N"
+      return [eco_cell sg13g2_inv_1 $name [dict create A $q_n] Y]
+    }
+  }
+  utl::error FLW 983 "ECO: no net of the value of [$net getName] has a free slot"
+}
+
+# AND of four matched signals, as a NOR of their complements where more of those have free slots.
+# Each entry of signals is a signal name, or a list of signal names of which the one with the
+# earliest free net is taken.
+proc eco_and4 {group signals name {polarity -1}} {
+  if {$polarity < 0} {
+    set score(0) 0
+    set score(1) 0
+    foreach entry $signals {
+      foreach polarity {0 1} {
+        foreach signal $entry {
+          if {[llength [eco_candidates $group $signal $polarity]]} {
+            incr score($polarity)
+            break
+          }
+        }
+      }
+    }
+    set polarity [expr {$score(1) > $score(0) ? 1 : 0}]
+  }
+  set nets {}
+  foreach entry $signals {
+    set best ""
+    foreach signal $entry {
+      set candidates [eco_candidates $group $signal $polarity]
+      if {[llength $candidates] && ($best eq "" || [eco_arrival [lindex $candidates 0]] < [eco_arrival $best])} {
+        set best [lindex $candidates 0]
+      }
+    }
+    if {$best eq ""} {
+      set best [eco_signal $group [lindex $entry 0] $polarity]
+    }
+    lappend nets $best
+  }
+  set pins [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]]
+  if {$polarity} {
+    return [eco_cell sg13g2_nor4_2 $name $pins Y]
+  }
+  return [eco_cell sg13g2_and4_2 $name $pins X]
 }
 
 # Moves every input pin on a net, but those of the given instances, to another net. A scan chain
@@ -194,9 +337,11 @@ foreach pin {A0 A1 S} {
   if {$net eq $hold_q} {
     set net $strict
   } elseif {[eco_buffer_root $net] eq [eco_buffer_root $hold_data]} {
-    set net $write_data
+    set net [eco_slot $write_data]
   } elseif {$pin ne "S"} {
     utl::error FLW 979 "ECO: HOLD_HITS's mux takes [$net getName] on $pin"
+  } else {
+    set net [eco_slot $net]
   }
   dict set write_pins $pin $net
 }
@@ -305,7 +450,7 @@ foreach inst [$block getInsts] {
     set scan_distance $distance
   }
 }
-[$flop findITerm SCE] connect [[$scan_before findITerm SCE] getNet]
+[$flop findITerm SCE] connect [eco_slot [[$scan_before findITerm SCE] getNet]]
 [$flop findITerm SCD] connect [[$scan_before findITerm Q] getNet]
 [$scan_after findITerm SCD] disconnect
 [$scan_after findITerm SCD] connect $strict
@@ -317,7 +462,7 @@ close $chain_file
 # The read of CONTROL bit 0
 set read_flop [eco_find_inst {u_register_file.read_data\[0\]$_DFFE_PP_}]
 set read_d [[$read_flop findITerm D] getNet]
-set index_high [[[eco_find_inst {u_ahb_slave.request_index\[6\]$_DFFE_PP_}] findITerm Q] getNet]
+set index_high [eco_slot [[[eco_find_inst {u_ahb_slave.request_index\[6\]$_DFFE_PP_}] findITerm Q] getNet]]
 set read_select [eco_cell sg13g2_nor2_1 four_planes_read_select \
   [dict create A [eco_signal register_file read_load 1] B $index_high] Y]
 set read_bit [eco_cell sg13g2_and3_1 four_planes_read_bit \
@@ -331,17 +476,22 @@ set read_value [eco_cell sg13g2_or2_1 four_planes_read_value [dict create A $rea
 # set and the first mask lacks a plane, the group's three-plane flag is cleared and its opposite
 # flag set: the base mask then takes the second mask, which is 1111 with the opposite pair, and the
 # base count adds two votes. A group whose first mask holds two planes without the opposite pair
-# completes four on its third vote, so its count takes one more. A stub is pushed when the written
+# completes four on its third vote, so its count takes one more. A stub is pushed when the final
 # mask holds four planes and the old mask did not.
 set rule_selects {}
 set rule_off [odb::dbNet_create $block four_planes_rule_off]
 lappend ::eco_global_nets $rule_off
+set ::eco_spots {}
 for {set bank 0} {$bank < 12} {incr bank} {
   set name four_planes_b$bank
   set prefix "u_voter.g_bank\\\[$bank\\\].u_vote_bank."
 
-  set three [eco_signal $bank first_three 0]
-  set opposite [eco_signal $bank opposite 0]
+  # The flags' own nets, whose loads the rule's versions take over
+  set three [eco_find_net $::eco_net($bank,first_three)]
+  set opposite [eco_find_net $::eco_net($bank,opposite)]
+  if {$::eco_inv($bank,first_three) || $::eco_inv($bank,opposite)} {
+    utl::error FLW 977 "ECO: bank $bank carries a flag inverted on its own net"
+  }
   set first_four [eco_and4 $bank {first_mask0 first_mask1 first_mask2 first_mask3} ${name}_first_four]
   # The bit reaches the bank inverted (rule_off), one gate after the first mask's fourth plane.
   set opposite_flop [eco_find_inst "${prefix}update_opposite\$_DFF_P_"]
@@ -357,80 +507,145 @@ for {set bank 0} {$bank < 12} {incr bank} {
     lappend rule_selects ${name}_$pin
   }
   set rule_cells [list ${name}_three ${name}_opposite ${name}_step]
-  # The opposite flag's gate drives the flag register's old net, which is long, so it goes beside the
-  # register; the others stay with the first-mask gate.
   foreach cell [list ${name}_first_four ${name}_three ${name}_step] {
     dict set ::eco_anchor $cell [$block findInst ${name}_first_four]
   }
-  dict set ::eco_anchor ${name}_opposite $opposite_flop
-  foreach {signal rule_net} [list first_three $rule_three opposite $rule_opposite] {
-    foreach copy $::eco_copies($bank,$signal) {
-      lassign $copy copy_name inverted
-      if {$inverted} {
-        utl::error FLW 977 "ECO: bank $bank carries $signal inverted on $copy_name"
-      }
-      set copy_net [eco_find_net $copy_name]
-      set moved [eco_move_loads $copy_net $rule_net $rule_cells]
-      puts "ECO bank $bank: $moved loads of $copy_name take the rule's $signal"
+
+  # The three-plane flag's loads take the rule's flag.
+  foreach copy $::eco_copies($bank,first_three) {
+    lassign $copy copy_name inverted
+    if {$inverted} {
+      utl::error FLW 977 "ECO: bank $bank carries first_three inverted on $copy_name"
     }
+    set moved [eco_move_loads [eco_find_net $copy_name] $rule_three $rule_cells]
+    puts "ECO bank $bank: $moved loads of $copy_name take the rule's first_three"
   }
 
-  # count after the firing vote
-  # Where the third vote completes four planes (step), the count is one more than the base's. Where
-  # the bank has a net of the old count, that is the old count plus three, saturating at 7, and a mux
-  # after the base's count takes it, so the count path gains only the mux. Otherwise an incrementer
-  # follows the base's count.
-  set count_cells {}
-  set old_count 1
-  foreach bit {0 1 2} {
-    if {![info exists ::eco_net($bank,old_count$bit)]} { set old_count 0 }
+  # The opposite flag leaves its register early and reaches the bank's logic through a long net,
+  # often through one buffer beside the logic. The rule's gate goes beside that logic and drives its
+  # pins itself, and the buffer carries the flag's complement (Q_N) to the gate, so that the first
+  # mask's fourth plane crosses no long net. Where the flag's net has no such single buffer, the gate
+  # takes the net's loads.
+  foreach copy $::eco_copies($bank,opposite) {
+    lassign $copy copy_name inverted
+    if {$inverted} {
+      utl::error FLW 977 "ECO: bank $bank carries opposite inverted on $copy_name"
+    }
+    set copy_net [eco_find_net $copy_name]
+    set buffers {}
+    set direct {}
+    set delays 0
+    foreach iterm [$copy_net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $rule_cells} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] in {SCD SCE}} continue
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      } elseif {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        incr delays
+      } else {
+        lappend direct $iterm
+      }
+    }
+    set absorbed ""
+    if {[llength $buffers] == 1 && !$delays} {
+      set buffer [lindex $buffers 0]
+      set buffered [[$buffer findITerm X] getNet]
+      set pins {}
+      foreach iterm [$buffered getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] in {SCD SCE} || [string match sg13g2_buf_* $master] || \
+            [string match sg13g2_dlygate* $master]} {
+          set pins {}
+          break
+        }
+        lappend pins $iterm
+      }
+      if {[llength $pins] && [llength [$buffered getBTerms]] == 0 && \
+          [llength $pins] + [llength $direct] <= $::eco_fanout_limit} {
+        set absorbed $buffer
+      }
+    }
+    if {$absorbed eq ""} {
+      set moved [eco_move_loads $copy_net $rule_opposite $rule_cells]
+      puts "ECO bank $bank: $moved loads of $copy_name take the rule's opposite"
+      continue
+    }
+    foreach iterm [concat $pins $direct] {
+      $iterm disconnect
+      $iterm connect $rule_opposite
+    }
+    [$absorbed findITerm A] disconnect
+    [$absorbed findITerm A] connect $opposite_n
+    set gate [$block findInst ${name}_opposite]
+    [$gate findITerm B1] disconnect
+    [$gate findITerm B1] connect $buffered
+    puts "ECO bank $bank: the rule's opposite drives [llength $pins] loads of [$buffered getName] and [llength $direct] of\
+      $copy_name; [$absorbed getName] carries the complement"
   }
+  # the gate where its two nets, from the first-mask gate and to its loads, are shortest together
+  dict set ::eco_spots ${name}_opposite [list [[$block findInst ${name}_opposite] findITerm A2] \
+    [[$block findInst ${name}_opposite] findITerm Y]]
+
+  # count after the firing vote
+  # Where the third vote completes four planes (step), the count is the old count plus three,
+  # saturating at 7, where the base's count is the old count plus two. Bits 0 and 1 come from the old
+  # count alone through a mux after the base's count: bit 0 is old2 | !old0, bit 1 old2 | !(old0 ^
+  # old1). Bit 2 is set where the base's is or the step meets an odd old count. Each gate takes the old
+  # count in the polarity that has a free slot, so that few inverters are needed.
+  set count_cells {}
   foreach bit {0 1 2} {
     if {$::eco_inv($bank,fired_count$bit)} {
       utl::error FLW 982 "ECO: bank $bank carries count bit $bit inverted"
     }
     set count_net($bit) [eco_find_net $::eco_net($bank,fired_count$bit)]
   }
-  if {$old_count} {
-    # Each gate takes the old count in the polarity that the bank has, so that no inverter is needed:
-    # bit 0 is old2 | !old0, bit 1 is old2 | !(old0 ^ old1), bit 2 is old0 | old1 | old2.
-    set old2 [eco_signal $bank old_count2 0]
-    set old0 [eco_find_net $::eco_net($bank,old_count0)]
-    set old1 [eco_find_net $::eco_net($bank,old_count1)]
-    set low_inverted [expr {$::eco_inv($bank,old_count0) + $::eco_inv($bank,old_count1)}]
-    if {$::eco_inv($bank,old_count0)} {
-      set plus_three(0) [eco_cell sg13g2_or2_1 ${name}_plus_three0 [dict create A $old2 B $old0] X]
-    } else {
-      set plus_three(0) [eco_cell sg13g2_nand2b_1 ${name}_plus_three0 [dict create A_N $old2 B $old0] Y]
+  foreach bit {0 1 2} {
+    if {![info exists ::eco_all($bank,old_count$bit)]} {
+      utl::error FLW 984 "ECO: bank $bank has no net of old count bit $bit"
     }
-    set old_odd [eco_cell sg13g2_xor2_1 ${name}_old_odd [dict create A $old0 B $old1] X]
-    if {$low_inverted == 1} {
-      set plus_three(1) [eco_cell sg13g2_or2_1 ${name}_plus_three1 [dict create A $old2 B $old_odd] X]
-    } else {
-      set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old2 B $old_odd] Y]
-    }
-    if {$low_inverted == 2} {
-      set plus_three(2) [eco_cell sg13g2_nand3b_1 ${name}_plus_three2 [dict create A_N $old2 B $old0 C $old1] Y]
-    } else {
-      set plus_three(2) [eco_cell sg13g2_or3_1 ${name}_plus_three2 \
-        [dict create A [eco_signal $bank old_count0 0] B [eco_signal $bank old_count1 0] C $old2] X]
-    }
-    foreach bit {0 1 2} {
-      set count_next($bit) [eco_cell sg13g2_mux2_2 ${name}_count$bit \
-        [dict create A0 $count_net($bit) A1 $plus_three($bit) S $step] X]
-      lappend count_cells ${name}_count$bit
-    }
-  } else {
-    puts "ECO bank $bank: no net of the old count, the step increments the base's count"
-    set saturated [eco_cell sg13g2_and3_1 ${name}_saturated [dict create A $count_net(0) B $count_net(1) C $count_net(2)] X]
-    set sum0 [eco_cell sg13g2_xor2_1 ${name}_sum0 [dict create A $count_net(0) B $step] X]
-    set count_next(0) [eco_cell sg13g2_or2_1 ${name}_count0 [dict create A $sum0 B $saturated] X]
-    set carry [eco_cell sg13g2_and2_1 ${name}_carry [dict create A $count_net(0) B $step] X]
-    set sum1 [eco_cell sg13g2_xor2_1 ${name}_sum1 [dict create A $count_net(1) B $carry] X]
-    set count_next(1) [eco_cell sg13g2_or2_1 ${name}_count1 [dict create A $sum1 B $saturated] X]
-    set count_next(2) [eco_cell sg13g2_a21o_1 ${name}_count2 [dict create A1 $carry A2 $count_net(1) B1 $count_net(2)] X]
-    set count_cells [list ${name}_saturated ${name}_sum0 ${name}_carry ${name}_sum1 ${name}_count2]
   }
+  # bit 0: old2 | !old0
+  set p0 [eco_polarity $bank old_count0 $::eco_inv($bank,old_count0)]
+  set p2 [eco_polarity $bank old_count2 0]
+  if {$p0 < 0} { set p0 0 }
+  if {$p2 < 0} { set p2 0 }
+  set old0 [eco_signal $bank old_count0 $p0]
+  set old2 [eco_signal $bank old_count2 $p2]
+  switch $p2$p0 {
+    00 { set plus_three(0) [eco_cell sg13g2_nand2b_1 ${name}_plus_three0 [dict create A_N $old2 B $old0] Y] }
+    01 { set plus_three(0) [eco_cell sg13g2_or2_1 ${name}_plus_three0 [dict create A $old2 B $old0] X] }
+    10 { set plus_three(0) [eco_cell sg13g2_nand2_1 ${name}_plus_three0 [dict create A $old2 B $old0] Y] }
+    11 { set plus_three(0) [eco_cell sg13g2_nand2b_1 ${name}_plus_three0 [dict create A_N $old0 B $old2] Y] }
+  }
+  # bit 1: old2 | !(old0 ^ old1), with the XOR of the two in the polarities taken
+  set q0 [eco_polarity $bank old_count0 $::eco_inv($bank,old_count0)]
+  set q1 [eco_polarity $bank old_count1 $::eco_inv($bank,old_count1)]
+  if {$q0 < 0} { set q0 0 }
+  if {$q1 < 0} { set q1 0 }
+  set old_odd [eco_cell sg13g2_xor2_1 ${name}_old_odd \
+    [dict create A [eco_signal $bank old_count0 $q0] B [eco_signal $bank old_count1 $q1]] X]
+  # the XOR's net is the complement of old0 ^ old1 where one input is a complement
+  set odd_polarity [expr {$q0 ^ $q1}]
+  set p2 [eco_polarity $bank old_count2 0]
+  if {$p2 < 0} { set p2 0 }
+  set old2 [eco_signal $bank old_count2 $p2]
+  switch $p2$odd_polarity {
+    00 { set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old2 B $old_odd] Y] }
+    01 { set plus_three(1) [eco_cell sg13g2_or2_1 ${name}_plus_three1 [dict create A $old2 B $old_odd] X] }
+    10 { set plus_three(1) [eco_cell sg13g2_nand2_1 ${name}_plus_three1 [dict create A $old2 B $old_odd] Y] }
+    11 { set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old_odd B $old2] Y] }
+  }
+  foreach bit {0 1} {
+    set count_next($bit) [eco_cell sg13g2_mux2_2 ${name}_count$bit \
+      [dict create A0 $count_net($bit) A1 $plus_three($bit) S $step] X]
+    lappend count_cells ${name}_count$bit
+  }
+  # bit 2: the base's bit 2, or the step on an odd old count (old 1 gives 4)
+  set count_next(2) [eco_cell sg13g2_a21o_2 ${name}_count2 \
+    [dict create A1 $step A2 [eco_signal $bank old_count0 0] B1 $count_net(2)] X]
+  lappend count_cells ${name}_count2
 
   # The base's buffers from the count to the FIFO entries stay, and take the new count.
   foreach bit {0 1 2} {
@@ -439,11 +654,53 @@ for {set bank 0} {$bank < 12} {incr bank} {
   }
 
   # push on four planes
-  set written_four [eco_and4 $bank {write_mask0 write_mask1 write_mask2 write_mask3} ${name}_written_four]
+  # The four-plane test reads the final mask, which arrives ahead of the written mask, and the
+  # written mask in the one plane whose net comes first, which brings the vote in. Of the polarities
+  # and planes, the one whose latest input comes first is taken.
+  set choice ""
+  foreach polarity {0 1} {
+    foreach plane {0 1 2 3} {
+      set written [eco_candidates $bank write_mask$plane $polarity]
+      if {![llength $written]} continue
+      set latest [eco_arrival [lindex $written 0]]
+      set missing 0
+      set entries {}
+      foreach bit {0 1 2 3} {
+        if {$bit == $plane} {
+          lappend entries write_mask$bit
+          continue
+        }
+        lappend entries [list final_mask$bit write_mask$bit]
+        set first ""
+        foreach signal [list final_mask$bit write_mask$bit] {
+          set candidates [eco_candidates $bank $signal $polarity]
+          if {[llength $candidates] && ($first eq "" || [eco_arrival [lindex $candidates 0]] < $first)} {
+            set first [eco_arrival [lindex $candidates 0]]
+          }
+        }
+        if {$first eq ""} {
+          incr missing
+        } elseif {$first > $latest} {
+          set latest $first
+        }
+      }
+      set cost [list $missing $latest]
+      if {$choice eq "" || [lindex $cost 0] < [lindex $choice 0 0] || \
+          ([lindex $cost 0] == [lindex $choice 0 0] && [lindex $cost 1] < [lindex $choice 0 1])} {
+        set choice [list $cost $polarity $entries]
+      }
+    }
+  }
+  if {$choice eq ""} {
+    utl::error FLW 985 "ECO: bank $bank has no net of the written mask with a free slot"
+  }
+  lassign $choice cost polarity entries
+  puts "ECO bank $bank: four-plane test on $entries, polarity $polarity, latest input at [lindex $cost 1] ns"
+  set final_four [eco_and4 $bank $entries ${name}_final_four $polarity]
   set old_bits {}
   set tagged 0
   foreach bit {0 1 2 3} {
-    if {[info exists ::eco_net($bank,old_mask$bit)] && !$::eco_inv($bank,old_mask$bit)} {
+    if {[llength [eco_candidates $bank old_mask$bit 0]]} {
       lappend old_bits [eco_signal $bank old_mask$bit 0]
       set tagged 1
     } else {
@@ -458,8 +715,8 @@ for {set bank 0} {$bank < 12} {incr bank} {
   # where only the complement of the base's push exists, the new push is made in that polarity
   set polarity $::eco_inv($bank,push)
   set push_four [eco_cell [expr {$polarity ? "sg13g2_a21oi_1" : "sg13g2_a21o_1"}] ${name}_push_four \
-    [dict create A1 $written_four A2 $old_not_four B1 [eco_signal $bank marker 0]] [expr {$polarity ? "Y" : "X"}]]
-  set push_base [eco_signal $bank push $polarity]
+    [dict create A1 $final_four A2 $old_not_four B1 [eco_signal $bank marker 0]] [expr {$polarity ? "Y" : "X"}]]
+  set push_base [eco_find_net $::eco_net($bank,push)]
   set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $push_four A1 $push_base S $rule_off] X]
   lappend rule_selects ${name}_push/S
   dict set ::eco_anchor ${name}_push [eco_driver $push_base]
@@ -474,10 +731,61 @@ dict for {name anchor} $::eco_anchor {
   lassign [$anchor getLocation] x y
   [$block findInst $name] setLocation $x $y
 }
+
+# A cell whose inputs and output should both stay short goes where the sum of its nets' spans is
+# least: along each axis, at the end of some net's span of other pins that gives the least sum of
+# distances to all spans, the one nearest the span of the last net (the output) on a tie.
+proc eco_best_spot {inst iterms} {
+  set spans {}
+  foreach iterm $iterms {
+    set xs {}
+    set ys {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [[$other getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs]} {
+      lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    }
+  }
+  set spot {}
+  foreach axis {0 1} {
+    set low_index [expr {2 * $axis}]
+    set high_index [expr {2 * $axis + 1}]
+    set out_low [lindex $spans end $low_index]
+    set out_high [lindex $spans end $high_index]
+    set best ""
+    foreach span $spans {
+      foreach candidate [list [lindex $span $low_index] [lindex $span $high_index]] {
+        set cost 0
+        foreach other $spans {
+          set low [lindex $other $low_index]
+          set high [lindex $other $high_index]
+          incr cost [expr {$candidate < $low ? $low - $candidate : ($candidate > $high ? $candidate - $high : 0)}]
+        }
+        set tie [expr {$candidate < $out_low ? $out_low - $candidate : ($candidate > $out_high ? $candidate - $out_high : 0)}]
+        if {$best eq "" || $cost < [lindex $best 1] || ($cost == [lindex $best 1] && $tie < [lindex $best 2])} {
+          set best [list $candidate $cost $tie]
+        }
+      }
+    }
+    lappend spot [lindex $best 0]
+  }
+  $inst setLocation {*}$spot
+}
+dict for {name iterms} $::eco_spots {
+  set inst [$block findInst $name]
+  eco_best_spot $inst $iterms
+  lassign [$inst getLocation] x y
+  puts [format "ECO %s at (%.1f, %.1f) um" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 for {set round 0} {$round < 8} {incr round} {
   foreach name $::eco_cells {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || $inst eq $flop || [dict exists $::eco_anchor $name]} continue
+    if {$inst eq "NULL" || $inst eq $flop || [dict exists $::eco_anchor $name] || [dict exists $::eco_spots $name]} continue
     set sum_x 0
     set sum_y 0
     set count 0
@@ -587,6 +895,24 @@ for {set group 0} {$group < 6} {incr group} {
   }
 }
 odb::dbNet_destroy $rule_off
+
+# Fanout of every net that a new cell touches, against the limit
+set over 0
+set seen {}
+foreach name $::eco_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[eco_loads $net] > $::eco_fanout_limit} {
+      puts "ECO fanout: [$net getName] has [eco_loads $net] loads, over $::eco_fanout_limit"
+      incr over
+    }
+  }
+}
+puts "ECO nets over the fanout limit: $over"
 
 # Scan chain report: the chain that the flop joined is one register longer
 set net [[$scan_before findITerm SCD] getNet]

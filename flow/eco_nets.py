@@ -9,7 +9,8 @@ pattern. The equivalence check of sign-off proves the result.
 
 Usage: eco_nets.py NETLIST LIBERTY OUT.tcl
 OUT.tcl sets eco_net(BANK,SIGNAL) to the net name and eco_inv(BANK,SIGNAL) to 1 where only the
-complement was found, and eco_net_other(BANK,SIGNAL) to a net of the other polarity where one exists. It fails when a bank lacks a signal.
+complement was found, and eco_all(BANK,SIGNAL) to every net of the signal as {net polarity}, polarity 1 for the complement, but those
+that a hold delay cell drives. It fails when a bank lacks a signal.
 """
 import random
 import re
@@ -281,10 +282,14 @@ def main():
             found[signal] = value
             lines.append(f'set eco_net({group},{signal}) {{{database_name(net)}}}')
             lines.append(f'set eco_inv({group},{signal}) {inverted}')
-            # a net of the other polarity too, which saves the ECO an inverter
-            other = by_value.get(value ^ MASK) if not inverted else by_value.get(value)
-            if other is not None:
-                lines.append(f'set eco_net_other({group},{signal}) {{{database_name(other)}}}')
+            # every net of the value in either polarity, whose free fanout slots and arrival the ECO
+            # weighs; a net behind a hold delay cell is left out
+            for polarity in (0, 1):
+                for candidate in classes.get(value ^ (MASK * polarity), []):
+                    source = driver.get(candidate)
+                    if source is not None and instances[source[0]][0].startswith('sg13g2_dlygate'):
+                        continue
+                    lines.append(f'lappend eco_all({group},{signal}) [list {{{database_name(candidate)}}} {polarity}]')
         print(f'{group}: {len(cone)} nets in the cone, {len(found)} of {len(targets)} signals found', flush=True)
         return found
     for bank in range(BANKS):
@@ -353,13 +358,15 @@ def main():
         count = [evaluate(count_roots[i], table) for i in range(3)]
         mask = [evaluate(net, table) for net in mask_roots]
         if all(f'old_count{i}' in found for i in range(3)):
-            # the old count plus three, saturating, behind a mux on the step
+            # bits 0 and 1 of the old count plus three, saturating, behind a mux on the step; bit 2 is
+            # the base's bit 2 or the step on an odd old count
             old0, old1, old2 = (found[f'old_count{i}'] for i in range(3))
-            plus_three = [old2 | (~old0 & MASK), old2 | (~(old0 ^ old1) & MASK), old0 | old1 | old2]
+            plus_three = [old2 | (~old0 & MASK), old2 | (~(old0 ^ old1) & MASK)]
             patched_count = [(step & p) | (~step & MASK & c) for p, c in zip(plus_three, count)]
+            patched_count.append(count[2] | (step & old0))
         else:
-            carry = step & ~(count[0] & count[1] & count[2]) & MASK
-            patched_count = [count[0] ^ carry, count[1] ^ (carry & count[0]), count[2] | (carry & count[0] & count[1])]
+            patched_count = [0, 0, 0]
+            missing_any.append((str(bank), 'old count'))
         votes = [first_four | (~first_three & ~opposite & MASK), ~first_four & MASK]
         strict_count = saturated_sum(old_count, votes + [0])
         base_count = [evaluate(count_roots[i]) for i in range(3)]
