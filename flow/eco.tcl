@@ -482,6 +482,73 @@ set rule_selects {}
 set rule_off [odb::dbNet_create $block four_planes_rule_off]
 lappend ::eco_global_nets $rule_off
 set ::eco_spots {}
+
+# The push's four-plane test, on the base's timing. The test may read the written mask, which holds
+# the vote: in each plane the final or the written mask, whichever comes first, and the written mask
+# in the plane whose net comes first. Or it may read the final mask alone, which mostly arrives
+# ahead of the written mask, where a gate on the vote joins the rule bit in the push mux's select, so
+# that the base's push (the marker alone) is taken without a vote. That gate costs a cell, so it goes
+# to the banks where it gains most, at most ECO_PUSH_SELECTS of them.
+proc eco_push_test {bank polarity written_plane} {
+  set latest 0
+  set missing 0
+  set entries {}
+  foreach bit {0 1 2 3} {
+    set signals [expr {$bit == $written_plane ? [list write_mask$bit] : [list final_mask$bit write_mask$bit]}]
+    lappend entries $signals
+    set first ""
+    foreach signal $signals {
+      set candidates [eco_candidates $bank $signal $polarity]
+      if {[llength $candidates] && ($first eq "" || [eco_arrival [lindex $candidates 0]] < $first)} {
+        set first [eco_arrival [lindex $candidates 0]]
+      }
+    }
+    if {$first eq ""} {
+      incr missing
+    } elseif {$first > $latest} {
+      set latest $first
+    }
+  }
+  return [list [list $missing $latest] $polarity $entries]
+}
+proc eco_better {a b} {
+  if {$b eq ""} { return $a }
+  lassign [lindex $a 0] missing_a latest_a
+  lassign [lindex $b 0] missing_b latest_b
+  if {$missing_a < $missing_b || ($missing_a == $missing_b && $latest_a < $latest_b)} { return $a }
+  return $b
+}
+set push_tests {}
+set gains {}
+for {set bank 0} {$bank < 12} {incr bank} {
+  set written ""
+  set final ""
+  foreach polarity {0 1} {
+    foreach plane {0 1 2 3} {
+      if {[llength [eco_candidates $bank write_mask$plane $polarity]]} {
+        set written [eco_better [eco_push_test $bank $polarity $plane] $written]
+      }
+    }
+    set final [eco_better [eco_push_test $bank $polarity -1] $final]
+  }
+  if {$written eq ""} {
+    utl::error FLW 985 "ECO: bank $bank has no net of the written mask with a free slot"
+  }
+  dict set push_tests $bank $written
+  dict set final_tests $bank $final
+  if {[lindex $final 0 0] <= [lindex $written 0 0]} {
+    lappend gains [list $bank [expr {[lindex $written 0 1] - [lindex $final 0 1]}]]
+  }
+}
+set final_banks {}
+foreach entry [lsort -real -decreasing -index 1 $gains] {
+  lassign $entry bank gain
+  if {$gain < 0.1 || [llength $final_banks] >= $::env(ECO_PUSH_SELECTS)} break
+  lappend final_banks $bank
+  dict set push_tests $bank [dict get $final_tests $bank]
+  puts [format "ECO bank %d: the final mask alone gains %.3f ns on the four-plane test" $bank $gain]
+}
+
 for {set bank 0} {$bank < 12} {incr bank} {
   set name four_planes_b$bank
   set prefix "u_voter.g_bank\\\[$bank\\\].u_vote_bank."
@@ -609,8 +676,9 @@ for {set bank 0} {$bank < 12} {incr bank} {
   # bit 0: old2 | !old0
   set p0 [eco_polarity $bank old_count0 $::eco_inv($bank,old_count0)]
   set p2 [eco_polarity $bank old_count2 0]
-  if {$p0 < 0} { set p0 0 }
-  if {$p2 < 0} { set p2 0 }
+  # where no net has a slot, the polarity of the net whose driver is copied
+  if {$p0 < 0} { set p0 [lindex $::eco_all($bank,old_count0) 0 1] }
+  if {$p2 < 0} { set p2 [lindex $::eco_all($bank,old_count2) 0 1] }
   set old0 [eco_signal $bank old_count0 $p0]
   set old2 [eco_signal $bank old_count2 $p2]
   switch $p2$p0 {
@@ -622,14 +690,14 @@ for {set bank 0} {$bank < 12} {incr bank} {
   # bit 1: old2 | !(old0 ^ old1), with the XOR of the two in the polarities taken
   set q0 [eco_polarity $bank old_count0 $::eco_inv($bank,old_count0)]
   set q1 [eco_polarity $bank old_count1 $::eco_inv($bank,old_count1)]
-  if {$q0 < 0} { set q0 0 }
-  if {$q1 < 0} { set q1 0 }
+  if {$q0 < 0} { set q0 [lindex $::eco_all($bank,old_count0) 0 1] }
+  if {$q1 < 0} { set q1 [lindex $::eco_all($bank,old_count1) 0 1] }
   set old_odd [eco_cell sg13g2_xor2_1 ${name}_old_odd \
     [dict create A [eco_signal $bank old_count0 $q0] B [eco_signal $bank old_count1 $q1]] X]
   # the XOR's net is the complement of old0 ^ old1 where one input is a complement
   set odd_polarity [expr {$q0 ^ $q1}]
   set p2 [eco_polarity $bank old_count2 0]
-  if {$p2 < 0} { set p2 0 }
+  if {$p2 < 0} { set p2 [lindex $::eco_all($bank,old_count2) 0 1] }
   set old2 [eco_signal $bank old_count2 $p2]
   switch $p2$odd_polarity {
     00 { set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old2 B $old_odd] Y] }
@@ -654,48 +722,10 @@ for {set bank 0} {$bank < 12} {incr bank} {
   }
 
   # push on four planes
-  # The four-plane test reads the final mask, which arrives ahead of the written mask, and the
-  # written mask in the one plane whose net comes first, which brings the vote in. Of the polarities
-  # and planes, the one whose latest input comes first is taken.
-  set choice ""
-  foreach polarity {0 1} {
-    foreach plane {0 1 2 3} {
-      set written [eco_candidates $bank write_mask$plane $polarity]
-      if {![llength $written]} continue
-      set latest [eco_arrival [lindex $written 0]]
-      set missing 0
-      set entries {}
-      foreach bit {0 1 2 3} {
-        if {$bit == $plane} {
-          lappend entries write_mask$bit
-          continue
-        }
-        lappend entries [list final_mask$bit write_mask$bit]
-        set first ""
-        foreach signal [list final_mask$bit write_mask$bit] {
-          set candidates [eco_candidates $bank $signal $polarity]
-          if {[llength $candidates] && ($first eq "" || [eco_arrival [lindex $candidates 0]] < $first)} {
-            set first [eco_arrival [lindex $candidates 0]]
-          }
-        }
-        if {$first eq ""} {
-          incr missing
-        } elseif {$first > $latest} {
-          set latest $first
-        }
-      }
-      set cost [list $missing $latest]
-      if {$choice eq "" || [lindex $cost 0] < [lindex $choice 0 0] || \
-          ([lindex $cost 0] == [lindex $choice 0 0] && [lindex $cost 1] < [lindex $choice 0 1])} {
-        set choice [list $cost $polarity $entries]
-      }
-    }
-  }
-  if {$choice eq ""} {
-    utl::error FLW 985 "ECO: bank $bank has no net of the written mask with a free slot"
-  }
-  lassign $choice cost polarity entries
-  puts "ECO bank $bank: four-plane test on $entries, polarity $polarity, latest input at [lindex $cost 1] ns"
+  lassign [dict get $push_tests $bank] cost polarity entries
+  set selected [expr {$bank in $final_banks}]
+  puts "ECO bank $bank: four-plane test on $entries, polarity $polarity, latest input at [lindex $cost 1] ns\
+    [expr {$selected ? "(the vote in the select)" : ""}]"
   set final_four [eco_and4 $bank $entries ${name}_final_four $polarity]
   set old_bits {}
   set tagged 0
@@ -717,8 +747,20 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set push_four [eco_cell [expr {$polarity ? "sg13g2_a21oi_1" : "sg13g2_a21o_1"}] ${name}_push_four \
     [dict create A1 $final_four A2 $old_not_four B1 [eco_signal $bank marker 0]] [expr {$polarity ? "Y" : "X"}]]
   set push_base [eco_find_net $::eco_net($bank,push)]
-  set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $push_four A1 $push_base S $rule_off] X]
-  lappend rule_selects ${name}_push/S
+  if {$selected} {
+    # the base's push, which is the marker alone without a vote, where the rule is off or no vote
+    if {[eco_polarity $bank vote 0] == 1} {
+      set select [eco_cell sg13g2_or2_1 ${name}_push_select [dict create A $rule_off B [eco_signal $bank vote 1]] X]
+      lappend rule_selects ${name}_push_select/A
+    } else {
+      set select [eco_cell sg13g2_nand2b_1 ${name}_push_select [dict create A_N $rule_off B [eco_signal $bank vote 0]] Y]
+      lappend rule_selects ${name}_push_select/A_N
+    }
+    set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $push_four A1 $push_base S $select] X]
+  } else {
+    set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $push_four A1 $push_base S $rule_off] X]
+    lappend rule_selects ${name}_push/S
+  }
   dict set ::eco_anchor ${name}_push [eco_driver $push_base]
   puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push ${name}_push_four]] loads take the rule's push"
 }
