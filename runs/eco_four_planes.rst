@@ -3,8 +3,8 @@ Four-plane ECO on the signed-off layout
 
 The ECO revision adds ``CONTROL.FOUR_PLANES`` by a script on the signed-off base's final database
 (``make eco``, flow variant ``eco``). Runs f1 to f5 were made on r14's build and settle the method and the
-cell count. Run f6 is the script of commit 263e002 on r15, the base with the bus reset mend. None of
-them meets setup yet.
+cell count. Runs f6 to f8 are made on r15, the base with the bus reset mend: f6 with the script of commit
+263e002, f7 and f8 with the scripts of commits b93b106 and 035cb45. None of them meets setup yet.
 
 Method
 ------
@@ -33,9 +33,9 @@ planted faults (``make eco-verify-test``).
 Runs
 ----
 
-Every run starts from r14's final database and ends with the first pass's routing (f1 to f3) or the
-whole stage (f4). Slack is from the stage's own extraction at the slow corner after the first pass, and
-for f4 after the second, which sign-off's slack check then read. Cells are those the ECO added.
+Every run starts from the base's final database (r14 for f1 to f5, r15 for f6 to f8) and ends with the
+first pass's routing (f1 to f3) or the whole stage. Slack is from the stage's own extraction at the slow
+corner after the first pass (f1 to f3) or the second. Cells are those the script added.
 
 ====== ===== ============ ============ ========== ================================================
 Run    Cells WNS (ns)     TNS (ns)     Hold (ns)  What changed
@@ -55,6 +55,14 @@ f6     195   -1.684       -80.3        +0.030     on r15: signals ahead of hold 
                                                   opposite gate beside its register, the old count
                                                   plus three behind a mux, gates in the polarity the
                                                   bank has; the repair pass resized 3 cells
+f7     189   -0.714       -14.4        +0.030     taps with a free fanout slot and the earliest
+                                                  arrival, the opposite gate beside the flag's logic
+                                                  with the flag's buffer carrying its complement,
+                                                  count bit 2 from the base's bit 2; the repair
+                                                  pass resized 3 cells
+f8     194   -0.468       -3.67        +0.030     f7, and in six banks the push's four-plane test
+                                                  on the final mask, with the vote in the push
+                                                  mux's select; the repair pass resized 2 cells
 ====== ===== ============ ============ ========== ================================================
 
 On f1 the routed count outputs were xor2_1 gates that drove the six FIFO entries over 136 fF (1.41 ns),
@@ -253,10 +261,122 @@ PASS``; ``make handoff-eco`` wrote views that pass their check.
 The second picture draws f6's instances named ``four_planes_*`` in red over the cells and SRAMs: a group in
 each bank channel, and the register file's read and write beside the register file.
 
+Runs f7 and f8: free slots, the opposite gate at the logic, the final mask
+--------------------------------------------------------------------------
+
+Runs f7 and f8 are ``make eco`` of commits b93b106 and 035cb45 on r15's build, in the checkout that
+built r15, on 10 and 8 threads. Their script differs from f6's in these points, each from f6's causes:
+
+- ``eco_nets.py`` lists every net of each signal in both polarities, and a tap takes a net that has a free
+  slot under the fanout limit of 8 and, of those, the earliest on the base's timing. Where no net of a
+  signal has a slot, the tap takes the other polarity through a new inverter, and where neither has one, a
+  copy of the net's driver on the same inputs (bank 2's old count bit 1 and bank 11's bit 2). The new
+  flop's write data, its mux select, its scan enable and the read's index bit take the base net or a
+  buffered copy of it with a free slot. At the end the script counts the loads of every net that a new
+  cell touches: none was over 8 on f7 or f8.
+- The opposite flag's register reaches the bank's logic through one buffer beside the logic in all
+  twelve banks. The rule's gate now drives the buffer's loads (and the flag net's other logic loads, 8
+  at most) itself, and the buffer, whose input moves to the register's ``Q_N``, carries the complement to
+  the gate. The gate goes where the spans of its two nets, from the first-mask gate and to its loads,
+  sum least, so that the first mask's fourth plane crosses no long net. It cost no cell.
+- The count's bit 2 is the base's bit 2 or the step on an odd old count, one a21o in place of a mux and
+  an or3 (the base's count is the old count plus two under the step, and the old count plus three
+  differs from it in bit 2 only at an old count of 1). The old count's bit 2 is then tapped twice and
+  bit 1 once, where f6 tapped them three and two times.
+- f8 only: the push's four-plane test may read the final mask, which arrives ahead of the written mask
+  (banks 9 and 10 take the written mask through a hold delay cell). Without the vote in the test, a
+  gate on the vote joins the rule bit in the push mux's select, so that the base's push, which is the
+  marker alone without a vote, is taken then. The gate costs a cell, so the script gives it to the six
+  banks where the test's latest input comes earliest by it on the base's timing (``ECO_PUSH_SELECTS``):
+  banks 9, 10, 3, 5, 4 and 7, by 0.66 to 0.23 ns.
+
+The four-plane test stays in a new gate with the marker ahead of a mux after the base's push gate. The
+base's push gate is a different cell in each bank (nand2b, or2, nor2, a21o, a21oi, o21ai), with the
+vote and the fire term on one net in three banks and on two in the others, so the test inside it would
+need a selected input of its own in every bank, which is as deep as the mux after it.
+
+On f7, sign-off (``signoff run signoff/oviedo_tsb_eco.toml -j 6``, in a copy of the checkout at
+commit b93b106 with f7's results) read ``SIGNOFF FAIL oviedo_tsb-eco (not signed off): 28 passed; failed:
+electrical; open: slack, record``. Electrical failed only because nothing failed under its pending row
+("remove the row"): every slew, capacitance and fanout item passed. Setup read -0.714 ns on 52 endpoints
+(TNS -14.41 ns), most of them stub FIFO clock-gate enables (42 of the 50 below zero on f7's own
+extraction): bank 5 (-0.71 ns), 9, 4, 6, 10 and 3 (-0.55 to -0.40 ns). Hold read +0.030 ns and power 234.8 mW. Bank 3's entries, -1.684 ns on f6,
+met setup. Bank 5's enable path on f7's extraction:
+
+.. code-block:: text
+
+     3   31.442    0.266    6.560 v _218318_/Y (sg13g2_nor2_1)
+     3   34.087    0.463    7.023 ^ _246184_/Y (sg13g2_nor2_1)
+     1   13.902    0.477    7.500 ^ four_planes_b5_final_four/X (sg13g2_and4_2)
+     1   10.799    0.229    7.729 ^ four_planes_b5_push_four/X (sg13g2_a21o_1)
+     1    8.990    0.209    7.938 ^ four_planes_b5_push/X (sg13g2_mux2_2)
+     ...
+                          -0.714   slack (VIOLATED)
+
+The written mask (``_246184_``) comes 0.46 ns after the final mask (``_218318_``), which f8 reads in
+bank 5. On f8's extraction after the second pass the worst are bank 6's enables (-0.470 ns, 5
+endpoints), then banks 4, 2, 8, 5, 9, 1 and 7 (-0.22 to -0.07 ns) and three entries of bank 8
+(-0.02 ns): 25 endpoints, TNS -3.67 ns. Bank 6 is not among the six: its test reads the written mask
+(6.54 ns) through an and4_2 (0.46 ns) to a push gate whose a21o_2 drives 55 fF to the mux beside the
+base's push gate (0.35 ns), on f8's extraction as on f7's:
+
+.. code-block:: text
+
+     3   23.404    0.280    6.540 ^ _247917_/Y (sg13g2_nor2_1)
+     1   26.384    0.462    7.002 ^ four_planes_b6_final_four/X (sg13g2_and4_2)
+     1   55.103    0.350    7.352 ^ four_planes_b6_push_four/X (sg13g2_a21o_2)
+     2   14.105    0.277    7.629 ^ four_planes_b6_push/X (sg13g2_mux2_2)
+     ...
+                          -0.466   slack (VIOLATED)
+
+f8's sign-off (``signoff run signoff/oviedo_tsb_eco.toml -j 8``, in the checkout of f8 at commit b90e6c6,
+whose ECO script is that of 035cb45):
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 356 s
+    PASS  frozen       7 of 7 items passed, 454 s
+    PASS  bench        16 of 16 items passed, 469 s
+    PASS  lvs          11 of 11 items passed, 1717 s
+    PASS  drc          3 of 3 items passed, 1875 s
+    PASS  electrical   19 of 19 items passed, 2073 s
+    OPEN  slack        35 of 36 items passed, 2081 s
+            fail setup/func/slow_1p08V_125C: -0.46635 ns (at least 0),
+              u_voter.g_bank[6].u_vote_bank.update_addr[0]$_DFF_P_/Q to
+              u_voter.g_bank[6].u_vote_bank.u_stub_fifo.g_entry[0].u_clock_gate.u_gate/GATE; 25 of
+              50629 endpoints miss, by 3.67 ns in all
+    PASS  gatesim      24 of 24 items passed, 2882 s
+    PASS  mutants      2 of 2 items passed, 3026 s
+    PASS  rtl          7 of 7 items passed, 3110 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN oviedo_tsb-eco (not signed off): 29 passed; open: slack, record;
+      not applicable: rebuilt, levels, faults
+
+Hold read +0.030 ns, IR drop 0.18% (2.20 mV) on the worse rail, power 234.8 mW on the workload run whose
+second part sets the bit, coverage 99.84% of lines and 99.27% of branches, mutants 29 of 30 and 19 of
+20. Setup, -0.466 ns on 25 endpoints (TNS -3.67 ns), is within the -0.886 ns that f4 read, and no net is
+over the fanout limit.
+
+Our checks on f8 (``make eco-checks``, ``make handoff-eco``): ``check_eco_changes`` counted 196 cells
+added (the 194 of the script and two antenna diodes of the router) and none moved, removed or resized,
+with the 164,449 special shapes of the supply grid as in the start; ``check_eco_flop`` was clean, with the
+flop on ``clknet_leaf_1431_clk_core_regs`` (8 sinks with it) and in chain 0 (3,505 registers) after
+``clusters_dropped[50]``; the scan shift simulation passed (``SCAN PASS``); the clock tree was clean at every
+corner (2.590 ns insertion, 0.445 ns skew at the slow corner); utilization 51.40%; no TopMetal2 shape;
+``FOURSTATE PASS``; the hand-off views passed their check (``HANDOFF PASS``). ``flow/eco_verify.py``
+passed on f7's and f8's final netlists.
+
+.. image:: route_f8.png
+
+.. image:: eco_cells_f8.png
+
+The second picture draws f8's instances named ``four_planes_*`` in red over the cells and SRAMs.
+
 What was not run
 ----------------
 
-f4 and f6 are not signed off, and neither is the ECO revision's release. The per-bank placement of the
-opposite gate, a push that takes the four-plane test inside the base's push gate, and taps with a fanout
-check were not run.
-
+f4 and f6 to f8 are not signed off, and neither is the ECO revision's release. The next fixes that f8's
+paths point to, none run: bank 6's test on its final mask (its select gate would be the seventh, and
+f8 added 196 cells with its two antenna diodes, 4 under the limit), the test's gates placed where the spans of their nets
+sum least as the opposite gate is, and the push's gate and mux merged into one where the push's
+polarity allows.

@@ -54,7 +54,8 @@ to f4 are the four-plane ECO on r14's final database (Four-plane ECO stands for 
 signed-off layout*); f1 to f3 stopped after the first pass, with the figures of its extraction, f4's
 are sign-off's, and f5's are from the extraction after its first pass. Run r15 is the RTL of commit
 118af6f (the bus reset mend) with r14's flow from a clean clone, with sign-off's figures, and is signed
-off (Bus reset for *Bus reset mend laid out*). Run f6 is the four-plane ECO on r15's final database.
+off (Bus reset for *Bus reset mend laid out*). Runs f6 to f8 are the four-plane ECO on r15's final
+database, with sign-off's figures.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -125,4 +126,6 @@ f4     ECO on r14, sign-off    -0.886       -64.74     +0.028       0          0
 f5     ECO pass 2, no sign-off -0.886       -66.7      +0.027       not read   0 (router)  not read     Four-plane ECO
 r15    post-route, sign-off    +0.024       0          +0.029       0          0          3,426,119    Bus reset
 f6     ECO on r15, sign-off    -1.684       -80.27     +0.030       0          0          3,429,203    Four-plane ECO
+f7     ECO on r15, sign-off    -0.714       -14.41     +0.030       0          0          3,429,029    Four-plane ECO
+f8     ECO on r15, sign-off    -0.466       -3.67      +0.030       0          0          3,429,105    Four-plane ECO
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
