@@ -219,7 +219,7 @@ proc eco_slot {net} {
 # AND of four matched signals, as a NOR of their complements where more of those have free slots.
 # Each entry of signals is a signal name, or a list of signal names of which the one with the
 # earliest free net is taken.
-proc eco_and4 {group signals name {polarity -1}} {
+proc eco_and4 {group signals name {polarity -1} {inverted 0}} {
   if {$polarity < 0} {
     set score(0) 0
     set score(1) 0
@@ -250,6 +250,13 @@ proc eco_and4 {group signals name {polarity -1}} {
     lappend nets $best
   }
   set pins [dict create A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2] D [lindex $nets 3]]
+  if {$inverted} {
+    # the complement of the AND: a NAND of the signals, or an OR of their complements
+    if {$polarity} {
+      return [eco_cell sg13g2_or4_2 $name $pins X]
+    }
+    return [eco_cell sg13g2_nand4_1 $name $pins Y]
+  }
   if {$polarity} {
     return [eco_cell sg13g2_nor4_2 $name $pins Y]
   }
@@ -486,9 +493,7 @@ set ::eco_spots {}
 # The push's four-plane test, on the base's timing. The test may read the written mask, which holds
 # the vote: in each plane the final or the written mask, whichever comes first, and the written mask
 # in the plane whose net comes first. Or it may read the final mask alone, which mostly arrives
-# ahead of the written mask, where a gate on the vote joins the rule bit in the push mux's select, so
-# that the base's push (the marker alone) is taken without a vote. That gate costs a cell, so it goes
-# to the banks where it gains most, at most ECO_PUSH_SELECTS of them.
+# ahead of the written mask, where the vote joins the push mux's select.
 proc eco_push_test {bank polarity written_plane} {
   set latest 0
   set missing 0
@@ -540,6 +545,9 @@ for {set bank 0} {$bank < 12} {incr bank} {
     lappend gains [list $bank [expr {[lindex $written 0 1] - [lindex $final 0 1]}]]
   }
 }
+# The test reads the final mask in the banks where that gains at least 0.1 ns, at most
+# ECO_PUSH_SELECTS of them, those that gain most first: the vote then joins the push mux's select, on a
+# new inverter where no net of the vote's complement has a free slot.
 set final_banks {}
 foreach entry [lsort -real -decreasing -index 1 $gains] {
   lassign $entry bank gain
@@ -657,10 +665,13 @@ for {set bank 0} {$bank < 12} {incr bank} {
 
   # count after the firing vote
   # Where the third vote completes four planes (step), the count is the old count plus three,
-  # saturating at 7, where the base's count is the old count plus two. Bits 0 and 1 come from the old
-  # count alone through a mux after the base's count: bit 0 is old2 | !old0, bit 1 old2 | !(old0 ^
-  # old1). Bit 2 is set where the base's is or the step meets an odd old count. Each gate takes the old
-  # count in the polarity that has a free slot, so that few inverters are needed.
+  # saturating at 7, where the base's count is the old count plus two. Bit 0 comes from the old count
+  # alone through a mux after the base's count: old2 | !old0. Bit 1 is the base's bit 1 flipped where
+  # the step meets an old count of 1 or 3 (old0 & !old2), the only old counts at which the two sums
+  # differ in bit 1; where the base's bit 1 drives more than ECO_COUNT_XOR_LOADS pins, a mux after it
+  # takes old2 | !(old0 ^ old1) instead, since the XNOR cell drives weakly. Bit 2 is set where the
+  # base's is or the step meets an odd old count. Each gate takes the old count in the polarity that
+  # has a free slot, so that few inverters are needed.
   set count_cells {}
   foreach bit {0 1 2} {
     if {$::eco_inv($bank,fired_count$bit)} {
@@ -687,28 +698,44 @@ for {set bank 0} {$bank < 12} {incr bank} {
     10 { set plus_three(0) [eco_cell sg13g2_nand2_1 ${name}_plus_three0 [dict create A $old2 B $old0] Y] }
     11 { set plus_three(0) [eco_cell sg13g2_nand2b_1 ${name}_plus_three0 [dict create A_N $old0 B $old2] Y] }
   }
-  # bit 1: old2 | !(old0 ^ old1), with the XOR of the two in the polarities taken
-  set q0 [eco_polarity $bank old_count0 $::eco_inv($bank,old_count0)]
-  set q1 [eco_polarity $bank old_count1 $::eco_inv($bank,old_count1)]
-  if {$q0 < 0} { set q0 [lindex $::eco_all($bank,old_count0) 0 1] }
-  if {$q1 < 0} { set q1 [lindex $::eco_all($bank,old_count1) 0 1] }
-  set old_odd [eco_cell sg13g2_xor2_1 ${name}_old_odd \
-    [dict create A [eco_signal $bank old_count0 $q0] B [eco_signal $bank old_count1 $q1]] X]
-  # the XOR's net is the complement of old0 ^ old1 where one input is a complement
-  set odd_polarity [expr {$q0 ^ $q1}]
-  set p2 [eco_polarity $bank old_count2 0]
-  if {$p2 < 0} { set p2 [lindex $::eco_all($bank,old_count2) 0 1] }
-  set old2 [eco_signal $bank old_count2 $p2]
-  switch $p2$odd_polarity {
-    00 { set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old2 B $old_odd] Y] }
-    01 { set plus_three(1) [eco_cell sg13g2_or2_1 ${name}_plus_three1 [dict create A $old2 B $old_odd] X] }
-    10 { set plus_three(1) [eco_cell sg13g2_nand2_1 ${name}_plus_three1 [dict create A $old2 B $old_odd] Y] }
-    11 { set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old_odd B $old2] Y] }
-  }
-  foreach bit {0 1} {
-    set count_next($bit) [eco_cell sg13g2_mux2_2 ${name}_count$bit \
-      [dict create A0 $count_net($bit) A1 $plus_three($bit) S $step] X]
-    lappend count_cells ${name}_count$bit
+  set count_next(0) [eco_cell sg13g2_mux2_2 ${name}_count0 \
+    [dict create A0 $count_net(0) A1 $plus_three(0) S $step] X]
+  lappend count_cells ${name}_count0
+  if {[eco_loads $count_net(1)] <= $::env(ECO_COUNT_XOR_LOADS)} {
+    # bit 1: the base's bit 1 XOR (step & old0 & !old2), as an XNOR with the NAND of the three
+    set q2 [eco_polarity $bank old_count2 1]
+    if {$q2 < 0} { set q2 [lindex $::eco_all($bank,old_count2) 0 1] }
+    set old0 [eco_signal $bank old_count0 0]
+    set old2 [eco_signal $bank old_count2 $q2]
+    if {$q2} {
+      set flip_n [eco_cell sg13g2_nand3_1 ${name}_count1_flip [dict create A $old2 B $step C $old0] Y]
+    } else {
+      set flip_n [eco_cell sg13g2_nand3b_1 ${name}_count1_flip [dict create A_N $old2 B $step C $old0] Y]
+    }
+    set count_next(1) [eco_cell sg13g2_xnor2_1 ${name}_count1 [dict create A $count_net(1) B $flip_n] Y]
+    lappend count_cells ${name}_count1
+  } else {
+    # bit 1: old2 | !(old0 ^ old1), with the XOR of the two in the polarities taken
+    set q0 [eco_polarity $bank old_count0 $::eco_inv($bank,old_count0)]
+    set q1 [eco_polarity $bank old_count1 $::eco_inv($bank,old_count1)]
+    if {$q0 < 0} { set q0 [lindex $::eco_all($bank,old_count0) 0 1] }
+    if {$q1 < 0} { set q1 [lindex $::eco_all($bank,old_count1) 0 1] }
+    set old_odd [eco_cell sg13g2_xor2_1 ${name}_old_odd \
+      [dict create A [eco_signal $bank old_count0 $q0] B [eco_signal $bank old_count1 $q1]] X]
+    # the XOR's net is the complement of old0 ^ old1 where one input is a complement
+    set odd_polarity [expr {$q0 ^ $q1}]
+    set p2 [eco_polarity $bank old_count2 0]
+    if {$p2 < 0} { set p2 [lindex $::eco_all($bank,old_count2) 0 1] }
+    set old2 [eco_signal $bank old_count2 $p2]
+    switch $p2$odd_polarity {
+      00 { set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old2 B $old_odd] Y] }
+      01 { set plus_three(1) [eco_cell sg13g2_or2_1 ${name}_plus_three1 [dict create A $old2 B $old_odd] X] }
+      10 { set plus_three(1) [eco_cell sg13g2_nand2_1 ${name}_plus_three1 [dict create A $old2 B $old_odd] Y] }
+      11 { set plus_three(1) [eco_cell sg13g2_nand2b_1 ${name}_plus_three1 [dict create A_N $old_odd B $old2] Y] }
+    }
+    set count_next(1) [eco_cell sg13g2_mux2_2 ${name}_count1 \
+      [dict create A0 $count_net(1) A1 $plus_three(1) S $step] X]
+    lappend count_cells ${name}_count1
   }
   # bit 2: the base's bit 2, or the step on an odd old count (old 1 gives 4)
   set count_next(2) [eco_cell sg13g2_a21o_2 ${name}_count2 \
@@ -722,11 +749,19 @@ for {set bank 0} {$bank < 12} {incr bank} {
   }
 
   # push on four planes
+  # The push mux takes the base's push where its select is set (the rule bit is off, the marker is
+  # set, the old mask holds four planes, or, where the test reads the final mask, no vote), and the
+  # four-plane test where it is clear. Under the select the base's push is what the rule asks: the
+  # marker alone, since an old mask of four planes fires no base stub and without a vote the base's
+  # push is the marker. The test is one mux from the push, and so is the base's push.
   lassign [dict get $push_tests $bank] cost polarity entries
   set selected [expr {$bank in $final_banks}]
   puts "ECO bank $bank: four-plane test on $entries, polarity $polarity, latest input at [lindex $cost 1] ns\
     [expr {$selected ? "(the vote in the select)" : ""}]"
-  set final_four [eco_and4 $bank $entries ${name}_final_four $polarity]
+  # where only the complement of the base's push exists, the new push is made in that polarity
+  set inverted $::eco_inv($bank,push)
+  set push_base [eco_find_net $::eco_net($bank,push)]
+  set final_four [eco_and4 $bank $entries ${name}_final_four $polarity $inverted]
   set old_bits {}
   set tagged 0
   foreach bit {0 1 2 3} {
@@ -740,29 +775,23 @@ for {set bank 0} {$bank < 12} {incr bank} {
   if {!$tagged} {
     utl::error FLW 976 "ECO: bank $bank has no old mask bit with its tag"
   }
-  set old_not_four [eco_cell sg13g2_nand4_1 ${name}_old_not_four \
-    [dict create A [lindex $old_bits 0] B [lindex $old_bits 1] C [lindex $old_bits 2] D [lindex $old_bits 3]] Y]
-  # where only the complement of the base's push exists, the new push is made in that polarity
-  set polarity $::eco_inv($bank,push)
-  set push_four [eco_cell [expr {$polarity ? "sg13g2_a21oi_1" : "sg13g2_a21o_1"}] ${name}_push_four \
-    [dict create A1 $final_four A2 $old_not_four B1 [eco_signal $bank marker 0]] [expr {$polarity ? "Y" : "X"}]]
-  set push_base [eco_find_net $::eco_net($bank,push)]
+  set old_four [eco_cell sg13g2_and4_1 ${name}_old_four \
+    [dict create A [lindex $old_bits 0] B [lindex $old_bits 1] C [lindex $old_bits 2] D [lindex $old_bits 3]] X]
+  set marker [eco_signal $bank marker 0]
   if {$selected} {
-    # the base's push, which is the marker alone without a vote, where the rule is off or no vote
-    if {[eco_polarity $bank vote 0] == 1} {
-      set select [eco_cell sg13g2_or2_1 ${name}_push_select [dict create A $rule_off B [eco_signal $bank vote 1]] X]
-      lappend rule_selects ${name}_push_select/A
-    } else {
-      set select [eco_cell sg13g2_nand2b_1 ${name}_push_select [dict create A_N $rule_off B [eco_signal $bank vote 0]] Y]
-      lappend rule_selects ${name}_push_select/A_N
-    }
-    set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $push_four A1 $push_base S $select] X]
+    set select [eco_cell sg13g2_or4_1 ${name}_push_select \
+      [dict create A $rule_off B $marker C $old_four D [eco_signal $bank vote 1]] X]
   } else {
-    set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $push_four A1 $push_base S $rule_off] X]
-    lappend rule_selects ${name}_push/S
+    set select [eco_cell sg13g2_or3_1 ${name}_push_select [dict create A $rule_off B $marker C $old_four] X]
   }
+  lappend rule_selects ${name}_push_select/A
+  set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $final_four A1 $push_base S $select] X]
   dict set ::eco_anchor ${name}_push [eco_driver $push_base]
-  puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push ${name}_push_four]] loads take the rule's push"
+  # the test where the spans of its inputs and of its net to the push sum least
+  set test [$block findInst ${name}_final_four]
+  dict set ::eco_spots ${name}_final_four [concat [lmap pin {A B C D} {$test findITerm $pin}] \
+    [list [$test findITerm [expr {$polarity == $inverted ? "X" : "Y"}]]]]
+  puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push]] loads take the rule's push"
 }
 
 # Placement of the new cells
@@ -887,19 +916,13 @@ while {[llength $candidates]} {
 puts "ECO cells removed: $removed"
 
 # Rule bit fanout
-# Each bank takes the bit inverted on four pins. A buffer beside the flop drives one inverter for each
-# pair of banks, placed between them, so that no net drives more than eight pins.
+# Each bank takes the bit inverted on four pins. A buffer beside the flop drives inverters that each
+# take up to eight of those pins, banks in order of place (rows, then columns), so that an inverter
+# serves two neighbouring banks and no net drives more than eight pins.
 set trunk [eco_cell $::env(ECO_FANOUT_BUFFER) four_planes_rule_trunk [dict create A $strict] X]
 lassign [$flop getLocation] flop_x flop_y
 [$block findInst four_planes_rule_trunk] setLocation $flop_x $flop_y
 
-# the flop drives the trunk and the next flop of its chain alone, and the trunk the rest
-foreach iterm [$strict getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] in {four_planes_write four_planes_read_bit}} {
-    $iterm disconnect
-    $iterm connect $trunk
-  }
-}
 set by_bank {}
 foreach pin $rule_selects {
   lassign [split $pin /] inst_name term
@@ -913,29 +936,52 @@ dict for {bank iterms} $by_bank {
   lappend banks [list $bank $x $y]
 }
 set banks [lsort -integer -index 2 [lsort -integer -index 1 $banks]]
-for {set group 0} {$group < 6} {incr group} {
-  set members [lrange $banks [expr {2 * $group}] [expr {2 * $group + 1}]]
+set groups {}
+set group {}
+foreach member $banks {
+  foreach iterm [dict get $by_bank [lindex $member 0]] {
+    if {[llength $group] == $::eco_fanout_limit} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $iterm
+  }
+}
+lappend groups $group
+# the flop drives the trunk and the next flop of its chain alone, and the trunk the rest, where the
+# trunk has room; else the write mux and the read take the flop's output too
+if {[llength $groups] + 2 <= $::eco_fanout_limit} {
+  foreach iterm [$strict getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] in {four_planes_write four_planes_read_bit}} {
+      $iterm disconnect
+      $iterm connect $trunk
+    }
+  }
+}
+set index 0
+foreach group $groups {
   set sum_x 0
   set sum_y 0
-  foreach member $members {
-    incr sum_x [lindex $member 1]
-    incr sum_y [lindex $member 2]
+  foreach iterm $group {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  set name four_planes_rule_off_$group
+  set name four_planes_rule_off_$index
+  incr index
   set inverter [odb::dbInst_create $block [$db findMaster $::env(ECO_FANOUT_INVERTER)] $name]
   set out [odb::dbNet_create $block ${name}_net]
   [$inverter findITerm A] connect $trunk
   [$inverter findITerm Y] connect $out
-  $inverter setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $inverter setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
   $inverter setPlacementStatus PLACED
   lappend ::eco_cells $name
-  foreach member $members {
-    foreach iterm [dict get $by_bank [lindex $member 0]] {
-      $iterm disconnect
-      $iterm connect $out
-    }
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $out
   }
 }
+puts "ECO: the rule bit reaches [llength $rule_selects] pins through [llength $groups] inverters"
 odb::dbNet_destroy $rule_off
 
 # Fanout of every net that a new cell touches, against the limit

@@ -358,7 +358,7 @@ def main():
         count = [evaluate(count_roots[i], table) for i in range(3)]
         mask = [evaluate(net, table) for net in mask_roots]
         if all(f'old_count{i}' in found for i in range(3)):
-            # bits 0 and 1 of the old count plus three, saturating, behind a mux on the step; bit 2 is
+            # bits 0 and 1 of the old count plus three, saturating, where the step is set; bit 2 is
             # the base's bit 2 or the step on an odd old count
             old0, old1, old2 = (found[f'old_count{i}'] for i in range(3))
             plus_three = [old2 | (~old0 & MASK), old2 | (~(old0 ^ old1) & MASK)]

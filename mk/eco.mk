@@ -55,12 +55,16 @@ $(ECO_STAMPS)/synth.done: $(ECO_SYNTH_KEY) | $(ECO_SRC)/design.json
 # second that repairs setup and hold of the changed region on the first pass's extraction. It writes
 # the flow variant eco, whose final report and GDS come from the flow's own steps.
 ECO_FLOP_INSTANCE = $(ECO_FLOP)$$_DFFE_PN0P_
-# Banks whose push mux may take a select gate on the vote, a cell each: the rest of the script adds
-# 188 cells on r15, the limit is 200 added or moved, and the router may add antenna diodes.
-ECO_PUSH_SELECTS := 6
+# Cells of the script, against the limit of 200 added or moved, which the router's antenna diodes
+# share. ECO_PUSH_SELECTS: banks whose four-plane test may read the final mask, with the vote in the
+# push mux's select, each on a new inverter where the vote's complement has no free slot.
+# ECO_COUNT_XOR_LOADS: the most pins of the base's count bit 1 that its XNOR may drive.
+ECO_PUSH_SELECTS := 12
+ECO_COUNT_XOR_LOADS := 2
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ENV = ECO_FLOP='$(ECO_FLOP_INSTANCE)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl ECO_SCAN_BASE=$(CURDIR)/$(SCAN_REPORT) \
-  ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_FANOUT_LIMIT=8 ECO_PUSH_SELECTS=$(ECO_PUSH_SELECTS) ECO_FANOUT_BUFFER=sg13g2_buf_16 ECO_FANOUT_INVERTER=sg13g2_inv_8 \
+  ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_FANOUT_LIMIT=8 ECO_PUSH_SELECTS=$(ECO_PUSH_SELECTS) \
+  ECO_COUNT_XOR_LOADS=$(ECO_COUNT_XOR_LOADS) ECO_FANOUT_BUFFER=sg13g2_buf_16 ECO_FANOUT_INVERTER=sg13g2_inv_8 \
   ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02
 
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
