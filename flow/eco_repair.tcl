@@ -16,11 +16,42 @@ foreach name [split [read -nonewline $changes] \n] {
   dict set region $name 1
 }
 close $changes
+
+# Base cells that the repair may size up: on the worst path to each endpoint that misses setup after
+# the first pass, the combinational cells after the first of the ECO's cells, the worst endpoints
+# first, as many as keep the cells of both passes within ECO_CHANGE_LIMIT. Flops, clock gates and
+# the clock tree stay.
+set budget [expr {$::env(ECO_CHANGE_LIMIT) - [dict size $region]}]
+set opened {}
+foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+    -sort_by_slack] {
+  set after 0
+  foreach pin [[$end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set name [get_full_name $inst]
+    if {[dict exists $region $name]} {
+      set after 1
+      continue
+    }
+    if {!$after || [dict exists $opened $name] || [dict size $opened] >= $budget} continue
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master] || \
+        [string match sg13g2_dl* $master] || [string match clkbuf* $name] || [string match *clknet* $name]} continue
+    dict set opened $name $master
+  }
+}
+dict for {name master} $opened {
+  dict set region $name 1
+}
+puts "ECO repair may size [dict size $opened] base cells on the missing paths, of $budget left under\
+  $::env(ECO_CHANGE_LIMIT): [lsort [dict keys $opened]]"
 eco_record_state
 remove_fillers
 log_cmd global_route -start_incremental
 
-# The repairs may size and buffer the ECO's own cells and nets and nothing else.
+# The repairs may size and buffer the ECO's own cells and nets and size the base cells opened above,
+# and nothing else.
 set held_cells 0
 foreach inst [$block getInsts] {
   if {![dict exists $region [$inst getName]] && ![string match sg13g2_antennanp* [[$inst getMaster] getName]]} {

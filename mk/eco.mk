@@ -61,11 +61,14 @@ ECO_FLOP_INSTANCE = $(ECO_FLOP)$$_DFFE_PN0P_
 # ECO_COUNT_XOR_LOADS: the most pins of the base's count bit 1 that its XNOR may drive.
 ECO_PUSH_SELECTS := 12
 ECO_COUNT_XOR_LOADS := 2
+# ECO_CHANGE_LIMIT: the cells of both passes, new, resized or moved, four under the limit for the
+# router's diodes; the second pass sizes base cells on missing paths within it.
+ECO_CHANGE_LIMIT := 196
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ENV = ECO_FLOP='$(ECO_FLOP_INSTANCE)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl ECO_SCAN_BASE=$(CURDIR)/$(SCAN_REPORT) \
   ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_FANOUT_LIMIT=8 ECO_PUSH_SELECTS=$(ECO_PUSH_SELECTS) \
   ECO_COUNT_XOR_LOADS=$(ECO_COUNT_XOR_LOADS) ECO_FANOUT_BUFFER=sg13g2_buf_16 ECO_FANOUT_INVERTER=sg13g2_inv_8 \
-  ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02
+  ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02 ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT)
 
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
 ECO_KEY := $(call content_key,eco,mk/eco.mk mk/postroute.mk flow/eco.tcl flow/eco_route.tcl flow/eco_repair.tcl \
