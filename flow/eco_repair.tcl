@@ -29,13 +29,14 @@ foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_cou
   foreach pin [[$end path] pins] {
     set inst [$pin instance]
     if {$inst eq "NULL" || $inst eq ""} continue
-    set name [get_full_name $inst]
+    if {[catch {sta::sta_to_db_inst $inst} db_inst] || $db_inst eq "NULL" || $db_inst eq ""} continue
+    set name [$db_inst getName]
     if {[dict exists $region $name]} {
       set after 1
       continue
     }
     if {!$after || [dict exists $opened $name] || [dict size $opened] >= $budget} continue
-    set master [[[$block findInst $name] getMaster] getName]
+    set master [[$db_inst getMaster] getName]
     if {[string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master] || \
         [string match sg13g2_dl* $master] || [string match clkbuf* $name] || [string match *clknet* $name]} continue
     dict set opened $name $master
