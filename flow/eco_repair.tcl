@@ -19,8 +19,9 @@ close $changes
 
 # Base cells that the repair may size up: on the worst path to each endpoint that misses setup after
 # the first pass, the combinational cells after the first of the ECO's cells, the worst endpoints
-# first, as many as keep the cells of both passes within ECO_CHANGE_LIMIT. Flops, clock gates and
-# the clock tree stay.
+# first, as many as keep the cells of both passes within ECO_CHANGE_LIMIT, the limit of instances
+# added or moved. The router's antenna diodes come after and are not set aside. Flops, clock gates,
+# delay cells and the clock tree stay.
 set budget [expr {$::env(ECO_CHANGE_LIMIT) - [dict size $region]}]
 set opened {}
 foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \

@@ -61,9 +61,9 @@ ECO_FLOP_INSTANCE = $(ECO_FLOP)$$_DFFE_PN0P_
 # ECO_COUNT_XOR_LOADS: the most pins of the base's count bit 1 that its XNOR may drive.
 ECO_PUSH_SELECTS := 12
 ECO_COUNT_XOR_LOADS := 2
-# ECO_CHANGE_LIMIT: the cells of both passes, new, resized or moved, four under the limit for the
-# router's diodes; the second pass sizes base cells on missing paths within it.
-ECO_CHANGE_LIMIT := 196
+# The second pass may open base cells on missing paths to sizing up to ECO_CHANGE_LIMIT (the limit of
+# 200 added or moved, set with our change check) less the first pass's cells; the router's antenna
+# diodes are not set aside, so our change check counts them after the run.
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ENV = ECO_FLOP='$(ECO_FLOP_INSTANCE)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl ECO_SCAN_BASE=$(CURDIR)/$(SCAN_REPORT) \
   ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_FANOUT_LIMIT=8 ECO_PUSH_SELECTS=$(ECO_PUSH_SELECTS) \
