@@ -17,37 +17,42 @@ foreach name [split [read -nonewline $changes] \n] {
 }
 close $changes
 
-# Base cells that the repair may size up: on the worst path to each endpoint that misses setup after
-# the first pass, the combinational cells after the first of the ECO's cells, the worst endpoints
-# first, as many as keep the cells of both passes within ECO_CHANGE_LIMIT, the limit of instances
-# added or moved. The router's antenna diodes come after and are not set aside. Flops, clock gates,
-# delay cells and the clock tree stay.
-set budget [expr {$::env(ECO_CHANGE_LIMIT) - [dict size $region]}]
+# Base cells that the repair may size: the combinational cells on the worst path to each endpoint
+# whose path runs through an ECO cell and misses setup, or comes within the margin of it, after the
+# first pass. Sizing keeps a cell in place, so it adds nothing to the limit of 200 instances added or
+# moved as long as the new size fits where the cell stands (see below). Flops, clock gates, delay
+# cells, antenna diodes and the clock tree stay.
+set margin $::env(ECO_REPAIR_SETUP_MARGIN)
 set opened {}
-foreach end [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
-    -sort_by_slack] {
-  set after 0
+foreach end [sta::find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-9}] -group_path_count 5000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  set cells {}
+  set through 0
   foreach pin [[$end path] pins] {
     set inst [$pin instance]
     if {$inst eq "NULL" || $inst eq ""} continue
     if {[catch {sta::sta_to_db_inst $inst} db_inst] || $db_inst eq "NULL" || $db_inst eq ""} continue
     set name [$db_inst getName]
     if {[dict exists $region $name]} {
-      set after 1
+      set through 1
       continue
     }
-    if {!$after || [dict exists $opened $name] || [dict size $opened] >= $budget} continue
     set master [[$db_inst getMaster] getName]
     if {[string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master] || \
-        [string match sg13g2_dl* $master] || [string match clkbuf* $name] || [string match *clknet* $name]} continue
-    dict set opened $name $master
+        [string match sg13g2_dl* $master] || [string match sg13g2_antenna* $master] || \
+        [string match clkbuf* $name] || [string match *clknet* $name]} continue
+    dict set cells $name $master
+  }
+  if {$through} {
+    set opened [dict merge $opened $cells]
   }
 }
+set eco_cells [dict keys $region]
 dict for {name master} $opened {
   dict set region $name 1
 }
-puts "ECO repair may size [dict size $opened] base cells on the missing paths, of $budget left under\
-  $::env(ECO_CHANGE_LIMIT): [lsort [dict keys $opened]]"
+puts "ECO repair may size [dict size $opened] base cells on the paths within $margin ns of missing setup:\
+  [lsort [dict keys $opened]]"
 eco_record_state
 remove_fillers
 log_cmd global_route -start_incremental
@@ -78,10 +83,76 @@ foreach net [$block getNets] {
 }
 puts "ECO repair holds $held_cells cells and $held_nets nets"
 
-# The ECO's cells are sized up on failing paths. Buffers would have to move the pins of held cells,
-# so none are inserted, and a hold miss stops the pass.
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_pin_swap -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
+# A base cell whose new size does not fit between its neighbours would have to move, so it takes
+# back its old size and is held, and the repair runs again. The repair inserts no buffers, since the
+# resizer builds their trees from the global routes, which the first pass's routing does not leave
+# complete. A hold miss stops the pass.
+proc eco_overlaps {wide} {
+  set block [ord::get_db_block]
+  set by_row {}
+  foreach inst $wide {
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] $inst
+  }
+  set clash {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $by_row [$box yMin]]} continue
+    foreach cell [dict get $by_row [$box yMin]] {
+      if {$cell eq $inst} continue
+      set cell_box [$cell getBBox]
+      if {[$box xMin] < [$cell_box xMax] && [$box xMax] > [$cell_box xMin]} {
+        dict set clash [$cell getName] $cell
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach inst $wide {
+      set box [$inst getBBox]
+      if {[$box yMin] != [$row_box yMin] || [$box xMin] < [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
+      if {[$box xMax] > [$row_box xMax]} {
+        dict set clash [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $clash]
+}
+
+set db [ord::get_db]
+set instances [llength [$block getInsts]]
+set kept_size 0
+for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+  log_cmd repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
+  set wide {}
+  dict for {name master} $opened {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master && [[$inst getMaster] getWidth] > [[$db findMaster $master] getWidth]} {
+      lappend wide $inst
+    }
+  }
+  set clash [eco_overlaps $wide]
+  puts "ECO repair round $round: [llength $wide] base cells wider, [llength $clash] of them without room"
+  if {![llength $clash]} break
+  foreach inst $clash {
+    set name [$inst getName]
+    $inst swapMaster [$db findMaster [dict get $opened $name]]
+    $inst setDoNotTouch 1
+    incr kept_size
+  }
+}
+if {[llength $clash]} {
+  utl::error FLW 981 "ECO: [llength $clash] sized base cells still without room after $::env(ECO_REPAIR_ROUNDS) rounds"
+}
+set resized 0
+dict for {name master} $opened {
+  if {[[[$block findInst $name] getMaster] getName] ne $master} { incr resized }
+}
+if {[llength [$block getInsts]] != $instances} {
+  utl::error FLW 983 "ECO: the repair added [expr {[llength [$block getInsts]] - $instances}] cells"
+}
+puts "ECO repair sized $resized base cells in place, and kept $kept_size at their old size for lack of room"
 set short 0
 foreach end [sta::find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
   puts "ECO hold miss at [get_full_name [$end pin]]: [format %.3f [expr {[$end slack] * 1e9}]] ns"
@@ -100,11 +171,11 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-set movable {}
+# The sized base cells fit where they stand, so only the ECO's own cells may move.
+set movable $eco_cells
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $::eco_cell_state $name] || [dict exists $region $name]} {
-    lappend movable $name
+  if {![dict exists $::eco_cell_state [$inst getName]]} {
+    lappend movable [$inst getName]
   }
 }
 eco_finish $movable

@@ -14,6 +14,8 @@ eco-src: $(ECO_SRC)/design.json
 # The copy is made again whenever a source or a patch changes in content. Its design.json names the
 # copied files, so that the bench and the sign-off of the ECO revision read the patched ones.
 ECO_GOALS := eco-src eco-synth eco eco-signoff eco-checks eco-bench signoff handoff ci
+
+include mk/eco_checks.mk
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
 ECO_SRC_KEY := $(call content_key,eco_src,$(ECO_SOURCES) $(ECO_PATCHES))
 ECO_SYNTH_KEY := $(call content_key,eco_synth,design.json $(RTL_FILES) eco/rtl.patch flow/config.mk flow/synth.mk \
@@ -52,8 +54,9 @@ $(ECO_STAMPS)/synth.done: $(ECO_SYNTH_KEY) | $(ECO_SRC)/design.json
 	touch $@
 
 # The ECO on the signed-off routed database: a first pass that makes the change and routes it, and a
-# second that repairs setup and hold of the changed region on the first pass's extraction. It writes
-# the flow variant eco, whose final report and GDS come from the flow's own steps.
+# second that repairs setup and hold of the changed region on the first pass's extraction. Each pass
+# has its own stamp, so a change to the second pass's script or settings starts from the first pass's
+# database. The variant eco's final report and GDS come from the flow's own steps.
 ECO_FLOP_INSTANCE = $(ECO_FLOP)$$_DFFE_PN0P_
 # Cells of the script, against the limit of 200 added or moved, which the router's antenna diodes
 # share. ECO_PUSH_SELECTS: banks whose four-plane test may read the final mask, with the vote in the
@@ -61,27 +64,32 @@ ECO_FLOP_INSTANCE = $(ECO_FLOP)$$_DFFE_PN0P_
 # ECO_COUNT_XOR_LOADS: the most pins of the base's count bit 1 that its XNOR may drive.
 ECO_PUSH_SELECTS := 12
 ECO_COUNT_XOR_LOADS := 2
-# The second pass may open base cells on missing paths to sizing up to ECO_CHANGE_LIMIT (the limit of
-# 200 added or moved, set with our change check) less the first pass's cells; the router's antenna
-# diodes are not set aside, so our change check counts them after the run.
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ENV = ECO_FLOP='$(ECO_FLOP_INSTANCE)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl ECO_SCAN_BASE=$(CURDIR)/$(SCAN_REPORT) \
   ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_FANOUT_LIMIT=8 ECO_PUSH_SELECTS=$(ECO_PUSH_SELECTS) \
-  ECO_COUNT_XOR_LOADS=$(ECO_COUNT_XOR_LOADS) ECO_FANOUT_BUFFER=sg13g2_buf_16 ECO_FANOUT_INVERTER=sg13g2_inv_8 \
-  ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02 ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT)
+  ECO_COUNT_XOR_LOADS=$(ECO_COUNT_XOR_LOADS) ECO_FANOUT_BUFFER=sg13g2_buf_16 ECO_FANOUT_INVERTER=sg13g2_inv_8
+# The second pass sizes the ECO's cells, and the base's combinational cells on the paths through the
+# ECO that miss setup or come within ECO_REPAIR_SETUP_MARGIN of it, in place. The margin covers the
+# change of the extraction after the pass routes again (0.03 ns on run f9).
+ECO_REPAIR_ENV = ECO_REPAIR_SETUP_MARGIN=0.05 ECO_REPAIR_ROUNDS=4
 
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
-ECO_KEY := $(call content_key,eco,mk/eco.mk mk/postroute.mk flow/eco.tcl flow/eco_route.tcl flow/eco_repair.tcl \
-  flow/eco_nets.py flow/postroute_timing.tcl flow/postroute_extract.tcl constraints/*.sdc)
+$(shell mkdir -p $(FLOW_STAMPS))
+$(file >$(FLOW_STAMPS)/eco_pass1.settings,$(ECO_ENV))
+$(file >$(FLOW_STAMPS)/eco_repair.settings,$(ECO_REPAIR_ENV))
+ECO_PASS1_KEY := $(call content_key,eco_pass1,mk/postroute.mk flow/eco.tcl flow/eco_route.tcl flow/eco_nets.py \
+  flow/postroute_timing.tcl flow/postroute_extract.tcl constraints/*.sdc $(FLOW_STAMPS)/eco_pass1.settings)
+ECO_KEY := $(call content_key,eco,mk/eco.mk mk/postroute.mk flow/eco_repair.tcl flow/eco_route.tcl flow/eco_verify.py \
+  flow/postroute_timing.tcl flow/postroute_extract.tcl constraints/*.sdc $(FLOW_STAMPS)/eco_repair.settings)
 endif
 
 .PHONY: eco
 
 eco: $(ECO_STAMPS)/eco.done
 
-$(ECO_STAMPS)/eco.done: $(ECO_KEY) $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/postroute.done
+$(ECO_STAMPS)/pass1.done: $(ECO_PASS1_KEY) $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/postroute.done
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/postroute_*
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/postroute_* $(ECO_STAMPS)/eco.done
 	python3 flow/eco_nets.py $(FINAL_NETLIST) $(ECO_LIBERTY) $(ECO_RESULTS)/eco_nets.tcl > $(ECO_LOGS)/eco_nets.log 2>&1 \
 	  || { cat $(ECO_LOGS)/eco_nets.log; exit 1; }
 	POSTROUTE_SOURCE=$(CURDIR)/$(FINAL_ODB) POSTROUTE_NAME=before $(ECO_ORFS) run \
@@ -91,8 +99,12 @@ $(ECO_STAMPS)/eco.done: $(ECO_KEY) $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/postr
 	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_pass1.odb
 	POSTROUTE_SOURCE=$(ECO_RESULTS)/6_0_eco_pass1.odb POSTROUTE_NAME=pass1 $(ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/postroute_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_pass1
-	$(ECO_ENV) ECO_PASS=2 ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_pass1.odb $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_repair
+	touch $@
+
+$(ECO_STAMPS)/eco.done: $(ECO_KEY) $(ECO_STAMPS)/pass1.done
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/postroute_after.*
+	$(ECO_ENV) $(ECO_REPAIR_ENV) ECO_PASS=2 ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_pass1.odb $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	POSTROUTE_SOURCE=$(ECO_RESULTS)/6_1_fill.odb POSTROUTE_NAME=after $(ECO_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/postroute_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_after
@@ -123,5 +135,3 @@ eco-verify-test: build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.v
 	@grep -m1 'FAIL bank 3 entry 0 bit 1' $(CHECKS_TESTS)/eco_verify.log || { echo "eco_verify: no bank 3 failure"; exit 1; }
 
 eco-checks-test: eco-verify-test
-
-include mk/eco_checks.mk
