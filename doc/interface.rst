@@ -402,6 +402,8 @@ the bench's workload run (run record *Reference workload constants*), so constan
 between planes, as above.
 
 The latency from the edge where a crossing's last hit word moves to the edge where its last stub moves is at
-most 24 cycles for a crossing of up to 21 doublets under the reference workload's constants, when only that
-crossing is in flight and ``stub_ready`` is high. Bins of one crossing that share a bank lengthen it, since the
-bank applies one bin a cycle.
+most 24 cycles for a crossing of up to 21 doublets under the reference workload's constants that sends one
+stub and whose bins fall at most three to a bank, when only that crossing is in flight and ``stub_ready`` is
+high, whatever crossing came before. Each further bin in its busiest bank and each further stub add at most
+one cycle, since a bank applies one bin a cycle and the stub port moves one stub a cycle. A crossing with
+ten bins in one bank and one stub, for example, takes at most 31 cycles.
