@@ -3,8 +3,9 @@ Four-plane ECO on the signed-off layout
 
 The ECO revision adds ``CONTROL.FOUR_PLANES`` by a script on the signed-off base's final database
 (``make eco``, flow variant ``eco``). Runs f1 to f5 were made on r14's build and settle the method and the
-cell count. Runs f6 to f8 are made on r15, the base with the bus reset mend: f6 with the script of commit
-263e002, f7 and f8 with the scripts of commits b93b106 and 035cb45. None of them meets setup yet.
+cell count. Runs f6 to f10 are made on r15, the base with the bus reset mend: f6 with the script of commit
+263e002, f7 and f8 with the scripts of commits b93b106 and 035cb45, f9 and f10 with those of commits
+7f8f963 and 91ebd72. None of them meets setup yet.
 
 Method
 ------
@@ -33,7 +34,7 @@ planted faults (``make eco-verify-test``).
 Runs
 ----
 
-Every run starts from the base's final database (r14 for f1 to f5, r15 for f6 to f8) and ends with the
+Every run starts from the base's final database (r14 for f1 to f5, r15 for f6 to f10) and ends with the
 first pass's routing (f1 to f3) or the whole stage. Slack is from the stage's own extraction at the slow
 corner after the first pass (f1 to f3) or the second. Cells are those the script added.
 
@@ -63,6 +64,11 @@ f7     189   -0.714       -14.4        +0.030     taps with a free fanout slot a
 f8     194   -0.468       -3.67        +0.030     f7, and in six banks the push's four-plane test
                                                   on the final mask, with the vote in the push
                                                   mux's select; the repair pass resized 2 cells
+f9     179   -0.131       -1.18        +0.030     the test one mux from the push, on the final
+                                                  mask in eight banks, count bit 1 by an xnor; the
+                                                  repair pass resized 6 base cells, 3 of them moved
+f10    179   -0.096       -0.37        +0.030     f9's first pass; the repair pass sized 15 base
+                                                  cells in place, none moved
 ====== ===== ============ ============ ========== ================================================
 
 On f1 the routed count outputs were xor2_1 gates that drove the six FIFO entries over 136 fF (1.41 ns),
@@ -372,11 +378,162 @@ passed on f7's and f8's final netlists.
 
 The second picture draws f8's instances named ``four_planes_*`` in red over the cells and SRAMs.
 
+Runs f9 and f10: the test one mux from the push, sizing in place
+----------------------------------------------------------------
+
+Run f9 is ``make eco`` of commit 7f8f963 on r15's build, in a new clone, on 8 threads. Its first pass,
+whose scripts are those of commit 823e131, differs from f8's in these points, each from f8's paths:
+
+- The push is a mux2_2 whose first input is the four-plane test and whose second is the base's push,
+  selected by an or3 of the rule-off bit, the marker and the old mask's four planes (an and4 of the old
+  mask), or by an or4 that adds the vote's complement where the test reads the final mask. The test and
+  the base's push each reach the push through one mux, and f8's gate of the test with the marker
+  (``four_planes_b*_push_four``) is gone. The test's gate is placed where the spans of its nets sum least, as the
+  opposite gate is, and banks 8 and 9, whose push net is inverted, take the test's complement.
+- The test reads the final mask in the eight banks where that gains at least 0.1 ns on the base's
+  timing: banks 9, 10, 3, 5, 4, 7, 11 and 0. The vote's complement takes one new inverter (bank 0).
+- Count bit 1 is the base's bit 1 flipped by an xnor2 when the old count is odd under the step (a
+  nand3), in the nine banks where the base's bit 1 drives at most two pins (``ECO_COUNT_XOR_LOADS``),
+  and f8's mux elsewhere (banks 1, 5 and 9).
+- The rule bit's 48 pins hang on six inv_8 of at most eight loads each.
+
+The first pass added 179 cells, against 194 on f8, and rerouted 480 nets. The base's push gate still
+stands as it was. It is a different cell in each bank, and its vote and fire term share one net in three
+banks only, so the test would need its own selected input in every bank; the mux takes that input at the
+same depth. The second pass of 7f8f963 opened base cells on the worst path of each missing endpoint,
+after the first ECO cell on it, to sizing, as many as the change budget left (21). Its first attempt
+stopped at ``invalid command name "NULL"``: a pin's instance was looked up by a name with brackets.
+Commit 8d0c1ab takes the instance from the timing graph instead. The second pass and the steps after it
+were then run by hand in f9's clone, as ``make -n eco`` lists them, with make's exported settings and
+on the first pass's database, and the stage's stamp was set after the key of commit 621d352, whose
+scripts were the ones run, had been written. On the first pass's extraction the second pass went
+from TNS -1.252 ns to -0.938 ns and reached -0.097 ns: it sized 6 of the 21 cells, and legalizing
+moved 3 base cells by up to 9.5 um.
+
+f9's sign-off (``signoff run signoff/oviedo_tsb_eco.toml -j 8`` in f9's clone):
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 390 s
+    PASS  bench        16 of 16 items passed, 425 s
+    PASS  frozen       7 of 7 items passed, 692 s
+    PASS  electrical   19 of 19 items passed, 1927 s
+    OPEN  slack        35 of 36 items passed, 1932 s
+            fail setup/func/slow_1p08V_125C: -0.13115 ns (at least 0),
+              u_voter.g_bank[8].u_vote_bank.update_addr[1]$_DFF_P_/Q to
+              u_voter.g_bank[8].u_vote_bank.u_stub_fifo.g_entry[0].u_clock_gate.u_gate/GATE; 21 of
+              50629 endpoints miss, by 1.181 ns in all
+    PASS  lvs          11 of 11 items passed, 2096 s
+    PASS  drc          3 of 3 items passed, 2325 s
+    PASS  mutants      2 of 2 items passed, 2573 s
+    PASS  rtl          7 of 7 items passed, 2723 s
+    PASS  routing      6 of 6 items passed, 2814 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN oviedo_tsb-eco (not signed off): 29 passed; open: slack, record;
+      not applicable: rebuilt, levels, faults
+
+Hold read +0.030 ns, IR drop 0.18% (2.20 mV) on ``VDD``, power 234.8 mW, coverage 99.84% of lines and
+99.27% of branches, mutants 29 of 30 and 19 of 20. The 21 endpoints are clock-gate enables of banks 8
+(4), 6 (3), 7 and 9 (2 each), 0, 1, 4 and 5 (1 each), and six entries of bank 8's mask bit 6. Bank 8's
+enable path runs through the base's push logic to the mux, whose output then passes four base cells to
+the gate:
+
+.. code-block:: text
+
+     1   10.164    0.078    7.454 v four_planes_b8_push/X (sg13g2_mux2_2)
+     7   63.070    0.062    7.619 v place64735/X (sg13g2_buf_8)
+     3   12.123    0.076    7.778 v place64734/X (sg13g2_buf_1)
+     5   19.873    0.127    8.034 v _355137_/X (sg13g2_or2_1)
+     1   16.199    0.364    8.390 ^ _368644_/Y (sg13g2_nor3_1)
+                                  8.392 ^ ...g_bank[8]...g_entry[0].u_clock_gate.u_gate/GATE
+                         -0.131   slack (VIOLATED)
+
+None of those four base cells was among the 21 that the second pass opened. Our checks on f9
+(``make eco-checks``, ``make handoff-eco``): ``check_eco_changes`` counted 180 cells added (179 of the
+script and one antenna diode), 3 moved and 6 resized, 183 against the limit of 200, with the 164,449
+special shapes of the supply grid as in the start; the flop check was clean (chain 0, 3,505 registers,
+``clknet_leaf_1431_clk_core_regs`` with 8 sinks); ``SCAN PASS``; the clock tree clean at every corner
+(2.590 ns insertion, 0.445 ns skew at the slow corner); utilization 51.40%; no TopMetal2 shape;
+``FOURSTATE PASS``; ``HANDOFF PASS``; ``flow/eco_verify.py`` passed. The fault file of ``make
+eco-verify-test`` had been written for an earlier script's cell names and matched nothing in the
+netlists of the f7 and f8 scripts, so it planted no fault there (found while changing the script for
+f9). With the file mended in commit 823e131 the simulation failed on f9's netlist as it should, at the
+``CONTROL`` write and at bank 3's entry 0 bit 1.
+
+.. image:: route_f9.png
+
+.. image:: eco_cells_f9.png
+
+The second picture draws f9's instances named ``four_planes_*`` in red over the cells and SRAMs.
+
+Run f10 is ``make eco`` of commit 91ebd72 in f9's clone, on 8 threads. The ECO stage now has a stamp for
+each pass, and the first pass's scripts and settings were those of f9, so its stamp was set by hand on
+f9's first-pass database and make ran the second pass and the steps after it. The second pass now opens
+every combinational base cell on the worst path of each endpoint whose path runs through an ECO cell and
+misses setup or comes within 0.05 ns of it (187 cells), and sizes them in place: a new size that does
+not fit between the neighbours is taken back and the cell held, and the repair runs again, up to four
+rounds. On the first pass's extraction the first round reached -0.047 ns with 20 cells sized, but 15 of
+them had no room; after four rounds 15 base cells kept a new size, 24 were held at their old one, and
+the pass read -0.095 ns (TNS -0.346 ns). Legalizing moved nothing, and 52 nets were routed again.
+
+f10's sign-off (``signoff run signoff/oviedo_tsb_eco.toml -j 8`` in f9's clone at commit 91ebd72):
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed, 556 s
+    PASS  equiv        6 of 6 items passed, 570 s
+    PASS  bench        16 of 16 items passed, 579 s
+    PASS  electrical   19 of 19 items passed, 1274 s
+    OPEN  slack        35 of 36 items passed, 1280 s
+            fail setup/func/slow_1p08V_125C: -0.096262 ns (at least 0),
+              u_voter.g_bank[6].u_vote_bank.update_addr[0]$_DFF_P_/Q to
+              u_voter.g_bank[6].u_vote_bank.u_stub_fifo.g_entry[0].u_clock_gate.u_gate/GATE; 6 of
+              50629 endpoints miss, by 0.3713 ns in all
+    PASS  lvs          11 of 11 items passed, 1647 s
+    PASS  drc          3 of 3 items passed, 1794 s
+    PASS  routing      6 of 6 items passed, 2758 s
+    PASS  mutants      2 of 2 items passed, 2810 s
+    PASS  rtl          7 of 7 items passed, 2950 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN oviedo_tsb-eco (not signed off): 29 passed; open: slack, record;
+      not applicable: rebuilt, levels, faults
+
+Hold read +0.030 ns, IR drop 0.18% (2.20 mV) on ``VDD``, power 234.8 mW, coverage 99.84% of lines and
+99.27% of branches, mutants 29 of 30 and 19 of 20. The six endpoints are clock-gate enables of banks 6
+(3), 7 (2) and 4 (1). Bank 6's test reads the written mask for plane 0, so it is not among the eight
+banks on the final mask, and its and4_2 drives 83 fF to the push mux:
+
+.. code-block:: text
+
+     1    3.180    0.035    6.164 v place66122/X (sg13g2_buf_1)
+     ...
+     1   82.975    0.298    6.947 ^ four_planes_b6_final_four/X (sg13g2_and4_2)
+     2   14.105    0.078    7.279 ^ four_planes_b6_push/X (sg13g2_mux2_2)
+     7   36.326    0.049    7.425 ^ place64703/X (sg13g2_buf_8)
+     4   26.107    0.143    7.802 v place64312/X (sg13g2_buf_1)
+     ...
+                         -0.096   slack (VIOLATED)
+
+Our checks on f10 (``make eco-checks``, ``make handoff-eco``, ``make eco-verify-test``):
+``check_eco_changes`` counted 180 cells added (179 of the script and one antenna diode), none moved
+and 15 resized, 180 against the limit of 200, with the 164,449 special shapes of the supply grid as in
+the start; the flop check was clean (chain 0, 3,505 registers, ``clknet_leaf_1431_clk_core_regs`` with 8
+sinks); ``SCAN PASS``; the clock tree clean at every corner (2.590 ns insertion, 0.445 ns skew at the
+slow corner); utilization 51.40%; no TopMetal2 shape; ``FOURSTATE PASS``; ``HANDOFF PASS``;
+``flow/eco_verify.py`` passed, and failed on the planted faults as it should.
+
+.. image:: route_f10.png
+
+.. image:: eco_cells_f10.png
+
+The second picture draws f10's instances named ``four_planes_*`` in red over the cells and SRAMs.
+
 What was not run
 ----------------
 
-f4 and f6 to f8 are not signed off, and neither is the ECO revision's release. The next fixes that f8's
-paths point to, none run: bank 6's test on its final mask (its select gate would be the seventh, and
-f8 added 196 cells with its two antenna diodes, 4 under the limit), the test's gates placed where the spans of their nets
-sum least as the opposite gate is, and the push's gate and mux merged into one where the push's
-polarity allows.
+f4 and f6 to f10 are not signed off, and neither is the ECO revision's release. The next fixes that f10's
+paths point to, none run: a move budget for the second pass, since its first round read -0.047 ns on the
+first pass's extraction before 15 sizes without room were taken back, and 20 moves are left under the limit;
+bank 6's test placed by its output net's timing rather than by the sum of its nets' spans, or on its
+final mask with the vote in the select as the eight other banks; and the test inside the base's push
+gate, which would need a selected input of its own in each bank's cell.

@@ -54,7 +54,7 @@ to f4 are the four-plane ECO on r14's final database (Four-plane ECO stands for 
 signed-off layout*); f1 to f3 stopped after the first pass, with the figures of its extraction, f4's
 are sign-off's, and f5's are from the extraction after its first pass. Run r15 is the RTL of commit
 118af6f (the bus reset mend) with r14's flow from a clean clone, with sign-off's figures, and is signed
-off (Bus reset for *Bus reset mend laid out*). Runs f6 to f8 are the four-plane ECO on r15's final
+off (Bus reset for *Bus reset mend laid out*). Runs f6 to f10 are the four-plane ECO on r15's final
 database, with sign-off's figures.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
@@ -128,4 +128,6 @@ r15    post-route, sign-off    +0.024       0          +0.029       0          0
 f6     ECO on r15, sign-off    -1.684       -80.27     +0.030       0          0          3,429,203    Four-plane ECO
 f7     ECO on r15, sign-off    -0.714       -14.41     +0.030       0          0          3,429,029    Four-plane ECO
 f8     ECO on r15, sign-off    -0.466       -3.67      +0.030       0          0          3,429,105    Four-plane ECO
+f9     ECO on r15, sign-off    -0.131       -1.18      +0.030       0          0          3,428,978    Four-plane ECO
+f10    ECO on r15, sign-off    -0.096       -0.37      +0.030       0          0          3,429,045    Four-plane ECO
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
