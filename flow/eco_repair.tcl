@@ -17,11 +17,10 @@ foreach name [split [read -nonewline $changes] \n] {
 }
 close $changes
 
-# Base cells that the repair may size: the combinational cells on the worst path to each endpoint
-# whose path runs through an ECO cell and misses setup, or comes within the margin of it, after the
-# first pass. Sizing keeps a cell in place, so it adds nothing to the limit of 200 instances added or
-# moved as long as the new size fits where the cell stands (see below). Flops, clock gates, delay
-# cells, antenna diodes and the clock tree stay.
+# Base cells that the repair may size and whose interchangeable inputs it may swap: the
+# combinational cells on the worst path to each endpoint whose path runs through an ECO cell and misses
+# setup, or comes within the margin of it, after the first pass. Flops, clock gates, delay cells,
+# antenna diodes and the clock tree stay.
 set margin $::env(ECO_REPAIR_SETUP_MARGIN)
 set opened {}
 foreach end [sta::find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-9}] -group_path_count 5000 \
@@ -51,7 +50,7 @@ set eco_cells [dict keys $region]
 dict for {name master} $opened {
   dict set region $name 1
 }
-puts "ECO repair may size [dict size $opened] base cells on the paths within $margin ns of missing setup:\
+puts "ECO repair may size and swap the inputs of [dict size $opened] base cells on the paths within $margin ns of missing setup:\
   [lsort [dict keys $opened]]"
 eco_record_state
 remove_fillers
@@ -83,10 +82,9 @@ foreach net [$block getNets] {
 }
 puts "ECO repair holds $held_cells cells and $held_nets nets"
 
-# A base cell whose new size does not fit between its neighbours would have to move, so it takes
-# back its old size and is held, and the repair runs again. The repair inserts no buffers, since the
-# resizer builds their trees from the global routes, which the first pass's routing does not leave
-# complete. A hold miss stops the pass.
+# A base cell whose new size does not fit between its neighbours has to move. The repair inserts no
+# buffers, since the resizer builds their trees from the global routes, which the first pass's routing
+# does not leave complete. A hold miss stops the pass.
 proc eco_overlaps {wide} {
   set block [ord::get_db_block]
   set by_row {}
@@ -121,10 +119,17 @@ proc eco_overlaps {wide} {
 
 set db [ord::get_db]
 set instances [llength [$block getInsts]]
+
+# Base cells that the repair widened beyond their room may move, as far as the limit of 200 cells
+# added or moved allows after the first pass's cells and a reserve for the router's antenna diodes.
+# The cells on the worst paths come first. The rest take back their old size and are held, and the
+# repair runs again.
+set budget [expr {$::env(ECO_CHANGE_LIMIT) - [llength $eco_cells] - $::env(ECO_REPAIR_RESERVE)}]
+set moving {}
 set kept_size 0
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   log_cmd repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
+    -skip_buffer_removal -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
   set wide {}
   dict for {name master} $opened {
     set inst [$block findInst $name]
@@ -132,18 +137,31 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
       lappend wide $inst
     }
   }
-  set clash [eco_overlaps $wide]
-  puts "ECO repair round $round: [llength $wide] base cells wider, [llength $clash] of them without room"
-  if {![llength $clash]} break
-  foreach inst $clash {
+  set clash {}
+  foreach inst [eco_overlaps $wide] {
+    dict set clash [$inst getName] $inst
+  }
+  set refused {}
+  dict for {name master} $opened {
+    if {![dict exists $clash $name] || [dict exists $moving $name]} continue
+    if {[dict size $moving] < $budget} {
+      dict set moving $name 1
+    } else {
+      lappend refused [dict get $clash $name]
+    }
+  }
+  puts "ECO repair round $round: [llength $wide] base cells wider, [dict size $clash] of them without room,\
+    [dict size $moving] to move, [llength $refused] back to their old size"
+  if {![llength $refused]} break
+  foreach inst $refused {
     set name [$inst getName]
     $inst swapMaster [$db findMaster [dict get $opened $name]]
     $inst setDoNotTouch 1
     incr kept_size
   }
 }
-if {[llength $clash]} {
-  utl::error FLW 981 "ECO: [llength $clash] sized base cells still without room after $::env(ECO_REPAIR_ROUNDS) rounds"
+if {[llength $refused]} {
+  utl::error FLW 981 "ECO: [llength $refused] sized base cells still without room after $::env(ECO_REPAIR_ROUNDS) rounds"
 }
 set resized 0
 dict for {name master} $opened {
@@ -152,7 +170,8 @@ dict for {name master} $opened {
 if {[llength [$block getInsts]] != $instances} {
   utl::error FLW 983 "ECO: the repair added [expr {[llength [$block getInsts]] - $instances}] cells"
 }
-puts "ECO repair sized $resized base cells in place, and kept $kept_size at their old size for lack of room"
+puts "ECO repair sized $resized base cells, of which [dict size $moving] move for room, and kept $kept_size\
+  at their old size"
 set short 0
 foreach end [sta::find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
   puts "ECO hold miss at [get_full_name [$end pin]]: [format %.3f [expr {[$end slack] * 1e9}]] ns"
@@ -171,8 +190,8 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# The sized base cells fit where they stand, so only the ECO's own cells may move.
-set movable $eco_cells
+# Only the ECO's own cells and the sized base cells without room may move.
+set movable [concat $eco_cells [dict keys $moving]]
 foreach inst [$block getInsts] {
   if {![dict exists $::eco_cell_state [$inst getName]]} {
     lappend movable [$inst getName]

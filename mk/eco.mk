@@ -69,9 +69,12 @@ ECO_ENV = ECO_FLOP='$(ECO_FLOP_INSTANCE)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl E
   ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_FANOUT_LIMIT=8 ECO_PUSH_SELECTS=$(ECO_PUSH_SELECTS) \
   ECO_COUNT_XOR_LOADS=$(ECO_COUNT_XOR_LOADS) ECO_FANOUT_BUFFER=sg13g2_buf_16 ECO_FANOUT_INVERTER=sg13g2_inv_8
 # The second pass sizes the ECO's cells, and the base's combinational cells on the paths through the
-# ECO that miss setup or come within ECO_REPAIR_SETUP_MARGIN of it, in place. The margin covers the
-# change of the extraction after the pass routes again (0.03 ns on run f9).
-ECO_REPAIR_ENV = ECO_REPAIR_SETUP_MARGIN=0.05 ECO_REPAIR_ROUNDS=4
+# ECO that miss setup or come within ECO_REPAIR_SETUP_MARGIN of it, and swaps their interchangeable
+# inputs. The margin covers the change of the extraction after the pass routes again (0.03 ns on run
+# f9). A sized base cell without room moves, while the change limit lasts after the first pass's cells
+# and ECO_REPAIR_RESERVE antenna diodes.
+ECO_REPAIR_ENV = ECO_REPAIR_SETUP_MARGIN=0.05 ECO_REPAIR_ROUNDS=4 ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) \
+  ECO_REPAIR_RESERVE=3
 
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
 $(shell mkdir -p $(FLOW_STAMPS))
