@@ -121,6 +121,18 @@ proc eco_arrival {net} {
   return $arrival
 }
 
+# worst setup slack at a net's driver on the base's timing (0 without timing)
+proc eco_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && ![catch {get_property $pin slack_max} value] && [string is double -strict $value]} {
+      return $value
+    }
+  }
+  return 0
+}
+
 # the nets of a signal in one polarity with free slots, the earliest first
 proc eco_candidates {group signal polarity {slots 1}} {
   set key $group,$signal
@@ -785,13 +797,25 @@ for {set bank 0} {$bank < 12} {incr bank} {
     set select [eco_cell sg13g2_or3_1 ${name}_push_select [dict create A $rule_off B $marker C $old_four] X]
   }
   lappend rule_selects ${name}_push_select/A
-  set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $final_four A1 $push_base S $select] X]
+  # Where the base's push has little setup slack, the mux is made of three NAND gates, which pass the
+  # base's push about 0.06 ns faster, all beside the base's push.
+  set push_slack [eco_slack $push_base]
+  if {$push_slack < $::env(ECO_PUSH_GATE_SLACK)} {
+    set base_half [eco_cell sg13g2_nand2_2 ${name}_push_base [dict create A $push_base B $select] Y]
+    set test_half [eco_cell sg13g2_nand2b_1 ${name}_push_test [dict create A_N $select B $final_four] Y]
+    set push [eco_cell sg13g2_nand2_2 ${name}_push [dict create A $base_half B $test_half] Y]
+    dict set ::eco_anchor ${name}_push_base [eco_driver $push_base]
+    dict set ::eco_anchor ${name}_push_test [eco_driver $push_base]
+    puts [format "ECO bank %d: the push from NAND gates, the base's push at %.3f ns of slack" $bank $push_slack]
+  } else {
+    set push [eco_cell sg13g2_mux2_2 ${name}_push [dict create A0 $final_four A1 $push_base S $select] X]
+  }
   dict set ::eco_anchor ${name}_push [eco_driver $push_base]
   # the test where the spans of its inputs and of its net to the push sum least
   set test [$block findInst ${name}_final_four]
   dict set ::eco_spots ${name}_final_four [concat [lmap pin {A B C D} {$test findITerm $pin}] \
     [list [$test findITerm [expr {$polarity == $inverted ? "X" : "Y"}]]]]
-  puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push]] loads take the rule's push"
+  puts "ECO bank $bank: [eco_move_loads $push_base $push [list ${name}_push ${name}_push_base]] loads take the rule's push"
 }
 
 # Placement of the new cells
@@ -853,6 +877,34 @@ dict for {name iterms} $::eco_spots {
   lassign [$inst getLocation] x y
   puts [format "ECO %s at (%.1f, %.1f) um" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# A test gate that lies far from its bank's push, where the bank's written mask and push logic are
+# placed apart, drives its load through a buffer beside it, since a four-input gate is slow into a
+# long wire.
+dict for {name iterms} $::eco_spots {
+  if {![regexp {^(four_planes_b[0-9]+)_final_four$} $name -> bank_name]} continue
+  set test [$block findInst $name]
+  lassign [$test getLocation] test_x test_y
+  lassign [[$block findInst ${bank_name}_push] getLocation] push_x push_y
+  set distance [expr {double(abs($test_x - $push_x) + abs($test_y - $push_y)) / $dbu}]
+  if {$distance <= $::env(ECO_TEST_BUFFER_DISTANCE)} continue
+  set test_net [[lindex $iterms end] getNet]
+  set loads {}
+  foreach iterm [$test_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set drive [eco_cell $::env(ECO_TEST_BUFFER) ${name}_drive [dict create A $test_net] X]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $drive
+  }
+  [$block findInst ${name}_drive] setLocation $test_x $test_y
+  dict set ::eco_anchor ${name}_drive $test
+  puts [format "ECO %s lies %.0f um from its push, and drives it through %s" $name $distance $::env(ECO_TEST_BUFFER)]
+}
+
 for {set round 0} {$round < 8} {incr round} {
   foreach name $::eco_cells {
     set inst [$block findInst $name]

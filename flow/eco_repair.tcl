@@ -17,10 +17,9 @@ foreach name [split [read -nonewline $changes] \n] {
 }
 close $changes
 
-# Base cells that the repair may size and whose interchangeable inputs it may swap: the
-# combinational cells on the worst path to each endpoint whose path runs through an ECO cell and misses
-# setup, or comes within the margin of it, after the first pass. Flops, clock gates, delay cells,
-# antenna diodes and the clock tree stay.
+# Base cells that the repair may size: the combinational cells on the worst path to each endpoint
+# whose path runs through an ECO cell and misses setup, or comes within the margin of it, after the
+# first pass. Flops, clock gates, delay cells, antenna diodes and the clock tree stay.
 set margin $::env(ECO_REPAIR_SETUP_MARGIN)
 set opened {}
 foreach end [sta::find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-9}] -group_path_count 5000 \
@@ -50,7 +49,7 @@ set eco_cells [dict keys $region]
 dict for {name master} $opened {
   dict set region $name 1
 }
-puts "ECO repair may size and swap the inputs of [dict size $opened] base cells on the paths within $margin ns of missing setup:\
+puts "ECO repair may size [dict size $opened] base cells on the paths within $margin ns of missing setup:\
   [lsort [dict keys $opened]]"
 eco_record_state
 remove_fillers
@@ -84,7 +83,8 @@ puts "ECO repair holds $held_cells cells and $held_nets nets"
 
 # A base cell whose new size does not fit between its neighbours has to move. The repair inserts no
 # buffers, since the resizer builds their trees from the global routes, which the first pass's routing
-# does not leave complete. A hold miss stops the pass.
+# does not leave complete. Nor does it swap a gate's inputs, since the extraction that it reads then
+# gives the wrong wires to the swapped pins. A hold miss stops the pass.
 proc eco_overlaps {wide} {
   set block [ord::get_db_block]
   set by_row {}
@@ -129,7 +129,7 @@ set moving {}
 set kept_size 0
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   log_cmd repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
+    -skip_buffer_removal -skip_pin_swap -max_iterations $::env(POSTROUTE_SETUP_ITERATIONS) -verbose
   set wide {}
   dict for {name master} $opened {
     set inst [$block findInst $name]
@@ -160,8 +160,15 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     incr kept_size
   }
 }
-if {[llength $refused]} {
-  utl::error FLW 981 "ECO: [llength $refused] sized base cells still without room after $::env(ECO_REPAIR_ROUNDS) rounds"
+set wide {}
+dict for {name master} $opened {
+  set inst [$block findInst $name]
+  if {![dict exists $moving $name] && [[$inst getMaster] getWidth] > [[$db findMaster $master] getWidth]} {
+    lappend wide $inst
+  }
+}
+if {[llength [eco_overlaps $wide]]} {
+  utl::error FLW 981 "ECO: [llength [eco_overlaps $wide]] sized base cells are without room and may not move"
 }
 set resized 0
 dict for {name master} $opened {

@@ -62,19 +62,24 @@ ECO_FLOP_INSTANCE = $(ECO_FLOP)$$_DFFE_PN0P_
 # share. ECO_PUSH_SELECTS: banks whose four-plane test may read the final mask, with the vote in the
 # push mux's select, each on a new inverter where the vote's complement has no free slot.
 # ECO_COUNT_XOR_LOADS: the most pins of the base's count bit 1 that its XNOR may drive.
+# ECO_PUSH_GATE_SLACK: the base push's setup slack in ns below which the push mux is made of NAND gates.
+# ECO_TEST_BUFFER_DISTANCE: the distance in um from a four-plane test to its bank's push beyond which
+# the test drives its load through ECO_TEST_BUFFER.
 ECO_PUSH_SELECTS := 12
 ECO_COUNT_XOR_LOADS := 2
+ECO_PUSH_GATE_SLACK := 0.15
+ECO_TEST_BUFFER_DISTANCE := 300
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_ENV = ECO_FLOP='$(ECO_FLOP_INSTANCE)' ECO_NETS=$(ECO_RESULTS)/eco_nets.tcl ECO_SCAN_BASE=$(CURDIR)/$(SCAN_REPORT) \
   ECO_SCAN_LINK=$(ECO_RESULTS)/eco_scan_link.txt ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_FANOUT_LIMIT=8 ECO_PUSH_SELECTS=$(ECO_PUSH_SELECTS) \
-  ECO_COUNT_XOR_LOADS=$(ECO_COUNT_XOR_LOADS) ECO_FANOUT_BUFFER=sg13g2_buf_16 ECO_FANOUT_INVERTER=sg13g2_inv_8
+  ECO_COUNT_XOR_LOADS=$(ECO_COUNT_XOR_LOADS) ECO_FANOUT_BUFFER=sg13g2_buf_16 ECO_FANOUT_INVERTER=sg13g2_inv_8 \
+  ECO_PUSH_GATE_SLACK=$(ECO_PUSH_GATE_SLACK) ECO_TEST_BUFFER=sg13g2_buf_8 ECO_TEST_BUFFER_DISTANCE=$(ECO_TEST_BUFFER_DISTANCE)
 # The second pass sizes the ECO's cells, and the base's combinational cells on the paths through the
-# ECO that miss setup or come within ECO_REPAIR_SETUP_MARGIN of it, and swaps their interchangeable
-# inputs. The margin covers the change of the extraction after the pass routes again (0.03 ns on run
-# f9). A sized base cell without room moves, while the change limit lasts after the first pass's cells
+# ECO that miss setup or come within ECO_REPAIR_SETUP_MARGIN of it. The margin covers the change of the
+# extraction after the pass routes again (0.03 ns on run f9). A sized base cell without room moves, while the change limit lasts after the first pass's cells
 # and ECO_REPAIR_RESERVE antenna diodes.
 ECO_REPAIR_ENV = ECO_REPAIR_SETUP_MARGIN=0.05 ECO_REPAIR_ROUNDS=4 ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) \
-  ECO_REPAIR_RESERVE=3
+  ECO_REPAIR_RESERVE=2
 
 ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
 $(shell mkdir -p $(FLOW_STAMPS))
