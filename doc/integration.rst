@@ -205,8 +205,8 @@ against the same limits with its own sign-off configuration, which freezes the p
 outline and clock tree. The slack, recovery and removal figures in these notes are r15's, and the ECO
 revision's are those that its own sign-off run records.
 
-The ECO revision is not signed off yet. Its latest run on r15, f10, misses setup at the slow corner by
-0.096 ns at stub FIFO clock-gate enables inside the bank channels (run record *Four-plane ECO on the
+The ECO revision is not signed off yet. Its latest run on r15, f12, misses setup at the slow corner by
+0.059 ns at stub FIFO clock-gate enables inside the bank channels (run record *Four-plane ECO on the
 signed-off layout*). Its views are for trial assembly only until a signed-off ECO run replaces them.
 
 Views

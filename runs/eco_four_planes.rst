@@ -3,9 +3,10 @@ Four-plane ECO on the signed-off layout
 
 The ECO revision adds ``CONTROL.FOUR_PLANES`` by a script on the signed-off base's final database
 (``make eco``, flow variant ``eco``). Runs f1 to f5 were made on r14's build and settle the method and the
-cell count. Runs f6 to f10 are made on r15, the base with the bus reset mend: f6 with the script of commit
+cell count. Runs f6 to f12 are made on r15, the base with the bus reset mend: f6 with the script of commit
 263e002, f7 and f8 with the scripts of commits b93b106 and 035cb45, f9 and f10 with those of commits
-7f8f963 and 91ebd72. None of them meets setup yet.
+7f8f963 and 91ebd72, f11 and f12 with those of commits cb1bef3 and 3652c32. None of them meets setup
+yet.
 
 Method
 ------
@@ -34,9 +35,10 @@ planted faults (``make eco-verify-test``).
 Runs
 ----
 
-Every run starts from the base's final database (r14 for f1 to f5, r15 for f6 to f10) and ends with the
-first pass's routing (f1 to f3) or the whole stage. Slack is from the stage's own extraction at the slow
-corner after the first pass (f1 to f3) or the second. Cells are those the script added.
+Every run starts from the base's final database (r14 for f1 to f5, r15 for f6 to f12) and ends with the
+first pass's routing (f1 to f3), the second pass's routing (f11) or the whole stage. Slack is from the
+stage's own extraction at the slow corner after the first pass (f1 to f3) or the second. Cells are those
+the script added.
 
 ====== ===== ============ ============ ========== ================================================
 Run    Cells WNS (ns)     TNS (ns)     Hold (ns)  What changed
@@ -69,6 +71,11 @@ f9     179   -0.131       -1.18        +0.030     the test one mux from the push
                                                   repair pass resized 6 base cells, 3 of them moved
 f10    179   -0.096       -0.37        +0.030     f9's first pass; the repair pass sized 15 base
                                                   cells in place, none moved
+f11    179   -0.110       -0.333       not read   f9's first pass; the repair pass moved 10 of its 15
+                                                  sized base cells and swapped pins; stopped
+f12    190   -0.059       -0.136       +0.030     the push of NAND gates in five banks, a buf_8
+                                                  after bank 6's test; the repair pass sized 15
+                                                  base cells and moved 8 of them
 ====== ===== ============ ============ ========== ================================================
 
 On f1 the routed count outputs were xor2_1 gates that drove the six FIFO entries over 136 fF (1.41 ns),
@@ -528,12 +535,113 @@ slow corner); utilization 51.40%; no TopMetal2 shape; ``FOURSTATE PASS``; ``HAND
 
 The second picture draws f10's instances named ``four_planes_*`` in red over the cells and SRAMs.
 
+Runs f11 and f12: moves for room, the push of NAND gates
+--------------------------------------------------------
+
+f10's repair had read -0.047 ns in its first round, before the 15 sizes without room were taken back.
+Commit cb1bef3 lets a sized base cell without room move, while the limit of 200 cells added or moved
+lasts after the first pass's cells and a reserve for the router's antenna diodes, the cells of the worst
+paths first, and it let the resizer swap the inputs of the opened gates as well. On f9's first-pass
+database, with the slow corner's extraction alone and no rerouting, that repair read +0.009 ns (15 cells
+sized, 10 of them to move, 17 pin swaps), and -0.047 ns without the swaps.
+
+Run f11 is ``make eco`` of commit cb1bef3 in the same clone, which ran the second pass alone on f9's
+first pass. The repair read +0.024 ns with all three corners, but the extraction after its routing read
+-0.110 ns (TNS -0.333 ns), bank 7's enables worst, and the run was stopped during its final report.
+The swaps are the one change that the f10 estimate, which matched sign-off within 1 ps, did not have,
+and we take them for the cause: the resizer swaps pins on nets whose extracted wires it keeps, so a
+swapped pin is timed with a wire that no longer reaches it. This was not traced further, and f11's logs
+were overwritten by f12. Commit 3652c32 swaps no pins.
+
+Without the swaps, bank 7's enables stayed 0.04 ns short after sizing, through the push mux (0.24 ns
+at 25 fF) on a base push with 0.148 ns of slack. Commit 3652c32 also changes the first pass:
+
+- Where the base's push has under 0.15 ns of setup slack on the base's timing, the push mux is three
+  NAND gates beside the base's push (nand2 of the push and the select, nand2b of the test and the
+  select, and a nand2 of the two), which pass the base's push in 0.19 ns on bank 7. That is banks 8, 6,
+  9, 4 and 7, at 0.094 to 0.148 ns.
+- A test gate more than 300 um from its bank's push drives its load through a buf_8 beside it. That is
+  bank 6, whose test lies 459 um from the push, where f10's and4_2 took 0.61 ns into 83 fF.
+
+Run f12 is ``make eco`` of commit 3652c32 in the same clone on 8 threads, both passes. The first pass
+added 190 cells and rerouted 491 nets, and the router added one antenna diode. Its extraction read
+-0.121 ns (TNS -0.685 ns), against f9's -0.196 ns (TNS -1.252 ns). The repair opened 185 base cells. It
+sized 17 in its first round, 12 of them without room, and the budget let 8 move. After four rounds 15
+kept a new size, 8 of them moved, and 11 were held at their old size. The repair read -0.039 ns (TNS
+-0.068 ns) and rerouted 54 nets. Legalizing moved the 8 cells by 96 um in all, and bank 7's
+``place75873`` by 58 um. The extraction after the pass read -0.059 ns (TNS -0.136 ns).
+
+f12's sign-off (``signoff run signoff/oviedo_tsb_eco.toml -j 8 --record`` in the same clone at commit
+3652c32):
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 395 s
+    PASS  bench        16 of 16 items passed, 477 s
+    PASS  frozen       7 of 7 items passed, 583 s
+    PASS  electrical   19 of 19 items passed, 1253 s
+    OPEN  slack        35 of 36 items passed, 1260 s
+            fail setup/func/slow_1p08V_125C: -0.059147 ns (at least 0),
+              u_voter.g_bank[7].u_vote_bank.update_addr[4]$_DFF_P_/Q to
+              u_voter.g_bank[7].u_vote_bank.u_stub_fifo.g_entry[1].u_clock_gate.u_gate/GATE; 3 of
+              50629 endpoints miss, by 0.1364 ns in all
+    PASS  lvs          11 of 11 items passed, 1768 s
+    PASS  drc          3 of 3 items passed, 1997 s
+    PASS  gatesim      24 of 24 items passed, 2675 s
+    PASS  routing      6 of 6 items passed, 2861 s
+    PASS  mutants      2 of 2 items passed, 3006 s
+    PASS  rtl          7 of 7 items passed, 3195 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row oviedo_tsb-eco:record: remove the row
+    SIGNOFF FAIL oviedo_tsb-eco (not signed off): 29 passed; failed: record; open: slack;
+      not applicable: rebuilt, levels, faults
+
+The run was made with ``--record`` in case it passed. With slack open, the 17 figures it wrote to
+``runs/signoff.csv`` were not kept, and record alone, run again on the file as committed (``--only
+record``), reads open as before. Hold read +0.030 ns, IR drop 0.18% (2.20 mV) on ``VDD``, power 234.8
+mW, coverage 99.84% of lines and 99.27% of branches, mutants 29 of 30 and 19 of 20. The three endpoints
+are clock-gate enables of bank 7 (-0.059 and -0.050 ns) and bank 4 (-0.027 ns). Bank 7's path leaves the
+push in 0.19 ns, and the rest of its time goes to base wires that sizing does not shorten:
+
+.. code-block:: text
+
+     3  137.601    0.116    3.042 v weak_place_buffer_45286260/X (sg13g2_buf_8)
+     ...
+     1    7.039    0.076    7.082 ^ _222445_/X (sg13g2_a21o_1)
+     1    8.824    0.075    7.178 v four_planes_b7_push_base/Y (sg13g2_nand2_2)
+     1   18.410    0.082    7.273 ^ four_planes_b7_push/Y (sg13g2_nand2_2)
+     3   93.601    0.093    7.448 ^ place64708/X (sg13g2_buf_8)
+     ...
+     1  114.632    0.112    8.347 ^ weak_tree_buffer_13686806/X (sg13g2_buf_8)
+                                  8.372 ^ ...g_bank[7]...g_entry[1].u_clock_gate.u_gate/GATE
+                         -0.059   slack (VIOLATED)
+
+Bank 4's path passes ``place64547``, a buf_8 into 109 fF that f10 had sized to buf_16 and that keeps its
+old size in f12. The repair's log does not name the cells that the budget held back. The 8 that moved
+lie in banks 0, 4, 5, 6, 7 and 8.
+
+Our checks on f12 (``make eco-checks``, ``make handoff-eco``, ``make eco-verify-test``):
+``check_eco_changes`` counted 191 cells added (190 of the script and one antenna diode), 8 moved and 15
+resized, 199 against the limit of 200, with the 164,449 special shapes of the supply grid as in the
+start; the flop check was clean (chain 0, 3,505 registers, ``clknet_leaf_1431_clk_core_regs`` with 8
+sinks); ``SCAN PASS``; the clock tree clean at every corner (2.590 ns insertion, 0.445 ns skew at the
+slow corner); utilization 51.40%; no TopMetal2 shape; ``FOURSTATE PASS``; ``HANDOFF PASS``;
+``flow/eco_verify.py`` passed, and failed on the planted faults as it should.
+
+.. image:: route_f12.png
+
+.. image:: eco_cells_f12.png
+
+The second picture draws f12's instances named ``four_planes_*`` in red over the cells and SRAMs.
+
 What was not run
 ----------------
 
-f4 and f6 to f10 are not signed off, and neither is the ECO revision's release. The next fixes that f10's
-paths point to, none run: a move budget for the second pass, since its first round read -0.047 ns on the
-first pass's extraction before 15 sizes without room were taken back, and 20 moves are left under the limit;
-bank 6's test placed by its output net's timing rather than by the sum of its nets' spans, or on its
-final mask with the vote in the select as the eight other banks; and the test inside the base's push
-gate, which would need a selected input of its own in each bank's cell.
+f4 and f6 to f12 are not signed off, and neither is the ECO revision's release. f12 leaves one cell
+under the limit of 200, so a further fix must take cells out where it adds them. The fixes that f12's
+paths point to, none run: the push's NAND form in fewer banks, or the mux back where sizing alone closes a
+bank, which returns two cells a bank to the budget of moves; the push's final gate driving the loads of
+bank 7's first base buffer, which takes a buffer out of that path; moves given to the cells that gain
+most rather than to the worst path's cells first; and the test inside the base's push gate, which would
+need a selected input of its own in each bank's cell. The resizer's pin swaps and buffering would each
+need the changed nets extracted again before their timing can be trusted.

@@ -54,8 +54,9 @@ to f4 are the four-plane ECO on r14's final database (Four-plane ECO stands for 
 signed-off layout*); f1 to f3 stopped after the first pass, with the figures of its extraction, f4's
 are sign-off's, and f5's are from the extraction after its first pass. Run r15 is the RTL of commit
 118af6f (the bus reset mend) with r14's flow from a clean clone, with sign-off's figures, and is signed
-off (Bus reset for *Bus reset mend laid out*). Runs f6 to f10 are the four-plane ECO on r15's final
-database, with sign-off's figures.
+off (Bus reset for *Bus reset mend laid out*). Runs f6 to f12 are the four-plane ECO on r15's final
+database, with sign-off's figures, except f11, which was stopped after its second pass and has the
+figures of that pass's extraction.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -130,4 +131,6 @@ f7     ECO on r15, sign-off    -0.714       -14.41     +0.030       0          0
 f8     ECO on r15, sign-off    -0.466       -3.67      +0.030       0          0          3,429,105    Four-plane ECO
 f9     ECO on r15, sign-off    -0.131       -1.18      +0.030       0          0          3,428,978    Four-plane ECO
 f10    ECO on r15, sign-off    -0.096       -0.37      +0.030       0          0          3,429,045    Four-plane ECO
+f11    ECO pass 2 (stopped)    -0.110       -0.333     not read     not read   0 (router)  not read     Four-plane ECO
+f12    ECO on r15, sign-off    -0.059       -0.136     +0.030       0          0          3,429,120    Four-plane ECO
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

@@ -22,31 +22,31 @@ has built and signed off both revisions in one command.
 Figures come from the run records in `runs/` (named after each figure). Run r15 is signed off:
 `signoff run --record` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r15 is main's RTL of
 commit 118af6f (the bus reset mend) with r14's flow, from a clean clone through the post-route repair
-by `make postroute` on 14 threads for every stage, then sign-off (*Bus reset mend laid out*). Run f10
+by `make postroute` on 14 threads for every stage, then sign-off (*Bus reset mend laid out*). Run f12
 is the ECO on r15's build, with sign-off's figures, not signed off (*Four-plane ECO on the signed-off
 layout*). Runs r14 and f4 are the same on the RTL before the mend.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.024 ns after the post-route repair (sign-off's slack check), the scheduler's `pair_rest[29]` into `g_command[3].upper_y[1]`; -0.447 ns (TNS -3.59 ns) on the routed base (the post-route repair's extraction) (r15) | -0.096 ns on 6 endpoints (TNS -0.37 ns, sign-off), stub FIFO clock-gate enables of banks 6, 7 and 4, the worst in bank 6, whose four-plane test drives 83 fF to the push mux; not met (f10) |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.024 ns after the post-route repair (sign-off's slack check), the scheduler's `pair_rest[29]` into `g_command[3].upper_y[1]`; -0.447 ns (TNS -3.59 ns) on the routed base (the post-route repair's extraction) (r15) | -0.059 ns on 3 endpoints (TNS -0.136 ns, sign-off), stub FIFO clock-gate enables of banks 7 and 4, the worst in bank 7, whose base push reaches the enable over long base wires after the push's NAND gates; not met (f12) |
 | core clock, placed | -0.36 ns or better before repair | -0.118 ns (ideal clocks, TNS -2.26 ns), with the placement stage's transition limit (*Placement slew limit*) and weak-driver rule (*Closure classes at their cause*) (r15) | not applicable: the ECO starts from the routed base |
-| hold at every corner | slack at least 0 | +0.029 ns after the post-route repair (sign-off's slack check, every corner and both modes), bank 5's `update_union_mask[1]` into its bank memory's `B_DIN[4]` at the fast corner (r15) | +0.030 ns (sign-off, fast corner) (f10) |
-| throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, sign-off bench on commit 118af6f) (r15) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL, sign-off bench) (f10) |
-| latency, last hit to last stub | at most 24 cycles | 22 cycles on the reference workload's constants (bench `latency`, sign-off bench on commit 118af6f) (r15) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL, sign-off bench) (f10) |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r15) | held (sign-off sdc and constrained) (f10) |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 117.1 ps at the typical corner (r15) | our check: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; the tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 117.1 ps at the typical corner (f10) |
-| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.36% routed by our check (sign-off's cell area 3,426,119 um2 and 888,201 um2 of SRAM) (r15) | outline as the base (sign-off frozen); 51.40% by our check (f10) |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r15) | no TopMetal2 shape by our check (f10) |
-| static IR drop | at most 2% per rail | 0.13% on VSS (1.58 mV) and 0.18% on VDD (2.18 mV), static, 227.6 mW on the workload, sign-off (r15) | 0.18% (2.20 mV) on the worse rail, static, 234.8 mW on the workload run, whose second part sets the bit, sign-off (f10) |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation (r15) | pass, and the router ended with no violation (f10) |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r15) | pass at every corner (sign-off electrical, 19 of 19) (f10) |
-| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,376 logic cells by the size check on r15, 95,545 on r14; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r15) | 95,257 logic cells by the size check on the patched RTL's synthesis (f10) |
-| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 118af6f) (r15) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f10) |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check, RTL of commit 118af6f); the two survivors, 24 and 97, are read in *Surviving mutants* (r15) | 29 of 30 and 19 of 20 caught on the patched RTL (f10) |
-| ECO: instances added or moved | at most 200 | not applicable | 180 added (179 of the script, one antenna diode), none moved or removed, 15 base cells resized in place (our change check; sign-off frozen passed) (f10) |
-| ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1431_clk_core_regs`, 8 sinks with it (f10) |
-| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 0, 3,505 registers, every other chain as in the start (our flop check); the scan shift simulation passes (f10) |
-| ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f10) |
+| hold at every corner | slack at least 0 | +0.029 ns after the post-route repair (sign-off's slack check, every corner and both modes), bank 5's `update_union_mask[1]` into its bank memory's `B_DIN[4]` at the fast corner (r15) | +0.030 ns (sign-off, fast corner) (f12) |
+| throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, sign-off bench on commit 118af6f) (r15) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL, sign-off bench) (f12) |
+| latency, last hit to last stub | at most 24 cycles | 22 cycles on the reference workload's constants (bench `latency`, sign-off bench on commit 118af6f) (r15) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL, sign-off bench) (f12) |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r15) | held (sign-off sdc and constrained) (f12) |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 117.1 ps at the typical corner (r15) | our check: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; the tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 117.1 ps at the typical corner (f12) |
+| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.36% routed by our check (sign-off's cell area 3,426,119 um2 and 888,201 um2 of SRAM) (r15) | outline as the base (sign-off frozen); 51.40% by our check (f12) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r15) | no TopMetal2 shape by our check (f12) |
+| static IR drop | at most 2% per rail | 0.13% on VSS (1.58 mV) and 0.18% on VDD (2.18 mV), static, 227.6 mW on the workload, sign-off (r15) | 0.18% (2.20 mV) on the worse rail, static, 234.8 mW on the workload run, whose second part sets the bit, sign-off (f12) |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation (r15) | pass, and the router ended with no violation (f12) |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r15) | pass at every corner (sign-off electrical, 19 of 19) (f12) |
+| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,376 logic cells by the size check on r15, 95,545 on r14; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r15) | 95,257 logic cells by the size check on the patched RTL's synthesis (f12) |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 118af6f) (r15) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f12) |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check, RTL of commit 118af6f); the two survivors, 24 and 97, are read in *Surviving mutants* (r15) | 29 of 30 and 19 of 20 caught on the patched RTL (f12) |
+| ECO: instances added or moved | at most 200 | not applicable | 191 added (190 of the script, one antenna diode), 8 moved, none removed, 15 base cells resized, 199 against the limit (our change check; sign-off frozen passed) (f12) |
+| ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1431_clk_core_regs`, 8 sinks with it (f12) |
+| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 0, 3,505 registers, every other chain as in the start (our flop check); the scan shift simulation passes (f12) |
+| ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f12) |
 
 ## Status
 
@@ -59,18 +59,20 @@ that checkout, as `make signoff` runs them. Our utilization, clock-tree, TopMeta
 four-state checks pass on r15. Every stage, the post-route repair and sign-off included, runs on 14
 threads by default, the count of the signed-off runs. The run table is `runs/index.rst`.
 
-The ECO revision is not signed off. Its latest run on r15, f10, made by `make eco` of commit 91ebd72 in
-f9's clone over r15's build (the second pass only, on f9's first-pass database), read `SIGNOFF OPEN
-oviedo_tsb-eco (not signed off): 29 passed; open: slack, record`. Equivalence with the patched RTL's
-synthesis, the RTL comparison, the bench, gate simulation, coverage, mutants, frozen, electrical, DRC,
-LVS, antennas, IR drop and every other check passed, and so did our checks of it (180 cells added and
-none moved, the flop's leaf and chain, the scan shift simulation, clock tree, utilization, TopMetal2,
-four-state), the rewiring simulation and its fault test, and the hand-off views' check. Setup misses by
-0.096 ns on 6 endpoints (TNS -0.37 ns), at stub FIFO clock-gate enables of banks 6, 7 and 4, whose push
-takes the four-plane test through a mux beside the base's push. No base net that the new gates tap is
-over the fanout limit of 8. Both are within the figures the ECO revision was listed with before the bus
-reset mend (run f4: -0.886 ns, and fanout 9 of 8). *Four-plane ECO on the signed-off layout* traces the
-misses to their cells and names the next fixes, which were not run. Record fails because no figures are
+The ECO revision is not signed off. Its latest run on r15, f12, made by `make eco` of commit 3652c32 in
+a clone over r15's build (both ECO passes), read `SIGNOFF FAIL oviedo_tsb-eco (not signed off): 29
+passed; failed: record; open: slack`. Record failed because the run was made with `--record` in case it
+passed; the figures it wrote were not kept, and record alone then reads open. Equivalence with the
+patched RTL's synthesis, the RTL comparison, the bench, gate simulation, coverage, mutants, frozen,
+electrical, DRC, LVS, antennas, IR drop and every other check passed, and so did our checks of it (191
+cells added and 8 moved, 199 of the 200 allowed, the flop's leaf and chain, the scan shift simulation,
+clock tree, utilization, TopMetal2, four-state), the rewiring simulation and its fault test, and the
+hand-off views' check. Setup misses by 0.059 ns on 3 endpoints (TNS -0.136 ns), at stub FIFO clock-gate
+enables of banks 7 and 4. Their paths take the base's push through the push's NAND gates (0.19 ns) and
+then long base wires that sizing does not shorten. No base net that the new gates tap is over the
+fanout limit of 8. Both are within the figures the ECO revision was listed with before the bus reset
+mend (run f4: -0.886 ns, and fanout 9 of 8). *Four-plane ECO on the signed-off layout* traces the misses
+to their cells and names the next fixes, which were not run. Record is open because no figures are
 recorded for a revision that is not signed off. These items stand in `signoff/pending`.
 
 The flow of r14 takes the post-route repair's classes out at their stages (*Closure classes at their
@@ -111,17 +113,19 @@ What is open, or was left out, with the figures above:
   is caught by the stall run's phase of dropped clusters, which checks the rule on dropped clusters
   now in *Oviedo-TSB interface* (section "Hit stream").
 - The ECO revision's setup (above). The ECO finds the bank nets it joins by their simulated function,
-  since synthesis keeps no names between registers. Its 180 added cells (179 of the script, one antenna
-  diode of the router) leave 20 of the 200 allowed. Its repair pass sizes cells in place and moves none,
-  so sizes without room are taken back.
+  since synthesis keeps no names between registers. Its 191 added cells (190 of the script, one antenna
+  diode of the router) and 8 moved base cells leave 1 of the 200 allowed. Its repair pass moves a sized
+  base cell only while that limit lasts, and took 11 sizes back for lack of room on f12. It swaps no
+  gate inputs, since the resizer then times the swapped pins with the extraction's old wires (run f11).
 - The base `ahb` run never writes 1 to bit 0 of `CONTROL`, so that the base revision reads it as 0 and
   ignores writes is not tested on the base RTL.
 - The release run was not one `make signoff`: `make postroute` built r15 in a clean clone, and the
   base's sign-off, our checks and hand-off views were run one by one in it (*Bus reset mend laid out*).
-  Runs f9 and f10 ran `make eco` in a later clone over r15's build folder, whose stage keys make read
+  Runs f9 to f12 ran `make eco` in a later clone over r15's build folder, whose stage keys make read
   as current, so the base was not built again. f9's second pass was run by hand after a script fault
-  (the commands of `make -n eco`), and f10 ran the second pass alone on f9's first-pass database; the
-  ECO revision's sign-off, our checks and hand-off views were then run one by one there.
+  (the commands of `make -n eco`), f10 and f11 ran the second pass alone on f9's first-pass database,
+  and f12 ran both passes; the ECO revision's sign-off, our checks and hand-off views were then run one
+  by one there.
 - The figures of the hand-off views that *Oviedo-TSB integration notes* marks as r14's (the models
   against the block's own timing, the SPEF files against sign-off's parasitics) were not read again
   on r15.
