@@ -403,7 +403,8 @@ between planes, as above.
 
 The latency from the edge where a crossing's last hit word moves to the edge where its last stub moves is at
 most 24 cycles for a crossing of up to 21 doublets under the reference workload's constants that sends one
-stub and whose bins fall at most three to a bank, when only that crossing is in flight and ``stub_ready`` is
-high, whatever crossing came before. Each further bin in its busiest bank and each further stub add at most
-one cycle, since a bank applies one bin a cycle and the stub port moves one stub a cycle. A crossing with
-ten bins in one bank and one stub, for example, takes at most 31 cycles.
+stub, votes for at most one bin in each bank and opens at most three groups on each plane, when only that
+crossing is in flight and ``stub_ready`` is high, whatever crossing came before. Other crossings have no
+stated bound. Each plane closes one group a cycle, each bank applies one set of votes a cycle (the votes for
+one bin that reach it in the same cycle), and the stub port moves one stub a cycle, so more groups on a
+plane, bins that share a bank and further stubs each lengthen the latency.

@@ -324,14 +324,17 @@ The built pipeline is longer in the builder (a close queue and a register in fro
 and in the bank (the stub FIFO's head register), and shorter in the lane. The testbench's latency run, on
 the reference workload's constants, measures it: 19 to 22 cycles over its crossings.
 
-Contention adds to this. A bank applies one group a cycle, and votes of one bin that reach the bank in
-different cycles form separate groups, so bins that share a bank wait for each other. The round-robin
-pointers that the crossing before left behind decide the order in which the bank takes them, and so which
-bin waits, even when that crossing ended long before. The stub port moves one stub a cycle, so when a
-crossing's stubs fire close together each stub after the first adds a cycle. The interface bounds the latency
-by both counts. The latency run's crossings each carry one track and one noise cluster per plane, so the
-testbench does not aim at crowded banks or at several stubs per crossing, and the bound for those rests on
-these two rates.
+Contention adds to this, in three places. A plane's group table closes one group a cycle, kept or
+dropped, so groups that close together at the end of a plane's crossing wait for each other. A bank applies
+one group of votes a cycle, and votes of one bin that reach the bank in different cycles form separate
+groups, so bins that share a bank wait for each other. The round-robin pointers that the crossing before
+left behind decide the order in which the bank takes them, and so which bin waits, even when that crossing
+ended long before. The stub port moves one stub a cycle, so when a crossing's stubs fire close together each
+stub after the first adds a cycle. The interface gives the 24 cycles only for crossings without contention
+in any of the three places, and no bound for the rest, after a search of lone crossings (run record *Latency
+of lone crossings*). The latency run's crossings each carry one track and one noise cluster per plane, 24
+doublets, and the testbench holds each of them to 24 cycles, so it does not aim at crowded planes, crowded
+banks or several stubs per crossing.
 
 The issue copies. The lanes fetch positions from two issue copies, lanes 0 to 3 from the low copy and lanes 4
 to 7 from the high copy. The first beat of a crossing copies the head slot and its overflow row of all four

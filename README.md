@@ -133,10 +133,13 @@ What is open, or was left out, with the figures above:
   the synthesis recipe map the rest of the block tighter and adds about 3,300 logic cells, so it was
   not taken.
 - The block has one level, so flat timing across a hierarchy does not apply.
-- The latency bound of *Oviedo-TSB interface* (section "Performance") for crossings with more than one
-  stub or more than three bins in a bank is not checked by the testbench, whose latency run sends
-  crossings of one track and one noise cluster per plane. It rests on the bank's one bin and the stub
-  port's one stub per cycle (*Oviedo-TSB plan*, section "Budgets").
+- The latency bound of *Oviedo-TSB interface* (section "Performance") is not checked by the testbench.
+  Its latency run holds crossings of one track and one noise cluster per plane to 24 cycles, but these
+  have 24 doublets, more than the bound's 21. The bound rests on a search of lone crossings in a scratch
+  copy of the bench, which is not committed and does not prove it (*Latency of lone crossings*).
+- Crossings outside the bound's case can take longer than 24 cycles without sharing a bank or sending a
+  second stub: one with a bin in each of three banks, one stub and eleven groups on one plane took
+  30 cycles, since a plane closes one group a cycle (*Latency of lone crossings*).
 
 CI runs `bash .ci/run`, against an aim of 20 minutes. A run on a fresh clone of commit 5bd1236,
 with an empty HOME, on an otherwise idle machine, passed in 991 s (16 min 31 s), which meets the
