@@ -1,5 +1,7 @@
 # Legalizing, rerouting and filling after an ECO step, shared by its two passes
 
+source $::env(PROJECT_DIR)/flow/sram_diodes.tcl
+
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -88,5 +90,6 @@ proc eco_finish {movable} {
   if {![design_is_routed]} {
     error "The ECO leaves unrouted nets"
   }
+  sram_diode_check "ECO pass $::env(ECO_PASS)"
   log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

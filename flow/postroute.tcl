@@ -279,6 +279,12 @@ foreach short_end $short_ends {
 }
 puts "Post-route delay cells at single endpoints: $mended"
 
+# SRAM input diodes (flow/sram_diodes.tcl), after the timing repairs, which then stay as they were
+# without them
+source $::env(PROJECT_DIR)/flow/sram_diodes.tcl
+set sram_diodes [sram_diode_insert eco_sram_diode_]
+puts "Post-route SRAM input diodes: [llength $sram_diodes]"
+
 # Legalization
 # Only new and resized cells may move, so every other cell is locked for the placer and freed after.
 set changed {}
@@ -304,6 +310,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Post-route cells new, resized or moved: [dict size $changed]"
+sram_diode_check "post-route placement"
 
 # Rerouting
 set rerouted 0
@@ -343,5 +350,6 @@ global_connect
 if {![design_is_routed]} {
   error "The post-route repair leaves unrouted nets"
 }
+sram_diode_check "post-route first pass"
 
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -197,4 +197,6 @@ if {![design_is_routed]} {
   error "The post-route repair's second pass leaves unrouted nets"
 }
 
+source $::env(PROJECT_DIR)/flow/sram_diodes.tcl
+sram_diode_check "post-route second pass"
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb

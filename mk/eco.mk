@@ -85,9 +85,9 @@ ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
 $(shell mkdir -p $(FLOW_STAMPS))
 $(file >$(FLOW_STAMPS)/eco_pass1.settings,$(ECO_ENV))
 $(file >$(FLOW_STAMPS)/eco_repair.settings,$(ECO_REPAIR_ENV))
-ECO_PASS1_KEY := $(call content_key,eco_pass1,mk/postroute.mk flow/eco.tcl flow/eco_route.tcl flow/eco_nets.py \
+ECO_PASS1_KEY := $(call content_key,eco_pass1,mk/postroute.mk flow/eco.tcl flow/eco_route.tcl flow/sram_diodes.tcl flow/eco_nets.py \
   flow/postroute_timing.tcl flow/postroute_extract.tcl constraints/*.sdc $(FLOW_STAMPS)/eco_pass1.settings)
-ECO_KEY := $(call content_key,eco,mk/eco.mk mk/postroute.mk flow/eco_repair.tcl flow/eco_route.tcl flow/eco_verify.py \
+ECO_KEY := $(call content_key,eco,mk/eco.mk mk/postroute.mk flow/eco_repair.tcl flow/eco_route.tcl flow/sram_diodes.tcl flow/eco_verify.py \
   flow/postroute_timing.tcl flow/postroute_extract.tcl constraints/*.sdc $(FLOW_STAMPS)/eco_repair.settings)
 endif
 

@@ -53,6 +53,9 @@ eco-check-clock-tree: $(ECO_CHECKS_DIR)/clock_tree/6_final.spef
 eco-check-topmetal2: $(ECO_CHECK_GDS)
 	$(call check_topmetal2,$<)
 
+eco-check-gds-antennas: $(ECO_CHECK_GDS)
+	$(call check_gds_antennas,$<,$(ECO_CHECKS_DIR)/gds_antennas)
+
 # The ECO's chain report holds the chain with the new flop, one register longer than the base's.
 eco-check-scan-shift: $(ECO_CHECK_NETLIST) $(ECO_CHECK_CHAINS)
 	$(call check_scan_shift,$(ECO_CHECK_NETLIST),$(ECO_CHECK_CHAINS),$(ECO_CHECKS_DIR)/scan_shift)

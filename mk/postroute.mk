@@ -18,6 +18,10 @@ FINAL_RESULTS := build/flow/results/ihp-sg13g2/oviedo_tsb/$(FINAL_VARIANT)
 # beside its pin, so that a net that the routing of the post-route repair lengthens stays under the limit too.
 export POSTROUTE_SRAM_LOAD_FF = 51
 export POSTROUTE_SRAM_BUFFER = sg13g2_buf_4
+# Every SRAM input gets a diode of this cell beside its pin's halo, unless a tie cell within the reach (um)
+# drives it alone.
+export POSTROUTE_SRAM_DIODE = sg13g2_antennanp
+export POSTROUTE_SRAM_DIODE_REACH = 100
 export POSTROUTE_SETUP_ITERATIONS = 100
 export POSTROUTE_SETUP_MARGIN = 0.05
 export POSTROUTE_SKEW_LIMIT = 0.57
@@ -51,6 +55,7 @@ export POSTROUTE_CHAIN_HOLD_ROOM = 0.2
 
 ifneq ($(filter postroute signoff,$(MAKECMDGOALS)),)
 POSTROUTE_KEY := $(call content_key,postroute,flow/config.mk flow/place.mk mk/postroute.mk $(wildcard flow/postroute*.tcl) \
+  flow/sram_diodes.tcl \
   flow/weak_drivers.tcl constraints/*.sdc)
 endif
 

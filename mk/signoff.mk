@@ -27,9 +27,9 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 OPENROAD_BATCH := openroad -no_init -exit -no_splash
 CLOCK_CORNERS := slow typ fast
 
-OWN_CHECKS := check-utilization check-clock-tree check-topmetal2 check-scan-shift check-fourstate
+OWN_CHECKS := check-utilization check-clock-tree check-topmetal2 check-gds-antennas check-scan-shift check-fourstate
 
-.PHONY: signoff own-checks own-checks-test $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS))
+.PHONY: signoff own-checks own-checks-test $(OWN_CHECKS) $(addsuffix -test,$(OWN_CHECKS)) sram-diodes-test
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -94,6 +94,12 @@ define check_topmetal2
 klayout -b -r scripts/check_topmetal2.py -rd gds=$(1) -rd layers=$(KIT_LAYERS)
 endef
 
+# $(call check_gds_antennas,GDS,FOLDER): the kit's antenna deck with a driver or diode counted only from the
+# metal that joins it, on the GDS with the SRAMs' own metal and gates (over half an hour on the block)
+define check_gds_antennas
+set -o pipefail; bash scripts/check_gds_antennas.sh $(1) oviedo_tsb $(2) $(CHECKS_THREADS) 2>&1 | tee $(2).log
+endef
+
 # $(call check_scan_shift,NETLIST,CHAIN_REPORT,FOLDER)
 define check_scan_shift
 CHECK_THREADS=$(CHECKS_THREADS) bash scripts/check_scan_shift.sh $(1) $(2) $(3)
@@ -119,6 +125,9 @@ check-clock-tree: $(CHECKS_DIR)/clock_tree/6_final.spef
 check-topmetal2: $(FINAL_GDS)
 	$(call check_topmetal2,$<)
 
+check-gds-antennas: $(FINAL_GDS)
+	$(call check_gds_antennas,$<,$(CHECKS_DIR)/gds_antennas)
+
 check-scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
 	$(call check_scan_shift,$(FINAL_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan_shift)
 
@@ -138,7 +147,7 @@ def_to_odb = printf 'read_lef %s\nread_lef %s\nread_def %s\nwrite_db %s\n' \
   $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(1) $(2) \
   | $(OPENROAD_BATCH) > $(2:.odb=.log) 2>&1
 
-own-checks-test: $(addsuffix -test,$(OWN_CHECKS))
+own-checks-test: $(addsuffix -test,$(OWN_CHECKS)) sram-diodes-test
 
 check-utilization-test:
 	@mkdir -p $(CHECKS_TESTS)
@@ -160,6 +169,24 @@ check-topmetal2-test:
 	@mkdir -p $(CHECKS_TESTS)
 	@$(call expect_failure,topmetal2,FAIL TopMetal2 shape,klayout -b -r scripts/check_topmetal2.py \
 	  -rd gds=tests/cases/topmetal2/strap.txt -rd layers=$(KIT_LAYERS))
+
+# A cluster list SRAM of the kit with a bare 200 um Metal2 wire on A_ADDR[0], made at test time
+SRAM_GDS_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+check-gds-antennas-test:
+	@mkdir -p $(CHECKS_TESTS)
+	@klayout -b -r scripts/antenna_case.py -rd sram_gds=$(SRAM_GDS_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+	  -rd out=$(CHECKS_TESTS)/antenna_case.gds > $(CHECKS_TESTS)/antenna_case.log 2>&1 \
+	  || { cat $(CHECKS_TESTS)/antenna_case.log; exit 1; }
+	@$(call expect_failure,gds_antennas,GDS ANTENNA FAIL Ant.b_Metal2 at,bash scripts/check_gds_antennas.sh \
+	  $(CHECKS_TESTS)/antenna_case.gds antenna_case $(CHECKS_TESTS)/gds_antennas 4)
+
+# The post-route stage's guard that every SRAM input has a diode (flow/sram_diodes.tcl), on three pins
+# of one SRAM: it must fail on the one without, and pass once the stage's insertion has given it one.
+sram-diodes-test:
+	@mkdir -p $(CHECKS_TESTS)
+	@$(call expect_failure,sram_diodes,SRAM input without a diode within 100 um: u_list.sram_0/A_ADDR\[0\],\
+	  SRAM_DIODE_MODE=check $(OPENROAD_BATCH) tests/cases/sram_diodes/check.tcl)
+	@$(call expect_success,sram_diodes_insert,SRAM_DIODE_MODE=insert $(OPENROAD_BATCH) tests/cases/sram_diodes/check.tcl)
 
 check-scan-shift-test:
 	@mkdir -p $(CHECKS_TESTS)
