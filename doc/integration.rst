@@ -4,8 +4,10 @@ Oviedo-TSB integration notes
 Oviedo-TSB is a hard block of the Roman-pot trigger chip. It takes the hits of four pixel planes on its
 west edge and sends track stubs on its east edge, with an AHB-Lite slave, the clocks and scan on its south
 edge. It is closed flat in IHP SG13G2 as one level, ``oviedo_tsb``, with 16 SRAM macros, and runs its core at
-140.28 MHz. Run r15 is the signed-off base revision (``SIGNOFF PASS``, run record *Bus reset mend laid
-out*). What the ports and registers do is in *Oviedo-TSB interface*, and how the block is built is
+140.28 MHz. Run r16 is the signed-off base revision (``SIGNOFF PASS``, run record *SRAM input
+diodes*): run r15's layout (run record *Bus reset mend laid out*) with a diode beside each SRAM input
+that no tie cell drives alone. The hand-off views were not made again from r16, and the figures below
+that name r15 were not read again on r16. What the ports and registers do is in *Oviedo-TSB interface*, and how the block is built is
 in *Oviedo-TSB plan*.
 
 Every figure below names the run that made it. Figures marked "views" were read from the hand-off views
@@ -296,7 +298,9 @@ corner, and OpenROAD reads the abstract and the three models back without a warn
 Antennas at the block's edge
 ----------------------------
 
-Inside the block the antenna rule passes (sign-off, r15). The abstract carries no antenna values, so a
+Inside the block every SRAM input has a diode beside its pin's halo, or a tie cell that drives it
+alone, and the antenna rule is checked on the GDS with the SRAMs' own metal and gates (*SRAM input
+diodes*). The abstract carries no antenna values, so a
 top net that ends on one of the block's inputs can break the rule in the chip's GDS while the top's router
 sees nothing. To avoid that, the top puts an ``sg13g2_antennanp`` diode beside each of the block's input
 pins and beside each gate that a block output drives. It then checks the chip's GDS with a stricter copy

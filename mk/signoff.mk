@@ -97,6 +97,7 @@ endef
 # $(call check_gds_antennas,GDS,FOLDER): the kit's antenna deck with a driver or diode counted only from the
 # metal that joins it, on the GDS with the SRAMs' own metal and gates (over half an hour on the block)
 define check_gds_antennas
+@mkdir -p $(dir $(2))
 set -o pipefail; bash scripts/check_gds_antennas.sh $(1) oviedo_tsb $(2) $(CHECKS_THREADS) 2>&1 | tee $(2).log
 endef
 

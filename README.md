@@ -7,7 +7,8 @@ three planes sends a stub, and stubs leave in crossing order. It is written in S
 140.28 MHz, with 16 SRAM macros, and is closed flat as one level, `oviedo_tsb`.
 
 The block is delivered in two revisions with the same ports and outline. The base revision is the
-signed-off layout of run r15. The ECO revision adds `CONTROL.FOUR_PLANES`, a stricter stub rule that fires
+signed-off layout of run r16, which is run r15's layout with a diode beside each SRAM input that no tie
+cell drives alone (*SRAM input diodes*). The ECO revision adds `CONTROL.FOUR_PLANES`, a stricter stub rule that fires
 a bin only when its mask first holds all four planes (*Oviedo-TSB interface*, section "Four-plane rule").
 It is made by a script on the base's routed database (`make eco`), with the RTL and bench changes as
 patches in `eco/` that make applies to a copy, so that make still rebuilds the base unchanged.
@@ -15,12 +16,15 @@ patches in `eco/` that make applies to a copy, so that make still rebuilds the b
 Release 1.0 is not cut. The ECO revision does not meet setup yet (below), and no single `make signoff`
 has built and signed off both revisions in one command.
 
-![Routed layout of run r15, the signed-off design: lists at the west edge, banks in two columns in the east](runs/route_r15.png)
+![Routed layout of run r16, the signed-off design: lists at the west edge, banks in two columns in the east](runs/route_r16.png)
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (named after each figure). Run r15 is signed off:
-`signoff run --record` read `SIGNOFF PASS oviedo_tsb: 29 passed` on it. Run r15 is main's RTL of
+Figures come from the run records in `runs/` (named after each figure). Run r16 is signed off:
+`signoff run --record` read `SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` on it. Run r16 is main's flow of commit 14b7be9 from an empty
+build folder on 14 threads: its stages up to the routed base repeat r15's, and its post-route repair
+adds 627 diodes at SRAM inputs and reroutes their nets (*SRAM input diodes*). Figures marked r15 below
+were not measured again on r16. Run r15 is main's RTL of
 commit 118af6f (the bus reset mend) with r14's flow, from a clean clone through the post-route repair
 by `make postroute` on 14 threads for every stage, then sign-off (*Bus reset mend laid out*). Run f12
 is the ECO on r15's build, with sign-off's figures, not signed off (*Four-plane ECO on the signed-off
@@ -28,9 +32,9 @@ layout*). Runs r14 and f4 are the same on the RTL before the mend.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.024 ns after the post-route repair (sign-off's slack check), the scheduler's `pair_rest[29]` into `g_command[3].upper_y[1]`; -0.447 ns (TNS -3.59 ns) on the routed base (the post-route repair's extraction) (r15) | -0.059 ns on 3 endpoints (TNS -0.136 ns, sign-off), stub FIFO clock-gate enables of banks 7 and 4, the worst in bank 7, whose base push reaches the enable over long base wires after the push's NAND gates; not met (f12) |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.024 ns after the post-route repair (sign-off's slack check), the scheduler's `pair_rest[29]` into `g_command[3].upper_y[1]` (r16, and r15); -0.447 ns (TNS -3.59 ns) on the routed base (the post-route repair's extraction) (r15, whose routed base r16 repeats) | -0.059 ns on 3 endpoints (TNS -0.136 ns, sign-off), stub FIFO clock-gate enables of banks 7 and 4, the worst in bank 7, whose base push reaches the enable over long base wires after the push's NAND gates; not met (f12) |
 | core clock, placed | -0.36 ns or better before repair | -0.118 ns (ideal clocks, TNS -2.26 ns), with the placement stage's transition limit (*Placement slew limit*) and weak-driver rule (*Closure classes at their cause*) (r15) | not applicable: the ECO starts from the routed base |
-| hold at every corner | slack at least 0 | +0.029 ns after the post-route repair (sign-off's slack check, every corner and both modes), bank 5's `update_union_mask[1]` into its bank memory's `B_DIN[4]` at the fast corner (r15) | +0.030 ns (sign-off, fast corner) (f12) |
+| hold at every corner | slack at least 0 | +0.029 ns after the post-route repair (sign-off's slack check, every corner and both modes), plane 0's `write_index[0]` into its list memory's `A_ADDR[0]` at the fast corner (r16); +0.029 ns on r15 | +0.030 ns (sign-off, fast corner) (f12) |
 | throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, sign-off bench on commit 118af6f) (r15) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL, sign-off bench) (f12) |
 | latency, last hit to last stub | at most 24 cycles | 22 cycles on the reference workload's constants (bench `latency`, sign-off bench on commit 118af6f) (r15) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL, sign-off bench) (f12) |
 | port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r15) | held (sign-off sdc and constrained) (f12) |
@@ -38,7 +42,7 @@ layout*). Runs r14 and f4 are the same on the RTL before the mend.
 | outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.36% routed by our check (sign-off's cell area 3,426,119 um2 and 888,201 um2 of SRAM) (r15) | outline as the base (sign-off frozen); 51.40% by our check (f12) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r15) | no TopMetal2 shape by our check (f12) |
 | static IR drop | at most 2% per rail | 0.13% on VSS (1.58 mV) and 0.18% on VDD (2.18 mV), static, 227.6 mW on the workload, sign-off (r15) | 0.18% (2.20 mV) on the worse rail, static, 234.8 mW on the workload run, whose second part sets the bit, sign-off (f12) |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass; the router ended with no violation (r15) | pass, and the router ended with no violation (f12) |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass (sign-off, r16); our check on the GDS (the kit's antenna deck with a driver or diode counted only from the metal that joins it, which sign-off does not run) finds no shape over the limits: none of its rules reports one, in 4,506 s on three threads (r16). On r15, three SRAM address nets stood at 221 to 239 against 200 on the GDS, which sign-off did not see | pass, and the router ended with no violation (f12); on the layouts of commit 8e69bd6 the ECO's GDS had the same three SRAM address nets over the limit, and the ECO was not made again on r16 |
 | electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r15) | pass at every corner (sign-off electrical, 19 of 19) (f12) |
 | size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,376 logic cells by the size check on r15, 95,545 on r14; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r15) | 95,257 logic cells by the size check on the patched RTL's synthesis (f12) |
 | RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 118af6f) (r15) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f12) |
@@ -50,8 +54,12 @@ layout*). Runs r14 and f4 are the same on the RTL before the mend.
 
 ## Status
 
-The base revision is signed off: `SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record` on run r15 (`signoff run --record`, figures in `runs/signoff.csv`). Run r15 is the
+The base revision is signed off: `SIGNOFF PASS oviedo_tsb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` on run r16 (`signoff run --record`, figures in
+`runs/signoff.csv`). Run r16 gives each SRAM input a diode beside its pin's halo, or keeps the tie cell
+that drives it alone within 100 um as its diode, since on r15 three SRAM address nets broke the
+antenna rule on the GDS while sign-off's antenna and DRC checks passed (*SRAM input diodes*). Our
+antenna check on the GDS finds no shape over the limits on r16. Our utilization, clock-tree, TopMetal2, scan shift and
+four-state checks and the hand-off views were not run on r16; their figures are r15's. Run r15 is the
 layout of the mended bus slave, whose address-phase flops are now cleared by the `hresetn` port so that
 `hreadyout` is high through a bus reset (*Bus reset mend laid out*). It was built by `make postroute` from
 a clean clone of commit 118af6f, and its sign-off, our checks and hand-off views were run one by one in
@@ -59,7 +67,9 @@ that checkout, as `make signoff` runs them. Our utilization, clock-tree, TopMeta
 four-state checks pass on r15. Every stage, the post-route repair and sign-off included, runs on 14
 threads by default, the count of the signed-off runs. The run table is `runs/index.rst`.
 
-The ECO revision is not signed off. Its latest run on r15, f12, made by `make eco` of commit 3652c32 in
+The ECO revision is not signed off, and it was not made again on r16: its `make eco` on r16 was
+killed for lack of memory in its first pass's detailed route (exit 137), beside the base's sign-off,
+so no ECO layout with the SRAM input diodes has been built or checked. Its latest run on r15, f12, made by `make eco` of commit 3652c32 in
 a clone over r15's build (both ECO passes), read `SIGNOFF FAIL oviedo_tsb-eco (not signed off): 29
 passed; failed: record; open: slack`. Record failed because the run was made with `--record` in case it
 passed; the figures it wrote were not kept, and record alone then reads open. Equivalence with the
@@ -92,6 +102,20 @@ by our own measure on r15 (the floorplan's limit is 52%).
 
 What is open, or was left out, with the figures above:
 
+- Sign-off does not measure the antenna rule on the GDS with the SRAMs' own metal and gates: its
+  antenna check is the router's `check_antennas`, which adds no macro wire and counts a driver for
+  every layer, and its DRC runs the kit's antenna deck, which counts for a gate any driver that a higher
+  metal joins. Our check `make check-gds-antennas` (`make eco-check-gds-antennas` for the ECO) stands
+  in; it takes about an hour on three threads. No 'tool:' row stands in `signoff/pending` for it,
+  since sign-off's antenna check passes and sign-off asks that a row with nothing failing under it be
+  removed.
+- The GDS check was run on r16's base GDS and on its planted case only. It was not run on the layouts
+  of commit 8e69bd6, so the three nets' figures there (221 to 239 against 200) are not ours.
+- An SRAM input that a tie cell drives alone within 100 um has no diode of its own: 2,148 of the 2,776
+  SRAM inputs on r16. The tie cell's output diffusion (0.30 or 0.39 um2, over the deck's 0.16 um2)
+  serves instead, and the GDS check judges those nets too.
+- The diodes go in after the post-route repair's timing repairs, so the repairs do not see their
+  wires; sign-off's slack check measures them.
 - The clock-gate enables are the one class of the routed base's worst paths that no stage was
   changed for: a stub FIFO clock gate's clock arrives 0.5 to 0.76 ns before its launching register's,
   and on r11 13 of the 150 failing routed endpoints were such enables. The fitted clock-wire RC was
@@ -106,7 +130,8 @@ What is open, or was left out, with the figures above:
 - The post-route repair's second pass repeats the first pass's rerouting, antenna and fill steps
   (about 30 lines) rather than sharing them.
 - Sign-off on 14 cores needs over 25 GB, so it cannot run beside a detailed route of this block on
-  this machine: run r12's sign-off was killed for memory twice.
+  this machine: run r12's sign-off was killed for memory twice, and on r16 the ECO's first pass was
+  killed in its detailed route beside the base's sign-off on six threads.
 - Two mutants survive on commit 118af6f as on 74a2fcb, both read in *Surviving mutants*: the builder's
   `group_current` is read only for open groups, and a bank's scrub reads during its clear never
   write. The third survivor of earlier runs, the builder's store request with its end flag stuck at 1,
@@ -165,7 +190,7 @@ HOME, on an otherwise idle machine, passed in 1,248 s (20 min 48 s), 48 s over t
 | `constraints/` | SDC by clock and interface, one file per mode for sign-off |
 | `flow/`, `mk/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and GDS on OpenROAD-flow-scripts, the post-route repair and the ECO script |
 | `eco/` | the ECO revision's patches of the RTL and of the testbench and model, which make applies to a copy |
-| `scripts/` | checks of our own (floorplan and scan targets, utilization, clock tree, TopMetal2, scan shift and four-state simulations, the ECO's changes and new flop, the hand-off views, layout picture) and the hand-off views' scripts |
+| `scripts/` | checks of our own (floorplan and scan targets, utilization, clock tree, TopMetal2, antennas on the GDS, scan shift and four-state simulations, the ECO's changes and new flop, the hand-off views, layout picture) and the hand-off views' scripts |
 | `signoff/` | the sign-off configurations of both revisions, their shared settings, the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -186,7 +211,7 @@ machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make sim` | every testbench run on the RTL |
 | `make model` | the Murphi protocol models (outside CI, about four minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages; each reruns when the content of its inputs changes |
-| `make postroute` | the post-route repair on the routed database, in flow variant `postroute`: early clock leaves, clock-pin slew, SRAM output loads, weak drivers on long wires, useful skew, setup and hold, antennas, and a second pass that takes out runs of packed single-fanout buffers on near-critical paths; sign-off reads its result |
+| `make postroute` | the post-route repair on the routed database, in flow variant `postroute`: early clock leaves, clock-pin slew, SRAM output loads, weak drivers on long wires, useful skew, setup and hold, a diode at each SRAM input, antennas, and a second pass that takes out runs of packed single-fanout buffers on near-critical paths; sign-off reads its result |
 | `make eco-src`, `make eco-synth` | the patched copy of the sources in `build/eco/src`, and its synthesis with the base's recipe |
 | `make eco` | the ECO revision, flow variant `eco`: the four-plane rule by script on the base's signed-off database (`flow/eco*.tcl`, `flow/eco_nets.py`), a repair pass on its extraction, the final report, GDS and a simulation of the rewiring (`flow/eco_verify.py`) |
 | `make eco-bench` | the ECO revision's sign-off groups lock, design and bench |
