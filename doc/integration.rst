@@ -6,8 +6,9 @@ west edge and sends track stubs on its east edge, with an AHB-Lite slave, the cl
 edge. It is closed flat in IHP SG13G2 as one level, ``oviedo_tsb``, with 16 SRAM macros, and runs its core at
 140.28 MHz. Run r16 is the signed-off base revision (``SIGNOFF PASS``, run record *SRAM input
 diodes*): run r15's layout (run record *Bus reset mend laid out*) with a diode beside each SRAM input
-that no tie cell drives alone. The hand-off views were not made again from r16, and the figures below
-that name r15 were not read again on r16. What the ports and registers do is in *Oviedo-TSB interface*, and how the block is built is
+that no tie cell drives alone. The hand-off views were made again from r16 (``make handoff-base``,
+whose view check passed); the figures below that name r15 were read on r15's views and were not read
+again on r16. What the ports and registers do is in *Oviedo-TSB interface*, and how the block is built is
 in *Oviedo-TSB plan*.
 
 Every figure below names the run that made it. Figures marked "views" were read from the hand-off views
@@ -196,20 +197,20 @@ Revisions
 ---------
 
 The block ships in two revisions with the same ports, pins, outline and clock tree. The base revision is
-r15. The ECO revision adds ``CONTROL.FOUR_PLANES`` (bit 0 at address 0x004), which is cleared by
+r16. The ECO revision adds ``CONTROL.FOUR_PLANES`` (bit 0 at address 0x004), which is cleared by
 ``rst_core_n``. While the bit is 0 the ECO revision sends exactly the stubs of the base revision. While it is
 1 a bin fires only when its mask first holds all four planes (*Oviedo-TSB interface*, section *Four-plane
 rule*). In the base revision the bit reads 0 and ignores writes, and both revisions read the same ``ID``
 (0x5453_4201), so software tells them apart by writing 1 to the bit and reading it back.
 
-The ECO revision is made from r15's routed database in the flow variant ``eco``, and it is signed off again
+The ECO revision is made from the base's routed database (r16's for its latest run, f14) in the flow variant ``eco``, and it is signed off again
 against the same limits with its own sign-off configuration, which freezes the ports, pins, pin order,
 outline and clock tree. The slack, recovery and removal figures in these notes are r15's, and the ECO
 revision's are those that its own sign-off run records.
 
-The ECO revision is not signed off yet. Its latest run on r15, f12, misses setup at the slow corner by
-0.059 ns at stub FIFO clock-gate enables inside the bank channels (run record *Four-plane ECO on the
-signed-off layout*). Its views are for trial assembly only until a signed-off ECO run replaces them.
+The ECO revision is not signed off yet. Its latest run, f14 on r16, misses setup at the slow corner by
+0.065 ns at two stub FIFO clock-gate enables of bank 7 (run record *Four-plane ECO on the signed-off
+layout*); f12 on r15 missed by 0.059 ns. Its views are for trial assembly only until a signed-off ECO run replaces them.
 
 Views
 -----
@@ -220,8 +221,8 @@ Views
 ============== ============================================================
 Revision       Database
 ============== ============================================================
-base           ``build/flow/results/ihp-sg13g2/oviedo_tsb/postroute/6_final.odb``, r15
-ECO            ``build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.odb``
+base           ``build/flow/results/ihp-sg13g2/oviedo_tsb/postroute/6_final.odb``, r16
+ECO            ``build/flow/results/ihp-sg13g2/oviedo_tsb/eco/6_final.odb``, f14
 ============== ============================================================
 
 Each folder holds the same files:

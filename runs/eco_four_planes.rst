@@ -5,8 +5,9 @@ The ECO revision adds ``CONTROL.FOUR_PLANES`` by a script on the signed-off base
 (``make eco``, flow variant ``eco``). Runs f1 to f5 were made on r14's build and settle the method and the
 cell count. Runs f6 to f12 are made on r15, the base with the bus reset mend: f6 with the script of commit
 263e002, f7 and f8 with the scripts of commits b93b106 and 035cb45, f9 and f10 with those of commits
-7f8f963 and 91ebd72, f11 and f12 with those of commits cb1bef3 and 3652c32. None of them meets setup
-yet.
+7f8f963 and 91ebd72, f11 and f12 with those of commits cb1bef3 and 3652c32. Run f14 is the ECO on r16,
+the base with the SRAM input diodes, with the scripts of commit 14b7be9 (f13, its first attempt, was
+killed for memory). None of them meets setup yet.
 
 Method
 ------
@@ -35,7 +36,7 @@ planted faults (``make eco-verify-test``).
 Runs
 ----
 
-Every run starts from the base's final database (r14 for f1 to f5, r15 for f6 to f12) and ends with the
+Every run starts from the base's final database (r14 for f1 to f5, r15 for f6 to f12, r16 for f14) and ends with the
 first pass's routing (f1 to f3), the second pass's routing (f11) or the whole stage. Slack is from the
 stage's own extraction at the slow corner after the first pass (f1 to f3) or the second. Cells are those
 the script added.
@@ -76,6 +77,10 @@ f11    179   -0.110       -0.333       not read   f9's first pass; the repair pa
 f12    190   -0.059       -0.136       +0.030     the push of NAND gates in five banks, a buf_8
                                                   after bank 6's test; the repair pass sized 15
                                                   base cells and moved 8 of them
+f14    188   -0.065       -0.128       +0.029     f12's scripts with the SRAM input diode guard, on
+                                                  r16: the push of NAND gates in four banks (bank 7
+                                                  has the mux); the repair pass sized 16 base cells
+                                                  and moved 10 of them; sign-off's figures
 ====== ===== ============ ============ ========== ================================================
 
 On f1 the routed count outputs were xor2_1 gates that drove the six FIFO entries over 136 fF (1.41 ns),
@@ -634,12 +639,98 @@ slow corner); utilization 51.40%; no TopMetal2 shape; ``FOURSTATE PASS``; ``HAND
 
 The second picture draws f12's instances named ``four_planes_*`` in red over the cells and SRAMs.
 
+Run f14: the ECO on r16
+-----------------------
+
+Run r16 gives each SRAM input a diode beside its pin's halo (record *SRAM input diodes*), and both ECO
+passes now stop when an SRAM input has neither a diode nor a tie cell that drives it alone within 100
+um. f13, the first ``make eco`` on r16, was killed for memory in its first pass's detailed route. Run
+f14 is ``make eco`` of commit 583647e on r16's build (main's checkout, 14 threads, with no sign-off
+or other route beside it; our base checks and hand-off views ran at low priority), both passes, 97
+minutes.
+
+The first pass added 188 cells and rerouted 489 nets, and the router added two antenna diodes. The push
+is made of NAND gates in banks 4, 6, 8 and 9, whose base push has 0.089 to 0.125 ns of slack on r16's
+extraction; bank 7's base push has 0.15 ns or more there, so bank 7 takes the mux, where f12 on r15 had
+the NAND form. The first pass's extraction read -0.109 ns (TNS -0.816 ns), against f12's -0.121 ns
+(TNS -0.685 ns). The repair opened 161 base cells and sized 16, 10 of which moved (58.1 um the most,
+103.8 um in all), and held one at its old size, since the cells and moves reached the limit of 200. It
+read -0.027 ns (TNS -0.053 ns) on its estimate and rerouted 57 nets; the extraction after the pass read
+-0.065 ns (TNS -0.128 ns). Each pass's guard found 628 SRAM inputs with a diode (the farthest 81.2 um
+from its pin), 2,148 with a tie cell and none without.
+
+f14's sign-off (``signoff run signoff/oviedo_tsb_eco.toml -j 8``, no ``--record``, at commit 583647e):
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 586 s
+    PASS  bench        16 of 16 items passed, 632 s
+    PASS  frozen       7 of 7 items passed, 1098 s
+    PASS  antenna      1 of 1 items passed, 1443 s
+    PASS  electrical   19 of 19 items passed, 2110 s
+    OPEN  slack        35 of 36 items passed, 2118 s
+            fail setup/func/slow_1p08V_125C: -0.064712 ns (at least 0),
+              u_voter.g_bank[7].u_vote_bank.update_addr[4]$_DFF_P_/Q to
+              u_voter.g_bank[7].u_vote_bank.u_stub_fifo.g_entry[2].u_clock_gate.u_gate/GATE; 2 of
+              50629 endpoints miss, by 0.1281 ns in all
+    PASS  lvs          11 of 11 items passed, 2718 s
+    PASS  gatesim      24 of 24 items passed, 3180 s
+    PASS  drc          3 of 3 items passed, 3456 s
+    PASS  mutants      2 of 2 items passed, 3632 s
+    PASS  ir           2 of 2 items passed, 3735 s
+    PASS  rtl          7 of 7 items passed, 4071 s
+    PASS  routing      6 of 6 items passed, 4607 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN oviedo_tsb-eco (not signed off): 29 passed; open: slack, record; not applicable:
+      rebuilt, levels, faults
+
+Hold read +0.029 ns (the fast corner), IR drop 0.18% (2.22 mV) on ``VDD``, power 234.86 mW. The two
+endpoints are clock-gate enables of bank 7, entries 2 (-0.065 ns) and 1 (-0.063 ns), on the path that
+f12's worst endpoint had. The push leaves the mux at 7.328 ns, 0.055 ns after f12's NAND push (7.273
+ns), and the rest of its time goes to base wires as on f12:
+
+.. code-block:: text
+
+     3  145.180    0.122    3.045 v weak_place_buffer_45286260/X (sg13g2_buf_8)
+     ...
+     1    5.721    0.069    7.084 ^ _222445_/X (sg13g2_a21o_1)
+     1   26.078    0.108    7.328 ^ four_planes_b7_push/X (sg13g2_mux2_2)
+     3   89.029    0.056    7.493 ^ place64708/X (sg13g2_buf_16)
+     ...
+     1  117.871    0.114    8.362 ^ weak_tree_buffer_13786807/X (sg13g2_buf_8)
+                                  8.387 ^ ...g_bank[7]...g_entry[2].u_clock_gate.u_gate/GATE
+                         -0.065   slack (VIOLATED)
+
+The rule that picks the push's form reads the base push's slack on the base's extraction, before the
+ECO's cells are in the path. Bank 7's had 0.15 ns or more there, since the script took the mux, and the
+mux alone now takes 0.244 ns of it. No run with the threshold or the form changed for this was made.
+
+Our checks on f14 (``make eco-check-changes``, ``eco-check-flop``, ``eco-check-utilization``,
+``eco-check-topmetal2``, ``eco-check-fourstate``, ``eco-check-scan-shift``, ``eco-check-clock-tree``,
+``eco-check-gds-antennas``, ``make eco-verify-test``, ``make handoff-eco``): ``check_eco_changes`` counted 190 cells added
+(188 of the script and two antenna diodes), 10 moved, none removed and 16 resized, 200 against the
+limit of 200, with the 164,449 special shapes of the supply grid as in the start; the flop check was
+clean (chain 0, 3,505 registers, ``clknet_leaf_1431_clk_core_regs``); ``SCAN PASS``; the clock tree
+clean at every corner (2.592 ns insertion, 0.448 ns skew at the slow corner); utilization 51.44%; no
+TopMetal2 shape; ``FOURSTATE PASS``; ``ECO VERIFY PASS`` (12 banks, 576 stub FIFO inputs and 72 clock
+enables, the ``CONTROL`` write and read), and it failed on the planted faults as it should;
+``HANDOFF PASS eco``. Our GDS
+antenna check on f14's GDS, on six threads:
+
+.. code-block:: text
+
+    FIGURE gds_antenna_violations 0
+    check_gds_antennas: 0 shapes over the deck's limits in .../eco/6_final.gds (31 rules, 3422 s)
+
+.. image:: route_f14.png
+
 What was not run
 ----------------
 
-f4 and f6 to f12 are not signed off, and neither is the ECO revision's release. f12 leaves one cell
-under the limit of 200, so a further fix must take cells out where it adds them. The fixes that f12's
-paths point to, none run: the push's NAND form in fewer banks, or the mux back where sizing alone closes a
+f4, f6 to f12 and f14 are not signed off, and neither is the ECO revision's release. f14 reaches the
+limit of 200 and f12 left one cell under it, so a further fix must take cells out where it adds them.
+The fixes that f12's and f14's paths point to, none run: the NAND form for bank 7 on r16, whose base push
+the threshold reads before the ECO's cells are in its path; the push's NAND form in fewer banks, or the mux back where sizing alone closes a
 bank, which returns two cells a bank to the budget of moves; the push's final gate driving the loads of
 bank 7's first base buffer, which takes a buffer out of that path; moves given to the cells that gain
 most rather than to the worst path's cells first; and the test inside the base's push gate, which would

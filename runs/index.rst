@@ -58,7 +58,8 @@ off (Bus reset for *Bus reset mend laid out*). Runs f6 to f12 are the four-plane
 database, with sign-off's figures, except f11, which was stopped after its second pass and has the
 figures of that pass's extraction. Run r16 is main's flow of commit 14b7be9 from an empty build folder on 14
 threads, r15's layout with a diode at each SRAM input, with sign-off's figures (SRAM diodes for *SRAM
-input diodes*), and f13 its ECO, killed for memory in its first pass's detailed route.
+input diodes*), f13 its ECO, killed for memory in its first pass's detailed route, and f14 its ECO
+made again with no sign-off or route beside it, with sign-off's figures.
 
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================
 Run    Stage reached           WNS (ns)     TNS (ns)   Hold (ns)    Overflow   DRC        Cells (um2)  Record
@@ -135,6 +136,7 @@ f9     ECO on r15, sign-off    -0.131       -1.18      +0.030       0          0
 f10    ECO on r15, sign-off    -0.096       -0.37      +0.030       0          0          3,429,045    Four-plane ECO
 f11    ECO pass 2 (stopped)    -0.110       -0.333     not read     not read   0 (router)  not read     Four-plane ECO
 f12    ECO on r15, sign-off    -0.059       -0.136     +0.030       0          0          3,429,120    Four-plane ECO
-r16    post-route, sign-off    +0.024       0          +0.029       0          0          3,429,540   SRAM diodes
+r16    post-route, sign-off    +0.024       0          +0.029       0          0          3,429,540    SRAM diodes
 f13    ECO pass 1 (killed)     not read     not read   not read     not read   not read   not read     SRAM diodes
+f14    ECO on r16, sign-off    -0.065       -0.128     +0.029       0          0          3,432,551    Four-plane ECO
 ====== ======================= ============ ========== ============ ========== ========== ============ ====================

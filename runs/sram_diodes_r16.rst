@@ -72,16 +72,40 @@ The check fails on its planted case (``make check-gds-antennas-test``): 12 shape
 TopMetal2 on the two gates of A_ADDR[0]. The diode guard fails on its case of three pins
 (``make sram-diodes-test``) on the one pin without a diode, and passes once the insertion gives it one.
 
+Our other checks and the hand-off views on r16
+----------------------------------------------
+
+Run in main's checkout on r16's build (``make check-utilization``, ``check-topmetal2``,
+``check-fourstate``, ``check-scan-shift``, ``check-clock-tree`` and ``make handoff-base``):
+utilization 51.41% against 52% (158,402 cells of 3,429,537 um2 and 16 macros of 888,201 um2); no
+TopMetal2 shape; ``FOURSTATE PASS``; ``SCAN PASS`` over the eight chains; the clock tree clean at every
+corner (2.592 ns insertion and 0.448 ns skew at the slow corner, 1.236 ns and 0.233 ns at the fast
+one); ``HANDOFF PASS base`` (246 port bits, 142 clock-to-output tables at three corners).
+
+The ECO on r16: run f14
+-----------------------
+
+Run f14 is ``make eco`` of commit 583647e on r16's build on 14 threads, with no sign-off or other
+route beside it (record *Four-plane ECO on the signed-off layout*). The guard in each ECO pass found 628
+SRAM inputs with a diode, 2,148 with a tie cell and none without. Its sign-off reads ``SIGNOFF OPEN oviedo_tsb-eco (not signed
+off): 29 passed; open: slack, record``, with its antenna, DRC and LVS checks passed and setup -0.065 ns
+on two endpoints of bank 7. Our GDS antenna check on f14's GDS, on six threads:
+
+.. code-block:: text
+
+    FIGURE gds_antenna_violations 0
+    check_gds_antennas: 0 shapes over the deck's limits in .../eco/6_final.gds (31 rules, 3422 s)
+
 What was not run
 ----------------
 
 - The GDS check on the layouts of commit 8e69bd6: the three figures above are not ours.
-- The ECO revision on r16. Its ``make eco`` was killed for lack of memory (exit 137) in the first pass's
-  detailed route, beside the base's sign-off and the GDS check (run f13), so no ECO layout with the
-  diodes was built, signed off or checked. A second ``make eco``, which the ECO's GDS check target
-  started after the first was killed, was stopped in its first pass's detailed route to leave the
-  machine to the base's sign-off. The ECO revision's latest run remains f12, on r15.
-- Our utilization, clock-tree, TopMetal2, scan shift and four-state checks, and the hand-off views, on
-  r16.
+- f13, the first ``make eco`` on r16, was killed for lack of memory (exit 137) in its first pass's
+  detailed route, beside the base's sign-off and the GDS check; a second attempt was stopped to leave
+  the machine to the base's sign-off. f14 ran with no sign-off or route beside it and replaces them.
+- No diode was put beside the gates that SRAM outputs drive. The GDS check judges those nets on both
+  revisions and finds none over the limits; a later route can move a fault to such a net, and the check
+  would then fail.
 
-The layout picture is ``route_r16.png`` (the flow's routing picture of r16's final database).
+The layout pictures are ``route_r16.png`` and ``route_f14.png`` (the flow's routing pictures of r16's
+and f14's final databases).

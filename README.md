@@ -26,31 +26,31 @@ build folder on 14 threads: its stages up to the routed base repeat r15's, and i
 adds 627 diodes at SRAM inputs and reroutes their nets (*SRAM input diodes*). Figures marked r15 below
 were not measured again on r16. Run r15 is main's RTL of
 commit 118af6f (the bus reset mend) with r14's flow, from a clean clone through the post-route repair
-by `make postroute` on 14 threads for every stage, then sign-off (*Bus reset mend laid out*). Run f12
-is the ECO on r15's build, with sign-off's figures, not signed off (*Four-plane ECO on the signed-off
-layout*). Runs r14 and f4 are the same on the RTL before the mend.
+by `make postroute` on 14 threads for every stage, then sign-off (*Bus reset mend laid out*). Run f14
+is the ECO on r16's build, with sign-off's figures, not signed off (*Four-plane ECO on the signed-off
+layout*); f12 is the same on r15. Runs r14 and f4 are the same on the RTL before the mend.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.024 ns after the post-route repair (sign-off's slack check), the scheduler's `pair_rest[29]` into `g_command[3].upper_y[1]` (r16, and r15); -0.447 ns (TNS -3.59 ns) on the routed base (the post-route repair's extraction) (r15, whose routed base r16 repeats) | -0.059 ns on 3 endpoints (TNS -0.136 ns, sign-off), stub FIFO clock-gate enables of banks 7 and 4, the worst in bank 7, whose base push reaches the enable over long base wires after the push's NAND gates; not met (f12) |
+| core clock, setup at the slow corner | 7.13 ns, slack at least 0 | +0.024 ns after the post-route repair (sign-off's slack check), the scheduler's `pair_rest[29]` into `g_command[3].upper_y[1]` (r16, and r15); -0.447 ns (TNS -3.59 ns) on the routed base (the post-route repair's extraction) (r15, whose routed base r16 repeats) | -0.065 ns on 2 endpoints (TNS -0.128 ns, sign-off), stub FIFO clock-gate enables of bank 7, whose push is the rule's mux on r16 and reaches the enables over long base wires; not met (f14); -0.059 ns on 3 endpoints on r15 (f12) |
 | core clock, placed | -0.36 ns or better before repair | -0.118 ns (ideal clocks, TNS -2.26 ns), with the placement stage's transition limit (*Placement slew limit*) and weak-driver rule (*Closure classes at their cause*) (r15) | not applicable: the ECO starts from the routed base |
-| hold at every corner | slack at least 0 | +0.029 ns after the post-route repair (sign-off's slack check, every corner and both modes), plane 0's `write_index[0]` into its list memory's `A_ADDR[0]` at the fast corner (r16); +0.029 ns on r15 | +0.030 ns (sign-off, fast corner) (f12) |
-| throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, sign-off bench on commit 118af6f) (r15) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL, sign-off bench) (f12) |
-| latency, last hit to last stub | at most 24 cycles | 22 cycles on the reference workload's constants (bench `latency`, sign-off bench on commit 118af6f) (r15) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL, sign-off bench) (f12) |
-| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r15) | held (sign-off sdc and constrained) (f12) |
-| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 117.1 ps at the typical corner (r15) | our check: 2.590 ns insertion and 0.445 ns skew at the slow corner, clean at every corner; the tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 117.1 ps at the typical corner (f12) |
-| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.36% routed by our check (sign-off's cell area 3,426,119 um2 and 888,201 um2 of SRAM) (r15) | outline as the base (sign-off frozen); 51.40% by our check (f12) |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r15) | no TopMetal2 shape by our check (f12) |
-| static IR drop | at most 2% per rail | 0.13% on VSS (1.58 mV) and 0.18% on VDD (2.18 mV), static, 227.6 mW on the workload, sign-off (r15) | 0.18% (2.20 mV) on the worse rail, static, 234.8 mW on the workload run, whose second part sets the bit, sign-off (f12) |
-| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass (sign-off, r16); our check on the GDS (the kit's antenna deck with a driver or diode counted only from the metal that joins it, which sign-off does not run) finds no shape over the limits: none of its rules reports one, in 4,506 s on three threads (r16). On r15, three SRAM address nets stood at 221 to 239 against 200 on the GDS, which sign-off did not see | pass, and the router ended with no violation (f12); on the layouts of commit 8e69bd6 the ECO's GDS had the same three SRAM address nets over the limit, and the ECO was not made again on r16 |
-| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r15) | pass at every corner (sign-off electrical, 19 of 19) (f12) |
-| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,376 logic cells by the size check on r15, 95,545 on r14; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r15) | 95,257 logic cells by the size check on the patched RTL's synthesis (f12) |
-| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 118af6f) (r15) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f12) |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check, RTL of commit 118af6f); the two survivors, 24 and 97, are read in *Surviving mutants* (r15) | 29 of 30 and 19 of 20 caught on the patched RTL (f12) |
-| ECO: instances added or moved | at most 200 | not applicable | 191 added (190 of the script, one antenna diode), 8 moved, none removed, 15 base cells resized, 199 against the limit (our change check; sign-off frozen passed) (f12) |
-| ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1431_clk_core_regs`, 8 sinks with it (f12) |
-| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 0, 3,505 registers, every other chain as in the start (our flop check); the scan shift simulation passes (f12) |
-| ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f12) |
+| hold at every corner | slack at least 0 | +0.029 ns after the post-route repair (sign-off's slack check, every corner and both modes), plane 0's `write_index[0]` into its list memory's `A_ADDR[0]` at the fast corner (r16); +0.029 ns on r15 | +0.029 ns (sign-off, fast corner) (f14) |
+| throughput | at least 6 votes per cycle | 6.026 votes per cycle (bench `workload`, seed 1, sign-off bench on the RTL of commit 118af6f) (r16) | 6.026 votes per cycle with the bit clear, 6.162 with it set (bench `workload`, patched RTL, sign-off bench) (f14) |
+| latency, last hit to last stub | at most 24 cycles | 22 cycles on the reference workload's constants (bench `latency`, sign-off bench on the RTL of commit 118af6f) (r16) | 22 cycles with the bit clear, 21 with it set (bench `latency`, patched RTL, sign-off bench) (f14) |
+| port budgets (hits 2.5 ns, stubs 3.6 ns, AHB and scan 10 ns) | as specified | budgets held by the constraints (sign-off's sdc and constrained checks) (r16) | held (sign-off sdc and constrained) (f14) |
+| clock insertion, skew and pin slew | at most 3.0 ns and 0.6 ns; 150 ps at the typical corner | our check over every register and SRAM clock pin: 2.592 ns insertion and 0.448 ns skew at the slow corner, clean at every corner; sign-off's clock-pin slew 116.9 ps at the typical corner (r16) | our check: 2.592 ns insertion and 0.448 ns skew at the slow corner, clean at every corner; the tree frozen but for the new sink (sign-off frozen); sign-off's clock-pin slew 116.9 ps at the typical corner (f14) |
+| outline and utilization | 3:2, 52% | core 3,549.60 x 2,366.28 um (8.399 mm2), die 3,569.76 x 2,388.96 um; 51.41% routed by our check (sign-off's cell area 3,429,540 um2 and 888,201 um2 of SRAM) (r16) | outline as the base (sign-off frozen); 51.44% by our check (f14) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | our check finds no TopMetal2 shape in the GDS (r16) | no TopMetal2 shape by our check (f14) |
+| static IR drop | at most 2% per rail | 0.13% on VSS (1.58 mV) and 0.18% on VDD (2.19 mV), static, 227.7 mW on the workload, sign-off (r16) | 0.18% (2.22 mV) on the worse rail, static, 234.9 mW on the workload run, whose second part sets the bit, sign-off (f14) |
+| DRC, LVS and antennas | clean | DRC (the kit's main decks, 590 rules; the extra decks are left out, as a release over 10,000 cells leaves them), LVS and the antenna rule pass (sign-off, r16); our check on the GDS (the kit's antenna deck with a driver or diode counted only from the metal that joins it, which sign-off does not run) finds no shape over the limits: none of its rules reports one, in 4,506 s on three threads (r16). On the layouts of commit 8e69bd6 (r15's), three SRAM address nets stood at 221 to 239 against 200 on the GDS, which sign-off did not see; those figures were not measured here | DRC, LVS and the antenna rule pass (sign-off, f14); our check on the GDS finds no shape over the limits, in 3,422 s on six threads (f14). On the layouts of commit 8e69bd6 the ECO's GDS had the same three SRAM address nets over the limit, by the same figures |
+| electrical limits | Liberty's slew, capacitance and fanout | pass at every corner (sign-off) (r16) | pass at every corner (sign-off electrical, 19 of 19) (f14) |
+| size | 96,000 logic cells planned (buffers and ties left out): the requirements' estimate of about 32,000 was corrected to trial synthesis at eight lanes, the fewest lanes that reach six votes per cycle | 95,376 logic cells by the size check on r16 and on r15, 95,545 on r14; run s1, the first synthesis of the whole RTL at eight lanes, gave 109,213 (record *First synthesis*) before the synthesis recipe (r15) | 95,257 logic cells by the size check on the patched RTL's synthesis (f14) |
+| RTL coverage | 90% of lines and branches | 99.84% of lines, 99.26% of branches (sign-off coverage check, RTL of commit 118af6f) (r16) | 99.84% of lines, 99.27% of branches on the patched RTL and bench (f14) |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 caught (sign-off mutants check, RTL of commit 118af6f); the two survivors, 24 and 97, are read in *Surviving mutants* (r16, as on r15) | 29 of 30 and 19 of 20 caught on the patched RTL (f14) |
+| ECO: instances added or moved | at most 200 | not applicable | 190 added (188 of the script, two antenna diodes), 10 moved, none removed, 16 base cells resized, 200 against the limit (our change check; sign-off frozen passed) (f14) |
+| ECO: macros, pins, pin order, outline, grid, clock tree | unchanged, the new flop a sink of an existing leaf | not applicable | unchanged (sign-off frozen, 7 of 7; our change check over 164,449 grid shapes); the flop on `clknet_leaf_1431_clk_core_regs`, 8 sinks with it (f14) |
+| ECO: the new flop in an existing scan chain | one chain one register longer, the others unchanged | not applicable | chain 0, 3,505 registers, every other chain as in the start (our flop check); the scan shift simulation passes (f14) |
+| ECO: equivalence | the routed netlist equal to the patched RTL's synthesis | not applicable | sign-off equiv 6 of 6 and rtl 7 of 7 passed; our simulation of the rewiring passed (f14) |
 
 ## Status
 
@@ -58,32 +58,32 @@ The base revision is signed off: `SIGNOFF PASS oviedo_tsb: 29 passed; not applic
 `runs/signoff.csv`). Run r16 gives each SRAM input a diode beside its pin's halo, or keeps the tie cell
 that drives it alone within 100 um as its diode, since on r15 three SRAM address nets broke the
 antenna rule on the GDS while sign-off's antenna and DRC checks passed (*SRAM input diodes*). Our
-antenna check on the GDS finds no shape over the limits on r16. Our utilization, clock-tree, TopMetal2, scan shift and
-four-state checks and the hand-off views were not run on r16; their figures are r15's. Run r15 is the
+antenna check on the GDS finds no shape over the limits on r16. Our utilization, clock-tree, TopMetal2,
+scan shift and four-state checks and the hand-off views (`make handoff-base`) pass on r16; they were run
+one by one in main's checkout on r16's build. Run r15 is the
 layout of the mended bus slave, whose address-phase flops are now cleared by the `hresetn` port so that
 `hreadyout` is high through a bus reset (*Bus reset mend laid out*). It was built by `make postroute` from
 a clean clone of commit 118af6f, and its sign-off, our checks and hand-off views were run one by one in
-that checkout, as `make signoff` runs them. Our utilization, clock-tree, TopMetal2, scan shift and
-four-state checks pass on r15. Every stage, the post-route repair and sign-off included, runs on 14
+that checkout, as `make signoff` runs them. Every stage, the post-route repair and sign-off included, runs on 14
 threads by default, the count of the signed-off runs. The run table is `runs/index.rst`.
 
-The ECO revision is not signed off, and it was not made again on r16: its `make eco` on r16 was
-killed for lack of memory in its first pass's detailed route (exit 137), beside the base's sign-off,
-so no ECO layout with the SRAM input diodes has been built or checked. Its latest run on r15, f12, made by `make eco` of commit 3652c32 in
-a clone over r15's build (both ECO passes), read `SIGNOFF FAIL oviedo_tsb-eco (not signed off): 29
-passed; failed: record; open: slack`. Record failed because the run was made with `--record` in case it
-passed; the figures it wrote were not kept, and record alone then reads open. Equivalence with the
+The ECO revision is not signed off. Its latest run, f14, is `make eco` of commit 583647e on r16's
+build (both ECO passes, 14 threads, with no sign-off or route beside it; f13, the first attempt, was
+killed for memory beside the base's sign-off). Its sign-off (`signoff run`, no `--record`) reads
+`SIGNOFF OPEN oviedo_tsb-eco (not signed off): 29 passed; open: slack, record`. Equivalence with the
 patched RTL's synthesis, the RTL comparison, the bench, gate simulation, coverage, mutants, frozen,
-electrical, DRC, LVS, antennas, IR drop and every other check passed, and so did our checks of it (191
-cells added and 8 moved, 199 of the 200 allowed, the flop's leaf and chain, the scan shift simulation,
-clock tree, utilization, TopMetal2, four-state), the rewiring simulation and its fault test, and the
-hand-off views' check. Setup misses by 0.059 ns on 3 endpoints (TNS -0.136 ns), at stub FIFO clock-gate
-enables of banks 7 and 4. Their paths take the base's push through the push's NAND gates (0.19 ns) and
-then long base wires that sizing does not shorten. No base net that the new gates tap is over the
-fanout limit of 8. Both are within the figures the ECO revision was listed with before the bus reset
-mend (run f4: -0.886 ns, and fanout 9 of 8). *Four-plane ECO on the signed-off layout* traces the misses
-to their cells and names the next fixes, which were not run. Record is open because no figures are
-recorded for a revision that is not signed off. These items stand in `signoff/pending`.
+electrical, DRC, LVS, antennas, IR drop and every other check passed, and so did our checks of it (190
+cells added and 10 moved, 200 of the 200 allowed, the flop's leaf and chain, the scan shift simulation,
+clock tree, utilization, TopMetal2, four-state, and the antenna check on the GDS, which finds no shape
+over the limits), the rewiring simulation and its fault test, and the hand-off views' check (`make
+handoff-eco`). Setup misses by 0.065 ns on 2 endpoints
+(TNS -0.128 ns), at stub FIFO clock-gate enables of bank 7. On r16 the script gives bank 7's push the
+mux, where on r15 (f12: -0.059 ns on 3 endpoints, TNS -0.136 ns) it had NAND gates, since its rule reads
+the base push's slack before the ECO's cells are in the path; the rest of the path is long base wires
+that sizing does not shorten. No base net that the new gates tap is over the fanout limit of 8.
+*Four-plane ECO on the signed-off layout* traces the misses to their cells and names the next fixes,
+which were not run. Record is open because no figures are recorded for a revision that is not signed
+off. These items stand in `signoff/pending`.
 
 The flow of r14 takes the post-route repair's classes out at their stages (*Closure classes at their
 cause*). Weak drivers on long wires get the post-route bounds after the placement repair and after the
@@ -97,8 +97,8 @@ RTL freeze: the RTL is frozen at commit 118af6f, the RTL of the signed-off run. 
 freeze at commit 74a2fcb, the bus reset mend, came with a failing test of the bus reset run. A later change
 to `rtl/` needs a reason from a report, a review or a failing test, written in its commit.
 
-The outline is fixed: a 3:2 core of 3,549.60 x 2,366.28 um, die 8,528,014 um2, at 51.36% utilization
-by our own measure on r15 (the floorplan's limit is 52%).
+The outline is fixed: a 3:2 core of 3,549.60 x 2,366.28 um, die 8,528,014 um2, at 51.41% utilization
+by our own measure on r16 (the floorplan's limit is 52%).
 
 What is open, or was left out, with the figures above:
 
@@ -106,11 +106,13 @@ What is open, or was left out, with the figures above:
   antenna check is the router's `check_antennas`, which adds no macro wire and counts a driver for
   every layer, and its DRC runs the kit's antenna deck, which counts for a gate any driver that a higher
   metal joins. Our check `make check-gds-antennas` (`make eco-check-gds-antennas` for the ECO) stands
-  in; it takes about an hour on three threads. No 'tool:' row stands in `signoff/pending` for it,
+  in; it took 4,506 s on three threads (r16) and 3,422 s on six (f14). No 'tool:' row stands in `signoff/pending` for it,
   since sign-off's antenna check passes and sign-off asks that a row with nothing failing under it be
   removed.
-- The GDS check was run on r16's base GDS and on its planted case only. It was not run on the layouts
+- The GDS check was run on r16's and f14's GDS and on its planted case. It was not run on the layouts
   of commit 8e69bd6, so the three nets' figures there (221 to 239 against 200) are not ours.
+- No diode stands beside the gates that SRAM outputs drive; the GDS check finds none of those nets over
+  the limits on r16 or f14, but a later route can move a fault onto one, and the check then fails.
 - An SRAM input that a tie cell drives alone within 100 um has no diode of its own: 2,148 of the 2,776
   SRAM inputs on r16. The tie cell's output diffusion (0.30 or 0.39 um2, over the deck's 0.16 um2)
   serves instead, and the GDS check judges those nets too.
@@ -130,17 +132,20 @@ What is open, or was left out, with the figures above:
 - The post-route repair's second pass repeats the first pass's rerouting, antenna and fill steps
   (about 30 lines) rather than sharing them.
 - Sign-off on 14 cores needs over 25 GB, so it cannot run beside a detailed route of this block on
-  this machine: run r12's sign-off was killed for memory twice, and on r16 the ECO's first pass was
-  killed in its detailed route beside the base's sign-off on six threads.
+  this machine: run r12's sign-off was killed for memory twice, and on r16 the ECO's first pass (f13)
+  was killed in its detailed route beside the base's sign-off on six threads. f14 ran with no sign-off
+  beside it, and its sign-off on eight threads ran beside our GDS check on six.
 - Two mutants survive on commit 118af6f as on 74a2fcb, both read in *Surviving mutants*: the builder's
   `group_current` is read only for open groups, and a bank's scrub reads during its clear never
   write. The third survivor of earlier runs, the builder's store request with its end flag stuck at 1,
   is caught by the stall run's phase of dropped clusters, which checks the rule on dropped clusters
   now in *Oviedo-TSB interface* (section "Hit stream").
 - The ECO revision's setup (above). The ECO finds the bank nets it joins by their simulated function,
-  since synthesis keeps no names between registers. Its 191 added cells (190 of the script, one antenna
-  diode of the router) and 8 moved base cells leave 1 of the 200 allowed. Its repair pass moves a sized
-  base cell only while that limit lasts, and took 11 sizes back for lack of room on f12. It swaps no
+  since synthesis keeps no names between registers. Its 190 added cells (188 of the script, two antenna
+  diodes of the router) and 10 moved base cells reach the 200 allowed on f14. Its repair pass moves a
+  sized base cell only while that limit lasts, and took one size back for lack of room on f14 (11 on
+  f12). The rule that gives a bank's push NAND gates reads the base push's slack before the ECO's cells
+  are in the path, and gave bank 7 the mux on r16. It swaps no
   gate inputs, since the resizer then times the swapped pins with the extraction's old wires (run f11).
 - The base `ahb` run never writes 1 to bit 0 of `CONTROL`, so that the base revision reads it as 0 and
   ignores writes is not tested on the base RTL.
@@ -150,7 +155,9 @@ What is open, or was left out, with the figures above:
   as current, so the base was not built again. f9's second pass was run by hand after a script fault
   (the commands of `make -n eco`), f10 and f11 ran the second pass alone on f9's first-pass database,
   and f12 ran both passes; the ECO revision's sign-off, our checks and hand-off views were then run one
-  by one there.
+  by one there. r16 was built by `make finish` and `make postroute` from an empty build folder in
+  main's checkout, and f14 by `make eco` over it; their sign-offs, our checks and hand-off views were run
+  one by one there.
 - The figures of the hand-off views that *Oviedo-TSB integration notes* marks as r14's (the models
   against the block's own timing, the SPEF files against sign-off's parasitics) were not read again
   on r15.
