@@ -103,9 +103,12 @@ What was not run
 - f13, the first ``make eco`` on r16, was killed for lack of memory (exit 137) in its first pass's
   detailed route, beside the base's sign-off and the GDS check; a second attempt was stopped to leave
   the machine to the base's sign-off. f14 ran with no sign-off or route beside it and replaces them.
-- No diode was put beside the gates that SRAM outputs drive. The GDS check judges those nets on both
-  revisions and finds none over the limits; a later route can move a fault to such a net, and the check
-  would then fail.
+- No diode was put beside the gates that SRAM outputs drive. An SRAM output pin is on Metal2, and the
+  SRAM's LEF gives its driver's diffusion on Metal2 (``ANTENNADIFFAREA 0.988`` on ``A_DOUT``), so a
+  gate's wire joins that diffusion from Metal2 up and has no macro metal in it below; the router's
+  ``check_antennas`` in sign-off sees such a net as it is. The GDS check judges those nets on both
+  revisions and finds none over the limits; a later route can move a fault to such a net, and both
+  checks would then fail.
 
 The layout pictures are ``route_r16.png`` and ``route_f14.png`` (the flow's routing pictures of r16's
 and f14's final databases).

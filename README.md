@@ -111,8 +111,11 @@ What is open, or was left out, with the figures above:
   removed.
 - The GDS check was run on r16's and f14's GDS and on its planted case. It was not run on the layouts
   of commit 8e69bd6, so the three nets' figures there (221 to 239 against 200) are not ours.
-- No diode stands beside the gates that SRAM outputs drive; the GDS check finds none of those nets over
-  the limits on r16 or f14, but a later route can move a fault onto one, and the check then fails.
+- No diode stands beside the gates that SRAM outputs drive. An SRAM output pin is on Metal2 with its
+  driver's diffusion given on Metal2 in the SRAM's LEF (`ANTENNADIFFAREA 0.988` on `A_DOUT`), so a
+  gate's wire joins that diffusion from Metal2 up and has no macro metal in it below: the router's
+  `check_antennas` in sign-off sees such a net as it is. The GDS check finds none of those nets over
+  the limits on r16 or f14; a later route can move a fault onto one, and both checks then fail.
 - An SRAM input that a tie cell drives alone within 100 um has no diode of its own: 2,148 of the 2,776
   SRAM inputs on r16. The tie cell's output diffusion (0.30 or 0.39 um2, over the deck's 0.16 um2)
   serves instead, and the GDS check judges those nets too.
